@@ -1,0 +1,162 @@
+Design review
+=============
+
+Before design work began, the architecture plan was reviewed by reviewers who
+had no part in it and received only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show, each
+with its failing case. These are R1 to R11. A later review of the plan, by
+reading, found four more cases, S1 to S4. The specification carries every fix
+below, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - high
+     - One NCO accumulator per band ran on through every context, so in one
+       block it advanced by 3 · 1024 (F\ :sub:`0` + F\ :sub:`1`) where a
+       streaming stage advances by 1024 F. Unless the offsets lay on the
+       480 kHz grid, the phase between the bands jumped at every block and
+       changed which samples were clipped.
+     - One block-start phase per (path, band), advanced by 1024 F(k) per
+       window and shared by the three passes of the block. The shift-down
+       phase travels with the noise. S1 adds the offset per pass.
+     - ``+test=workload`` with offsets off the 480 kHz grid and different per
+       path, over several blocks
+   * - R2
+     - high
+     - The commit copied the configuration at the window start while the
+       second path's last pass-3 words were still up to L cycles deep in the
+       engine. About 20 samples were shifted up with the old offset and down
+       with the new one, and some were clipped at the new threshold.
+     - The context tag carries the bank, and every stage takes its
+       configuration in the cycle in which it swaps its history.
+     - ``+test=commit``
+   * - R3
+     - high
+     - The drain read the second path's Y buffer at S + 2,568 + L + 12j while
+       pass 3 wrote it at S + 2,560 + L + 2j, so read j met write 4 + 6j, for
+       j = 0 to 41, on a single-port macro.
+     - Pass writes in A-slots, drain reads in B-slots, and the drain starts at
+       O = S + 2,563 + L. The latency becomes 5,887 + L + D.
+     - RTL single-access assertion, ``+test=cadence``
+   * - R4
+     - medium
+     - Keeping every fourth filter output after a delay of 7 samples reads
+       naturally as m = 4(n + 7), which leaves the noise two composite samples
+       off the peak. A model written from the same words would agree with the
+       RTL and hide the error.
+     - The kept outputs are m ≡ 2 (mod 4), because the noise aligned with
+       sample n leaves the filter at m = 4n + 30.
+     - model self-test (``python3 -m pytest tests/``) with one clipped peak,
+       ``+test=peak``
+   * - R5
+     - medium
+     - A 64x256 serves the three contexts of one path. The write-back of the
+       lead path's pass 1 and the restore for its pass 2 fell in the second
+       path's pass-1 context on the same macro, together with the subtractor's
+       tail read, although the plan held that saves and restores never met.
+     - Write-back and restore take fixed cycles after each swap, in that
+       order, and the subtractor takes its tail from the restored word.
+     - RTL single-access assertion, ``+test=workload``
+   * - R6
+     - high
+     - After a core reset, block 0 restored histories from macros that nothing
+       had written (random on silicon, shifted data after scan), so 42 output
+       words per path were wrong, and unknown in four-state simulation.
+     - Six history-valid flags, cleared by a restart and set by each
+       context's first save. A restore returns zeros while its flag is clear,
+       and the model starts from zero history.
+     - ``+test=reset_core`` and ``+test=reset_both`` from a random start
+       state
+   * - R7
+     - medium
+     - The engine has no idle cycle at LANES = 2, so a 150-cycle output stall
+       delayed every later window for good. With L = 120 the latency then
+       passed the limit of 6,144 cycles.
+     - Windows never wait for the output, and the drain catches up on free
+       read slots. The plan's fix also throttled the input once the lag passed
+       the slack. That part is replaced by S2 and the overrun rule, which drops
+       the rest of the lagging block and sets OVERRUN.
+     - ``+test=stalls`` with stalls within the slack and one past it
+   * - R8
+     - medium
+     - After a core reset in mid-traffic the first accepted beat could belong
+       to path 1, and the two paths then had latencies 12 cycles apart.
+     - The path of the first beat after a restart leads, and the drain keeps
+       that order.
+     - ``+test=reset_core`` with path 1 first, ``+test=cadence``
+   * - R9
+     - high
+     - The west column of the northwest arm had to hold two 64x256 and six
+       128x64, 223.2 um of macros on an edge of 116.8 um, and the arm reached
+       79 to 87% utilization before any growth.
+     - Only the 64x256 pair stands at each arm's outer edge. The pass buffers
+       stand in two rows of three mirrored pairs, and the 128x64, NCOs and
+       mixers move to the southwest quarter. Expected 64% in each arm and 57%
+       in the southwest.
+     - floorplan check, placement run
+   * - R10
+     - medium
+     - The outline was sized for 85,000 cells while the unit table summed to
+       about 93,000, for 64.5% starting utilization. An alignment line of
+       2,144 flops per band was not counted, and LANES = 1 was the only lever
+       left above the machine's fit of 110,000 cells.
+     - The outline is sized from the unit table. The subtractor re-reads its
+       input instead of keeping a line. Above 105,000 cells the band datapath
+       is hardened as a level used twice, and LANES stays 2.
+     - first synthesis count, floorplan check
+   * - R11
+     - medium
+     - The 530 ps stage budget left out SDFHx1's clock to output with its
+       derate, the clock tree derate and the local skew, so stages filled to
+       it would miss sign-off by 40 to 65 ps.
+     - The budget is restated as about 480 ps with its terms, and the stage
+       counts are derived from it.
+     - placement run, at SS
+   * - S1
+     - high
+     - Every pass used the same block-start phase, but pass q meets a sample
+       7 (q − 1) band samples later in its stream. The bands' relative phase
+       at that sample thus moved by 28 (q − 1) (F\ :sub:`A` − F\ :sub:`B`), so
+       passes 2 and 3 clipped a composite that is not the one sent and missed
+       its real peaks.
+     - The phase of pass q is P(k) + (m − 28 (q − 1)) F(k).
+     - model self-test, ``+test=workload``, ``+test=peak``
+   * - S2
+     - high
+     - A window started once both paths' blocks were in. A block d cycles
+       late moved that window and every later one, so the latency rose by d
+       for good and repeated lateness carried it past the limit. Throttling
+       the input on output lag made the input late in turn.
+     - The frame is fixed from the first beat after a restart. Input up to 12
+       cycles late on the lead path and 518 on the second costs nothing.
+       Beyond that UNDERRUN is set and the datapath realigns. Output lag past
+       the slack is handled by the overrun rule.
+     - ``+test=gaps``, ``+test=stalls``, ``+test=cadence``
+   * - S3
+     - medium
+     - A commit loaded the shadow registers into the spare bank when it was
+       written. In the first L cycles of a window that bank still served the
+       previous window's last samples, and a commit near a window start could
+       take effect in either window with no way to tell which.
+     - The commit is held pending and copied at window cycle 1024. STATUS
+       reports the first window that uses it. A shadow write in the copy
+       cycle is left out of the copy, and a second COMMIT while one is
+       pending has no effect.
+     - ``+test=commit``
+   * - S4
+     - high
+     - Nothing said when the input may write an X buffer again. Pass 3
+       re-reads X until its last re-read, which for the second path falls in
+       the next window. An input running ahead could overwrite words still to
+       be re-read and meet a re-read in one cycle on a single-port macro.
+     - X buffers are released to the input only after the last pass-3
+       re-read of their path, and ``s_axis_tready`` stays low until then.
+     - RTL single-access assertion, ``+test=gaps``

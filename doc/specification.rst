@@ -1,0 +1,814 @@
+maggiore-cfr specification
+==========================
+
+maggiore-cfr is the crest factor reduction engine of the radio unit's digital
+front end. It sits between the channel mixer and predistortion and serves two
+transmit paths. Each path carries two bands of 122.88 Msps complex samples with
+16-bit I and Q. The front end holds four of these blocks for its eight antennas.
+
+We close the block on ASAP7 at 1474.56 MHz (678.168 ps) as one flat level named
+``cfr``. It holds 40 SRAM macros and about 93,500 standard cells by estimate.
+Everything seen at the ports and registers is specified in Interface.
+
+Overview
+--------
+
+The block cuts the samples into blocks of 256 per path and runs three clipping
+passes over every block. A pass treats both bands of one path. It
+
+- interpolates each band by four with a fixed 31-tap filter
+- shifts each band to its programmed offset and adds the two into a composite
+  at 491.52 Msps
+- clips the composite envelope at the threshold of that path and pass
+- shifts the clipping noise back per band, filters it with the band's
+  programmable 31-tap channel filter and keeps one output in four
+- subtracts that band-rate noise from the pass input.
+
+One engine is shared by all six passes of a block, three for each path. It
+takes two composite samples a cycle and goes from one pass to the next without
+an idle cycle, so the six passes of 1,024 composite samples fill the 3,072
+cycles in which one block of both paths arrives. The passes read and write 24
+pass buffers, and 16 further macros carry the filters' history from one block
+to the next.
+
+.. table:: Units
+
+   ======================  =====  ===================================================================
+   unit                    count  function
+   ======================  =====  ===================================================================
+   ``cfr_input``           1      AXI4-Stream slave, writes each beat into its path's X buffers
+   ``cfr_sequencer``       1      frame, windows, pass order, buffer sets, tags, flags, release
+   ``cfr_buffers``         2      one band's 12 pass buffers and their access multiplexers
+   ``cfr_interpolator``    2      fixed polyphase filter, two outputs a cycle, state in a 64x256
+   ``cfr_nco``             2      block-start phases, sine and cosine for each lane
+   ``cfr_mixer``           2      complex shift up
+   ``cfr_clipper``         1      combiner and two envelope clippers, noise out to both bands
+   ``cfr_separator``       2      shift down and decimating channel filter, history in six 128x64
+   ``cfr_subtractor``      2      tail and re-read alignment, subtraction, saturation, pass output
+   ``cfr_output``          1      drains the final buffers into the AXI4-Stream master
+   ``cfr_registers``       1      APB slave, clock crossing, shadow registers, two banks
+   ======================  =====  ===================================================================
+
+The units with a count of two serve one band each.
+
+The kit stays behind wrappers. ``cfr_sram_256x32``, ``cfr_sram_128x64`` and
+``cfr_sram_64x256`` hold the macros, ``cfr_clock_gate`` holds the ICG cell and
+``cfr_sync`` is the two-flop synchronizer. The generated package
+``cfr_tables_pkg`` holds the fixed tables, and ``cfr_pkg`` holds ``LANES``,
+``ENGINE_DEPTH`` and the context tag.
+
+Processing
+----------
+
+Alignment
+~~~~~~~~~
+
+Both the interpolator and the channel filter are linear phase with a group
+delay of 15 composite samples, so together they delay the noise by 30. The
+noise that belongs to band sample n therefore leaves the channel filter at
+composite index :math:`m = 4n + 30 = 4(n + 7) + 2`, and it is known once sample
+n + 7 has been interpolated. We compute the channel filter only at
+:math:`m \equiv 2` (mod 4).
+
+Each pass thus delays its stream by 7 band samples, and three passes delay it
+by 21. The last 7 samples of a block are finished at the start of the next
+block's pass of the same path, from history that the pass keeps.
+
+Every filter carries its history across block boundaries, so with a fixed
+configuration the output does not depend on where blocks begin. The reference
+model is a streaming model of three cascaded stages, and the time-shared RTL
+must match it bit for bit. After a core reset or a realignment every history is
+zero, and the model starts from zero history too.
+
+Word widths
+~~~~~~~~~~~
+
+=============================  ==========  ======================================
+quantity                       symbol      width
+=============================  ==========  ======================================
+pass input and output sample   x, y        16-bit signed I and Q
+interpolated sample            u           18-bit signed
+band shifted up                v           18-bit signed
+composite                      c           19-bit signed
+envelope power                 p           38-bit unsigned
+threshold                      T           18-bit unsigned
+clip gain                      G           17-bit unsigned, 65,536 is unity
+clipping noise                 e           19-bit signed
+noise shifted down             w           18-bit signed
+band-rate noise                n           18-bit signed
+phase, frequency word          θ, P, F     32-bit unsigned, modulo 2\ :sup:`32`
+sine and cosine                S, C        signed, -32,767 to 32,767
+=============================  ==========  ======================================
+
+Every product is an exact integer before it is rounded. Rounding and
+saturation are
+
+.. math::
+
+   \operatorname{rnd}(a, s) = \left\lfloor \frac{a + 2^{s-1}}{2^{s}} \right\rfloor
+   \ \text{for}\ s \ge 1, \qquad \operatorname{rnd}(a, 0) = a
+
+.. math::
+
+   \operatorname{sat}(a, W) = \min\bigl(\max(a, -2^{W-1}),\ 2^{W-1} - 1\bigr)
+
+so rnd rounds half up (an arithmetic right shift after adding half).
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator has 31 symmetric taps :math:`h[0] \dots h[30]` with
+:math:`h[t] = h[30 - t]`, as 16-bit signed integers. They come from a
+Kaiser-windowed sinc with its cutoff at 0.125 of the composite rate and
+beta 5.0, scaled so that the taps sum to :math:`4 \cdot 32768` and then
+rounded. The model's table generator writes them into ``cfr_tables_pkg``. For
+composite index :math:`4n + r` with r = 0 to 3, I and Q separately,
+
+.. math::
+
+   u[4n + r] = \operatorname{sat}\Bigl(\operatorname{rnd}\Bigl(
+   \sum_{k=0}^{K_r - 1} h[r + 4k]\, x[n - k],\ 15\Bigr),\ 18\Bigr),
+   \qquad K_0 = K_1 = K_2 = 8,\ K_3 = 7
+
+A sample before the first one since the restart is zero.
+
+NCO
+~~~
+
+Each (path, band) has a frequency word F(k), taken from the configuration of
+window k, and a block-start phase P(k) with
+
+.. math::
+
+   P(0) = 0 \ \text{after a restart}, \qquad P(k + 1) = P(k) + 1024\, F(k)
+
+The phase of composite sample m of block k (m = 0 to 1023) in pass q (1 to 3)
+is
+
+.. math::
+
+   \theta = \bigl(P(k) + (m - 28\,(q - 1))\, F(k)\bigr) \ \mathrm{mod}\ 2^{32}
+
+The offset of 28 composite samples per pass matches the 7 band samples by which
+each pass delays its stream. A sample therefore meets the same phase of both
+bands in every pass, as it would in three cascaded streaming stages driven from
+one oscillator, and every pass clips the composite that is really sent.
+
+The table index is :math:`i = \theta[31{:}22]`, with quadrant
+:math:`q_4 = i[9{:}8]` and :math:`j = i[7{:}0]`. The quarter-wave table holds
+:math:`T_s[j] = \lfloor 32767 \sin(\pi j / 512) + 0.5 \rfloor` for j = 0 to
+256, so :math:`T_s[256] = 32767`.
+
+============  ======================  ======================
+q\ :sub:`4`   S (sine)                C (cosine)
+============  ======================  ======================
+0             :math:`T_s[j]`          :math:`T_s[256 - j]`
+1             :math:`T_s[256 - j]`    :math:`-T_s[j]`
+2             :math:`-T_s[j]`         :math:`-T_s[256 - j]`
+3             :math:`-T_s[256 - j]`   :math:`T_s[j]`
+============  ======================  ======================
+
+Shift up
+~~~~~~~~
+
+.. math::
+
+   v_I = \operatorname{sat}(\operatorname{rnd}(u_I C - u_Q S, 15), 18), \qquad
+   v_Q = \operatorname{sat}(\operatorname{rnd}(u_Q C + u_I S, 15), 18)
+
+Composite and clip
+~~~~~~~~~~~~~~~~~~
+
+The composite is :math:`c = v_A + v_B` in 19 bits, which needs no saturation,
+and its power is :math:`p = c_I^2 + c_Q^2`. T is the threshold of the context's
+path and pass from window k's bank. If :math:`p \le T^2` the noise is zero.
+Otherwise
+
+- b is the bit length of p, and :math:`E = b + (b \ \mathrm{mod}\  2)` is even
+- :math:`\mathit{idx} = p \gg (E - 8)` when :math:`E \ge 8`, else
+  :math:`p \ll (8 - E)`, which gives :math:`64 \le \mathit{idx} \le 255`
+- :math:`R[\mathit{idx}] = \lfloor 16384 \sqrt{256 / (\mathit{idx} + 0.5)} + 0.5
+  \rfloor`, a table in ``cfr_tables_pkg`` with every value below
+  :math:`2^{15}`
+- :math:`s = E/2 - 2`. If s is negative (p at most 3, which can only happen for
+  T at most 1), G = 0. Otherwise
+  :math:`G = \min(\operatorname{rnd}(T \cdot R[\mathit{idx}], s), 65536)`
+- :math:`y_I = \operatorname{rnd}(c_I G, 16)`,
+  :math:`y_Q = \operatorname{rnd}(c_Q G, 16)`
+- :math:`e = c - y`, which fits 19 bits.
+
+G approximates :math:`T / |c|` with 16 fraction bits. The noise of both lanes
+goes to both bands' separators.
+
+Shift down
+~~~~~~~~~~
+
+The shift down uses the phase θ of the same composite sample in the same pass,
+which travels with the noise.
+
+.. math::
+
+   w_I = \operatorname{sat}(\operatorname{rnd}(e_I C + e_Q S, 15), 18), \qquad
+   w_Q = \operatorname{sat}(\operatorname{rnd}(e_Q C - e_I S, 15), 18)
+
+Channel filter
+~~~~~~~~~~~~~~
+
+Each band has 16 signed 16-bit coefficients :math:`c_0 \dots c_{15}`, with
+:math:`c_{15}` the centre tap, so the 31 taps are :math:`g[t] = g[30 - t] = c_t`
+for t up to 15. Linear phase halves the multipliers. M counts composite samples
+through the pass's stream since the restart, so block k holds M = 1024k to
+1024k + 1023, and only :math:`M \equiv 2` (mod 4) is computed, one output for
+each band sample.
+
+.. math::
+
+   N(M) = \sum_{t=0}^{14} c_t\,\bigl(w[M - t] + w[M - 30 + t]\bigr)
+          + c_{15}\, w[M - 15], \qquad
+   n = \operatorname{sat}(\operatorname{rnd}(N(M), 15), 18)
+
+A value of w before the first composite sample since the restart is zero.
+
+Subtraction
+~~~~~~~~~~~
+
+Output word j of the pass in block k, at stream index i = 256k + j, is
+
+.. math::
+
+   y[i] = \operatorname{sat}\bigl(x[i - 7] - n(M = 1024k + 4j + 2),\ 16\bigr)
+
+for I and Q, where x is the pass input stream and a negative index gives zero.
+The output stream of a pass is the input stream of the next. After pass 3,
+output word j of block k is input sample 256k + j − 21 after three passes, so
+the first 21 words of each path after a restart are the response of the zero
+history.
+
+Configuration by block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every quantity of block k in every pass (T, F, the phase progression and the
+coefficients) comes from the bank of window k. A composite sample belongs to
+block :math:`\lfloor M / 1024 \rfloor` of its pass's stream. The channel filter
+output at M uses the coefficients of M's block, while its history keeps the
+values of w that were computed in their own blocks. The registers that load
+the banks are described in Interface.
+
+Engine and schedule
+-------------------
+
+Frame
+~~~~~
+
+The engine processes ``LANES`` = 2 composite samples a cycle, so a pass of
+1,024 composite samples takes 512 cycles. After a restart (a core reset or a
+realignment) the block is idle until it accepts its first input beat, in cycle
+:math:`t_0`. The path of that beat is the lead path until the next restart, and
+the other path is the second path.
+
+The frame is fixed from :math:`t_0` and never moves. Window k starts at
+
+.. math::
+
+   S_k = t_0 + 3072\,(k + 1)
+
+We count window cycles w = 0 to 3071 from :math:`S_k`, contexts
+:math:`c = \lfloor w / 512 \rfloor` and context cycles :math:`t = w \ \mathrm{mod}\  512`.
+An even t is an A-slot and an odd t a B-slot. Window k uses buffer set
+:math:`s = k \ \mathrm{mod}\  3`.
+
+.. table:: Contexts of one window
+
+   =======  ==============  ======  ====  =====  ======
+   context  window cycles   path    pass  reads  writes
+   =======  ==============  ======  ====  =====  ======
+   0        0 to 511        lead    1     X(s)   Y(s)
+   1        512 to 1023     second  1     X(s)   Y(s)
+   2        1024 to 1535    lead    2     Y(s)   X(s)
+   3        1536 to 2047    second  2     Y(s)   X(s)
+   4        2048 to 2559    lead    3     X(s)   Y(s)
+   5        2560 to 3071    second  3     X(s)   Y(s)
+   =======  ==============  ======  ====  =====  ======
+
+The input writes block k into X(s), and the output drains the result from
+Y(s).
+
+Engine pipeline and depth
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each context the sequencer issues the read of input word j of both bands at
+t = 2j, an A-slot. The words flow through the interpolators, NCOs and mixers,
+the clipper, the separators and the subtractors, and the pass writes its output
+word j at t = 2j + L, also an A-slot. L is the engine depth from buffer read to
+buffer write. It is even and fixed, and ``ENGINE_DEPTH`` in ``cfr_pkg`` holds
+it. We aim for L below 120, and it must stay below 512 (see Memories and
+history).
+
+==============  ======================================
+engine depth L  **to be set by the first synthesis**
+==============  ======================================
+
+The subtractor re-reads input word j − 7 in the B-slot in which the noise of
+word j is ready, so no alignment line of registers is needed. Words 0 to 6 take
+the tail :math:`x[-7] \dots x[-1]` from the restored interpolator state.
+
+Contexts and swaps
+~~~~~~~~~~~~~~~~~~
+
+A context tag travels with the data through every stage. It holds the
+configuration bank, the path, the pass and the buffer set. Every stage that
+keeps history or configuration holds a shadow copy, which is loaded for the
+next context during the current one. The stage swaps it in the cycle in which
+the new context's first sample reaches it and takes its configuration from the
+tag's bank in the same cycle. The outgoing history is saved after the swap.
+Consecutive contexts thus follow each other without a bubble, and a commit
+never changes a threshold, offset or coefficient under samples of an earlier
+window.
+
+At :math:`S_k` the sequencer takes the bank that the registers offer for window
+k. The registers copy a pending commit at window cycle 1024, into the bank that
+window k does not use. By that cycle every sample of window k − 1 has left the
+engine, for any L below 512, so the bank is free. The copy rule is specified in
+Interface.
+
+The NCO advances P of a path by 1024 F(k) once per window, after that path's
+pass 3 of window k has started and before its pass 1 of window k + 1.
+
+Output drain
+~~~~~~~~~~~~
+
+The output beats are numbered b = 0, 1, 2 and on from the first output after a
+restart. An even b belongs to the lead path and an odd b to the second path,
+and beat b carries word :math:`\lfloor (b \ \mathrm{mod}\  512) / 2 \rfloor` of block
+:math:`\lfloor b / 512 \rfloor`. Beat b is due at
+
+.. math::
+
+   O + 6b, \qquad O = S_0 + 2563 + L
+
+which is a B-slot, since L is even. O lies three cycles after the second
+path's first pass-3 write at :math:`S_0 + 2560 + L`, so every drain read of a
+word comes after the write of that word.
+
+The drain reads a due beat at the first B-slot at which the output register
+can take it. Under back-pressure it falls behind and then catches up at up to
+one beat every two cycles, until it is back on the due cadence.
+
+Overrun
+~~~~~~~
+
+When window k + 3 starts and the drain has not read all of block k, the unread
+rest of block k is dropped and STATUS.OVERRUN is set. The drain goes on with
+block k + 1. A beat that is already on ``m_axis`` stays until it is accepted.
+The rule keeps the drain off Y(s) before pass 1 of window k + 3 writes it, and
+the frame never waits for the output. The slack it allows is derived in
+Latency and throughput.
+
+Input and buffer release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The X buffer of a path in set s belongs to the input from its release until the
+input has written that path's 256 words of the block. The engine does not touch
+it meanwhile. After a restart all three sets of both paths belong to the input.
+X(s) of path p is released in window k after the last pass-3 re-read of path p
+(word 248), because pass 3 reads X(s) until then.
+
+The input takes a beat only when the set that the next beat of either path
+would use belongs to the input, since ``s_axis_tready`` comes from a register
+and cannot depend on ``s_axis_tuser``. At the regular cadence a block's set is
+released long before its first beat arrives, so ``s_axis_tready`` falls only
+when the source runs about three blocks ahead.
+
+Late input and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Block k of a path must be complete in X(s) when that path's pass 1 of window k
+starts, at :math:`S_k` for the lead path and :math:`S_k + 512` for the second
+path. At the regular cadence the lead path's last beat of a block is accepted
+12 cycles before its pass 1 and the second path's 518 cycles before. These are
+the allowances for late input, and the input's register stage and buffer write
+take their few cycles out of them. A late beat inside the allowance changes
+nothing at the output.
+
+If a block is not complete in time, STATUS.UNDERRUN is set and the datapath
+realigns. The input, the sequencer, the engine's histories and flags, the NCO
+phases and the drain restart as after a core reset. The registers, both banks
+and the status keep their values, and a beat already on ``m_axis`` stays until
+it is accepted. The next accepted beat is :math:`t_0` of a new frame, and window
+0 of the new frame uses the bank that holds the latest copied configuration.
+
+A stream that ends therefore ends in an underrun. The block that is draining
+when the missing block's pass would start is cut short, so a source flushes its
+last block by sending one more block of both paths.
+
+Memories and history
+--------------------
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 18 8 34 40
+
+   * - macro
+     - count
+     - one per
+     - contents
+   * - fakeram7_256x32
+     - 24
+     - path, band, set and X or Y
+     - pass buffer, one band sample {Q, I} a word
+   * - fakeram7_128x64
+     - 12
+     - path, band and pass
+     - channel filter history, the last 30 values of w of that context, word
+       i holding :math:`w[M - 30 + i]` as {wQ, wI} in bits 35:0
+   * - fakeram7_64x256
+     - 4
+     - path and band
+     - interpolator state, word q − 1 holding the last 8 input samples of pass
+       q's latest block, :math:`x[n - 7]` in bits 255:224 down to
+       :math:`x[n]` in bits 31:0
+
+The macros are single-port. A read returns its data in the next cycle only,
+and that data is registered before any multiplexer. Every access has a fixed
+slot.
+
+.. list-table:: Access slots
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - macro
+     - access
+     - slot
+   * - 256x32
+     - input write of a beat
+     - any cycle, only into X buffers that belong to the input
+   * -
+     - interpolator read of word j
+     - A-slot, t = 2j of the context that reads the buffer
+   * -
+     - subtractor re-read of word j − 7
+     - B-slot, when the noise of word j is ready
+   * -
+     - pass write of word j
+     - A-slot, t = 2j + L
+   * -
+     - drain read
+     - B-slot, Y buffers only
+   * - 128x64
+     - restore, 30 reads into the separator's shadow
+     - fixed cycles of the preceding context
+   * -
+     - save, 30 writes
+     - fixed cycles of the following context, after the swap and before
+       t = 256
+   * - 64x256
+     - write-back of the ended context's word
+     - a fixed cycle of the following context, after the interpolator's swap
+   * -
+     - restore of the next word of the same path
+     - a later fixed cycle of the same context
+
+No macro sees two accesses in one cycle. Every access multiplexer asserts this
+in the RTL, and the reasons are
+
+- A-slot accesses of one context go to different buffers, because a pass reads
+  X and writes Y or the reverse. A context's writes run L cycles into the next
+  context, which belongs to the other path and so to other buffers.
+- The next pass of the same path reads a buffer 1,024 cycles after the pass
+  that writes it began, and that pass's last write falls at t = 510 + L. So L
+  must stay below 512.
+- B-slot re-reads go to the context's input buffer. Drain reads of block k go
+  to Y(s) from :math:`S_k + 2563 + L`, after both paths' pass 2 has finished
+  re-reading it. A lagging drain reads a set that windows k + 1 and k + 2 do
+  not use, and the overrun rule ends it before window k + 3 does.
+- The input writes only X buffers that the engine has released.
+- A 64x256 serves the three contexts of one path. Its two accesses fall at
+  different fixed cycles of the other path's context, and the subtractor takes
+  its tail from the restored word rather than reading the macro again.
+- A 128x64 serves one context only. Its reads fall in the context before it
+  and its writes in the context after it.
+
+History
+~~~~~~~
+
+Six history-valid flags, one for each (path, pass) with index
+3·path + pass − 1, are cleared by a restart. The sequencer sets a context's
+flag at t = 256 of the following context, by which time both saves of the
+ended context are done. While a flag is clear the restores return zeros for
+the interpolator history, the subtractor tail and the filter history, so
+nothing that a macro held before reset or after scan shift reaches the data.
+The block-start phases P live in registers and restart at zero.
+
+Latency and throughput
+----------------------
+
+At the regular cadence the lead path's input word j of block k is accepted at
+:math:`t_0 + 3072k + 12j` and the second path's at :math:`t_0 + 3072k + 12j + 6`.
+The sample leaves the third pass 21 words later, as output word j + 21 (or in
+the next block when that passes 255). The drain reads it at
+
+.. math::
+
+   O + 3072k + 12(j + 21) = t_0 + 3072k + 12j + 3072 + 2563 + 252 + L
+
+and the second path's six cycles later. Every sample thus has the latency
+
+.. math::
+
+   \Lambda = 5887 + L + D
+
+from its input handshake to its output handshake, with the output never held
+back. D is the drain pipeline from the read to the beat on ``m_axis``. The read
+data is registered two cycles after the read and the port register follows,
+so D = 3. The latency limit of 6,144 cycles holds for
+
+.. math::
+
+   L + D \le 257
+
+that is L up to 254. The bench prints the figure ``latency_cycles`` in every run
+at the regular cadence, after checking that every sample had that latency.
+
+The drain of block k is due from :math:`S_k + 2563 + L` to its last beat at
+:math:`S_k + 5629 + L`. The overrun rule acts at :math:`S_{k+3} = S_k + 9216`,
+so the output may fall behind by
+
+.. math::
+
+   S_{k+3} - (S_k + 5629 + L) = 3587 - L
+
+cycles before any beat is dropped. After shorter back-pressure the drain
+catches up and the latency returns to Λ.
+
+At ``LANES`` = 2 the block takes one block of both paths every 3,072 cycles,
+which is one 64-bit beat every 6 cycles each way. The bench prints the figure
+``block_cycles``, the cycles per block of both paths in the sustained
+workload.
+
+Clocks, resets and modes
+------------------------
+
+=====  =========  ===============================  ==========
+clock  port       mode func                        mode shift
+=====  =========  ===============================  ==========
+core   ``clk``    678.168 ps (1474.56 MHz)         10 ns
+APB    ``pclk``   10 ns, asynchronous to ``clk``   10 ns
+=====  =========  ===============================  ==========
+
+No clock is divided or generated inside the block. Setup uncertainty is 20 ps
+and hold uncertainty 8 ps on every clock, with 5% OCV. We close timing at SS
+(0.63 V, 100 C), and hold at FF too.
+
+Crossings
+~~~~~~~~~
+
+Every configuration and status register lives in the core domain. An APB
+access reaches it over a four-phase request and acknowledge handshake, with
+the two control bits through ``cfr_sync``. The address, write data, direction
+and read data are held stable from before the request is raised until after
+the acknowledge is seen, so they cross without a synchronizer. Their paths get
+a maximum delay of one period of the capturing clock, and the constraints say
+why. The APB side also takes the core reset through a synchronizer of its own.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and asynchronous at the pins. ASAP7's scan flops have no
+asynchronous reset, so every register has a synchronous reset or none. Each
+reset passes a ``cfr_sync`` in its own domain. The core reset then fans out
+through a short register pipeline, and the whole core is in reset, or out of
+it, at most 8 ``clk`` cycles after ``rst_n`` changes. The port registers take
+their reset one cycle before the logic behind them and leave it one cycle
+after, so no handshake completes while that logic is in reset.
+
+The core reset clears the datapath, the frame, the history flags, both banks,
+the shadow registers and the status, and it restarts the datapath. The macros
+are not cleared, and the history flags keep what they hold out of the data.
+The APB reset clears only the APB interface and its half of the handshake.
+
+The minimum lengths follow from what each reset must clear.
+
+- ``rst_n`` must stay low for 8 ``pclk`` cycles (80 ns) with both clocks
+  running. The core's synchronizer and pipeline need under 10 ns. The APB side
+  needs up to 3 cycles to see the reset through its synchronizer, one to end an
+  access in flight with ``pslverr``, and up to 3 more until the core's
+  acknowledge, cleared by the reset, is seen low and its half of the handshake
+  is idle. That is 7 cycles, and we add one.
+- ``presetn`` must stay low for 4 ``pclk`` cycles. The synchronizer takes two
+  cycles, a metastable first stage may take a third, and every APB register
+  then needs one cycle with the reset applied.
+
+The behaviour of every port during each reset, and what the first cycle after
+each reset accepts, are specified in Interface.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1). Every flop is a scan
+flop, in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, and no chain
+mixes the two clocks. The chains are stitched after placement, so the RTL
+reads no ``scan_in`` and ties ``scan_out`` to zero. Register groups that load
+only at a context or configuration change are clocked through
+``cfr_clock_gate``, whose SE pin takes ``scan_en`` so that every gate is open
+in shift mode.
+
+Timing budget
+-------------
+
+A register-to-register stage at SS keeps about 480 ps for logic and wire.
+
+=======================================  ===============
+term                                     ps
+=======================================  ===============
+period                                   678.168
+setup uncertainty                        −20
+SDFHx1 clock to output, with 5% derate   −80 to −100
+setup                                    about −25
+clock tree derate between regions        −10 to −15
+local skew                               about −30
+left for logic and wire                  488 to 513
+=======================================  ===============
+
+We plan every stage to the worst case of 488 ps less a small margin, so to
+about 480 ps. It follows that
+
+- a multiplier takes three stages
+- the channel filter's pre-add, multiply and adder tree take six
+- every macro output is registered before any multiplexer.
+
+The SRAM read takes 218 ps in a typical-only view, 240 ps with its 10% derate,
+which leaves about 360 ps for a short wire to the capturing register. The
+input stream's budget leaves 318 ps to the first register and the output
+stream's 418 ps from the last, so both streams are registered at the pins. The
+port budgets are listed in Interface.
+
+The macros' clock pins are balanced as a group and may arrive early, because
+their 2,940 inputs need 50 ps of hold. The port registers are held near the
+mean clock arrival, from which the port budgets count.
+
+Sizes
+-----
+
+Cells
+~~~~~
+
+.. table:: Cell estimate at LANES = 2
+
+   ===============================  =====  ==========  ======
+   unit                             count  cells each  cells
+   ===============================  =====  ==========  ======
+   ``cfr_input``                    1      1,500       1,500
+   ``cfr_sequencer``                1      2,500       2,500
+   ``cfr_interpolator``             2      4,000       8,000
+   ``cfr_nco`` and ``cfr_mixer``    2      9,000       18,000
+   ``cfr_clipper``                  1      12,000      12,000
+   ``cfr_separator``                2      22,000      44,000
+   ``cfr_subtractor``               2      1,500       3,000
+   ``cfr_output``                   1      1,000       1,000
+   ``cfr_registers``                1      3,500       3,500
+   total                                               93,500
+   ===============================  =====  ==========  ======
+
+The buffer multiplexers of ``cfr_buffers`` are counted with the units that
+access the buffers. At about 0.165 um2 a cell, the estimate gives
+:math:`A_c` = 15,400 um2.
+
+=========================  ======================================
+synthesized cells          **to be set by the first synthesis**
+cell area :math:`A_c`      **to be set by the first synthesis**
+=========================  ======================================
+
+``LANES`` stays 2, the only setting that meets the rate. If the count passes
+105,000 we first look for waste and then harden the band datapath
+(interpolator, separator and subtractor with their macros) as a level
+``cfr_band`` used twice, rather than cut function.
+
+Macros
+~~~~~~
+
+.. math::
+
+   A_m = 24 \cdot 8.36 \cdot 42 + 12 \cdot 16.72 \cdot 21.6
+         + 4 \cdot 33.25 \cdot 46.8
+       = 8427 + 4334 + 6224 = 18985\ \mu\mathrm{m}^2
+
+Outline estimate
+~~~~~~~~~~~~~~~~
+
+The core is the L-shaped polygon left when a notch of one quarter of a
+W by H bounding box is taken at the northeast corner, so its area is
+0.75 W H. With W = 1.3 H and the starting utilization of 62%,
+
+.. math::
+
+   0.75\, W H = 0.975\, H^2 = \frac{A_c + A_m}{0.62}, \qquad
+   H = \sqrt{\frac{A_c + A_m}{0.62 \cdot 0.975}}, \qquad W = 1.3\, H
+
+The estimate gives a core of about 55,400 um2 and a bounding box of about
+310 by 238 um, so each quarter is about 155 by 119 um. The exact outline is
+fixed from the first synthesis and recorded in Floorplan, Outline.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+=========================  ======================================
+core area                  **to be set by the first synthesis**
+bounding box W by H        **to be set by the first synthesis**
+notch                      northeast quarter, W/2 by H/2
+=========================  ======================================
+
+The outline is fixed at RTL freeze and then joins the specification's limits.
+
+Arms and macro groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Predistortion's coefficient memories take the notch, so the outputs leave
+through the notch's two inner edges. Each band has an arm of its own, and the
+shared logic takes the southwest quarter.
+
+- Band A takes the northwest quarter. Its two 64x256 stand in a column at the
+  west edge with their pins facing east, each with a channel on its pin side
+  for its 521 signal pins. Its 12 pass buffers stand beside them along the
+  north edge in two rows of three mirrored pairs, each pair's pins facing a
+  shared channel. Interpolator, separator and subtractor fill the rest, and the
+  band's output registers sit along the notch's west edge.
+- Band B takes the southeast quarter as a mirror image, with its 64x256 at the
+  east edge, its pass buffers along the south edge and its output registers
+  along the notch's south edge.
+- The southwest quarter holds the input stage at the middle of the west edge,
+  both bands' NCOs and mixers, the combiner and clipper toward the inner corner
+  where the bands meet, the sequencer, and the registers along the south edge
+  next to the APB and scan pins. The 12 128x64 stand in two groups of six, on
+  the sides that face each band's quarter.
+
+The composite sum, the clip and the noise broadcast cross both lanes every
+cycle. The clipper therefore sits at the inner corner, about as far from one
+separator as from the other, and is registered at both ends. The 128x64 move
+30 words a context and are read a context ahead, so their distance from the
+separators costs nothing.
+
+.. table:: Expected utilization by quarter
+
+   ===================  ============  =============  ===========
+   quarter              cells (um2)   macros (um2)   utilization
+   ===================  ============  =============  ===========
+   northwest, band A    4,500         7,300          64%
+   southeast, band B    4,500         7,300          64%
+   southwest, shared    6,300         4,300          57%
+   ===================  ============  =============  ===========
+
+No macro stands along the notch edges or along the western half of the south
+edge, where the pins are. A Python generator places the macros and pins by
+query from these groups and draws the result, and a check in CI holds the
+placed design to them.
+
+Pins
+~~~~
+
+========================================================  ====================
+ports                                                     edge
+========================================================  ====================
+``clk``, ``rst_n``, ``s_axis_*``                          west, middle
+``m_axis_tdata[31:0]``                                    notch west edge
+``m_axis_tdata[63:32]``                                   notch south edge
+``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``    notch inner corner
+APB ports with ``pclk`` and ``presetn``                   south, western half
+``scan_en``, ``scan_in``, ``scan_out``                    south, western half
+========================================================  ====================
+
+Clock
+~~~~~
+
+The clock enters at the west edge. Its tree balances the macros' clock pins as
+a group, allowed to arrive early, and keeps the port registers near the mean
+arrival.
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 rails along the standard cell rows
+- straps on M5 to M7, spaced to leave signal tracks, which reach the macros'
+  M4 supply pins
+- a dense M8 and M9 mesh, whose M9 straps are the block's supply pins.
+
+Signals stay on M1 to M7.
+
+The static drop must stay within 3% of 0.63 V, that is 18.9 mV, on each rail
+at SS. We take 1.5 mW for each 256x32 and 128x64 and 3 mW for each 64x256,
+66 mW for all macros, and the cells' power from the sustained workload's
+activity. The block is one level and takes the whole budget from its M9 pins,
+so the chip above it must keep its own drop out of that budget.
+
+Not implemented
+---------------
+
+- ``LANES`` = 1 and ``LANES`` = 3 are refused at elaboration. At 1 the engine
+  needs 6,144 cycles a block and cannot serve the radio. At 3 the input buffer
+  is read in three cycles of four, so the re-read slot is lost and an alignment
+  line of registers would be needed.
+- The hardened band level ``cfr_band`` exists only as the fallback named in
+  Sizes.
