@@ -1,0 +1,428 @@
+// Four-times polyphase interpolator of one band, two composite samples a cycle.
+module cfr_interpolator
+  import cfr_pkg::*;
+  import cfr_tables_pkg::*;
+(
+  input  logic                clk,
+  input  logic                restart,
+
+  // PASS INPUT
+  input  logic                ird_valid,
+  input  logic [31:0]         ird_data,
+  input  cfr_tag_t            ird_tag,
+  input  logic                ird_first,
+  input  logic [5:0]          hist_valid,
+
+  // COMPOSITE SAMPLES
+  output logic                u_valid,
+  output logic                u_first,
+  output cfr_tag_t            u_tag,
+  output logic [1:0][16:0]    u_i,
+  output logic [1:0][16:0]    u_q,
+
+  // SUBTRACTOR TAIL
+  output logic                tail_load,
+  output logic [6:0][31:0]    tail
+);
+
+  localparam int HISTORY = 8;
+  localparam int HALF = HISTORY / 2;
+  localparam int LENGTH = 4 * HISTORY - 1;
+  localparam int CENTRE = (LENGTH - 1) / 2;
+  localparam longint SAMPLE_LOW = -32768;
+  localparam longint SAMPLE_HIGH = 32767;
+  localparam longint PAIR_LOW = 2 * SAMPLE_LOW;
+  localparam longint PAIR_HIGH = 2 * SAMPLE_HIGH;
+  localparam logic signed [35:0] ROUNDING = 36'sd16384;
+
+  // WIDTH ARITHMETIC
+  function automatic int signed_width(longint low, longint high);
+    int width;
+    width = 1;
+    while (low < -(64'sd1 <<< (width - 1)) || high > (64'sd1 <<< (width - 1)) - 1) begin
+      width = width + 1;
+    end
+    return width;
+  endfunction
+
+  function automatic int trailing_zeros(longint value);
+    int count;
+    count = 0;
+    while (value != 0 && (value & 1) == 0) begin
+      value = value >>> 1;
+      count = count + 1;
+    end
+    return count;
+  endfunction
+
+  function automatic longint product_low(longint factor, longint low, longint high);
+    return (factor < 0) ? factor * high : factor * low;
+  endfunction
+
+  function automatic longint product_high(longint factor, longint low, longint high);
+    return (factor < 0) ? factor * low : factor * high;
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic longint even_low(int first);
+    longint total;
+    total = 0;
+    for (int k = first; k < first + HALF; k++) begin
+      total = total + product_low(longint'(INTERPOLATOR_TAP[4 * k]), SAMPLE_LOW, SAMPLE_HIGH);
+    end
+    return total;
+  endfunction
+
+  function automatic longint even_high(int first);
+    longint total;
+    total = 0;
+    for (int k = first; k < first + HALF; k++) begin
+      total = total + product_high(longint'(INTERPOLATOR_TAP[4 * k]), SAMPLE_LOW, SAMPLE_HIGH);
+    end
+    return total;
+  endfunction
+
+  // Largest magnitude of any phase's sum, for a sample range of one sign
+  function automatic longint gain_bound();
+    longint even_sum;
+    longint odd_sum;
+    even_sum = 0;
+    odd_sum = 0;
+    for (int k = 0; k < HISTORY; k++) begin
+      even_sum = even_sum + magnitude(longint'(INTERPOLATOR_TAP[4 * k]));
+      odd_sum = odd_sum + magnitude(longint'(INTERPOLATOR_TAP[4 * k + 1]));
+    end
+    return (even_sum > odd_sum) ? even_sum : odd_sum;
+  endfunction
+
+  // TAP CHECKS
+  // Phase 2 reuses the phase 0 products in reverse sample order, phase 1 folds
+  // its samples in pairs and phase 3 is the centre tap alone. The output needs
+  // no saturation because no phase gain reaches two.
+  for (genvar t = 0; t < LENGTH; t++) begin : g_tap_check
+    if (INTERPOLATOR_TAP[t] != INTERPOLATOR_TAP[LENGTH - 1 - t]) begin : g_symmetry
+      $error("interpolator taps must be symmetric");
+    end
+    if (t % 4 == 3 && t != CENTRE && INTERPOLATOR_TAP[t] != 0) begin : g_phase_three
+      $error("phase 3 of the interpolator must hold the centre tap alone");
+    end
+    if (t % 4 != 3 && INTERPOLATOR_TAP[t] == 0) begin : g_nonzero
+      $error("phases 0 to 2 of the interpolator must have no zero tap");
+    end
+  end
+
+  if (gain_bound() >= 64'sd2 * 32768) begin : g_gain_check
+    $error("interpolator output would need more than 17 bits");
+  end
+
+  // CONTEXT SWITCH
+  logic                swap;
+  logic                context_valid;
+  cfr_tag_t            context_tag;
+  logic [1:0]          following_pass;
+  logic [31:0]         history [HISTORY];
+  logic [255:0]        history_word;
+
+  assign swap = ird_valid & ird_first;
+  assign following_pass = (context_tag.pass == 2'd3) ? 2'd1 : context_tag.pass + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      context_valid <= 1'b0;
+    end
+    else if (swap) begin
+      context_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      context_tag <= ird_tag;
+    end
+  end
+
+  // STATE MEMORIES
+  // The outgoing context's last eight samples are written in the swap cycle,
+  // while the history still holds them. The next context of that path is
+  // restored one cycle later from the same macro.
+  logic                save;
+  logic                swapped;
+  logic                restore_capture;
+  logic                restore_path;
+  logic [1:0]          restore_address;
+  logic [31:0]         shadow [2][HISTORY - 1];
+  logic [1:0]          shadow_zero;
+  logic                new_zero;
+  logic [31:0]         new_history [HISTORY - 1];
+
+  assign save = swap & context_valid;
+
+  for (genvar k = 0; k < HISTORY; k++) begin : g_word
+    assign history_word[32 * k +: 32] = history[k];
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      swapped <= 1'b0;
+      restore_capture <= 1'b0;
+    end
+    else begin
+      swapped <= swap;
+      restore_capture <= swapped;
+    end
+  end
+
+  // Paths alternate, so the next context belongs to the other path
+  assign restore_path = ~context_tag.path;
+
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      restore_address <= context_valid ? following_pass - 2'd1 : 2'd0;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_path
+    logic          write_here;
+    logic          read_here;
+    logic [5:0]    address;
+    logic [255:0]  read_data;
+    logic [3:0]    flags;
+
+    assign write_here = save & (context_tag.path == 1'(p));
+    assign read_here = swapped & (restore_path == 1'(p));
+    assign address = swapped ? {4'd0, restore_address} : {4'd0, context_tag.pass - 2'd1};
+    assign flags = {1'b0, hist_valid[3 * p +: 3]};
+
+    cfr_sram_64x256 u_state (
+      .clk        (clk),
+      .enable     (write_here | read_here),
+      .write      (write_here),
+      .address    (address),
+      .write_data (history_word),
+      .read_data  (read_data)
+    );
+
+    always_ff @(posedge clk) begin
+      if (restart) begin
+        shadow_zero[p] <= 1'b1;
+      end
+      else if (read_here) begin
+        shadow_zero[p] <= ~flags[restore_address];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (restore_capture && restore_path == 1'(p)) begin
+        for (int k = 0; k < HISTORY - 1; k++) begin
+          shadow[p][k] <= read_data[32 * k +: 32];
+        end
+      end
+    end
+  end
+
+  // HISTORY
+  // history[k] holds x[n - k]; at a swap the new context's restored samples
+  // replace the outgoing ones, or zeros while its flag is clear.
+  assign new_zero = shadow_zero[ird_tag.path];
+
+  always_comb begin
+    for (int k = 0; k < HISTORY - 1; k++) begin
+      new_history[k] = new_zero ? 32'd0 : shadow[ird_tag.path][k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ird_valid) begin
+      history[0] <= ird_data;
+      for (int k = 1; k < HISTORY; k++) begin
+        history[k] <= ird_first ? new_history[k - 1] : history[k - 1];
+      end
+    end
+  end
+
+  // TAIL
+  assign tail_load = swapped;
+
+  for (genvar k = 0; k < HISTORY - 1; k++) begin : g_tail
+    assign tail[k] = history[HISTORY - 1 - k];
+  end
+
+  // STAGE CONTROL
+  // A word is held for two cycles: phases 0 and 1 in the first, 2 and 3 in the second
+  logic                loaded;
+  logic                second_half;
+  logic [2:0]          stage_valid;
+  logic [2:0]          stage_first;
+  logic [2:1]          stage_second;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      loaded <= 1'b0;
+      second_half <= 1'b0;
+      stage_valid <= '0;
+      stage_first <= '0;
+    end
+    else begin
+      loaded <= ird_valid;
+      second_half <= loaded;
+      stage_valid <= {stage_valid[1:0], loaded | second_half};
+      stage_first <= {stage_first[1:0], swapped};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_second <= {stage_second[1], second_half};
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_first[1]) begin
+      u_tag <= context_tag;
+    end
+  end
+
+  assign u_valid = stage_valid[2];
+  assign u_first = stage_first[2];
+
+  // LANE 0: PHASES 0 AND 2
+  logic signed [15:0]  even_operand_i [HISTORY];
+  logic signed [15:0]  even_operand_q [HISTORY];
+  logic signed [35:0]  even_term_i [HISTORY];
+  logic signed [35:0]  even_term_q [HISTORY];
+
+  // One copy of the phase select per tap keeps its fanout to 32 multiplexers
+  logic [HISTORY - 1:0] reverse;
+
+  always_ff @(posedge clk) begin
+    reverse <= {HISTORY{loaded}};
+  end
+
+  always_comb begin
+    for (int k = 0; k < HISTORY; k++) begin
+      even_operand_i[k] = reverse[k] ? history[HISTORY - 1 - k][15:0] : history[k][15:0];
+      even_operand_q[k] = reverse[k] ? history[HISTORY - 1 - k][31:16] : history[k][31:16];
+    end
+  end
+
+  for (genvar k = 0; k < HISTORY; k++) begin : g_even
+    localparam longint COEFFICIENT = longint'(INTERPOLATOR_TAP[4 * k]);
+    localparam int SHIFT = trailing_zeros(COEFFICIENT);
+    localparam longint FACTOR = COEFFICIENT >>> SHIFT;
+    localparam int WIDTH = signed_width(product_low(FACTOR, SAMPLE_LOW, SAMPLE_HIGH),
+                                        product_high(FACTOR, SAMPLE_LOW, SAMPLE_HIGH));
+    logic signed [WIDTH - 1:0] product_i;
+    logic signed [WIDTH - 1:0] product_q;
+
+    always_ff @(posedge clk) begin
+      product_i <= WIDTH'(even_operand_i[k] * FACTOR);
+      product_q <= WIDTH'(even_operand_q[k] * FACTOR);
+    end
+
+    assign even_term_i[k] = 36'(product_i) <<< SHIFT;
+    assign even_term_q[k] = 36'(product_q) <<< SHIFT;
+  end
+
+  logic signed [35:0]  even_sum_i [2];
+  logic signed [35:0]  even_sum_q [2];
+
+  for (genvar g = 0; g < 2; g++) begin : g_even_half
+    localparam int WIDTH = signed_width(even_low(HALF * g), even_high(HALF * g));
+    logic signed [WIDTH - 1:0] partial_i;
+    logic signed [WIDTH - 1:0] partial_q;
+
+    always_comb begin
+      even_sum_i[g] = '0;
+      even_sum_q[g] = '0;
+      for (int k = HALF * g; k < HALF * (g + 1); k++) begin
+        even_sum_i[g] = even_sum_i[g] + even_term_i[k];
+        even_sum_q[g] = even_sum_q[g] + even_term_q[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      partial_i <= WIDTH'(even_sum_i[g]);
+      partial_q <= WIDTH'(even_sum_q[g]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u_i[0] <= 17'((36'(g_even_half[0].partial_i) + 36'(g_even_half[1].partial_i) + ROUNDING) >>> 15);
+    u_q[0] <= 17'((36'(g_even_half[0].partial_q) + 36'(g_even_half[1].partial_q) + ROUNDING) >>> 15);
+  end
+
+  // LANE 1: PHASES 1 AND 3
+  logic signed [16:0]  pair_i [HALF];
+  logic signed [16:0]  pair_q [HALF];
+  logic signed [15:0]  centre_i;
+  logic signed [15:0]  centre_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < HALF; k++) begin
+      pair_i[k] <= 17'(signed'(history[k][15:0])) + 17'(signed'(history[HISTORY - 1 - k][15:0]));
+      pair_q[k] <= 17'(signed'(history[k][31:16])) + 17'(signed'(history[HISTORY - 1 - k][31:16]));
+    end
+    centre_i <= history[CENTRE / 4][15:0];
+    centre_q <= history[CENTRE / 4][31:16];
+  end
+
+  logic signed [35:0]  odd_term_i [HALF];
+  logic signed [35:0]  odd_term_q [HALF];
+
+  for (genvar k = 0; k < HALF; k++) begin : g_odd
+    localparam longint COEFFICIENT = longint'(INTERPOLATOR_TAP[4 * k + 1]);
+    localparam int SHIFT = trailing_zeros(COEFFICIENT);
+    localparam longint FACTOR = COEFFICIENT >>> SHIFT;
+    localparam int WIDTH = signed_width(product_low(FACTOR, PAIR_LOW, PAIR_HIGH),
+                                        product_high(FACTOR, PAIR_LOW, PAIR_HIGH));
+    logic signed [WIDTH - 1:0] product_i;
+    logic signed [WIDTH - 1:0] product_q;
+
+    always_ff @(posedge clk) begin
+      product_i <= WIDTH'(pair_i[k] * FACTOR);
+      product_q <= WIDTH'(pair_q[k] * FACTOR);
+    end
+
+    assign odd_term_i[k] = 36'(product_i) <<< SHIFT;
+    assign odd_term_q[k] = 36'(product_q) <<< SHIFT;
+  end
+
+  localparam longint CENTRE_COEFFICIENT = longint'(INTERPOLATOR_TAP[CENTRE]);
+  localparam int CENTRE_SHIFT = trailing_zeros(CENTRE_COEFFICIENT);
+  localparam longint CENTRE_FACTOR = CENTRE_COEFFICIENT >>> CENTRE_SHIFT;
+  localparam int CENTRE_WIDTH = signed_width(product_low(CENTRE_FACTOR, SAMPLE_LOW, SAMPLE_HIGH),
+                                             product_high(CENTRE_FACTOR, SAMPLE_LOW, SAMPLE_HIGH));
+
+  logic signed [CENTRE_WIDTH - 1:0] centre_product_i;
+  logic signed [CENTRE_WIDTH - 1:0] centre_product_q;
+
+  always_ff @(posedge clk) begin
+    centre_product_i <= CENTRE_WIDTH'(centre_i * CENTRE_FACTOR);
+    centre_product_q <= CENTRE_WIDTH'(centre_q * CENTRE_FACTOR);
+  end
+
+  logic signed [35:0]  odd_total_i;
+  logic signed [35:0]  odd_total_q;
+
+  always_comb begin
+    odd_total_i = ROUNDING;
+    odd_total_q = ROUNDING;
+    for (int k = 0; k < HALF; k++) begin
+      odd_total_i = odd_total_i + odd_term_i[k];
+      odd_total_q = odd_total_q + odd_term_q[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_second[2]) begin
+      u_i[1] <= 17'(((36'(centre_product_i) <<< CENTRE_SHIFT) + ROUNDING) >>> 15);
+      u_q[1] <= 17'(((36'(centre_product_q) <<< CENTRE_SHIFT) + ROUNDING) >>> 15);
+    end
+    else begin
+      u_i[1] <= 17'(odd_total_i >>> 15);
+      u_q[1] <= 17'(odd_total_q >>> 15);
+    end
+  end
+
+endmodule

@@ -1,0 +1,17 @@
+// Engine size and the context tag that travels with the data.
+package cfr_pkg;
+
+  localparam int LANES = 2;
+
+  // Cycles from an interpolator read request to the pass output write (L, even)
+  localparam int ENGINE_DEPTH = 80;
+
+  // Context tag: bank, path, pass 1..3, buffer set 0..2
+  typedef struct packed {
+    logic       bank;
+    logic       path;
+    logic [1:0] pass;
+    logic [1:0] set;
+  } cfr_tag_t;
+
+endpackage
