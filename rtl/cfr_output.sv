@@ -159,7 +159,10 @@ module cfr_output (
   end
 
   always_ff @(posedge clk) begin
-    if (shift && !restart) begin
+    if (reset) begin
+      m_axis_tuser <= 1'b0;
+    end
+    else if (shift && !restart) begin
       if (second_valid) begin
         m_axis_tdata <= second_data;
         m_axis_tuser <= second_path;
