@@ -1,0 +1,8 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_EFFORT = high
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# PLACE AND ROUTE
+export OPENROAD_EXE := $(shell command -v laypnr)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
