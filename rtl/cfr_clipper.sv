@@ -37,10 +37,8 @@ module cfr_clipper
   localparam int STAGES = 10;
 
   // Read request to the noise bus: buffer read 2, interpolator 4, mixer 3
-  localparam int FRONT_DEPTH = 2 + 4 + 3 + STAGES;
-
-  if (FRONT_DEPTH >= ENGINE_DEPTH) begin : g_depth_check
-    $error("the front end alone exceeds the engine depth");
+  if (2 + 4 + 3 + STAGES != FRONT_DEPTH) begin : g_depth_check
+    $error("FRONT_DEPTH in cfr_pkg must equal the front end's latency");
   end
 
   // STAGE CONTROL

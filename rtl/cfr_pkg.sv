@@ -3,8 +3,11 @@ package cfr_pkg;
 
   localparam int LANES = 2;
 
+  // Cycles from an interpolator read request to the noise bus
+  localparam int FRONT_DEPTH = 19;
+
   // Cycles from an interpolator read request to the pass output write (L, even)
-  localparam int ENGINE_DEPTH = 80;
+  localparam int ENGINE_DEPTH = 32;
 
   // Context tag: bank, path, pass 1..3, buffer set 0..2
   typedef struct packed {

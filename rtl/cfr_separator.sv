@@ -3,7 +3,7 @@ module cfr_separator
   import cfr_pkg::*;
 #(
   parameter int BAND = 0,
-  parameter int FRONT_DEPTH = ENGINE_DEPTH - 13
+  parameter int FRONT_DEPTH = cfr_pkg::FRONT_DEPTH
 )
 (
   input  logic                        clk,
