@@ -1,0 +1,928 @@
+module cfr_tb;
+
+  import cfr_tb_pkg::*;
+
+  // CLOCKS
+  localparam realtime PCLK_HALF = 5.0;
+  localparam realtime PCLK_START = 2.3;         // no fixed phase to clk
+  localparam realtime CLK_SETTLE = 0.05;        // test steps run this long after a clk edge
+  localparam realtime PIN_DELAY = 0.25;         // reset pins change this long after a clk edge
+
+  real    clk_period_ns = 0.678168;
+  logic   clk = 0;
+  logic   pclk = 0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.678168;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(PCLK_START);
+    forever begin
+      pclk = ~pclk;
+      #(PCLK_HALF);
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DESIGN
+  logic        rst_n = 0;
+  logic        presetn = 0;
+  logic        checking = 0;
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tuser;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tuser;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [11:0] paddr;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic [15:0] scan_out;
+
+  cfr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .paddr         (paddr),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .scan_en       (1'b0),
+    .scan_in       (16'h0),
+    .scan_out      (scan_out)
+  );
+
+  cfr_tb_apb_master u_apb (
+    .pclk     (pclk),
+    .presetn  (presetn),
+    .checking (checking),
+    .paddr    (paddr),
+    .psel     (psel),
+    .penable  (penable),
+    .pwrite   (pwrite),
+    .pwdata   (pwdata),
+    .prdata   (prdata),
+    .pready   (pready),
+    .pslverr  (pslverr)
+  );
+
+  cfr_tb_stream_source u_source (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle),
+    .checking      (checking),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready)
+  );
+
+  cfr_tb_stream_sink u_sink (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle),
+    .checking      (checking),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  // RESULT
+  string  test_name = "";
+  int     errors = 0;
+  longint watchdog_cycles = 60000;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR %s: %s at cycle %0d", test_name, message, cycle);
+  endfunction
+
+  function automatic int error_count();
+    return errors + u_apb.errors + u_source.errors + u_sink.errors;
+  endfunction
+
+  task automatic finish_run();
+    if (error_count() > 0) $display("BENCH FAIL: %s with %0d errors", test_name, error_count());
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR %s: watchdog, the run is still going after %0d cycles", test_name, watchdog_cycles);
+      $display("BENCH FAIL: %s timed out", test_name);
+      $finish;
+    end
+    if (error_count() > 40) begin
+      $display("BENCH FAIL: %s stopped after %0d errors", test_name, error_count());
+      $finish;
+    end
+  end
+
+  // WAITS
+  task automatic wait_cycle(longint target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(CLK_SETTLE);
+    end
+  endtask
+
+  task automatic wait_beats(int count);
+    wait (u_sink.next >= count);
+    #(CLK_SETTLE);
+  endtask
+
+  // Cycle in which window k starts, S_k = t0 + 3072 (k + 1)
+  function automatic longint window_start(int window);
+    return u_source.first_accept + BLOCK_CYCLES * (window + 1);
+  endfunction
+
+  function automatic longint due(int beat);
+    return u_source.first_accept + DUE_OFFSET + BEAT_CYCLES * beat;
+  endfunction
+
+  // APB
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit          error;
+    bit          done;
+    u_apb.access(1, address, data, 0, ignored, error, done);
+    if (done && error) fail($sformatf("write of 0x%08h to 0x%03h ended with pslverr", data, address));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit done;
+    u_apb.access(0, address, 32'h0, 0, data, error, done);
+    if (done && error) fail($sformatf("read of 0x%03h ended with pslverr", address));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  task automatic check_status(logic [31:0] expected, string what);
+    check_register(STATUS_ADDRESS, expected, what);
+  endtask
+
+  // Every register at its reset value
+  task automatic check_reset_values(string what);
+    register_queue_t shadows;
+    shadows = shadow_registers();
+    check_register(ID_ADDRESS, ID_VALUE, what);
+    check_register(CONTROL_ADDRESS, 32'h0, what);
+    check_register(STATUS_ADDRESS, 32'h0, what);
+    check_register(WINDOW_ADDRESS, 32'h0, what);
+    foreach (shadows[i]) check_register(shadows[i].address, shadows[i].reset_value, what);
+  endtask
+
+  // RESETS
+  // Every run holds both resets low from time zero and judges no port before they
+  // have acted, so none assumes a start state. Runs other than reset_both start
+  // from resets longer than the minimum.
+  task automatic power_on_reset();
+    rst_n = 0;
+    presetn = 0;
+    #50.0;
+    checking = 1;
+    #50.0;
+    presetn = 1;
+    #100.0;
+    rst_n = 1;
+    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
+  endtask
+
+  // CASES
+  function automatic cfr_case load(string name);
+    cfr_case loaded = new(name);
+    if (loaded.problem != "") fail({"case ", loaded.problem});
+    return loaded;
+  endfunction
+
+  function automatic beat_queue_t first_beats(beat_queue_t stream, int count);
+    beat_queue_t part;
+    for (int b = 0; b < count && b < stream.size(); b++) part.push_back(stream[b]);
+    return part;
+  endfunction
+
+  // With the reset configuration the block only delays each path by 21 samples
+  function automatic beat_queue_t passthrough(beat_queue_t stream, int count);
+    beat_queue_t result;
+    for (int b = 0; b < count; b++) begin
+      result.push_back(b < DELAY_BEATS ? {stream[0][64] ^ 1'(b), 64'h0} : stream[b - DELAY_BEATS]);
+    end
+    return result;
+  endfunction
+
+  // Block 0's writes and their commit must land before window 0. The stream starts
+  // once the writes left fit ahead of it, to save simulated time.
+  task automatic start_case(cfr_case run, int count, bit back_to_back, bit on_cadence);
+    int          writes[$];
+    longint      began;
+    longint      slowest = 0;
+    bit          started = 0;
+    logic [31:0] status;
+    foreach (run.config_block[i]) begin
+      if (run.config_block[i] == 0) writes.push_back(i);
+    end
+    u_sink.restart(first_beats(run.expect_beats, count));
+    foreach (writes[n]) begin
+      if (!started && n >= 4 && (writes.size() - n + 3) * slowest + 600 < BLOCK_CYCLES) begin
+        u_source.start(run.input_beats, back_to_back, on_cadence, cycle + 1);
+        started = 1;
+      end
+      began = cycle;
+      apb_write(run.config_address[writes[n]], run.config_data[writes[n]]);
+      if (cycle - began > slowest) slowest = cycle - began;
+    end
+    if (!started) u_source.start(run.input_beats, back_to_back, on_cadence, cycle + 1);
+    if (writes.size() > 0) begin
+      apb_write(CONTROL_ADDRESS, 32'h1);
+      apb_read(STATUS_ADDRESS, status);
+      if (status[0] || status[31:16] != 16'h0) begin
+        fail($sformatf("case %s: block 0's commit did not apply before window 0, STATUS 0x%08h", run.name, status));
+      end
+    end
+  endtask
+
+  // Each later group is written after the previous commit applied, and its COMMIT
+  // reaches the core between the copy points of windows K - 2 and K - 1
+  task automatic apply_later_groups(cfr_case run);
+    logic [31:0] status;
+    longint      commit_window;
+    wait (u_source.first_accept >= 0);
+    foreach (run.groups[g]) begin
+      if (run.groups[g] == 0) continue;
+      foreach (run.config_block[i]) begin
+        if (run.config_block[i] == run.groups[g]) apb_write(run.config_address[i], run.config_data[i]);
+      end
+      commit_window = window_start(run.groups[g] - 1);
+      if (cycle > commit_window + COPY_POINT - 400) begin
+        fail($sformatf("case %s: block %0d's writes end too late for its commit", run.name, run.groups[g]));
+      end
+      wait_cycle(commit_window + 32);
+      apb_write(CONTROL_ADDRESS, 32'h1);
+      apb_read(STATUS_ADDRESS, status);
+      if (!status[0]) fail($sformatf("STATUS 0x%08h shows no pending commit before the copy point", status));
+      wait_cycle(commit_window + COPY_POINT + 64);
+      apb_read(STATUS_ADDRESS, status);
+      if (status[0] || status[31:16] != 16'(run.groups[g])) begin
+        fail($sformatf("after the copy point of window %0d STATUS is 0x%08h, expected APPLIED = %0d and no commit pending",
+                       run.groups[g] - 1, status, run.groups[g]));
+      end
+    end
+  endtask
+
+  // TIMING CHECKS
+  // Every output beat in the range left the port in its due cycle
+  function automatic void check_on_time(int first, int last, string what);
+    int late = 0;
+    for (int b = first; b <= last; b++) begin
+      if (b >= u_sink.leave_cycle.size()) begin
+        fail($sformatf("%s: output beat %0d never came", what, b));
+        return;
+      end
+      if (u_sink.leave_cycle[b] >= 0 && u_sink.leave_cycle[b] != due(b)) begin
+        late++;
+        if (late <= 5) fail($sformatf("%s: output beat %0d left in cycle %0d, due in %0d", what, b, u_sink.leave_cycle[b], due(b)));
+      end
+    end
+  endfunction
+
+  // Every sample of the range had one latency, the specification's
+  function automatic void check_latency(int first, int last, string what, bit figure);
+    longint latency = -1;
+    int     differing = 0;
+    for (int b = first < DELAY_BEATS ? DELAY_BEATS : first; b <= last; b++) begin
+      longint sample;
+      if (b >= u_sink.leave_cycle.size() || b - DELAY_BEATS >= u_source.accept_cycle.size()) break;
+      if (u_sink.leave_cycle[b] < 0) continue;
+      sample = u_sink.leave_cycle[b] - u_source.accept_cycle[b - DELAY_BEATS];
+      if (latency < 0) latency = sample;
+      if (sample != latency) begin
+        differing++;
+        if (differing <= 5) fail($sformatf("%s: the sample of output beat %0d had latency %0d, others %0d", what, b, sample, latency));
+      end
+    end
+    if (latency < 0) begin
+      fail($sformatf("%s: no sample to measure", what));
+    end
+    else if (differing == 0 && latency != LATENCY) begin
+      fail($sformatf("%s: latency %0d cycles, the specification gives 5887 + L + D = %0d", what, latency, LATENCY));
+    end
+    else if (differing == 0 && figure) begin
+      $display("FIGURE latency_cycles %0d", latency);
+    end
+  endfunction
+
+  // TESTS
+  // Sustained workload: input always offered, output always ready
+  task automatic test_workload();
+    cfr_case run;
+    longint  interval;
+    longint  longest = 0;
+    int      blocks = 3;
+    run = load("basic");
+    watchdog_cycles = 30000;
+    power_on_reset();
+    start_case(run, blocks * BLOCK_BEATS, 1, 0);
+    wait_beats(blocks * BLOCK_BEATS);
+    check_on_time(0, blocks * BLOCK_BEATS - 1, "workload");
+    for (int block = 1; block < blocks; block++) begin
+      interval = u_sink.leave_cycle[block * BLOCK_BEATS + BLOCK_BEATS - 1] - u_sink.leave_cycle[block * BLOCK_BEATS - 1];
+      if (interval > longest) longest = interval;
+    end
+    if (error_count() == 0) $display("FIGURE block_cycles %0d", longest);
+  endtask
+
+  // Regular cadence, one beat every 6 cycles with the paths alternating
+  task automatic test_cadence();
+    cfr_case run;
+    int      count = 3 * BLOCK_BEATS;
+    run = load("basic");
+    watchdog_cycles = 30000;
+    power_on_reset();
+    start_case(run, count, 0, 1);
+    wait_beats(count);
+    check_on_time(0, count - 1, "cadence");
+    check_latency(0, count - 1, "cadence", 1);
+  endtask
+
+  // A case at the regular cadence, with its later commits
+  task automatic test_case(string name, int count);
+    cfr_case run;
+    run = load(name);
+    watchdog_cycles = 12000 + BLOCK_CYCLES * (count / BLOCK_BEATS + 2);
+    power_on_reset();
+    start_case(run, count, 0, 1);
+    fork
+      apply_later_groups(run);
+      wait_beats(count);
+    join
+    check_on_time(0, count - 1, name);
+    check_latency(0, count - 1, name, 1);
+  endtask
+
+  // Output stalls of several lengths, one past the slack, then one near it
+  // The victim block uses buffer set 0, so the drop moves the drain to set 1
+  task automatic test_stalls();
+    cfr_case run;
+    int      count = 5 * BLOCK_BEATS + BLOCK_BEATS / 2;
+    int      victim = 0;
+    int      overrun_stall = 2;
+    longint  start;
+    longint  first[$];
+    longint  last[$];
+    run = load("basic");
+    watchdog_cycles = 32000;
+    power_on_reset();
+    start_case(run, count, 0, 1);
+    u_sink.drop_block = victim;
+    wait (u_source.first_accept >= 0);
+    start = due(0);
+
+    first = '{start + 60, start + 200, start + 400, due(victim * BLOCK_BEATS) + 1536, start + 9000, start + 10500};
+    last = '{start + 64, start + 259, start + 899, window_start(victim + 3) + 200, start + 9699, start + 10500 + DRAIN_SLACK - 301};
+    u_sink.sparse_first = first[2];
+    u_sink.sparse_last = last[2];
+    u_sink.sparse_period = 4;
+    foreach (first[i]) begin
+      if (i != 2) u_sink.stall(first[i], last[i]);
+    end
+
+    wait_cycle(first[3] - 200);
+    check_status(32'h0, "no overrun after stalls within the drain slack");
+    wait_cycle(last[3] + 200);
+    check_status(OVERRUN, "overrun after the stall past the slack");
+    apb_write(STATUS_ADDRESS, OVERRUN);
+    check_status(32'h0, "OVERRUN cleared by writing 1");
+    wait_cycle(last[5] + 200);
+    check_status(32'h0, "no overrun after a stall just within the drain slack");
+    wait_beats(count);
+
+    // NEVER EARLY
+    for (int b = 0; b < count; b++) begin
+      if (u_sink.leave_cycle[b] >= 0 && u_sink.leave_cycle[b] < due(b)) begin
+        fail($sformatf("output beat %0d left in cycle %0d, before its due cycle %0d", b, u_sink.leave_cycle[b], due(b)));
+        break;
+      end
+    end
+
+    // BACK ON TIME
+    // The drain catches up at one beat every two cycles, so a lag of n cycles is gone
+    // after n / 2. The lag counts from the first beat read after the stall.
+    check_on_time(0, (first[0] - due(0)) / BEAT_CYCLES - 1, "before the first stall");
+    foreach (first[i]) begin
+      int     resumed = -1;
+      int     checked = 0;
+      longint settled;
+      longint next_first;
+      for (int b = 0; b < count; b++) begin
+        if (u_sink.leave_cycle[b] > last[i] + DRAIN_PIPELINE) begin
+          resumed = b;
+          break;
+        end
+      end
+      if (resumed < 0) resumed = count;
+      settled = last[i] + (last[i] > due(resumed) ? (last[i] - due(resumed)) / 2 : 0) + 64;
+      next_first = i + 1 < first.size() ? first[i + 1] : due(count);
+      for (int b = resumed; b < count; b++) begin
+        if (due(b) >= settled && due(b) < next_first && u_sink.leave_cycle[b] >= 0) begin
+          checked++;
+          if (u_sink.leave_cycle[b] != due(b)) begin
+            fail($sformatf("output beat %0d left in cycle %0d, due in %0d, after the stall that ended in cycle %0d", b, u_sink.leave_cycle[b], due(b), last[i]));
+            break;
+          end
+        end
+      end
+      if (checked == 0) fail($sformatf("no output beat was back on time after the stall that ended in cycle %0d", last[i]));
+    end
+
+    // DROPPED BEATS
+    // Only the rest of the victim block goes, beats already read or presented stay
+    if (u_sink.dropped_from < 0) begin
+      fail($sformatf("the stall past the slack dropped nothing of block %0d", victim));
+    end
+    else if (u_sink.dropped_from < u_sink.stall_next[overrun_stall] + u_sink.stall_presented[overrun_stall]
+             || u_sink.dropped_from > u_sink.stall_next[overrun_stall] + DRAIN_PIPELINE) begin
+      fail($sformatf("the overrun dropped block %0d from beat %0d, but beat %0d was next when the stall began", victim,
+                     u_sink.dropped_from, u_sink.stall_next[overrun_stall]));
+    end
+  endtask
+
+  // Input gaps and bursts within the allowance, then a late beat past it
+  task automatic test_gaps();
+    cfr_case     run;
+    int          late_beat = 3 * BLOCK_BEATS + BLOCK_BEATS - 2;
+    int          count = BLOCK_BEATS + 64;
+    int          kept;
+    longint      realigned;
+    run = load("basic");
+    watchdog_cycles = 30000;
+    power_on_reset();
+    start_case(run, 4 * BLOCK_BEATS, 0, 0);
+
+    // WITHIN THE ALLOWANCE
+    u_source.shift[BLOCK_BEATS - 2] = 3;
+    u_source.shift[BLOCK_BEATS + 100] = 300;
+    u_source.shift[2 * BLOCK_BEATS - 1] = 400;
+    for (int n = 2 * BLOCK_BEATS + 100; n < 2 * BLOCK_BEATS + 300; n++) u_source.shift[n] = -300;
+    u_source.withhold_from = late_beat;
+    wait (u_source.first_accept >= 0);
+    wait_cycle(window_start(2) + 100);
+    check_status(32'h0, "no underrun from input within the allowance");
+
+    // PAST THE ALLOWANCE
+    // The output is held across the realignment, so the beat on the port must stay
+    realigned = window_start(3);
+    u_sink.stall(realigned - 30, realigned + 60);
+    wait_cycle(realigned + 100);
+    check_status(UNDERRUN, "underrun after the lead path's late beat");
+    apb_write(STATUS_ADDRESS, UNDERRUN);
+    check_status(32'h0, "UNDERRUN cleared by writing 1");
+    check_on_time(0, 2 * BLOCK_BEATS - 1, "gaps and bursts");
+    kept = 0;
+    for (int b = 2 * BLOCK_BEATS; b < u_sink.leave_cycle.size(); b++) begin
+      if (u_sink.leave_cycle[b] > realigned + 16) kept++;
+    end
+    if (kept != int'(u_sink.stall_held[0])) begin
+      fail($sformatf("%0d beats of the old frame left after the realignment, with %0d on the port", kept, u_sink.stall_held[0]));
+    end
+    if (due(u_sink.leave_cycle.size()) < realigned - 46) begin
+      fail($sformatf("the old frame stopped at beat %0d, due in cycle %0d, before the realignment", u_sink.leave_cycle.size(), due(u_sink.leave_cycle.size())));
+    end
+
+    // FRESH FRAME
+    u_sink.restart(first_beats(run.expect_beats, count));
+    u_source.start(run.input_beats, 0, 1, cycle + 1);
+    wait_beats(count);
+    check_on_time(0, count - 1, "after the realignment");
+    check_latency(0, count - 1, "after the realignment", 0);
+  endtask
+
+  // Core reset alone in mid-traffic, then a fresh start with path 1 leading
+  task automatic test_reset_core();
+    cfr_case     basic;
+    cfr_case     lead;
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    int          setups;
+    longint      released;
+    realtime     into_pclk;
+    int          count = 142;
+    basic = load("basic");
+    lead = load("lead1");
+    watchdog_cycles = 40000;
+    power_on_reset();
+    start_case(basic, 3 * BLOCK_BEATS, 0, 1);
+    wait_beats(100);
+    check_on_time(0, 99, "before the core reset");
+
+    // ACCESS IN FLIGHT
+    // rst_n falls in the setup phase, so the core cannot do the access
+    setups = u_apb.setups;
+    fork
+      u_apb.access(0, threshold_address(0, 1), 32'h0, 0, data, error, done);
+      begin
+        wait (u_apb.setups != setups);
+        #1.0;
+        rst_n = 0;
+        u_source.stop();
+      end
+    join
+    if (!done || !error) fail("an access in flight when rst_n fell did not end with pslverr");
+
+    // FIRST CYCLE AFTER THE RESET
+    // The stream after the reset runs with the reset configuration, which only delays it
+    u_sink.restart(passthrough(lead.input_beats, count));
+    #(CORE_RESET_NS);
+    do begin
+      @(posedge clk);
+      #(CLK_SETTLE);
+      into_pclk = $realtime - CLK_SETTLE + clk_period_ns + PIN_DELAY - u_apb.last_rise;
+    end while (into_pclk < 1.0 || into_pclk > 8.5);
+    u_source.start(lead.input_beats, 0, 1, cycle + 1);
+    @(posedge clk);
+    #(PIN_DELAY);
+    rst_n = 1;
+    released = cycle;
+    u_apb.access(1, coefficient_address(0, 0), 32'h0000_1234, 1, data, error, done);
+    if (!done || !error) fail("a write in the first pclk cycle after rst_n rose did not end with pslverr");
+    check_register(coefficient_address(0, 0), 32'h0, "the first-cycle write had no effect");
+    check_register(threshold_address(0, 1), THRESHOLD_RESET, "rst_n cleared the shadow registers");
+    check_status(32'h0, "rst_n cleared STATUS");
+    wait (u_source.first_accept >= 0);
+    if (u_source.first_accept > released + READY_CYCLES + 1) begin
+      fail($sformatf("the beat offered from the first cycle after rst_n rose waited next_first cycle %0d", u_source.first_accept));
+    end
+    wait_beats(count);
+    check_on_time(0, count - 1, "path 1 leading, reset configuration");
+    check_latency(0, count - 1, "path 1 leading, reset configuration", 0);
+
+    // FRESH START WITH PATH 1 LEADING
+    @(posedge clk);
+    #(PIN_DELAY);
+    rst_n = 0;
+    u_source.stop();
+    #(CORE_RESET_NS);
+    rst_n = 1;
+    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
+    count = BLOCK_BEATS + BLOCK_BEATS / 2;
+    start_case(lead, count, 0, 1);
+    wait_beats(count);
+    check_on_time(0, count - 1, "path 1 leading");
+    check_latency(0, count - 1, "path 1 leading", 1);
+  endtask
+
+  // APB reset alone in mid-traffic and in mid-access; the stream goes on
+  task automatic test_reset_apb();
+    cfr_case     run;
+    logic [31:0] data;
+    logic [31:0] original;
+    logic [31:0] threshold;
+    bit          error;
+    bit          done;
+    int          setups;
+    int          count = 2 * BLOCK_BEATS + 64;
+    run = load("basic");
+    watchdog_cycles = 30000;
+    power_on_reset();
+    start_case(run, count, 0, 1);
+    wait_beats(50);
+
+    // ALONE
+    @(posedge pclk);
+    #3.0;
+    presetn = 0;
+    #(APB_RESET_MINIMUM * 10.0);
+    presetn = 1;
+    u_apb.access(0, ID_ADDRESS, 32'h0, 1, data, error, done);
+    if (!done || error || data !== ID_VALUE) fail($sformatf("the read of ID in the first cycle after presetn returned 0x%08h", data));
+
+    // IN A WRITE
+    // The write is done entirely or not at all, and the next access gets its own answer
+    apb_read(coefficient_address(0, 5), original);
+    setups = u_apb.setups;
+    fork
+      u_apb.access(1, coefficient_address(0, 5), original ^ 32'h0000_5A5A, 0, data, error, done);
+      begin
+        wait (u_apb.setups != setups);
+        @(posedge pclk);
+        #2.0;
+        presetn = 0;
+      end
+    join
+    #(APB_RESET_MINIMUM * 10.0);
+    presetn = 1;
+    u_apb.access(0, coefficient_address(0, 5), 32'h0, 1, data, error, done);
+    if (!done || error) fail("the read in the first cycle after presetn rose did not end normally");
+    if (data !== original && data !== (original ^ 32'h0000_5A5A)) begin
+      fail($sformatf("a write cut by presetn left 0x%08h, neither the old 0x%08h nor the new value", data, original));
+    end
+    apb_write(coefficient_address(0, 5), original);
+
+    // IN A READ
+    apb_read(threshold_address(1, 3), threshold);
+    setups = u_apb.setups;
+    fork
+      u_apb.access(0, ID_ADDRESS, 32'h0, 0, data, error, done);
+      begin
+        wait (u_apb.setups != setups);
+        @(posedge pclk);
+        #6.0;
+        presetn = 0;
+      end
+    join
+    #(APB_RESET_MINIMUM * 10.0);
+    presetn = 1;
+    u_apb.access(0, threshold_address(1, 3), 32'h0, 1, data, error, done);
+    if (!done || error || data !== threshold) begin
+      fail($sformatf("the read after presetn cut a read of ID returned 0x%08h, expected 0x%08h", data, threshold));
+    end
+
+    wait_beats(count);
+    check_on_time(0, count - 1, "presetn in mid-traffic");
+    check_latency(0, count - 1, "presetn in mid-traffic", 1);
+  endtask
+
+  // Core reset in one clk cycle of an APB handshake
+  task automatic core_reset_in_access(int offset);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    bit          write = offset % 2 == 0;
+    int          setups = u_apb.setups;
+    realtime     fell = 0.0;
+    realtime     first_edge;
+    fork
+      u_apb.access(write, write ? threshold_address(0, 1) : frequency_address(1, 1), 32'h0001_2300 + offset, 0, data, error, done);
+      begin
+        wait (u_apb.setups != setups);
+        repeat (offset) @(posedge clk);
+        #(PIN_DELAY);
+        rst_n = 0;
+        fell = $realtime;
+      end
+    join
+    if (!done) fail($sformatf("an access cut by rst_n %0d clk cycles into it never ended", offset));
+    if (done && !error && !write && data !== 32'h0) fail($sformatf("a read cut by rst_n returned 0x%08h", data));
+    if ($realtime - fell < CORE_RESET_NS) #(CORE_RESET_NS - ($realtime - fell));
+    rst_n = 1;
+    first_edge = u_apb.last_rise + 10.0;
+    u_apb.access(0, threshold_address(0, 1), 32'h0, 1, data, error, done);
+    if (u_apb.setup_time < first_edge && (!done || !error)) begin
+      fail($sformatf("a read in the first pclk cycle after rst_n rose ended without pslverr (offset %0d)", offset));
+    end
+    check_register(threshold_address(0, 1), THRESHOLD_RESET, $sformatf("rst_n %0d clk cycles into an access", offset));
+  endtask
+
+  // APB reset in one clk cycle of an APB handshake
+  task automatic apb_reset_in_access(int offset, inout logic [31:0] coefficient);
+    logic [31:0] data;
+    logic [31:0] value = 32'h0000_7100 + offset;
+    bit          error;
+    bit          done;
+    bit          completed;
+    bit          write = offset % 2 == 0;
+    int          setups = u_apb.setups;
+    realtime     fell = 0.0;
+    fork
+      u_apb.access(write, write ? coefficient_address(1, 3) : ID_ADDRESS, value, 0, data, error, completed);
+      begin
+        wait (u_apb.setups != setups);
+        repeat (offset) @(posedge clk);
+        #(PIN_DELAY);
+        presetn = 0;
+        fell = $realtime;
+      end
+    join
+    if ($realtime - fell < APB_RESET_MINIMUM * 10.0) #(APB_RESET_MINIMUM * 10.0 - ($realtime - fell));
+    presetn = 1;
+    u_apb.access(0, coefficient_address(1, 3), 32'h0, 1, data, error, done);
+    if (!done || error) fail($sformatf("the read in the first cycle after presetn failed (offset %0d)", offset));
+    if (write && completed && data !== value) begin
+      fail($sformatf("a write that ended before presetn %0d clk cycles into it left 0x%08h", offset, data));
+    end
+    if (data !== coefficient && !(write && data === value)) begin
+      fail($sformatf("presetn %0d clk cycles into an access left 0x%08h in COEF_B_3, expected 0x%08h%s", offset, data,
+                     coefficient, write ? " or the written value" : ""));
+    end
+    coefficient = data;
+  endtask
+
+  // Both resets at their minimum lengths, then each alone in every cycle of a handshake
+  // This run applies no longer reset first, so built with --x-initial unique and run
+  // with +verilator+rand+reset+2 it starts from a random state.
+  task automatic test_reset_both();
+    cfr_case     run;
+    logic [31:0] data;
+    logic [31:0] coefficient = 32'h0;
+    bit          error;
+    bit          done;
+    longint      began;
+    int          handshake;
+    int          count = BLOCK_BEATS + 64;
+    register_queue_t shadows;
+    run = load("basic");
+    watchdog_cycles = 150000;
+
+    // TOGETHER AT THE MINIMUM
+    rst_n = 0;
+    presetn = 0;
+    #(APB_RESET_MINIMUM * 10.0 - 1.0);
+    checking = 1;
+    #1.0;
+    presetn = 1;
+    #(CORE_RESET_NS - APB_RESET_MINIMUM * 10.0);
+    rst_n = 1;
+    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
+    check_reset_values("after both resets at their minimum");
+
+    // LENGTH OF A HANDSHAKE
+    // From the setup phase next_first the core's acknowledge has returned to idle
+    began = cycle;
+    apb_write(coefficient_address(1, 3), coefficient);
+    handshake = int'(cycle - began) + int'(3 * 10.0 / clk_period_ns);
+
+    for (int offset = 0; offset <= handshake; offset++) core_reset_in_access(offset);
+    for (int offset = 0; offset <= handshake; offset += 3) apb_reset_in_access(offset, coefficient);
+
+    // STALE CONFIGURATION
+    // A committed bank and shadow values that the core reset must clear
+    shadows = shadow_registers();
+    foreach (shadows[i]) apb_write(shadows[i].address, 32'h0000_0001);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    u_sink.restart(first_beats(run.expect_beats, 0));
+    u_source.start(run.input_beats, 0, 1, cycle + 1);
+    wait_cycle(cycle + 1000);
+
+    // BOTH RISE TOGETHER
+    @(posedge clk);
+    #(PIN_DELAY);
+    rst_n = 0;
+    presetn = 0;
+    u_source.stop();
+    #(CORE_RESET_NS);
+    rst_n = 1;
+    presetn = 1;
+    u_apb.access(0, threshold_address(1, 2), 32'h0, 1, data, error, done);
+    if (!done) fail("the read in the first cycle after both resets never ended");
+    if (done && !error && data !== THRESHOLD_RESET) fail($sformatf("the read after both resets returned 0x%08h", data));
+    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
+    check_reset_values("after both resets together in mid-traffic");
+    start_case(run, count, 0, 1);
+    wait_beats(count);
+    check_on_time(0, count - 1, "after the resets");
+    check_latency(0, count - 1, "after the resets", 1);
+  endtask
+
+  // Register map, reset values, read-back, errors, W1C and the commit flag
+  task automatic test_registers();
+    cfr_case         run;
+    register_queue_t shadows;
+    logic [31:0]     data;
+    logic [31:0]     pattern [$];
+    logic [11:0]     addresses [$];
+    logic [31:0]     values [$];
+    logic [31:0]     answers [$];
+    bit              refused [$];
+    bit              error;
+    bit              done;
+    int              window;
+    longint          asked;
+    run = load("basic");
+    watchdog_cycles = 40000;
+    power_on_reset();
+    check_reset_values("reset values");
+
+    // COMMIT BEFORE ANY WINDOW
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    check_status(32'h0, "a commit before window 0 copies at once");
+    u_sink.restart(first_beats(run.expect_beats, 0));
+    u_source.start(run.input_beats, 0, 1, cycle + 1);
+
+    // READ-ONLY AND UNMAPPED
+    apb_write(ID_ADDRESS, 32'h0);
+    apb_write(WINDOW_ADDRESS, 32'hFFFF_FFFF);
+    apb_write(STATUS_ADDRESS, COMMIT_PENDING);
+    apb_write(CONTROL_ADDRESS, 32'hFFFF_FFFE);
+    check_register(ID_ADDRESS, ID_VALUE, "ID after a write");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after a write");
+    check_status(32'h0, "STATUS after writes of 1 to COMMIT_PENDING and 0 to COMMIT");
+    for (int i = 0; i < UNMAPPED_COUNT; i++) begin
+      u_apb.access(1, unmapped_address(i), 32'hFFFF_FFFF, 0, data, error, done);
+      if (!done || !error) fail($sformatf("a write to unmapped 0x%03h ended without pslverr", unmapped_address(i)));
+      u_apb.access(0, unmapped_address(i), 32'h0, 0, data, error, done);
+      if (!done || !error || data !== 32'h0) fail($sformatf("a read of unmapped 0x%03h gave pslverr %0d and 0x%08h", unmapped_address(i), error, data));
+    end
+
+    // READ-BACK
+    // Each register gets its own value, mostly the complement of its reset value. The
+    // accesses go back to back, so each meets the return of the previous handshake.
+    shadows = shadow_registers();
+    foreach (shadows[i]) begin
+      pattern.push_back((~shadows[i].reset_value ^ (32'(i) * 32'h0001_0101)) & shadows[i].mask);
+      addresses.push_back(shadows[i].address);
+      values.push_back(pattern[i] | ~shadows[i].mask);
+    end
+    u_apb.burst(1, addresses, values, answers, refused);
+    if (answers.size() != addresses.size() || refused.or() != 0) fail("back-to-back writes of the shadow registers failed");
+    u_apb.burst(0, addresses, values, answers, refused);
+    if (answers.size() != addresses.size() || refused.or() != 0) fail("back-to-back reads of the shadow registers failed");
+    foreach (answers[i]) begin
+      if (answers[i] !== pattern[i]) fail($sformatf("read-back: 0x%03h reads 0x%08h, expected 0x%08h", addresses[i], answers[i], pattern[i]));
+    end
+    apb_read(shadows[0].address | 12'h3, data);
+    if (data !== pattern[0]) fail($sformatf("address bits 1:0 are not ignored: 0x%03h reads 0x%08h", shadows[0].address | 12'h3, data));
+
+    // WINDOW
+    wait (u_source.first_accept >= 0);
+    wait_cycle(window_start(1) + 100);
+    asked = cycle;
+    apb_read(WINDOW_ADDRESS, data);
+    window = int'((asked - window_start(0)) / BLOCK_CYCLES);
+    if (data !== (RUNNING | 32'(window)) && data !== (RUNNING | 32'(window + 1))) begin
+      fail($sformatf("WINDOW reads 0x%08h in window %0d", data, window));
+    end
+
+    // COMMIT WHILE WINDOWS RUN
+    window = int'((cycle - window_start(0)) / BLOCK_CYCLES) + 1;
+    wait_cycle(window_start(window) + COPY_POINT + 100);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    check_status(COMMIT_PENDING, "COMMIT waits for the copy point");
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    wait_cycle(window_start(window + 1) + COPY_POINT + 100);
+    check_status(32'(window + 2) << 16, "the commit applied from the window after the copy point");
+
+    // PENDING AT A REALIGNMENT
+    window = window + 2;
+    wait_cycle(window_start(window) + COPY_POINT + 100);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    u_source.withhold_from = (window + 1) * BLOCK_BEATS + BLOCK_BEATS - 2;
+    wait_cycle(window_start(window + 1) + 200);
+    check_status(UNDERRUN, "a pending commit copies at once at a realignment");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the realignment");
+
+    // WRITE ONE TO CLEAR
+    apb_write(STATUS_ADDRESS, 32'h0);
+    check_status(UNDERRUN, "a write of 0 leaves UNDERRUN");
+    apb_write(STATUS_ADDRESS, OVERRUN);
+    check_status(UNDERRUN, "a write of 1 to a clear OVERRUN");
+    apb_write(STATUS_ADDRESS, UNDERRUN);
+    check_status(32'h0, "UNDERRUN cleared by writing 1");
+    check_register(shadows[5].address, pattern[5], "shadow after the realignment");
+    check_register(shadows[41].address, pattern[41], "shadow after the realignment");
+  endtask
+
+  // RUN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    case (test_name)
+      "workload":   test_workload();
+      "cadence":    test_cadence();
+      "commit":     test_case("commit", 7 * BLOCK_BEATS + 64);
+      "peak":       test_case("peak", 4 * BLOCK_BEATS + 128);
+      "fullscale":  test_case("fullscale", 2 * BLOCK_BEATS + 64);
+      "stalls":     test_stalls();
+      "gaps":       test_gaps();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "reset_both": test_reset_both();
+      "registers":  test_registers();
+      default:      fail({"no test named '", test_name, "'"});
+    endcase
+    finish_run();
+  end
+
+endmodule
