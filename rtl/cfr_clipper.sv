@@ -41,6 +41,13 @@ module cfr_clipper
     $error("FRONT_DEPTH in cfr_pkg must equal the front end's latency");
   end
 
+  // The gain stage takes bit 14 of every inverse root to be set
+  for (genvar index = 64; index < 256; index++) begin : g_root_check
+    if (INVERSE_ROOT[index] < 15'd16384) begin : g_range
+      $error("inverse roots must lie between 2^14 and 2^15");
+    end
+  end
+
   // STAGE CONTROL
   logic [STAGES:1]     stage_valid;
   logic [STAGES:1]     stage_first;
