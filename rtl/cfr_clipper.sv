@@ -50,7 +50,7 @@ module cfr_clipper
 
   // STAGE CONTROL
   logic [STAGES:1]     stage_valid;
-  logic [STAGES:1]     stage_first;
+  logic [STAGES:1]     stage_start;
   logic                start;
 
   assign start = a_valid & a_first;
@@ -58,11 +58,11 @@ module cfr_clipper
   always_ff @(posedge clk) begin
     if (restart) begin
       stage_valid <= '0;
-      stage_first <= '0;
+      stage_start <= '0;
     end
     else begin
       stage_valid <= {stage_valid[STAGES - 1:1], a_valid};
-      stage_first <= {stage_first[STAGES - 1:1], start};
+      stage_start <= {stage_start[STAGES - 1:1], start};
     end
   end
 
@@ -100,13 +100,13 @@ module cfr_clipper
   end
 
   always_ff @(posedge clk) begin
-    if (stage_first[3]) begin
+    if (stage_start[3]) begin
       square <= next_square;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_first[4]) begin
+    if (stage_start[4]) begin
       threshold <= next_threshold;
     end
   end
@@ -115,21 +115,21 @@ module cfr_clipper
   logic [9:1]          pair_index;
 
   always_ff @(posedge clk) begin
-    if (stage_first[STAGES - 1]) begin
+    if (stage_start[STAGES - 1]) begin
       nz_tag <= next_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[STAGES - 1]) begin
-      pair_index <= stage_first[STAGES - 1] ? 9'd0 : pair_index + 9'd1;
+      pair_index <= stage_start[STAGES - 1] ? 9'd0 : pair_index + 9'd1;
     end
   end
 
   assign nz_m = {pair_index, 1'b0};
 
   assign nz_valid = stage_valid[STAGES];
-  assign nz_first = stage_first[STAGES];
+  assign nz_first = stage_start[STAGES];
 
   // TABLE INDICES
   logic [1:0][9:0]     index_a [STAGES];

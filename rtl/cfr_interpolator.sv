@@ -255,7 +255,7 @@ module cfr_interpolator
   logic                loaded;
   logic                second_half;
   logic [2:0]          stage_valid;
-  logic [2:0]          stage_first;
+  logic [2:0]          stage_start;
   logic [2:1]          stage_second;
 
   always_ff @(posedge clk) begin
@@ -263,13 +263,13 @@ module cfr_interpolator
       loaded <= 1'b0;
       second_half <= 1'b0;
       stage_valid <= '0;
-      stage_first <= '0;
+      stage_start <= '0;
     end
     else begin
       loaded <= ird_valid;
       second_half <= loaded;
       stage_valid <= {stage_valid[1:0], loaded | second_half};
-      stage_first <= {stage_first[1:0], swapped};
+      stage_start <= {stage_start[1:0], swapped};
     end
   end
 
@@ -278,13 +278,13 @@ module cfr_interpolator
   end
 
   always_ff @(posedge clk) begin
-    if (stage_first[1]) begin
+    if (stage_start[1]) begin
       u_tag <= context_tag;
     end
   end
 
   assign u_valid = stage_valid[2];
-  assign u_first = stage_first[2];
+  assign u_first = stage_start[2];
 
   // LANE 0: PHASES 0 AND 2
   logic signed [15:0]  even_operand_i [HISTORY];

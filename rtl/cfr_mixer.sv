@@ -28,17 +28,17 @@ module cfr_mixer
 
   // STAGE CONTROL
   logic [2:0]          stage_valid;
-  logic [2:0]          stage_first;
+  logic [2:0]          stage_start;
   cfr_tag_t            stage_tag [3];
 
   always_ff @(posedge clk) begin
     if (restart) begin
       stage_valid <= '0;
-      stage_first <= '0;
+      stage_start <= '0;
     end
     else begin
       stage_valid <= {stage_valid[1:0], u_valid};
-      stage_first <= {stage_first[1:0], u_valid & u_first};
+      stage_start <= {stage_start[1:0], u_valid & u_first};
     end
   end
 
@@ -49,7 +49,7 @@ module cfr_mixer
   end
 
   assign v_valid = stage_valid[2];
-  assign v_first = stage_first[2];
+  assign v_first = stage_start[2];
   assign v_tag = stage_tag[2];
 
   // INPUT REGISTER
