@@ -22,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all synth floorplan place cts grt route final signoff early early-placed check-floorplan platform FORCE
+.PHONY: all synth floorplan place cts grt route final signoff early early-placed check-floorplan platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -122,3 +122,15 @@ platform:
 	python3 flow/platform.py --out flow/platform.mk
 
 FORCE:
+
+# TIMING TRIAGE
+# Worst setup endpoints of a saved stage, summed up by unit and by register bus.
+TRIAGE_STAGE ?= 3_place
+TRIAGE_ENDPOINTS ?= 3000
+triage: $(RESULTS)/$(TRIAGE_STAGE).odb
+	@ODB_FILE=$< SDC_FILE=$(RESULTS)/$(TRIAGE_STAGE).sdc ENDPOINTS=$(TRIAGE_ENDPOINTS) \
+	  REPORT_FILE=$(BUILD_DIR)/reports/$(TRIAGE_STAGE)_endpoints.txt \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/triage/endpoints.tcl > $(BUILD_DIR)/logs/triage_$(TRIAGE_STAGE).log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/triage_$(TRIAGE_STAGE).log; exit 1)
+	@python3 flow/triage/summarize.py $(BUILD_DIR)/reports/$(TRIAGE_STAGE)_endpoints.txt

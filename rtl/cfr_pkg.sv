@@ -6,8 +6,12 @@ package cfr_pkg;
   // Cycles from an interpolator read request to the noise bus
   localparam int FRONT_DEPTH = 19;
 
+  // Cycles from the noise bus to the pass output write, before the alignment
+  // register that keeps the write in an even cycle
+  localparam int BACK_DEPTH = 13;
+
   // Cycles from an interpolator read request to the pass output write (L, even)
-  localparam int ENGINE_DEPTH = 32;
+  localparam int ENGINE_DEPTH = FRONT_DEPTH + BACK_DEPTH + (FRONT_DEPTH + BACK_DEPTH) % 2;
 
   // Context tag: bank, path, pass 1..3, buffer set 0..2
   typedef struct packed {
