@@ -44,7 +44,8 @@ below, and the last column names the test or run that covers it.
        pass 3 wrote it at S + 2,560 + L + 2j, so read j met write 4 + 6j, for
        j = 0 to 41, on a single-port macro.
      - Pass writes in A-slots, drain reads in B-slots, and the drain starts at
-       O = S + 2,563 + L. The latency becomes 5,887 + L + D.
+       O = S + 2,563 + L. The latency becomes 5,887 + L + D, which is 5,922
+       cycles with L = 32 and D = 3.
      - RTL single-access assertion, ``+test=cadence``
    * - R4
      - medium
@@ -64,7 +65,8 @@ below, and the last column names the test or run that covers it.
        tail read, although the plan held that saves and restores never met.
      - Write-back and restore take fixed cycles after each swap, in that
        order, and the subtractor takes its tail from the restored word.
-     - RTL single-access assertion, ``+test=workload``
+     - ``+test=workload`` against the model. The RTL single-access assertion
+       covers the pass buffers only
    * - R6
      - high
      - After a core reset, block 0 restored histories from macros that nothing
@@ -111,7 +113,9 @@ below, and the last column names the test or run that covers it.
      - The outline is sized from the unit table. The subtractor re-reads its
        input instead of keeping a line. Above 105,000 cells the band datapath
        is hardened as a level used twice, and LANES stays 2.
-     - first synthesis count, floorplan check
+     - first synthesis count, floorplan check. The first synthesis gave
+       125,489 cells, which makes the band level the next step. It is not
+       built yet
    * - R11
      - medium
      - The 530 ps stage budget left out SDFHx1's clock to output with its
@@ -137,9 +141,14 @@ below, and the last column names the test or run that covers it.
        the input on output lag made the input late in turn.
      - The frame is fixed from the first beat after a restart. Input up to 12
        cycles late on the lead path and 518 on the second costs nothing.
-       Beyond that UNDERRUN is set and the datapath realigns. Output lag past
-       the slack is handled by the overrun rule.
-     - ``+test=gaps``, ``+test=stalls``, ``+test=cadence``
+       Beyond that UNDERRUN is set and the frame stops gracefully. The windows
+       already run are drained on their cadence while ``s_axis_tready`` is
+       held low, and only then does the datapath restart. The first form of
+       this fix restarted at once, which cut the block being drained, so a
+       stream that ended lost its last block. Output lag past the slack is
+       handled by the overrun rule.
+     - ``+test=gaps`` within the allowance, ``+test=stalls``,
+       ``+test=cadence``. No bench run covers the stop yet
    * - S3
      - medium
      - A commit loaded the shadow registers into the spare bank when it was

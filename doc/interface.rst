@@ -5,9 +5,9 @@ The block takes the samples of two transmit paths on one AXI4-Stream input and
 returns them, clipped, on one AXI4-Stream output. An APB port sets the
 thresholds, band offsets and channel filter coefficients and reads the status.
 This document specifies what is seen at these ports and registers. The
-schedule figures that it uses (the frame, the engine depth L and the drain
-pipeline D) are derived in Specification, Engine and schedule and Latency and
-throughput.
+schedule figures that it uses (the frame, the engine depth L = 32 and the
+drain pipeline D = 3) are derived in Specification, Engine and schedule and
+Latency and throughput.
 
 Ports
 -----
@@ -184,9 +184,11 @@ The input follows the AXI4-Stream handshake. ``s_axis_tready`` comes from a
 register, so it never depends on ``s_axis_tvalid`` or ``s_axis_tuser`` in the
 same cycle. It is low
 
-- while the core is in reset, from one cycle before the input logic enters
-  reset to one cycle after it leaves
-- in the cycles in which a realignment restarts the input
+- while the core is in reset, from the edge at which the core reset reaches
+  the input's register slice to one cycle after the datapath restart ends
+- while the frame stops after an underrun, from within two cycles of the late
+  check until a few cycles after the last output beat of the stopped frame has
+  been accepted
 - while the buffer that the next beat of either path would use has not yet
   been released by pass 3 of an earlier window.
 
@@ -200,7 +202,7 @@ of the cadence until the buffers are full, and then ``s_axis_tready`` falls
 until pass 3 releases the next buffer, with no beat lost. This happens only
 when the source is about three blocks ahead. A source may also fall behind the
 cadence by up to the late-input allowance of Specification, Late input and
-realignment (12 cycles for the lead path and 518 for the second, less the
+underrun stop (12 cycles for the lead path and 518 for the second, less the
 input's register stage and buffer write) without any effect at the output.
 
 Output
@@ -218,16 +220,21 @@ after three passes. The first 21 words of each path after a restart carry the
 response of the zero history, which the reference model gives.
 
 Once ``m_axis_tvalid`` is high the beat stays, unchanged, until it is
-accepted, and this holds across an overrun and a realignment. Only a core
+accepted, and this holds across an overrun and an underrun stop. Only a core
 reset takes it away. When ``m_axis_tready`` is low the drain falls behind its
 cadence. It then catches up at up to one beat every two cycles and returns to
 the cadence, and the latency returns to its fixed value. When the lag reaches
-the slack of 3587 − L cycles, the overrun rule of Specification, Overrun drops
-the rest of the lagging block and sets STATUS.OVERRUN.
+the slack of 3587 − L = 3,555 cycles, the overrun rule of Specification,
+Overrun drops the rest of the lagging block and sets STATUS.OVERRUN.
 
-A stream that ends ends in an underrun, which cuts the block that is then
-draining. The source therefore sends one more block of both paths after the
-last one whose output it needs.
+A stream that ends delivers every block that is complete on both paths. When
+the missing block's pass 1 would start, STATUS.UNDERRUN is set and the frame
+stops as Specification, Late input and underrun stop describes.
+``s_axis_tready`` stays low, the earlier blocks drain on their cadence, and
+the datapath restarts once the last of their beats has been accepted. The
+overrun rule does not act during the stop, and ``m_axis_tready`` may hold back
+its end for any time. The next accepted beat starts a new frame with zero
+history.
 
 Latency
 ~~~~~~~
@@ -235,10 +242,10 @@ Latency
 The latency of a sample is the number of ``clk`` cycles from the handshake of
 its input beat to the handshake of the output beat that carries it. At the
 regular cadence and with ``m_axis_tready`` held high it is the same for every
-sample, 5887 + L + D cycles, and at most 6,144. The output follows the frame
-rather than the arrival, so a beat accepted d cycles late within the allowance
-shows a latency shorter by d. The leading output words of the zero history
-have no input sample and no latency.
+sample, 5887 + L + D = 5,922 cycles, within the limit of 6,144. The output
+follows the frame rather than the arrival, so a beat accepted d cycles late
+within the allowance shows a latency shorter by d. The leading output words of
+the zero history have no input sample and no latency.
 
 APB
 ---
@@ -253,13 +260,15 @@ phase with ``psel`` high and ``penable`` low, then an access phase with
 meaning outside the last cycle of a read.
 
 Every register lives in the core domain. The APB side decides at the end of
-the setup phase, from its synchronized view of the core reset, whether the
-access goes to the core or ends at once with an error. An access that it first
-sees in its access phase, because the APB side was still in reset, is decided
-at the end of the first cycle in which it sees it. An access to the core
-crosses over a four-phase handshake with the address, data and direction held,
-so the number of wait states depends on the phase between the clocks and on
-the return of the previous handshake. A bench must accept any number and may
+the first cycle of the access phase, the first ``pclk`` edge at which it
+samples ``psel`` and ``penable`` high, whether the access goes to the core or
+ends with an error. It decides from its synchronized view of the core reset,
+and an error ends the access in the next cycle. An access whose access phase
+begins while the APB side is still in reset is decided at the first edge at
+which the APB side is out of it. An access to the core crosses over a
+four-phase handshake with the address, data and direction held, so the number
+of wait states depends on the phase between the clocks and on the return of
+the previous handshake. A bench must accept any number and may
 treat 16 ``pclk`` cycles without ``pready`` as a hang.
 
 ``pslverr`` is set, and the access has no effect, for
@@ -341,8 +350,8 @@ the coefficients 0x080 to 0x0FC. Every other address is outside the map.
    bits    field           access  meaning
    ======  ==============  ======  ============================================
    0       COMMIT_PENDING  RO      a commit waits for its copy
-   1       UNDERRUN        W1C     an input block was late, the datapath
-                                   realigned
+   1       UNDERRUN        W1C     an input block was late, and the frame
+                                   stopped
    2       OVERRUN         W1C     output lag dropped part of a block
    15:3                    RO      0
    31:16   APPLIED         RO      index (mod 2\ :sup:`16`) of the first window
@@ -355,9 +364,11 @@ the coefficients 0x080 to 0x0FC. Every other address is outside the map.
    bits    field    meaning
    ======  =======  ===========================================================
    15:0    INDEX    index (mod 2\ :sup:`16`) of the current window since the
-                    restart, 0 before window 0
+                    restart, 0 before window 0. It goes on counting the
+                    frame's windows while the frame stops after an underrun
    30:16            0
-   31      RUNNING  1 from the start of window 0 until the next restart
+   31      RUNNING  1 from the start of window 0 until the next restart, and
+                    so also while the frame stops
    ======  =======  ===========================================================
 
 .. table:: Configuration registers
@@ -395,9 +406,12 @@ every sample of block k in every pass, and the other is free to be loaded.
   a shadow write made after COMMIT and before the copy is part of it. Software
   should finish its shadow writes before COMMIT and leave them alone until
   COMMIT_PENDING clears.
+- While the frame stops after an underrun there is no copy point, and a
+  commit stays pending. It is copied at once after the restart that ends the
+  stop, and APPLIED becomes 0, the first window of the new frame.
 - A core reset sets both banks to the reset values, and window 0 uses bank 0.
-  After a realignment window 0 uses the bank that holds the latest copied
-  configuration.
+  After the restart that ends an underrun stop, window 0 uses the bank that
+  holds the latest copied configuration.
 
 Where requests meet
 -------------------
@@ -412,8 +426,9 @@ Where requests meet
      - not part of that copy. The shadow keeps the new value for a later
        commit
    * - a COMMIT write reaching the core in the copy cycle
-     - not seen by that copy. It stays pending and is copied at the next
-       window's copy point
+     - not seen by that copy. With no commit pending it sets COMMIT_PENDING
+       and is copied at the next window's copy point. With one pending it has
+       no effect, as a second COMMIT, and COMMIT_PENDING clears with the copy
    * - a second COMMIT while one is pending
      - no effect, there is still one copy
    * - a COMMIT meeting the start of window k while windows run
@@ -429,37 +444,54 @@ Where requests meet
    * - an APB access while the core is in reset
      - ends with ``pslverr``, no effect
    * - ``rst_n`` falling during an access
-     - ends with ``pslverr``, or normally if its core part was done before the
-       core entered reset. The reset clears every core register either way
+     - ends normally if the APB side sees the core's acknowledge before it
+       sees the reset, else with ``pslverr``, whether or not the core had done
+       the access. The reset clears every core register either way
    * - ``presetn`` during an access
-     - ``pready`` stays low and the response is lost. In the core the access
-       is done entirely or not at all
-   * - back-pressure within the drain slack of 3587 − L cycles
+     - the access can still end normally at the first or second ``pclk`` edge
+       after ``presetn`` falls. From the third edge ``pready`` stays low and
+       the response is lost. In the core the access is done entirely or not
+       at all
+   * - back-pressure within the drain slack of 3,555 cycles
      - the drain catches up, nothing is lost, the latency returns
    * - back-pressure past that lag
      - the rest of the lagging block is dropped and OVERRUN is set. A beat on
        ``m_axis`` stays until accepted
    * - a block late by more than its allowance
-     - UNDERRUN is set and the datapath realigns. The accepted beats of
-       unfinished blocks and every undrained output are dropped, except a beat
-       on ``m_axis``, and the next accepted beat starts a new frame
+     - UNDERRUN is set and the frame stops. ``s_axis_tready`` stays low, the
+       earlier blocks drain on their cadence, and the datapath restarts once
+       their last beat has been accepted. The input of the late block and
+       later, of both paths, is dropped, and the next accepted beat starts a
+       new frame
+   * - back-pressure while the frame stops
+     - nothing is dropped. The restart waits until every beat of the earlier
+       blocks has been accepted
+   * - a core reset while the frame stops
+     - the core reset acts at once, as at any other time
    * - the input meeting a buffer not yet released
      - ``s_axis_tready`` stays low until pass 3 releases it, and no beat is
        lost
-   * - a commit pending at a realignment
-     - stays pending and is copied at once, since no window runs
+   * - a commit pending at an underrun, or written while the frame stops
+     - stays pending until the restart and is then copied at once, since no
+       window runs (APPLIED = 0)
 
 Resets
 ------
 
 ``rst_n`` alone restarts the datapath and clears every core register, among
 them the frame, the history flags, both banks, the shadow registers and
-STATUS. The APB
-side keeps running and answers every access with an error while it sees the
-core in reset. ``presetn`` alone clears only the APB interface and its half of
-the clock crossing. The core and both streams go on, and the configuration and
-status keep their values. A handshake whose request already reached the core
-is completed there, entirely or not at all, and its response is dropped.
+STATUS. The APB side keeps running and answers every access with an error
+while it sees the core in reset. ``presetn`` alone clears only the APB
+interface and its half of the clock crossing. The core and both streams go on,
+and the configuration and status keep their values. A handshake whose request
+already reached the core is completed there, entirely or not at all, and its
+response is dropped.
+
+Each reset reaches its domain through a synchronizer without asynchronous set
+or reset, so a domain enters and leaves reset some of its own clock edges
+after its pin changes (Specification, Resets). Where a count below is in
+edges of the reset's own clock, a metastable first synchronizer stage adds one
+edge. The counts of the core reset in ``pclk`` edges already allow for it.
 
 .. list-table:: Ports during a reset
    :header-rows: 1
@@ -469,30 +501,38 @@ is completed there, entirely or not at all, and its response is dropped.
      - ``rst_n`` low
      - ``presetn`` low
    * - ``s_axis_tready``
-     - 0
+     - 0 from the fourth ``clk`` edge
      - unaffected
    * - ``m_axis_tvalid``
-     - 0
+     - 0 from the fourth ``clk`` edge
      - unaffected
    * - ``m_axis_tdata``, ``m_axis_tuser``
      - no meaning
      - unaffected
    * - ``pready``
-     - ends every access, with ``pslverr``
-     - 0
+     - ends every access, with ``pslverr``, from the third or fourth ``pclk``
+       edge
+     - 0 from the third ``pclk`` edge
    * - ``pslverr``
      - 1 with ``pready``
-     - 0
+     - 0 from the third ``pclk`` edge
    * - ``prdata``
      - no meaning
      - no meaning
 
-A domain enters and leaves reset a few of its own clock cycles after its pin
-changes, through its synchronizer. The core is in reset, or out of it, at most
-8 ``clk`` cycles after ``rst_n`` changes, and the APB side 2 or 3 ``pclk``
-cycles after ``presetn`` changes. The port registers take the reset one cycle
-before the logic behind them and leave it one cycle after, so no port accepts a
-transfer while the logic behind it is in reset.
+The edges count from the fall of the reset pin.
+
+- ``s_axis_tready`` falls at the edge at which the core reset clears the
+  input's register slice, one cycle before the datapath restart clears the
+  logic behind it. A beat accepted at that edge is dropped with the rest of
+  the stream. It rises one cycle after the restart has ended.
+- The APB registers take the synchronized ``presetn`` directly. Until the
+  third ``pclk`` edge the APB side works normally, and an access can still end
+  at the first or second edge.
+- The APB side samples the core reset through a synchronizer of its own. The
+  core reset follows ``rst_n`` by up to four ``clk`` cycles (2.7 ns), so the
+  APB side acts on it at the third or fourth ``pclk`` edge after ``rst_n``
+  changes.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -513,18 +553,20 @@ crossing. Specification, Resets derives the lengths.
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- After ``rst_n`` rises, ``s_axis_tready`` stays low for a few cycles and is
-  high within 9 ``clk`` cycles. A beat offered from the first cycle on waits
-  and is accepted then, as :math:`t_0`, and its path becomes the lead path.
-  ``m_axis_tvalid`` stays low until the first output beat, D cycles after
-  :math:`O`.
-- An APB access whose setup phase falls in the first ``pclk`` cycle after
-  ``rst_n`` rises ends with ``pslverr`` and has no effect. In the second cycle
-  either outcome may occur, and the access is done entirely or not at all.
-  From the third cycle on every access is done normally.
-- After ``presetn`` rises, an access whose setup phase falls in the first
-  ``pclk`` cycle waits with ``pready`` low until the APB side leaves reset,
-  and is then done normally.
+- After ``rst_n`` rises, ``s_axis_tready`` rises at the fifth ``clk`` edge.
+  A beat offered from the first cycle on waits and is accepted at the sixth
+  edge, as :math:`t_0`, and its path becomes the lead path. ``m_axis_tvalid``
+  stays low until the first output beat, D cycles after :math:`O`.
+- The APB side decides an access at the end of its first access-phase cycle
+  (see Protocol). An access decided at the first or second ``pclk`` edge after
+  ``rst_n`` rises ends with ``pslverr`` and has no effect. One decided at the
+  third edge may end either way, entirely or not at all, and from the fourth
+  edge every access is done normally. So an access whose setup phase falls in
+  the ``pclk`` cycle in which ``rst_n`` rises ends with ``pslverr``, one set
+  up in the next cycle may, and one set up later is done normally.
+- After ``presetn`` rises, an access whose setup phase falls in the ``pclk``
+  cycle of the rise waits with ``pready`` low until the APB side leaves reset
+  at the third edge, and is then done normally.
 - After both resets rise together, such an access waits until the APB side
   leaves reset, and then ends either with ``pslverr`` or normally, entirely or
   not at all.

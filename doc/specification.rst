@@ -7,8 +7,9 @@ transmit paths. Each path carries two bands of 122.88 Msps complex samples with
 16-bit I and Q. The front end holds four of these blocks for its eight antennas.
 
 We close the block on ASAP7 at 1474.56 MHz (678.168 ps) as one flat level named
-``cfr``. It holds 40 SRAM macros and about 93,500 standard cells by estimate.
-Everything seen at the ports and registers is specified in Interface.
+``cfr``. It holds 40 SRAM macros, and its first synthesis gave 125,489
+standard cells (see Sizes). Everything seen at the ports and registers is
+specified in Interface.
 
 Overview
 --------
@@ -77,8 +78,9 @@ block's pass of the same path, from history that the pass keeps.
 Every filter carries its history across block boundaries, so with a fixed
 configuration the output does not depend on where blocks begin. The reference
 model is a streaming model of three cascaded stages, and the time-shared RTL
-must match it bit for bit. After a core reset or a realignment every history is
-zero, and the model starts from zero history too.
+must match it bit for bit. After a core reset, or the restart that ends an
+underrun stop, every history is zero, and the model starts from zero history
+too.
 
 Word widths
 ~~~~~~~~~~~
@@ -261,10 +263,10 @@ Frame
 ~~~~~
 
 The engine processes ``LANES`` = 2 composite samples a cycle, so a pass of
-1,024 composite samples takes 512 cycles. After a restart (a core reset or a
-realignment) the block is idle until it accepts its first input beat, in cycle
-:math:`t_0`. The path of that beat is the lead path until the next restart, and
-the other path is the second path.
+1,024 composite samples takes 512 cycles. After a restart (a core reset, or the
+end of an underrun stop) the block is idle until it accepts its first input
+beat, in cycle :math:`t_0`. The path of that beat is the lead path until the
+next restart, and the other path is the second path.
 
 The frame is fixed from :math:`t_0` and never moves. Window k starts at
 
@@ -304,13 +306,21 @@ buffer write. It is even and fixed, and ``ENGINE_DEPTH`` in ``cfr_pkg`` holds
 it. We aim for L below 120, and it must stay below 512 (see Memories and
 history).
 
-==============  ======================================
-engine depth L  **to be set by the first synthesis**
-==============  ======================================
+====================================================  ======
+depth                                                 cycles
+====================================================  ======
+read request to the noise bus (``FRONT_DEPTH``)       19
+read request to the pass write (L, ``ENGINE_DEPTH``)  32
+====================================================  ======
 
-The subtractor re-reads input word j − 7 in the B-slot in which the noise of
-word j is ready, so no alignment line of registers is needed. Words 0 to 6 take
-the tail :math:`x[-7] \dots x[-1]` from the restored interpolator state.
+The separators and subtractors take the 13 cycles after the noise bus. The
+clipper and the separators refuse at elaboration depths in ``cfr_pkg`` that do
+not match their pipelines.
+
+The subtractor re-reads input word j − 7 in a B-slot, in the cycle after the
+noise of word j − 2 arrives, so that the word is registered before the noise
+of word j. No alignment line of registers is needed. Words 0 to 6 take the
+tail :math:`x[-7] \dots x[-1]` from the restored interpolator state.
 
 Contexts and swaps
 ~~~~~~~~~~~~~~~~~~
@@ -350,9 +360,11 @@ which is a B-slot, since L is even. O lies three cycles after the second
 path's first pass-3 write at :math:`S_0 + 2560 + L`, so every drain read of a
 word comes after the write of that word.
 
-The drain reads a due beat at the first B-slot at which the output register
-can take it. Under back-pressure it falls behind and then catches up at up to
-one beat every two cycles, until it is back on the due cadence.
+The drain reads a due beat at the first B-slot at which the output queue has
+room. The queue holds three beats, the one on the port and two behind it, and
+counts the reads in flight. Under back-pressure the drain falls behind and then
+catches up at up to one beat every two cycles, until it is back on the due
+cadence.
 
 Overrun
 ~~~~~~~
@@ -362,7 +374,8 @@ rest of block k is dropped and STATUS.OVERRUN is set. The drain goes on with
 block k + 1. A beat that is already on ``m_axis`` stays until it is accepted.
 The rule keeps the drain off Y(s) before pass 1 of window k + 3 writes it, and
 the frame never waits for the output. The slack it allows is derived in
-Latency and throughput.
+Latency and throughput. The rule does not act while the frame stops after an
+underrun, because no window starts then.
 
 Input and buffer release
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,8 +392,8 @@ and cannot depend on ``s_axis_tuser``. At the regular cadence a block's set is
 released long before its first beat arrives, so ``s_axis_tready`` falls only
 when the source runs about three blocks ahead.
 
-Late input and realignment
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Late input and underrun stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Block k of a path must be complete in X(s) when that path's pass 1 of window k
 starts, at :math:`S_k` for the lead path and :math:`S_k + 512` for the second
@@ -390,16 +403,35 @@ the allowances for late input, and the input's register stage and buffer write
 take their few cycles out of them. A late beat inside the allowance changes
 nothing at the output.
 
-If a block is not complete in time, STATUS.UNDERRUN is set and the datapath
-realigns. The input, the sequencer, the engine's histories and flags, the NCO
-phases and the drain restart as after a core reset. The registers, both banks
-and the status keep their values, and a beat already on ``m_axis`` stays until
-it is accepted. The next accepted beat is :math:`t_0` of a new frame, and window
-0 of the new frame uses the bank that holds the latest copied configuration.
+If a block is not complete in time, STATUS.UNDERRUN is set and the frame stops
+gracefully. Windows 0 to k − 1 are finished and delivered, and only then does
+the datapath restart.
 
-A stream that ends therefore ends in an underrun. The block that is draining
-when the missing block's pass would start is cut short, so a source flushes its
-last block by sending one more block of both paths.
+- No read of window k or a later window is issued, and no further window
+  start, copy point or history flag update happens. If the second path was
+  late, the lead path's pass 1 of window k has already run, but its result is
+  never drained.
+- ``s_axis_tready`` falls within two cycles of the check and stays low until
+  the restart.
+- The engine finishes the contexts in flight, and the drain delivers every
+  beat of blocks 0 to k − 1 that an earlier overrun has not dropped, on its
+  due cadence. Back-pressure only delays the stop, because the overrun rule
+  does not act while no window starts.
+- Once the last of those beats has been accepted on ``m_axis``, the input, the
+  sequencer, the engine's histories and flags, the NCO phases and the drain
+  restart as after a core reset. The registers, both banks and the status keep
+  their values. The input of block k and later, of both paths, is dropped, and
+  the next accepted beat is :math:`t_0` of a new frame.
+
+While the frame stops, WINDOW.RUNNING stays 1 and WINDOW.INDEX goes on counting
+the frame's windows, although none is run. A pending commit stays pending,
+since no copy point occurs, and it is copied at once after the restart, because
+no window is then running. Window 0 of the new frame uses the bank that holds
+the latest copied configuration.
+
+A stream that ends therefore delivers every block that is complete on both
+paths. UNDERRUN is set when the missing block's pass 1 would start, while the
+last blocks are still draining, and the datapath restarts once they have left.
 
 Memories and history
 --------------------
@@ -447,7 +479,7 @@ slot.
      - A-slot, t = 2j of the context that reads the buffer
    * -
      - subtractor re-read of word j − 7
-     - B-slot, when the noise of word j is ready
+     - B-slot, the cycle after the noise of word j − 2 arrives
    * -
      - pass write of word j
      - A-slot, t = 2j + L
@@ -468,8 +500,10 @@ slot.
      - restore of the next word of the same path
      - a later fixed cycle of the same context
 
-No macro sees two accesses in one cycle. Every access multiplexer asserts this
-in the RTL, and the reasons are
+No macro sees two accesses in one cycle. The access multiplexers of the pass
+buffers assert this in the RTL, and also that an interpolator read and a
+re-read never share a cycle. The 128x64 and 64x256 are each driven by one unit
+at fixed cycles and carry no assertion. The reasons are
 
 - A-slot accesses of one context go to different buffers, because a pass reads
   X and writes Y or the reverse. A context's writes run L cycles into the next
@@ -526,8 +560,15 @@ so D = 3. The latency limit of 6,144 cycles holds for
 
    L + D \le 257
 
-that is L up to 254. The bench prints the figure ``latency_cycles`` in every run
-at the regular cadence, after checking that every sample had that latency.
+that is L up to 254. With L = 32 the latency is
+
+.. math::
+
+   \Lambda = 5887 + 32 + 3 = 5922
+
+cycles. The bench prints the figure ``latency_cycles`` in every run at the
+regular cadence, after checking that every sample had that latency. Each of
+those runs, ``+test=cadence`` among them, gives 5,922.
 
 The drain of block k is due from :math:`S_k + 2563 + L` to its last beat at
 :math:`S_k + 5629 + L`. The overrun rule acts at :math:`S_{k+3} = S_k + 9216`,
@@ -535,7 +576,7 @@ so the output may fall behind by
 
 .. math::
 
-   S_{k+3} - (S_k + 5629 + L) = 3587 - L
+   S_{k+3} - (S_k + 5629 + L) = 3587 - L = 3555
 
 cycles before any beat is dropped. After shorter back-pressure the drain
 catches up and the latency returns to Λ.
@@ -566,9 +607,10 @@ Every configuration and status register lives in the core domain. An APB
 access reaches it over a four-phase request and acknowledge handshake, with
 the two control bits through ``cfr_sync``. The address, write data, direction
 and read data are held stable from before the request is raised until after
-the acknowledge is seen, so they cross without a synchronizer. Their paths get
-a maximum delay of one period of the capturing clock, and the constraints say
-why. The APB side also takes the core reset through a synchronizer of its own.
+the acknowledge is seen, so they cross without a synchronizer. Every path
+between the two clocks gets a maximum delay of one core clock period (678 ps)
+in each direction and no hold check, and the constraints say why. The APB side
+also takes the core reset through a synchronizer of its own.
 
 Resets
 ~~~~~~
@@ -576,16 +618,41 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 active low and asynchronous at the pins. ASAP7's scan flops have no
 asynchronous reset, so every register has a synchronous reset or none. Each
-reset passes a ``cfr_sync`` in its own domain. The core reset then fans out
-through a short register pipeline, and the whole core is in reset, or out of
-it, at most 8 ``clk`` cycles after ``rst_n`` changes. The port registers take
-their reset one cycle before the logic behind them and leave it one cycle
-after, so no handshake completes while that logic is in reset.
+reset therefore reaches its domain only through a ``cfr_sync`` of its own,
+which delays its start as well as its end. Where a count below is in edges of
+the reset's own clock, a metastable first synchronizer stage adds one edge.
+
+- In the core the synchronizer's output is registered once more as the core
+  reset. It acts first on the configuration and status registers, the port
+  registers of both streams and the input's register slice, and
+  ``s_axis_tready`` and ``m_axis_tvalid`` fall at the fourth ``clk`` edge
+  after ``rst_n`` falls. The sequencer turns the core reset into the datapath
+  restart one cycle later, which clears the rest of the core. A beat accepted
+  at the edge at which ``s_axis_tready`` falls is dropped with the rest of the
+  stream, because the same edge clears the register slice.
+- When ``rst_n`` rises, the core reset ends at the third ``clk`` edge, the
+  restart one edge later, and ``s_axis_tready`` rises at the fifth edge, one
+  cycle after the logic behind it has left reset.
+- The APB registers take the synchronized ``presetn`` directly. They enter
+  reset at the third ``pclk`` edge after ``presetn`` falls and leave it at the
+  third edge after it rises. Until then the APB side works normally, and an
+  access can still end, with ``pready``, at the first or second edge after
+  ``presetn`` falls.
+- The APB side samples the core reset through a further ``cfr_sync`` and acts
+  on it at the third ``pclk`` edge after the core reset changes. Because the
+  core reset follows ``rst_n`` by up to four ``clk`` cycles (2.7 ns), that is
+  the third or fourth ``pclk`` edge after ``rst_n`` changes. After ``rst_n``
+  rises, an access that the APB side decides at the first or second ``pclk``
+  edge therefore ends with ``pslverr``, one decided at the third may end either
+  way, and from the fourth edge every access goes to the core.
 
 The core reset clears the datapath, the frame, the history flags, both banks,
-the shadow registers and the status, and it restarts the datapath. The macros
-are not cleared, and the history flags keep what they hold out of the data.
-The APB reset clears only the APB interface and its half of the handshake.
+the shadow registers and the status, and it restarts the datapath. The banks
+have no reset of their own. The core reset opens their clock gates while the
+shadow registers take their reset values, and after two cycles of it the banks
+hold the reset values too. The macros are not cleared, and the history flags keep what
+they hold out of the data. The APB reset clears only the APB interface and its
+half of the handshake.
 
 The minimum lengths follow from what each reset must clear.
 
@@ -594,7 +661,9 @@ The minimum lengths follow from what each reset must clear.
   needs up to 3 cycles to see the reset through its synchronizer, one to end an
   access in flight with ``pslverr``, and up to 3 more until the core's
   acknowledge, cleared by the reset, is seen low and its half of the handshake
-  is idle. That is 7 cycles, and we add one.
+  is idle. That is 7 cycles, and we add one. The access in flight is ended by
+  dropping its request, and the core must still be in reset when the drop
+  reaches it, or it would start that access again once out of reset.
 - ``presetn`` must stay low for 4 ``pclk`` cycles. The synchronizer takes two
   cycles, a metastable first stage may take a third, and every APB register
   then needs one cycle with the reset applied.
@@ -653,36 +722,53 @@ Sizes
 Cells
 ~~~~~
 
-.. table:: Cell estimate at LANES = 2
+.. table:: Cells at LANES = 2
 
-   ===============================  =====  ==========  ======
-   unit                             count  cells each  cells
-   ===============================  =====  ==========  ======
-   ``cfr_input``                    1      1,500       1,500
-   ``cfr_sequencer``                1      2,500       2,500
-   ``cfr_interpolator``             2      4,000       8,000
-   ``cfr_nco`` and ``cfr_mixer``    2      9,000       18,000
-   ``cfr_clipper``                  1      12,000      12,000
-   ``cfr_separator``                2      22,000      44,000
-   ``cfr_subtractor``               2      1,500       3,000
-   ``cfr_output``                   1      1,000       1,000
-   ``cfr_registers``                1      3,500       3,500
-   total                                               93,500
-   ===============================  =====  ==========  ======
+   =============================  =====  ========  ===========  ===============
+   unit                           count  estimate  synthesized  band A, band B
+   =============================  =====  ========  ===========  ===============
+   ``cfr_input``                  1      1,500     375
+   ``cfr_sequencer``              1      2,500     303
+   ``cfr_buffers``                2                1,840        923, 917
+   ``cfr_interpolator``           2      8,000     20,310       10,081, 10,229
+   ``cfr_nco`` and ``cfr_mixer``  2      18,000    20,130       10,092, 10,038
+   ``cfr_clipper``                1      12,000    13,162
+   ``cfr_separator``              2      44,000    60,882       30,450, 30,432
+   ``cfr_subtractor``             2      3,000     1,508        768, 740
+   ``cfr_output``                 1      1,000     1,206
+   ``cfr_registers``              1      3,500     4,460
+   top level                                       1,313
+   total                                 93,500    125,489
+   =============================  =====  ========  ===========  ===============
 
-The buffer multiplexers of ``cfr_buffers`` are counted with the units that
-access the buffers. At about 0.165 um2 a cell, the estimate gives
-:math:`A_c` = 15,400 um2.
+The estimate counts the buffer multiplexers of ``cfr_buffers`` with the units
+that access the buffers. At about 0.165 um2 a cell it gave :math:`A_c` = 15,400
+um2. The last two columns are the first synthesis of the full RTL
+(``make synth``).
 
-=========================  ======================================
-synthesized cells          **to be set by the first synthesis**
-cell area :math:`A_c`      **to be set by the first synthesis**
-=========================  ======================================
+=========================  ===================================================
+synthesized cells          125,489, of which 23,712 registers
+cell area :math:`A_c`      about 18,285 um2, or 0.146 um2 a cell
+macro area                 18,985 um2 (see Macros)
+SLVT cells                 13.9% of the cells, within the specification's 25%
+=========================  ===================================================
+
+The count is 34% over the estimate. It is over the threshold of 105,000 below,
+and also over the 110,000 cells or so that sign-off takes in one level on this
+machine. Nearly all of the growth is in the band datapath. The separators are
+about 16,900 cells over their estimate and the interpolators about 12,300, in
+their arithmetic and in the history that they hold in registers. Many
+registers also cost an inverter, because ASAP7's flops have an inverted output
+only and synthesis keeps every register's polarity. In the netlist of the
+placement run (``make place``, 126,111 cells) 10,220 of the 23,712 registers
+drive an inverter, a little under half.
 
 ``LANES`` stays 2, the only setting that meets the rate. If the count passes
 105,000 we first look for waste and then harden the band datapath
 (interpolator, separator and subtractor with their macros) as a level
-``cfr_band`` used twice, rather than cut function.
+``cfr_band`` used twice, rather than cut function. The first synthesis passes
+that count, and hardening the band level is the next step. It has not been
+taken yet, and the block is still one flat level.
 
 Macros
 ~~~~~~
@@ -705,9 +791,12 @@ W by H bounding box is taken at the northeast corner, so its area is
    0.75\, W H = 0.975\, H^2 = \frac{A_c + A_m}{0.62}, \qquad
    H = \sqrt{\frac{A_c + A_m}{0.62 \cdot 0.975}}, \qquad W = 1.3\, H
 
-The estimate gives a core of about 55,400 um2 and a bounding box of about
-310 by 238 um, so each quarter is about 155 by 119 um. The exact outline is
-fixed from the first synthesis and recorded in Floorplan, Outline.
+The cell estimate gave a core of about 55,400 um2 and a bounding box of about
+310 by 238 um. The first synthesis's :math:`A_c` of 18,285 um2 gives a core of
+about 60,100 um2 and a bounding box of about 323 by 248 um, so each quarter is
+about 161 by 124 um. The floorplan generator applies the same rule to the
+netlist that it places, with the cells' footprints and the kit's row and site
+grid, and its outline is recorded in Floorplan, Outline.
 
 Floorplan
 ---------
@@ -715,13 +804,20 @@ Floorplan
 Outline
 ~~~~~~~
 
-=========================  ======================================
-core area                  **to be set by the first synthesis**
-bounding box W by H        **to be set by the first synthesis**
-notch                      northeast quarter, W/2 by H/2
-=========================  ======================================
+The floorplan generator sizes the outline from the netlist at 62%
+utilization. For the netlist of the placement run (``make place``, 126,111
+cells with 18,878 um2 of cell footprint) it printed
 
-The outline is fixed at RTL freeze and then joins the specification's limits.
+=========================  ============================================
+bounding box W by H        329.292 by 253.260 um
+notch                      northeast quarter, 164.646 by 126.630 um
+die area                   62,547 um2
+core area                  61,294 um2, 1.08 um inside the die edges
+utilization                61.8%
+=========================  ============================================
+
+The outline follows the netlist until RTL freeze. It is then fixed and joins
+the specification's limits.
 
 Arms and macro groups
 ~~~~~~~~~~~~~~~~~~~~~
@@ -760,6 +856,10 @@ separators costs nothing.
    southeast, band B    4,500         7,300          64%
    southwest, shared    6,300         4,300          57%
    ===================  ============  =============  ===========
+
+The table belongs to the cell estimate. In the generator's outline the
+quarters are about 162 by 127 um (northwest), 162 by 124 um (southwest) and
+165 by 124 um (southeast), with macros on 36%, 21% and 36% of their area.
 
 No macro stands along the notch edges or along the western half of the south
 edge, where the pins are. A Python generator places the macros and pins by
@@ -810,5 +910,5 @@ Not implemented
   needs 6,144 cycles a block and cannot serve the radio. At 3 the input buffer
   is read in three cycles of four, so the re-read slot is lost and an alignment
   line of registers would be needed.
-- The hardened band level ``cfr_band`` exists only as the fallback named in
-  Sizes.
+- The hardened band level ``cfr_band``, which the first synthesis's count
+  calls for (Sizes), does not exist yet.
