@@ -22,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all synth floorplan place cts grt route final signoff early early-placed check-floorplan platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route final signoff early early-placed check-floorplan platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -115,7 +115,7 @@ early-placed: $(BUILD_DIR)/placed.def
 	signoff run signoff/cfr.toml --early $< --out build/signoff_early_placed
 
 check-floorplan: $(BUILD_DIR)/placed.def
-	python3 flow/check_floorplan.py --def $< $(foreach file,flow/config.mk $(wildcard flow/settings/*.mk),--config $(file))
+	python3 flow/pending_gate.py --check check_floorplan -- python3 flow/check_floorplan.py --def $< $(foreach file,flow/config.mk $(wildcard flow/settings/*.mk),--config $(file))
 
 # TECHNOLOGY
 platform:
@@ -134,3 +134,15 @@ triage: $(RESULTS)/$(TRIAGE_STAGE).odb
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/triage/endpoints.tcl > $(BUILD_DIR)/logs/triage_$(TRIAGE_STAGE).log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/logs/triage_$(TRIAGE_STAGE).log; exit 1)
 	@python3 flow/triage/summarize.py $(BUILD_DIR)/reports/$(TRIAGE_STAGE)_endpoints.txt
+
+# TESTS
+# The model, our own checks on their bad inputs, and the four-state reset simulation of the RTL.
+test:
+	python3 -m pytest -q -p no:cacheprovider tests
+	python3 tools/reset_sim/run_reset_sim.py
+	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_unreset_valid
+	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done
+
+# The bench on the RTL under sign-off, with what is pending listed in signoff/pending.
+ci-bench:
+	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff_bench
