@@ -5,8 +5,11 @@ Before design work began, the architecture plan was reviewed by reviewers who
 had no part in it and received only the requirements and the plan. They worked
 concrete cases through it and reported the faults that they could show, each
 with its failing case. These are R1 to R11. A later review of the plan, by
-reading, found four more cases, S1 to S4. The specification carries every fix
-below, and the last column names the test or run that covers it.
+reading, found four more cases, S1 to S4. The graceful stop that replaced the
+first fix of S2 was reviewed the same way, by reading the specification and
+interface, and gave S5 to S9. The specification carries every fix that the
+table gives; the rows marked "None yet" are open, and the last column names the
+test or run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +172,41 @@ below, and the last column names the test or run that covers it.
      - X buffers are released to the input only after the last pass-3
        re-read of their path, and ``s_axis_tready`` stays low until then.
      - RTL single-access assertion, ``+test=gaps``
+   * - S5
+     - high
+     - The input's ready is shared by both paths. A source that runs the second
+       path three blocks ahead fills its three X buffers, holds ready low until
+       the second path's block is released in the next window, and so starves
+       the lead path past its 12-cycle allowance. UNDERRUN then stops a frame
+       that a free interleaving of the paths should have served.
+     - None yet. The bound is stated as a rule for the source: the two paths
+       stay within one block of each other. Making the input enforce it, or
+       giving each path its own ready, is open.
+     - Not covered yet. Every bench run keeps the paths interleaved beat by beat
+   * - S6
+     - medium
+     - A stop in window 0 owes no output beat, so a rule that restarts after the
+       last owed beat has left had no event to wait for, and the register view
+       of that stop (RUNNING, a pending commit) was contradictory.
+     - The design restarts as soon as nothing is owed and its output queue is
+       empty. The register view during such a stop is to be stated exactly.
+     - Not covered yet
+   * - S7
+     - medium
+     - The last 21 samples of each path of a stream that ends are never output,
+       since they would leave in the block that the stop does not run.
+     - Stated in Interface and Specification: a source flushes them with one more
+       block of both paths.
+     - Not covered by a test
+   * - S8
+     - low
+     - STATUS.APPLIED keeps the window index of the old frame after a stop, while
+       window 0 of the new frame already uses that bank.
+     - None yet. The restart should set APPLIED to 0.
+     - Not covered yet
+   * - S9
+     - low
+     - Once UNDERRUN is cleared during a long stop, no register shows that the
+       frame has stopped.
+     - None yet. A STOPPED status bit, or RUNNING low during the stop, is open.
+     - Not covered yet

@@ -227,7 +227,10 @@ the cadence, and the latency returns to its fixed value. When the lag reaches
 the slack of 3587 − L = 3,555 cycles, the overrun rule of Specification,
 Overrun drops the rest of the lagging block and sets STATUS.OVERRUN.
 
-A stream that ends delivers every block that is complete on both paths. When
+A stream that ends delivers every block that is complete on both paths, up to
+its last 21 samples of each path, which would leave in the next block's first
+21 words. A source that needs them sends one more block of both paths (zeros
+serve) before it stops. When
 the missing block's pass 1 would start, STATUS.UNDERRUN is set and the frame
 stops as Specification, Late input and underrun stop describes.
 ``s_axis_tready`` stays low, the earlier blocks drain on their cadence, and

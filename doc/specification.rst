@@ -430,7 +430,9 @@ no window is then running. Window 0 of the new frame uses the bank that holds
 the latest copied configuration.
 
 A stream that ends therefore delivers every block that is complete on both
-paths. UNDERRUN is set when the missing block's pass 1 would start, while the
+paths, except the last 21 samples of each path, which would leave as the first
+21 words of the block that never runs. A source flushes them with one more
+block of both paths. UNDERRUN is set when the missing block's pass 1 would start, while the
 last blocks are still draining, and the datapath restarts once they have left.
 
 Memories and history
