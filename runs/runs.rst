@@ -1,13 +1,46 @@
 Runs
 ====
 
-======== ============ =========== =============== ======== ========= ========= ================= =====================================
-run      stage        WNS (ps)    TNS (ns)        hold     overflow  DRC       area (um2)        note
-======== ============ =========== =============== ======== ========= ========= ================= =====================================
-synth-1  synthesis    -158 (est.) -91.6 (est.)    -        -         -         37,270            first full RTL, 125,489 cells
-place-1  placement    -107        -50.6           not run  not run   not run   37,331 (synth)    126,111 cells, L-shaped die 329 x 253
-======== ============ =========== =============== ======== ========= ========= ================= =====================================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area or cells
+     - note
+   * - synth-1
+     - synthesis
+     - -158 (estimate)
+     - -91.6 (estimate)
+     - -
+     - -
+     - -
+     - 37,270 um2, 125,489 cells
+     - first full RTL
+   * - place-1
+     - placement
+     - -107
+     - -50.6
+     - not run
+     - not run
+     - not run
+     - 126,111 cells
+     - L-shaped die 329 x 253 um, 61.8% utilization
+   * - place-2
+     - placement
+     - -76 (front end)
+     - -10.1 (front end)
+     - not run
+     - not run
+     - not run
+     - 132,426 cells
+     - scratch RTL, not landed; with a 100 ps synthesis margin -42 (front end)
 
 WNS and TNS are setup at the slow corner for clk with ideal clocks. The synthesis figures are
-the synthesis tool's own estimate before any repair. Placement TNS includes one scan output
-path of -4.5 ns that comes from the chain numbering (see place-1).
+the synthesis tool's own estimate before any repair. Placement TNS of place-1 includes one scan
+output path of -4.5 ns that comes from the chain numbering (see place-1).
