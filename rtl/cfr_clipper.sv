@@ -33,11 +33,11 @@ module cfr_clipper
   output logic [1:0][9:0]             nz_theta_b
 );
 
-  // Register stages from the composite sum (1) to the noise (10)
-  localparam int STAGES = 10;
+  // Register stages from the input (1) to the noise (13)
+  localparam int STAGES = 13;
 
-  // Read request to the noise bus: buffer read 2, interpolator 4, mixer 3
-  if (2 + 4 + 3 + STAGES != FRONT_DEPTH) begin : g_depth_check
+  // Read request to the noise bus: buffer read 2, interpolator 6, mixer 4
+  if (2 + 6 + 4 + STAGES != FRONT_DEPTH) begin : g_depth_check
     $error("FRONT_DEPTH in cfr_pkg must equal the front end's latency");
   end
 
@@ -71,11 +71,13 @@ module cfr_clipper
   // first sample arrives there.
   cfr_tag_t            next_tag;
   logic [17:0]         next_threshold;
-  logic [17:0]         threshold;
-  logic [17:2]         threshold_square_high;
-  logic [17:0]         threshold_square_middle;
-  logic [17:2]         threshold_square_low;
-  logic [1:0]          threshold_bits;
+  logic [17:0]         threshold [2];
+  logic [11:0]         threshold_high_square;
+  logic [11:0]         threshold_high_middle;
+  logic [11:0]         threshold_high_low;
+  logic [11:0]         threshold_middle_square;
+  logic [11:0]         threshold_middle_low;
+  logic [11:0]         threshold_low_square;
   logic [35:0]         next_square;
   logic [35:0]         square;
   logic [3:0][17:0]    path_threshold;
@@ -89,25 +91,29 @@ module cfr_clipper
     end
   end
 
+  // T T from three 6-bit chunks, as the composite squares below
   always_ff @(posedge clk) begin
-    threshold_square_high <= 16'((18'(next_threshold[17:9]) * 18'(next_threshold[17:9])) >> 2);
-    threshold_square_middle <= 18'(next_threshold[17:9] * next_threshold[8:0]);
-    threshold_square_low <= 16'((18'(next_threshold[8:0]) * 18'(next_threshold[8:0])) >> 2);
-    threshold_bits <= {next_threshold[9], next_threshold[0]};
-    next_square <= (36'({threshold_square_high, 1'b0, threshold_bits[1]}) << 18)
-                 + (36'(threshold_square_middle) << 10)
-                 + 36'({threshold_square_low, 1'b0, threshold_bits[0]});
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_start[3]) begin
-      square <= next_square;
-    end
+    threshold_high_square <= next_threshold[17:12] * next_threshold[17:12];
+    threshold_high_middle <= next_threshold[17:12] * next_threshold[11:6];
+    threshold_high_low <= next_threshold[17:12] * next_threshold[5:0];
+    threshold_middle_square <= next_threshold[11:6] * next_threshold[11:6];
+    threshold_middle_low <= next_threshold[11:6] * next_threshold[5:0];
+    threshold_low_square <= next_threshold[5:0] * next_threshold[5:0];
+    next_square <= (36'(threshold_high_square) << 24) + (36'(threshold_high_middle) << 19) + (36'(threshold_high_low) << 13)
+                 + (36'(threshold_middle_square) << 12) + (36'(threshold_middle_low) << 7) + 36'(threshold_low_square);
   end
 
   always_ff @(posedge clk) begin
     if (stage_start[4]) begin
-      threshold <= next_threshold;
+      square <= next_square;
+    end
+  end
+
+  // One copy for each lane's gain products
+  always_ff @(posedge clk) begin
+    if (stage_start[6]) begin
+      threshold[0] <= next_threshold;
+      threshold[1] <= next_threshold;
     end
   end
 
@@ -150,136 +156,211 @@ module cfr_clipper
   // LANES
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
-    // Composite, held until the gain is known
-    logic signed [18:0]  composite_i [1:8];
-    logic signed [18:0]  composite_q [1:8];
+    // The shifted samples of band B come from the far side of the block, so
+    // both bands are registered here before the composite sum.
+    logic signed [17:0]  sample_a_i;
+    logic signed [17:0]  sample_a_q;
+    logic signed [17:0]  sample_b_i;
+    logic signed [17:0]  sample_b_q;
 
     always_ff @(posedge clk) begin
-      composite_i[1] <= 19'(signed'(a_i[lane])) + 19'(signed'(b_i[lane]));
-      composite_q[1] <= 19'(signed'(a_q[lane])) + 19'(signed'(b_q[lane]));
-      for (int k = 2; k <= 8; k++) begin
+      sample_a_i <= a_i[lane];
+      sample_a_q <= a_q[lane];
+      sample_b_i <= b_i[lane];
+      sample_b_q <= b_q[lane];
+    end
+
+    // Composite, held until the noise products
+    logic signed [18:0]  composite_i [2:STAGES - 2];
+    logic signed [18:0]  composite_q [2:STAGES - 2];
+
+    always_ff @(posedge clk) begin
+      composite_i[2] <= 19'(sample_a_i) + 19'(sample_b_i);
+      composite_q[2] <= 19'(sample_a_q) + 19'(sample_b_q);
+      for (int k = 3; k <= STAGES - 2; k++) begin
         composite_i[k] <= composite_i[k - 1];
         composite_q[k] <= composite_q[k - 1];
       end
     end
 
-    // Power: each component splits into a signed upper 9 and an unsigned lower 10 bits
+    // Squares: each component splits into a signed upper 7 and two unsigned 6-bit chunks
+    logic [12:0]         high_square_i;
+    logic signed [12:0]  high_middle_i;
+    logic signed [12:0]  high_low_i;
+    logic [11:0]         middle_square_i;
+    logic [11:0]         middle_low_i;
+    logic [11:0]         low_square_i;
+    logic [12:0]         high_square_q;
+    logic signed [12:0]  high_middle_q;
+    logic signed [12:0]  high_low_q;
+    logic [11:0]         middle_square_q;
+    logic [11:0]         middle_low_q;
+    logic [11:0]         low_square_q;
+
+    always_ff @(posedge clk) begin
+      high_square_i <= 13'(signed'(composite_i[2][18:12]) * signed'(composite_i[2][18:12]));
+      high_middle_i <= signed'(composite_i[2][18:12]) * signed'({1'b0, composite_i[2][11:6]});
+      high_low_i <= signed'(composite_i[2][18:12]) * signed'({1'b0, composite_i[2][5:0]});
+      middle_square_i <= composite_i[2][11:6] * composite_i[2][11:6];
+      middle_low_i <= composite_i[2][11:6] * composite_i[2][5:0];
+      low_square_i <= composite_i[2][5:0] * composite_i[2][5:0];
+      high_square_q <= 13'(signed'(composite_q[2][18:12]) * signed'(composite_q[2][18:12]));
+      high_middle_q <= signed'(composite_q[2][18:12]) * signed'({1'b0, composite_q[2][11:6]});
+      high_low_q <= signed'(composite_q[2][18:12]) * signed'({1'b0, composite_q[2][5:0]});
+      middle_square_q <= composite_q[2][11:6] * composite_q[2][11:6];
+      middle_low_q <= composite_q[2][11:6] * composite_q[2][5:0];
+      low_square_q <= composite_q[2][5:0] * composite_q[2][5:0];
+    end
+
     // Bit 1 of a square is zero and bit 0 is bit 0 of its root, so neither is stored
-    logic [16:2]         square_high_i;
-    logic signed [18:0]  square_middle_i;
-    logic [19:2]         square_low_i;
-    logic [16:2]         square_high_q;
-    logic signed [18:0]  square_middle_q;
-    logic [19:2]         square_low_q;
+    logic [36:2]         square_i;
+    logic [36:2]         square_q;
+
+    always_ff @(posedge clk) begin
+      square_i <= 35'(((37'(high_square_i) << 24) + (37'(high_middle_i) << 19) + (37'(high_low_i) << 13)
+                     + (37'(middle_square_i) << 12) + (37'(middle_low_i) << 7) + 37'(low_square_i)) >> 2);
+      square_q <= 35'(((37'(high_square_q) << 24) + (37'(high_middle_q) << 19) + (37'(high_low_q) << 13)
+                     + (37'(middle_square_q) << 12) + (37'(middle_low_q) << 7) + 37'(low_square_q)) >> 2);
+    end
+
     logic [37:0]         power;
 
     always_ff @(posedge clk) begin
-      square_high_i <= 15'((17'(signed'(composite_i[1][18:10])) * 17'(signed'(composite_i[1][18:10]))) >> 2);
-      square_middle_i <= signed'(composite_i[1][18:10]) * signed'({1'b0, composite_i[1][9:0]});
-      square_low_i <= 18'((20'(composite_i[1][9:0]) * 20'(composite_i[1][9:0])) >> 2);
-      square_high_q <= 15'((17'(signed'(composite_q[1][18:10])) * 17'(signed'(composite_q[1][18:10]))) >> 2);
-      square_middle_q <= signed'(composite_q[1][18:10]) * signed'({1'b0, composite_q[1][9:0]});
-      square_low_q <= 18'((20'(composite_q[1][9:0]) * 20'(composite_q[1][9:0])) >> 2);
+      power <= 38'({square_i, 1'b0, composite_i[4][0]}) + 38'({square_q, 1'b0, composite_q[4][0]});
     end
 
-    always_ff @(posedge clk) begin
-      power <= ((38'({square_high_i, 1'b0, composite_i[2][10]}) + 38'({square_high_q, 1'b0, composite_q[2][10]})) << 20)
-             + ((38'(square_middle_i) + 38'(square_middle_q)) << 11)
-             + 38'({square_low_i, 1'b0, composite_i[2][0]}) + 38'({square_low_q, 1'b0, composite_q[2][0]});
-    end
-
-    // Normalisation: half the even bit length of the power
-    logic [4:0]          half_length;
+    // Normalisation: the leading nonzero bit pair of the power, and the clip
+    // decision in two halves
+    logic [18:0]         lead_next;
     logic [4:0]          half_length_next;
+    logic [18:0]         lead;
+    logic [4:0]          half_length;
     logic [37:0]         normal_power;
+    logic [37:0]         square_wide;
+    logic                above_high;
+    logic                equal_high;
+    logic                above_low;
+
+    assign square_wide = 38'(square);
 
     always_comb begin
+      lead_next = '0;
       half_length_next = '0;
       for (int pair = 0; pair < 19; pair++) begin
         if (power[2 * pair +: 2] != 2'd0) begin
+          lead_next = 19'(1) << pair;
           half_length_next = 5'(pair + 1);
         end
       end
     end
 
     always_ff @(posedge clk) begin
+      lead <= lead_next;
       half_length <= half_length_next;
       normal_power <= power;
+      above_high <= power[37:19] > square_wide[37:19];
+      equal_high <= power[37:19] == square_wide[37:19];
+      above_low <= power[18:0] > square_wide[18:0];
     end
 
     // Clip decision, inverse root of the normalised power and gain shift
-    logic [69:0]         shifted_power;
+    logic [45:0]         shifted_power;
     logic [7:0]          root_index;
-    logic                clip [5:7];
-    logic                short_power [5:7];
-    logic [4:0]          gain_shift [5:7];
+    logic                clip [7:10];
+    logic                short_power [7:10];
+    logic [4:0]          gain_shift [7:9];
     logic [13:0]         root;
 
-    assign shifted_power = {24'd0, normal_power, 8'd0};
-    assign root_index = shifted_power[2 * half_length + 7 -: 8];
+    assign shifted_power = {normal_power, 8'd0};
+
+    always_comb begin
+      root_index = '0;
+      for (int pair = 0; pair < 19; pair++) begin
+        root_index = root_index | (lead[pair] ? shifted_power[2 * pair + 9 -: 8] : 8'd0);
+      end
+    end
 
     always_ff @(posedge clk) begin
-      clip[5] <= normal_power > 38'(square);
-      short_power[5] <= (half_length == 5'd1);
-      gain_shift[5] <= half_length - 5'd2;
+      clip[7] <= above_high | (equal_high & above_low);
+      short_power[7] <= (half_length == 5'd1);
+      gain_shift[7] <= half_length - 5'd2;
       // Indices below 64 come only from a zero power, which never clips
       root <= INVERSE_ROOT[root_index][13:0];
-      for (int k = 6; k <= 7; k++) begin
+      for (int k = 8; k <= 10; k++) begin
         clip[k] <= clip[k - 1];
         short_power[k] <= short_power[k - 1];
+      end
+      for (int k = 8; k <= 9; k++) begin
         gain_shift[k] <= gain_shift[k - 1];
       end
     end
 
-    // Gain: G = min(rnd(T R, s), 65536), carried on as H = 65536 - G
-    logic [24:0]         gain_high;
-    logic [25:0]         gain_low;
+    // Gain: G = min(rnd(T R, s), 65536), carried on as H = 65536 - G. The root
+    // R = {1, root} splits into three 5-bit chunks.
+    logic [22:0]         gain_high;
+    logic [22:0]         gain_middle;
+    logic [22:0]         gain_low;
     logic [32:0]         gain_sum;
-    logic [32:0]         gain_shifted;
+
+    always_ff @(posedge clk) begin
+      gain_high <= threshold[lane] * {1'b1, root[13:10]};
+      gain_middle <= threshold[lane] * root[9:5];
+      gain_low <= threshold[lane] * root[4:0];
+    end
+
+    always_ff @(posedge clk) begin
+      gain_sum <= (33'(gain_high) << 10) + (33'(gain_middle) << 5) + 33'(gain_low);
+    end
+
+    // Rounding after the shift: with t = 2 T R >> s, rnd(T R, s) = (t + 1) >> 1
+    logic [33:0]         doubled_shifted;
+    logic [16:0]         half_gain;
+    logic                large_gain;
+
+    assign doubled_shifted = {gain_sum, 1'b0} >> gain_shift[9];
+
+    always_ff @(posedge clk) begin
+      half_gain <= doubled_shifted[16:0];
+      large_gain <= doubled_shifted[33:17] != 17'd0;
+    end
+
     logic [16:0]         complement;
 
     always_ff @(posedge clk) begin
-      gain_high <= 25'(threshold * {1'b1, root[13:8]});
-      gain_low <= 26'(threshold * root[7:0]);
-    end
-
-    always_ff @(posedge clk) begin
-      gain_sum <= (33'(gain_high) << 8) + 33'(gain_low) + ((gain_shift[6] == 5'd0) ? 33'd0 : 33'd1 << (gain_shift[6] - 5'd1));
-    end
-
-    assign gain_shifted = gain_sum >> gain_shift[7];
-
-    always_ff @(posedge clk) begin
-      if (!clip[7]) begin
+      if (!clip[10]) begin
         complement <= 17'd0;
       end
-      else if (short_power[7]) begin
+      else if (short_power[10]) begin
         complement <= 17'd65536;
       end
-      else if (gain_shifted[32:16] != 17'd0) begin
+      else if (large_gain || half_gain == 17'h1FFFF) begin
         complement <= 17'd0;
       end
       else begin
-        complement <= 17'd65536 - 17'(gain_shifted[15:0]);
+        complement <= 17'd65536 - 17'(half_gain[16:1]) - 17'(half_gain[0]);
       end
     end
 
-    // Noise: e = c - rnd(c G, 16) = (c H + 32767) >> 16
-    logic signed [26:0]  noise_high_i;
-    logic signed [26:0]  noise_low_i;
-    logic signed [26:0]  noise_high_q;
-    logic signed [26:0]  noise_low_q;
+    // Noise: e = c - rnd(c G, 16) = (c H + 32767) >> 16, with H in chunks of 6, 5 and 6 bits
+    logic signed [24:0]  noise_high_i;
+    logic signed [23:0]  noise_middle_i;
+    logic signed [24:0]  noise_low_i;
+    logic signed [24:0]  noise_high_q;
+    logic signed [23:0]  noise_middle_q;
+    logic signed [24:0]  noise_low_q;
 
     always_ff @(posedge clk) begin
-      noise_high_i <= composite_i[8] * signed'({1'b0, complement[16:8]});
-      noise_low_i <= composite_i[8] * signed'({1'b0, complement[7:0]});
-      noise_high_q <= composite_q[8] * signed'({1'b0, complement[16:8]});
-      noise_low_q <= composite_q[8] * signed'({1'b0, complement[7:0]});
+      noise_high_i <= composite_i[STAGES - 2] * signed'({1'b0, complement[16:11]});
+      noise_middle_i <= composite_i[STAGES - 2] * signed'({1'b0, complement[10:6]});
+      noise_low_i <= composite_i[STAGES - 2] * signed'({1'b0, complement[5:0]});
+      noise_high_q <= composite_q[STAGES - 2] * signed'({1'b0, complement[16:11]});
+      noise_middle_q <= composite_q[STAGES - 2] * signed'({1'b0, complement[10:6]});
+      noise_low_q <= composite_q[STAGES - 2] * signed'({1'b0, complement[5:0]});
     end
 
     always_ff @(posedge clk) begin
-      nz_ei[lane] <= 19'(((37'(noise_high_i) <<< 8) + 37'(noise_low_i) + 37'sd32767) >>> 16);
-      nz_eq[lane] <= 19'(((37'(noise_high_q) <<< 8) + 37'(noise_low_q) + 37'sd32767) >>> 16);
+      nz_ei[lane] <= 19'(((37'(noise_high_i) <<< 11) + (37'(noise_middle_i) <<< 6) + 37'(noise_low_i) + 37'sd32767) >>> 16);
+      nz_eq[lane] <= 19'(((37'(noise_high_q) <<< 11) + (37'(noise_middle_q) <<< 6) + 37'(noise_low_q) + 37'sd32767) >>> 16);
     end
   end
 

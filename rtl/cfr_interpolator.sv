@@ -67,20 +67,89 @@ module cfr_interpolator
     return (value < 0) ? -value : value;
   endfunction
 
-  function automatic longint even_low(int first);
+  // Nonzero digits of the canonical signed-digit form
+  function automatic int digits(longint value);
+    int count;
+    longint rest;
+    count = 0;
+    rest = value;
+    while (rest != 0) begin
+      if ((rest & 1) != 0) begin
+        rest = rest - (2 - (rest & 3));
+        count = count + 1;
+      end
+      rest = rest >>> 1;
+    end
+    return count;
+  endfunction
+
+  // PHASE 0 AND 2 TERMS
+  // Pair k joins taps h0[k] (near) and h0[7 - k] (far); the one with fewer
+  // digits becomes the common tap.
+  function automatic longint near_tap(int k);
+    return longint'(INTERPOLATOR_TAP[4 * k]);
+  endfunction
+
+  function automatic longint far_tap(int k);
+    return longint'(INTERPOLATOR_TAP[4 * (HISTORY - 1 - k)]);
+  endfunction
+
+  function automatic bit near_common(int k);
+    return digits(near_tap(k)) <= digits(far_tap(k));
+  endfunction
+
+  function automatic longint term_tap(int t);
+    int k;
+    k = t / 2;
+    if (t % 2 == 0) begin
+      return near_common(k) ? near_tap(k) : far_tap(k);
+    end
+    return near_common(k) ? far_tap(k) - near_tap(k) : near_tap(k) - far_tap(k);
+  endfunction
+
+  function automatic longint term_low(int t);
+    return (t % 2 == 0) ? product_low(term_tap(t), PAIR_LOW, PAIR_HIGH)
+                        : product_low(term_tap(t), SAMPLE_LOW, SAMPLE_HIGH);
+  endfunction
+
+  function automatic longint term_high(int t);
+    return (t % 2 == 0) ? product_high(term_tap(t), PAIR_LOW, PAIR_HIGH)
+                        : product_high(term_tap(t), SAMPLE_LOW, SAMPLE_HIGH);
+  endfunction
+
+  function automatic longint group_low(int first, int last);
     longint total;
     total = 0;
-    for (int k = first; k < first + HALF; k++) begin
-      total = total + product_low(longint'(INTERPOLATOR_TAP[4 * k]), SAMPLE_LOW, SAMPLE_HIGH);
+    for (int t = first; t <= last; t++) begin
+      total = total + term_low(t);
     end
     return total;
   endfunction
 
-  function automatic longint even_high(int first);
+  function automatic longint group_high(int first, int last);
     longint total;
     total = 0;
-    for (int k = first; k < first + HALF; k++) begin
-      total = total + product_high(longint'(INTERPOLATOR_TAP[4 * k]), SAMPLE_LOW, SAMPLE_HIGH);
+    for (int t = first; t <= last; t++) begin
+      total = total + term_high(t);
+    end
+    return total;
+  endfunction
+
+  // PHASE 1 AND 3 TERMS
+  function automatic longint odd_low(int first, int last);
+    longint total;
+    total = 0;
+    for (int k = first; k <= last; k++) begin
+      total = total + product_low(longint'(INTERPOLATOR_TAP[4 * k + 1]), PAIR_LOW, PAIR_HIGH);
+    end
+    return total;
+  endfunction
+
+  function automatic longint odd_high(int first, int last);
+    longint total;
+    total = 0;
+    for (int k = first; k <= last; k++) begin
+      total = total + product_high(longint'(INTERPOLATOR_TAP[4 * k + 1]), PAIR_LOW, PAIR_HIGH);
     end
     return total;
   endfunction
@@ -99,7 +168,7 @@ module cfr_interpolator
   endfunction
 
   // TAP CHECKS
-  // Phase 2 reuses the phase 0 products in reverse sample order, phase 1 folds
+  // Phases 0 and 2 share the products of the folded sample pairs, phase 1 folds
   // its samples in pairs and phase 3 is the centre tap alone. The output needs
   // no saturation because no phase gain reaches two.
   for (genvar t = 0; t < LENGTH; t++) begin : g_tap_check
@@ -118,6 +187,31 @@ module cfr_interpolator
     $error("interpolator output would need more than 17 bits");
   end
 
+  // INPUT REGISTERS
+  // The pass input and the history flags come from the far side of the band and
+  // fan out widely, so they are registered here first.
+  logic                input_valid;
+  logic [31:0]         input_data;
+  cfr_tag_t            input_tag;
+  logic                input_first;
+  logic [5:0]          saved_contexts;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      input_valid <= 1'b0;
+    end
+    else begin
+      input_valid <= ird_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= ird_data;
+    input_tag <= ird_tag;
+    input_first <= ird_first;
+    saved_contexts <= hist_valid;
+  end
+
   // CONTEXT SWITCH
   logic                swap;
   logic                context_valid;
@@ -126,7 +220,7 @@ module cfr_interpolator
   logic [31:0]         history [HISTORY];
   logic [255:0]        history_word;
 
-  assign swap = ird_valid & ird_first;
+  assign swap = input_valid & input_first;
   assign following_pass = (context_tag.pass == 2'd3) ? 2'd1 : context_tag.pass + 2'd1;
 
   always_ff @(posedge clk) begin
@@ -140,7 +234,7 @@ module cfr_interpolator
 
   always_ff @(posedge clk) begin
     if (swap) begin
-      context_tag <= ird_tag;
+      context_tag <= input_tag;
     end
   end
 
@@ -194,7 +288,7 @@ module cfr_interpolator
     assign write_here = save & (context_tag.path == 1'(p));
     assign read_here = swapped & (restore_path == 1'(p));
     assign address = swapped ? {4'd0, restore_address} : {4'd0, context_tag.pass - 2'd1};
-    assign flags = {1'b0, hist_valid[3 * p +: 3]};
+    assign flags = {1'b0, saved_contexts[3 * p +: 3]};
 
     cfr_sram_64x256 u_state (
       .clk        (clk),
@@ -226,19 +320,19 @@ module cfr_interpolator
   // HISTORY
   // history[k] holds x[n - k]; at a swap the new context's restored samples
   // replace the outgoing ones, or zeros while its flag is clear.
-  assign new_zero = shadow_zero[ird_tag.path];
+  assign new_zero = shadow_zero[input_tag.path];
 
   always_comb begin
     for (int k = 0; k < HISTORY - 1; k++) begin
-      new_history[k] = new_zero ? 32'd0 : shadow[ird_tag.path][k];
+      new_history[k] = new_zero ? 32'd0 : shadow[input_tag.path][k];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ird_valid) begin
-      history[0] <= ird_data;
+    if (input_valid) begin
+      history[0] <= input_data;
       for (int k = 1; k < HISTORY; k++) begin
-        history[k] <= ird_first ? new_history[k - 1] : history[k - 1];
+        history[k] <= input_first ? new_history[k - 1] : history[k - 1];
       end
     end
   end
@@ -254,8 +348,8 @@ module cfr_interpolator
   // A word is held for two cycles: phases 0 and 1 in the first, 2 and 3 in the second
   logic                loaded;
   logic                second_half;
-  logic [2:0]          stage_valid;
-  logic [2:0]          stage_start;
+  logic [3:0]          stage_valid;
+  logic [3:0]          stage_start;
   logic [2:1]          stage_second;
 
   always_ff @(posedge clk) begin
@@ -266,10 +360,10 @@ module cfr_interpolator
       stage_start <= '0;
     end
     else begin
-      loaded <= ird_valid;
+      loaded <= input_valid;
       second_half <= loaded;
-      stage_valid <= {stage_valid[1:0], loaded | second_half};
-      stage_start <= {stage_start[1:0], swapped};
+      stage_valid <= {stage_valid[2:0], loaded | second_half};
+      stage_start <= {stage_start[2:0], swapped};
     end
   end
 
@@ -278,66 +372,106 @@ module cfr_interpolator
   end
 
   always_ff @(posedge clk) begin
-    if (stage_start[1]) begin
+    if (stage_start[2]) begin
       u_tag <= context_tag;
     end
   end
 
-  assign u_valid = stage_valid[2];
-  assign u_first = stage_start[2];
+  assign u_valid = stage_valid[3];
+  assign u_first = stage_start[3];
+
+  // SAMPLE PAIRS
+  // Phase 0 weighs x[k] by h0[k] and x[7 - k] by h0[7 - k], phase 2 the other way
+  // round. Each tap pair is split into a common tap on x[k] + x[7 - k] and the
+  // difference of the two taps on one single sample, which is the only operand
+  // that changes between the phases.
+  logic signed [16:0]  pair_i [HALF];
+  logic signed [16:0]  pair_q [HALF];
+  logic signed [15:0]  single_i [HALF];
+  logic signed [15:0]  single_q [HALF];
+  logic signed [15:0]  centre_i;
+  logic signed [15:0]  centre_q;
+
+  // One copy of the phase select per pair keeps its fanout to 32 multiplexers
+  logic [HALF - 1:0]   phase_two;
+
+  always_ff @(posedge clk) begin
+    phase_two <= {HALF{loaded}};
+  end
+
+  for (genvar k = 0; k < HALF; k++) begin : g_pair
+    localparam bit NEAR_COMMON = near_common(k);
+
+    always_ff @(posedge clk) begin
+      pair_i[k] <= 17'(signed'(history[k][15:0])) + 17'(signed'(history[HISTORY - 1 - k][15:0]));
+      pair_q[k] <= 17'(signed'(history[k][31:16])) + 17'(signed'(history[HISTORY - 1 - k][31:16]));
+      if (phase_two[k] == NEAR_COMMON) begin
+        single_i[k] <= history[k][15:0];
+        single_q[k] <= history[k][31:16];
+      end
+      else begin
+        single_i[k] <= history[HISTORY - 1 - k][15:0];
+        single_q[k] <= history[HISTORY - 1 - k][31:16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    centre_i <= history[CENTRE / 4][15:0];
+    centre_q <= history[CENTRE / 4][31:16];
+  end
 
   // LANE 0: PHASES 0 AND 2
-  logic signed [15:0]  even_operand_i [HISTORY];
-  logic signed [15:0]  even_operand_q [HISTORY];
+  // Terms 2k and 2k + 1 are the common and the difference product of pair k
   logic signed [35:0]  even_term_i [HISTORY];
   logic signed [35:0]  even_term_q [HISTORY];
 
-  // One copy of the phase select per tap keeps its fanout to 32 multiplexers
-  logic [HISTORY - 1:0] reverse;
-
-  always_ff @(posedge clk) begin
-    reverse <= {HISTORY{loaded}};
-  end
-
-  always_comb begin
-    for (int k = 0; k < HISTORY; k++) begin
-      even_operand_i[k] = reverse[k] ? history[HISTORY - 1 - k][15:0] : history[k][15:0];
-      even_operand_q[k] = reverse[k] ? history[HISTORY - 1 - k][31:16] : history[k][31:16];
-    end
-  end
-
-  for (genvar k = 0; k < HISTORY; k++) begin : g_even
-    localparam longint COEFFICIENT = longint'(INTERPOLATOR_TAP[4 * k]);
+  for (genvar t = 0; t < HISTORY; t++) begin : g_even
+    localparam longint COEFFICIENT = term_tap(t);
     localparam int SHIFT = trailing_zeros(COEFFICIENT);
     localparam longint FACTOR = COEFFICIENT >>> SHIFT;
-    localparam int WIDTH = signed_width(product_low(FACTOR, SAMPLE_LOW, SAMPLE_HIGH),
-                                        product_high(FACTOR, SAMPLE_LOW, SAMPLE_HIGH));
+    localparam int WIDTH = signed_width(term_low(t) >>> SHIFT, term_high(t) >>> SHIFT);
     logic signed [WIDTH - 1:0] product_i;
     logic signed [WIDTH - 1:0] product_q;
 
-    always_ff @(posedge clk) begin
-      product_i <= WIDTH'(even_operand_i[k] * FACTOR);
-      product_q <= WIDTH'(even_operand_q[k] * FACTOR);
+    if (t % 2 == 0) begin : g_common
+      always_ff @(posedge clk) begin
+        product_i <= WIDTH'(pair_i[t / 2] * FACTOR);
+        product_q <= WIDTH'(pair_q[t / 2] * FACTOR);
+      end
+    end
+    else begin : g_difference
+      always_ff @(posedge clk) begin
+        product_i <= WIDTH'(single_i[t / 2] * FACTOR);
+        product_q <= WIDTH'(single_q[t / 2] * FACTOR);
+      end
     end
 
-    assign even_term_i[k] = 36'(product_i) <<< SHIFT;
-    assign even_term_q[k] = 36'(product_q) <<< SHIFT;
+    assign even_term_i[t] = 36'(product_i) <<< SHIFT;
+    assign even_term_q[t] = 36'(product_q) <<< SHIFT;
   end
 
-  logic signed [35:0]  even_sum_i [2];
-  logic signed [35:0]  even_sum_q [2];
+  // Three terms to a partial sum, so that each sum holds one carry-save level
+  localparam int EVEN_GROUPS = (HISTORY + 2) / 3;
 
-  for (genvar g = 0; g < 2; g++) begin : g_even_half
-    localparam int WIDTH = signed_width(even_low(HALF * g), even_high(HALF * g));
+  logic signed [35:0]  even_sum_i [EVEN_GROUPS];
+  logic signed [35:0]  even_sum_q [EVEN_GROUPS];
+  logic signed [35:0]  even_partial_i [EVEN_GROUPS];
+  logic signed [35:0]  even_partial_q [EVEN_GROUPS];
+
+  for (genvar g = 0; g < EVEN_GROUPS; g++) begin : g_even_group
+    localparam int FIRST = 3 * g;
+    localparam int LAST = (3 * g + 2 < HISTORY) ? 3 * g + 2 : HISTORY - 1;
+    localparam int WIDTH = signed_width(group_low(FIRST, LAST), group_high(FIRST, LAST));
     logic signed [WIDTH - 1:0] partial_i;
     logic signed [WIDTH - 1:0] partial_q;
 
     always_comb begin
       even_sum_i[g] = '0;
       even_sum_q[g] = '0;
-      for (int k = HALF * g; k < HALF * (g + 1); k++) begin
-        even_sum_i[g] = even_sum_i[g] + even_term_i[k];
-        even_sum_q[g] = even_sum_q[g] + even_term_q[k];
+      for (int t = FIRST; t <= LAST; t++) begin
+        even_sum_i[g] = even_sum_i[g] + even_term_i[t];
+        even_sum_q[g] = even_sum_q[g] + even_term_q[t];
       end
     end
 
@@ -345,28 +479,29 @@ module cfr_interpolator
       partial_i <= WIDTH'(even_sum_i[g]);
       partial_q <= WIDTH'(even_sum_q[g]);
     end
+
+    assign even_partial_i[g] = 36'(partial_i);
+    assign even_partial_q[g] = 36'(partial_q);
+  end
+
+  logic signed [35:0]  even_total_i;
+  logic signed [35:0]  even_total_q;
+
+  always_comb begin
+    even_total_i = ROUNDING;
+    even_total_q = ROUNDING;
+    for (int g = 0; g < EVEN_GROUPS; g++) begin
+      even_total_i = even_total_i + even_partial_i[g];
+      even_total_q = even_total_q + even_partial_q[g];
+    end
   end
 
   always_ff @(posedge clk) begin
-    u_i[0] <= 17'((36'(g_even_half[0].partial_i) + 36'(g_even_half[1].partial_i) + ROUNDING) >>> 15);
-    u_q[0] <= 17'((36'(g_even_half[0].partial_q) + 36'(g_even_half[1].partial_q) + ROUNDING) >>> 15);
+    u_i[0] <= 17'(even_total_i >>> 15);
+    u_q[0] <= 17'(even_total_q >>> 15);
   end
 
   // LANE 1: PHASES 1 AND 3
-  logic signed [16:0]  pair_i [HALF];
-  logic signed [16:0]  pair_q [HALF];
-  logic signed [15:0]  centre_i;
-  logic signed [15:0]  centre_q;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < HALF; k++) begin
-      pair_i[k] <= 17'(signed'(history[k][15:0])) + 17'(signed'(history[HISTORY - 1 - k][15:0]));
-      pair_q[k] <= 17'(signed'(history[k][31:16])) + 17'(signed'(history[HISTORY - 1 - k][31:16]));
-    end
-    centre_i <= history[CENTRE / 4][15:0];
-    centre_q <= history[CENTRE / 4][31:16];
-  end
-
   logic signed [35:0]  odd_term_i [HALF];
   logic signed [35:0]  odd_term_q [HALF];
 
@@ -402,27 +537,56 @@ module cfr_interpolator
     centre_product_q <= CENTRE_WIDTH'(centre_q * CENTRE_FACTOR);
   end
 
-  logic signed [35:0]  odd_total_i;
-  logic signed [35:0]  odd_total_q;
+  // Two products to a partial sum; in the second cycle of a word the centre tap
+  // takes the first partial sum and the second is zero
+  localparam longint CENTRE_LOW = product_low(CENTRE_COEFFICIENT, SAMPLE_LOW, SAMPLE_HIGH);
+  localparam longint CENTRE_HIGH = product_high(CENTRE_COEFFICIENT, SAMPLE_LOW, SAMPLE_HIGH);
 
-  always_comb begin
-    odd_total_i = ROUNDING;
-    odd_total_q = ROUNDING;
-    for (int k = 0; k < HALF; k++) begin
-      odd_total_i = odd_total_i + odd_term_i[k];
-      odd_total_q = odd_total_q + odd_term_q[k];
+  logic signed [35:0]  odd_partial_i [2];
+  logic signed [35:0]  odd_partial_q [2];
+
+  for (genvar g = 0; g < 2; g++) begin : g_odd_group
+    localparam int FIRST = g * HALF / 2;
+    localparam int LAST = (g + 1) * HALF / 2 - 1;
+    localparam longint LOW = (g == 0 && CENTRE_LOW < odd_low(FIRST, LAST)) ? CENTRE_LOW : odd_low(FIRST, LAST);
+    localparam longint HIGH = (g == 0 && CENTRE_HIGH > odd_high(FIRST, LAST)) ? CENTRE_HIGH : odd_high(FIRST, LAST);
+    localparam int WIDTH = signed_width(LOW, HIGH);
+    logic signed [35:0]        odd_sum_i;
+    logic signed [35:0]        odd_sum_q;
+    logic signed [WIDTH - 1:0] partial_i;
+    logic signed [WIDTH - 1:0] partial_q;
+
+    always_comb begin
+      odd_sum_i = '0;
+      odd_sum_q = '0;
+      for (int k = FIRST; k <= LAST; k++) begin
+        odd_sum_i = odd_sum_i + odd_term_i[k];
+        odd_sum_q = odd_sum_q + odd_term_q[k];
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!stage_second[2]) begin
+        partial_i <= WIDTH'(odd_sum_i);
+        partial_q <= WIDTH'(odd_sum_q);
+      end
+      else if (g == 0) begin
+        partial_i <= WIDTH'(36'(centre_product_i) <<< CENTRE_SHIFT);
+        partial_q <= WIDTH'(36'(centre_product_q) <<< CENTRE_SHIFT);
+      end
+      else begin
+        partial_i <= '0;
+        partial_q <= '0;
+      end
+    end
+
+    assign odd_partial_i[g] = 36'(partial_i);
+    assign odd_partial_q[g] = 36'(partial_q);
   end
 
   always_ff @(posedge clk) begin
-    if (stage_second[2]) begin
-      u_i[1] <= 17'(((36'(centre_product_i) <<< CENTRE_SHIFT) + ROUNDING) >>> 15);
-      u_q[1] <= 17'(((36'(centre_product_q) <<< CENTRE_SHIFT) + ROUNDING) >>> 15);
-    end
-    else begin
-      u_i[1] <= 17'(odd_total_i >>> 15);
-      u_q[1] <= 17'(odd_total_q >>> 15);
-    end
+    u_i[1] <= 17'((odd_partial_i[0] + odd_partial_i[1] + ROUNDING) >>> 15);
+    u_q[1] <= 17'((odd_partial_q[0] + odd_partial_q[1] + ROUNDING) >>> 15);
   end
 
 endmodule

@@ -17,26 +17,27 @@ module cfr_nco
   // CONFIGURATION
   input  logic [1:0][1:0][1:0][31:0]  cfg_freq,
 
-  // ROTATION
+  // ROTATION, AS SIGN AND 15-BIT MAGNITUDE
   output logic [1:0][15:0]            sine,
   output logic [1:0][15:0]            cosine,
   output logic [1:0][9:0]             index
 );
 
   // CONTEXT START
-  // The rotation of a sample pair leaves five cycles after its word arrives,
-  // one cycle after the interpolator's output, because the mixer registers the
-  // samples first. The new context's base phases are ready two cycles after its
-  // first word, when the accumulators take them.
+  // The rotation of a sample pair reaches the mixer's registers six cycles
+  // after its word arrives, together with the interpolator's output. The new
+  // context's base phases are ready three cycles after its first word and wait
+  // one more for the accumulators.
   logic                start;
-  logic [2:1]          started;
+  logic [4:1]          started;
   logic                next_path;
   logic [1:0]          next_pass;
   logic [31:0]         next_frequency;
   logic [31:0]         next_phase;
   logic [31:0]         block_phase [2];
-  logic [31:0]         rewind_high;
-  logic [31:0]         rewind_low;
+  logic [31:0]         rewind_unit;
+  logic [31:0]         rewind;
+  logic [31:0]         next_phase_odd;
   logic [31:1]         next_base [2];
 
   assign start = ird_valid & ird_first;
@@ -46,7 +47,7 @@ module cfr_nco
       started <= '0;
     end
     else begin
-      started <= {started[1], start};
+      started <= {started[3:1], start};
     end
   end
 
@@ -60,27 +61,23 @@ module cfr_nco
   end
 
   // Pass q starts 28 (q - 1) samples early: 28 F = 32 F - 4 F
-  always_comb begin
-    case (next_pass)
-      2'd2: begin
-        rewind_high = next_frequency << 5;
-        rewind_low = next_frequency << 2;
-      end
-      2'd3: begin
-        rewind_high = next_frequency << 6;
-        rewind_low = next_frequency << 3;
-      end
-      default: begin
-        rewind_high = '0;
-        rewind_low = '0;
-      end
-    endcase
-  end
+  assign rewind_unit = (next_frequency << 5) - (next_frequency << 2);
 
   always_ff @(posedge clk) begin
     if (started[1]) begin
-      next_base[0] <= 31'((next_phase - rewind_high + rewind_low) >> 1);
-      next_base[1] <= 31'((next_phase - rewind_high + rewind_low + next_frequency) >> 1);
+      case (next_pass)
+        2'd2: rewind <= rewind_unit;
+        2'd3: rewind <= rewind_unit << 1;
+        default: rewind <= '0;
+      endcase
+      next_phase_odd <= next_phase + next_frequency;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (started[2]) begin
+      next_base[0] <= 31'((next_phase - rewind) >> 1);
+      next_base[1] <= 31'((next_phase_odd - rewind) >> 1);
     end
   end
 
@@ -102,14 +99,25 @@ module cfr_nco
   logic [31:1]         theta [2];
 
   always_ff @(posedge clk) begin
-    if (started[2]) begin
+    if (started[4]) begin
       step <= next_frequency[30:0];
+    end
+  end
+
+  // The table reads its own copy of the upper phase bits
+  logic [31:1]         next_theta [2];
+  logic [9:0]          table_address [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      next_theta[lane] = started[4] ? next_base[lane] : theta[lane] + step;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      theta[lane] <= started[2] ? next_base[lane] : theta[lane] + step;
+      theta[lane] <= next_theta[lane];
+      table_address[lane] <= next_theta[lane][31:22];
     end
   end
 
@@ -120,30 +128,23 @@ module cfr_nco
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      table_low[lane] <= SINE_TABLE[9'(theta[lane][29:22])][14:0];
-      table_high[lane] <= SINE_TABLE[9'd256 - 9'(theta[lane][29:22])][14:0];
-      table_index[lane] <= theta[lane][31:22];
+      table_low[lane] <= SINE_TABLE[9'(table_address[lane][7:0])][14:0];
+      table_high[lane] <= SINE_TABLE[9'd256 - 9'(table_address[lane][7:0])][14:0];
+      table_index[lane] <= table_address[lane];
     end
   end
 
   // QUADRANT
-  logic [14:0]         sine_magnitude [2];
-  logic [14:0]         cosine_magnitude [2];
+  // The mixer applies the signs in its products and registers the rotation
+  // beside its multipliers.
   logic [1:0]          quadrant [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       quadrant[lane] = table_index[lane][9:8];
-      sine_magnitude[lane] = quadrant[lane][0] ? table_high[lane] : table_low[lane];
-      cosine_magnitude[lane] = quadrant[lane][0] ? table_low[lane] : table_high[lane];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      sine[lane] <= quadrant[lane][1] ? -16'(sine_magnitude[lane]) : 16'(sine_magnitude[lane]);
-      cosine[lane] <= (quadrant[lane][1] ^ quadrant[lane][0]) ? -16'(cosine_magnitude[lane]) : 16'(cosine_magnitude[lane]);
-      index[lane] <= table_index[lane];
+      sine[lane] = {quadrant[lane][1], quadrant[lane][0] ? table_high[lane] : table_low[lane]};
+      cosine[lane] = {quadrant[lane][1] ^ quadrant[lane][0], quadrant[lane][0] ? table_low[lane] : table_high[lane]};
+      index[lane] = table_index[lane];
     end
   end
 

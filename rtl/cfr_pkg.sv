@@ -4,11 +4,11 @@ package cfr_pkg;
   localparam int LANES = 2;
 
   // Cycles from an interpolator read request to the noise bus
-  localparam int FRONT_DEPTH = 19;
+  localparam int FRONT_DEPTH = 25;
 
   // Cycles from the noise bus to the pass output write, before the alignment
   // register that keeps the write in an even cycle
-  localparam int BACK_DEPTH = 13;
+  localparam int BACK_DEPTH = 16;
 
   // Cycles from an interpolator read request to the pass output write (L, even)
   localparam int ENGINE_DEPTH = FRONT_DEPTH + BACK_DEPTH + (FRONT_DEPTH + BACK_DEPTH) % 2;

@@ -39,20 +39,35 @@ module cfr_separator
   // Carry-save rows are built at the widest width and cut where a stage needs fewer bits
   localparam int ROW_WIDTH = 39;
   localparam int PRODUCT_WIDTH = 35;
-  localparam int SHIFT_ROWS = 9;
-  localparam int SHIFT_WIDE_ROWS = 10;
-  localparam int FILTER_ROWS = 9;
-  localparam int TREE_ROWS = 2 * TAPS + 1;
-  localparam int TREE_KEPT = 4;
+  localparam int LOW_WIDTH = 15;
+  localparam int MAX_ROWS = 3 * TAPS + 1;
+  localparam int PACK_WIDTH = MAX_ROWS * ROW_WIDTH;
 
-  // One more output register when needed, so that the noise of each word arrives in an A-slot
-  localparam int BASE_DEPTH = 10;
-  localparam int ALIGN = (FRONT_DEPTH + BASE_DEPTH + 1) % 2;
-  localparam int DEPTH = BASE_DEPTH + ALIGN;
+  // Carry-save levels of each register stage
+  localparam int SHIFT_LEVELS = 3;
+  localparam int MERGE_LEVELS = 3;
+  localparam int TAP_LEVELS = 3;
+  localparam int GROUP_LEVELS = 4;
+  localparam int TOTAL_LEVELS = 3;
+  localparam int FINAL_LEVELS = 2;
 
-  if (FRONT_DEPTH + DEPTH + 3 != ENGINE_DEPTH) begin : g_depth_check
-    $error("ENGINE_DEPTH must equal FRONT_DEPTH + %0d", DEPTH + 3);
+  // PIPELINE DEPTH
+  // From the noise bus to the result register. BACK_DEPTH adds the cycle by which the kept sample,
+  // lane 0 of the second beat of a pair, trails its pair, and the subtractor's two cycles.
+  localparam int BASE_DEPTH = 13;
+  localparam int ALIGN = (FRONT_DEPTH + BACK_DEPTH) % 2;
+
+  if (BACK_DEPTH != BASE_DEPTH + 3) begin : g_back_depth_check
+    $error("BACK_DEPTH in cfr_pkg must equal %0d", BASE_DEPTH + 3);
   end
+
+  if (FRONT_DEPTH + BACK_DEPTH + ALIGN != ENGINE_DEPTH) begin : g_depth_check
+    $error("ENGINE_DEPTH must equal FRONT_DEPTH + BACK_DEPTH rounded up to even");
+  end
+
+  typedef logic [ROW_WIDTH-1:0] row_t;
+  typedef logic [MAX_ROWS-1:0][ROW_WIDTH-1:0] rows_t;
+  typedef logic [14:0] table_t [256];
 
   // BOOTH PRODUCTS
   // Radix-4 rows without sign extension. The rows of a product, with its negation bits as one
@@ -65,7 +80,7 @@ module cfr_separator
     return {bits[2], two, one};
   endfunction
 
-  function automatic logic [ROW_WIDTH-1:0] booth_row(
+  function automatic row_t booth_row(
     logic [20:0] multiplicand,
     logic [2:0]  digit,
     int          row,
@@ -79,8 +94,8 @@ module cfr_separator
     return ROW_WIDTH'(selected) << (2 * row);
   endfunction
 
-  function automatic logic [ROW_WIDTH-1:0] booth_offset(int multiplicand_width, int digits);
-    logic [ROW_WIDTH-1:0] offset;
+  function automatic row_t booth_offset(int multiplicand_width, int digits);
+    row_t offset;
     offset = ROW_WIDTH'(0);
     for (int i = 0; i < digits; i++) begin
       offset = offset - (ROW_WIDTH'(1) << (multiplicand_width + 2 * i));
@@ -88,16 +103,126 @@ module cfr_separator
     return offset;
   endfunction
 
-  function automatic logic [2*ROW_WIDTH-1:0] carry_save(
-    logic [ROW_WIDTH-1:0] first,
-    logic [ROW_WIDTH-1:0] second,
-    logic [ROW_WIDTH-1:0] third
-  );
-    logic [ROW_WIDTH-1:0] sum;
-    logic [ROW_WIDTH-1:0] carry;
-    sum = first ^ second ^ third;
-    carry = ((first & second) | (first & third) | (second & third)) << 1;
-    return {carry, sum};
+  // The negation bit of each row but the last fills the free bits below the next row
+  function automatic rows_t folded_rows(logic [20:0] multiplicand, logic [8:0][2:0] digits, int count, int multiplicand_width);
+    rows_t rows;
+    rows = '0;
+    for (int row = 0; row < count; row++) begin
+      rows[row] = booth_row(multiplicand, digits[row], row, multiplicand_width);
+      if (row > 0) begin
+        rows[row][2 * row - 2] = digits[row - 1][2];
+      end
+    end
+    return rows;
+  endfunction
+
+  function automatic rows_t folded_masks(int count, int multiplicand_width);
+    rows_t masks;
+    masks = '0;
+    for (int row = 0; row < count; row++) begin
+      masks[row] = ((ROW_WIDTH'(1) << (multiplicand_width + 1)) - ROW_WIDTH'(1)) << (2 * row);
+      if (row > 0) begin
+        masks[row][2 * row - 2] = 1'b1;
+      end
+    end
+    return masks;
+  endfunction
+
+  // CARRY-SAVE TREES
+  // One Wallace level: every whole group of three rows becomes a sum and a carry row, and the rest
+  // pass. With reach set, the rows are masks of the bits that can be 1.
+  function automatic rows_t compress(rows_t rows, int count, logic reach);
+    rows_t next;
+    next = '0;
+    for (int group = 0; group < count / 3; group++) begin
+      row_t first;
+      row_t second;
+      row_t third;
+      first = rows[3 * group];
+      second = rows[3 * group + 1];
+      third = rows[3 * group + 2];
+      next[2 * group] = reach ? (first | second | third) : (first ^ second ^ third);
+      next[2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+    for (int row = 3 * (count / 3); row < count; row++) begin
+      next[row - count / 3] = rows[row];
+    end
+    return next;
+  endfunction
+
+  function automatic int compressed(int count, int levels);
+    int rows;
+    rows = count;
+    for (int level = 0; level < levels; level++) begin
+      rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic rows_t reduce(rows_t rows, int count, int levels, logic reach);
+    rows_t next;
+    int remaining;
+    next = rows;
+    remaining = count;
+    for (int level = 0; level < levels; level++) begin
+      next = compress(next, remaining, reach);
+      remaining = remaining - remaining / 3;
+    end
+    return next;
+  endfunction
+
+  function automatic rows_t low_rows(rows_t rows, int count, int width);
+    rows_t kept;
+    kept = '0;
+    for (int row = 0; row < count; row++) begin
+      kept[row] = rows[row] & ((ROW_WIDTH'(1) << width) - ROW_WIDTH'(1));
+    end
+    return kept;
+  endfunction
+
+  // REGISTER PACKING
+  // A register stage keeps only the bits that can be 1
+  function automatic int mask_bits(rows_t mask);
+    int bits;
+    bits = 0;
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      for (int bit_index = 0; bit_index < ROW_WIDTH; bit_index++) begin
+        bits += int'(mask[row][bit_index]);
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [PACK_WIDTH-1:0] pack(rows_t rows, rows_t mask);
+    logic [PACK_WIDTH-1:0] bits;
+    int position;
+    bits = '0;
+    position = 0;
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      for (int bit_index = 0; bit_index < ROW_WIDTH; bit_index++) begin
+        if (mask[row][bit_index]) begin
+          bits[position] = rows[row][bit_index];
+          position++;
+        end
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic rows_t unpack(logic [PACK_WIDTH-1:0] bits, rows_t mask);
+    rows_t rows;
+    int position;
+    rows = '0;
+    position = 0;
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      for (int bit_index = 0; bit_index < ROW_WIDTH; bit_index++) begin
+        if (mask[row][bit_index]) begin
+          rows[row][bit_index] = bits[position];
+          position++;
+        end
+      end
+    end
+    return rows;
   endfunction
 
   function automatic logic [17:0] saturate_18(logic [23:0] value);
@@ -111,11 +236,121 @@ module cfr_separator
     return path ? 3'(pass) + 3'd2 : 3'(pass) - 3'd1;
   endfunction
 
-  // Both shift-down sums carry the offsets of one 20 x 16 and one 19 x 17 product and the rounding bit
-  localparam logic [ROW_WIDTH-1:0] SHIFT_CONSTANT = booth_offset(20, 8) + booth_offset(19, 9) + ROW_WIDTH'(1 << 14);
-  localparam logic [ROW_WIDTH-1:0] FILTER_CONSTANT = ROW_WIDTH'(TAPS) * booth_offset(19, 8) + ROW_WIDTH'(1 << 14);
+  function automatic logic [CONTEXTS-1:0] context_select(logic [2:0] index);
+    return CONTEXTS'(1) << index;
+  endfunction
+
+  function automatic table_t quarter_table(logic reverse);
+    table_t values;
+    for (int j = 0; j < 256; j++) begin
+      values[j] = cfr_tables_pkg::SINE_TABLE[reverse ? 256 - j : j][14:0];
+    end
+    return values;
+  endfunction
+
+  // SHAPES
+  // The common product has eight Booth rows of a 20-bit sum and a constant row, the other two nine
+  // rows of 19 bits.
+  localparam int COMMON_DIGITS = 8;
+  localparam int WIDE_DIGITS = 9;
+  localparam int SHIFT_KEPT = compressed(WIDE_DIGITS, SHIFT_LEVELS);
+  localparam int MERGE_ROWS = 2 * SHIFT_KEPT;
+  localparam int MERGE_KEPT = compressed(MERGE_ROWS, MERGE_LEVELS);
+
+  // A tap has eight Booth rows and its row of negation bits. The tree first sums each group of four
+  // neighbouring taps, then the groups and the constant.
+  localparam int TAP_ROWS = 9;
+  localparam int TAP_KEPT = compressed(TAP_ROWS, TAP_LEVELS);
+  localparam int GROUP_TAPS = 4;
+  localparam int GROUPS = TAPS / GROUP_TAPS;
+  localparam int GROUP_ROWS = GROUP_TAPS * TAP_KEPT;
+  localparam int GROUP_KEPT = compressed(GROUP_ROWS, GROUP_LEVELS);
+  localparam int TOTAL_ROWS = GROUPS * GROUP_KEPT + 1;
+  localparam int TOTAL_KEPT = compressed(TOTAL_ROWS, TOTAL_LEVELS);
+
+  function automatic rows_t tap_masks();
+    rows_t masks;
+    masks = '0;
+    for (int row = 0; row < TAP_ROWS - 1; row++) begin
+      masks[row] = ((ROW_WIDTH'(1) << 20) - ROW_WIDTH'(1)) << (2 * row);
+      masks[TAP_ROWS - 1][2 * row] = 1'b1;
+    end
+    return low_rows(reduce(masks, TAP_ROWS, TAP_LEVELS, 1'b1), TAP_KEPT, PRODUCT_WIDTH);
+  endfunction
+
+  // Both shift-down sums carry the offsets of one 20 x 16 and one 19 x 18 product, and the filter
+  // sum those of sixteen 19 x 16 products; each adds the rounding bit.
+  localparam row_t SHIFT_OFFSET = booth_offset(20, COMMON_DIGITS) + booth_offset(19, WIDE_DIGITS);
+  localparam row_t FILTER_CONSTANT = ROW_WIDTH'(TAPS) * booth_offset(19, TAP_ROWS - 1) + ROW_WIDTH'(1 << 14);
+
+  // The shift-down offsets leave bits 14 to 16 free for the rounding bit and the negation bits
+  if (SHIFT_OFFSET[16:14] != 3'd0) begin : g_offset_check
+    $error("the shift-down offsets must leave bits 14 to 16 free");
+  end
+
+  function automatic rows_t common_masks();
+    rows_t masks;
+    masks = folded_masks(COMMON_DIGITS, 20);
+    masks[COMMON_DIGITS] = SHIFT_OFFSET | ROW_WIDTH'(3 << 14);
+    return low_rows(reduce(masks, COMMON_DIGITS + 1, SHIFT_LEVELS, 1'b1), SHIFT_KEPT, PRODUCT_WIDTH);
+  endfunction
+
+  localparam rows_t COMMON_MASK = common_masks();
+  localparam rows_t WIDE_MASK = low_rows(reduce(folded_masks(WIDE_DIGITS, 19), WIDE_DIGITS, SHIFT_LEVELS, 1'b1), SHIFT_KEPT, PRODUCT_WIDTH);
+  localparam int COMMON_BITS = mask_bits(COMMON_MASK);
+  localparam int WIDE_BITS = mask_bits(WIDE_MASK);
+
+  function automatic rows_t merge_masks();
+    rows_t masks;
+    masks = COMMON_MASK;
+    for (int row = 0; row < SHIFT_KEPT; row++) begin
+      masks[SHIFT_KEPT + row] = WIDE_MASK[row];
+    end
+    return low_rows(reduce(masks, MERGE_ROWS, MERGE_LEVELS, 1'b1), MERGE_KEPT, PRODUCT_WIDTH);
+  endfunction
+
+  localparam rows_t MERGE_MASK = merge_masks();
+  localparam int MERGE_BITS = mask_bits(MERGE_MASK);
+
+  localparam rows_t TAP_MASK = tap_masks();
+  localparam int TAP_BITS = mask_bits(TAP_MASK);
+
+  function automatic rows_t group_masks();
+    rows_t masks;
+    masks = '0;
+    for (int t = 0; t < GROUP_TAPS; t++) begin
+      for (int row = 0; row < TAP_KEPT; row++) begin
+        masks[TAP_KEPT * t + row] = TAP_MASK[row];
+      end
+    end
+    return reduce(masks, GROUP_ROWS, GROUP_LEVELS, 1'b1);
+  endfunction
+
+  localparam rows_t GROUP_MASK = group_masks();
+  localparam int GROUP_BITS = mask_bits(GROUP_MASK);
+
+  function automatic rows_t total_masks();
+    rows_t masks;
+    masks = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int row = 0; row < GROUP_KEPT; row++) begin
+        masks[GROUP_KEPT * group + row] = GROUP_MASK[row];
+      end
+    end
+    masks[TOTAL_ROWS - 1] = FILTER_CONSTANT;
+    return reduce(masks, TOTAL_ROWS, TOTAL_LEVELS, 1'b1);
+  endfunction
+
+  localparam rows_t TOTAL_MASK = total_masks();
+  localparam int TOTAL_BITS = mask_bits(TOTAL_MASK);
+  localparam rows_t FINAL_MASK = reduce(TOTAL_MASK, TOTAL_KEPT, FINAL_LEVELS, 1'b1);
+  localparam int FINAL_BITS = mask_bits(FINAL_MASK);
+
+  localparam table_t SINE = quarter_table(1'b0);
+  localparam table_t COSINE = quarter_table(1'b1);
 
   // INPUT REGISTER
+  // Each table reads its own copy of the fine angle, which halves the angle's fanout
   logic                  input_valid;
   logic                  input_first;
   cfr_tag_t              input_tag;
@@ -123,7 +358,12 @@ module cfr_separator
   logic [7:0]            input_word;
   logic [1:0][18:0]      input_noise_i;
   logic [1:0][18:0]      input_noise_q;
-  logic [1:0][9:0]       input_theta;
+  logic [1:0][1:0]       input_quadrant;
+  logic [1:0][7:0]       input_sine_angle;
+  logic [1:0][7:0]       input_cosine_angle;
+  logic [1:0][9:0]       band_theta;
+
+  assign band_theta = (BAND == 0) ? nz_theta_a : nz_theta_b;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -141,7 +381,11 @@ module cfr_separator
     input_word <= nz_m[9:2];
     input_noise_i <= nz_ei;
     input_noise_q <= nz_eq;
-    input_theta <= (BAND == 0) ? nz_theta_a : nz_theta_b;
+    for (int lane = 0; lane < LANES; lane++) begin
+      input_quadrant[lane] <= band_theta[lane][9:8];
+      input_sine_angle[lane] <= band_theta[lane][7:0];
+      input_cosine_angle[lane] <= band_theta[lane][7:0];
+    end
   end
 
   // Lane 0 index even
@@ -180,10 +424,10 @@ module cfr_separator
     table_word <= input_word;
     table_noise_i <= input_noise_i;
     table_noise_q <= input_noise_q;
+    table_quadrant <= input_quadrant;
     for (int lane = 0; lane < LANES; lane++) begin
-      table_quadrant[lane] <= input_theta[lane][9:8];
-      table_sine[lane] <= cfr_tables_pkg::SINE_TABLE[9'(input_theta[lane][7:0])][14:0];
-      table_cosine[lane] <= cfr_tables_pkg::SINE_TABLE[9'd256 - 9'(input_theta[lane][7:0])][14:0];
+      table_sine[lane] <= SINE[input_sine_angle[lane]];
+      table_cosine[lane] <= COSINE[input_cosine_angle[lane]];
     end
   end
 
@@ -226,10 +470,10 @@ module cfr_separator
       difference_negative = (table_quadrant[lane][1] == table_quadrant[lane][0]);
       sum_negative = ~table_quadrant[lane][1];
 
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < COMMON_DIGITS; i++) begin
         cosine_digit[lane][i] = booth_digit(cosine_bits[2 * i +: 3]) ^ {cosine_negative, 2'b00};
       end
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < WIDE_DIGITS; i++) begin
         minus_difference_digit[lane][i] = booth_digit(difference_bits[2 * i +: 3]) ^ {difference_negative, 2'b00};
         minus_sum_digit[lane][i] = booth_digit(sum_bits[2 * i +: 3]) ^ {sum_negative, 2'b00};
       end
@@ -261,56 +505,18 @@ module cfr_separator
   end
 
   // SHIFT-DOWN PRODUCTS
-  // Each product is reduced to a carry-save pair, kept modulo 2^35.
-  logic                  product_valid;
-  logic                  product_first;
-  cfr_tag_t              product_tag;
-  logic                  product_kept;
-  logic [7:0]            product_word;
-  logic [1:0][2:0][PRODUCT_WIDTH-1:0] product_sum;
-  logic [1:0][2:0][PRODUCT_WIDTH-1:0] product_carry;
-
-  logic [1:0][2:0][PRODUCT_WIDTH-1:0] rotation_sum;
-  logic [1:0][2:0][PRODUCT_WIDTH-1:0] rotation_carry;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [ROW_WIDTH-1:0] common [3 * SHIFT_ROWS - 4];
-      logic [ROW_WIDTH-1:0] in_phase [3 * SHIFT_WIDE_ROWS - 4];
-      logic [ROW_WIDTH-1:0] quadrature [3 * SHIFT_WIDE_ROWS - 4];
-
-      // cos (eI + eQ)
-      common[SHIFT_ROWS - 1] = ROW_WIDTH'(0);
-      for (int row = 0; row < SHIFT_ROWS - 1; row++) begin
-        common[row] = booth_row(21'(signed'(operand_noise_sum[lane])), operand_cosine[lane][row], row, 20);
-        common[SHIFT_ROWS - 1][2 * row] = operand_cosine[lane][row][2];
-      end
-      for (int step = 0; step < SHIFT_ROWS - 2; step++) begin
-        {common[SHIFT_ROWS + 2 * step + 1], common[SHIFT_ROWS + 2 * step]} = carry_save(common[3 * step], common[3 * step + 1], common[3 * step + 2]);
-      end
-
-      // eQ (sin - cos) and -eI (cos + sin)
-      in_phase[SHIFT_WIDE_ROWS - 1] = ROW_WIDTH'(0);
-      quadrature[SHIFT_WIDE_ROWS - 1] = ROW_WIDTH'(0);
-      for (int row = 0; row < SHIFT_WIDE_ROWS - 1; row++) begin
-        in_phase[row] = booth_row(21'(signed'(operand_noise_q[lane])), operand_minus_difference[lane][row], row, 19);
-        quadrature[row] = booth_row(21'(signed'(operand_noise_i[lane])), operand_minus_sum[lane][row], row, 19);
-        in_phase[SHIFT_WIDE_ROWS - 1][2 * row] = operand_minus_difference[lane][row][2];
-        quadrature[SHIFT_WIDE_ROWS - 1][2 * row] = operand_minus_sum[lane][row][2];
-      end
-      for (int step = 0; step < SHIFT_WIDE_ROWS - 2; step++) begin
-        {in_phase[SHIFT_WIDE_ROWS + 2 * step + 1], in_phase[SHIFT_WIDE_ROWS + 2 * step]} = carry_save(in_phase[3 * step], in_phase[3 * step + 1], in_phase[3 * step + 2]);
-        {quadrature[SHIFT_WIDE_ROWS + 2 * step + 1], quadrature[SHIFT_WIDE_ROWS + 2 * step]} = carry_save(quadrature[3 * step], quadrature[3 * step + 1], quadrature[3 * step + 2]);
-      end
-
-      rotation_sum[lane][0] = common[3 * SHIFT_ROWS - 6][PRODUCT_WIDTH-1:0];
-      rotation_carry[lane][0] = common[3 * SHIFT_ROWS - 5][PRODUCT_WIDTH-1:0];
-      rotation_sum[lane][1] = in_phase[3 * SHIFT_WIDE_ROWS - 6][PRODUCT_WIDTH-1:0];
-      rotation_carry[lane][1] = in_phase[3 * SHIFT_WIDE_ROWS - 5][PRODUCT_WIDTH-1:0];
-      rotation_sum[lane][2] = quadrature[3 * SHIFT_WIDE_ROWS - 6][PRODUCT_WIDTH-1:0];
-      rotation_carry[lane][2] = quadrature[3 * SHIFT_WIDE_ROWS - 5][PRODUCT_WIDTH-1:0];
-    end
-  end
+  // Each product is reduced to three carry-save rows, kept modulo 2^35. The common product takes the
+  // offsets, the rounding bit and its own last negation bit in a constant row, in which the negation
+  // bit joins the rounding bit. The last negation bit of each other product goes on to the rounding.
+  logic                        product_valid;
+  logic                        product_first;
+  cfr_tag_t                    product_tag;
+  logic                        product_kept;
+  logic [7:0]                  product_word;
+  logic [1:0][COMMON_BITS-1:0] product_common;
+  logic [1:0][WIDE_BITS-1:0]   product_in_phase;
+  logic [1:0][WIDE_BITS-1:0]   product_quadrature;
+  logic [1:0][1:0]             product_last_negative;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -321,75 +527,127 @@ module cfr_separator
     end
   end
 
+  logic [1:0][COMMON_BITS-1:0] common_rows;
+  logic [1:0][WIDE_BITS-1:0]   in_phase_rows;
+  logic [1:0][WIDE_BITS-1:0]   quadrature_rows;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rows_t common;
+      rows_t in_phase;
+      rows_t quadrature;
+      common = folded_rows(21'(signed'(operand_noise_sum[lane])), 27'(operand_cosine[lane]), COMMON_DIGITS, 20);
+      common[COMMON_DIGITS] = SHIFT_OFFSET;
+      common[COMMON_DIGITS][15:14] = operand_cosine[lane][COMMON_DIGITS-1][2] ? 2'b10 : 2'b01;
+      in_phase = folded_rows(21'(signed'(operand_noise_q[lane])), operand_minus_difference[lane], WIDE_DIGITS, 19);
+      quadrature = folded_rows(21'(signed'(operand_noise_i[lane])), operand_minus_sum[lane], WIDE_DIGITS, 19);
+      common_rows[lane] = COMMON_BITS'(pack(reduce(common, COMMON_DIGITS + 1, SHIFT_LEVELS, 1'b0), COMMON_MASK));
+      in_phase_rows[lane] = WIDE_BITS'(pack(reduce(in_phase, WIDE_DIGITS, SHIFT_LEVELS, 1'b0), WIDE_MASK));
+      quadrature_rows[lane] = WIDE_BITS'(pack(reduce(quadrature, WIDE_DIGITS, SHIFT_LEVELS, 1'b0), WIDE_MASK));
+    end
+  end
+
   always_ff @(posedge clk) begin
     product_first <= operand_first;
     product_tag <= operand_tag;
     product_kept <= operand_kept;
     product_word <= operand_word;
-    product_sum <= rotation_sum;
-    product_carry <= rotation_carry;
+    product_common <= common_rows;
+    product_in_phase <= in_phase_rows;
+    product_quadrature <= quadrature_rows;
+    for (int lane = 0; lane < LANES; lane++) begin
+      product_last_negative[lane] <= {operand_minus_sum[lane][WIDE_DIGITS-1][2], operand_minus_difference[lane][WIDE_DIGITS-1][2]};
+    end
+  end
+
+  // SHIFT-DOWN MERGE
+  // Each sum is the common and one own product
+  logic                  merge_valid;
+  logic                  merge_first;
+  cfr_tag_t              merge_tag;
+  logic                  merge_kept;
+  logic [7:0]            merge_word;
+  logic [1:0][1:0][MERGE_BITS-1:0] merge_rows;
+  logic [1:0][1:0]       merge_last_negative;
+  logic [1:0][1:0][MERGE_BITS-1:0] merged;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      merge_valid <= 1'b0;
+    end
+    else begin
+      merge_valid <= product_valid;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int part = 0; part < 2; part++) begin
+        rows_t rows;
+        rows_t own;
+        rows = unpack(PACK_WIDTH'(product_common[lane]), COMMON_MASK);
+        own = unpack(PACK_WIDTH'((part == 0) ? product_in_phase[lane] : product_quadrature[lane]), WIDE_MASK);
+        for (int row = 0; row < SHIFT_KEPT; row++) begin
+          rows[SHIFT_KEPT + row] = own[row];
+        end
+        merged[lane][part] = MERGE_BITS'(pack(reduce(rows, MERGE_ROWS, MERGE_LEVELS, 1'b0), MERGE_MASK));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_first <= product_first;
+    merge_tag <= product_tag;
+    merge_kept <= product_kept;
+    merge_word <= product_word;
+    merge_rows <= merged;
+    merge_last_negative <= product_last_negative;
   end
 
   // SHIFT-DOWN ROUNDING
+  // The last negation bit of the own product, at bit 16, goes in with the carry-save pair
   logic                  shifted_valid;
-  logic                  shifted_first;
   cfr_tag_t              shifted_tag;
   logic                  shifted_kept;
   logic [7:0]            shifted_word;
   logic [1:0][17:0]      shifted_i;
   logic [1:0][17:0]      shifted_q;
-
-  logic [1:0][17:0]      rounded_i;
-  logic [1:0][17:0]      rounded_q;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [ROW_WIDTH-1:0] in_phase_rows [11];
-      logic [ROW_WIDTH-1:0] quadrature_rows [11];
-      logic [19:0] in_phase_total;
-      logic [19:0] quadrature_total;
-
-      in_phase_rows[0] = ROW_WIDTH'(product_sum[lane][0]);
-      in_phase_rows[1] = ROW_WIDTH'(product_carry[lane][0]);
-      in_phase_rows[2] = ROW_WIDTH'(product_sum[lane][1]);
-      in_phase_rows[3] = ROW_WIDTH'(product_carry[lane][1]);
-      in_phase_rows[4] = SHIFT_CONSTANT;
-      quadrature_rows[0] = ROW_WIDTH'(product_sum[lane][0]);
-      quadrature_rows[1] = ROW_WIDTH'(product_carry[lane][0]);
-      quadrature_rows[2] = ROW_WIDTH'(product_sum[lane][2]);
-      quadrature_rows[3] = ROW_WIDTH'(product_carry[lane][2]);
-      quadrature_rows[4] = SHIFT_CONSTANT;
-      for (int step = 0; step < 3; step++) begin
-        {in_phase_rows[5 + 2 * step + 1], in_phase_rows[5 + 2 * step]} = carry_save(in_phase_rows[3 * step], in_phase_rows[3 * step + 1], in_phase_rows[3 * step + 2]);
-        {quadrature_rows[5 + 2 * step + 1], quadrature_rows[5 + 2 * step]} = carry_save(quadrature_rows[3 * step], quadrature_rows[3 * step + 1], quadrature_rows[3 * step + 2]);
-      end
-
-      in_phase_total = 20'((in_phase_rows[9][PRODUCT_WIDTH-1:0] + in_phase_rows[10][PRODUCT_WIDTH-1:0]) >> 15);
-      quadrature_total = 20'((quadrature_rows[9][PRODUCT_WIDTH-1:0] + quadrature_rows[10][PRODUCT_WIDTH-1:0]) >> 15);
-      rounded_i[lane] = saturate_18(24'(signed'(in_phase_total)));
-      rounded_q[lane] = saturate_18(24'(signed'(quadrature_total)));
-    end
-  end
+  logic [1:0][1:0][17:0] rounded;
 
   always_ff @(posedge clk) begin
     if (restart) begin
       shifted_valid <= 1'b0;
     end
     else begin
-      shifted_valid <= product_valid;
+      shifted_valid <= merge_valid;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int part = 0; part < 2; part++) begin
+        rows_t pair;
+        logic [PRODUCT_WIDTH-1:0] sum;
+        pair = unpack(PACK_WIDTH'(merge_rows[lane][part]), MERGE_MASK);
+        sum = PRODUCT_WIDTH'(pair[0]) + PRODUCT_WIDTH'(pair[1]) + (PRODUCT_WIDTH'(merge_last_negative[lane][part]) << 16);
+        rounded[lane][part] = saturate_18(24'(signed'(sum[PRODUCT_WIDTH-1:LOW_WIDTH])));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    shifted_first <= product_first;
-    shifted_tag <= product_tag;
-    shifted_kept <= product_kept;
-    shifted_word <= product_word;
-    shifted_i <= rounded_i;
-    shifted_q <= rounded_q;
+    shifted_tag <= merge_tag;
+    shifted_kept <= merge_kept;
+    shifted_word <= merge_word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      shifted_i[lane] <= rounded[lane][0];
+      shifted_q[lane] <= rounded[lane][1];
+    end
   end
 
   // CONTEXT SWAP
+  // The swap marks the first sample of a context at the rounding output. It is registered from the
+  // merge stage, since it steers the whole line.
   logic                  swap;
   logic                  swap_delayed;
   logic                  context_active;
@@ -397,7 +655,6 @@ module cfr_separator
   logic                  swap_lead;
   logic [2:0]            next_context;
 
-  assign swap = shifted_valid & shifted_first;
   assign swap_lead = context_active ? lead_path : shifted_tag.path;
 
   always_comb begin
@@ -414,10 +671,12 @@ module cfr_separator
 
   always_ff @(posedge clk) begin
     if (restart) begin
+      swap <= 1'b0;
       context_active <= 1'b0;
       swap_delayed <= 1'b0;
     end
     else begin
+      swap <= merge_valid & merge_first;
       swap_delayed <= swap;
       if (swap) begin
         context_active <= 1'b1;
@@ -460,42 +719,48 @@ module cfr_separator
 
   // PRE-ADDER
   // The in-phase window is formed in the kept sample's cycle, the quadrature window in the next.
-  logic [3:0]               filter_stage;
-  logic [3:0][7:0]          filter_word;
-  cfr_tag_t [3:0]           filter_tag;
+  // Each tap has its own copy of the window select, to spread the select over the line.
+  logic [5:0]               filter_stage;
+  logic [5:0][7:0]          filter_word;
+  cfr_tag_t [5:0]           filter_tag;
+  logic [TAPS-1:0]          window_select;
   logic [HISTORY:0][17:0]   window_i;
   logic [HISTORY:0][17:0]   window_q;
-  logic [HISTORY:0][17:0]   window;
   logic [TAPS-1:0][18:0]    folded;
-  logic [TAPS-1:0][18:0]    tap_input;
+  logic [1:0][TAPS-1:0][18:0] tap_input;
 
   assign window_i = {shifted_i[0], line_i};
   assign window_q = {line_q[HISTORY-2:0], spill_q};
-  assign window = filter_stage[0] ? window_q : window_i;
 
   always_comb begin
     for (int t = 0; t < TAPS - 1; t++) begin
-      folded[t] = 19'(signed'(window[HISTORY - t])) + 19'(signed'(window[t]));
+      logic [17:0] newer;
+      logic [17:0] older;
+      newer = window_select[t] ? window_q[HISTORY - t] : window_i[HISTORY - t];
+      older = window_select[t] ? window_q[t] : window_i[t];
+      folded[t] = 19'(signed'(newer)) + 19'(signed'(older));
     end
-    folded[TAPS - 1] = 19'(signed'(window[TAPS - 1]));
+    folded[TAPS - 1] = 19'(signed'(window_select[TAPS - 1] ? window_q[TAPS - 1] : window_i[TAPS - 1]));
   end
 
+  // Each operand is registered twice, once for the low four Booth rows and once for the high four
   always_ff @(posedge clk) begin
-    tap_input <= folded;
+    tap_input <= {folded, folded};
+    window_select <= {TAPS{shifted_valid & shifted_kept}};
   end
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      filter_stage <= 4'd0;
+      filter_stage <= 6'd0;
     end
     else begin
-      filter_stage <= {filter_stage[2:0], shifted_valid & shifted_kept};
+      filter_stage <= {filter_stage[4:0], shifted_valid & shifted_kept};
     end
   end
 
   always_ff @(posedge clk) begin
-    filter_word <= {filter_word[2:0], shifted_word};
-    filter_tag <= {filter_tag[2:0], shifted_tag};
+    filter_word <= {filter_word[4:0], shifted_word};
+    filter_tag <= {filter_tag[4:0], shifted_tag};
   end
 
   // COEFFICIENTS
@@ -527,78 +792,90 @@ module cfr_separator
   end
 
   // FILTER PRODUCTS
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] tap_sum;
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] tap_carry;
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] tap_product_sum;
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0] tap_product_carry;
+  // Each tap's nine rows are reduced to three here, so that the operands' fanout and the tree's
+  // wires fall in different stages.
+  logic [TAPS-1:0][TAP_BITS-1:0] tap_rows;
+  logic [TAPS-1:0][TAP_BITS-1:0] tap_products;
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      logic [ROW_WIDTH-1:0] rows [3 * FILTER_ROWS - 4];
-      rows[FILTER_ROWS - 1] = ROW_WIDTH'(0);
-      for (int row = 0; row < FILTER_ROWS - 1; row++) begin
-        rows[row] = booth_row(21'(signed'(tap_input[t])), coefficient_digit[t][row], row, 19);
-        rows[FILTER_ROWS - 1][2 * row] = coefficient_digit[t][row][2];
+      rows_t rows;
+      rows = '0;
+      for (int row = 0; row < TAP_ROWS - 1; row++) begin
+        rows[row] = booth_row(21'(signed'(tap_input[row / 4][t])), coefficient_digit[t][row], row, 19);
+        rows[TAP_ROWS - 1][2 * row] = coefficient_digit[t][row][2];
       end
-      for (int step = 0; step < FILTER_ROWS - 2; step++) begin
-        {rows[FILTER_ROWS + 2 * step + 1], rows[FILTER_ROWS + 2 * step]} = carry_save(rows[3 * step], rows[3 * step + 1], rows[3 * step + 2]);
-      end
-      tap_product_sum[t] = rows[3 * FILTER_ROWS - 6][PRODUCT_WIDTH-1:0];
-      tap_product_carry[t] = rows[3 * FILTER_ROWS - 5][PRODUCT_WIDTH-1:0];
+      tap_products[t] = TAP_BITS'(pack(reduce(rows, TAP_ROWS, TAP_LEVELS, 1'b0), TAP_MASK));
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_sum <= tap_product_sum;
-    tap_carry <= tap_product_carry;
+    tap_rows <= tap_products;
   end
 
   // ADDER TREE
   // The product rows are exact below 2^35, so they are widened here and summed modulo 2^39.
-  logic [TREE_KEPT-1:0][ROW_WIDTH-1:0] tree;
-  logic [TREE_KEPT-1:0][ROW_WIDTH-1:0] tree_rows;
+  logic [GROUPS-1:0][GROUP_BITS-1:0] tree;
+  logic [GROUPS-1:0][GROUP_BITS-1:0] group_rows;
 
   always_comb begin
-    logic [ROW_WIDTH-1:0] rows [3 * TREE_ROWS - 2 * TREE_KEPT];
-    for (int t = 0; t < TAPS; t++) begin
-      rows[2 * t] = ROW_WIDTH'(tap_sum[t]);
-      rows[2 * t + 1] = ROW_WIDTH'(tap_carry[t]);
-    end
-    rows[TREE_ROWS - 1] = FILTER_CONSTANT;
-    for (int step = 0; step < TREE_ROWS - TREE_KEPT; step++) begin
-      {rows[TREE_ROWS + 2 * step + 1], rows[TREE_ROWS + 2 * step]} = carry_save(rows[3 * step], rows[3 * step + 1], rows[3 * step + 2]);
-    end
-    for (int k = 0; k < TREE_KEPT; k++) begin
-      tree_rows[k] = rows[3 * (TREE_ROWS - TREE_KEPT) + k];
+    for (int group = 0; group < GROUPS; group++) begin
+      rows_t rows;
+      rows = '0;
+      for (int t = 0; t < GROUP_TAPS; t++) begin
+        rows_t tap;
+        tap = unpack(PACK_WIDTH'(tap_rows[GROUP_TAPS * group + t]), TAP_MASK);
+        for (int row = 0; row < TAP_KEPT; row++) begin
+          rows[TAP_KEPT * t + row] = tap[row];
+        end
+      end
+      group_rows[group] = GROUP_BITS'(pack(reduce(rows, GROUP_ROWS, GROUP_LEVELS, 1'b0), GROUP_MASK));
     end
   end
 
   always_ff @(posedge clk) begin
-    tree <= tree_rows;
+    tree <= group_rows;
+  end
+
+  // FILTER TOTAL
+  logic [TOTAL_BITS-1:0] total;
+  logic [TOTAL_BITS-1:0] total_rows;
+
+  always_comb begin
+    rows_t rows;
+    rows = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      rows_t sums;
+      sums = unpack(PACK_WIDTH'(tree[group]), GROUP_MASK);
+      for (int row = 0; row < GROUP_KEPT; row++) begin
+        rows[GROUP_KEPT * group + row] = sums[row];
+      end
+    end
+    rows[TOTAL_ROWS - 1] = FILTER_CONSTANT;
+    total_rows = TOTAL_BITS'(pack(reduce(rows, TOTAL_ROWS, TOTAL_LEVELS, 1'b0), TOTAL_MASK));
+  end
+
+  always_ff @(posedge clk) begin
+    total <= total_rows;
+  end
+
+  // FILTER CARRY-SAVE PAIR
+  logic [FINAL_BITS-1:0] final_pair;
+
+  always_ff @(posedge clk) begin
+    final_pair <= FINAL_BITS'(pack(reduce(unpack(PACK_WIDTH'(total), TOTAL_MASK), TOTAL_KEPT, FINAL_LEVELS, 1'b0), FINAL_MASK));
   end
 
   // ROUNDING AND SATURATION
   logic [17:0]            filtered;
-  logic [17:0]            filtered_i;
+  rows_t                  final_rows;
 
-  always_comb begin
-    logic [ROW_WIDTH-1:0] rows [8];
-    logic [23:0] total;
-    for (int k = 0; k < TREE_KEPT; k++) begin
-      rows[k] = tree[k];
-    end
-    for (int step = 0; step < 2; step++) begin
-      {rows[TREE_KEPT + 2 * step + 1], rows[TREE_KEPT + 2 * step]} = carry_save(rows[3 * step], rows[3 * step + 1], rows[3 * step + 2]);
-    end
-    total = 24'((rows[6] + rows[7]) >> 15);
-    filtered = saturate_18(total);
-  end
-
-  always_ff @(posedge clk) begin
-    filtered_i <= filtered;
-  end
+  assign final_rows = unpack(PACK_WIDTH'(final_pair), FINAL_MASK);
+  assign filtered = saturate_18(24'((final_rows[0] + final_rows[1]) >> LOW_WIDTH));
 
   // OUTPUT
+  // The in-phase result is held from its own cycle. The quadrature result, word and tag are valid
+  // in the cycle of result_valid alone.
   logic                   result_valid;
   logic [17:0]            result_i;
   logic [17:0]            result_q;
@@ -610,17 +887,20 @@ module cfr_separator
       result_valid <= 1'b0;
     end
     else begin
-      result_valid <= filter_stage[3];
+      result_valid <= filter_stage[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (filter_stage[3]) begin
-      result_i <= filtered_i;
-      result_q <= filtered;
-      result_word <= filter_word[3];
-      result_tag <= filter_tag[3];
+    if (filter_stage[4]) begin
+      result_i <= filtered;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    result_q <= filtered;
+    result_word <= filter_word[5];
+    result_tag <= filter_tag[5];
   end
 
   if (ALIGN == 1) begin : g_align
@@ -655,8 +935,8 @@ module cfr_separator
   // its own, so that the first context after it starts from zeros.
   logic                   shadow_clock;
   logic [5:0]             history_step;
-  logic [2:0]             save_context;
-  logic [2:0]             restore_context;
+  logic [CONTEXTS-1:0]    save_select;
+  logic [CONTEXTS-1:0]    restore_select;
   logic [CONTEXTS-1:0]    history_enable;
   logic                   history_write;
   logic [4:0]             history_address;
@@ -685,16 +965,16 @@ module cfr_separator
   // The outgoing context is that of the previous beat
   always_ff @(posedge clk) begin
     if (swap) begin
-      save_context <= context_index(filter_tag[0].path, filter_tag[0].pass);
+      save_select <= context_select(context_index(filter_tag[0].path, filter_tag[0].pass));
     end
   end
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      restore_context <= 3'd0;
+      restore_select <= context_select(3'd0);
     end
     else if (swap) begin
-      restore_context <= next_context;
+      restore_select <= context_select(next_context);
     end
   end
 
@@ -703,9 +983,7 @@ module cfr_separator
       history_enable <= '0;
     end
     else begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        history_enable[c] <= (save_step & (save_context == 3'(c))) | (restore_step & (restore_context == 3'(c)));
-      end
+      history_enable <= ({CONTEXTS{save_step}} & save_select) | ({CONTEXTS{restore_step}} & restore_select);
     end
   end
 
@@ -735,9 +1013,8 @@ module cfr_separator
   always_comb begin
     restore_data = 36'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      restore_data = restore_data | (history_read[c] & {36{restore_context == 3'(c)}});
+      restore_data = restore_data | (history_read[c] & {36{restore_select[c] & hist_valid[c]}});
     end
-    restore_data = restore_data & {36{hist_valid[restore_context]}};
   end
 
   // SHADOW

@@ -59,22 +59,16 @@ module cfr_subtractor
 
   // RE-READ
   // Word j of the output needs input word j - 7. Its read is issued in the cycle after the noise of
-  // word j - 2, so that the data is registered here before the noise of word j arrives.
-  logic              reread_pending;
-  logic              reread_return;
+  // word j - 2, so that the data is registered here when the noise of word j arrives.
   logic [31:0]       reread_sample;
 
   always_ff @(posedge clk) begin
     if (restart) begin
       rrd_req <= 1'b0;
-      reread_pending <= 1'b0;
-      reread_return <= 1'b0;
       x_release <= 2'd0;
     end
     else begin
       rrd_req <= n_valid & (n_word >= 8'(PASS_DELAY - 2)) & (n_word <= LAST_TRIGGER);
-      reread_pending <= rrd_req;
-      reread_return <= reread_pending;
       x_release[0] <= n_valid & (n_word == LAST_TRIGGER) & (n_tag.pass == 2'd3) & ~n_tag.path;
       x_release[1] <= n_valid & (n_word == LAST_TRIGGER) & (n_tag.pass == 2'd3) & n_tag.path;
     end
@@ -85,37 +79,57 @@ module cfr_subtractor
     rrd_tag <= n_tag;
   end
 
+  // The read data is valid two cycles after the request, and the sample register takes it then
   always_ff @(posedge clk) begin
-    if (reread_return) begin
-      reread_sample <= rrd_data;
-    end
+    reread_sample <= rrd_data;
   end
 
-  // SUBTRACTION
-  logic              subtract_valid;
+  // NOISE INPUT
+  // The noise and the delayed input sample are registered here, apart from the subtraction
+  logic              noise_valid;
+  logic [17:0]       noise_i;
+  logic [17:0]       noise_q;
+  logic [7:0]        noise_word;
+  cfr_tag_t          noise_tag;
   logic [31:0]       delayed_sample;
-  logic [15:0]       output_i;
-  logic [15:0]       output_q;
-
-  assign delayed_sample = (n_word < 8'(PASS_DELAY)) ? tail_sample[n_word[2:0]] : reread_sample;
-  assign output_i = saturate_16(19'(signed'(delayed_sample[15:0])) - 19'(signed'(n_i)));
-  assign output_q = saturate_16(19'(signed'(delayed_sample[31:16])) - 19'(signed'(n_q)));
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      subtract_valid <= 1'b0;
-      wr_req <= 1'b0;
+      noise_valid <= 1'b0;
     end
     else begin
-      subtract_valid <= n_valid;
-      wr_req <= subtract_valid;
+      noise_valid <= n_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_word <= n_word;
+    noise_i <= n_i;
+    noise_q <= n_q;
+    noise_word <= n_word;
+    noise_tag <= n_tag;
+    delayed_sample <= (n_word < 8'(PASS_DELAY)) ? tail_sample[n_word[2:0]] : reread_sample;
+  end
+
+  // SUBTRACTION
+  logic [15:0]       output_i;
+  logic [15:0]       output_q;
+
+  assign output_i = saturate_16(19'(signed'(delayed_sample[15:0])) - 19'(signed'(noise_i)));
+  assign output_q = saturate_16(19'(signed'(delayed_sample[31:16])) - 19'(signed'(noise_q)));
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      wr_req <= 1'b0;
+    end
+    else begin
+      wr_req <= noise_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_word <= noise_word;
     wr_data <= {output_q, output_i};
-    wr_tag <= n_tag;
+    wr_tag <= noise_tag;
   end
 
 endmodule
