@@ -47,8 +47,8 @@ test or run that covers each row.
        pass 3 wrote it at S + 2,560 + L + 2j, so read j met write 4 + 6j, for
        j = 0 to 41, on a single-port macro.
      - Pass writes in A-slots, drain reads in B-slots, and the drain starts at
-       O = S + 2,563 + L. The latency becomes 5,887 + L + D, which is 5,922
-       cycles with L = 32 and D = 3.
+       O = S + 2,563 + L. The latency becomes 5,887 + L + D, which is 5,932
+       cycles with L = 42 and D = 3.
      - RTL single-access assertion, ``+test=cadence``
    * - R4
      - medium

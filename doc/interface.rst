@@ -5,7 +5,7 @@ The block takes the samples of two transmit paths on one AXI4-Stream input and
 returns them, clipped, on one AXI4-Stream output. An APB port sets the
 thresholds, band offsets and channel filter coefficients and reads the status.
 This document specifies what is seen at these ports and registers. The
-schedule figures that it uses (the frame, the engine depth L = 32 and the
+schedule figures that it uses (the frame, the engine depth L = 42 and the
 drain pipeline D = 3) are derived in Specification, Engine and schedule and
 Latency and throughput.
 
@@ -224,7 +224,7 @@ accepted, and this holds across an overrun and an underrun stop. Only a core
 reset takes it away. When ``m_axis_tready`` is low the drain falls behind its
 cadence. It then catches up at up to one beat every two cycles and returns to
 the cadence, and the latency returns to its fixed value. When the lag reaches
-the slack of 3587 − L = 3,555 cycles, the overrun rule of Specification,
+the slack of 3587 − L = 3,545 cycles, the overrun rule of Specification,
 Overrun drops the rest of the lagging block and sets STATUS.OVERRUN.
 
 A stream that ends delivers every block that is complete on both paths, up to
@@ -245,7 +245,7 @@ Latency
 The latency of a sample is the number of ``clk`` cycles from the handshake of
 its input beat to the handshake of the output beat that carries it. At the
 regular cadence and with ``m_axis_tready`` held high it is the same for every
-sample, 5887 + L + D = 5,922 cycles, within the limit of 6,144. The output
+sample, 5887 + L + D = 5,932 cycles, within the limit of 6,144. The output
 follows the frame rather than the arrival, so a beat accepted d cycles late
 within the allowance shows a latency shorter by d. The leading output words of
 the zero history have no input sample and no latency.
@@ -455,7 +455,7 @@ Where requests meet
        after ``presetn`` falls. From the third edge ``pready`` stays low and
        the response is lost. In the core the access is done entirely or not
        at all
-   * - back-pressure within the drain slack of 3,555 cycles
+   * - back-pressure within the drain slack of 3,545 cycles
      - the drain catches up, nothing is lost, the latency returns
    * - back-pressure past that lag
      - the rest of the lagging block is dropped and OVERRUN is set. A beat on

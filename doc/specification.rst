@@ -309,11 +309,11 @@ history).
 ====================================================  ======
 depth                                                 cycles
 ====================================================  ======
-read request to the noise bus (``FRONT_DEPTH``)       19
-read request to the pass write (L, ``ENGINE_DEPTH``)  32
+read request to the noise bus (``FRONT_DEPTH``)       25
+read request to the pass write (L, ``ENGINE_DEPTH``)  42
 ====================================================  ======
 
-The separators and subtractors take the 13 cycles after the noise bus. The
+The separators and subtractors take the 16 cycles after the noise bus (``BACK_DEPTH``), and an alignment register adds one more when the sum is odd, so that the write stays in an A-slot. The
 clipper and the separators refuse at elaboration depths in ``cfr_pkg`` that do
 not match their pipelines.
 
@@ -562,15 +562,16 @@ so D = 3. The latency limit of 6,144 cycles holds for
 
    L + D \le 257
 
-that is L up to 254. With L = 32 the latency is
+that is L up to 254. With L = 42 the latency is
 
 .. math::
 
-   \Lambda = 5887 + 32 + 3 = 5922
+   \Lambda = 5887 + 42 + 3 = 5932
 
 cycles. The bench prints the figure ``latency_cycles`` in every run at the
 regular cadence, after checking that every sample had that latency. Each of
-those runs, ``+test=cadence`` among them, gives 5,922.
+those runs, ``+test=cadence`` among them, gave 5,922 with the earlier depth of
+32; the RTL now has L = 42, and the bench takes L from ``cfr_pkg``.
 
 The drain of block k is due from :math:`S_k + 2563 + L` to its last beat at
 :math:`S_k + 5629 + L`. The overrun rule acts at :math:`S_{k+3} = S_k + 9216`,

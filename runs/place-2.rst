@@ -4,8 +4,10 @@ place-2: deeper front-end pipelines, with and without a synthesis margin
 After place-1, the interpolator, NCO, mixer and clipper were re-pipelined (front-end depth 19
 to 25 cycles, bit-exact against the model) and the design was placed again twice, in build
 folders of their own, with the separator's own re-pipelining in progress at the same time.
-That RTL did not land with this record, because the separator's half was not finished; the
-figures below are from those scratch runs and show what the next placement must confirm.
+The figures below are from those scratch runs. The separator's half reached its third
+placement afterwards (band A worst -19 ps, band B -132 ps on four endpoints of one tap group,
+its other stages -28 ps or better), and both halves then landed together: 132,426 cells, L = 42.
+No placement has yet been run from that landed commit as a whole.
 
 ====================  ==========  ======================  =================================
 unit (worst, ps)      place-1     place-2, plain flow     place-2, synthesis margin 100 ps

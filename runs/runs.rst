@@ -39,7 +39,7 @@ Runs
      - not run
      - not run
      - 132,426 cells
-     - scratch RTL, not landed; with a 100 ps synthesis margin -42 (front end)
+     - scratch runs of the re-pipelined RTL that then landed; with a 100 ps synthesis margin -42 (front end)
 
 WNS and TNS are setup at the slow corner for clk with ideal clocks. The synthesis figures are
 the synthesis tool's own estimate before any repair. Placement TNS of place-1 includes one scan

@@ -22,7 +22,7 @@ Figures come from the runs named in the last column (records in `runs/`).
 | core clock at SS, 0.63 V, 100 C | 678.168 ps, WNS >= 0 | placed WNS -107 ps, 1,575 failing endpoints | place-1 |
 | placed timing before routing | WNS within 5% of the period (-34 ps) | -107 ps, not met | place-1 |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | bench `+test=workload` |
-| latency, fixed | at most 6,144 cycles | 5,922 cycles for every sample | bench cadence runs |
+| latency, fixed | at most 6,144 cycles | 5,922 cycles for every sample at L = 32; the RTL now has L = 42 (5,932 by the specification) | bench cadence runs at the earlier depth |
 | cells | about 85,000 planned | 126,111 synthesized | place-1 synthesis |
 | SLVT share | at most 25% of cells | 13.8% (synthesis) | place-1 synthesis |
 | starting utilization | 62% | 61.8% over the L-shaped core | place-1 floorplan |
@@ -71,7 +71,9 @@ check. Misses of our own checks pass CI only where `signoff/pending` lists them.
 - The synthesized count of 126,111 cells is over the plan's 105,000 threshold and near what one
   sign-off run fits on this machine. The specification's answer, a hardened band datapath used
   twice, is not taken yet.
-- Placed timing misses by 107 ps; the failing stages are listed in `runs/place-1.rst`.
+- Placed timing missed by 107 ps at place-1. The re-pipelined RTL (132,426 cells) has only been
+  placed in scratch runs (`runs/place-2.rst`), which point to a written setup margin of about
+  100 ps at synthesis as the next flow change.
 - The APB-clock scan chain is not on scan_in[15]/scan_out[15] and ends on the pready register.
 - `LANES` values other than 2 are refused at elaboration.
 - Nothing past placement has been run.
