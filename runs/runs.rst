@@ -40,7 +40,16 @@ Runs
      - not run
      - 132,426 cells
      - scratch runs of the re-pipelined RTL that then landed; with a 100 ps synthesis margin -42 (front end)
+   * - place-3
+     - placement
+     - -139
+     - -8.0
+     - not run
+     - not run
+     - not run
+     - 131,970 cells
+     - landed re-pipelined RTL, plain flow (CI run on a clean checkout); die 337 x 259 um
 
 WNS and TNS are setup at the slow corner for clk with ideal clocks. The synthesis figures are
-the synthesis tool's own estimate before any repair. Placement TNS of place-1 includes one scan
-output path of -4.5 ns that comes from the chain numbering (see place-1).
+the synthesis tool's own estimate before any repair. Placement TNS of place-1 includes one scan output path of -4.5 ns
+that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.

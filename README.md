@@ -8,7 +8,7 @@ clipping, and a programmable 31-tap channel filter that takes the clipping noise
 each band. One time-shared engine runs all six passes of a block at two composite samples a
 cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 40 SRAM macros.
 
-![Placed layout, first placement](doc/images/cfr_placed.png)
+![Placed layout, first placement (place-1)](doc/images/cfr_placed.png)
 
 The design is **not signed off**. It has been synthesized and placed at full size; the clock
 tree, routing and the sign-off run are the next work.
@@ -19,13 +19,13 @@ Figures come from the runs named in the last column (records in `runs/`).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 678.168 ps, WNS >= 0 | placed WNS -107 ps, 1,575 failing endpoints | place-1 |
-| placed timing before routing | WNS within 5% of the period (-34 ps) | -107 ps, not met | place-1 |
+| core clock at SS, 0.63 V, 100 C | 678.168 ps, WNS >= 0 | placed WNS -139 ps, 491 failing endpoints | place-3 |
+| placed timing before routing | WNS within 5% of the period (-34 ps) | -139 ps, not met | place-3 |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | bench `+test=workload` |
 | latency, fixed | at most 6,144 cycles | 5,922 cycles for every sample at L = 32; the RTL now has L = 42 (5,932 by the specification) | bench cadence runs at the earlier depth |
-| cells | about 85,000 planned | 126,111 synthesized | place-1 synthesis |
-| SLVT share | at most 25% of cells | 13.8% (synthesis) | place-1 synthesis |
-| starting utilization | 62% | 61.8% over the L-shaped core | place-1 floorplan |
+| cells | about 85,000 planned | 131,970 synthesized | place-3 synthesis |
+| SLVT share | at most 25% of cells | 7.3% (synthesis) | place-3 synthesis |
+| starting utilization | 62% | 61.9% over the L-shaped core | place-3 floorplan |
 | signals on M1 to M7 | M8, M9 for power only | not routed yet | - |
 | static IR drop | 3% per rail | not run | - |
 | setup and hold, both modes, SS and FF | no negative slack | not run | - |
@@ -68,12 +68,12 @@ check. Misses of our own checks pass CI only where `signoff/pending` lists them.
 
 ## Open items
 
-- The synthesized count of 126,111 cells is over the plan's 105,000 threshold and near what one
+- The synthesized count of 131,970 cells is over the plan's 105,000 threshold and near what one
   sign-off run fits on this machine. The specification's answer, a hardened band datapath used
   twice, is not taken yet.
-- Placed timing missed by 107 ps at place-1. The re-pipelined RTL (132,426 cells) has only been
-  placed in scratch runs (`runs/place-2.rst`), which point to a written setup margin of about
-  100 ps at synthesis as the next flow change.
+- Placed timing misses by 139 ps at place-3 (491 endpoints), after re-pipelining took the
+  failing endpoints down from 1,575. The scratch runs of `runs/place-2.rst` point to a written
+  setup margin of about 100 ps at synthesis as the next flow change.
 - The APB-clock scan chain is not on scan_in[15]/scan_out[15] and ends on the pready register.
 - `LANES` values other than 2 are refused at elaboration.
 - Nothing past placement has been run.
