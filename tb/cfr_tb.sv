@@ -147,6 +147,12 @@ module cfr_tb;
     end
   end
 
+  // INPUT READY
+  // s_axis_tready as the source saw it in each cycle
+  bit ready_trace[$];
+
+  always @(posedge clk) ready_trace.push_back(s_axis_tready === 1'b1);
+
   // WAITS
   task automatic wait_cycle(longint target);
     while (cycle < target) begin
@@ -165,8 +171,9 @@ module cfr_tb;
     return u_source.first_accept + BLOCK_CYCLES * (window + 1);
   endfunction
 
-  function automatic longint due(int beat);
-    return u_source.first_accept + DUE_OFFSET + BEAT_CYCLES * beat;
+  // Output beat b of the frame that began at t0 (by default the source's)
+  function automatic longint due(int beat, longint start = -1);
+    return (start < 0 ? u_source.first_accept : start) + DUE_OFFSET + BEAT_CYCLES * beat;
   endfunction
 
   // APB
@@ -275,6 +282,13 @@ module cfr_tb;
     end
   endtask
 
+  // Shadow writes of one group, without its commit
+  task automatic write_group(cfr_case run, int block);
+    foreach (run.config_block[i]) begin
+      if (run.config_block[i] == block) apb_write(run.config_address[i], run.config_data[i]);
+    end
+  endtask
+
   // Each later group is written after the previous commit applied, and its COMMIT
   // reaches the core between the copy points of windows K - 2 and K - 1
   task automatic apply_later_groups(cfr_case run);
@@ -283,9 +297,7 @@ module cfr_tb;
     wait (u_source.first_accept >= 0);
     foreach (run.groups[g]) begin
       if (run.groups[g] == 0) continue;
-      foreach (run.config_block[i]) begin
-        if (run.config_block[i] == run.groups[g]) apb_write(run.config_address[i], run.config_data[i]);
-      end
+      write_group(run, run.groups[g]);
       commit_window = window_start(run.groups[g] - 1);
       if (cycle > commit_window + COPY_POINT - 400) begin
         fail($sformatf("case %s: block %0d's writes end too late for its commit", run.name, run.groups[g]));
@@ -303,31 +315,56 @@ module cfr_tb;
     end
   endtask
 
+  // GRACEFUL STOP
+  // The input stays closed from the late check until the output has delivered the
+  // frame's last beat, and the restart then opens it
+  task automatic check_ready_across_stop(longint late, longint delivered, string what);
+    longint opened = -1;
+    wait_cycle(delivered + RESTART_READY_CYCLES + 2);
+    for (longint c = late + STOP_READY_CYCLES; c <= delivered; c++) begin
+      if (ready_trace[c]) begin
+        fail($sformatf("%s: s_axis_tready high in cycle %0d, between the late check in %0d and the last beat in %0d",
+                       what, c, late, delivered));
+        return;
+      end
+    end
+    for (longint c = delivered + 1; c <= delivered + RESTART_READY_CYCLES; c++) begin
+      if (ready_trace[c]) begin
+        opened = c;
+        break;
+      end
+    end
+    if (opened < 0) begin
+      fail($sformatf("%s: s_axis_tready still low %0d cycles after the last beat left in cycle %0d", what, RESTART_READY_CYCLES, delivered));
+    end
+  endtask
+
   // TIMING CHECKS
-  // Every output beat in the range left the port in its due cycle
-  function automatic void check_on_time(int first, int last, string what);
+  // Every output beat in the range left the port in its due cycle. Beats count from
+  // the frame's first, which the sink holds at index base.
+  function automatic void check_on_time(int first, int last, string what, int base = 0, longint start = -1);
     int late = 0;
     for (int b = first; b <= last; b++) begin
-      if (b >= u_sink.leave_cycle.size()) begin
+      if (base + b >= u_sink.leave_cycle.size()) begin
         fail($sformatf("%s: output beat %0d never came", what, b));
         return;
       end
-      if (u_sink.leave_cycle[b] >= 0 && u_sink.leave_cycle[b] != due(b)) begin
+      if (u_sink.leave_cycle[base + b] >= 0 && u_sink.leave_cycle[base + b] != due(b, start)) begin
         late++;
-        if (late <= 5) fail($sformatf("%s: output beat %0d left in cycle %0d, due in %0d", what, b, u_sink.leave_cycle[b], due(b)));
+        if (late <= 5) fail($sformatf("%s: output beat %0d left in cycle %0d, due in %0d", what, b, u_sink.leave_cycle[base + b], due(b, start)));
       end
     end
   endfunction
 
   // Every sample of the range had one latency, the specification's
-  function automatic void check_latency(int first, int last, string what, bit figure);
+  function automatic void check_latency(int first, int last, string what, bit figure, int base = 0);
     longint latency = -1;
     int     differing = 0;
     for (int b = first < DELAY_BEATS ? DELAY_BEATS : first; b <= last; b++) begin
       longint sample;
-      if (b >= u_sink.leave_cycle.size() || b - DELAY_BEATS >= u_source.accept_cycle.size()) break;
-      if (u_sink.leave_cycle[b] < 0) continue;
-      sample = u_sink.leave_cycle[b] - u_source.accept_cycle[b - DELAY_BEATS];
+      if (base + b >= u_sink.leave_cycle.size() || b - DELAY_BEATS >= u_source.accept_cycle.size()) break;
+      if (u_sink.leave_cycle[base + b] < 0) continue;
+      sample = u_sink.leave_cycle[base + b] - u_source.accept_cycle[b - DELAY_BEATS];
       if (latency < 0) latency = sample;
       if (sample != latency) begin
         differing++;
@@ -480,17 +517,26 @@ module cfr_tb;
     end
   endtask
 
-  // Input gaps and bursts within the allowance, then a late beat past it
+  // Input gaps and bursts within the allowance, then a late block past it. The
+  // frame stops after draining the blocks before it, and a fresh frame with path 1
+  // leading follows, whose stream simply ends part way into a block.
   task automatic test_gaps();
     cfr_case     run;
+    cfr_case     fresh;
     int          late_beat = 3 * BLOCK_BEATS + BLOCK_BEATS - 2;
-    int          count = BLOCK_BEATS + 64;
-    int          kept;
-    longint      realigned;
+    int          old_beats = 3 * BLOCK_BEATS;
+    int          fresh_beats = 2 * BLOCK_BEATS;
+    int          stalled = fresh_beats - 24;
+    longint      old_start;
+    longint      late;
+    longint      delivered;
+    logic [31:0] data;
     run = load("basic");
-    watchdog_cycles = 30000;
+    fresh = load("lead1");
+    watchdog_cycles = 40000;
     power_on_reset();
-    start_case(run, 4 * BLOCK_BEATS, 0, 0);
+    start_case(run, old_beats, 0, 0);
+    u_sink.append(first_beats(fresh.expect_beats, fresh_beats));
 
     // WITHIN THE ALLOWANCE
     u_source.shift[BLOCK_BEATS - 2] = 3;
@@ -499,35 +545,56 @@ module cfr_tb;
     for (int n = 2 * BLOCK_BEATS + 100; n < 2 * BLOCK_BEATS + 300; n++) u_source.shift[n] = -300;
     u_source.withhold_from = late_beat;
     wait (u_source.first_accept >= 0);
+    old_start = u_source.first_accept;
+
+    // The fresh frame's configuration waits in the shadow registers
+    write_group(fresh, 0);
     wait_cycle(window_start(2) + 100);
     check_status(32'h0, "no underrun from input within the allowance");
 
     // PAST THE ALLOWANCE
-    // The output is held across the realignment, so the beat on the port must stay
-    realigned = window_start(3);
-    u_sink.stall(realigned - 30, realigned + 60);
-    wait_cycle(realigned + 100);
+    // The lead path's block 3 is late, so blocks 0 to 2 are drained on their cadence
+    // and nothing of block 3 leaves. The next stream is offered while the frame stops.
+    late = window_start(3);
+    wait_cycle(late + 16);
     check_status(UNDERRUN, "underrun after the lead path's late beat");
+    apb_read(WINDOW_ADDRESS, data);
+    if (data[31] !== 1'b1) fail($sformatf("WINDOW reads 0x%08h while the frame stops, RUNNING should stay 1", data));
     apb_write(STATUS_ADDRESS, UNDERRUN);
     check_status(32'h0, "UNDERRUN cleared by writing 1");
-    check_on_time(0, 2 * BLOCK_BEATS - 1, "gaps and bursts");
-    kept = 0;
-    for (int b = 2 * BLOCK_BEATS; b < u_sink.leave_cycle.size(); b++) begin
-      if (u_sink.leave_cycle[b] > realigned + 16) kept++;
-    end
-    if (kept != int'(u_sink.stall_held[0])) begin
-      fail($sformatf("%0d beats of the old frame left after the realignment, with %0d on the port", kept, u_sink.stall_held[0]));
-    end
-    if (due(u_sink.leave_cycle.size()) < realigned - 46) begin
-      fail($sformatf("the old frame stopped at beat %0d, due in cycle %0d, before the realignment", u_sink.leave_cycle.size(), due(u_sink.leave_cycle.size())));
-    end
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    check_status(COMMIT_PENDING, "a commit while the frame stops waits for the restart");
+    u_source.start(fresh.input_beats, 0, 1, cycle + 1);
+    u_source.withhold_from = fresh_beats + 101;
+    wait_beats(old_beats);
+    delivered = u_sink.leave_cycle[old_beats - 1];
+    check_on_time(0, old_beats - 1, "gaps and bursts", 0, old_start);
+    check_ready_across_stop(late, delivered, "late block");
+    wait (u_source.first_accept >= 0);
+    #(CLK_SETTLE);
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the restart");
+    check_status(32'h0, "the commit copied at once after the restart");
 
     // FRESH FRAME
-    u_sink.restart(first_beats(run.expect_beats, count));
-    u_source.start(run.input_beats, 0, 1, cycle + 1);
-    wait_beats(count);
-    check_on_time(0, count - 1, "after the realignment");
-    check_latency(0, count - 1, "after the realignment", 0);
+    // Zero history, path 1 leading and the committed configuration. A stall holds the
+    // last beats, and the restart waits until they have been accepted.
+    u_sink.stall(due(stalled), due(fresh_beats - 1) + 150);
+    late = window_start(2);
+    wait_cycle(late + 16);
+    check_status(UNDERRUN, "underrun after the stream ended");
+    apb_read(WINDOW_ADDRESS, data);
+    if (data[31] !== 1'b1) fail($sformatf("WINDOW reads 0x%08h while the ended stream drains, RUNNING should stay 1", data));
+    wait_beats(old_beats + fresh_beats);
+    delivered = u_sink.leave_cycle[old_beats + fresh_beats - 1];
+    check_on_time(0, stalled - 1, "fresh frame", old_beats);
+    check_latency(0, stalled - 1, "fresh frame", 0, old_beats);
+    wait_cycle(delivered + 16);
+    check_ready_across_stop(late, delivered, "ended stream");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the ended stream");
+    check_status(UNDERRUN, "STATUS after the ended stream");
+    if (u_sink.extra_cycle.size() != 0) begin
+      fail($sformatf("%0d beats left after the last complete block, the first in cycle %0d", u_sink.extra_cycle.size(), u_sink.extra_cycle[0]));
+    end
   endtask
 
   // Core reset alone in mid-traffic, then a fresh start with path 1 leading
@@ -820,16 +887,21 @@ module cfr_tb;
     bit              error;
     bit              done;
     int              window;
+    int              judged;
+    int              stopped;
     longint          asked;
+    longint          late;
     run = load("basic");
     watchdog_cycles = 40000;
     power_on_reset();
     check_reset_values("reset values");
 
     // COMMIT BEFORE ANY WINDOW
+    // The windows before the next commit applies run with the reset configuration,
+    // which only delays the stream
     apb_write(CONTROL_ADDRESS, 32'h1);
     check_status(32'h0, "a commit before window 0 copies at once");
-    u_sink.restart(first_beats(run.expect_beats, 0));
+    u_sink.restart(passthrough(run.input_beats, run.blocks * BLOCK_BEATS));
     u_source.start(run.input_beats, 0, 1, cycle + 1);
 
     // READ-ONLY AND UNMAPPED
@@ -884,15 +956,38 @@ module cfr_tb;
     apb_write(CONTROL_ADDRESS, 32'h1);
     wait_cycle(window_start(window + 1) + COPY_POINT + 100);
     check_status(32'(window + 2) << 16, "the commit applied from the window after the copy point");
+    judged = (window + 2) * BLOCK_BEATS;
+    u_sink.keep_first(judged);
 
-    // PENDING AT A REALIGNMENT
+    // PENDING AT AN UNDERRUN
+    // The second path's block is late, so the lead path's pass 1 of that window may
+    // run but nothing of the block leaves. The commit waits through the stop.
     window = window + 2;
     wait_cycle(window_start(window) + COPY_POINT + 100);
     apb_write(CONTROL_ADDRESS, 32'h1);
-    u_source.withhold_from = (window + 1) * BLOCK_BEATS + BLOCK_BEATS - 2;
-    wait_cycle(window_start(window + 1) + 200);
-    check_status(UNDERRUN, "a pending commit copies at once at a realignment");
-    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the realignment");
+    u_source.withhold_from = (window + 1) * BLOCK_BEATS + BLOCK_BEATS - 1;
+    late = window_start(window + 1) + BLOCK_CYCLES / 6;
+    stopped = (window + 1) * BLOCK_BEATS;
+    wait_cycle(late + 16);
+    check_status(COMMIT_PENDING | UNDERRUN | (32'(window) << 16), "a pending commit waits while the frame stops");
+    apb_read(WINDOW_ADDRESS, data);
+    if (data[31] !== 1'b1) fail($sformatf("WINDOW reads 0x%08h while the frame stops, RUNNING should stay 1", data));
+    wait_cycle(due(stopped - 1) + 16);
+    check_on_time(0, judged - 1, "registers");
+    check_latency(0, judged - 1, "registers", 0);
+    if (u_sink.extra_cycle.size() != stopped - judged) begin
+      fail($sformatf("%0d beats left after beat %0d, and block %0d has %0d", u_sink.extra_cycle.size(), judged,
+                     judged / BLOCK_BEATS, stopped - judged));
+    end
+    foreach (u_sink.extra_cycle[i]) begin
+      if (u_sink.extra_cycle[i] != due(judged + i)) begin
+        fail($sformatf("output beat %0d left in cycle %0d, due in %0d", judged + i, u_sink.extra_cycle[i], due(judged + i)));
+        break;
+      end
+    end
+    if (u_sink.extra_cycle.size() > 0) check_ready_across_stop(late, u_sink.extra_cycle[$], "late second path");
+    check_status(UNDERRUN, "a pending commit copies at once after the restart");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the restart");
 
     // WRITE ONE TO CLEAR
     apb_write(STATUS_ADDRESS, 32'h0);
@@ -901,8 +996,8 @@ module cfr_tb;
     check_status(UNDERRUN, "a write of 1 to a clear OVERRUN");
     apb_write(STATUS_ADDRESS, UNDERRUN);
     check_status(32'h0, "UNDERRUN cleared by writing 1");
-    check_register(shadows[5].address, pattern[5], "shadow after the realignment");
-    check_register(shadows[41].address, pattern[41], "shadow after the realignment");
+    check_register(shadows[5].address, pattern[5], "shadow after the restart");
+    check_register(shadows[41].address, pattern[41], "shadow after the restart");
   endtask
 
   // RUN

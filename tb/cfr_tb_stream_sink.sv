@@ -22,6 +22,7 @@ module cfr_tb_stream_sink (
 
   // RECORD
   longint      leave_cycle[$];                  // per expected beat, -1 where dropped
+  longint      extra_cycle[$];                  // beats past the expected ones
   int          next = 0;
   int          dropped_from = -1;
   int          stall_next[$];                   // next expected beat when each stall began
@@ -52,9 +53,19 @@ module cfr_tb_stream_sink (
   task automatic restart(beat_queue_t stream);
     expected = stream;
     leave_cycle.delete();
+    extra_cycle.delete();
     next = 0;
     dropped_from = -1;
     drop_block = -1;
+  endtask
+
+  // Expected beats of a following frame
+  task automatic append(beat_queue_t stream);
+    foreach (stream[i]) expected.push_back(stream[i]);
+  endtask
+
+  task automatic keep_first(int count);
+    while (expected.size() > count) void'(expected.pop_back());
   endtask
 
   task automatic stall(longint first, longint last);
@@ -65,8 +76,11 @@ module cfr_tb_stream_sink (
   // SCOREBOARD
   function automatic void take(beat_t beat);
     int following;
-    // Beats past the expected ones come from padding and are not judged
-    if (next >= expected.size()) return;
+    // Beats past the expected ones are recorded but not judged
+    if (next >= expected.size()) begin
+      extra_cycle.push_back(cycle);
+      return;
+    end
     following = (drop_block + 1) * BLOCK_BEATS;
     if (beat !== expected[next] && dropped_from < 0 && drop_block >= 0 && next / BLOCK_BEATS == drop_block
         && following < expected.size() && beat === expected[following]) begin
