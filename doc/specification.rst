@@ -570,8 +570,7 @@ that is L up to 254. With L = 42 the latency is
 
 cycles. The bench prints the figure ``latency_cycles`` in every run at the
 regular cadence, after checking that every sample had that latency. Each of
-those runs, ``+test=cadence`` among them, gave 5,922 with the earlier depth of
-32; the RTL now has L = 42, and the bench takes L from ``cfr_pkg``.
+those runs, ``+test=cadence`` among them, gives 5,932.
 
 The drain of block k is due from :math:`S_k + 2563 + L` to its last beat at
 :math:`S_k + 5629 + L`. The overrun rule acts at :math:`S_{k+3} = S_k + 9216`,

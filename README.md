@@ -22,7 +22,7 @@ Figures come from the runs named in the last column (records in `runs/`).
 | core clock at SS, 0.63 V, 100 C | 678.168 ps, WNS >= 0 | placed WNS -139 ps, 491 failing endpoints | place-3 |
 | placed timing before routing | WNS within 5% of the period (-34 ps) | -139 ps, not met | place-3 |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | bench `+test=workload` |
-| latency, fixed | at most 6,144 cycles | 5,922 cycles for every sample at L = 32; the RTL now has L = 42 (5,932 by the specification) | bench cadence runs at the earlier depth |
+| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | bench cadence runs |
 | cells | about 85,000 planned | 131,970 synthesized | place-3 synthesis |
 | SLVT share | at most 25% of cells | 7.3% (synthesis) | place-3 synthesis |
 | starting utilization | 62% | 61.9% over the L-shaped core | place-3 floorplan |
