@@ -151,7 +151,7 @@ test or run that covers each row.
        stream that ended lost its last block. Output lag past the slack is
        handled by the overrun rule.
      - ``+test=gaps`` within the allowance, ``+test=stalls``,
-       ``+test=cadence``. No bench run covers the stop yet
+       ``+test=cadence``, and ``+test=gaps`` and ``+test=registers`` for the stop
    * - S3
      - medium
      - A commit loaded the shadow registers into the spare bank when it was
