@@ -316,6 +316,17 @@ module cfr_tb;
   endtask
 
   // GRACEFUL STOP
+  // WINDOW keeps RUNNING and the index of the window in progress while a frame stops
+  task automatic check_window_running(string what);
+    logic [31:0] data;
+    longint      asked = cycle;
+    int          window = int'((asked - window_start(0)) / BLOCK_CYCLES);
+    apb_read(WINDOW_ADDRESS, data);
+    if (data !== (RUNNING | 32'(window)) && data !== (RUNNING | 32'(window + 1))) begin
+      fail($sformatf("%s: WINDOW reads 0x%08h in window %0d", what, data, window));
+    end
+  endtask
+
   // The input stays closed from the late check until the output has delivered the
   // frame's last beat, and the restart then opens it
   task automatic check_ready_across_stop(longint late, longint delivered, string what);
@@ -338,6 +349,62 @@ module cfr_tb;
       fail($sformatf("%s: s_axis_tready still low %0d cycles after the last beat left in cycle %0d", what, RESTART_READY_CYCLES, delivered));
     end
   endtask
+
+  // SYMMETRIC BANDS
+  // The basic case with band B carrying band A's samples, offsets and coefficients, so
+  // the two halves of every output beat must match. The coefficients take the Booth
+  // digits +2 and -2 in their low positions, which the model's cases leave out for
+  // some taps.
+  function automatic cfr_case symmetric_case();
+    cfr_case run = load("basic");
+    run.expect_beats.delete();
+    foreach (run.input_beats[b]) run.input_beats[b][63:32] = run.input_beats[b][31:0];
+    foreach (run.config_address[i]) begin
+      logic [11:0] address = run.config_address[i];
+      if (address >= frequency_address(0, 0) && address <= frequency_address(1, 1)) begin
+        foreach (run.config_address[j]) begin
+          if (run.config_address[j] == (address & ~12'h004)) run.config_data[i] = run.config_data[j];
+        end
+      end
+      if (address >= coefficient_address(1, 0) && address <= coefficient_address(1, 15)) begin
+        foreach (run.config_address[j]) begin
+          if (run.config_address[j] == address - 12'h040) run.config_data[i] = run.config_data[j];
+        end
+      end
+    end
+    foreach (run.config_address[i]) begin
+      if (run.config_address[i] >= coefficient_address(0, 0)) run.config_data[i] = (run.config_data[i] & ~32'h3E) | 32'h18;
+    end
+    return run;
+  endfunction
+
+  // Output beats of a symmetric run, which the sink holds as extra beats. Noise must
+  // have changed a quarter of each block, so that the comparison is worth something.
+  function automatic void check_bands(cfr_case run, int count, string what);
+    int changed [$];
+    for (int block = 0; block < count / BLOCK_BEATS; block++) changed.push_back(0);
+    for (int b = 0; b < count; b++) begin
+      beat_t beat;
+      if (b >= u_sink.extra_beat.size()) begin
+        fail($sformatf("%s: output beat %0d never came", what, b));
+        return;
+      end
+      beat = u_sink.extra_beat[b];
+      if (beat[64] !== (1'(run.lead) ^ 1'(b))) begin
+        fail($sformatf("%s: output beat %0d is of path %0d", what, b, beat[64]));
+        return;
+      end
+      if (beat[31:0] !== beat[63:32]) begin
+        fail($sformatf("%s: output beat %0d (block %0d, path %0d, word %0d) has band A %h and band B %h", what,
+                       b, b / BLOCK_BEATS, beat[64], (b % BLOCK_BEATS) / 2, beat[31:0], beat[63:32]));
+        return;
+      end
+      if (b >= DELAY_BEATS && beat !== run.input_beats[b - DELAY_BEATS]) changed[b / BLOCK_BEATS]++;
+    end
+    foreach (changed[block]) begin
+      if (changed[block] < BLOCK_BEATS / 4) fail($sformatf("%s: only %0d beats of block %0d differ from the input", what, changed[block], block));
+    end
+  endfunction
 
   // TIMING CHECKS
   // Every output beat in the range left the port in its due cycle. Beats count from
@@ -517,9 +584,9 @@ module cfr_tb;
     end
   endtask
 
-  // Input gaps and bursts within the allowance, then a late block past it. The
-  // frame stops after draining the blocks before it, and a fresh frame with path 1
-  // leading follows, whose stream simply ends part way into a block.
+  // Input gaps and bursts within the allowance with path 1 leading, then a late block
+  // past it. The frame stops after draining the blocks before it, and a fresh frame
+  // with path 0 leading follows, whose stream simply ends part way into a block.
   task automatic test_gaps();
     cfr_case     run;
     cfr_case     fresh;
@@ -530,9 +597,8 @@ module cfr_tb;
     longint      old_start;
     longint      late;
     longint      delivered;
-    logic [31:0] data;
-    run = load("basic");
-    fresh = load("lead1");
+    run = load("lead1");
+    fresh = load("basic");
     watchdog_cycles = 40000;
     power_on_reset();
     start_case(run, old_beats, 0, 0);
@@ -558,8 +624,7 @@ module cfr_tb;
     late = window_start(3);
     wait_cycle(late + 16);
     check_status(UNDERRUN, "underrun after the lead path's late beat");
-    apb_read(WINDOW_ADDRESS, data);
-    if (data[31] !== 1'b1) fail($sformatf("WINDOW reads 0x%08h while the frame stops, RUNNING should stay 1", data));
+    check_window_running("while the frame stops");
     apb_write(STATUS_ADDRESS, UNDERRUN);
     check_status(32'h0, "UNDERRUN cleared by writing 1");
     apb_write(CONTROL_ADDRESS, 32'h1);
@@ -576,14 +641,16 @@ module cfr_tb;
     check_status(32'h0, "the commit copied at once after the restart");
 
     // FRESH FRAME
-    // Zero history, path 1 leading and the committed configuration. A stall holds the
-    // last beats, and the restart waits until they have been accepted.
-    u_sink.stall(due(stalled), due(fresh_beats - 1) + 150);
-    late = window_start(2);
+    // Zero history, path 0 leading and the committed configuration. A stall holds the
+    // last beats into the next window, and the restart waits until they have been
+    // accepted.
+    late = window_start(fresh_beats / BLOCK_BEATS);
+    u_sink.stall(due(stalled), late + BLOCK_CYCLES + 300);
     wait_cycle(late + 16);
     check_status(UNDERRUN, "underrun after the stream ended");
-    apb_read(WINDOW_ADDRESS, data);
-    if (data[31] !== 1'b1) fail($sformatf("WINDOW reads 0x%08h while the ended stream drains, RUNNING should stay 1", data));
+    check_window_running("while the ended stream drains");
+    wait_cycle(late + BLOCK_CYCLES + 16);
+    check_window_running("while the stall holds the stop");
     wait_beats(old_beats + fresh_beats);
     delivered = u_sink.leave_cycle[old_beats + fresh_beats - 1];
     check_on_time(0, stalled - 1, "fresh frame", old_beats);
@@ -891,18 +958,14 @@ module cfr_tb;
     int              stopped;
     longint          asked;
     longint          late;
-    run = load("basic");
+    run = symmetric_case();
     watchdog_cycles = 40000;
     power_on_reset();
     check_reset_values("reset values");
 
     // COMMIT BEFORE ANY WINDOW
-    // The windows before the next commit applies run with the reset configuration,
-    // which only delays the stream
     apb_write(CONTROL_ADDRESS, 32'h1);
     check_status(32'h0, "a commit before window 0 copies at once");
-    u_sink.restart(passthrough(run.input_beats, run.blocks * BLOCK_BEATS));
-    u_source.start(run.input_beats, 0, 1, cycle + 1);
 
     // READ-ONLY AND UNMAPPED
     apb_write(ID_ADDRESS, 32'h0);
@@ -912,6 +975,10 @@ module cfr_tb;
     check_register(ID_ADDRESS, ID_VALUE, "ID after a write");
     check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after a write");
     check_status(32'h0, "STATUS after writes of 1 to COMMIT_PENDING and 0 to COMMIT");
+
+    // SYMMETRIC STREAM
+    // The windows before the next commit applies run with equal bands
+    start_case(run, 0, 0, 1);
     for (int i = 0; i < UNMAPPED_COUNT; i++) begin
       u_apb.access(1, unmapped_address(i), 32'hFFFF_FFFF, 0, data, error, done);
       if (!done || !error) fail($sformatf("a write to unmapped 0x%03h ended without pslverr", unmapped_address(i)));
@@ -949,7 +1016,8 @@ module cfr_tb;
     end
 
     // COMMIT WHILE WINDOWS RUN
-    window = int'((cycle - window_start(0)) / BLOCK_CYCLES) + 1;
+    window = int'((cycle - window_start(0)) / BLOCK_CYCLES);
+    if (cycle > window_start(window) + COPY_POINT) window++;
     wait_cycle(window_start(window) + COPY_POINT + 100);
     apb_write(CONTROL_ADDRESS, 32'h1);
     check_status(COMMIT_PENDING, "COMMIT waits for the copy point");
@@ -957,7 +1025,6 @@ module cfr_tb;
     wait_cycle(window_start(window + 1) + COPY_POINT + 100);
     check_status(32'(window + 2) << 16, "the commit applied from the window after the copy point");
     judged = (window + 2) * BLOCK_BEATS;
-    u_sink.keep_first(judged);
 
     // PENDING AT AN UNDERRUN
     // The second path's block is late, so the lead path's pass 1 of that window may
@@ -966,22 +1033,19 @@ module cfr_tb;
     wait_cycle(window_start(window) + COPY_POINT + 100);
     apb_write(CONTROL_ADDRESS, 32'h1);
     u_source.withhold_from = (window + 1) * BLOCK_BEATS + BLOCK_BEATS - 1;
-    late = window_start(window + 1) + BLOCK_CYCLES / 6;
+    late = window_start(window + 1) + CONTEXT_CYCLES;
     stopped = (window + 1) * BLOCK_BEATS;
     wait_cycle(late + 16);
     check_status(COMMIT_PENDING | UNDERRUN | (32'(window) << 16), "a pending commit waits while the frame stops");
-    apb_read(WINDOW_ADDRESS, data);
-    if (data[31] !== 1'b1) fail($sformatf("WINDOW reads 0x%08h while the frame stops, RUNNING should stay 1", data));
+    check_window_running("while the frame stops");
     wait_cycle(due(stopped - 1) + 16);
-    check_on_time(0, judged - 1, "registers");
-    check_latency(0, judged - 1, "registers", 0);
-    if (u_sink.extra_cycle.size() != stopped - judged) begin
-      fail($sformatf("%0d beats left after beat %0d, and block %0d has %0d", u_sink.extra_cycle.size(), judged,
-                     judged / BLOCK_BEATS, stopped - judged));
+    check_bands(run, judged, "registers");
+    if (u_sink.extra_cycle.size() != stopped) begin
+      fail($sformatf("%0d beats left, blocks 0 to %0d have %0d", u_sink.extra_cycle.size(), window, stopped));
     end
     foreach (u_sink.extra_cycle[i]) begin
-      if (u_sink.extra_cycle[i] != due(judged + i)) begin
-        fail($sformatf("output beat %0d left in cycle %0d, due in %0d", judged + i, u_sink.extra_cycle[i], due(judged + i)));
+      if (u_sink.extra_cycle[i] != due(i)) begin
+        fail($sformatf("output beat %0d left in cycle %0d, due in %0d", i, u_sink.extra_cycle[i], due(i)));
         break;
       end
     end

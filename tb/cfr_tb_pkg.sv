@@ -21,6 +21,7 @@ package cfr_tb_pkg;
   localparam int BEAT_CYCLES    = 6;
   localparam int BLOCK_BEATS    = 512;
   localparam int BLOCK_CYCLES   = 3072;
+  localparam int CONTEXT_CYCLES = 512;
   localparam int COPY_POINT     = 1024;
   localparam int DELAY_BEATS    = 42;           // 21 samples of each path
   localparam int DRAIN_PIPELINE = 3;
@@ -35,7 +36,7 @@ package cfr_tb_pkg;
   localparam int READY_CYCLES      = 9;         // clk cycles from rst_n rising to s_axis_tready
   localparam int APB_RESET_CYCLES  = 3;         // pclk cycles for the APB side to enter or leave reset
   localparam int APB_HANG_CYCLES   = 16;
-  localparam int STOP_READY_CYCLES = 1;         // clk cycles from a late check to s_axis_tready low
+  localparam int STOP_READY_CYCLES = 2;         // clk cycles from a late check to s_axis_tready low
   localparam int RESTART_READY_CYCLES = 9;      // clk cycles from the last output beat of a stop to s_axis_tready
   localparam realtime CORE_RESET_NS = 80.0;
   localparam int APB_RESET_MINIMUM = 4;         // pclk cycles

@@ -23,6 +23,7 @@ module cfr_tb_stream_sink (
   // RECORD
   longint      leave_cycle[$];                  // per expected beat, -1 where dropped
   longint      extra_cycle[$];                  // beats past the expected ones
+  beat_t       extra_beat[$];
   int          next = 0;
   int          dropped_from = -1;
   int          stall_next[$];                   // next expected beat when each stall began
@@ -54,6 +55,7 @@ module cfr_tb_stream_sink (
     expected = stream;
     leave_cycle.delete();
     extra_cycle.delete();
+    extra_beat.delete();
     next = 0;
     dropped_from = -1;
     drop_block = -1;
@@ -62,10 +64,6 @@ module cfr_tb_stream_sink (
   // Expected beats of a following frame
   task automatic append(beat_queue_t stream);
     foreach (stream[i]) expected.push_back(stream[i]);
-  endtask
-
-  task automatic keep_first(int count);
-    while (expected.size() > count) void'(expected.pop_back());
   endtask
 
   task automatic stall(longint first, longint last);
@@ -79,6 +77,7 @@ module cfr_tb_stream_sink (
     // Beats past the expected ones are recorded but not judged
     if (next >= expected.size()) begin
       extra_cycle.push_back(cycle);
+      extra_beat.push_back(beat);
       return;
     end
     following = (drop_block + 1) * BLOCK_BEATS;
