@@ -11,6 +11,7 @@ FLOORPLAN_DEF ?= $(BUILD_DIR)/floorplan.def
 include flow/platform.mk
 include flow/macros.mk
 include tools/tools.mk
+include flow/settings/synth.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
@@ -31,7 +32,7 @@ FLOW_INPUTS = flow/config.mk flow/platform.mk flow/macros.mk tools/tools.mk cons
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" \
-	  $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cfr_func.sdc flow/platform.mk flow/macros.mk
+	  $(DESIGN_JSON) flow/settings/synth.mk $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cfr_func.sdc flow/platform.mk flow/macros.mk
 
 $(STAMPS)/floorplan: FORCE
 	@$(STAMP) $@ --value "$(PNR_VERSION)" --value "$(FLOORPLAN_DEF)" $(FLOW_INPUTS) flow/settings/floorplan.mk \
@@ -55,7 +56,7 @@ $(BUILD_DIR)/synth.done: $(STAMPS)/synth
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
 	  LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SYNTH_DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" \
-	  TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) \
 	  SYNTH_NETLIST=$(BUILD_DIR)/synth.new.v SYNTH_REPORTS=$(BUILD_DIR)/reports/synth \
 	  $(SYNTHESIZE) > $(BUILD_DIR)/logs/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/synth.log; exit 1)
 	@cmp -s $(BUILD_DIR)/synth.new.v $(BUILD_DIR)/synth.v || mv $(BUILD_DIR)/synth.new.v $(BUILD_DIR)/synth.v

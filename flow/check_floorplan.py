@@ -302,12 +302,6 @@ def overlap(a, b):
     return max(0, min(a[2], b[2]) - max(a[0], b[0])) * max(0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def gap(a, b):
-    dx = max(b[0] - a[2], a[0] - b[2], 0)
-    dy = max(b[1] - a[3], a[1] - b[3], 0)
-    return max(dx, dy) if min(dx, dy) == 0 else (dx * dx + dy * dy) ** 0.5
-
-
 def um(value):
     return value / 1000
 
@@ -542,6 +536,7 @@ def check_pins(design, plan, report):
 
 def read_settings(paths, platform):
     settings = {}
+    defaults = {}
     for path in paths + [os.path.join(platform, "config.mk")]:
         try:
             with open(path) as handle:
@@ -549,10 +544,15 @@ def read_settings(paths, platform):
         except OSError as error:
             raise ParseError(f"settings {path}: {error}")
         for line in lines:
-            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*(\?=|:=|=)\s*(.*?)\s*$", line)
-            if match and match.group(1) not in settings:
-                settings[match.group(1)] = match.group(3)
-    return settings
+            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*(\?=|:=|=)\s*([^#]*?)\s*(?:#.*)?$", line)
+            if not match:
+                continue
+            name, operator, value = match.groups()
+            if operator == "?=":
+                defaults.setdefault(name, value)
+            else:
+                settings[name] = value
+    return {**defaults, **settings}
 
 
 def check_layers(design, settings, report):
@@ -689,6 +689,9 @@ def check_scan(design, masters, report):
         domains = {domain.get(f) for f in chain}
         if len(domains) > 1:
             report.miss("scan", f"chain {index} mixes clock domains {sorted(str(d) for d in domains)}")
+        clock = "pclk" if index == SCAN_CHAINS - 1 else "clk"
+        if domains != {clock}:
+            report.miss("scan", f"chain {index} is clocked by {sorted(str(d) for d in domains)}, the constraints time it on {clock}")
         if "stage_first" in chain[-1]:
             report.miss("scan", f"chain {index} ends on synchroniser first stage {chain[-1]}")
         lengths[domains.pop()].append(len(chain))

@@ -62,6 +62,7 @@ KEYWORDS = {"input", "output", "inout", "wire", "reg", "logic", "assign", "suppl
 
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     return re.sub(r"(?m)(?<!\\)//.*$", "", text)
 
 
@@ -284,7 +285,7 @@ def on_m4_tracks(y):
     return snap_down(y, M4_PITCH)
 
 
-def pair_column(paths, master, sizes, west, top, channel, rows, bottom=None):
+def pair_column(paths, master, sizes, west, top, channel, bottom=None):
     width, height = sizes[master]
     placements = []
     for index, path in enumerate(paths):
@@ -348,12 +349,29 @@ def place_histories(leaves, sizes, outline):
     # Group A faces the northwest arm, group B the southeast quarter
     group_a = select(leaves, "fakeram7_128x64", "u_separator_a", 6)
     west_a = snap_up(outline.core_west + round(HISTORY_A_WEST * DBU), SITE_WIDTH)
-    placements = pair_column(group_a, "fakeram7_128x64", sizes, west_a, outline.inner_y, channel, 3)
+    placements = pair_column(group_a, "fakeram7_128x64", sizes, west_a, outline.inner_y, channel)
     group_b = select(leaves, "fakeram7_128x64", "u_separator_b", 6)
     west_b = snap_down(outline.inner_x - block_width, SITE_WIDTH)
-    placements += pair_column(group_b, "fakeram7_128x64", sizes, west_b, None, channel, 3,
+    placements += pair_column(group_b, "fakeram7_128x64", sizes, west_b, None, channel,
                               bottom=outline.core_south + round(HISTORY_B_SOUTH * DBU))
     return placements
+
+
+def check_fit(placements, sizes, outline):
+    boxes = []
+    for p in placements:
+        width, height = sizes[p.master]
+        box = (p.x, p.y, p.x + width, p.y + height)
+        inside = (box[0] >= outline.core_west and box[1] >= outline.core_south
+                  and box[2] <= outline.core_east and box[3] <= outline.core_north)
+        in_notch = box[2] > outline.inner_x and box[3] > outline.inner_y
+        if not inside or in_notch:
+            fail(f"{p.path} falls outside the L-shaped core: the outline is too small for the macro plan")
+        for other, other_box in boxes:
+            if min(box[2], other_box[2]) > max(box[0], other_box[0]) and \
+               min(box[3], other_box[3]) > max(box[1], other_box[1]):
+                fail(f"{p.path} overlaps {other}: the outline is too small for the macro plan")
+        boxes.append((p.path, box))
 
 
 # PINS
@@ -486,6 +504,7 @@ def report(outline, std_area, macro_area, placements, sizes, utilization):
     print(f"areas    die {(outline.width * outline.height - outline.half_width * outline.half_height) / DBU ** 2:.1f} um2, "
           f"core {core:.1f} um2, std cells {std_area:.1f} um2, macros {macro_area:.1f} um2")
     print(f"util     {(std_area + macro_area) / core:.4f} over the L-shaped core (target {utilization})")
+    print(f"freeze   --outline {um(outline.width):.3f} {um(outline.height):.3f}")
     for name, (x0, y0, x1, y1) in outline.regions().items():
         inside = sum(sizes[p.master][0] * sizes[p.master][1] for p in placements if x0 <= p.x < x1 and y0 <= p.y < y1)
         area = (x1 - x0) * (y1 - y0)
@@ -527,6 +546,7 @@ def main():
 
     placements = place_band(leaves, sizes, outline, "a") + place_band(leaves, sizes, outline, "b")
     placements += place_histories(leaves, sizes, outline)
+    check_fit(placements, sizes, outline)
     macros = sorted(path for m, path in leaves if classes.get(m) == "BLOCK")
     if sorted(p.path for p in placements) != macros:
         fail("the netlist has macros that the floorplan does not place")

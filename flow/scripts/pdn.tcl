@@ -11,10 +11,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Every M7 strap and gap is a whole number of tracks, since M7 takes wires on its grid only
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.88 -offset 0.064
+
+# M7 takes wires on its grid only: with the core 1.08 um inside the die, these straps
+# are centred on tracks and span whole tracks
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.88 -offset 0.088
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
 

@@ -1,7 +1,4 @@
 # SCAN CHAINS
-# Sixteen chains, scan_in[i] to scan_out[i], stitched by location after global placement.
-# A chain holds the flops of one clock domain only. Each synchroniser's first stage is
-# followed by its own second stage, so no chain ends on a first stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::scan_chain_count 16
@@ -132,6 +129,30 @@ proc scan_order { items } {
   return $ordered
 }
 
+# A flop whose output reaches a port through repeaters can't end a chain: scan_out would share its net
+proc scan_drives_port { inst } {
+  set frontier [list [[$inst findITerm QN] getNet]]
+  for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      if { $net == "NULL" } {
+        continue
+      }
+      if { [llength [$net getBTerms]] > 0 } {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if { [$iterm isInputSignal] && ([scan_is_buffer $master_name] || [scan_is_inverter $master_name]) } {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
 proc scan_connect { iterm net } {
   if { [$iterm getNet] != "NULL" } {
     $iterm disconnect
@@ -185,6 +206,7 @@ if { $flop_count == 0 } {
 }
 
 # SYNCHRONISER PAIRS
+# Each first stage is stitched just ahead of its own second stage, so no chain ends on one
 set follower [dict create]
 foreach first $first_stages {
   set frontier [list [[$first findITerm QN] getNet]]
@@ -219,7 +241,7 @@ dict for {id second} $follower {
 }
 
 # CHAINS PER DOMAIN
-# Every domain gets a chain, the rest go where chains are longest
+# A chain holds one clock domain. Every domain gets a chain, the rest go where chains are longest
 set domain_names [lsort [dict keys $domains]]
 if { [llength $domain_names] > $::scan_chain_count } {
   error "scan stitch: [llength $domain_names] clock domains for $::scan_chain_count chains"
@@ -256,9 +278,17 @@ foreach domain $domain_names {
     lappend items [list $x $y [llength $members] $members]
   }
   foreach group [scan_partition $items [dict get $chains_of $domain]] {
+    set ordered [scan_order $group]
+    set moves 0
+    while { [llength $ordered] > 1 && [scan_drives_port [lindex $ordered end 3 end]] } {
+      if { [incr moves] > [llength $ordered] } {
+        error "scan stitch: every flop of a $domain chain drives a port"
+      }
+      set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    }
     set flops {}
     set x_sum 0
-    foreach item [scan_order $group] {
+    foreach item $ordered {
       lappend flops {*}[lindex $item 3]
       incr x_sum [lindex $item 0]
     }
@@ -270,10 +300,15 @@ if { [llength $chains] != $::scan_chain_count } {
 }
 
 # STITCH
-# Chains are numbered from west to east, in the order of the scan pins
+# The core clock's chains are numbered from west to east, in the order of the scan pins, and the
+# APB clock's chain comes last, as the constraints time scan_in[15] and scan_out[15] on pclk
 set report {}
 set index 0
+set numbered {}
 foreach chain [lsort -integer -index 0 $chains] {
+  lappend numbered [list [expr {[lindex $chain 1] == "pclk rising"}] {*}$chain]
+}
+foreach chain [lmap entry [lsort -integer -index 0 $numbered] { lrange $entry 1 end }] {
   lassign $chain x domain flops
   set last [lindex $flops end]
   if { [string match *stage_first* [$last getName]] } {
