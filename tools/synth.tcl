@@ -25,6 +25,11 @@ set_keep_hierarchy -all -across
 set_layout_estimate -figures {latency 0}
 read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# SETUP MARGIN
+# The written margin of the flow's settings, on top of the constraints' own uncertainty
+set margin $::env(SYNTH_SETUP_MARGIN)
+set_clock_uncertainty -setup [expr {20 + $margin}] [get_clocks clk]
 synthesize -effort $::env(SYNTH_EFFORT)
 
 # RESULTS
