@@ -23,7 +23,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route final signoff early early-placed check-floorplan platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route final signoff early early-placed check-floorplan check-route platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -117,6 +117,10 @@ early-placed: $(BUILD_DIR)/placed.def
 
 check-floorplan: $(BUILD_DIR)/placed.def
 	python3 flow/pending_gate.py --check check_floorplan -- python3 flow/check_floorplan.py --def $< $(foreach file,flow/config.mk $(wildcard flow/settings/*.mk),--config $(file))
+
+# Violations that the router left in the routed layout
+check-route: $(RESULTS)/6_final.gds
+	python3 flow/pending_gate.py --check check_route -- python3 flow/check_route.py --report $(BUILD_DIR)/reports/5_route_drc.rpt --def $(RESULTS)/6_final.def
 
 # TECHNOLOGY
 platform:

@@ -12,6 +12,8 @@ import sys
 
 def listed_groups(pending, check):
     groups = set()
+    if not pending.exists():
+        return groups
     for line in pending.read_text().splitlines():
         key = line.split(maxsplit=1)[0] if line.strip() else ""
         if key.startswith(check + "/") and ":" not in key:
