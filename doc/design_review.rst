@@ -189,8 +189,12 @@ test or run that covers each row.
        last owed beat has left had no event to wait for, and the register view
        of that stop (RUNNING, a pending commit) was contradictory.
      - The design restarts as soon as nothing is owed and its output queue is
-       empty. The register view during such a stop is to be stated exactly.
-     - Not covered yet
+       empty, so a stop in window 0 ends two cycles after its check.
+       Interface, Registers during an underrun stop gives every field during
+       and after such a stop. Afterwards STATUS reads UNDERRUN = 1 with
+       STOPPED, COMMIT_PENDING and APPLIED at 0, since a pending commit has
+       been copied, and WINDOW reads 0.
+     - ``+test=registers`` and ``+test=gaps`` (bench checks to be added)
    * - S7
      - medium
      - The last 21 samples of each path of a stream that ends are never output,
@@ -202,11 +206,14 @@ test or run that covers each row.
      - low
      - STATUS.APPLIED keeps the window index of the old frame after a stop, while
        window 0 of the new frame already uses that bank.
-     - None yet. The restart should set APPLIED to 0.
-     - Not covered yet
+     - The restart that ends an underrun stop sets APPLIED to 0, whether or
+       not a commit is pending, and a pending commit is then copied at once.
+     - ``+test=registers`` and ``+test=gaps`` (bench checks to be added)
    * - S9
      - low
      - Once UNDERRUN is cleared during a long stop, no register shows that the
        frame has stopped.
-     - None yet. A STOPPED status bit, or RUNNING low during the stop, is open.
-     - Not covered yet
+     - STATUS bit 3, STOPPED, reads 1 from the cycle in which UNDERRUN is set
+       until the restart that ends the stop. Clearing UNDERRUN leaves it set,
+       and a core reset clears it. RUNNING keeps its meaning.
+     - ``+test=registers`` and ``+test=gaps`` (bench checks to be added)

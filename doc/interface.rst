@@ -186,9 +186,9 @@ same cycle. It is low
 
 - while the core is in reset, from the edge at which the core reset reaches
   the input's register slice to one cycle after the datapath restart ends
-- while the frame stops after an underrun, from within two cycles of the late
-  check until a few cycles after the last output beat of the stopped frame has
-  been accepted
+- while the frame stops after an underrun, from the cycle after the late
+  check until two cycles after the restart that ends the stop (see Registers
+  during an underrun stop)
 - while the buffer that the next beat of either path would use has not yet
   been released by pass 3 of an earlier window.
 
@@ -356,7 +356,11 @@ the coefficients 0x080 to 0x0FC. Every other address is outside the map.
    1       UNDERRUN        W1C     an input block was late, and the frame
                                    stopped
    2       OVERRUN         W1C     output lag dropped part of a block
-   15:3                    RO      0
+   3       STOPPED         RO      1 while the frame stops after an
+                                   underrun, from the cycle in which UNDERRUN
+                                   is set until the restart that ends the
+                                   stop. Clearing UNDERRUN leaves it set
+   15:4                    RO      0
    31:16   APPLIED         RO      index (mod 2\ :sup:`16`) of the first window
                                    that used the latest committed bank
    ======  ==============  ======  ============================================
@@ -410,11 +414,56 @@ every sample of block k in every pass, and the other is free to be loaded.
   should finish its shadow writes before COMMIT and leave them alone until
   COMMIT_PENDING clears.
 - While the frame stops after an underrun there is no copy point, and a
-  commit stays pending. It is copied at once after the restart that ends the
-  stop, and APPLIED becomes 0, the first window of the new frame.
-- A core reset sets both banks to the reset values, and window 0 uses bank 0.
-  After the restart that ends an underrun stop, window 0 uses the bank that
-  holds the latest copied configuration.
+  commit stays pending.
+- At the restart that ends an underrun stop APPLIED becomes 0, whether or not
+  a commit is pending, because window 0 of the new frame uses the bank that
+  holds the latest copied configuration. A pending commit is then copied at
+  once, as before any window 0.
+- A core reset sets both banks to the reset values and APPLIED to 0, and
+  window 0 uses bank 0.
+
+Registers during an underrun stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late check of block k is made in cycle c, which is :math:`S_k` for the
+lead path and :math:`S_k + 512` for the second path (Specification, Late input
+and underrun stop). A late block stops the frame in that cycle, and from cycle
+c + 1 UNDERRUN and STOPPED read 1 and ``s_axis_tready`` is low.
+
+The restart that ends the stop waits for the last output beat that the frame
+owes. If that beat is accepted in cycle a, RUNNING and INDEX read 0 from cycle
+r = a + 3. STATUS changes in the single cycle r + 1, in which STOPPED clears,
+APPLIED becomes 0 and a pending commit is copied, so COMMIT_PENDING clears.
+``s_axis_tready`` rises in cycle r + 2.
+
+.. table:: Register fields around an underrun stop
+
+   ==============  ======================================  ======================
+   field           during the stop                         after the restart
+   ==============  ======================================  ======================
+   UNDERRUN        1, until written with 1                 as left
+   STOPPED         1, also once UNDERRUN is cleared        0
+   COMMIT_PENDING  a pending commit stays, and COMMIT      0, since a commit is
+                   sets it                                 copied at once
+   APPLIED         unchanged                               0
+   RUNNING         1                                       0 until window 0 of
+                                                           the new frame
+   INDEX           goes on counting the frame's windows    0
+   ==============  ======================================  ======================
+
+A block late in window 0 stops a frame that owes no output beat. The drain
+starts only in the last context of window 0, and the output queue is empty,
+since a frame begins only after a core reset or after every beat of the
+previous frame has been accepted. The restart then follows the check at once,
+with r = c + 2, whichever path was late. The stop lasts from cycle c to
+c + 2, far shorter than an APB access, and reads as in the table. During it
+RUNNING is 1, INDEX is 0 and APPLIED is 0, since every restart leaves APPLIED
+at 0 and window 0's copy point is never reached. A COMMIT that reached the
+core from :math:`S_0` on is pending, and a commit pending in cycle c + 2 is
+copied in cycle c + 3. From then on STATUS reads UNDERRUN = 1, until it is
+cleared, with STOPPED, COMMIT_PENDING and APPLIED at 0, and WINDOW reads 0
+until window 0 of the new frame starts. If the second path was late, the lead
+path's pass 1 of window 0 has run, and the restart discards its result.
 
 Where requests meet
 -------------------
@@ -469,14 +518,23 @@ Where requests meet
    * - back-pressure while the frame stops
      - nothing is dropped. The restart waits until every beat of the earlier
        blocks has been accepted
+   * - a write of 1 to UNDERRUN while the frame stops
+     - UNDERRUN clears and STOPPED stays 1 until the restart
+   * - a late block in window 0
+     - no output beat is owed, and the restart follows at once. Afterwards
+       STATUS reads UNDERRUN = 1 with STOPPED, COMMIT_PENDING and APPLIED at
+       0, and WINDOW reads 0
+   * - the restart that ends an underrun stop, with no commit pending
+     - APPLIED becomes 0 in the cycle in which STOPPED clears
    * - a core reset while the frame stops
-     - the core reset acts at once, as at any other time
+     - the core reset acts at once, as at any other time, and clears STOPPED
+       with the rest of STATUS
    * - the input meeting a buffer not yet released
      - ``s_axis_tready`` stays low until pass 3 releases it, and no beat is
        lost
    * - a commit pending at an underrun, or written while the frame stops
-     - stays pending until the restart and is then copied at once, since no
-       window runs (APPLIED = 0)
+     - stays pending until the restart and is copied in the cycle in which
+       STOPPED clears (APPLIED = 0)
 
 Resets
 ------

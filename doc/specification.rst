@@ -423,11 +423,15 @@ the datapath restart.
   their values. The input of block k and later, of both paths, is dropped, and
   the next accepted beat is :math:`t_0` of a new frame.
 
-While the frame stops, WINDOW.RUNNING stays 1 and WINDOW.INDEX goes on counting
-the frame's windows, although none is run. A pending commit stays pending,
-since no copy point occurs, and it is copied at once after the restart, because
-no window is then running. Window 0 of the new frame uses the bank that holds
-the latest copied configuration.
+A block late in window 0 leaves no beat to deliver, since the drain has not
+started, so the restart follows the check at once.
+
+While the frame stops, STATUS.STOPPED reads 1, WINDOW.RUNNING stays 1 and
+WINDOW.INDEX goes on counting the frame's windows, although none is run. No
+copy point occurs, so a pending commit waits for the restart. Window 0 of the
+new frame uses the bank that holds the latest copied configuration, so the
+restart sets STATUS.APPLIED to 0 and copies a pending commit at once into that
+bank. Interface, Registers during an underrun stop gives the cycles.
 
 A stream that ends therefore delivers every block that is complete on both
 paths, except the last 21 samples of each path, which would leave as the first

@@ -76,6 +76,8 @@ module cfr_registers (
   logic        commit_pending;
   logic        underrun_flag;
   logic        overrun_flag;
+  logic        stopped_flag;
+  logic        stop_end;
   logic [15:0] applied;
   logic        copy;
   logic        copy_target;
@@ -273,7 +275,7 @@ module cfr_registers (
       read_misc <= ID_VALUE;
     end
     if (select_status) begin
-      read_misc <= {applied, 13'd0, overrun_flag, underrun_flag, commit_pending};
+      read_misc <= {applied, 12'd0, stopped_flag, overrun_flag, underrun_flag, commit_pending};
     end
     if (select_window) begin
       read_misc <= {frame_running, 15'd0, window_index};
@@ -293,19 +295,35 @@ module cfr_registers (
   assign copy = commit_pending & (copy_point | ~frame_running);
   assign copy_target = next_bank ^ frame_running;
 
+  // A late block is found only while a window runs, and the frame keeps
+  // running until the restart, so the fall of frame_running ends a stop.
+  assign stop_end = stopped_flag & ~frame_running;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       commit_pending <= 1'b0;
       next_bank <= 1'b0;
-      applied <= 16'd0;
     end
     else if (copy) begin
       commit_pending <= 1'b0;
       next_bank <= copy_target;
-      applied <= frame_running ? window_index + 16'd1 : 16'd0;
     end
     else if (write_stage && select_control && access_data[0]) begin
       commit_pending <= 1'b1;
+    end
+  end
+
+  // The restart that ends an underrun stop returns APPLIED to window 0, which
+  // takes the bank of the latest copy whether or not a commit was pending.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      applied <= 16'd0;
+    end
+    else if (stop_end) begin
+      applied <= 16'd0;
+    end
+    else if (copy) begin
+      applied <= frame_running ? window_index + 16'd1 : 16'd0;
     end
   end
 
@@ -317,6 +335,18 @@ module cfr_registers (
     else begin
       underrun_flag <= (underrun_flag & ~(write_stage & select_status & access_data[1])) | underrun;
       overrun_flag <= (overrun_flag & ~(write_stage & select_status & access_data[2])) | overrun;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stopped_flag <= 1'b0;
+    end
+    else if (stop_end) begin
+      stopped_flag <= 1'b0;
+    end
+    else if (underrun) begin
+      stopped_flag <= 1'b1;
     end
   end
 
