@@ -19,6 +19,9 @@ CORE_MARGIN = 4 * ROW_HEIGHT
 STATE_CHANNEL = 14.04
 BUFFER_CHANNEL = 12.96
 HISTORY_CHANNEL = 14.04
+# Stacked macros keep this gap: a pin at a macro's bottom edge can't be reached beside the
+# obstruction of a macro abutting it from below
+STACK_GAP = 0.96
 
 # Keep-outs, in um
 HISTORY_A_WEST = 36.0
@@ -285,15 +288,19 @@ def on_m4_tracks(y):
     return snap_down(y, M4_PITCH)
 
 
+def stack_pitch(height):
+    return height + round(STACK_GAP * DBU)
+
+
 def pair_column(paths, master, sizes, west, top, channel, bottom=None):
     width, height = sizes[master]
     placements = []
     for index, path in enumerate(paths):
         row, side = divmod(index, 2)
         if bottom is None:
-            y = on_m4_tracks(top - (row + 1) * height)
+            y = on_m4_tracks(top - row * stack_pitch(height) - height)
         else:
-            y = snap_up(bottom + row * height, M4_PITCH)
+            y = snap_up(bottom + row * stack_pitch(height), M4_PITCH)
         x = west if side == 0 else west + width + channel
         orient, face = ("FN", "east") if side == 0 else ("N", "west")
         placements.append(Placement(path, master, x, y, orient, face))
@@ -313,14 +320,14 @@ def place_band(leaves, sizes, outline, band):
     if band == "a":
         top = outline.core_north
         for index, path in enumerate(states):
-            y = on_m4_tracks(top - (index + 1) * state_height)
+            y = on_m4_tracks(top - index * stack_pitch(state_height) - state_height)
             placements.append(Placement(path, "fakeram7_64x256", outline.core_west, y, "FN", "east"))
         west = snap_up(outline.core_west + state_width + round(STATE_CHANNEL * DBU), SITE_WIDTH)
         for index, path in enumerate(buffers):
             row, slot = divmod(index, 6)
             column, side = divmod(slot, 2)
             x = west + column * pair + side * (buffer_width + channel)
-            y = on_m4_tracks(top - (row + 1) * buffer_height)
+            y = on_m4_tracks(top - row * stack_pitch(buffer_height) - buffer_height)
             orient, face = ("FN", "east") if side == 0 else ("N", "west")
             placements.append(Placement(path, "fakeram7_256x32", x, y, orient, face))
         return placements
@@ -328,14 +335,14 @@ def place_band(leaves, sizes, outline, band):
     # Band B, southeast quarter: the point mirror of band A
     east = snap_down(outline.core_east - state_width, SITE_WIDTH)
     for index, path in enumerate(states):
-        y = snap_up(outline.core_south + index * state_height, M4_PITCH)
+        y = snap_up(outline.core_south + index * stack_pitch(state_height), M4_PITCH)
         placements.append(Placement(path, "fakeram7_64x256", east, y, "N", "west"))
     inner = snap_down(east - round(STATE_CHANNEL * DBU), SITE_WIDTH)
     for index, path in enumerate(buffers):
         row, slot = divmod(index, 6)
         column, side = divmod(slot, 2)
         x = inner - (column + 1) * pair + side * (buffer_width + channel)
-        y = snap_up(outline.core_south + row * buffer_height, M4_PITCH)
+        y = snap_up(outline.core_south + row * stack_pitch(buffer_height), M4_PITCH)
         orient, face = ("FN", "east") if side == 0 else ("N", "west")
         placements.append(Placement(path, "fakeram7_256x32", x, y, orient, face))
     return placements

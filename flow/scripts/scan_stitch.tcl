@@ -2,6 +2,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::scan_chain_count 16
+set ::scan_port_buffer_master BUFx2_ASAP7_75t_R
 set ::scan_enable_fanout 16
 set ::scan_band_height [expr {int(10.8 * [$block getDbUnitsPerMicron])}]
 
@@ -151,6 +152,27 @@ proc scan_drives_port { inst } {
     set frontier $next
   }
   return 0
+}
+
+# The chain's last flop also drives logic, so scan_out gets a buffer of its own at the pin
+proc scan_port_buffer { bterm net index } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_port_buffer_master]
+  if { $master == "NULL" } {
+    error "scan stitch: no cell $::scan_port_buffer_master"
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 proc scan_connect { iterm net } {
@@ -343,8 +365,7 @@ foreach chain [lmap entry [lsort -integer -index 0 $numbered] { lrange $entry 1 
     set port_net [$sink getNet]
   }
   if { [string match *BTerm* $sink] } {
-    $sink disconnect
-    $sink connect $net
+    scan_port_buffer $sink $net $index
   } else {
     scan_connect $sink $net
   }
