@@ -20,6 +20,7 @@ export SLOW_LIB_FILES += $(MACRO_LIB_FILES)
 export FAST_LIB_FILES += $(MACRO_LIB_FILES)
 export TYPICAL_LIB_FILES += $(MACRO_LIB_FILES)
 
+include flow/settings/rc_fit.mk
 include flow/settings/floorplan.mk
 include flow/settings/place.mk
 include flow/settings/cts.mk

@@ -1,0 +1,443 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import pathlib
+import re
+import sys
+
+import numpy as np
+
+CHECKED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+WIRE_KINDS = ["signal", "clock"]
+LIMIT_PCT = 5.0
+DOMINANCE = 0.5
+MIN_NETS = 50
+
+CAP_SCALE = {"FF": 1.0, "PF": 1e3}
+RES_SCALE = {"OHM": 1.0, "KOHM": 1e3}
+SPEF_HEADER = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW", "*DIVIDER",
+               "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*POWER_NETS",
+               "*GROUND_NETS"}
+MAP_INDEX = re.compile(r"^\*\d+$")
+
+
+class InputError(Exception):
+    pass
+
+
+def open_input(path):
+    try:
+        return open(path, "rb")
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+# WIRES
+
+def read_wires(path):
+    names = []
+    kinds = []
+    lengths = []
+    vias = []
+    seen = set()
+    header = None
+    with open_input(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.decode().rstrip("\n")
+            if line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if header is None:
+                header = fields
+                layers = [field for field in header[2:] if re.fullmatch(r"M\d+", field)]
+                cuts = header[2 + len(layers):]
+                if header[:2] != ["net", "kind"] or not layers \
+                        or not all(re.fullmatch(r"V\d+", cut) for cut in cuts):
+                    raise InputError(f"{path}:{number}: unrecognised header")
+                continue
+            if len(fields) != len(header) or fields[1] not in WIRE_KINDS:
+                raise InputError(f"{path}:{number}: unparsed line")
+            try:
+                run = [float(field) for field in fields[2:2 + len(layers)]]
+                count = [int(field) for field in fields[2 + len(layers):]]
+            except ValueError:
+                raise InputError(f"{path}:{number}: unparsed line")
+            if min(run + count, default=0) < 0:
+                raise InputError(f"{path}:{number}: negative length or count")
+            name = plain_name(fields[0])
+            if name in seen:
+                raise InputError(f"{path}:{number}: net {name} measured twice")
+            seen.add(name)
+            names.append(name)
+            kinds.append(fields[1])
+            lengths.append(run)
+            vias.append(count)
+    if not names:
+        raise InputError(f"{path}: no measured nets")
+    return {"names": names, "kinds": np.array(kinds), "layers": layers, "cuts": cuts,
+            "lengths": np.array(lengths), "vias": np.array(vias, dtype=float)}
+
+
+# EXTRACTION
+
+def read_spef(path):
+    nets = {}
+    names = {}
+    meta = {}
+    digest = hashlib.sha256()
+    state = "header"
+    net = None
+    with open_input(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            digest.update(raw)
+            line = raw.decode().strip()
+            if not line or line.startswith("//"):
+                continue
+            tokens = line.split()
+            keyword = tokens[0]
+
+            if state == "map" and MAP_INDEX.match(keyword) and len(tokens) == 2:
+                names[keyword] = tokens[1]
+                continue
+            if state == "ports" and not keyword.startswith("*") and len(tokens) >= 2 and tokens[1] in ("I", "O", "B"):
+                continue
+
+            if state == "opened":
+                if keyword != "*CONN":
+                    raise InputError(f"{path}:{number}: unparsed line")
+                state = "conn"
+                continue
+            if state in ("conn", "cap", "res"):
+                if keyword in ("*I", "*P", "*N") and state == "conn":
+                    continue
+                if keyword == "*CAP" and state == "conn":
+                    state = "cap"
+                    continue
+                if keyword == "*RES" and state in ("conn", "cap"):
+                    state = "res"
+                    continue
+                if keyword == "*END":
+                    name, total, capacitance, resistance = net
+                    if abs(capacitance - total) > 1e-3 * total + 1e-9:
+                        raise InputError(f"{path}:{number}: capacitance of {name} does not add up to its total")
+                    nets[name] = (total * meta["cap_scale"], resistance * meta["res_scale"])
+                    state = "nets"
+                    continue
+                try:
+                    if state == "cap" and len(tokens) in (3, 4):
+                        net[2] += float(tokens[-1])
+                        continue
+                    if state == "res" and len(tokens) == 4:
+                        net[3] += float(tokens[3])
+                        continue
+                except ValueError:
+                    pass
+                raise InputError(f"{path}:{number}: unparsed line")
+
+            if keyword in SPEF_HEADER and state == "header":
+                meta[keyword] = " ".join(tokens[1:]).strip('"')
+                if keyword in ("*C_UNIT", "*R_UNIT"):
+                    scales = CAP_SCALE if keyword == "*C_UNIT" else RES_SCALE
+                    if len(tokens) != 3 or tokens[2].upper() not in scales:
+                        raise InputError(f"{path}:{number}: unknown unit")
+                    meta["cap_scale" if keyword == "*C_UNIT" else "res_scale"] = \
+                        float(tokens[1]) * scales[tokens[2].upper()]
+                continue
+            if keyword == "*NAME_MAP" and state == "header":
+                state = "map"
+                continue
+            if keyword == "*PORTS" and state in ("header", "map"):
+                state = "ports"
+                continue
+            if keyword == "*D_NET" and len(tokens) == 3 and state != "header":
+                if "cap_scale" not in meta or "res_scale" not in meta:
+                    raise InputError(f"{path}:{number}: net before the units")
+                name = plain_name(names.get(tokens[1], tokens[1]))
+                if name in nets:
+                    raise InputError(f"{path}:{number}: net {name} extracted twice")
+                try:
+                    net = [name, float(tokens[2]), 0.0, 0.0]
+                except ValueError:
+                    raise InputError(f"{path}:{number}: unparsed line")
+                state = "opened"
+                continue
+            raise InputError(f"{path}:{number}: unparsed line")
+
+    if state in ("opened", "conn", "cap", "res"):
+        raise InputError(f"{path}: ends inside net {net[0]}")
+    if not nets:
+        raise InputError(f"{path}: no extracted nets")
+    meta["digest"] = digest.hexdigest()[:12]
+    return nets, meta
+
+
+def read_platform_rc(path):
+    values = {}
+    with open_input(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            tokens = raw.decode().split()
+            if tokens[:1] == ["set_layer_rc"] and len(tokens) >= 3:
+                key = tokens[2]
+                options = tokens[3:]
+            elif tokens[:1] == ["set_wire_rc"] and len(tokens) >= 2:
+                key = tokens[1].lstrip("-")
+                options = tokens[2:]
+            else:
+                continue
+            try:
+                values[key] = {option.lstrip("-"): float(value) for option, value in zip(options[::2], options[1::2])
+                               if option in ("-resistance", "-capacitance")}
+            except ValueError:
+                raise InputError(f"{path}:{number}: unparsed line")
+    return values
+
+
+# LEAST SQUARES
+
+# Active-set method of Lawson and Hanson
+def nonnegative_least_squares(matrix, target):
+    columns = matrix.shape[1]
+    solution = np.zeros(columns)
+    active = np.zeros(columns, dtype=bool)
+    gradient = matrix.T @ target
+    tolerance = 1e-10 * max(np.abs(gradient).max(), 1e-30)
+    for _ in range(3 * columns + 10):
+        if active.all() or gradient[~active].max() <= tolerance:
+            break
+        active[np.argmax(np.where(active, -np.inf, gradient))] = True
+        while True:
+            trial = np.zeros(columns)
+            trial[active] = np.linalg.lstsq(matrix[:, active], target, rcond=None)[0]
+            if (trial[active] > 0).all():
+                solution = trial
+                break
+            falling = active & (trial <= 0)
+            step = np.min(solution[falling] / (solution[falling] - trial[falling]))
+            solution = solution + step * (trial - solution)
+            active &= solution > 1e-15
+            solution[~active] = 0.0
+        gradient = matrix.T @ (target - matrix @ solution)
+    return solution
+
+
+# FIT
+
+def relative_error(estimate, extracted):
+    return 100.0 * (estimate.sum() - extracted.sum()) / extracted.sum()
+
+
+def median_net_error(estimate, extracted):
+    return 100.0 * float(np.median(np.abs(estimate / np.maximum(extracted, 1e-30) - 1.0)))
+
+
+def fit(wires, extraction):
+    missing = [name for name in wires["names"] if name not in extraction]
+    if missing:
+        raise InputError(f"{len(missing)} measured nets have no extraction, first {missing[0]}")
+    capacitance = np.array([extraction[name][0] for name in wires["names"]])
+    resistance = np.array([extraction[name][1] for name in wires["names"]])
+    lengths = wires["lengths"]
+    vias = wires["vias"]
+    total = lengths.sum(axis=1)
+    routed = total > 0
+    share = lengths / np.where(routed, total, 1.0)[:, None]
+
+    used_layers = [i for i, _ in enumerate(wires["layers"]) if lengths[:, i].sum() > 0]
+    used_cuts = [i for i, _ in enumerate(wires["cuts"]) if (vias[:, i] > 0).sum() >= MIN_NETS]
+    layer_matrix = lengths[:, used_layers]
+    via_matrix = vias[:, used_cuts]
+
+    resistance_matrix = np.hstack([layer_matrix, via_matrix])[routed]
+
+    capacitance_fit = nonnegative_least_squares(layer_matrix[routed], capacitance[routed])
+    resistance_fit = nonnegative_least_squares(resistance_matrix, resistance[routed])
+    capacitance_estimate = layer_matrix @ capacitance_fit
+    resistance_estimate = np.hstack([layer_matrix, via_matrix]) @ resistance_fit
+
+    result = {"nets": int(routed.sum()), "layers": [], "cuts": [], "wires": [],
+              "unique": np.linalg.matrix_rank(resistance_matrix) == resistance_matrix.shape[1]}
+    for column, i in enumerate(used_layers):
+        dominated = routed & (share[:, i] >= DOMINANCE)
+        entry = {"name": wires["layers"][i], "nets": int(dominated.sum()),
+                 "resistance": resistance_fit[column], "capacitance": capacitance_fit[column]}
+        if dominated.sum():
+            entry.update({
+                "resistance_error": relative_error(resistance_estimate[dominated], resistance[dominated]),
+                "capacitance_error": relative_error(capacitance_estimate[dominated], capacitance[dominated]),
+                "resistance_median": median_net_error(resistance_estimate[dominated], resistance[dominated]),
+                "capacitance_median": median_net_error(capacitance_estimate[dominated], capacitance[dominated])})
+        result["layers"].append(entry)
+    for column, i in enumerate(used_cuts):
+        result["cuts"].append({"name": wires["cuts"][i], "nets": int((vias[:, i] > 0).sum()),
+                               "resistance": resistance_fit[len(used_layers) + column]})
+
+    # Ratio of totals: the least-squares value with each net weighted by one over its length
+    for kind in WIRE_KINDS:
+        chosen = routed & (wires["kinds"] == kind)
+        entry = {"name": kind, "nets": int(chosen.sum())}
+        if chosen.sum():
+            length = total[chosen]
+            entry["resistance"] = resistance[chosen].sum() / length.sum()
+            entry["capacitance"] = capacitance[chosen].sum() / length.sum()
+            entry["resistance_median"] = median_net_error(entry["resistance"] * length, resistance[chosen])
+            entry["capacitance_median"] = median_net_error(entry["capacitance"] * length, capacitance[chosen])
+        result["wires"].append(entry)
+
+    result["overall_resistance_error"] = relative_error(resistance_estimate[routed], resistance[routed])
+    result["overall_capacitance_error"] = relative_error(capacitance_estimate[routed], capacitance[routed])
+    return result
+
+
+def judge(result):
+    misses = []
+    short = []
+    layers = {entry["name"]: entry for entry in result["layers"]}
+    for name in CHECKED_LAYERS:
+        entry = layers.get(name)
+        if entry is None or entry["nets"] < MIN_NETS:
+            short.append(f"TOO FEW NETS: {name} has {entry['nets'] if entry else 0} nets with half their "
+                         f"length on it, {MIN_NETS} needed")
+            continue
+        for quantity in ("resistance", "capacitance"):
+            error = entry[f"{quantity}_error"]
+            if abs(error) > LIMIT_PCT:
+                misses.append((name, f"{quantity} {error:+.2f} % on {entry['nets']} nets, "
+                                     f"the specification's limit is {LIMIT_PCT:g} %"))
+    for entry in result["wires"]:
+        if entry["nets"] < MIN_NETS:
+            short.append(f"TOO FEW NETS: {entry['nets']} {entry['name']} nets, {MIN_NETS} needed")
+    if not result["unique"]:
+        short.append("NOT UNIQUE: the layers' lengths and via counts depend on each other over these nets")
+    return misses, short
+
+
+# OUTPUT
+
+def format_value(value):
+    return "-" if value is None else f"{value:.5E}"
+
+
+def format_percent(value, signed=True):
+    if value is None:
+        return "-"
+    return f"{value:+.2f}%" if signed else f"{value:.1f}%"
+
+
+def write_report(path, result, source, platform, misses, short):
+    platform = platform or {}
+    lines = [
+        f"Wire RC fit of {source['design']} from {source['database']} and {source['spef']} "
+        f"(SPEF sha256 {source['digest']}), {result['nets']} routed nets.",
+        "Resistance in kilohm and capacitance in fF, per um of routed length, per via for cut layers.",
+        f"Layer error: over the nets with at least {DOMINANCE:.0%} of their routed length on the layer, "
+        "summed estimate less summed extraction, over summed extraction.",
+        f"Median: the median of |estimate / extraction - 1| over the same nets. Limit {LIMIT_PCT:g} % "
+        f"on {CHECKED_LAYERS[0]} to {CHECKED_LAYERS[-1]}, with at least {MIN_NETS} nets.",
+        "",
+        f"{'layer':<6} {'nets':>7} {'R/um':>12} {'platform':>12} {'R error':>8} {'median':>7} "
+        f"{'C/um':>12} {'platform':>12} {'C error':>8} {'median':>7}",
+    ]
+    for entry in result["layers"]:
+        reference = platform.get(entry["name"], {})
+        errors = [format_percent(entry.get(key), key.endswith("error")) for key in
+                  ("resistance_error", "resistance_median", "capacitance_error", "capacitance_median")]
+        lines.append(
+            f"{entry['name']:<6} {entry['nets']:>7} {entry['resistance'] / 1e3:>12.5E} "
+            f"{format_value(reference.get('resistance')):>12} {errors[0]:>8} {errors[1]:>7} "
+            f"{entry['capacitance']:>12.5E} {format_value(reference.get('capacitance')):>12} "
+            f"{errors[2]:>8} {errors[3]:>7}")
+    lines += ["", f"{'via':<6} {'nets':>7} {'R each':>12} {'platform':>12}"]
+    for entry in result["cuts"]:
+        reference = platform.get(entry["name"], {})
+        lines.append(f"{entry['name']:<6} {entry['nets']:>7} {entry['resistance'] / 1e3:>12.5E} "
+                     f"{format_value(reference.get('resistance')):>12}")
+    lines += ["", "Wires before global route, as totals over routed length:",
+              f"{'kind':<6} {'nets':>7} {'R/um':>12} {'platform':>12} {'median':>7} "
+              f"{'C/um':>12} {'platform':>12} {'median':>7}"]
+    for entry in result["wires"]:
+        if not entry["nets"]:
+            lines.append(f"{entry['name']:<6} {0:>7}")
+            continue
+        reference = platform.get(entry["name"], {})
+        medians = [format_percent(entry[f"{quantity}_median"], False) for quantity in ("resistance", "capacitance")]
+        lines.append(f"{entry['name']:<6} {entry['nets']:>7} {entry['resistance'] / 1e3:>12.5E} "
+                     f"{format_value(reference.get('resistance')):>12} {medians[0]:>7} "
+                     f"{entry['capacitance']:>12.5E} {format_value(reference.get('capacitance')):>12} {medians[1]:>7}")
+    lines += ["", f"All nets: resistance {result['overall_resistance_error']:+.2f} %, "
+                  f"capacitance {result['overall_capacitance_error']:+.2f} %."]
+    lines += [""] + [f"MISS {name}: {text}" for name, text in misses] + short
+    lines.append("result: " + ("PASS" if not misses and not short else "FAIL"))
+    pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+    return lines
+
+
+def write_settings(path, result, source):
+    layers = {entry["name"]: entry for entry in result["layers"]}
+    worst_resistance = max(abs(layers[name]["resistance_error"]) for name in CHECKED_LAYERS)
+    worst_capacitance = max(abs(layers[name]["capacitance_error"]) for name in CHECKED_LAYERS)
+    lines = [
+        f"# Generated by flow/rc_fit/fit_rc.py from {source['database']} and {source['spef']}",
+        f"# ({source['design']}, SPEF sha256 {source['digest']}, {result['nets']} routed nets); "
+        "'make rc-fit' writes it again.",
+        f"# Largest error on {CHECKED_LAYERS[0]} to {CHECKED_LAYERS[-1]}: resistance {worst_resistance:.2f} %, "
+        f"capacitance {worst_capacitance:.2f} %.",
+        "",
+        "# Layers that are not fitted keep the platform's values.",
+        "source $::env(PLATFORM_DIR)/setRC.tcl",
+        "",
+        "# ROUTING LAYERS",
+    ]
+    for entry in result["layers"]:
+        if entry["nets"] >= MIN_NETS:
+            lines.append(f"set_layer_rc -layer {entry['name']} -resistance {entry['resistance'] / 1e3:.5E} "
+                         f"-capacitance {entry['capacitance']:.5E}")
+    lines += ["", "# VIAS"]
+    for entry in result["cuts"]:
+        lines.append(f"set_layer_rc -via {entry['name']} -resistance {entry['resistance'] / 1e3:.5E}")
+    lines += ["", "# WIRES BEFORE GLOBAL ROUTE"]
+    for entry in result["wires"]:
+        lines.append(f"set_wire_rc -{entry['name']} -resistance {entry['resistance'] / 1e3:.5E} "
+                     f"-capacitance {entry['capacitance']:.5E}")
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Per-layer wire R and C fitted to extraction")
+    parser.add_argument("--wires", required=True, help="routed length by layer, from measure_wires.tcl")
+    parser.add_argument("--spef", required=True, help="extraction of the same database")
+    parser.add_argument("--database", required=True, help="the routed database, named in the outputs")
+    parser.add_argument("--platform-rc", help="the platform's values, for comparison in the report")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--settings", required=True, help="Tcl file of fitted values, written on a pass")
+    arguments = parser.parse_args()
+
+    try:
+        wires = read_wires(arguments.wires)
+        extraction, meta = read_spef(arguments.spef)
+        platform = read_platform_rc(arguments.platform_rc) if arguments.platform_rc else None
+        result = fit(wires, extraction)
+    except InputError as error:
+        print(f"rc_fit: ERROR {error}")
+        return 2
+
+    source = {"design": meta.get("*DESIGN", "?"), "database": arguments.database, "spef": arguments.spef,
+              "digest": meta["digest"]}
+    misses, short = judge(result)
+    for line in write_report(arguments.report, result, source, platform, misses, short):
+        print(line)
+    if short:
+        return 2
+    if misses:
+        return 1
+    write_settings(arguments.settings, result, source)
+    print(f"rc_fit: wrote {arguments.settings}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
