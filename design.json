@@ -47,11 +47,10 @@
       "+test=cadence",
       "+test=commit",
       "+test=peak",
-      "+test=fullscale",
       "+test=stalls",
       "+test=gaps",
+      "+test=skew",
       "+test=reset_core",
-      "+test=reset_apb",
       "+test=reset_both",
       "+test=registers"
     ]

@@ -179,10 +179,13 @@ test or run that covers each row.
        the second path's block is released in the next window, and so starves
        the lead path past its 12-cycle allowance. UNDERRUN then stops a frame
        that a free interleaving of the paths should have served.
-     - None yet. The bound is stated as a rule for the source: the two paths
-       stay within one block of each other. Making the input enforce it, or
-       giving each path its own ready, is open.
-     - Not covered yet. Every bench run keeps the paths interleaved beat by beat
+     - The bound is a rule for the source, stated in Interface, Input: the
+       second path runs at most 254 samples ahead of the lead path. A run with
+       it a whole block (256 samples) ahead stopped the frame at window 1, and
+       255 failed too, since the ahead path's next beat blocks the shared
+       stream until pass 3 releases its buffer. A per-path skid buffer in the
+       input would allow a whole block and is not built.
+     - ``+test=skew`` at 254 samples
    * - S6
      - medium
      - A stop in window 0 owes no output beat, so a rule that restarts after the
@@ -194,7 +197,9 @@ test or run that covers each row.
        and after such a stop. Afterwards STATUS reads UNDERRUN = 1 with
        STOPPED, COMMIT_PENDING and APPLIED at 0, since a pending commit has
        been copied, and WINDOW reads 0.
-     - ``+test=registers`` and ``+test=gaps`` (bench checks to be added)
+     - ``+test=registers`` and ``+test=gaps`` check the register view of a
+       stop in a later window. A stop in window 0 was checked only in a scratch
+       simulation, not in a committed run
    * - S7
      - medium
      - The last 21 samples of each path of a stream that ends are never output,
@@ -208,7 +213,7 @@ test or run that covers each row.
        window 0 of the new frame already uses that bank.
      - The restart that ends an underrun stop sets APPLIED to 0, whether or
        not a commit is pending, and a pending commit is then copied at once.
-     - ``+test=registers`` and ``+test=gaps`` (bench checks to be added)
+     - ``+test=gaps``, with and without a pending commit
    * - S9
      - low
      - Once UNDERRUN is cleared during a long stop, no register shows that the
@@ -216,4 +221,4 @@ test or run that covers each row.
      - STATUS bit 3, STOPPED, reads 1 from the cycle in which UNDERRUN is set
        until the restart that ends the stop. Clearing UNDERRUN leaves it set,
        and a core reset clears it. RUNNING keeps its meaning.
-     - ``+test=registers`` and ``+test=gaps`` (bench checks to be added)
+     - ``+test=gaps``, ``+test=registers``, ``+test=reset_core``

@@ -197,10 +197,18 @@ the lead path until the next restart. The regular cadence has the lead path's
 word j of block k accepted at :math:`t_0 + 3072k + 12j` and the second path's
 at :math:`t_0 + 3072k + 12j + 6`, one beat every 6 cycles.
 
-The interleaving of the two paths is otherwise free. The source may run ahead
-of the cadence until the buffers are full, and then ``s_axis_tready`` falls
-until pass 3 releases the next buffer, with no beat lost. This happens only
-when the source is about three blocks ahead. A source may also fall behind the
+The interleaving of the two paths is otherwise free within one bound: the
+second path may run at most 254 samples ahead of the lead path. Both paths may
+run ahead of the cadence together until the buffers are full, and then
+``s_axis_tready`` falls until pass 3 releases the next buffer, with no beat
+lost. This happens only when the source is about three blocks ahead.
+
+The bound comes from the shared ``s_axis_tready``. A second path that runs 255
+samples or more ahead reaches the end of its last free buffer while that
+buffer is still read by pass 3 (until about 40 cycles into the window), and
+its next beat blocks the stream. The lead path's last beats then wait past
+their 12-cycle allowance, and the frame stops as for late input. The lead path
+may run a whole block ahead of the second without a stall. A source may also fall behind the
 cadence by up to the late-input allowance of Specification, Late input and
 underrun stop (12 cycles for the lead path and 518 for the second, less the
 input's register stage and buffer write) without any effect at the output.

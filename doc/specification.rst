@@ -390,7 +390,9 @@ The input takes a beat only when the set that the next beat of either path
 would use belongs to the input, since ``s_axis_tready`` comes from a register
 and cannot depend on ``s_axis_tuser``. At the regular cadence a block's set is
 released long before its first beat arrives, so ``s_axis_tready`` falls only
-when the source runs about three blocks ahead.
+when the source runs about three blocks ahead, or when the second path runs
+255 samples or more ahead of the lead path. The interface bounds the second
+path's lead to 254 samples for that reason (Interface, Input).
 
 Late input and underrun stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -82,9 +82,9 @@ def design_configuration(stream, rate, offsets, cutoff=0.11):
 
 def peak_stimulus():
     """Quiet traffic with isolated peaks in band A of path 0, one inside a block and one at a block boundary."""
-    blocks = 6
+    blocks = 3
     stream = traffic(numpy.random.default_rng(21), blocks, amplitude=0.03)
-    peaks = [2 * cfr_model.BLOCK + 77, 4 * cfr_model.BLOCK - 2]
+    peaks = [cfr_model.BLOCK + 20, 2 * cfr_model.BLOCK - 2]
     for sample in peaks:
         stream[0, 0, :, sample] = (30000, 0)
     configuration = cfr_model.Configuration()
@@ -226,10 +226,14 @@ def write_case(name, description, stream, groups, lead):
     (folder / "input.hex").write_text("\n".join([HEADER, *beat_words(stream, lead)]) + "\n")
     (folder / "expect.hex").write_text("\n".join([HEADER, *beat_words(result.output, lead)]) + "\n")
 
+    # A later group writes only the registers that it changes
     config_lines = [HEADER]
+    previous = None
     for block, configuration in groups:
-        for address, data in register_writes(configuration):
-            config_lines.append(f"{block:04x} {address:03x} {data:08x}")
+        for write in register_writes(configuration):
+            if previous is None or write not in previous:
+                config_lines.append(f"{block:04x} {write[0]:03x} {write[1]:08x}")
+        previous = register_writes(configuration)
     (folder / "config.hex").write_text("\n".join(config_lines) + "\n")
 
     statistics = result.statistics
@@ -279,21 +283,31 @@ def make_basic():
 
 
 def make_commit():
-    stream = traffic(numpy.random.default_rng(2), 9, amplitude=0.9)
-    groups = [
-        (0, design_configuration(stream[:, :, :, :3 * 256], rate=0.04, offsets=BASIC_OFFSETS)),
-        (3, design_configuration(stream[:, :, :, 3 * 256:6 * 256], rate=0.07,
-                                 offsets=((-52.7e6, 49.3e6), (-70.2e6, 38.5e6)), cutoff=0.09)),
-        (6, design_configuration(stream[:, :, :, 6 * 256:], rate=0.01,
-                                 offsets=((-38.1e6, 72.4e6), (-64.9e6, 55.5e6)), cutoff=0.12)),
-    ]
-    write_case("commit", "radio traffic with new thresholds, offsets and coefficients from blocks 3 and 6",
-               stream, groups, lead=0)
+    """New configurations from blocks 2 and 3, so that the commits come in consecutive windows.
+
+    Block 3 changes the thresholds, the offsets and the centre taps only, which the bench can write
+    between the copy point of window 1 and the start of window 2.
+    """
+    stream = traffic(numpy.random.default_rng(2), 5, amplitude=0.9)
+    first = design_configuration(stream[:, :, :, :2 * 256], rate=0.04, offsets=BASIC_OFFSETS)
+    second = design_configuration(stream[:, :, :, 2 * 256:3 * 256], rate=0.07,
+                                  offsets=((-52.7e6, 49.3e6), (-70.2e6, 38.5e6)), cutoff=0.09)
+    retuned = design_configuration(stream[:, :, :, 3 * 256:], rate=0.02,
+                                   offsets=((-38.1e6, 72.4e6), (-64.9e6, 55.5e6)), cutoff=0.09)
+    third = copy.deepcopy(second)
+    third.threshold = retuned.threshold
+    third.frequency = retuned.frequency
+    for band in range(cfr_model.BANDS):
+        third.coefficient[band][15] = second.coefficient[band][15] - 1500
+    result = write_case("commit", "radio traffic with new configurations from blocks 2 and 3, "
+                        "the second changing thresholds, offsets and centre taps",
+                        stream, [(0, first), (2, second), (3, third)], lead=0)
+    assert result.statistics.clipped.sum() > 0
 
 
 def make_peak():
     stream, configurations, _ = peak_stimulus()
-    result = write_case("peak", "quiet traffic with isolated peaks in band A of path 0 at samples 589 and 1022",
+    result = write_case("peak", "quiet traffic with isolated peaks in band A of path 0 at samples 276 and 510",
                         stream, [(0, configurations[0])], lead=0)
     assert result.statistics.clipped[0, 0] > 0
     assert result.statistics.clipped[1].sum() == 0

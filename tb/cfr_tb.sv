@@ -4,6 +4,7 @@ module cfr_tb;
 
   // CLOCKS
   localparam realtime PCLK_HALF = 5.0;
+  localparam realtime PCLK_PERIOD = 2.0 * PCLK_HALF;
   localparam realtime PCLK_START = 2.3;         // no fixed phase to clk
   localparam realtime CLK_SETTLE = 0.05;        // test steps run this long after a clk edge
   localparam realtime PIN_DELAY = 0.25;         // reset pins change this long after a clk edge
@@ -202,15 +203,26 @@ module cfr_tb;
     check_register(STATUS_ADDRESS, expected, what);
   endtask
 
-  // Every register at its reset value
+  // Every register at its reset value, read back to back
   task automatic check_reset_values(string what);
     register_queue_t shadows;
+    logic [11:0]     addresses [$];
+    logic [31:0]     expected [$];
+    logic [31:0]     answers [$];
+    bit              refused [$];
     shadows = shadow_registers();
-    check_register(ID_ADDRESS, ID_VALUE, what);
-    check_register(CONTROL_ADDRESS, 32'h0, what);
-    check_register(STATUS_ADDRESS, 32'h0, what);
-    check_register(WINDOW_ADDRESS, 32'h0, what);
-    foreach (shadows[i]) check_register(shadows[i].address, shadows[i].reset_value, what);
+    addresses = '{ID_ADDRESS, CONTROL_ADDRESS, STATUS_ADDRESS, WINDOW_ADDRESS};
+    expected = '{ID_VALUE, 32'h0, 32'h0, 32'h0};
+    foreach (shadows[i]) begin
+      addresses.push_back(shadows[i].address);
+      expected.push_back(shadows[i].reset_value);
+    end
+    u_apb.burst(0, addresses, expected, answers, refused);
+    if (answers.size() != addresses.size()) fail($sformatf("%s: %0d of %0d reads ended", what, answers.size(), addresses.size()));
+    foreach (answers[i]) begin
+      if (refused[i]) fail($sformatf("%s: read of 0x%03h ended with pslverr", what, addresses[i]));
+      else if (answers[i] !== expected[i]) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addresses[i], answers[i], expected[i]));
+    end
   endtask
 
   // RESETS
@@ -251,9 +263,9 @@ module cfr_tb;
     return result;
   endfunction
 
-  // Block 0's writes and their commit must land before window 0. The stream starts
-  // once the writes left fit ahead of it, to save simulated time.
-  task automatic start_case(cfr_case run, int count, bit back_to_back, bit on_cadence);
+  // Block 0's writes and their commit must land before window 0. With early set the
+  // stream starts once the writes left fit ahead of it, to save simulated time.
+  task automatic start_case(cfr_case run, int count, bit back_to_back, bit on_cadence, bit early = 1);
     int          writes[$];
     longint      began;
     longint      slowest = 0;
@@ -264,7 +276,7 @@ module cfr_tb;
     end
     u_sink.restart(first_beats(run.expect_beats, count));
     foreach (writes[n]) begin
-      if (!started && n >= 4 && (writes.size() - n + 3) * slowest + 600 < BLOCK_CYCLES) begin
+      if (early && !started && n >= 4 && (writes.size() - n + 3) * slowest + 600 < BLOCK_CYCLES) begin
         u_source.start(run.input_beats, back_to_back, on_cadence, cycle + 1);
         started = 1;
       end
@@ -272,7 +284,6 @@ module cfr_tb;
       apb_write(run.config_address[writes[n]], run.config_data[writes[n]]);
       if (cycle - began > slowest) slowest = cycle - began;
     end
-    if (!started) u_source.start(run.input_beats, back_to_back, on_cadence, cycle + 1);
     if (writes.size() > 0) begin
       apb_write(CONTROL_ADDRESS, 32'h1);
       apb_read(STATUS_ADDRESS, status);
@@ -280,38 +291,68 @@ module cfr_tb;
         fail($sformatf("case %s: block 0's commit did not apply before window 0, STATUS 0x%08h", run.name, status));
       end
     end
+    if (!started) u_source.start(run.input_beats, back_to_back, on_cadence, cycle + 1);
   endtask
 
-  // Shadow writes of one group, without its commit
+  // Shadow writes of one group, back to back, without its commit
   task automatic write_group(cfr_case run, int block);
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] answers [$];
+    bit          refused [$];
     foreach (run.config_block[i]) begin
-      if (run.config_block[i] == block) apb_write(run.config_address[i], run.config_data[i]);
+      if (run.config_block[i] == block) begin
+        addresses.push_back(run.config_address[i]);
+        values.push_back(run.config_data[i]);
+      end
     end
+    u_apb.burst(1, addresses, values, answers, refused);
+    if (answers.size() != addresses.size() || refused.or() != 0) fail($sformatf("case %s: the writes of block %0d failed", run.name, block));
+  endtask
+
+  // COMMIT right after a window start
+  // The APB side decides an access at the end of the first cycle of its access phase.
+  // The COMMIT is decided at the last pclk edge before S, so that the handshake brings
+  // it into the core in the first cycles of the window, while the previous window's
+  // last words are still in the engine.
+  task automatic commit_after(longint start);
+    logic [31:0] ignored;
+    bit          error;
+    bit          done;
+    realtime     at;
+    realtime     edge_time;
+    wait_cycle(start - 64);
+    at = $realtime - CLK_SETTLE + real'(start - cycle) * clk_period_ns;
+    do begin
+      @(posedge pclk);
+      edge_time = $realtime;
+    end while (edge_time + 3.0 * PCLK_PERIOD <= at);
+    u_apb.access(1, CONTROL_ADDRESS, 32'h1, 1, ignored, error, done);
+    if (!done || error) fail($sformatf("the COMMIT after cycle %0d failed", start));
   endtask
 
   // Each later group is written after the previous commit applied, and its COMMIT
-  // reaches the core between the copy points of windows K - 2 and K - 1
+  // reaches the core in the first cycles of window K - 1, just after that window
+  // took its bank. Window K - 1 must run on the old bank throughout.
   task automatic apply_later_groups(cfr_case run);
-    logic [31:0] status;
-    longint      commit_window;
+    int previous = 0;
     wait (u_source.first_accept >= 0);
     foreach (run.groups[g]) begin
-      if (run.groups[g] == 0) continue;
-      write_group(run, run.groups[g]);
-      commit_window = window_start(run.groups[g] - 1);
-      if (cycle > commit_window + COPY_POINT - 400) begin
-        fail($sformatf("case %s: block %0d's writes end too late for its commit", run.name, run.groups[g]));
+      int block = run.groups[g];
+      if (block == 0) continue;
+      if (previous > 0) wait_cycle(window_start(previous - 1) + COPY_POINT);
+      write_group(run, block);
+      check_status(32'(previous) << 16, $sformatf("before the commit of block %0d", block));
+      if (cycle > window_start(block - 1) - 64) begin
+        fail($sformatf("case %s: block %0d's writes end too late for its commit", run.name, block));
       end
-      wait_cycle(commit_window + 32);
-      apb_write(CONTROL_ADDRESS, 32'h1);
-      apb_read(STATUS_ADDRESS, status);
-      if (!status[0]) fail($sformatf("STATUS 0x%08h shows no pending commit before the copy point", status));
-      wait_cycle(commit_window + COPY_POINT + 64);
-      apb_read(STATUS_ADDRESS, status);
-      if (status[0] || status[31:16] != 16'(run.groups[g])) begin
-        fail($sformatf("after the copy point of window %0d STATUS is 0x%08h, expected APPLIED = %0d and no commit pending",
-                       run.groups[g] - 1, status, run.groups[g]));
-      end
+      commit_after(window_start(block - 1));
+      check_status(COMMIT_PENDING | (32'(previous) << 16), $sformatf("a COMMIT after the start of window %0d waits for its copy point", block - 1));
+      previous = block;
+    end
+    if (previous > 0) begin
+      wait_cycle(window_start(previous - 1) + COPY_POINT + 64);
+      check_status(32'(previous) << 16, $sformatf("after the copy point of window %0d", previous - 1));
     end
   endtask
 
@@ -469,26 +510,13 @@ module cfr_tb;
     if (error_count() == 0) $display("FIGURE block_cycles %0d", longest);
   endtask
 
-  // Regular cadence, one beat every 6 cycles with the paths alternating
-  task automatic test_cadence();
-    cfr_case run;
-    int      count = 3 * BLOCK_BEATS;
-    run = load("basic");
-    watchdog_cycles = 30000;
-    power_on_reset();
-    start_case(run, count, 0, 1);
-    wait_beats(count);
-    check_on_time(0, count - 1, "cadence");
-    check_latency(0, count - 1, "cadence", 1);
-  endtask
-
   // A case at the regular cadence, with its later commits
-  task automatic test_case(string name, int count);
+  task automatic test_case(string name, int count, bit early = 1);
     cfr_case run;
     run = load(name);
     watchdog_cycles = 12000 + BLOCK_CYCLES * (count / BLOCK_BEATS + 2);
     power_on_reset();
-    start_case(run, count, 0, 1);
+    start_case(run, count, 0, 1, early);
     fork
       apply_later_groups(run);
       wait_beats(count);
@@ -501,7 +529,7 @@ module cfr_tb;
   // The victim block uses buffer set 0, so the drop moves the drain to set 1
   task automatic test_stalls();
     cfr_case run;
-    int      count = 5 * BLOCK_BEATS + BLOCK_BEATS / 2;
+    int      count = 5 * BLOCK_BEATS;
     int      victim = 0;
     int      overrun_stall = 2;
     longint  start;
@@ -515,8 +543,8 @@ module cfr_tb;
     wait (u_source.first_accept >= 0);
     start = due(0);
 
-    first = '{start + 60, start + 200, start + 400, due(victim * BLOCK_BEATS) + 1536, start + 9000, start + 10500};
-    last = '{start + 64, start + 259, start + 899, window_start(victim + 3) + 200, start + 9699, start + 10500 + DRAIN_SLACK - 301};
+    first = '{start + 60, start + 200, start + 400, due(victim * BLOCK_BEATS) + 1536, start + 9000};
+    last = '{start + 64, start + 259, start + 899, window_start(victim + 3) + 200, start + 9000 + DRAIN_SLACK - 301};
     u_sink.sparse_first = first[2];
     u_sink.sparse_last = last[2];
     u_sink.sparse_period = 4;
@@ -530,7 +558,7 @@ module cfr_tb;
     check_status(OVERRUN, "overrun after the stall past the slack");
     apb_write(STATUS_ADDRESS, OVERRUN);
     check_status(32'h0, "OVERRUN cleared by writing 1");
-    wait_cycle(last[5] + 200);
+    wait_cycle(last[4] + 200);
     check_status(32'h0, "no overrun after a stall just within the drain slack");
     wait_beats(count);
 
@@ -587,48 +615,54 @@ module cfr_tb;
   // Input gaps and bursts within the allowance with path 1 leading, then a late block
   // past it. The frame stops after draining the blocks before it, and a fresh frame
   // with path 0 leading follows, whose stream simply ends part way into a block.
+  // A commit applies in each frame before its stop, so that the restart that ends the
+  // stop has APPLIED to clear, once with a commit pending and once without.
   task automatic test_gaps();
     cfr_case     run;
     cfr_case     fresh;
-    int          late_beat = 3 * BLOCK_BEATS + BLOCK_BEATS - 2;
-    int          old_beats = 3 * BLOCK_BEATS;
-    int          fresh_beats = 2 * BLOCK_BEATS;
+    int          old_beats = 2 * BLOCK_BEATS;
+    int          fresh_beats = BLOCK_BEATS;
     int          stalled = fresh_beats - 24;
     longint      old_start;
     longint      late;
     longint      delivered;
     run = load("lead1");
     fresh = load("basic");
-    watchdog_cycles = 40000;
+    watchdog_cycles = 32000;
     power_on_reset();
     start_case(run, old_beats, 0, 0);
     u_sink.append(first_beats(fresh.expect_beats, fresh_beats));
 
     // WITHIN THE ALLOWANCE
+    for (int n = 100; n < 300; n++) u_source.shift[n] = -300;
     u_source.shift[BLOCK_BEATS - 2] = 3;
     u_source.shift[BLOCK_BEATS + 100] = 300;
     u_source.shift[2 * BLOCK_BEATS - 1] = 400;
-    for (int n = 2 * BLOCK_BEATS + 100; n < 2 * BLOCK_BEATS + 300; n++) u_source.shift[n] = -300;
-    u_source.withhold_from = late_beat;
+    u_source.withhold_from = old_beats + BLOCK_BEATS - 2;
     wait (u_source.first_accept >= 0);
     old_start = u_source.first_accept;
 
-    // The fresh frame's configuration waits in the shadow registers
+    // The same configuration again from window 1, then the fresh frame's configuration
+    // waits in the shadow registers
+    wait_cycle(window_start(0) + 100);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    wait_cycle(window_start(0) + COPY_POINT + 64);
+    check_status(32'h1 << 16, "the commit applied from window 1");
     write_group(fresh, 0);
-    wait_cycle(window_start(2) + 100);
-    check_status(32'h0, "no underrun from input within the allowance");
+    wait_cycle(window_start(1) + 100);
+    check_status(32'h1 << 16, "no underrun from input within the allowance");
 
     // PAST THE ALLOWANCE
-    // The lead path's block 3 is late, so blocks 0 to 2 are drained on their cadence
-    // and nothing of block 3 leaves. The next stream is offered while the frame stops.
-    late = window_start(3);
+    // The lead path's block 2 is late, so blocks 0 and 1 are drained on their cadence
+    // and nothing of block 2 leaves. The next stream is offered while the frame stops.
+    late = window_start(old_beats / BLOCK_BEATS);
     wait_cycle(late + 16);
-    check_status(UNDERRUN, "underrun after the lead path's late beat");
+    check_status(UNDERRUN | STOPPED | (32'h1 << 16), "underrun after the lead path's late beat");
     check_window_running("while the frame stops");
     apb_write(STATUS_ADDRESS, UNDERRUN);
-    check_status(32'h0, "UNDERRUN cleared by writing 1");
+    check_status(STOPPED | (32'h1 << 16), "UNDERRUN cleared by writing 1 while the frame stops");
     apb_write(CONTROL_ADDRESS, 32'h1);
-    check_status(COMMIT_PENDING, "a commit while the frame stops waits for the restart");
+    check_status(COMMIT_PENDING | STOPPED | (32'h1 << 16), "a commit while the frame stops waits for the restart");
     u_source.start(fresh.input_beats, 0, 1, cycle + 1);
     u_source.withhold_from = fresh_beats + 101;
     wait_beats(old_beats);
@@ -638,19 +672,23 @@ module cfr_tb;
     wait (u_source.first_accept >= 0);
     #(CLK_SETTLE);
     check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the restart");
-    check_status(32'h0, "the commit copied at once after the restart");
+    check_status(32'h0, "the restart with a commit pending");
 
     // FRESH FRAME
-    // Zero history, path 0 leading and the committed configuration. A stall holds the
-    // last beats into the next window, and the restart waits until they have been
-    // accepted.
+    // Zero history, path 0 leading and the committed configuration, committed once
+    // more for window 1. The stream ends in block 1, and a stall holds the last
+    // beats of block 0 into the next window, so the restart waits until they have
+    // been accepted.
+    wait_cycle(window_start(0) + 100);
+    apb_write(CONTROL_ADDRESS, 32'h1);
     late = window_start(fresh_beats / BLOCK_BEATS);
     u_sink.stall(due(stalled), late + BLOCK_CYCLES + 300);
     wait_cycle(late + 16);
-    check_status(UNDERRUN, "underrun after the stream ended");
+    check_status(UNDERRUN | STOPPED | (32'h1 << 16), "underrun after the stream ended");
     check_window_running("while the ended stream drains");
     wait_cycle(late + BLOCK_CYCLES + 16);
     check_window_running("while the stall holds the stop");
+    check_status(UNDERRUN | STOPPED | (32'h1 << 16), "while the stall holds the stop");
     wait_beats(old_beats + fresh_beats);
     delivered = u_sink.leave_cycle[old_beats + fresh_beats - 1];
     check_on_time(0, stalled - 1, "fresh frame", old_beats);
@@ -658,13 +696,87 @@ module cfr_tb;
     wait_cycle(delivered + 16);
     check_ready_across_stop(late, delivered, "ended stream");
     check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the ended stream");
-    check_status(UNDERRUN, "STATUS after the ended stream");
+    check_status(UNDERRUN, "the restart with no commit pending");
     if (u_sink.extra_cycle.size() != 0) begin
       fail($sformatf("%0d beats left after the last complete block, the first in cycle %0d", u_sink.extra_cycle.size(), u_sink.extra_cycle[0]));
     end
   endtask
 
-  // Core reset alone in mid-traffic, then a fresh start with path 1 leading
+  // SKEW BETWEEN THE PATHS
+  localparam int SKEW_BOUND = 254;               // samples, Interface, Input
+
+  // The second path runs a number of samples ahead of the lead path. Its first ones
+  // follow the lead path's first beat back to back, and from then on each of its beats
+  // goes with the lead path's beat that many samples before. Both paths keep the
+  // regular cadence otherwise.
+  function automatic void skew_stream(cfr_case run, int blocks, int ahead, output beat_queue_t stream, output longint slots[$]);
+    beat_queue_t regular = run.input_beats;
+    longint      lead_slot;
+    longint      second_slot;
+    int          lead_next = 0;
+    int          second_next = 0;
+    int          samples = blocks * BLOCK_BEATS / 2;
+    while (lead_next < samples || second_next < samples + ahead) begin
+      lead_slot = lead_next < samples ? longint'(2 * BEAT_CYCLES * lead_next) : -1;
+      if (second_next < ahead) second_slot = second_next + 1;
+      else second_slot = 2 * BEAT_CYCLES * (second_next - ahead) + BEAT_CYCLES;
+      if (second_next >= samples + ahead) second_slot = -1;
+      if (second_slot < 0 || (lead_slot >= 0 && lead_slot <= second_slot)) begin
+        stream.push_back(regular[2 * lead_next]);
+        slots.push_back(lead_slot);
+        lead_next++;
+      end
+      else begin
+        stream.push_back(regular[2 * second_next + 1]);
+        slots.push_back(second_slot);
+        second_next++;
+      end
+    end
+  endfunction
+
+  // The source rule lets the second path run up to 254 samples ahead of the lead path.
+  // At that bound every output beat must match the model on time, and UNDERRUN must never set.
+  // The input holds the second path back at the start of each window until pass 3 has
+  // released its set, which delays the lead path too.
+  task automatic test_skew();
+    cfr_case     run;
+    beat_queue_t stream;
+    longint      slots [$];
+    logic [31:0] status;
+    int          ahead = SKEW_BOUND;
+    int          checked = 1;
+    int          held = 0;
+    run = load("basic");
+    watchdog_cycles = 24000;
+    skew_stream(run, checked + 2, ahead, stream, slots);
+    run.input_beats = stream;
+    u_source.timetable = slots;
+    power_on_reset();
+    start_case(run, checked * BLOCK_BEATS, 0, 0);
+    wait (u_source.first_accept >= 0);
+
+    // A stop would restart the frame, so each window's late checks are judged first
+    for (int window = 0; window <= checked; window++) begin
+      wait_cycle(window_start(window) + CONTEXT_CYCLES + 16);
+      apb_read(STATUS_ADDRESS, status);
+      if (status !== 32'h0) begin
+        fail($sformatf("STATUS 0x%08h after the late checks of window %0d with the second path %0d samples ahead", status, window, ahead));
+        return;
+      end
+    end
+    wait_beats(checked * BLOCK_BEATS);
+    check_on_time(0, checked * BLOCK_BEATS - 1, "second path ahead");
+    for (longint c = window_start(0); c < window_start(checked) + CONTEXT_CYCLES; c++) begin
+      if (!ready_trace[c]) held++;
+    end
+    if (held == 0) fail("the input never held the second path back, so the skew did not reach the bound");
+  endtask
+
+  // RESET TESTS
+  // Core reset alone in mid-traffic, and an access in the first cycle after it. The
+  // stream after it leads with path 1 and stops at a late block, and a core reset
+  // during that stop clears STOPPED. Both frames run on the reset configuration, which
+  // only delays each path.
   task automatic test_reset_core();
     cfr_case     basic;
     cfr_case     lead;
@@ -673,15 +785,17 @@ module cfr_tb;
     bit          done;
     int          setups;
     longint      released;
+    longint      late;
     realtime     into_pclk;
     int          count = 142;
     basic = load("basic");
     lead = load("lead1");
-    watchdog_cycles = 40000;
+    watchdog_cycles = 20000;
     power_on_reset();
-    start_case(basic, 3 * BLOCK_BEATS, 0, 1);
-    wait_beats(100);
-    check_on_time(0, 99, "before the core reset");
+    u_sink.restart(passthrough(basic.input_beats, count));
+    u_source.start(basic.input_beats, 0, 1, cycle + 1);
+    wait_beats(24);
+    check_on_time(0, 23, "before the core reset");
 
     // ACCESS IN FLIGHT
     // rst_n falls in the setup phase, so the core cannot do the access
@@ -698,7 +812,6 @@ module cfr_tb;
     if (!done || !error) fail("an access in flight when rst_n fell did not end with pslverr");
 
     // FIRST CYCLE AFTER THE RESET
-    // The stream after the reset runs with the reset configuration, which only delays it
     u_sink.restart(passthrough(lead.input_beats, count));
     #(CORE_RESET_NS);
     do begin
@@ -707,6 +820,7 @@ module cfr_tb;
       into_pclk = $realtime - CLK_SETTLE + clk_period_ns + PIN_DELAY - u_apb.last_rise;
     end while (into_pclk < 1.0 || into_pclk > 8.5);
     u_source.start(lead.input_beats, 0, 1, cycle + 1);
+    u_source.withhold_from = BLOCK_BEATS + BLOCK_BEATS - 2;
     @(posedge clk);
     #(PIN_DELAY);
     rst_n = 1;
@@ -718,13 +832,18 @@ module cfr_tb;
     check_status(32'h0, "rst_n cleared STATUS");
     wait (u_source.first_accept >= 0);
     if (u_source.first_accept > released + READY_CYCLES + 1) begin
-      fail($sformatf("the beat offered from the first cycle after rst_n rose waited next_first cycle %0d", u_source.first_accept));
+      fail($sformatf("the beat offered from the first cycle after rst_n rose waited until cycle %0d", u_source.first_accept));
     end
     wait_beats(count);
-    check_on_time(0, count - 1, "path 1 leading, reset configuration");
-    check_latency(0, count - 1, "path 1 leading, reset configuration", 0);
+    check_on_time(0, count - 1, "path 1 leading");
+    check_latency(0, count - 1, "path 1 leading", 1);
 
-    // FRESH START WITH PATH 1 LEADING
+    // CORE RESET DURING A STOP
+    // The lead path's block 1 is late, and block 0 is still draining when rst_n falls
+    late = window_start(1);
+    wait_cycle(late + 16);
+    check_status(UNDERRUN | STOPPED, "underrun after the lead path's late beat");
+    wait_cycle(late + 200);
     @(posedge clk);
     #(PIN_DELAY);
     rst_n = 0;
@@ -732,90 +851,16 @@ module cfr_tb;
     #(CORE_RESET_NS);
     rst_n = 1;
     wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
-    count = BLOCK_BEATS + BLOCK_BEATS / 2;
-    start_case(lead, count, 0, 1);
-    wait_beats(count);
-    check_on_time(0, count - 1, "path 1 leading");
-    check_latency(0, count - 1, "path 1 leading", 1);
+    check_status(32'h0, "rst_n during the stop cleared STATUS");
+    check_register(WINDOW_ADDRESS, 32'h0, "rst_n during the stop cleared WINDOW");
   endtask
 
-  // APB reset alone in mid-traffic and in mid-access; the stream goes on
-  task automatic test_reset_apb();
-    cfr_case     run;
-    logic [31:0] data;
-    logic [31:0] original;
-    logic [31:0] threshold;
-    bit          error;
-    bit          done;
-    int          setups;
-    int          count = 2 * BLOCK_BEATS + 64;
-    run = load("basic");
-    watchdog_cycles = 30000;
-    power_on_reset();
-    start_case(run, count, 0, 1);
-    wait_beats(50);
-
-    // ALONE
-    @(posedge pclk);
-    #3.0;
-    presetn = 0;
-    #(APB_RESET_MINIMUM * 10.0);
-    presetn = 1;
-    u_apb.access(0, ID_ADDRESS, 32'h0, 1, data, error, done);
-    if (!done || error || data !== ID_VALUE) fail($sformatf("the read of ID in the first cycle after presetn returned 0x%08h", data));
-
-    // IN A WRITE
-    // The write is done entirely or not at all, and the next access gets its own answer
-    apb_read(coefficient_address(0, 5), original);
-    setups = u_apb.setups;
-    fork
-      u_apb.access(1, coefficient_address(0, 5), original ^ 32'h0000_5A5A, 0, data, error, done);
-      begin
-        wait (u_apb.setups != setups);
-        @(posedge pclk);
-        #2.0;
-        presetn = 0;
-      end
-    join
-    #(APB_RESET_MINIMUM * 10.0);
-    presetn = 1;
-    u_apb.access(0, coefficient_address(0, 5), 32'h0, 1, data, error, done);
-    if (!done || error) fail("the read in the first cycle after presetn rose did not end normally");
-    if (data !== original && data !== (original ^ 32'h0000_5A5A)) begin
-      fail($sformatf("a write cut by presetn left 0x%08h, neither the old 0x%08h nor the new value", data, original));
-    end
-    apb_write(coefficient_address(0, 5), original);
-
-    // IN A READ
-    apb_read(threshold_address(1, 3), threshold);
-    setups = u_apb.setups;
-    fork
-      u_apb.access(0, ID_ADDRESS, 32'h0, 0, data, error, done);
-      begin
-        wait (u_apb.setups != setups);
-        @(posedge pclk);
-        #6.0;
-        presetn = 0;
-      end
-    join
-    #(APB_RESET_MINIMUM * 10.0);
-    presetn = 1;
-    u_apb.access(0, threshold_address(1, 3), 32'h0, 1, data, error, done);
-    if (!done || error || data !== threshold) begin
-      fail($sformatf("the read after presetn cut a read of ID returned 0x%08h, expected 0x%08h", data, threshold));
-    end
-
-    wait_beats(count);
-    check_on_time(0, count - 1, "presetn in mid-traffic");
-    check_latency(0, count - 1, "presetn in mid-traffic", 1);
-  endtask
-
-  // Core reset in one clk cycle of an APB handshake
-  task automatic core_reset_in_access(int offset);
+  // Core reset in one clk cycle of an APB handshake. Only a cut write could take
+  // effect after the reset, so only a write is followed by a read of its register.
+  task automatic core_reset_in_access(int offset, bit write);
     logic [31:0] data;
     bit          error;
     bit          done;
-    bit          write = offset % 2 == 0;
     int          setups = u_apb.setups;
     realtime     fell = 0.0;
     realtime     first_edge;
@@ -833,22 +878,21 @@ module cfr_tb;
     if (done && !error && !write && data !== 32'h0) fail($sformatf("a read cut by rst_n returned 0x%08h", data));
     if ($realtime - fell < CORE_RESET_NS) #(CORE_RESET_NS - ($realtime - fell));
     rst_n = 1;
-    first_edge = u_apb.last_rise + 10.0;
+    first_edge = u_apb.last_rise + PCLK_PERIOD;
     u_apb.access(0, threshold_address(0, 1), 32'h0, 1, data, error, done);
     if (u_apb.setup_time < first_edge && (!done || !error)) begin
       fail($sformatf("a read in the first pclk cycle after rst_n rose ended without pslverr (offset %0d)", offset));
     end
-    check_register(threshold_address(0, 1), THRESHOLD_RESET, $sformatf("rst_n %0d clk cycles into an access", offset));
+    if (write) check_register(threshold_address(0, 1), THRESHOLD_RESET, $sformatf("rst_n %0d clk cycles into a write", offset));
   endtask
 
-  // APB reset in one clk cycle of an APB handshake
-  task automatic apb_reset_in_access(int offset, inout logic [31:0] coefficient);
+  // APB reset alone, or both resets together, in one clk cycle of an APB handshake
+  task automatic resets_in_access(int offset, bit both, bit write, inout logic [31:0] coefficient);
     logic [31:0] data;
     logic [31:0] value = 32'h0000_7100 + offset;
     bit          error;
     bit          done;
     bit          completed;
-    bit          write = offset % 2 == 0;
     int          setups = u_apb.setups;
     realtime     fell = 0.0;
     fork
@@ -858,146 +902,90 @@ module cfr_tb;
         repeat (offset) @(posedge clk);
         #(PIN_DELAY);
         presetn = 0;
+        if (both) rst_n = 0;
         fell = $realtime;
       end
     join
-    if ($realtime - fell < APB_RESET_MINIMUM * 10.0) #(APB_RESET_MINIMUM * 10.0 - ($realtime - fell));
+    if ($realtime - fell < APB_RESET_MINIMUM * PCLK_PERIOD) #(APB_RESET_MINIMUM * PCLK_PERIOD - ($realtime - fell));
     presetn = 1;
+    if (both) begin
+      #(CORE_RESET_NS - APB_RESET_MINIMUM * PCLK_PERIOD);
+      rst_n = 1;
+      coefficient = 32'h0;
+    end
     u_apb.access(0, coefficient_address(1, 3), 32'h0, 1, data, error, done);
-    if (!done || error) fail($sformatf("the read in the first cycle after presetn failed (offset %0d)", offset));
-    if (write && completed && data !== value) begin
+    if (!done) fail($sformatf("the read in the first cycle after the resets never ended (offset %0d)", offset));
+    if (both && error) begin
+      u_apb.access(0, coefficient_address(1, 3), 32'h0, 0, data, error, done);
+    end
+    if (!done || error) fail($sformatf("the read of COEF_B_3 after the resets failed (offset %0d)", offset));
+    if (!both && write && completed && data !== value) begin
       fail($sformatf("a write that ended before presetn %0d clk cycles into it left 0x%08h", offset, data));
     end
-    if (data !== coefficient && !(write && data === value)) begin
-      fail($sformatf("presetn %0d clk cycles into an access left 0x%08h in COEF_B_3, expected 0x%08h%s", offset, data,
-                     coefficient, write ? " or the written value" : ""));
+    if (data !== coefficient && !(!both && write && data === value)) begin
+      fail($sformatf("%s %0d clk cycles into an access left 0x%08h in COEF_B_3, expected 0x%08h%s", both ? "both resets" : "presetn",
+                     offset, data, coefficient, (!both && write) ? " or the written value" : ""));
     end
     coefficient = data;
   endtask
 
-  // Both resets at their minimum lengths, then each alone in every cycle of a handshake
-  // This run applies no longer reset first, so built with --x-initial unique and run
-  // with +verilator+rand+reset+2 it starts from a random state.
+  // Both resets at their minimum lengths, then rst_n alone, presetn alone and both
+  // together across a handshake. rst_n steps by four clk cycles and the others by seven,
+  // so that each meets every pclk cycle of the handshake, rst_n at several phases of
+  // clk. This run applies no longer reset first, so built with --x-initial unique and
+  // run with +verilator+rand+reset+2 it starts from a random state.
   task automatic test_reset_both();
-    cfr_case     run;
-    logic [31:0] data;
-    logic [31:0] coefficient = 32'h0;
-    bit          error;
-    bit          done;
-    longint      began;
-    int          handshake;
-    int          count = BLOCK_BEATS + 64;
-    register_queue_t shadows;
-    run = load("basic");
-    watchdog_cycles = 150000;
-
-    // TOGETHER AT THE MINIMUM
-    rst_n = 0;
-    presetn = 0;
-    #(APB_RESET_MINIMUM * 10.0 - 1.0);
-    checking = 1;
-    #1.0;
-    presetn = 1;
-    #(CORE_RESET_NS - APB_RESET_MINIMUM * 10.0);
-    rst_n = 1;
-    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
-    check_reset_values("after both resets at their minimum");
-
-    // LENGTH OF A HANDSHAKE
-    // From the setup phase next_first the core's acknowledge has returned to idle
-    began = cycle;
-    apb_write(coefficient_address(1, 3), coefficient);
-    handshake = int'(cycle - began) + int'(3 * 10.0 / clk_period_ns);
-
-    for (int offset = 0; offset <= handshake; offset++) core_reset_in_access(offset);
-    for (int offset = 0; offset <= handshake; offset += 3) apb_reset_in_access(offset, coefficient);
-
-    // STALE CONFIGURATION
-    // A committed bank and shadow values that the core reset must clear
-    shadows = shadow_registers();
-    foreach (shadows[i]) apb_write(shadows[i].address, 32'h0000_0001);
-    apb_write(CONTROL_ADDRESS, 32'h1);
-    u_sink.restart(first_beats(run.expect_beats, 0));
-    u_source.start(run.input_beats, 0, 1, cycle + 1);
-    wait_cycle(cycle + 1000);
-
-    // BOTH RISE TOGETHER
-    @(posedge clk);
-    #(PIN_DELAY);
-    rst_n = 0;
-    presetn = 0;
-    u_source.stop();
-    #(CORE_RESET_NS);
-    rst_n = 1;
-    presetn = 1;
-    u_apb.access(0, threshold_address(1, 2), 32'h0, 1, data, error, done);
-    if (!done) fail("the read in the first cycle after both resets never ended");
-    if (done && !error && data !== THRESHOLD_RESET) fail($sformatf("the read after both resets returned 0x%08h", data));
-    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
-    check_reset_values("after both resets together in mid-traffic");
-    start_case(run, count, 0, 1);
-    wait_beats(count);
-    check_on_time(0, count - 1, "after the resets");
-    check_latency(0, count - 1, "after the resets", 1);
-  endtask
-
-  // Register map, reset values, read-back, errors, W1C and the commit flag
-  task automatic test_registers();
     cfr_case         run;
-    register_queue_t shadows;
     logic [31:0]     data;
-    logic [31:0]     pattern [$];
+    logic [31:0]     coefficient = 32'h0;
     logic [11:0]     addresses [$];
+    logic [31:0]     pattern [$];
     logic [31:0]     values [$];
     logic [31:0]     answers [$];
     bit              refused [$];
     bit              error;
     bit              done;
-    int              window;
-    int              judged;
-    int              stopped;
-    longint          asked;
-    longint          late;
-    run = symmetric_case();
-    watchdog_cycles = 40000;
-    power_on_reset();
-    check_reset_values("reset values");
+    longint          began;
+    int              handshake;
+    int              count = 64;
+    register_queue_t shadows;
+    run = load("basic");
+    watchdog_cycles = 60000;
 
-    // COMMIT BEFORE ANY WINDOW
-    apb_write(CONTROL_ADDRESS, 32'h1);
-    check_status(32'h0, "a commit before window 0 copies at once");
+    // TOGETHER AT THE MINIMUM
+    rst_n = 0;
+    presetn = 0;
+    #(APB_RESET_MINIMUM * PCLK_PERIOD - 1.0);
+    checking = 1;
+    #1.0;
+    presetn = 1;
+    #(CORE_RESET_NS - APB_RESET_MINIMUM * PCLK_PERIOD);
+    rst_n = 1;
+    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
+    check_reset_values("after both resets at their minimum");
 
-    // READ-ONLY AND UNMAPPED
-    apb_write(ID_ADDRESS, 32'h0);
-    apb_write(WINDOW_ADDRESS, 32'hFFFF_FFFF);
-    apb_write(STATUS_ADDRESS, COMMIT_PENDING);
-    apb_write(CONTROL_ADDRESS, 32'hFFFF_FFFE);
-    check_register(ID_ADDRESS, ID_VALUE, "ID after a write");
-    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after a write");
-    check_status(32'h0, "STATUS after writes of 1 to COMMIT_PENDING and 0 to COMMIT");
+    // LENGTH OF A HANDSHAKE
+    // From the setup phase until the core's acknowledge has returned to idle
+    began = cycle;
+    apb_write(coefficient_address(1, 3), coefficient);
+    handshake = int'(cycle - began) + int'(3 * PCLK_PERIOD / clk_period_ns);
 
-    // SYMMETRIC STREAM
-    // The windows before the next commit applies run with equal bands
-    start_case(run, 0, 0, 1);
-    for (int i = 0; i < UNMAPPED_COUNT; i++) begin
-      u_apb.access(1, unmapped_address(i), 32'hFFFF_FFFF, 0, data, error, done);
-      if (!done || !error) fail($sformatf("a write to unmapped 0x%03h ended without pslverr", unmapped_address(i)));
-      u_apb.access(0, unmapped_address(i), 32'h0, 0, data, error, done);
-      if (!done || !error || data !== 32'h0) fail($sformatf("a read of unmapped 0x%03h gave pslverr %0d and 0x%08h", unmapped_address(i), error, data));
-    end
+    for (int step = 0; 4 * step <= handshake; step++) core_reset_in_access(4 * step, step % 2 == 0);
+    for (int step = 0; 7 * step <= handshake; step++) resets_in_access(7 * step, step % 2 == 1, step % 4 < 2, coefficient);
 
     // READ-BACK
-    // Each register gets its own value, mostly the complement of its reset value. The
-    // accesses go back to back, so each meets the return of the previous handshake.
+    // Each shadow register gets its own value, mostly the complement of its reset
+    // value. The accesses go back to back, so each meets the return of the previous
+    // handshake.
     shadows = shadow_registers();
     foreach (shadows[i]) begin
       pattern.push_back((~shadows[i].reset_value ^ (32'(i) * 32'h0001_0101)) & shadows[i].mask);
       addresses.push_back(shadows[i].address);
-      values.push_back(pattern[i] | ~shadows[i].mask);
     end
+    foreach (shadows[i]) values.push_back(pattern[i] | ~shadows[i].mask);
     u_apb.burst(1, addresses, values, answers, refused);
     if (answers.size() != addresses.size() || refused.or() != 0) fail("back-to-back writes of the shadow registers failed");
-    u_apb.burst(0, addresses, values, answers, refused);
+    u_apb.burst(0, addresses, pattern, answers, refused);
     if (answers.size() != addresses.size() || refused.or() != 0) fail("back-to-back reads of the shadow registers failed");
     foreach (answers[i]) begin
       if (answers[i] !== pattern[i]) fail($sformatf("read-back: 0x%03h reads 0x%08h, expected 0x%08h", addresses[i], answers[i], pattern[i]));
@@ -1005,43 +993,161 @@ module cfr_tb;
     apb_read(shadows[0].address | 12'h3, data);
     if (data !== pattern[0]) fail($sformatf("address bits 1:0 are not ignored: 0x%03h reads 0x%08h", shadows[0].address | 12'h3, data));
 
-    // WINDOW
+    // STALE CONFIGURATION
+    // The read-back values are committed, and a stream runs, so that the core reset
+    // has a bank, shadow values and a frame to clear
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    u_sink.restart(first_beats(run.expect_beats, 0));
+    u_source.start(run.input_beats, 0, 1, cycle + 1);
+    wait_cycle(cycle + 1000);
+
+    // BOTH RISE TOGETHER
+    // A stream is offered from the first cycle on, and it must run on the reset
+    // configuration
+    @(posedge clk);
+    #(PIN_DELAY);
+    rst_n = 0;
+    presetn = 0;
+    u_source.stop();
+    u_sink.restart(passthrough(run.input_beats, count));
+    #(CORE_RESET_NS);
+    u_source.start(run.input_beats, 0, 1, cycle + 1);
+    rst_n = 1;
+    presetn = 1;
+    u_apb.access(0, threshold_address(1, 2), 32'h0, 1, data, error, done);
+    if (!done) fail("the read in the first cycle after both resets never ended");
+    if (done && !error && data !== THRESHOLD_RESET) fail($sformatf("the read after both resets returned 0x%08h", data));
+    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
+    check_reset_values("after both resets together in mid-traffic");
+    wait_beats(count);
+    check_on_time(0, count - 1, "after the resets");
+    check_latency(0, count - 1, "after the resets", 1);
+  endtask
+
+  // REGISTERS
+  // Register map, errors, W1C, the commit flag and the register view of an underrun
+  // stop, with presetn alone in mid-traffic
+  task automatic test_registers();
+    cfr_case         run;
+    logic [31:0]     data;
+    logic [31:0]     original;
+    logic [31:0]     threshold;
+    bit              error;
+    bit              done;
+    int              setups;
+    int              stopped = 2 * BLOCK_BEATS;
+    longint          late;
+    run = symmetric_case();
+    watchdog_cycles = 24000;
+    power_on_reset();
+    check_register(ID_ADDRESS, ID_VALUE, "ID after reset");
+    check_status(32'h0, "STATUS after reset");
+
+    // COMMIT BEFORE ANY WINDOW
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    check_status(32'h0, "a commit before window 0 copies at once");
+
+    // READ-ONLY
+    apb_write(ID_ADDRESS, 32'h0);
+    apb_write(WINDOW_ADDRESS, 32'hFFFF_FFFF);
+    apb_write(STATUS_ADDRESS, COMMIT_PENDING | STOPPED);
+    apb_write(CONTROL_ADDRESS, 32'hFFFF_FFFE);
+    check_register(ID_ADDRESS, ID_VALUE, "ID after a write");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after a write");
+    check_register(CONTROL_ADDRESS, 32'h0, "CONTROL reads 0");
+    check_status(32'h0, "STATUS after writes of 1 to its read-only bits and 0 to COMMIT");
+
+    // SYMMETRIC STREAM
+    // Every window of the frame runs with equal bands
+    start_case(run, 0, 0, 1);
     wait (u_source.first_accept >= 0);
-    wait_cycle(window_start(1) + 100);
-    asked = cycle;
-    apb_read(WINDOW_ADDRESS, data);
-    window = int'((asked - window_start(0)) / BLOCK_CYCLES);
-    if (data !== (RUNNING | 32'(window)) && data !== (RUNNING | 32'(window + 1))) begin
-      fail($sformatf("WINDOW reads 0x%08h in window %0d", data, window));
-    end
+    wait_cycle(window_start(0) + 100);
+    check_window_running("in window 0");
 
     // COMMIT WHILE WINDOWS RUN
-    window = int'((cycle - window_start(0)) / BLOCK_CYCLES);
-    if (cycle > window_start(window) + COPY_POINT) window++;
-    wait_cycle(window_start(window) + COPY_POINT + 100);
+    // The shadow still holds the frame's configuration, so the bands stay equal
+    wait_cycle(window_start(0) + COPY_POINT + 100);
     apb_write(CONTROL_ADDRESS, 32'h1);
     check_status(COMMIT_PENDING, "COMMIT waits for the copy point");
     apb_write(CONTROL_ADDRESS, 32'h1);
-    wait_cycle(window_start(window + 1) + COPY_POINT + 100);
-    check_status(32'(window + 2) << 16, "the commit applied from the window after the copy point");
-    judged = (window + 2) * BLOCK_BEATS;
+
+    // APB RESET ALONE
+    // In mid-traffic, with an access in the first cycle after it. Both streams go on.
+    wait_cycle(due(20));
+    @(posedge pclk);
+    #3.0;
+    presetn = 0;
+    #(APB_RESET_MINIMUM * PCLK_PERIOD);
+    presetn = 1;
+    u_apb.access(0, ID_ADDRESS, 32'h0, 1, data, error, done);
+    if (!done || error || data !== ID_VALUE) fail($sformatf("the read of ID in the first cycle after presetn returned 0x%08h", data));
+
+    // A write cut by presetn is done entirely or not at all, and the next access gets
+    // its own answer
+    apb_read(coefficient_address(0, 5), original);
+    setups = u_apb.setups;
+    fork
+      u_apb.access(1, coefficient_address(0, 5), original ^ 32'h0000_5A5A, 0, data, error, done);
+      begin
+        wait (u_apb.setups != setups);
+        @(posedge pclk);
+        #2.0;
+        presetn = 0;
+      end
+    join
+    #(APB_RESET_MINIMUM * PCLK_PERIOD);
+    presetn = 1;
+    u_apb.access(0, coefficient_address(0, 5), 32'h0, 1, data, error, done);
+    if (!done || error) fail("the read in the first cycle after presetn rose did not end normally");
+    if (data !== original && data !== (original ^ 32'h0000_5A5A)) begin
+      fail($sformatf("a write cut by presetn left 0x%08h, neither the old 0x%08h nor the new value", data, original));
+    end
+    apb_write(coefficient_address(0, 5), original);
+
+    // A read cut by presetn
+    apb_read(threshold_address(1, 3), threshold);
+    setups = u_apb.setups;
+    fork
+      u_apb.access(0, ID_ADDRESS, 32'h0, 0, data, error, done);
+      begin
+        wait (u_apb.setups != setups);
+        @(posedge pclk);
+        #6.0;
+        presetn = 0;
+      end
+    join
+    #(APB_RESET_MINIMUM * PCLK_PERIOD);
+    presetn = 1;
+    u_apb.access(0, threshold_address(1, 3), 32'h0, 1, data, error, done);
+    if (!done || error || data !== threshold) begin
+      fail($sformatf("the read after presetn cut a read of ID returned 0x%08h, expected 0x%08h", data, threshold));
+    end
+
+    wait_cycle(window_start(1) + COPY_POINT + 64);
+    check_status(32'h2 << 16, "the commit applied from the window after the copy point");
 
     // PENDING AT AN UNDERRUN
-    // The second path's block is late, so the lead path's pass 1 of that window may
+    // The second path's block 2 is late, so the lead path's pass 1 of window 2 may
     // run but nothing of the block leaves. The commit waits through the stop.
-    window = window + 2;
-    wait_cycle(window_start(window) + COPY_POINT + 100);
     apb_write(CONTROL_ADDRESS, 32'h1);
-    u_source.withhold_from = (window + 1) * BLOCK_BEATS + BLOCK_BEATS - 1;
-    late = window_start(window + 1) + CONTEXT_CYCLES;
-    stopped = (window + 1) * BLOCK_BEATS;
+    u_source.withhold_from = stopped + BLOCK_BEATS - 1;
+    late = window_start(2) + CONTEXT_CYCLES;
+    if (cycle > late - 200) fail("the commit before the underrun came too late");
+
+    // UNMAPPED
+    for (int i = 0; i < UNMAPPED_COUNT; i++) begin
+      u_apb.access(1, unmapped_address(i), 32'hFFFF_FFFF, 0, data, error, done);
+      if (!done || !error) fail($sformatf("a write to unmapped 0x%03h ended without pslverr", unmapped_address(i)));
+      u_apb.access(0, unmapped_address(i), 32'h0, 0, data, error, done);
+      if (!done || !error || data !== 32'h0) fail($sformatf("a read of unmapped 0x%03h gave pslverr %0d and 0x%08h", unmapped_address(i), error, data));
+    end
     wait_cycle(late + 16);
-    check_status(COMMIT_PENDING | UNDERRUN | (32'(window) << 16), "a pending commit waits while the frame stops");
+    check_status(COMMIT_PENDING | UNDERRUN | STOPPED | (32'h2 << 16), "a pending commit waits while the frame stops");
     check_window_running("while the frame stops");
     wait_cycle(due(stopped - 1) + 16);
-    check_bands(run, judged, "registers");
+    check_bands(run, stopped, "registers");
     if (u_sink.extra_cycle.size() != stopped) begin
-      fail($sformatf("%0d beats left, blocks 0 to %0d have %0d", u_sink.extra_cycle.size(), window, stopped));
+      fail($sformatf("%0d beats left, blocks 0 and 1 have %0d", u_sink.extra_cycle.size(), stopped));
     end
     foreach (u_sink.extra_cycle[i]) begin
       if (u_sink.extra_cycle[i] != due(i)) begin
@@ -1060,8 +1166,8 @@ module cfr_tb;
     check_status(UNDERRUN, "a write of 1 to a clear OVERRUN");
     apb_write(STATUS_ADDRESS, UNDERRUN);
     check_status(32'h0, "UNDERRUN cleared by writing 1");
-    check_register(shadows[5].address, pattern[5], "shadow after the restart");
-    check_register(shadows[41].address, pattern[41], "shadow after the restart");
+    check_register(coefficient_address(0, 5), original, "shadow after the restart");
+    check_register(threshold_address(1, 3), threshold, "shadow after the restart");
   endtask
 
   // RUN
@@ -1069,14 +1175,13 @@ module cfr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "workload":   test_workload();
-      "cadence":    test_cadence();
-      "commit":     test_case("commit", 7 * BLOCK_BEATS + 64);
-      "peak":       test_case("peak", 4 * BLOCK_BEATS + 128);
-      "fullscale":  test_case("fullscale", 2 * BLOCK_BEATS + 64);
+      "cadence":    test_case("fullscale", 2 * BLOCK_BEATS + 64);
+      "commit":     test_case("commit", 3 * BLOCK_BEATS + 128, 0);
+      "peak":       test_case("peak", 2 * BLOCK_BEATS + 128);
       "stalls":     test_stalls();
       "gaps":       test_gaps();
+      "skew":       test_skew();
       "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
       "reset_both": test_reset_both();
       "registers":  test_registers();
       default:      fail({"no test named '", test_name, "'"});

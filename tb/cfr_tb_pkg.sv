@@ -15,6 +15,7 @@ package cfr_tb_pkg;
   localparam logic [31:0] COMMIT_PENDING  = 32'h0000_0001;
   localparam logic [31:0] UNDERRUN        = 32'h0000_0002;
   localparam logic [31:0] OVERRUN         = 32'h0000_0004;
+  localparam logic [31:0] STOPPED         = 32'h0000_0008;
   localparam logic [31:0] RUNNING         = 32'h8000_0000;
 
   // SCHEDULE

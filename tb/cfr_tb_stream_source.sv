@@ -19,6 +19,7 @@ module cfr_tb_stream_source (
   int          withhold_from = -1;              // beats from this one on are never offered
   longint      start_cycle = 0;
   longint      shift[int];                      // cycles added to a beat's regular slot
+  longint      timetable[$];                    // slots counted from the first accepted beat, where given
 
   // RECORD
   longint      first_accept = -1;
@@ -48,6 +49,7 @@ module cfr_tb_stream_source (
   // Cycle at which a beat may be taken at the earliest
   function automatic longint slot(int index);
     if (index == 0) return start_cycle;
+    if (index < timetable.size()) return first_accept + timetable[index];
     if (continuous) return 0;
     return first_accept + BEAT_CYCLES * index + (shift.exists(index) ? shift[index] : 0);
   endfunction
