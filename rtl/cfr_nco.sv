@@ -38,7 +38,7 @@ module cfr_nco
   logic [31:0]         rewind_unit;
   logic [31:0]         rewind;
   logic [31:0]         next_phase_odd;
-  logic [31:1]         next_base [2];
+  logic [30:0]         next_base [2];             // phase bits 31:1
 
   assign start = ird_valid & ird_first;
 
@@ -94,9 +94,10 @@ module cfr_nco
   end
 
   // ACCUMULATORS
-  // The lanes step by 2 F, so bit 0 of a phase never changes what the table sees
+  // The lanes step by 2 F, so bit 0 of a phase never changes what the table sees.
+  // Arrays of phases count their bits from 0, so that netlist and RTL name them alike.
   logic [31:1]         step;
-  logic [31:1]         theta [2];
+  logic [30:0]         theta [2];                 // phase bits 31:1
 
   always_ff @(posedge clk) begin
     if (started[4]) begin
@@ -105,7 +106,7 @@ module cfr_nco
   end
 
   // The table reads its own copy of the upper phase bits
-  logic [31:1]         next_theta [2];
+  logic [30:0]         next_theta [2];            // phase bits 31:1
   logic [9:0]          table_address [2];
 
   always_comb begin
@@ -117,7 +118,7 @@ module cfr_nco
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       theta[lane] <= next_theta[lane];
-      table_address[lane] <= next_theta[lane][31:22];
+      table_address[lane] <= next_theta[lane][30:21];
     end
   end
 
