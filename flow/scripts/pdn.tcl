@@ -11,7 +11,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M2 rails are 18 nm wide, so an M5 strap every 2.7 um keeps each cell close to one
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 takes wires on its grid only: with the core 1.08 um inside the die, these straps
