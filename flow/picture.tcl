@@ -27,7 +27,18 @@ proc layout_picture { } {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  if { [info exists ::env(LAYOUT_ROUTED)] } {
+    # A routed layout shows its wires below the supply layers
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Layers/M8" visible false
+    gui::set_display_controls "Layers/M9" visible false
+    gui::set_display_controls "Layers/V7" visible false
+    gui::set_display_controls "Layers/V8" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  } else {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   save_image -width 900 $::env(LAYOUT_PNG)
 }
 
