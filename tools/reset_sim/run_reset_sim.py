@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 from simulation import (ROOT, MACRO_MODELS, KIT_SEQUENTIAL_FILE, SetupError, judge, judge_case,  # noqa: E402
                         netlist_sources, read_case, require, simulate)
+from netlist import INVERTER, NetlistError, drivers, register_behind, with_connection  # noqa: E402
 
 BENCH = ROOT / "tools" / "reset_sim" / "cfr_reset_tb.sv"
 BENCH_TOP = "cfr_reset_tb"
@@ -42,7 +43,38 @@ def patched_design(patch, folder):
     return [copy / path.relative_to(ROOT) for path in files]
 
 
+# PLANTED FAULT
+# The register behind a port takes its own output at D in a copy of the netlist, as if its reset were cut
+def unreset_netlist(netlist, port, folder):
+    text = netlist.read_text()
+    driven = drivers(text)
+    try:
+        register, path = register_behind(driven, port)
+    except NetlistError as error:
+        raise SetupError(str(error))
+
+    # Its true output follows an odd number of inverters from QN; QN itself serves where there is none
+    held = path[-1]
+    inversions = 0
+    for net in reversed(path[:-1]):
+        inversions += INVERTER.match(driven[net].kind) is not None
+        if inversions % 2 == 1:
+            held = net
+            break
+
+    print(f"{LABEL}: {register.name} ({register.kind}) behind {port} takes {held} at D "
+          f"in place of {register.pins.get('D')}")
+    copy = folder / "netlist_unreset.v"
+    try:
+        copy.write_text(with_connection(text, register, "D", held))
+    except NetlistError as error:
+        raise SetupError(str(error))
+    return copy
+
+
 def run(arguments):
+    if arguments.unreset and not arguments.netlist:
+        raise SetupError("--unreset applies to a netlist only")
     if arguments.netlist:
         netlist = pathlib.Path(arguments.netlist).resolve()
         require([netlist])
@@ -56,6 +88,8 @@ def run(arguments):
     if arguments.netlist:
         if arguments.patch:
             raise SetupError("a patch applies to the RTL only")
+        if arguments.unreset:
+            netlist = unreset_netlist(netlist, arguments.unreset, folder)
         sources = netlist_sources(netlist, folder)
     elif arguments.patch:
         sources = patched_design(pathlib.Path(arguments.patch).resolve(), folder)
@@ -75,6 +109,7 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of cfr")
     parser.add_argument("--netlist", help="a synthesized or routed netlist; default: the RTL of design.json")
     parser.add_argument("--patch", help="a patch to apply to a copy of the RTL first")
+    parser.add_argument("--unreset", help="an output port whose register holds its own value in a copy of the netlist")
     parser.add_argument("--case", help="a folder whose case.txt gives the arguments and the outcome to expect")
     parser.add_argument("--name", help="run folder name")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "reset_sim"))

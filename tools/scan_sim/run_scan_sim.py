@@ -54,6 +54,7 @@ def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name
 
 
+# Every listed flop must be a scan flop; those that no chain lists are returned
 def check_flops(netlist_text, chains):
     cells = {name: cell for cell, name in INSTANCE.findall(netlist_text)}
     for index, chain in chains.items():
@@ -63,6 +64,11 @@ def check_flops(netlist_text, chains):
                 raise SetupError(f"chain {index}: no instance {flop} in the netlist")
             if not cell.startswith("SDF"):
                 raise SetupError(f"chain {index}: {flop} is a {cell}, not a scan flop")
+
+    listed = [verilog_name(flop) for chain in chains.values() for flop in chain["flops"]]
+    if len(set(listed)) != len(listed):
+        raise SetupError("a flop is listed twice in the chains")
+    return sorted(set(name for name, cell in cells.items() if cell.startswith("SDF")) - set(listed))
 
 
 # BROKEN CHAIN
@@ -106,7 +112,7 @@ def run(arguments):
     print(f"{LABEL}: {name}, log {folder / 'sim.log'}")
 
     text = netlist.read_text()
-    check_flops(text, chains)
+    unlisted = check_flops(text, chains)
     if arguments.swap:
         netlist = swapped_netlist(text, chains, arguments.swap, folder)
 
@@ -114,6 +120,9 @@ def run(arguments):
     returncode, log = simulate(netlist_sources(netlist, folder) + [BENCH], BENCH_TOP, folder, arguments.threads,
                                arguments.timeout, netlist=True, plusargs=plusargs)
     passed, reason = judge(returncode, log, PASS_LINE, arguments.timeout)
+    if unlisted:
+        print(f"  ERROR {len(unlisted)} scan flops of the netlist are on no chain, {unlisted[0]} among them")
+        passed, reason = False, "scan flops on no chain"
     return passed, reason, log
 
 

@@ -1,0 +1,14 @@
+# EQUIVALENCE
+# A netlist of cfr against the RTL of design.json, with the slow corner's cells and the macros at their pins.
+# A laid-out netlist is proved through the synthesized one that it came from.
+EQCHECK_BUDGET ?= 900
+EQCHECK_SYNTHESIZED ?= $(BUILD_DIR)/synth.v
+EQCHECK = python3 tools/eqcheck/run_eqcheck.py --threads $(NETLIST_THREADS) --budget $(EQCHECK_BUDGET) \
+  --synthesized $(EQCHECK_SYNTHESIZED) $(foreach library,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES),--lib $(library))
+
+.PHONY: eqcheck eqcheck-fault
+eqcheck:
+	@$(EQCHECK) --netlist $(or $(NETLIST),$(BUILD_DIR)/synth.v)
+
+eqcheck-fault:
+	@$(EQCHECK) --netlist $(or $(NETLIST),$(BUILD_DIR)/synth.v) --case tests/cases/eqcheck_swapped_gate
