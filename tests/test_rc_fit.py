@@ -1,4 +1,5 @@
 import filecmp
+import os
 import pathlib
 import re
 import subprocess
@@ -19,11 +20,19 @@ def read_case(name):
     return fields
 
 
-def run_fit(arguments, tmp_path):
+def case_value(layer):
+    return read_case("rc_fit_recover")[f"value.{layer}"].split()
+
+
+def run_fit(arguments, tmp_path, case=None):
     settings = tmp_path / "rc_fit.tcl"
+    environment = dict(os.environ)
+    environment.update({key[4:]: value for key, value in (case or {}).items() if key.startswith("env.")})
     command = [sys.executable, "flow/rc_fit/fit_rc.py", *arguments, "--database", "synthetic",
-               "--report", str(tmp_path / "rc_fit.rpt"), "--settings", str(settings)]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
+               "--report", str(tmp_path / "rc_fit.rpt")]
+    if "--check" not in arguments:
+        command += ["--settings", str(settings)]
+    result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=120)
     return result, settings
 
 
@@ -39,10 +48,16 @@ def fitted_values(settings):
 @pytest.mark.parametrize("name", CASES)
 def test_rc_fit_case(name, tmp_path):
     case = read_case(name)
-    result, settings = run_fit(case["args"].split(), tmp_path)
+    arguments = case["args"].split()
+    result, settings = run_fit(arguments, tmp_path, case)
     assert result.returncode == int(case["exit"]), result.stdout
     assert case["expect"] in result.stdout
-    assert settings.exists() == (result.returncode == 0)
+    if "--check" in arguments:
+        assert sorted(path.name for path in tmp_path.iterdir()) in ([], ["rc_fit.rpt"])
+    else:
+        assert settings.exists() == (result.returncode == 0)
+    if "misses" in case:
+        assert set(re.findall(r"^MISS (\S+):", result.stdout, re.MULTILINE)) == set(case["misses"].split())
 
 
 def test_known_values_recovered(tmp_path):
@@ -59,6 +74,27 @@ def test_known_values_recovered(tmp_path):
             assert len(fitted[layer]) == len(known)
             for fit, value in zip(fitted[layer], known):
                 assert abs(fit / value - 1.0) <= tolerance, (layer, fit, value)
+
+
+def test_check_uses_sourced_values(tmp_path):
+    case = read_case("rc_fit_check_pass")
+    result, _ = run_fit(case["args"].split(), tmp_path, case)
+    assert result.returncode == 0, result.stdout
+    rows = {line.split()[0]: line.split() for line in result.stdout.splitlines() if re.match(r"M[2-7] ", line)}
+    assert sorted(rows) == ["M2", "M3", "M4", "M5", "M6", "M7"]
+    for layer, row in rows.items():
+        resistance, capacitance = (float(value) for value in case_value(layer))
+        assert float(row[2]) == pytest.approx(resistance, rel=1e-5)
+        assert float(row[7]) == pytest.approx(capacitance, rel=1e-5)
+        assert abs(float(row[3].rstrip("%"))) < 0.005
+
+
+def test_check_without_platform_directory_fails(tmp_path, monkeypatch):
+    monkeypatch.delenv("PLATFORM_DIR", raising=False)
+    case = read_case("rc_fit_check_pass")
+    result, _ = run_fit(case["args"].split(), tmp_path)
+    assert result.returncode == 2
+    assert "PLATFORM_DIR is not set" in result.stdout
 
 
 def test_missing_extraction_fails(tmp_path):

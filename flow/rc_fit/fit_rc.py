@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import pathlib
 import re
 import sys
@@ -19,6 +20,7 @@ SPEF_HEADER = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "
                "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*POWER_NETS",
                "*GROUND_NETS"}
 MAP_INDEX = re.compile(r"^\*\d+$")
+ENVIRONMENT_REFERENCE = re.compile(r"\$::env\((\w+)\)")
 
 
 class InputError(Exception):
@@ -175,25 +177,71 @@ def read_spef(path):
     return nets, meta
 
 
-def read_platform_rc(path):
+# SETTINGS
+
+def parse_rc_line(tokens):
+    command = tokens[0]
+    words = tokens[1:]
+    name = None
+    if command == "set_wire_rc" and words[:1] in (["-signal"], ["-clock"]):
+        name = words[0].lstrip("-")
+        words = words[1:]
+    elif command != "set_layer_rc":
+        return None
+    if len(words) % 2:
+        return None
     values = {}
+    for option, text in zip(words[::2], words[1::2]):
+        if option in ("-layer", "-via") and command == "set_layer_rc" and name is None:
+            name = text
+            continue
+        quantity = option.lstrip("-")
+        if option not in ("-resistance", "-capacitance") or quantity in values:
+            return None
+        try:
+            value = float(text)
+        except ValueError:
+            return None
+        if not np.isfinite(value) or value < 0:
+            return None
+        values[quantity] = value
+    if name is None or not values:
+        return None
+    return name, values
+
+
+def expand_environment(text, where):
+    if re.search(r"[$\[\]{}\"\\]", ENVIRONMENT_REFERENCE.sub("", text)):
+        raise InputError(f"{where}: unparsed line")
+    unset = [name for name in ENVIRONMENT_REFERENCE.findall(text) if name not in os.environ]
+    if unset:
+        raise InputError(f"{where}: {unset[0]} is not set in the environment")
+    return ENVIRONMENT_REFERENCE.sub(lambda match: os.environ[match.group(1)], text)
+
+
+# Later lines and sourced files replace earlier values, as in the flow. The second result holds
+# only the quantities that the file itself sets.
+def read_rc_settings(path, values=None, chain=()):
+    values = {} if values is None else values
+    own = {}
+    if path in chain:
+        raise InputError(f"{path} sources itself")
     with open_input(path) as handle:
         for number, raw in enumerate(handle, 1):
             tokens = raw.decode().split()
-            if tokens[:1] == ["set_layer_rc"] and len(tokens) >= 3:
-                key = tokens[2]
-                options = tokens[3:]
-            elif tokens[:1] == ["set_wire_rc"] and len(tokens) >= 2:
-                key = tokens[1].lstrip("-")
-                options = tokens[2:]
-            else:
+            if not tokens or tokens[0].startswith("#"):
                 continue
-            try:
-                values[key] = {option.lstrip("-"): float(value) for option, value in zip(options[::2], options[1::2])
-                               if option in ("-resistance", "-capacitance")}
-            except ValueError:
-                raise InputError(f"{path}:{number}: unparsed line")
-    return values
+            where = f"{path}:{number}"
+            if tokens[0] == "source" and len(tokens) == 2:
+                read_rc_settings(expand_environment(tokens[1], where), values, chain + (path,))
+                continue
+            parsed = parse_rc_line(tokens)
+            if parsed is None:
+                raise InputError(f"{where}: unparsed line")
+            name, quantities = parsed
+            values.setdefault(name, {}).update(quantities)
+            own.setdefault(name, set()).update(quantities)
+    return values, own
 
 
 # LEAST SQUARES
@@ -234,17 +282,40 @@ def median_net_error(estimate, extracted):
     return 100.0 * float(np.median(np.abs(estimate / np.maximum(extracted, 1e-30) - 1.0)))
 
 
-def fit(wires, extraction):
+def extracted_nets(wires, extraction):
     missing = [name for name in wires["names"] if name not in extraction]
     if missing:
         raise InputError(f"{len(missing)} measured nets have no extraction, first {missing[0]}")
-    capacitance = np.array([extraction[name][0] for name in wires["names"]])
-    resistance = np.array([extraction[name][1] for name in wires["names"]])
+    total = wires["lengths"].sum(axis=1)
+    routed = total > 0
+    return {"capacitance": np.array([extraction[name][0] for name in wires["names"]]),
+            "resistance": np.array([extraction[name][1] for name in wires["names"]]),
+            "total": total, "routed": routed,
+            "share": wires["lengths"] / np.where(routed, total, 1.0)[:, None]}
+
+
+def layer_errors(nets, index, resistance_estimate, capacitance_estimate):
+    dominated = nets["routed"] & (nets["share"][:, index] >= DOMINANCE)
+    entry = {"nets": int(dominated.sum())}
+    if dominated.sum():
+        resistance = nets["resistance"][dominated]
+        capacitance = nets["capacitance"][dominated]
+        entry.update({
+            "resistance_error": relative_error(resistance_estimate[dominated], resistance),
+            "capacitance_error": relative_error(capacitance_estimate[dominated], capacitance),
+            "resistance_median": median_net_error(resistance_estimate[dominated], resistance),
+            "capacitance_median": median_net_error(capacitance_estimate[dominated], capacitance)})
+    return entry
+
+
+def fit(wires, extraction):
+    nets = extracted_nets(wires, extraction)
+    capacitance = nets["capacitance"]
+    resistance = nets["resistance"]
+    total = nets["total"]
+    routed = nets["routed"]
     lengths = wires["lengths"]
     vias = wires["vias"]
-    total = lengths.sum(axis=1)
-    routed = total > 0
-    share = lengths / np.where(routed, total, 1.0)[:, None]
 
     used_layers = [i for i, _ in enumerate(wires["layers"]) if lengths[:, i].sum() > 0]
     used_cuts = [i for i, _ in enumerate(wires["cuts"]) if (vias[:, i] > 0).sum() >= MIN_NETS]
@@ -261,16 +332,9 @@ def fit(wires, extraction):
     result = {"nets": int(routed.sum()), "layers": [], "cuts": [], "wires": [],
               "unique": np.linalg.matrix_rank(resistance_matrix) == resistance_matrix.shape[1]}
     for column, i in enumerate(used_layers):
-        dominated = routed & (share[:, i] >= DOMINANCE)
-        entry = {"name": wires["layers"][i], "nets": int(dominated.sum()),
-                 "resistance": resistance_fit[column], "capacitance": capacitance_fit[column]}
-        if dominated.sum():
-            entry.update({
-                "resistance_error": relative_error(resistance_estimate[dominated], resistance[dominated]),
-                "capacitance_error": relative_error(capacitance_estimate[dominated], capacitance[dominated]),
-                "resistance_median": median_net_error(resistance_estimate[dominated], resistance[dominated]),
-                "capacitance_median": median_net_error(capacitance_estimate[dominated], capacitance[dominated])})
-        result["layers"].append(entry)
+        result["layers"].append({"name": wires["layers"][i], "resistance": resistance_fit[column],
+                                 "capacitance": capacitance_fit[column],
+                                 **layer_errors(nets, i, resistance_estimate, capacitance_estimate)})
     for column, i in enumerate(used_cuts):
         result["cuts"].append({"name": wires["cuts"][i], "nets": int((vias[:, i] > 0).sum()),
                                "resistance": resistance_fit[len(used_layers) + column]})
@@ -292,7 +356,51 @@ def fit(wires, extraction):
     return result
 
 
-def judge(result):
+# Given values on the fit's nets, by the fit's measure
+def check(wires, extraction, used):
+    nets = extracted_nets(wires, extraction)
+    lengths = wires["lengths"]
+    vias = wires["vias"]
+    layer_resistance = np.zeros(len(wires["layers"]))
+    layer_capacitance = np.zeros(len(wires["layers"]))
+    via_resistance = np.zeros(len(wires["cuts"]))
+
+    for i, name in enumerate(wires["layers"]):
+        users = int((lengths[:, i] > 0).sum())
+        if not users:
+            continue
+        value = used.get(name, {})
+        if "resistance" not in value or "capacitance" not in value:
+            raise InputError(f"no resistance and capacitance for layer {name}, which {users} nets use")
+        layer_resistance[i] = value["resistance"] * 1e3
+        layer_capacitance[i] = value["capacitance"]
+    for i, name in enumerate(wires["cuts"]):
+        users = int((vias[:, i] > 0).sum())
+        if not users:
+            continue
+        if "resistance" not in used.get(name, {}):
+            raise InputError(f"no resistance for via {name}, which {users} nets use")
+        via_resistance[i] = used[name]["resistance"] * 1e3
+
+    resistance_estimate = lengths @ layer_resistance + vias @ via_resistance
+    capacitance_estimate = lengths @ layer_capacitance
+    routed = nets["routed"]
+    result = {"nets": int(routed.sum()), "layers": [], "cuts": []}
+    for i, name in enumerate(wires["layers"]):
+        if lengths[:, i].sum() > 0:
+            result["layers"].append({"name": name, "resistance": layer_resistance[i],
+                                     "capacitance": layer_capacitance[i],
+                                     **layer_errors(nets, i, resistance_estimate, capacitance_estimate)})
+    for i, name in enumerate(wires["cuts"]):
+        if vias[:, i].sum() > 0:
+            result["cuts"].append({"name": name, "nets": int((vias[:, i] > 0).sum()),
+                                   "resistance": via_resistance[i]})
+    result["overall_resistance_error"] = relative_error(resistance_estimate[routed], nets["resistance"][routed])
+    result["overall_capacitance_error"] = relative_error(capacitance_estimate[routed], nets["capacitance"][routed])
+    return result
+
+
+def judge_layers(result):
     misses = []
     short = []
     layers = {entry["name"]: entry for entry in result["layers"]}
@@ -307,6 +415,11 @@ def judge(result):
             if abs(error) > LIMIT_PCT:
                 misses.append((name, f"{quantity} {error:+.2f} % on {entry['nets']} nets, "
                                      f"the specification's limit is {LIMIT_PCT:g} %"))
+    return misses, short
+
+
+def judge(result):
+    misses, short = judge_layers(result)
     for entry in result["wires"]:
         if entry["nets"] < MIN_NETS:
             short.append(f"TOO FEW NETS: {entry['nets']} {entry['name']} nets, {MIN_NETS} needed")
@@ -327,16 +440,33 @@ def format_percent(value, signed=True):
     return f"{value:+.2f}%" if signed else f"{value:.1f}%"
 
 
+def definition_lines():
+    return [
+        "Resistance in kilohm and capacitance in fF, per um of routed length, per via for cut layers.",
+        f"Layer error: over the nets with at least {DOMINANCE:.0%} of their routed length on the layer, "
+        "summed estimate less summed extraction, over summed extraction.",
+        f"Median: the median of |estimate / extraction - 1| over the same nets. Limit {LIMIT_PCT:g} % "
+        f"on {CHECKED_LAYERS[0]} to {CHECKED_LAYERS[-1]}, with at least {MIN_NETS} nets."]
+
+
+def verdict_lines(misses, short):
+    lines = [""] + [f"MISS {name}: {text}" for name, text in misses] + short
+    lines.append("result: " + ("PASS" if not misses and not short else "FAIL"))
+    return lines
+
+
+def save_report(path, lines):
+    pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+    return lines
+
+
 def write_report(path, result, source, platform, misses, short):
     platform = platform or {}
     lines = [
         f"Wire RC fit of {source['design']} from {source['database']} and {source['spef']} "
         f"(SPEF sha256 {source['digest']}), {result['nets']} routed nets.",
-        "Resistance in kilohm and capacitance in fF, per um of routed length, per via for cut layers.",
-        f"Layer error: over the nets with at least {DOMINANCE:.0%} of their routed length on the layer, "
-        "summed estimate less summed extraction, over summed extraction.",
-        f"Median: the median of |estimate / extraction - 1| over the same nets. Limit {LIMIT_PCT:g} % "
-        f"on {CHECKED_LAYERS[0]} to {CHECKED_LAYERS[-1]}, with at least {MIN_NETS} nets.",
+        *definition_lines(),
         "",
         f"{'layer':<6} {'nets':>7} {'R/um':>12} {'platform':>12} {'R error':>8} {'median':>7} "
         f"{'C/um':>12} {'platform':>12} {'C error':>8} {'median':>7}",
@@ -369,11 +499,43 @@ def write_report(path, result, source, platform, misses, short):
                      f"{entry['capacitance']:>12.5E} {format_value(reference.get('capacitance')):>12} {medians[1]:>7}")
     lines += ["", f"All nets: resistance {result['overall_resistance_error']:+.2f} %, "
                   f"capacitance {result['overall_capacitance_error']:+.2f} %."]
-    lines += [""] + [f"MISS {name}: {text}" for name, text in misses] + short
-    lines.append("result: " + ("PASS" if not misses and not short else "FAIL"))
-    pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
-    pathlib.Path(path).write_text("\n".join(lines) + "\n")
-    return lines
+    return save_report(path, lines + verdict_lines(misses, short))
+
+
+def write_check_report(path, result, refit, source, misses, short):
+    refit_layers = {entry["name"]: entry for entry in refit["layers"]}
+    refit_cuts = {entry["name"]: entry for entry in refit["cuts"]}
+    lines = [
+        f"Wire RC check of the values in {source['settings']} on {source['design']}, from {source['database']} "
+        f"and {source['spef']} (SPEF sha256 {source['digest']}), {result['nets']} routed nets.",
+        "Used: the values that the flow reads from the settings, files that they source included. "
+        "Refit: values fitted on this layout, for comparison only.",
+        *definition_lines(),
+        "",
+        f"{'layer':<6} {'nets':>7} {'used R/um':>12} {'R error':>8} {'median':>7} {'refit R/um':>12} {'R error':>8} "
+        f"{'used C/um':>12} {'C error':>8} {'median':>7} {'refit C/um':>12} {'C error':>8}",
+    ]
+    for entry in result["layers"]:
+        refit_entry = refit_layers.get(entry["name"], {})
+        columns = [f"{entry['name']:<6}", f"{entry['nets']:>7}"]
+        for quantity, scale in (("resistance", 1e-3), ("capacitance", 1.0)):
+            refit_value = refit_entry.get(quantity)
+            columns += [f"{entry[quantity] * scale:>12.5E}",
+                        f"{format_percent(entry.get(f'{quantity}_error')):>8}",
+                        f"{format_percent(entry.get(f'{quantity}_median'), False):>7}",
+                        f"{format_value(None if refit_value is None else refit_value * scale):>12}",
+                        f"{format_percent(refit_entry.get(f'{quantity}_error')):>8}"]
+        lines.append(" ".join(columns))
+    lines += ["", f"{'via':<6} {'nets':>7} {'used R':>12} {'refit R':>12}"]
+    for entry in result["cuts"]:
+        refit_value = refit_cuts.get(entry["name"], {}).get("resistance")
+        lines.append(f"{entry['name']:<6} {entry['nets']:>7} {entry['resistance'] / 1e3:>12.5E} "
+                     f"{format_value(None if refit_value is None else refit_value / 1e3):>12}")
+    lines += ["", f"All nets, used values: resistance {result['overall_resistance_error']:+.2f} %, "
+                  f"capacitance {result['overall_capacitance_error']:+.2f} %.",
+              f"All nets, refit: resistance {refit['overall_resistance_error']:+.2f} %, "
+              f"capacitance {refit['overall_capacitance_error']:+.2f} %."]
+    return save_report(path, lines + verdict_lines(misses, short))
 
 
 def write_settings(path, result, source):
@@ -413,27 +575,44 @@ def main():
     parser.add_argument("--database", required=True, help="the routed database, named in the outputs")
     parser.add_argument("--platform-rc", help="the platform's values, for comparison in the report")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--settings", required=True, help="Tcl file of fitted values, written on a pass")
+    mode = parser.add_mutually_exclusive_group(required=True)
+    mode.add_argument("--settings", help="Tcl file of fitted values, written on a pass")
+    mode.add_argument("--check", metavar="SETTINGS_TCL",
+                      help="hold the values that this settings file gives to the extraction, writing no settings")
     arguments = parser.parse_args()
 
     try:
+        if arguments.check:
+            used, own = read_rc_settings(arguments.check)
+            unset = [name for name in CHECKED_LAYERS if not {"resistance", "capacitance"} <= own.get(name, set())]
+            if unset:
+                raise InputError(f"{arguments.check}: no set_layer_rc line with resistance and capacitance "
+                                 f"for {' '.join(unset)}")
         wires = read_wires(arguments.wires)
         extraction, meta = read_spef(arguments.spef)
-        platform = read_platform_rc(arguments.platform_rc) if arguments.platform_rc else None
+        platform = read_rc_settings(arguments.platform_rc)[0] if arguments.platform_rc else None
         result = fit(wires, extraction)
+        checked = check(wires, extraction, used) if arguments.check else None
     except InputError as error:
         print(f"rc_fit: ERROR {error}")
         return 2
 
     source = {"design": meta.get("*DESIGN", "?"), "database": arguments.database, "spef": arguments.spef,
-              "digest": meta["digest"]}
-    misses, short = judge(result)
-    for line in write_report(arguments.report, result, source, platform, misses, short):
+              "digest": meta["digest"], "settings": arguments.check}
+    if checked is not None:
+        misses, short = judge_layers(checked)
+        lines = write_check_report(arguments.report, checked, result, source, misses, short)
+    else:
+        misses, short = judge(result)
+        lines = write_report(arguments.report, result, source, platform, misses, short)
+    for line in lines:
         print(line)
     if short:
         return 2
     if misses:
         return 1
+    if checked is not None:
+        return 0
     write_settings(arguments.settings, result, source)
     print(f"rc_fit: wrote {arguments.settings}")
     return 0
