@@ -812,20 +812,23 @@ Floorplan
 Outline
 ~~~~~~~
 
-The floorplan generator sizes the outline from the netlist at 62%
-utilization. For the netlist of the placement run (``make place``, 126,111
-cells with 18,878 um2 of cell footprint) it printed
+The outline is frozen with the RTL. The floorplan generator sized it from the
+frozen netlist (140,333 cells, 21,535 um2 of cell footprint) at 62%
+utilization, and the flow now passes it the frozen width and height
+(``FLOORPLAN_OUTLINE`` in the floorplan settings), which the floorplan check
+also holds every layout to.
 
 =========================  ============================================
-bounding box W by H        329.292 by 253.260 um
-notch                      northeast quarter, 164.646 by 126.630 um
-die area                   62,547 um2
-core area                  61,294 um2, 1.08 um inside the die edges
-utilization                61.8%
+polygon corners (um)       (0, 0), (340.524, 0), (340.524, 130.950),
+                           (170.262, 130.950), (170.262, 261.900),
+                           (0, 261.900)
+bounding box W by H        340.524 by 261.900 um, 89,183 um2
+notch                      northeast quarter, 170.262 by 130.950 um
+die area                   66,887 um2
+core area                  65,591 um2, 1.08 um inside the die edges
+macros                     18,985 um2
+starting utilization       61.8% over the L-shaped core
 =========================  ============================================
-
-The outline follows the netlist until RTL freeze. It is then fixed and joins
-the specification's limits.
 
 Arms and macro groups
 ~~~~~~~~~~~~~~~~~~~~~

@@ -49,7 +49,38 @@ Runs
      - not run
      - 131,970 cells
      - landed re-pipelined RTL, plain flow (CI run on a clean checkout); die 337 x 259 um
+   * - route-1
+     - routed, sign-off layout and timing groups
+     - +18.8 (sign-off SS)
+     - 0
+     - +7.0 ps (sign-off)
+     - 24 edges with free tracks
+     - 162 router (134 at the notch), 26 in sign-off routing
+     - 142,288 cells
+     - first routed layout; die 340.5 x 261.9 um
+   * - route-2
+     - routed, whole sign-off
+     - not recorded (slack passed)
+     - 0
+     - passed
+     - -
+     - sign-off routing passed
+     - 140,333 cells
+     - macro stack gap, scan output buffers, fitted RC; rtl and ir failed, DRC step stopped
+   * - route-3
+     - routed, whole sign-off
+     - +6.6 (sign-off SS)
+     - 0
+     - +8.8 ps (sign-off)
+     - 13 edges with free tracks
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 140,333 cells
+     - frozen RTL (22ead36) and outline, M5 straps at 2.7 um
 
-WNS and TNS are setup at the slow corner for clk with ideal clocks. The synthesis figures are
+WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
+sign-off's extraction for the routed runs. The synthesis figures are
 the synthesis tool's own estimate before any repair. Placement TNS of place-1 includes one scan output path of -4.5 ns
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
+
+runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
+route-3; later whole runs are held to them within 2%.

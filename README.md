@@ -8,29 +8,45 @@ clipping, and a programmable 31-tap channel filter that takes the clipping noise
 each band. One time-shared engine runs all six passes of a block at two composite samples a
 cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 40 SRAM macros.
 
-![Placed layout, first placement (place-1)](doc/images/cfr_placed.png)
+![Routed layout (route-3)](doc/images/cfr_routed.png)
 
-The design is **not signed off**. It has been synthesized and placed at full size; the clock
-tree, routing and the sign-off run are the next work.
+The design is **not signed off** yet. The whole sign-off run on the routed layout route-3, with
+`--record`, gave SIGNOFF PASS (28 checks passed, the rest not applicable), but one of our own
+scripts, the stage margin check, misses at the synthesis stage and stands in `signoff/pending`.
+That run also read a layout built in the working folder, not one rebuilt by `make signoff` from
+a clean checkout; a rebuild from a clean clone in CI placed every component at the same spot
+and gave the same final slack.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
+Figures come from the runs named in the last column (records in `runs/`). Slack, power and IR
+drop through the SRAMs rest on their typical-only timing and power views, so they are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 678.168 ps, WNS >= 0 | placed WNS -139 ps, 491 failing endpoints | place-3 |
-| placed timing before routing | WNS within 5% of the period (-34 ps) | -139 ps, not met | place-3 |
+| setup at SS, clk and pclk, both modes | no negative slack | worst +6.6 ps (all 36 slack items pass) | route-3 sign-off |
+| hold at SS and FF, both modes | no negative slack | worst +8.8 ps | route-3 sign-off |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | bench `+test=workload` |
 | latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | bench cadence runs |
-| cells | about 85,000 planned | 131,970 synthesized | place-3 synthesis |
-| SLVT share | at most 25% of cells | 7.3% (synthesis) | place-3 synthesis |
-| starting utilization | 62% | 61.9% over the L-shaped core | place-3 floorplan |
-| signals on M1 to M7 | M8, M9 for power only | not routed yet | - |
-| static IR drop | 3% per rail | not run | - |
-| setup and hold, both modes, SS and FF | no negative slack | not run | - |
-| per-layer RC fit | within 5% on M2 to M7 | not run | - |
-| stage setup margins | within 15 ps of sign-off on 500 endpoints | not run | - |
+| cells | about 85,000 planned, 170,000 ceiling | 140,333 synthesized | route-3 synthesis |
+| SLVT share | at most 25% of cells | 9.8% of 153,986 cells (taps, fill and decap left out) | route-3, `flow/report_vt.py` |
+| starting utilization | 62% | 61.8% over the L-shaped core; 67.4% after routing | route-3 floorplan, `flow/check_floorplan.py` |
+| signals on M1 to M7, M8 and M9 for power only | no signal above M7 | met (sign-off routing check) | route-3 sign-off |
+| static IR drop | 3% per rail | VDD 2.41%, VSS 2.50% (estimate) | route-3 sign-off |
+| clock skew at the port registers | within 5% of the period (33.9 ps) of the mean | 9.5 ps at SS, 8.9 ps at FF | route-3, `make clock-tree` |
+| clk insertion delay and skew | reported | 268.5 to 292.3 ps at SS, skew 23.8 ps over 29,556 registers | route-3, `make clock-tree` |
+| per-layer R and C | within 5% of extraction on M2 to M7 | the used values are within 0.53% in R (M2) and 3.03% in C (M6) | fitted on route-1, checked on route-3 (`make rc-check`) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | placement -3.0, clock tree +5.4, global route +5.2 ps; synthesis +149.1 ps, not met (pending) | route-3, `make stage-margins` |
+| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | route-3 sign-off |
+
+## RTL and outline freeze
+
+The RTL is frozen at commit 22ead36 (the NCO's phase arrays counted from bit 0, after
+the sign-off RTL check of route-2). From then on an RTL change needs a reason from a report, a
+review or a failing test. The outline is frozen with it: an L-shaped die with a bounding box of
+340.524 by 261.900 um and a notch of 170.262 by 130.950 um at the northeast corner, 61.8%
+starting utilization over the L-shaped core (Specification, Floorplan, Outline). The flow
+passes it to the floorplan generator, and the floorplan check holds every layout to it.
 
 ## Layout of the repository
 
@@ -42,7 +58,7 @@ Figures come from the runs named in the last column (records in `runs/`).
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | tests of the model and of our own checks; `tests/cases/` holds the vectors and bad inputs |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | technology set-up, floorplan generator, flow settings by stage, hooks, checks, triage |
+| `flow/` | technology set-up, floorplan generator, flow settings by stage, hooks, RC fit, stage margins, checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review |
@@ -51,29 +67,43 @@ Figures come from the runs named in the last column (records in `runs/`).
 ## Using it
 
 Tools needed: the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform,
-Verilator, Python 3 with NumPy and pytest, and the four tools that `tools/README.rst` lists.
+OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four tools that
+`tools/README.rst` lists with the steps that each one runs.
 
 | command | what it does |
 |---|---|
 | `make test` | the test command: model and check tests, four-state reset simulation of the RTL, scan simulation cases |
-| `make ci-bench` | `signoff run --only lock,design,bench` on the RTL |
+| `make ci-bench` | `signoff run --only lock,design,bench,mutants` on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/cfr/`; a stage reruns when its inputs' content changes |
+| `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
+| `make clock-tree`, `make rc-check`, `make stage-margins` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off |
+| `make eqcheck NETLIST=...`, `make reset-sim-netlist`, `make scan-sim-netlist` | equivalence of a netlist with the RTL, and the four-state reset and scan shift simulations on a netlist |
+| `make rc-fit` | fits the per-layer R and C on a routed layout and writes `flow/settings/rc_fit.tcl` |
 | `make triage` | worst setup endpoints of a saved stage, by unit and register bus |
-| `make early-placed`, `make check-floorplan` | the early sign-off check and the floorplan check on the placed design |
-| `make signoff` | the whole sign-off run (outside CI) |
+| `make signoff` | rebuilds the level to GDS, runs the whole sign-off and then our own scripts (outside CI) |
 
-CI (`.ci/run`) installs its packages and runs `make test`, the bench under sign-off, the flow
-at full size through placement, the early sign-off check on the placed DEF and the floorplan
-check. Misses of our own checks pass CI only where `signoff/pending` lists them.
+Misses of our own checks pass only where `signoff/pending` lists them under a key without a
+colon (for example `check_route/notch`).
+
+CI (`.ci/run`) installs its packages, runs `make test`, the bench and its mutants under
+sign-off, the flow at full size through detailed routing and GDS, the early sign-off check on
+the placed DEF, our floorplan, route, layout and slack checks on the result, and the
+equivalence proof of the routed netlist. It takes about 18 minutes on a clean checkout.
 
 ## Open items
 
-- The synthesized count of 131,970 cells is over the plan's 105,000 threshold and near what one
-  sign-off run fits on this machine. The specification's answer, a hardened band datapath used
-  twice, is not taken yet.
-- Placed timing misses by 139 ps at place-3 (491 endpoints), after re-pipelining took the
-  failing endpoints down from 1,575. The scratch runs of `runs/place-2.rst` point to a written
-  setup margin of about 100 ps at synthesis as the next flow change.
-- The APB-clock scan chain is not on scan_in[15]/scan_out[15] and ends on the pready register.
+- Stage margins: synthesis's estimate, less its written 100 ps margin, is 149.1 ps more
+  optimistic than sign-off on a stream input register (`u_input.beat_data[58]`), which gains
+  hold-repair delay in layout. The other three stages are within the 15 ps bar.
+- The router counts the die's notch as an obstruction and leaves 134 violations between the
+  notch-edge ports and the notch. The sign-off routing and DRC checks find none of them; they
+  stand in `signoff/pending` under our route check.
+- Review findings still open or only partly covered (doc/design_review.rst): the second path
+  may run only 254 samples ahead of the lead path (S5), a stop in window 0 is checked only in a
+  scratch simulation (S6), and the flush of the last 21 samples of a stream has no test (S7).
 - `LANES` values other than 2 are refused at elaboration.
-- Nothing past placement has been run.
+- At 140,333 synthesized cells the design is over the plan's 105,000 threshold for hardening
+  the band datapath; the whole sign-off still fits the machine at five cores, so the level
+  stays flat.
+- Slack through the SRAMs, power and IR drop rest on the macros' typical-only views, and the
+  IR drop is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows.
