@@ -12,6 +12,7 @@ include flow/platform.mk
 include flow/macros.mk
 include tools/tools.mk
 include flow/settings/synth.mk
+include flow/settings/floorplan.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
@@ -23,12 +24,13 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route final signoff early early-placed check-floorplan check-route platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt clock-tree own-checks platform triage FORCE
 all: final
 
 # STAGE INPUTS
 # A stage runs again when the digest of its inputs changes, whatever the files' dates.
-FLOW_INPUTS = flow/config.mk flow/platform.mk flow/macros.mk tools/tools.mk constraints/cfr_func.sdc
+FLOW_INPUTS = flow/config.mk flow/platform.mk flow/macros.mk tools/tools.mk constraints/cfr_func.sdc \
+  flow/settings/rc_fit.mk flow/settings/rc_fit.tcl
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" \
@@ -71,7 +73,7 @@ synth: $(BUILD_DIR)/synth.v
 
 # LAYOUT
 $(RESULTS)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan
-	$(if $(FLOORPLAN_DEF),python3 flow/floorplan.py --netlist $(BUILD_DIR)/synth.v --out $(FLOORPLAN_DEF))
+	$(if $(FLOORPLAN_DEF),python3 flow/floorplan.py --netlist $(BUILD_DIR)/synth.v --out $(FLOORPLAN_DEF) --outline $(FLOORPLAN_OUTLINE))
 	@echo "floorplan: $(BUILD_DIR)/logs"
 	@$(FLOW) do-yosys do-1_synth do-floorplan
 
@@ -103,8 +105,20 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
+# The whole run takes about 20 GB at five cores on this design; our own scripts follow it
+SIGNOFF_CORES ?= 5
 signoff: final
-	signoff run signoff/cfr.toml -j $(NUM_CORES)
+	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks: check-floorplan check-route check-layout check-slack check-vt clock-tree rc-check stage-margins
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-sim-netlist NETLIST=$(RESULTS)/6_final.v
+
+# SLVT share of the routed layout's cells
+check-vt: $(RESULTS)/6_final.gds
+	python3 flow/report_vt.py $(RESULTS)/6_final.def
 
 early: $(BUILD_DIR)/synth.v
 	signoff run signoff/cfr.toml --early $(BUILD_DIR)/synth.v --out build/signoff_early
@@ -116,11 +130,32 @@ early-placed: $(BUILD_DIR)/placed.def
 	signoff run signoff/cfr.toml --early $< --out build/signoff_early_placed
 
 check-floorplan: $(BUILD_DIR)/placed.def
-	python3 flow/pending_gate.py --check check_floorplan -- python3 flow/check_floorplan.py --def $< $(foreach file,flow/config.mk $(wildcard flow/settings/*.mk),--config $(file))
+	python3 flow/pending_gate.py --check check_floorplan -- python3 flow/check_floorplan.py --def $< --outline $(FLOORPLAN_OUTLINE) $(foreach file,flow/config.mk $(wildcard flow/settings/*.mk),--config $(file))
 
 # Violations that the router left in the routed layout
 check-route: $(RESULTS)/6_final.gds
 	python3 flow/pending_gate.py --check check_route -- python3 flow/check_route.py --report $(BUILD_DIR)/reports/5_route_drc.rpt --def $(RESULTS)/6_final.def
+
+# Every net routed, every supply pin connected and every instance placed
+check-layout: $(RESULTS)/6_final.gds
+	ODB_FILE=$(RESULTS)/6_final.odb python3 flow/pending_gate.py --check check_layout -- $(OPENROAD_EXE) -exit flow/scripts/check_layout.tcl
+
+# Setup, hold, slew and capacitance in the flow's final report
+check-slack: $(RESULTS)/6_final.gds
+	python3 flow/pending_gate.py --check check_slack -- python3 flow/check_slack.py --report $(BUILD_DIR)/reports/6_finish.rpt
+
+# Skew and insertion delay of the routed clock trees, with extracted parasitics, a corner a session
+CLOCK_TREE_CORNERS = slow fast
+clock-tree: $(RESULTS)/6_final.gds
+	@for corner in $(CLOCK_TREE_CORNERS); do \
+	  libs="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)"; \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/cfr_func.sdc \
+	  LIB_FILES="$$libs" CORNER=$$corner PORT_SPREAD_PCT=5 PORT_SPREAD_PS=30 \
+	  REPORT_FILE=$(BUILD_DIR)/reports/clock_tree_$$corner.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/report_clock_tree.tcl > $(BUILD_DIR)/logs/clock_tree_$$corner.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/clock_tree_$$corner.log; exit 1; }; \
+	  cat $(BUILD_DIR)/reports/clock_tree_$$corner.txt; \
+	done
 
 # TECHNOLOGY
 platform:
@@ -151,3 +186,103 @@ test:
 # The bench and its mutants on the RTL under sign-off, with what is pending listed in signoff/pending.
 ci-bench:
 	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff_bench
+
+# WIRE PARASITICS FIT
+# The estimates' per-layer wire values, fitted on the routed block against its extraction.
+RC_FIT_ODB ?= $(RESULTS)/6_final.odb
+RC_FIT_SPEF ?= $(RESULTS)/6_final.spef
+RC_FIT_SETTINGS ?= flow/settings/rc_fit.tcl
+RC_FIT_WIRES = $(BUILD_DIR)/reports/rc_fit_wires.tsv
+
+.PHONY: rc-fit
+rc-fit:
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@rm -f $(RC_FIT_WIRES)
+	@ODB_FILE=$(RC_FIT_ODB) WIRES_FILE=$(RC_FIT_WIRES) $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/rc_fit/measure_wires.tcl \
+	  > $(BUILD_DIR)/logs/rc_fit.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/rc_fit.log; exit 1)
+	OMP_NUM_THREADS=$(NUM_CORES) python3 flow/rc_fit/fit_rc.py --wires $(RC_FIT_WIRES) --spef $(RC_FIT_SPEF) \
+	  --database $(RC_FIT_ODB) --platform-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  --report $(BUILD_DIR)/reports/rc_fit.rpt --settings $(RC_FIT_SETTINGS)
+
+# The values that every stage read, held to the final layout's extraction, which is read as it stands
+RC_CHECK_WIRES = $(BUILD_DIR)/reports/rc_check_wires.tsv
+
+.PHONY: rc-check
+rc-check:
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@rm -f $(RC_CHECK_WIRES) $(BUILD_DIR)/reports/rc_check.rpt
+	@test -f $(RESULTS)/6_final.odb || { echo "rc check: no $(RESULTS)/6_final.odb"; exit 2; }
+	@ODB_FILE=$(RESULTS)/6_final.odb WIRES_FILE=$(RC_CHECK_WIRES) $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/rc_fit/measure_wires.tcl \
+	  > $(BUILD_DIR)/logs/rc_check.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/rc_check.log; exit 2; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OMP_NUM_THREADS=$(NUM_CORES) python3 flow/pending_gate.py --check rc_check -- \
+	  python3 flow/rc_fit/fit_rc.py --wires $(RC_CHECK_WIRES) --spef $(RESULTS)/6_final.spef --database $(RESULTS)/6_final.odb \
+	  --check $(RC_FIT_SETTINGS) --report $(BUILD_DIR)/reports/rc_check.rpt
+
+# NETLIST CHECKS
+# The reset simulation, the scan shift simulation and the equivalence check of one netlist (NETLIST),
+# by default the synthesized one, or for the scan simulation the placed one, whose chains are stitched.
+# Each *-fault target runs its check on a copy of that netlist with one planted fault, which must fail.
+NETLIST_THREADS ?= 2
+PLACED_NETLIST = build/checks/netlists/3_place.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+RESET_SIM = python3 tools/reset_sim/run_reset_sim.py --threads $(NETLIST_THREADS) --netlist $(or $(NETLIST),$(BUILD_DIR)/synth.v)
+SCAN_SIM = python3 tools/scan_sim/run_scan_sim.py --threads $(NETLIST_THREADS) --netlist $(or $(NETLIST),$(PLACED_NETLIST)) \
+  --chains $(SCAN_CHAINS)
+
+.PHONY: reset-sim-netlist reset-sim-netlist-fault scan-sim-netlist scan-sim-netlist-fault
+reset-sim-netlist:
+	@$(RESET_SIM)
+
+reset-sim-netlist-fault:
+	@$(RESET_SIM) --case tests/cases/reset_netlist_unreset_valid
+
+scan-sim-netlist: $(if $(NETLIST),,$(PLACED_NETLIST))
+	@$(SCAN_SIM)
+
+scan-sim-netlist-fault: $(if $(NETLIST),,$(PLACED_NETLIST))
+	@$(SCAN_SIM) --case tests/cases/scan_netlist_broken_chain
+
+# The placed database is read as it stands, so that no check starts a stage of the layout
+$(PLACED_NETLIST): FORCE
+	@test -f $(RESULTS)/3_place.odb || { echo "placed netlist: FAIL no $(RESULTS)/3_place.odb"; exit 1; }
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ $(RESULTS)/3_place.odb -nt $@ ]; then \
+	  ODB_FILE=$(RESULTS)/3_place.odb VERILOG_FILE=$@.new $(OPENROAD_EXE) -exit tools/write_netlist.tcl > $(@D)/3_place.log 2>&1 \
+	  && mv $@.new $@ || { tail -20 $(@D)/3_place.log; exit 1; }; \
+	fi
+
+include tools/equivalence.mk
+
+# STAGE MARGINS
+# Each stage's setup slack, less its written margin, against sign-off's on its worst endpoints of clk.
+# The netlist and databases are read as they stand, so that the check starts no stage of the layout.
+include tools/stage_margins.mk
+STAGE_MARGINS_SIGNOFF ?= build/signoff/cfr
+STAGE_MARGINS_DIR = $(BUILD_DIR)/stage_margins
+STAGE_MARGINS_LAYOUT = placement:3_place clock_tree:4_cts global_route:5_1_grt
+STAGE_MARGINS_SETTINGS = flow/settings/synth.mk flow/settings/place.mk flow/settings/cts.mk flow/settings/grt.mk
+STAGE_MARGINS_NAMES = synthesis $(foreach stage,$(STAGE_MARGINS_LAYOUT),$(firstword $(subst :, ,$(stage))))
+
+.PHONY: stage-margins
+stage-margins:
+	@mkdir -p $(STAGE_MARGINS_DIR) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@rm -f $(STAGE_MARGINS_DIR)/*.tsv $(BUILD_DIR)/reports/stage_margins.rpt
+	@test -f $(BUILD_DIR)/synth.v || { echo "stage margins: no $(BUILD_DIR)/synth.v"; exit 2; }
+	@DESIGN_NAME=cfr SYNTH_NETLIST=$(BUILD_DIR)/synth.v SDC_FILE=constraints/cfr_func.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLACKS_FILE=$(STAGE_MARGINS_DIR)/synthesis.tsv \
+	  $(SYNTH_ENDPOINTS) > $(BUILD_DIR)/logs/stage_margins_synthesis.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/stage_margins_synthesis.log; exit 2; }
+	@for stage in $(STAGE_MARGINS_LAYOUT); do \
+	  name=$${stage%%:*}; database=$(RESULTS)/$${stage#*:}.odb; \
+	  test -f $$database || { echo "stage margins: no $$database"; exit 2; }; \
+	  STAGE=$$name ODB_FILE=$$database SDC_FILE=constraints/cfr_func.sdc SLACKS_FILE=$(STAGE_MARGINS_DIR)/$$name.tsv \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=flow/settings/rc_fit.tcl \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/stage_margins/stage_slacks.tcl > $(BUILD_DIR)/logs/stage_margins_$$name.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/stage_margins_$$name.log; exit 2; }; \
+	done
+	python3 flow/pending_gate.py --check stage_margins -- python3 flow/stage_margins/stage_margins.py \
+	  --signoff $(STAGE_MARGINS_SIGNOFF) --layout $(RESULTS)/6_final.def $(foreach file,$(STAGE_MARGINS_SETTINGS),--settings $(file)) \
+	  $(foreach name,$(STAGE_MARGINS_NAMES),--stage $(name)=$(STAGE_MARGINS_DIR)/$(name).tsv) \
+	  --report $(BUILD_DIR)/reports/stage_margins.rpt
