@@ -183,9 +183,9 @@ test:
 	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_unreset_valid
 	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done
 
-# The bench and its mutants on the RTL under sign-off, with what is pending listed in signoff/pending.
+# The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending.
 ci-bench:
-	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # WIRE PARASITICS FIT
 # The estimates' per-layer wire values, fitted on the routed block against its extraction.

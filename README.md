@@ -73,7 +73,7 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 | command | what it does |
 |---|---|
 | `make test` | the test command: model and check tests, four-state reset simulation of the RTL, scan simulation cases |
-| `make ci-bench` | `signoff run --only lock,design,bench,mutants` on the RTL |
+| `make ci-bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/cfr/`; a stage reruns when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
 | `make clock-tree`, `make rc-check`, `make stage-margins` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off |
@@ -85,7 +85,7 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 Misses of our own checks pass only where `signoff/pending` lists them under a key without a
 colon (for example `check_route/notch`).
 
-CI (`.ci/run`) installs its packages, runs `make test`, the bench and its mutants under
+CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutants and coverage under
 sign-off, the flow at full size through detailed routing and GDS, the early sign-off check on
 the placed DEF, our floorplan, route, layout and slack checks on the result, and the
 equivalence proof of the routed netlist. It takes about 18 minutes on a clean checkout.
