@@ -79,3 +79,7 @@ max = 6144
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 89184                         # outline frozen with the RTL: bounding box 340.524 by 261.900 um
