@@ -6,3 +6,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # PLACE AND ROUTE
 export OPENROAD_EXE := $(shell command -v laypnr)
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# ECO
+# The router's own repair on extracted parasitics, run after detailed routing and fill.
+ECO_SCRIPT = tools/eco.tcl
