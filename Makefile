@@ -176,12 +176,23 @@ triage: $(RESULTS)/$(TRIAGE_STAGE).odb
 	@python3 flow/triage/summarize.py $(BUILD_DIR)/reports/$(TRIAGE_STAGE)_endpoints.txt
 
 # TESTS
-# The model, our own checks on their bad inputs, and the four-state reset simulation of the RTL.
+# The model, our own checks on their bad inputs, the four-state reset simulation of the RTL, and the
+# bench's reset runs from random start states.
 test:
 	python3 -m pytest -q -p no:cacheprovider tests
 	python3 tools/reset_sim/run_reset_sim.py
 	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_unreset_valid
 	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done
+	$(MAKE) --no-print-directory bench-random
+
+# The bench's reset runs in the simulator from random two-state start states of the design, a
+# seed each, four runs side by side on one thread each. The planted case leaves the coefficient
+# shadow registers unreset and must fail.
+BENCH_RANDOM_SEEDS ?= 1 2 3
+.PHONY: bench-random
+bench-random:
+	python3 tools/bench_random/run_bench_random.py --seeds $(BENCH_RANDOM_SEEDS) --jobs 4 --threads 1
+	python3 tools/bench_random/run_bench_random.py --case tests/cases/bench_random_unreset_coef --jobs 1 --threads 1
 
 # The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending.
 ci-bench:

@@ -52,7 +52,9 @@
       "+test=skew",
       "+test=reset_core",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers",
+      "+test=stop_window0",
+      "+test=flush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,8 +78,8 @@ test or run that covers each row.
      - Six history-valid flags, cleared by a restart and set by each
        context's first save. A restore returns zeros while its flag is clear,
        and the model starts from zero history.
-     - ``+test=reset_core`` and ``+test=reset_both`` from a random start
-       state
+     - ``+test=reset_core`` and ``+test=reset_both`` from random start
+       states, seeds 1 to 3 (``make bench-random`` in ``make test``)
    * - R7
      - medium
      - The engine has no idle cycle at LANES = 2, so a 150-cycle output stall
@@ -197,16 +197,18 @@ test or run that covers each row.
        and after such a stop. Afterwards STATUS reads UNDERRUN = 1 with
        STOPPED, COMMIT_PENDING and APPLIED at 0, since a pending commit has
        been copied, and WINDOW reads 0.
-     - ``+test=registers`` and ``+test=gaps`` check the register view of a
-       stop in a later window. A stop in window 0 was checked only in a scratch
-       simulation, not in a committed run
+     - ``+test=stop_window0`` for a stop in window 0 with the lead path late
+       and with the second path late and a commit pending, and
+       ``+test=registers`` and ``+test=gaps`` for a stop in a later window.
+       The fields during the two cycles of a stop in window 0 are not read
    * - S7
      - medium
      - The last 21 samples of each path of a stream that ends are never output,
        since they would leave in the block that the stop does not run.
      - Stated in Interface and Specification: a source flushes them with one more
        block of both paths.
-     - Not covered by a test
+     - ``+test=flush``, and ``+test=gaps`` for a stream that ends without
+       the flush
    * - S8
      - low
      - STATUS.APPLIED keeps the window index of the old frame after a stop, while
@@ -222,3 +224,145 @@ test or run that covers each row.
        until the restart that ends the stop. Clearing UNDERRUN leaves it set,
        and a core reset clears it. RUNNING keeps its meaning.
      - ``+test=gaps``, ``+test=registers``, ``+test=reset_core``
+
+Runs for S6, S7 and R6
+----------------------
+
+Two bench runs and the reset runs from random start states now cover S6, S7
+and R6. The bench has twelve runs, the most that sign-off takes.
+
+``+test=stop_window0`` runs three frames, each offered during the stop of the
+one before it.
+
+- The first has path 1 leading, and the lead path's last word of block 0 never
+  comes, so the late check at c = S\ :sub:`0` stops the frame.
+- The second has path 0 leading, and its second path's last word of block 0
+  never comes, so the check at c = S\ :sub:`0` + 512 stops it while the lead
+  path's pass 1 of window 0 is still in the engine. It runs on the basic case's
+  configuration with half the threshold of path 0, pass 1, and a COMMIT of the
+  basic case's own threshold reaches the core in the first cycles of its
+  window 0.
+- The third must match the basic case's expected data beat by beat over block 0
+  and 32 words of block 1 of each path, on the due cycles and with the latency
+  of 5,932 cycles.
+
+For both stops the run checks that ``s_axis_tready`` is low in cycles c + 1 to
+c + 3 and that the next stream's first beat is accepted in cycle c + 4, which
+is r + 2 with r = c + 2. No output beat may leave a stopped frame, and
+afterwards STATUS must read UNDERRUN alone (STOPPED, COMMIT_PENDING, OVERRUN and
+APPLIED at 0) and WINDOW must read 0. Before the second stop the run reads
+COMMIT_PENDING and RUNNING in window 0. The third frame's match shows that the
+restart cleared what the lead path's pass 1 had left in the engine and its
+histories, and that the pending commit was copied into the bank of the new
+window 0. A scratch run without that COMMIT failed from output word 17 of path
+0, so the lowered threshold does change the output.
+
+Not checked: the register fields during the stop itself, in cycles c + 1 and
+c + 2, because no APB access is that short (the bench sees only
+``s_axis_tready`` there), and a COMMIT that reaches the core in exactly those
+cycles.
+
+``+test=flush`` sends the first two blocks of the basic case and one block of
+zeros (case ``flush``, written from the model by ``make_case.py`` in its
+folder), and the stream then ends. Every beat of the three blocks is compared
+with the model's data and must leave on its due cycle with the fixed latency,
+so the 42 beats that carry the last 21 samples of each path of block 1 (output
+words 0 to 20 of block 2) are checked one by one. Eight of those samples carry
+clipping noise, so the histories that finish a block's tail in the next block
+are checked, not only the delay. The frame must then stop at the missing
+block 3 with UNDERRUN and STOPPED, keep ``s_axis_tready`` low until the last
+beat has left, restart, and send nothing more. That a stream without the flush
+loses its last 21 samples of each path is checked by ``+test=gaps``, whose
+second frame ends part way into block 1 and must send nothing after block 0.
+
+``make bench-random``, which ``make test`` calls, runs ``+test=reset_core``
+and ``+test=reset_both`` in the simulator with every register and memory of
+the design started from random two-state values, seeds 1 to 3, four runs side
+by side on one thread each. A run passes only when the bench's last line is
+BENCH PASS. A crash, a run past its time limit, a missing file, an unread log
+or an assertion of the design from the fifth ``clk`` edge on fails it. The
+pass-buffer assertions can fire before the core reset reaches their gate at
+the fourth edge, since the gate starts random too. Those are listed and left
+out, and the three seeds gave one each, at the first or second ``clk`` edge. The
+planted case ``bench_random_unreset_coef`` takes the core reset off the
+coefficient shadow registers in a copy of the RTL and must fail. It does, with
+COEF_A_0 reading a random value after the core reset.
+
+.. list-table:: What was run
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - command
+     - result
+     - time
+   * - ``signoff run signoff/cfr.toml -j 4 --only lock,design,bench,mutants,coverage``
+     - lock, design, bench (12 runs), coverage (lines 100%, branches 99.1%)
+       and mutants (29 of 30, 19 of 20) pass
+     - bench runs 26.1 s together, 9 min 20 s in all
+   * - ``make bench-random`` (``tools/bench_random/run_bench_random.py``), seeds 1 to 3
+     - all six runs pass, and the planted case ``bench_random_unreset_coef``
+       fails as it must
+     - 3 min 40 s to 4 min 20 s, of which 22 to 30 s for the planted case
+   * - the twelve bench runs in the simulator in four states
+     - all pass
+     - about 1 s each
+
+Mutants that survive
+--------------------
+
+Sign-off's mutants check, with its default draw, leaves two survivors (its
+numbers 19 and 103). The bench catches 29 of 30 mutants over all modules and
+19 of 20 in control logic. We found no stimulus at the ports, within what the
+interface specifies, that tells either survivor from the RTL, so no bench run
+can catch them, and we add none.
+
+``rtl/cfr_registers.sv`` line 164, ``!acknowledge_apb`` stuck at 1. The APB
+side then raises the request of an access while the acknowledge of the
+previous one may still be high in its synchronizer.
+
+- Line 164 raises ``request`` at the start of an access. The previous access
+  or a reset dropped it at some ``pclk`` edge E, by a normal end (lines 167 to
+  171), an end by the core reset (lines 158 to 163) or an APB reset (lines 139
+  to 143).
+- The core sees ``request`` low and drops ``acknowledge`` within four ``clk``
+  cycles of E (lines 211 to 213, behind two synchronizer stages), which is
+  2.7 ns with ``clk`` at its stated frequency. ``acknowledge_apb`` is two
+  ``pclk`` stages behind, so line 164 reads it low from E + 3 on.
+- After a normal end or an end by the core reset, ``pready`` is high in the
+  cycle after E, so line 148 takes the next access at E + 2 at the earliest,
+  and line 164 acts at E + 3. While the core reset lasts, line 149 ends every
+  access with ``pslverr`` and line 164 is not reached.
+- An APB reset of the minimum length holds the APB registers in reset for
+  more than one edge, so the next access is also taken at E + 2 at the
+  earliest.
+
+Only a ``presetn`` pulse that holds the APB side in reset for a single edge,
+shorter than the minimum of 4 ``pclk`` cycles, lets line 164 act at E + 2 with
+``acknowledge_apb`` still high. A scratch simulation of a copy of the RTL with
+this mutant cut a write at 160 phases by such a pulse and wrote another
+register straight after it. The mutant ended that second write one ``pclk``
+cycle sooner at 45 phases, and at every phase the write was done and read back
+as on the RTL. The interface allows any number of wait states. Pulses of 2, 3
+and 4 cycles gave the same answers in the same cycles as the RTL.
+
+``rtl/cfr_subtractor.sv`` line 71, ``n_word >= 8'(PASS_DELAY - 2)`` stuck at
+1 (found in band A). Noise words 0 to 4 then also issue re-reads, of input
+words 251 to 255 (line 78).
+
+- The read data reaches only ``reread_sample`` (line 84). Line 110 takes the
+  tail instead for noise words 0 to 6, and the re-read of word 0, issued at
+  noise word 5, overwrites ``reread_sample`` before noise word 7 arrives. The
+  same data reaches the interpolator, which takes it only with ``ird_valid``
+  (``rtl/cfr_interpolator.sv`` lines 204 and 332).
+- The extra reads fall in B-slots, like every re-read, in the first cycles of
+  a context, and go to the buffer that the context reads (``rtl/cfr_buffers.sv``
+  line 63). No other access meets them there. The interpolator reads that
+  buffer in A-slots, the pass writes the other buffer of the pair, and the
+  input writes an X buffer only after pass 3's last re-read has released it
+  (``rtl/cfr_subtractor.sv`` lines 72 and 73). The drain reads the Y buffers
+  of older blocks, in other sets, because the overrun rule ends the drain of a
+  set when the window that uses it again starts.
+
+The twelve bench runs in the simulator in four states, on a copy of the RTL
+with this mutant and with the design's single-access assertions in place, all
+passed with no assertion.

@@ -1170,21 +1170,150 @@ module cfr_tb;
     check_register(threshold_address(1, 3), threshold, "shadow after the restart");
   endtask
 
+  // STOP IN WINDOW 0
+  // A stop in window 0 owes no output beat, so the restart follows two cycles after the
+  // late check. The first frame has path 1 leading and its lead path late. The second has
+  // path 0 leading and its second path late, so that the lead path's pass 1 is still in
+  // the engine at the restart. It runs on the basic case's configuration with a lower
+  // threshold for that pass, and a commit of the basic case's own waits from its window 0
+  // until the restart. The third frame must then match the model from zero history, with
+  // each new stream offered during the stop.
+  task automatic check_first_window_stop(longint late, string what);
+    for (longint c = late + 1; c < late + FIRST_WINDOW_READY_CYCLES; c++) begin
+      if (ready_trace[c]) fail($sformatf("%s: s_axis_tready high in cycle %0d, %0d after the late check", what, c, c - late));
+    end
+    if (u_source.first_accept != late + FIRST_WINDOW_READY_CYCLES) begin
+      fail($sformatf("%s: the next stream's first beat was accepted in cycle %0d, the restart opens the input in %0d",
+                     what, u_source.first_accept, late + FIRST_WINDOW_READY_CYCLES));
+    end
+  endtask
+
+  task automatic test_stop_window0();
+    cfr_case     lead;
+    cfr_case     basic;
+    logic [31:0] threshold;
+    longint      late;
+    int          count = BLOCK_BEATS + 64;
+    lead = load("lead1");
+    basic = load("basic");
+    watchdog_cycles = 26000;
+    power_on_reset();
+    u_sink.restart(first_beats(basic.expect_beats, 0));
+
+    // LEAD PATH LATE
+    // The lead path's last word of block 0 never comes, while the shadows take the basic
+    // case's configuration
+    u_source.start(lead.input_beats, 0, 1, cycle + 1);
+    u_source.withhold_from = BLOCK_BEATS - 2;
+    fork
+      write_group(basic, 0);
+      begin
+        wait (u_source.first_accept >= 0);
+        late = window_start(0);
+        wait_cycle(late + STOP_READY_CYCLES);
+        u_source.start(basic.input_beats, 0, 1, cycle + 1);
+        u_source.withhold_from = BLOCK_BEATS - 1;
+      end
+    join
+    check_first_window_stop(late, "lead path late in window 0");
+    check_status(UNDERRUN, "after a stop in window 0 with the lead path late");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after a stop in window 0");
+    apb_write(STATUS_ADDRESS, UNDERRUN);
+
+    // SECOND PATH LATE
+    // The lowered threshold is copied at once, before window 0. The COMMIT of the basic
+    // case's own then reaches the core in the first cycles of window 0 and stays pending.
+    threshold = basic.config_data[0];
+    if (basic.config_address[0] != threshold_address(0, 1)) fail("case basic: the first write is not THRESHOLD_P0_1");
+    apb_write(threshold_address(0, 1), threshold / 2);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    check_status(32'h0, "a commit before window 0 of the second frame");
+    apb_write(threshold_address(0, 1), threshold);
+    if (cycle > window_start(0) - 64) fail("the commits of the second frame came too late");
+    late = window_start(0) + CONTEXT_CYCLES;
+    commit_after(window_start(0));
+    check_status(COMMIT_PENDING, "a COMMIT in window 0 waits for the copy point");
+    check_window_running("in window 0 of the second frame");
+    if (cycle >= late) fail("the register checks of window 0 ran past the late check");
+    wait_cycle(late + STOP_READY_CYCLES);
+    if (u_sink.extra_cycle.size() != 0) fail($sformatf("%0d beats left a frame stopped in window 0", u_sink.extra_cycle.size()));
+    u_sink.restart(first_beats(basic.expect_beats, count));
+    u_source.start(basic.input_beats, 0, 1, cycle + 1);
+    wait (u_source.first_accept >= 0);
+    #(CLK_SETTLE);
+    check_first_window_stop(late, "second path late in window 0");
+    check_status(UNDERRUN, "after a stop in window 0 with a commit pending");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the second stop in window 0");
+    apb_write(STATUS_ADDRESS, UNDERRUN);
+
+    // FRAME AFTER THE RESTART
+    wait_beats(count);
+    check_on_time(0, count - 1, "after a stop in window 0");
+    check_latency(0, count - 1, "after a stop in window 0", 1);
+    check_status(32'h0, "STATUS after the third frame's first block");
+  endtask
+
+  // END OF A STREAM
+  // Two blocks and one block of zeros that flushes their last 21 samples of each path,
+  // then nothing. All three blocks leave on time, the flushed words included, and the
+  // frame stops at the missing block.
+  task automatic test_flush();
+    cfr_case run;
+    int      count;
+    int      flushed;
+    int      carried = 0;
+    longint  late;
+    longint  delivered;
+    run = load("flush");
+    count = run.blocks * BLOCK_BEATS;
+    flushed = count - BLOCK_BEATS;
+    watchdog_cycles = 12000 + BLOCK_CYCLES * (run.blocks + 2);
+    power_on_reset();
+    start_case(run, count, 0, 1);
+    u_source.withhold_from = count;
+    wait (u_source.first_accept >= 0);
+    late = window_start(run.blocks);
+    foreach (run.input_beats[b]) begin
+      if (b >= flushed && run.input_beats[b][63:0] !== 64'h0) begin
+        fail($sformatf("case flush: input beat %0d of the flush block is not zero", b));
+        break;
+      end
+    end
+    for (int b = flushed; b < flushed + DELAY_BEATS; b++) carried += (run.expect_beats[b][63:0] != 64'h0);
+    if (carried == 0) fail("case flush: the flushed words are all zero");
+
+    wait_cycle(late + 16);
+    check_status(UNDERRUN | STOPPED, "the block after the flush is missing");
+    check_window_running("while the flushed stream drains");
+    wait_beats(count);
+    delivered = u_sink.leave_cycle[count - 1];
+    check_on_time(0, count - 1, "flush");
+    check_latency(0, count - 1, "flush", 1);
+    check_ready_across_stop(late, delivered, "end of the flushed stream");
+    check_register(WINDOW_ADDRESS, 32'h0, "WINDOW after the flushed stream");
+    check_status(UNDERRUN, "after the flushed stream");
+    if (u_sink.extra_cycle.size() != 0) begin
+      fail($sformatf("%0d beats left after the flush block, the first in cycle %0d", u_sink.extra_cycle.size(), u_sink.extra_cycle[0]));
+    end
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
-      "workload":   test_workload();
-      "cadence":    test_case("fullscale", 2 * BLOCK_BEATS + 64);
-      "commit":     test_case("commit", 3 * BLOCK_BEATS + 128, 0);
-      "peak":       test_case("peak", 2 * BLOCK_BEATS + 128);
-      "stalls":     test_stalls();
-      "gaps":       test_gaps();
-      "skew":       test_skew();
-      "reset_core": test_reset_core();
-      "reset_both": test_reset_both();
-      "registers":  test_registers();
-      default:      fail({"no test named '", test_name, "'"});
+      "workload":     test_workload();
+      "cadence":      test_case("fullscale", 2 * BLOCK_BEATS + 64);
+      "commit":       test_case("commit", 3 * BLOCK_BEATS + 128, 0);
+      "peak":         test_case("peak", 2 * BLOCK_BEATS + 128);
+      "stalls":       test_stalls();
+      "gaps":         test_gaps();
+      "skew":         test_skew();
+      "reset_core":   test_reset_core();
+      "reset_both":   test_reset_both();
+      "registers":    test_registers();
+      "stop_window0": test_stop_window0();
+      "flush":        test_flush();
+      default:        fail({"no test named '", test_name, "'"});
     endcase
     finish_run();
   end

@@ -39,6 +39,7 @@ package cfr_tb_pkg;
   localparam int APB_HANG_CYCLES   = 16;
   localparam int STOP_READY_CYCLES = 2;         // clk cycles from a late check to s_axis_tready low
   localparam int RESTART_READY_CYCLES = 9;      // clk cycles from the last output beat of a stop to s_axis_tready
+  localparam int FIRST_WINDOW_READY_CYCLES = 4; // clk cycles from a late check in window 0 to s_axis_tready
   localparam realtime CORE_RESET_NS = 80.0;
   localparam int APB_RESET_MINIMUM = 4;         // pclk cycles
 
