@@ -25,6 +25,7 @@ set_keep_hierarchy -all -across
 set_layout_estimate -figures {latency 0}
 read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+read_sdc -read_dir /opt/signoff $::env(PORT_PADDING_TCL)
 
 # SETUP MARGIN
 # The written margin of the flow's settings, on top of the constraints' own uncertainty

@@ -18,6 +18,7 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 read_verilog $::env(SYNTH_NETLIST)
 link_design -as_written $::env(DESIGN_NAME)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+read_sdc -read_dir /opt/signoff $::env(PORT_PADDING_TCL)
 
 # ENDPOINTS
 # One line "slack_ps clock endpoint startpoint" for the worst path to each endpoint of each clock
