@@ -13,6 +13,7 @@ include flow/macros.mk
 include tools/tools.mk
 include flow/settings/synth.mk
 include flow/settings/floorplan.mk
+include flow/settings/ports.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
@@ -24,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt clock-tree own-checks platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route eco final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -34,17 +35,24 @@ FLOW_INPUTS = flow/config.mk flow/platform.mk flow/macros.mk tools/tools.mk cons
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" \
-	  $(DESIGN_JSON) flow/settings/synth.mk $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cfr_func.sdc flow/platform.mk flow/macros.mk
+	  $(DESIGN_JSON) flow/settings/synth.mk $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cfr_func.sdc flow/platform.mk flow/macros.mk \
+	  flow/settings/ports.mk flow/scripts/port_padding.tcl
 
 $(STAMPS)/floorplan: FORCE
 	@$(STAMP) $@ --value "$(PNR_VERSION)" --value "$(FLOORPLAN_DEF)" $(FLOW_INPUTS) flow/settings/floorplan.mk \
 	  flow/floorplan.py flow/scripts/floorplan_taps.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 
 $(STAMPS)/place: FORCE
-	@$(STAMP) $@ flow/settings/place.mk flow/scripts/scan_stitch.tcl
+	@$(STAMP) $@ flow/settings/place.mk flow/settings/ports.mk flow/scripts/port_padding.tcl flow/scripts/scan_stitch.tcl flow/scripts/port_registers.tcl flow/scripts/place_repair.tcl
 
 $(STAMPS)/cts: FORCE
-	@$(STAMP) $@ flow/settings/cts.mk flow/scripts/post_cts.tcl
+	@$(STAMP) $@ flow/settings/cts.mk flow/settings/ports.mk flow/scripts/port_padding.tcl flow/scripts/post_cts.tcl
+
+$(STAMPS)/grt: FORCE
+	@$(STAMP) $@ flow/settings/grt.mk flow/scripts/grt_margin.tcl
+
+$(STAMPS)/eco: FORCE
+	@$(STAMP) $@ flow/settings/eco.mk $(ECO_SCRIPT)
 
 $(STAMPS)/final: FORCE
 	@$(STAMP) $@ flow/settings/final.mk flow/scripts/floorplan_grid_rc.tcl
@@ -85,13 +93,24 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	@echo "cts: $(BUILD_DIR)/logs"
 	@$(FLOW) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	@echo "grt: $(BUILD_DIR)/logs"
 	@$(FLOW) do-grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	@echo "route: $(BUILD_DIR)/logs"
-	@$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(FLOW) do-5_2_route do-5_3_fillcell
+
+# The ECO stage writes its own database, which the finishing steps take as the routed layout.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	@echo "eco: $(BUILD_DIR)/logs/5_4_eco.log, $(BUILD_DIR)/reports/5_4_eco.rpt"
+	@$(FLOW) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco > /dev/null || (tail -20 $(BUILD_DIR)/logs/5_4_eco.log; exit 1)
+	@test -f $@ || { echo "eco: no $@"; exit 1; }
+	@cat $(BUILD_DIR)/reports/5_4_eco.rpt | head -8
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	@cp $< $@
+	@$(FLOW) do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	@echo "final: $(BUILD_DIR)/logs"
@@ -102,16 +121,19 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
+# RUN_NAME names the run in the tables that the RC check and the stage margin check write
+RUN_NAME ?= unnamed
 # The whole run takes about 20 GB at five cores on this design; our own scripts follow it
 SIGNOFF_CORES ?= 5
 signoff: final
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES); status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
 
-own-checks: check-floorplan check-route check-layout check-slack check-vt clock-tree rc-check stage-margins
+own-checks: check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree rc-check stage-margins
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-sim-netlist NETLIST=$(RESULTS)/6_final.v
@@ -134,7 +156,7 @@ check-floorplan: $(BUILD_DIR)/placed.def
 
 # Violations that the router left in the routed layout
 check-route: $(RESULTS)/6_final.gds
-	python3 flow/pending_gate.py --check check_route -- python3 flow/check_route.py --report $(BUILD_DIR)/reports/5_route_drc.rpt --def $(RESULTS)/6_final.def
+	python3 flow/pending_gate.py --check check_route -- python3 flow/check_route.py --report $(BUILD_DIR)/reports/5_4_eco_drc.rpt --def $(RESULTS)/6_final.def
 
 # Every net routed, every supply pin connected and every instance placed
 check-layout: $(RESULTS)/6_final.gds
@@ -143,6 +165,13 @@ check-layout: $(RESULTS)/6_final.gds
 # Setup, hold, slew and capacitance in the flow's final report
 check-slack: $(RESULTS)/6_final.gds
 	python3 flow/pending_gate.py --check check_slack -- python3 flow/check_slack.py --report $(BUILD_DIR)/reports/6_finish.rpt
+
+# Delay cells and buffers between the SRAM inputs and their drivers in the routed layout
+macro-hold: $(RESULTS)/6_final.gds
+	@ODB_FILE=$(RESULTS)/6_final.odb REPORT_FILE=$(BUILD_DIR)/reports/macro_hold.txt \
+	  $(OPENROAD_EXE) -exit flow/scripts/report_macro_hold.tcl > $(BUILD_DIR)/logs/macro_hold.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/macro_hold.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/macro_hold.txt
 
 # Skew and insertion delay of the routed clock trees, with extracted parasitics, a corner a session
 CLOCK_TREE_CORNERS = slow fast
@@ -227,7 +256,7 @@ rc-check:
 	  > $(BUILD_DIR)/logs/rc_check.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/rc_check.log; exit 2; }
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OMP_NUM_THREADS=$(NUM_CORES) python3 flow/pending_gate.py --check rc_check -- \
 	  python3 flow/rc_fit/fit_rc.py --wires $(RC_CHECK_WIRES) --spef $(RESULTS)/6_final.spef --database $(RESULTS)/6_final.odb \
-	  --check $(RC_FIT_SETTINGS) --report $(BUILD_DIR)/reports/rc_check.rpt
+	  --check $(RC_FIT_SETTINGS) --report $(BUILD_DIR)/reports/rc_check.rpt --table $(BUILD_DIR)/reports/rc_check.tsv --run $(RUN_NAME)
 
 # NETLIST CHECKS
 # The reset simulation, the scan shift simulation and the equivalence check of one netlist (NETLIST),
@@ -296,4 +325,87 @@ stage-margins:
 	python3 flow/pending_gate.py --check stage_margins -- python3 flow/stage_margins/stage_margins.py \
 	  --signoff $(STAGE_MARGINS_SIGNOFF) --layout $(RESULTS)/6_final.def $(foreach file,$(STAGE_MARGINS_SETTINGS),--settings $(file)) \
 	  $(foreach name,$(STAGE_MARGINS_NAMES),--stage $(name)=$(STAGE_MARGINS_DIR)/$(name).tsv) \
-	  --report $(BUILD_DIR)/reports/stage_margins.rpt
+	  --report $(BUILD_DIR)/reports/stage_margins.rpt --table $(BUILD_DIR)/reports/stage_margins.tsv --run $(RUN_NAME)
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models, netlists, parasitics and mode constraints of the routed block.
+# The final database is read as it stands, so that no stage of the layout runs again, and each
+# corner's timing view is written in a session of its own.
+VIEWS_SOURCE ?= $(RESULTS)
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 4
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_RUN = $(OPENROAD_EXE) -threads $(VIEWS_THREADS) -exit
+VIEWS_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEWS_CORNERS = ss ff
+VIEWS_SLOW_LIBS = $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+VIEWS_FAST_LIBS = $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
+
+.PHONY: views views-compare
+views:
+	@for file in 6_final.odb 6_final.def 6_final.gds; do \
+	  test -f $(VIEWS_SOURCE)/$$file || { echo "views: FAIL no $(VIEWS_SOURCE)/$$file"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS_WORK)
+	@rm -f $(VIEWS_DIR)/cfr.* $(VIEWS_DIR)/cfr_*.* $(VIEWS_DIR)/model_compare.txt
+	@mkdir -p $(VIEWS_WORK)
+	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_DIR)/cfr.gds
+	@echo "views: abstract and netlists"
+	@ODB_FILE=$(VIEWS_SOURCE)/6_final.odb RAW_LEF_FILE=$(VIEWS_WORK)/cfr_raw.lef NETLIST_FILE=$(VIEWS_DIR)/cfr.v \
+	  PG_NETLIST_FILE=$(VIEWS_DIR)/cfr_pg.v $(VIEWS_RUN) flow/views/write_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	python3 flow/views/abstract_lef.py write --raw $(VIEWS_WORK)/cfr_raw.lef --def $(VIEWS_SOURCE)/6_final.def --lef $(VIEWS_DIR)/cfr.lef
+	python3 flow/views/abstract_lef.py check --lef $(VIEWS_DIR)/cfr.lef --def $(VIEWS_SOURCE)/6_final.def
+	@for corner in $(VIEWS_CORNERS); do \
+	  libs="$(VIEWS_SLOW_LIBS)"; [ $$corner = ff ] && libs="$(VIEWS_FAST_LIBS)"; \
+	  echo "views: parasitics and timing model, $$corner"; \
+	  ODB_FILE=$(VIEWS_SOURCE)/6_final.odb LIB_FILES="$$libs" RCX_RULES=$(VIEWS_RCX_RULES) SDC_FILE=constraints/cfr_views.sdc \
+	  CORNER=$$corner SPEF_FILE=$(VIEWS_DIR)/cfr_$$corner.spef MODEL_FILE=$(VIEWS_DIR)/cfr_$$corner.lib \
+	  $(VIEWS_RUN) flow/views/write_timing.tcl > $(VIEWS_WORK)/timing_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/timing_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  echo "views: constraints, $$mode"; \
+	  ODB_FILE=$(VIEWS_SOURCE)/6_final.odb LIB_FILES="$(VIEWS_SLOW_LIBS)" SPEF_FILE=$(VIEWS_DIR)/cfr_ss.spef \
+	  SDC_FILE=constraints/cfr_$$mode.sdc OUTPUT_SDC_FILE=$(VIEWS_DIR)/cfr_$$mode.sdc \
+	  $(VIEWS_RUN) flow/views/write_constraints.tcl > $(VIEWS_WORK)/constraints_$$mode.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/constraints_$$mode.log; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory views-compare
+
+# Port slack of each timing model, alone, against the routed block's own at the same corner
+views-compare:
+	@test -f $(VIEWS_SOURCE)/6_final.odb || { echo "views: FAIL no $(VIEWS_SOURCE)/6_final.odb"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $(VIEWS_DIR)/model_compare.txt
+	@for corner in $(VIEWS_CORNERS); do \
+	  libs="$(VIEWS_SLOW_LIBS)"; cells="$(SLOW_LIB_FILES)"; \
+	  [ $$corner = ff ] && { libs="$(VIEWS_FAST_LIBS)"; cells="$(FAST_LIB_FILES)"; }; \
+	  test -f $(VIEWS_DIR)/cfr_$$corner.spef || { echo "views: FAIL no $(VIEWS_DIR)/cfr_$$corner.spef"; exit 1; }; \
+	  echo "views: port slack of the block and of its model, $$corner"; \
+	  ODB_FILE=$(VIEWS_SOURCE)/6_final.odb SPEF_FILE=$(VIEWS_DIR)/cfr_$$corner.spef LIB_FILES="$$libs" \
+	  SDC_FILE=constraints/cfr_func.sdc SLACKS_FILE=$(VIEWS_WORK)/block_$$corner.tsv WRITTEN_SDC_FILE=$(VIEWS_WORK)/block_$$corner.sdc \
+	  $(VIEWS_RUN) flow/views/port_slack.tcl > $(VIEWS_WORK)/block_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/block_$$corner.log; exit 1; }; \
+	  python3 flow/views/compare_model.py prepare --model $(VIEWS_DIR)/cfr_$$corner.lib --flat $(VIEWS_WORK)/block_$$corner.tsv \
+	    --flat-sdc $(VIEWS_WORK)/block_$$corner.sdc --wrapper $(VIEWS_WORK)/model_$$corner.v --sdc $(VIEWS_WORK)/model_$$corner.sdc \
+	    || exit 1; \
+	  NETLIST_FILE=$(VIEWS_WORK)/model_$$corner.v TOP=cfr_model LIB_FILES="$$cells $(VIEWS_DIR)/cfr_$$corner.lib" \
+	  SDC_FILE=$(VIEWS_WORK)/model_$$corner.sdc SLACKS_FILE=$(VIEWS_WORK)/model_$$corner.tsv \
+	  $(VIEWS_RUN) flow/views/port_slack.tcl > $(VIEWS_WORK)/model_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
+	done
+	python3 flow/views/compare_model.py table --source $(VIEWS_SOURCE)/6_final.odb \
+	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner),$(VIEWS_DIR)/cfr_$(corner).lib,$(VIEWS_WORK)/block_$(corner).tsv,$(VIEWS_WORK)/model_$(corner).tsv) \
+	  --out $(VIEWS_DIR)/model_compare.txt
+
+# FLOORPLAN PICTURE
+# The README's picture of the routed layout, with cells coloured by unit. The DEF is read as it
+# stands, so that no stage of the layout runs again.
+FLOORPLAN_PICTURE ?= doc/images/cfr_floorplan.png
+
+.PHONY: floorplan-picture
+floorplan-picture:
+	@test -f $(RESULTS)/6_final.def || { echo "floorplan picture: FAIL no $(RESULTS)/6_final.def"; exit 1; }
+	python3 flow/floorplan_picture.py --def $(RESULTS)/6_final.def \
+	  $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef)) --out $(FLOORPLAN_PICTURE)

@@ -22,6 +22,9 @@ export TYPICAL_LIB_FILES += $(MACRO_LIB_FILES)
 
 include flow/settings/rc_fit.mk
 include flow/settings/floorplan.mk
+include flow/settings/ports.mk
 include flow/settings/place.mk
 include flow/settings/cts.mk
+include flow/settings/grt.mk
+include flow/settings/eco.mk
 include flow/settings/final.mk

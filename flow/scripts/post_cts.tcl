@@ -1,9 +1,18 @@
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+set ::env(PORT_PADDING_LAYOUT) 1
+source $::env(PORT_PADDING_TCL)
 
 # REPAIR
+# Setup only: hold is padded once, after global routing, so that the estimates of two stages
+# don't each pad the same path.
 estimate_parasitics -placement
-repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+
+# The saved constraints keep the ports' own budgets for global routing, which pads hold itself
+set ::env(PORT_HOLD_PADDING) 0
+source $::env(PORT_PADDING_TCL)

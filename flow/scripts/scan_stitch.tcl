@@ -330,7 +330,74 @@ set numbered {}
 foreach chain [lsort -integer -index 0 $chains] {
   lappend numbered [list [expr {[lindex $chain 1] == "pclk rising"}] {*}$chain]
 }
-foreach chain [lmap entry [lsort -integer -index 0 $numbered] { lrange $entry 1 end }] {
+set ordered_chains [lmap entry [lsort -integer -index 0 $numbered] { lrange $entry 1 end }]
+
+# CHAIN ENDS
+# Core clock scan ports keep half the period, so a core chain starts at the flop nearest its
+# scan_in pin and ends at the one nearest its scan_out pin. The link from there into the
+# rest of the chain has the whole period.
+proc scan_nearest { candidates taken bterm check_port } {
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance -1
+  foreach inst $candidates {
+    if { [dict exists $taken [$inst getId]] } {
+      continue
+    }
+    lassign [scan_center $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $best_distance >= 0 && $distance >= $best_distance } {
+      continue
+    }
+    if { $check_port && [scan_drives_port $inst] } {
+      continue
+    }
+    set best $inst
+    set best_distance $distance
+  }
+  if { $best == "" } {
+    error "scan stitch: no flop left for [$bterm getName]"
+  }
+  return $best
+}
+
+set taken [dict create]
+set ends [dict create]
+set index 0
+foreach chain $ordered_chains {
+  lassign $chain x domain flops
+  if { [lindex $domain 0] == "clk" } {
+    set candidates {}
+    foreach inst [dict get $domains $domain] {
+      if { ![string match *stage_first* [$inst getName]] && ![dict exists $seconds [$inst getId]] } {
+        lappend candidates $inst
+      }
+    }
+    set head [scan_nearest $candidates $taken [$block findBTerm "scan_in\[$index\]"] 0]
+    dict set taken [$head getId] 1
+    set tail [scan_nearest $candidates $taken [$block findBTerm "scan_out\[$index\]"] 1]
+    dict set taken [$tail getId] 1
+    dict set ends $index [list $head $tail]
+  }
+  incr index
+}
+set index 0
+set ended {}
+foreach chain $ordered_chains {
+  lassign $chain x domain flops
+  set flops [lmap flop $flops { expr {[dict exists $taken [$flop getId]] ? [continue] : $flop} }]
+  if { [dict exists $ends $index] } {
+    lassign [dict get $ends $index] head tail
+    set flops [concat [list $head] $flops [list $tail]]
+  }
+  lappend ended [list $x $domain $flops]
+  incr index
+}
+
+set index 0
+foreach chain $ended {
   lassign $chain x domain flops
   set last [lindex $flops end]
   if { [string match *stage_first* [$last getName]] } {

@@ -5,5 +5,5 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10  # ps
 
 # SETUP MARGIN
-# Hold repair at global route puts further delay cells on the scan data pins and the stream inputs.
-CTS_SETUP_MARGIN = 100  # ps
+# The repair after the tree aims at this margin, which global and detailed routing spend later.
+export CTS_SETUP_MARGIN = 50  # ps

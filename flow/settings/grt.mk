@@ -1,3 +1,4 @@
 # GLOBAL ROUTE
-# Detailed routes and their extraction differ from the estimate on the global-route guides on a few paths.
-GRT_SETUP_MARGIN = 20  # ps
+# The repair after global routing aims at this margin, for detailed routes and their extraction.
+export GRT_SETUP_MARGIN = 15  # ps
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_margin.tcl

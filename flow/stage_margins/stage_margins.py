@@ -17,6 +17,11 @@ CLOCK = "clk"
 # global placement, so the synthesized netlist has no scan data pins and no driven scan outputs.
 SCAN_ENDPOINT = re.compile(r"/SI$|^scan_out\[\d+\]$")
 
+# Endpoint classes, for finding which kind of path a stage misjudges
+STREAM_INPUT = re.compile(r"^(s_axis_t(data\[\d+\]|user|valid)|m_axis_tready)$")
+STREAM_OUTPUT = re.compile(r"^(m_axis_t(data\[\d+\]|user|valid)|s_axis_tready)$")
+CLASSES = ["stream inputs", "stream outputs", "scan data pins", "SRAM pins", "register to register"]
+
 SETTING = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*([^#]*?)\s*(?:#.*)?$")
 
 
@@ -60,6 +65,31 @@ def read_signoff(folder, mode, corner):
     return read_signoff_slacks(folder / "timing" / mode / corner / "sta.tsv")
 
 
+def path_class(endpoint, startpoint, macros):
+    if STREAM_INPUT.match(startpoint):
+        return "stream inputs"
+    if STREAM_OUTPUT.match(endpoint):
+        return "stream outputs"
+    if SCAN_ENDPOINT.search(endpoint):
+        return "scan data pins"
+    if endpoint.rpartition("/")[0] in macros or startpoint.rpartition("/")[0] in macros:
+        return "SRAM pins"
+    return "register to register"
+
+
+def layout_macros(path):
+    macros = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) > 2 and fields[0] == "-" and fields[2].startswith("fakeram"):
+                    macros.add(fields[1].replace("\\", ""))
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    return macros
+
+
 def layout_size(path):
     try:
         with open(path) as handle:
@@ -83,6 +113,7 @@ def check_same_layout(folder, layout):
 # Sign-off writes the worst setup slack after every endpoint's, so a file without it was cut short.
 def read_signoff_slacks(path):
     slacks = {}
+    starts = {}
     complete = False
     for number, line in enumerate(read_lines(path), 1):
         fields = line.split("\t")
@@ -99,12 +130,14 @@ def read_signoff_slacks(path):
         if fields[1] != "max" or fields[2] not in ("setup", "output setup"):
             continue
         endpoint = fields[5]
-        slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+        if endpoint not in slacks or slack < slacks[endpoint]:
+            slacks[endpoint] = slack
+            starts[endpoint] = fields[6]
     if not slacks:
         raise InputError(f"{path}: no setup slacks")
     if not complete:
         raise InputError(f"{path}: no worst setup slack after the endpoints, so the file is incomplete")
-    return slacks
+    return slacks, starts
 
 
 def read_stage(path):
@@ -155,15 +188,31 @@ def compare(stage, slacks, margin, signoff, endpoints):
         excesses.append((excess, endpoint, clocks[CLOCK]))
     if not excesses:
         raise InputError(f"no endpoint measured at {stage}")
+    return summary(stage, margin, excesses, signoff) | {"skipped": skipped, "excesses": excesses}
+
+
+def summary(stage, margin, excesses, signoff):
     worst = max(excesses)
     return {"stage": stage, "margin": margin, "worst": worst[0], "endpoint": worst[1], "slack": worst[2],
             "signoff": signoff[worst[1]], "median": statistics.median(excess for excess, _, _ in excesses),
-            "measured": len(excesses), "skipped": skipped}
+            "measured": len(excesses)}
+
+
+def by_class(rows, classes, signoff):
+    lines = []
+    for row in rows:
+        for name in CLASSES:
+            chosen = [item for item in row["excesses"] if classes[item[1]] == name]
+            if chosen:
+                part = summary(row["stage"], row["margin"], chosen, signoff)
+                lines.append(f"{row['stage']:14} {name:21} {part['worst']:7.1f} {part['median']:7.1f} "
+                             f"{part['measured']:8d}  {part['endpoint']}")
+    return lines
 
 
 # REPORT
 
-def report_lines(rows, arguments, endpoints, signoff):
+def report_lines(rows, arguments, endpoints, signoff, classes):
     lines = [f"sign-off: {arguments.signoff} ({arguments.mode}, {arguments.corner}), worst {len(endpoints)} "
              f"{CLOCK} setup endpoints, sign-off slack {signoff[endpoints[0]]:.1f} to {signoff[endpoints[-1]]:.1f} ps",
              "excess = stage slack - margin - sign-off slack, in ps; limit "
@@ -173,9 +222,27 @@ def report_lines(rows, arguments, endpoints, signoff):
     for row in rows:
         lines.append(f"{row['stage']:14} {row['margin']:7.1f} {row['worst']:7.1f} {row['median']:7.1f} "
                      f"{row['measured']:8d}  {row['endpoint']}")
+    lines += ["", "by class of path:", f"{'stage':14} {'class':21} {'worst':>7} {'median':>7} {'measured':>8}  endpoint"]
+    lines += by_class(rows, classes, signoff)
     for row in rows:
         if row["skipped"]:
             lines.append(f"{row['stage']}: {row['skipped']} scan endpoints are not in the stage's netlist")
+    return lines
+
+
+# One line for each endpoint: class, sign-off slack, then each stage's slack and excess
+def table_lines(rows, arguments, endpoints, signoff, classes):
+    lines = [f"# Generated by flow/stage_margins/stage_margins.py from sign-off run {arguments.run or arguments.signoff} "
+             f"({arguments.mode}, {arguments.corner}); slack and excess in ps, excess = stage slack - margin - sign-off slack",
+             "\t".join(["endpoint", "class", "signoff"] + [f"{row['stage']}_{kind}" for row in rows
+                                                            for kind in ("slack", "excess")])]
+    found = [{endpoint: (excess, slack) for excess, endpoint, slack in row["excesses"]} for row in rows]
+    for endpoint in endpoints:
+        fields = [endpoint, classes[endpoint], f"{signoff[endpoint]:.1f}"]
+        for stage in found:
+            excess, slack = stage.get(endpoint, (None, None))
+            fields += ["-", "-"] if excess is None else [f"{slack:.1f}", f"{excess:.1f}"]
+        lines.append("\t".join(fields))
     return lines
 
 
@@ -191,6 +258,8 @@ def main():
     parser.add_argument("--endpoints", type=int, default=500)
     parser.add_argument("--limit", type=float, default=15.0, help="ps")
     parser.add_argument("--report")
+    parser.add_argument("--table", help="file for the per-endpoint table")
+    parser.add_argument("--run", help="name of the sign-off run, for the table's title")
     arguments = parser.parse_args()
 
     try:
@@ -201,19 +270,23 @@ def main():
                 raise InputError(f"unknown stage '{text}', one of {', '.join(STAGES)}=FILE expected")
             stages.append((stage, path))
         margins = read_margins(arguments.settings, [stage for stage, _ in stages])
-        signoff = read_signoff(arguments.signoff, arguments.mode, arguments.corner)
+        signoff, starts = read_signoff(arguments.signoff, arguments.mode, arguments.corner)
         check_same_layout(arguments.signoff, arguments.layout)
+        macros = layout_macros(arguments.layout)
         slacks = {stage: read_stage(path) for stage, path in stages}
         last = stages[-1][0]
         endpoints = worst_endpoints(signoff, slacks[last], last, arguments.endpoints)
         rows = [compare(stage, slacks[stage], margins[stage], signoff, endpoints) for stage, _ in stages]
+        classes = {endpoint: path_class(endpoint, starts[endpoint], macros) for endpoint in endpoints}
     except InputError as error:
         print(f"stage margins: {error}")
         sys.exit(2)
 
-    lines = report_lines(rows, arguments, endpoints, signoff)
+    lines = report_lines(rows, arguments, endpoints, signoff, classes)
     if arguments.report:
         pathlib.Path(arguments.report).write_text("\n".join(lines) + "\n")
+    if arguments.table:
+        pathlib.Path(arguments.table).write_text("\n".join(table_lines(rows, arguments, endpoints, signoff, classes)) + "\n")
     print("\n".join(lines))
 
     misses = [row for row in rows if row["worst"] > arguments.limit]

@@ -43,6 +43,10 @@ if {$stage in {clock_tree global_route}} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
+if {$stage in {placement clock_tree}} {
+  set ::env(PORT_PADDING_LAYOUT) 1
+  source $::env(PORT_PADDING_TCL)
+}
 if {$stage in {clock_tree global_route}} {
   set_propagated_clock [all_clocks]
 }
