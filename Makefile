@@ -128,9 +128,11 @@ final: $(RESULTS)/6_final.gds
 # RUN_NAME names the run in the tables that the RC check and the stage margin check write
 RUN_NAME ?= unnamed
 # The whole run takes about 20 GB at five cores on this design; our own scripts follow it
+# SIGNOFF_ARGS=--record writes runs/signoff.csv, which later whole runs are held to.
 SIGNOFF_CORES ?= 5
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
 
 own-checks: check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree rc-check stage-margins

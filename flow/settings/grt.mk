@@ -1,4 +1,4 @@
 # GLOBAL ROUTE
 # The repair after global routing aims at this margin, for detailed routes and their extraction.
-export GRT_SETUP_MARGIN = 15  # ps
+export GRT_SETUP_MARGIN = 30  # ps
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_margin.tcl
