@@ -76,6 +76,70 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 140,333 cells
      - frozen RTL (22ead36) and outline, M5 straps at 2.7 um
+   * - route-4
+     - routed, sign-off slack only
+     - +18.1 (sign-off SS)
+     - 0
+     - +8.2 ps (sign-off)
+     - -
+     - 0 router
+     - -
+     - notch spacing, ECO stage, port register strips, chain ends at the scan pins; see stage-margins.rst
+   * - route-5
+     - routed, sign-off slack only
+     - +30.3 (sign-off SS)
+     - 0
+     - +4.7 ps (sign-off)
+     - -
+     - 0 router
+     - -
+     - stage margins applied in repair; see stage-margins.rst
+   * - route-6
+     - routed, sign-off slack only
+     - +59.5 (sign-off SS)
+     - 0
+     - +8.2 ps (sign-off)
+     - -
+     - 0 router
+     - -
+     - hold padded once, after global routing; see stage-margins.rst
+   * - route-7
+     - routed, sign-off slack only
+     - +32.5 (sign-off SS)
+     - 0
+     - +8.2 ps (sign-off)
+     - -
+     - 0 router
+     - -
+     - 140 ps of hold padding ahead on the stream and scan inputs; see stage-margins.rst
+   * - route-8
+     - routed, sign-off slack only
+     - +32.4 (sign-off SS)
+     - 0
+     - +8.9 ps (sign-off)
+     - -
+     - 0 router
+     - -
+     - 180 ps of padding ahead, ready and valid inputs in layout; see stage-margins.rst
+   * - route-9
+     - routed, sign-off slack only
+     - +46.5 (sign-off SS)
+     - 0
+     - +7.9 ps (sign-off)
+     - -
+     - 0 router
+     - -
+     - valid input in synthesis, 60 ps of padding ahead at the SRAM inputs; see stage-margins.rst
+
+   * - route-10
+     - routed, whole sign-off from a clean checkout
+     - +60.4 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 137,256 cells
+     - SIGNOFF PASS at f1ac02b, recorded in signoff.csv; see route-10.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -83,4 +147,4 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-route-3; later whole runs are held to them within 2%.
+route-10; later whole runs are held to them within 2%.
