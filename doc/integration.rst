@@ -7,6 +7,400 @@ and their budgets are those of Interface, Ports. Predistortion's coefficient
 memories take the notch at the northeast corner, so the top places them there
 and reaches the output stream on the notch's two inner edges.
 
+The chip's front end holds four instances, each serving two transmit paths.
+The block is one flat level. The unit names survive only as prefixes of its
+instance names, and nothing below ``cfr`` is hardened or timed on its own.
+``make views`` builds the hand-off views from the routed database (see Views).
+Figures below name the layout they were taken from. route-10 is the signed-off
+layout (runs/route-10.rst). Its floorplan, pins, straps, chains and clock gates
+are those of the trial layout route-9, from which some figures below were
+taken.
+
+Outline
+-------
+
+.. table:: Outline, um
+
+   ==================  ==================================================
+   bounding box        340.524 by 261.900, origin at the southwest corner
+   notch               170.262 by 130.950 at the northeast corner
+   die area            66,887 um2, the L-shaped polygon
+   core                1.08 um inside every die edge
+   ==================  ==================================================
+
+The outline is frozen with the RTL and set in the floorplan settings
+(``FLOORPLAN_OUTLINE``). The notch is left free on every layer, so the top can
+place predistortion's memories in it (Views, Abstract).
+
+Pins
+----
+
+Every signal pin is a 24 by 84 nm shape on a die edge, centred on a track of
+its layer. Pins on the vertical edges are on M4 and pins on the horizontal
+edges on M5, whose preferred direction crosses the edge. The floorplan
+generator places them by group, in the order below.
+
+.. list-table:: Signal pins (route-9), centres in um
+   :header-rows: 1
+   :widths: 20 8 8 12 12 40
+
+   * - edge
+     - layer
+     - pins
+     - first
+     - last
+     - order from the first pin
+   * - west (x = 0)
+     - M4
+     - 69
+     - y 114.588
+     - y 147.228
+     - ``s_axis_tdata[0]`` to ``[31]``, ``clk``, ``rst_n``,
+       ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tdata[32]`` to ``[63]``
+   * - notch west edge (x = 170.262)
+     - M4
+     - 35
+     - y 132.972
+     - y 165.612
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tuser``,
+       ``m_axis_tdata[0]`` to ``[31]``
+   * - notch south edge (y = 130.950)
+     - M5
+     - 32
+     - x 172.284
+     - x 202.044
+     - ``m_axis_tdata[32]`` to ``[63]``
+   * - south (y = 0)
+     - M5
+     - 116
+     - x 8.028
+     - x 157.068
+     - ``pclk``, ``presetn``, ``paddr[0]`` to ``[11]``, ``psel``,
+       ``penable``, ``pwrite``, ``pwdata[0]`` to ``[31]``, ``prdata[0]``
+       to ``[31]``, ``pready``, ``pslverr``, ``scan_en``, ``scan_in[0]``
+       to ``[15]``, ``scan_out[0]`` to ``[15]``
+
+.. table:: Pin pitch
+
+   ====================  ==========  ===========================================
+   edge                  pitch       placement
+   ====================  ==========  ===========================================
+   west                  0.48 um     every 10th M4 track, centred on the middle
+                                     of the edge, south to north
+   notch west edge       0.96 um     every 20th M4 track, north from 2 um above
+                                     the inner corner
+   notch south edge      0.96 um     every 20th M5 track, east from 2 um past
+                                     the inner corner
+   south                 1.296 um    every 27th M5 track over the western half,
+                                     8 um in from the southwest corner, west to
+                                     east
+   ====================  ==========  ===========================================
+
+The stream ports' registers stand in a strip along their pins' edge
+(Specification, Floorplan, Pins), so the block's side of each stream port is a
+short wire.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are the only supply pins. Each consists of 16 M9 straps,
+1.6 um wide, that run north and south across the core at a pitch of 21.6 um.
+A ``VSS`` strap lies 3.6 um west of each ``VDD`` strap, centre to centre.
+
+.. table:: Supply straps on M9 (route-9), um
+
+   =====  =================================  ========================================
+   rail   strap centres x                    extent in y
+   =====  =================================  ========================================
+   VDD    6.68 + 21.6 k, k = 0 to 15         1.071 to 260.829 for k = 0 to 7,
+                                             1.071 to 129.950 under the notch
+   VSS    3.08 + 21.6 k, k = 0 to 15         the same
+   =====  =================================  ========================================
+
+Below the straps the grid carries M8 straps at the same pitch, M5 to M7 straps
+and M1 and M2 rails (Specification, Floorplan, Power grid). ASAP7 has no
+routing layer above M9, and the rest of M9 over the die is obstructed, so the
+chip's M9 supply stripes over the block must run on these straps.
+
+The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each
+rail at SS. The block takes the whole 3% between its M9 pins and its cells.
+The chip must therefore hold the pins at the nominal supply and keep its own
+drop, from the bumps to our pins, out of that budget.
+
+.. table:: Static IR drop (route-10 sign-off, estimate)
+
+   =====  ======  =======
+   rail   drop    mV
+   =====  ======  =======
+   VDD    2.43%   15.3 mV
+   VSS    2.50%   15.7 mV
+   =====  ======  =======
+
+The drop was computed with the supply fed at the 16 strap shapes of each
+rail, without a bump map. The same run gave 311.7 mW for the
+block, about 0.49 A on each rail, so four instances draw about 1.25 W. Both
+figures rest on the SRAMs' typical-only views and are estimates.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   =====  ================================  =======  ====================
+   clock  functional mode                   shift    pin
+   =====  ================================  =======  ====================
+   clk    678.168 ps (1474.56 MHz)          10 ns    west, y 129.948 um
+   pclk   10 ns, asynchronous to ``clk``    10 ns    south, x 8.028 um
+   =====  ================================  =======  ====================
+
+No clock is divided or generated inside the block. We close with 20 ps of
+setup and 8 ps of hold uncertainty on both clocks and 5% OCV. Nothing else in
+the block's timing allows for jitter, so the chip's jitter at the clock pins
+must fit in that uncertainty.
+
+.. table:: Clock arrival from the pin, ps (route-10)
+
+   =====  ======  ===================  ======  =====  =====  =====
+   clock  corner  sinks                count   min    mean   max
+   =====  ======  ===================  ======  =====  =====  =====
+   clk    SS      registers            29,556  275.2  285.3  303.0
+   clk    SS      port registers       231     279.0  287.2  294.9
+   clk    SS      SRAM clock pins      40      281.4  291.8  299.1
+   clk    FF      registers            29,556  159.9  169.3  185.6
+   clk    FF      port registers       231     164.7  170.3  178.1
+   clk    FF      SRAM clock pins      40      168.4  174.6  180.3
+   pclk   SS      registers            85      93.1   97.1   98.2
+   pclk   FF      registers            85      54.7   56.2   57.3
+   =====  ======  ===================  ======  =====  =====  =====
+
+These are late arrivals at the active edge, with the 5% late derate and
+route-10's extracted parasitics, from ``make clock-tree``, in one session a
+corner. The ``clk`` registers spread over 27.8 ps at SS and 25.7 ps at FF. The
+port registers, those that a port reaches or that reach a port without another
+register between, stay within 9.6 ps (SS) and 8.8 ps (FF) of the mean, inside the 33.9 ps (5% of the period) that the script
+allows. The ``pclk`` port registers (79 of the 85) stay within 4.0 and 1.5 ps.
+
+The port budgets count from the mean arrival, 285.3 ps at SS and 169.3 ps at
+FF on ``clk``. The top's registers on the stream ports must therefore see
+their clock about that much later than the block's ``clk`` pin, at both
+corners. A chip tree that matches the block at SS but scales differently at
+FF takes the difference out of the port budgets. The timing model carries the
+tree's shortest and longest path for this (Views, Timing model).
+
+Port budgets
+------------
+
+A budget is the part of the period that lies outside the block. At an input
+it runs from the launching clock edge to the pin, and at an output from the
+pin to the capturing edge, setup included. Every budget counts from the mean
+clock arrival at the block's registers, and every minimum is 0.
+
+.. table:: Port budgets, each direction
+
+   =====================  =====================================  =====  ==========  ======
+   interface              ports                                  clock  functional  shift
+   =====================  =====================================  =====  ==========  ======
+   input stream           ``s_axis_tdata``, ``s_axis_tuser``,    clk    340 ps      5 ns
+                          ``s_axis_tvalid`` in,
+                          ``s_axis_tready`` out
+   output stream          ``m_axis_tdata``, ``m_axis_tuser``,    clk    240 ps      5 ns
+                          ``m_axis_tvalid`` out,
+                          ``m_axis_tready`` in
+   APB                    ``paddr``, ``psel``, ``penable``,      pclk   5 ns        5 ns
+                          ``pwrite``, ``pwdata`` in,
+                          ``prdata``, ``pready``, ``pslverr``
+                          out
+   scan, chains 0 to 14   ``scan_in[14:0]``, ``scan_out[14:0]``  clk    339.084 ps  5 ns
+   scan, chain 15         ``scan_in[15]``, ``scan_out[15]``      pclk   5 ns        5 ns
+   =====================  =====================================  =====  ==========  ======
+
+In shift mode both clocks run at 10 ns and every port keeps half its clock's
+period. The functional constraints give the core scan ports half the core
+period as well. ``scan_en`` is a constant in each mode and has no budget, and
+the resets are bounded separately (Resets).
+
+The block is timed with a BUFx4_ASAP7_75t_L driving every input and 4 fF on
+every output. The top's wire to an input pin belongs to its share of the
+budget, and the transition at the pin must be no slower than that driver
+gives. The load on an output, wire and receiver together, must stay within
+4 fF, so the top's receiving register or buffer belongs next to the pin.
+
+A top that reads the block's netlist with ``cfr_func.sdc`` gets these budgets
+as written. A top that uses the timing model counts them from the reference
+register's arrival instead (Views, Timing model).
+
+Stream sources and software
+---------------------------
+
+At the regular cadence the source sends one 64-bit beat every 6 ``clk``
+cycles, the two paths alternating, with the path in ``s_axis_tuser``
+(Interface, Beat format and Input). The first beat accepted after a restart
+fixes the lead path, and a block is 256 beats of each path. With
+``m_axis_tready`` held high every sample leaves 5,932 cycles after it entered
+(Interface, Latency).
+
+The source must keep to these rules (Interface, Input):
+
+- The second path may run at most 254 samples ahead of the lead path. Both
+  paths share ``s_axis_tready``, and a lead of 255 samples or more blocks the
+  stream and stops the frame.
+- A block may complete late by up to 12 cycles on the lead path and 518
+  cycles on the second path, less the input's register stage and buffer
+  write (Specification, Late input and underrun stop). Within that allowance
+  nothing changes at the output.
+- A block later than that stops the frame. STATUS.UNDERRUN is set,
+  ``s_axis_tready`` stays low, the blocks already complete drain on their
+  cadence, and the datapath then restarts with zero history. The input of the
+  late block and later is dropped, and the source starts again from a new
+  block when ``s_axis_tready`` rises.
+- A stream that ends keeps the last 21 samples of each path inside the block.
+  One more block of both paths, zeros included, flushes them.
+
+The sink may fall up to 3,545 cycles behind with ``m_axis_tready`` low
+without any loss, and the latency then returns to its fixed value. Beyond
+that the rest of the lagging block is dropped and STATUS.OVERRUN is set
+(Interface, Output).
+
+Software writes the thresholds, band offsets and channel filter coefficients
+into shadow registers and applies them with a commit, which takes effect at a
+block boundary. The register map and the commit rules are in Interface,
+Register map and Commit.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low
+and may change at any time, with no timing relation to either clock. ASAP7's
+scan flops have no asynchronous reset, so each reset enters its domain
+through a two-flop synchronizer of its own. Both the start and the end of a
+reset therefore take effect a few clock edges after the pin changes, and the
+clocks must run while a reset is applied.
+
+.. table:: Resets (Interface, Resets)
+
+   ===========  ======  ===============================  ============================
+   reset        domain  minimum length                   takes effect
+   ===========  ======  ===============================  ============================
+   ``rst_n``    core    8 ``pclk`` cycles (80 ns), with  ``s_axis_tready`` low from
+                        both clocks running              the 4th ``clk`` edge
+   ``presetn``  APB     4 ``pclk`` cycles                APB side in reset from the
+                                                         3rd ``pclk`` edge
+   ===========  ======  ===============================  ============================
+
+Both resets may be applied together, from any state. ``rst_n`` alone clears
+every core register and restarts the datapath, and the APB side answers every
+access with ``pslverr`` meanwhile. ``presetn`` alone leaves the core, both
+streams and the configuration running. What each port does during a reset and
+in the first cycles after it is specified in Interface, Resets.
+
+Inside the block each reset is bounded from its pin to its synchronizer by a
+maximum delay of one core period (678 ps) with no hold check. The timing
+model turns that bound into a setup check, so the top must bound each reset
+up to the pin itself (Views, Timing model).
+
+Scan
+----
+
+Every flop is a scan flop of the SDFH family, which has an inverted output
+(QN) only. The route-9 layout holds 29,641 of them in 16 chains. Chains 0 to
+14 hold the ``clk`` registers and chain 15 the 85 ``pclk`` registers, so no
+chain mixes the two clocks. ``scan_en`` selects the scan inputs and opens
+every clock gate. It must be held at 0 in the functional mode and at 1 during
+shift.
+
+.. table:: Chains (route-9)
+
+   =====  =====  =====  ===================
+   chain  clock  flops  leaves inverted
+   =====  =====  =====  ===================
+   0      clk    1,972  no
+   1      clk    1,973  yes
+   2      clk    1,973  yes
+   3      clk    1,973  yes
+   4      clk    1,972  no
+   5      clk    1,972  no
+   6      clk    1,972  no
+   7      clk    1,973  yes
+   8      clk    1,972  no
+   9      clk    1,943  yes
+   10     clk    1,972  no
+   11     clk    1,972  no
+   12     clk    1,973  yes
+   13     clk    1,972  no
+   14     clk    1,972  no
+   15     pclk   85     yes
+   =====  =====  =====  ===================
+
+Every flop passes the bit on from its QN, so each flop inverts it once. The
+links of route-9 hold inverters only in pairs, and a bit that passes through
+a chain of odd length leaves it inverted. We traced every link in the routed
+DEF for this. A full load takes 1,973 shift cycles, 19.7 us at 10 ns.
+
+The chains are numbered west to east in the order of their pins on the south
+edge. Each core chain starts at the flop nearest its ``scan_in`` pin and ends
+at the one nearest its ``scan_out`` pin, because the core scan ports keep only
+half the period in the functional mode. On route-9 those flops stand 3.0 to
+4.7 um from their ``scan_in`` pins and 2.7 to 7.4 um from their ``scan_out``
+pins. Chain 15's ports keep 5 ns, and its ends are not drawn to its pins.
+
+Only shift is timed, with the port budgets above. ``scan_en`` is a constant
+in both modes, so its path to the flops and gates is not timed, and capture
+has no constraints of its own.
+
+Clock gating
+------------
+
+Register groups that load only at a configuration or context change are
+clocked through ``cfr_clock_gate``, an ICG cell whose SE pin takes
+``scan_en``. The route-9 layout holds 50 gates, all on ``clk``, each fed from
+the ``clk`` tree and driving its registers through a branch of its own. They
+clock 5,620 of the block's 29,641 registers (19.0%). The SRAM clock pins and
+the ``pclk`` registers are not gated. We counted in the routed DEF, tracing
+the clock pin of every flop back through buffers and inverters to a gate or
+to the ``clk`` pin.
+
+.. table:: Gated registers (route-9)
+
+   ============================================  =====  =========
+   group                                         gates  registers
+   ============================================  =====  =========
+   shadow thresholds (``u_registers``)           6      108
+   shadow frequency words (``u_registers``)      4      128
+   shadow coefficients (``u_registers``)         32     512
+   configuration banks (``u_registers``)         2      1,496
+   channel filter coefficients (separators)      2      768
+   channel filter history shadow (separators)    2      2,160
+   tail (subtractors)                            2      448
+   total                                         50     5,620
+   ============================================  =====  =========
+
+In shift mode ``scan_en`` holds every gate open, so shift clocks all
+registers.
+
+Not checked
+-----------
+
+- No chip top has been built, and neither the abstract nor the timing model
+  has been used in one. Four instances have not been placed, routed or timed
+  together, so the port budgets at the top, the clock balancing at both
+  corners and the connection of the chip's M9 stripes to the straps are
+  untried.
+- The static IR drop was computed without a bump map, fed at the M9 straps
+  (route-10: VDD 2.43%, VSS 2.50%).
+- The SRAMs have typical-only timing and power views, so slack, power and IR
+  drop through them are estimates.
+- The block has been built and checked in one orientation. A mirrored or
+  rotated instance moves the notch and the pin edges with it, and none has
+  been tried.
+- The scan shift simulation passed through all 16 chains of route-10's routed
+  netlist. The settling time of ``scan_en`` between
+  shift and capture has no figure.
+- The views' own gaps are listed at the end of Views. ``cfr_pg.v`` has not
+  been through LVS, the model was compared on port slack only, the
+  constraints were not read back at FF. ``make signoff`` built the views of
+  route-10.
+
 Views
 -----
 
@@ -176,8 +570,8 @@ The script fails if a model is missing, a sampled port is not in it, or either
 timing leaves out a sampled port. It also ranges the difference over every
 port.
 
-The figures come from the routed layout of the current flow, build of the
-working tree in which the views were added. No sampled path starts or ends at
+The figures come from route-10, as ``make signoff`` wrote them
+(``build/views/model_compare.txt``). No sampled path starts or ends at
 an SRAM, so none of them rests on the SRAMs' typical-only views.
 
 .. table:: Port slack, ps, block against model
@@ -185,66 +579,68 @@ an SRAM, so none of them rests on the SRAMs' typical-only views.
    ====================  ======  =========  =========  =========  =========
    port                  check   SS block   SS model   FF block   FF model
    ====================  ======  =========  =========  =========  =========
-   ``s_axis_tdata[0]``   setup       102.2      102.3      210.1      210.7
-   ``s_axis_tdata[0]``   hold         78.7       78.2       27.4       26.6
-   ``s_axis_tdata[63]``  setup       140.6      138.4      222.8      220.9
-   ``s_axis_tdata[63]``  hold         26.4       28.9       14.7       16.6
-   ``s_axis_tuser``      setup        83.5       80.7      204.4      202.4
-   ``s_axis_tuser``      hold         71.7       74.5       25.8       27.9
-   ``s_axis_tvalid``     setup        91.4       89.7      207.2      205.9
-   ``s_axis_tvalid``     hold         60.5       61.9       21.6       22.7
-   ``s_axis_tready``     setup        86.9       60.4      195.8      189.0
-   ``s_axis_tready``     hold        153.8      129.4       64.8       59.8
-   ``m_axis_tdata[0]``   setup       171.0      150.1      302.3      295.5
-   ``m_axis_tdata[0]``   hold        151.2      132.2       58.8       53.7
-   ``m_axis_tdata[63]``  setup       180.4      169.0      306.2      296.1
-   ``m_axis_tdata[63]``  hold        129.7      120.3       60.9       52.4
-   ``m_axis_tvalid``     setup       152.0      125.4      290.2      283.4
-   ``m_axis_tvalid``     hold        174.8      150.4       66.9       61.8
-   ``m_axis_tready``     setup        74.9       75.4      215.6      216.3
-   ``m_axis_tready``     hold         47.9       47.1       19.9       18.9
-   ``paddr[2]``          setup      4736.7     4736.5     4861.5     4861.8
-   ``paddr[2]``          hold        121.0      120.3       50.5       49.6
-   ``pwdata[31]``        setup      4824.5     4825.4     4902.3     4903.6
-   ``pwdata[31]``        hold         43.2       41.9       16.0       14.4
-   ``psel``              setup      4395.6     4395.1     4697.3     4696.6
-   ``psel``              hold        155.0      155.1       73.5       73.5
-   ``penable``           setup      4404.5     4404.6     4702.2     4702.4
-   ``penable``           hold        145.6      145.0       68.2       67.5
-   ``prdata[0]``         setup      4760.1     4749.7     4877.1     4870.9
-   ``prdata[0]``         hold        161.2      155.2       71.8       69.8
-   ``pready``            setup      4745.6     4735.1     4873.2     4866.9
-   ``pready``            hold        174.7      168.8       75.0       73.1
-   ``pslverr``           setup      4780.4     4770.2     4886.6     4880.3
-   ``pslverr``           hold        140.2      134.2       62.7       60.8
-   ``scan_in[0]``        setup        12.9       13.1      184.2      184.7
-   ``scan_in[0]``        hold        119.5      119.1       46.6       45.9
-   ``scan_in[15]``       setup      4847.9     4847.3     4914.1     4914.0
-   ``scan_in[15]``       hold         47.3       47.2       16.6       16.3
-   ``scan_out[0]``       setup        58.4       42.6      176.6      169.8
-   ``scan_out[0]``       hold        165.0      151.1       81.0       76.1
-   ``scan_out[15]``      setup      4656.6     4646.2     4831.4     4825.1
-   ``scan_out[15]``      hold        262.7      256.7      114.7      112.8
+   ``s_axis_tdata[0]``   setup       101.8      102.6      213.8      214.6
+   ``s_axis_tdata[0]``   hold         79.1       78.1       27.3       26.2
+   ``s_axis_tdata[63]``  setup        92.2       93.0      207.4      208.2
+   ``s_axis_tdata[63]``  hold         86.3       85.4       33.0       31.9
+   ``s_axis_tuser``      setup        85.9       86.6      203.3      204.2
+   ``s_axis_tuser``      hold         83.8       82.9       36.7       35.6
+   ``s_axis_tvalid``     setup        88.6       89.2      201.9      202.6
+   ``s_axis_tvalid``     hold         76.6       75.9       34.0       33.0
+   ``s_axis_tready``     setup       109.6       92.8      219.8      210.0
+   ``s_axis_tready``     hold        111.7       97.2       51.2       43.6
+   ``m_axis_tdata[0]``   setup       194.6      183.0      311.7      304.8
+   ``m_axis_tdata[0]``   hold        112.5      103.3       52.1       47.2
+   ``m_axis_tdata[63]``  setup       208.4      196.9      311.0      304.1
+   ``m_axis_tdata[63]``  hold        102.3       93.0       53.0       48.2
+   ``m_axis_tvalid``     setup       159.7      147.9      290.9      283.9
+   ``m_axis_tvalid``     hold        154.9      145.4       70.6       65.7
+   ``m_axis_tready``     setup        73.5       74.2      232.8      233.6
+   ``m_axis_tready``     hold         61.7       60.7       32.8       31.7
+   ``paddr[2]``          setup      4786.5     4785.9     4887.6     4887.4
+   ``paddr[2]``          hold         85.1       85.2       37.8       37.9
+   ``pwdata[31]``        setup      4839.6     4841.2     4911.0     4912.8
+   ``pwdata[31]``        hold         34.0       31.9       11.6        9.4
+   ``psel``              setup      4119.8     4121.7     4575.4     4577.4
+   ``psel``              hold        164.8      162.5       75.0       72.6
+   ``penable``           setup      4121.2     4123.1     4576.3     4578.2
+   ``penable``           hold        161.3      159.0       72.6       70.3
+   ``prdata[0]``         setup      4772.6     4756.8     4882.4     4876.0
+   ``prdata[0]``         hold        162.6      151.2       69.6       67.5
+   ``pready``            setup      4727.1     4717.1     4867.7     4861.3
+   ``pready``            hold        180.2      174.5       81.3       79.2
+   ``pslverr``           setup      4751.1     4735.3     4875.1     4868.8
+   ``pslverr``           hold        176.0      164.7       75.1       73.1
+   ``scan_in[0]``        setup        66.5       67.3      198.2      199.1
+   ``scan_in[0]``        hold         95.3       94.3       37.0       35.8
+   ``scan_in[15]``       setup      4766.9     4767.5     4879.6     4880.4
+   ``scan_in[15]``       hold        124.1      122.9       47.3       46.0
+   ``scan_out[0]``       setup       121.2      109.5      226.8      219.8
+   ``scan_out[0]``       hold        100.3       90.9       39.4       34.6
+   ``scan_out[15]``      setup      4774.3     4758.6     4880.5     4874.0
+   ``scan_out[15]``      hold        162.1      150.8       70.3       68.3
    ====================  ======  =========  =========  =========  =========
 
 The differences have two causes:
 
-- At the outputs the model is more pessimistic than the block, by 5.9 to
-  26.5 ps at SS and 1.9 to 10.2 ps at FF. The block's timing credits the clock
-  path that the port register shares with the reference register (7.9 to
-  25.2 ps at SS and 3.9 to 9.1 ps at FF on these ports, read from the block's
-  path reports). The model's arc starts at the clock pin, so it can take no
-  such credit, and each output's difference is its credit to within 3 ps.
+- At the outputs the model is more pessimistic than the block, by 5.6 to
+  16.8 ps at SS and 2.0 to 9.8 ps at FF over every output port of route-10.
+  The block's timing credits the clock path that the port register shares
+  with the reference register. The model's arc starts at the clock pin, so it
+  can take no such credit. On the layout that the views were first written
+  from, a rebuild of route-3's flow, the credit read from the block's path
+  reports was 7.9 to 25.2 ps at SS and 3.9 to 9.1 ps at FF on these ports, and
+  each output's difference equalled its credit to within 3 ps. That was not
+  repeated on route-10.
 - At the inputs neither timing takes that credit, since the launch is the
-  port delay, and the two agree within 2.8 ps. What remains, there and at the
-  outputs, comes from the model's tables. The model reduces the port's wire to
-  a pin capacitance and reads its checks and delays from tables of the
-  transitions and the load, where the block times the driver into the wire's
-  resistance and capacitance.
+  port delay, and over every input port the two agree within 2.3 ps at SS and
+  2.4 ps at FF. What remains, there and at the outputs, comes from the model's
+  tables. The model reduces the port's wire to a pin capacitance and reads its
+  checks and delays from tables of the transitions and the load, where the
+  block times the driver into the wire's resistance and capacitance.
 
-Over every port the inputs differ by -4.1 to +3.9 ps at SS and -2.8 to +2.6 ps
-at FF, and the outputs by -26.5 to -5.9 ps and -19.8 to -1.9 ps. Only the two
-resets lie further apart, and no port is timed in one of the two alone.
+Only the two resets lie more than 30 ps apart (``rst_n`` by 230.7 ps and
+``presetn`` by 66.5 ps at SS), and no port is timed in one of the two alone.
 
 What was not checked:
 

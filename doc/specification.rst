@@ -584,7 +584,7 @@ so the output may fall behind by
 
 .. math::
 
-   S_{k+3} - (S_k + 5629 + L) = 3587 - L = 3555
+   S_{k+3} - (S_k + 5629 + L) = 3587 - L = 3545
 
 cycles before any beat is dropped. After shorter back-pressure the drain
 catches up and the latency returns to Λ.
@@ -720,9 +720,60 @@ input stream's budget leaves 318 ps to the first register and the output
 stream's 418 ps from the last, so both streams are registered at the pins. The
 port budgets are listed in Interface.
 
-The macros' clock pins are balanced as a group and may arrive early, because
-their 2,940 inputs need 50 ps of hold. The port registers are held near the
-mean clock arrival, from which the port budgets count.
+The macros' clock pins hang on the same tree as the registers and are not made
+to arrive early. Hold into their 2,940 data, address and control inputs is met
+by hold repair after global routing, which puts delay cells on the paths that
+need them. In route-10, 596 of the inputs lie behind delay cells, 655 cells in
+all with 581 buffers on the same paths and 85.7 um2 (``make macro-hold``). The
+port registers are held near the mean clock arrival, from which the port
+budgets count, and in a strip along their pins' edge (Floorplan, Pins).
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage of the flow times the design with less than sign-off sees, so it
+aims at a setup margin on top of the constraints. The margin is what the
+stage can't see yet, and the flow applies it: synthesis as extra setup
+uncertainty on ``clk``, placement, the clock tree and global routing as the
+setup margin of their timing repair. A stage's excess on an endpoint is its
+slack less its margin less sign-off's slack, and on the 500 worst sign-off
+endpoints of ``clk`` it must stay within 15 ps. The figures below come from
+the trial runs route-4 to route-9.
+
+============  ======  ====================================================
+stage         margin  what the stage can't see yet
+============  ======  ====================================================
+synthesis     100 ps  the clock tree, about 30 ps between a late launch and
+                      an early capture branch at SS after reconvergence
+                      credit; the slower clock to output and setup of the
+                      scan flops that replace its flops after the
+                      floorplan; placed wire beyond its estimate, for the
+                      median endpoint about 20 ps
+placement     90 ps   the clock tree (about 30 ps, as above, with the skew
+                      near 25 ps); the clock to output of loaded scan
+                      flops behind the tree; routes that detour round the
+                      macros and the crowded separators
+clock tree    50 ps   global and detailed routes and their extraction
+global route  30 ps   detailed routes and their extraction, up to 40 ps on
+                      the separators' widest reduction nets
+============  ======  ====================================================
+
+Hold is repaired once, after global routing, with a 10 ps hold margin. The
+repair after the tree fixes setup only, since two stages' estimates would
+each pad the same path.
+
+Hold padding is the one cost that the stages before it can't see at all, so
+they take it from a figure. The stream and core scan inputs enter a register
+directly, and their zero minimum delay counts from the mean clock arrival with
+no reconvergence credit. Before padding they miss hold by about 38 ps at FF and
+60 ps at SS, and the delay cells that meet the 10 ps hold margin at FF take
+about three times their FF delay at SS (an HB3 cell gives 25.5 ps at FF and
+77 ps at SS), 190 to 220 ps in all. The stages before hold repair add 180 ps
+to the maximum delay of these inputs. The stream's ready input passes logic
+first and gets the same addition in the layout stages only, since synthesis
+would otherwise reshape that logic for padding that its own delay partly
+covers. The SRAM inputs get 60 ps more setup uncertainty in the same stages,
+because hold repair pads some of them, by up to 87 ps of setup in route-8.
 
 Sizes
 -----
@@ -771,12 +822,16 @@ only and synthesis keeps every register's polarity. In the netlist of the
 placement run (``make place``, 126,111 cells) 10,220 of the 23,712 registers
 drive an inverter, a little under half.
 
-``LANES`` stays 2, the only setting that meets the rate. If the count passes
-105,000 we first look for waste and then harden the band datapath
-(interpolator, separator and subtractor with their macros) as a level
-``cfr_band`` used twice, rather than cut function. The first synthesis passes
-that count, and hardening the band level is the next step. It has not been
-taken yet, and the block is still one flat level.
+``LANES`` stays 2, the only setting that meets the rate. The plan was to
+harden the band datapath (interpolator, separator and subtractor with their
+macros) as a level ``cfr_band`` used twice once the count passed 105,000,
+because sign-off was expected to outgrow the machine at one level. The count
+passed it, but sign-off did not outgrow the machine, so the block stays one
+flat level. The planned size is now the measured count at ``LANES`` = 2:
+137,256 synthesized cells and 155,738 standard cells in the routed layout
+without fill, taps and decaps (route-10). The whole sign-off of that layout
+ran in 58 minutes at six parallel jobs, with at most about 27 GB of the
+machine's 48 GB in use (sampled every 10 s).
 
 Macros
 ~~~~~~
@@ -891,12 +946,19 @@ APB ports with ``pclk`` and ``presetn``                   south, western half
 ``scan_en``, ``scan_in``, ``scan_out``                    south, western half
 ========================================================  ====================
 
+The registers on the stream ports are held in a strip 5 um deep along their
+pins' edge, reaching 3 um past the first and last pin, so that the port's path
+is short wire. Each core scan chain starts at the flop nearest its
+``scan_in`` pin and ends at the one nearest its ``scan_out`` pin, because the
+scan ports keep half the period; the links into the rest of the chain have the
+whole period.
+
 Clock
 ~~~~~
 
-The clock enters at the west edge. Its tree balances the macros' clock pins as
-a group, allowed to arrive early, and keeps the port registers near the mean
-arrival.
+The clock enters at the west edge. One tree serves the registers and the
+macros' clock pins, and keeps the port registers near the mean arrival. Hold
+into the macros is met by delay cells (Timing budget, Stage margins).
 
 Power grid
 ~~~~~~~~~~
@@ -921,5 +983,5 @@ Not implemented
   needs 6,144 cycles a block and cannot serve the radio. At 3 the input buffer
   is read in three cycles of four, so the re-read slot is lost and an alignment
   line of registers would be needed.
-- The hardened band level ``cfr_band``, which the first synthesis's count
-  calls for (Sizes), does not exist yet.
+- The hardened band level ``cfr_band`` is not built. The flat level's
+  sign-off fits the machine (Sizes).
