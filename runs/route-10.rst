@@ -58,7 +58,8 @@ script                         result on route-10
 `make stage-margins`           synthesis +25.9 ps over, listed; placement -13.9, clock tree +2.3,
                                global route +11.3 ps (runs/route-10-stage-margins.tsv)
 `make macro-hold`              596 of the 2,940 SRAM inputs behind delay cells, 655 of them
-`make eqcheck`                 see the closing lines of this record
+`make eqcheck`                 EQUIVALENT in 3.0 minutes, in two steps through the synthesized
+                               netlist, scan_en at 0
 `make reset-sim-netlist`       PASS on the routed netlist
 `make scan-sim-netlist`        PASS, all 16 chains of the routed netlist
 `make views`                   every view written; the abstract check passes; the model's port
