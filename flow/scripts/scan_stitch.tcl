@@ -285,11 +285,64 @@ for { set spare [expr {$::scan_chain_count - [llength $domain_names]}] } { $spar
   dict incr chains_of $longest
 }
 
+# CHAIN ENDS
+# Core clock scan ports keep half the period, so a core chain starts at the flop nearest its
+# scan_in pin and ends at the one nearest its scan_out pin. The ends are chosen before the
+# chains are partitioned, so that every chain stays of the same length, and the link from
+# an end into the rest of its chain has the whole period.
+proc scan_nearest { candidates taken bterm check_port } {
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance -1
+  foreach inst $candidates {
+    if { [dict exists $taken [$inst getId]] } {
+      continue
+    }
+    lassign [scan_center $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $best_distance >= 0 && $distance >= $best_distance } {
+      continue
+    }
+    if { $check_port && [scan_drives_port $inst] } {
+      continue
+    }
+    set best $inst
+    set best_distance $distance
+  }
+  if { $best == "" } {
+    error "scan stitch: no flop left for [$bterm getName]"
+  }
+  return $best
+}
+
+set taken [dict create]
+set ends [dict create]
+set core_domains [lmap domain $domain_names { expr {[lindex $domain 0] == "clk" ? $domain : [continue]} }]
+if { [llength $core_domains] != 1 } {
+  error "scan stitch: [llength $core_domains] core clock domains, the chain ends expect one"
+}
+set core_domain [lindex $core_domains 0]
+set candidates {}
+foreach inst [dict get $domains $core_domain] {
+  if { ![string match *stage_first* [$inst getName]] && ![dict exists $seconds [$inst getId]] } {
+    lappend candidates $inst
+  }
+}
+for { set index 0 } { $index < [dict get $chains_of $core_domain] } { incr index } {
+  set head [scan_nearest $candidates $taken [$block findBTerm "scan_in\[$index\]"] 0]
+  dict set taken [$head getId] 1
+  set tail [scan_nearest $candidates $taken [$block findBTerm "scan_out\[$index\]"] 1]
+  dict set taken [$tail getId] 1
+  dict set ends $index [list $head $tail]
+}
+
 set chains {}
 foreach domain $domain_names {
   set items {}
   foreach inst [dict get $domains $domain] {
-    if { [dict exists $seconds [$inst getId]] } {
+    if { [dict exists $seconds [$inst getId]] || [dict exists $taken [$inst getId]] } {
       continue
     }
     set members [list $inst]
@@ -332,62 +385,10 @@ foreach chain [lsort -integer -index 0 $chains] {
 }
 set ordered_chains [lmap entry [lsort -integer -index 0 $numbered] { lrange $entry 1 end }]
 
-# CHAIN ENDS
-# Core clock scan ports keep half the period, so a core chain starts at the flop nearest its
-# scan_in pin and ends at the one nearest its scan_out pin. The link from there into the
-# rest of the chain has the whole period.
-proc scan_nearest { candidates taken bterm check_port } {
-  set box [$bterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance -1
-  foreach inst $candidates {
-    if { [dict exists $taken [$inst getId]] } {
-      continue
-    }
-    lassign [scan_center $inst] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if { $best_distance >= 0 && $distance >= $best_distance } {
-      continue
-    }
-    if { $check_port && [scan_drives_port $inst] } {
-      continue
-    }
-    set best $inst
-    set best_distance $distance
-  }
-  if { $best == "" } {
-    error "scan stitch: no flop left for [$bterm getName]"
-  }
-  return $best
-}
-
-set taken [dict create]
-set ends [dict create]
-set index 0
-foreach chain $ordered_chains {
-  lassign $chain x domain flops
-  if { [lindex $domain 0] == "clk" } {
-    set candidates {}
-    foreach inst [dict get $domains $domain] {
-      if { ![string match *stage_first* [$inst getName]] && ![dict exists $seconds [$inst getId]] } {
-        lappend candidates $inst
-      }
-    }
-    set head [scan_nearest $candidates $taken [$block findBTerm "scan_in\[$index\]"] 0]
-    dict set taken [$head getId] 1
-    set tail [scan_nearest $candidates $taken [$block findBTerm "scan_out\[$index\]"] 1]
-    dict set taken [$tail getId] 1
-    dict set ends $index [list $head $tail]
-  }
-  incr index
-}
 set index 0
 set ended {}
 foreach chain $ordered_chains {
   lassign $chain x domain flops
-  set flops [lmap flop $flops { expr {[dict exists $taken [$flop getId]] ? [continue] : $flop} }]
   if { [dict exists $ends $index] } {
     lassign [dict get $ends $index] head tail
     set flops [concat [list $head] $flops [list $tail]]
