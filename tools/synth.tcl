@@ -19,6 +19,13 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
 
+# FLOORPLAN
+# The rough placement behind the wire estimate is made in the die, round the macros and
+# towards the pins. Without the floorplan the wide reductions' wires came out shorter than placed.
+if {[info exists ::env(SYNTH_FLOORPLAN_DEF)] && $::env(SYNTH_FLOORPLAN_DEF) ne ""} {
+  read_def $::env(SYNTH_FLOORPLAN_DEF)
+}
+
 # DESIGN
 # Port budgets count from the registers' mean clock arrival, so the depth of the clock
 # tree counts at no port.

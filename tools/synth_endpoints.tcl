@@ -12,6 +12,9 @@ set_thread_count $::env(NUM_CORES)
 # The synthesized netlist is timed as it stands, by the same layout estimate as in synthesis.
 # The constraints are the functional mode's as written, without the synthesis margin.
 set_layout_estimate -figures {latency 0}
+if {[info exists ::env(SYNTH_FLOORPLAN_DEF)] && $::env(SYNTH_FLOORPLAN_DEF) ne ""} {
+  read_def $::env(SYNTH_FLOORPLAN_DEF)
+}
 if {[info exists ::env(SCAN_EN_FREE)]} {
   unset ::env(SCAN_EN_FREE)
 }
