@@ -34,9 +34,9 @@ FLOW_INPUTS = flow/config.mk flow/platform.mk flow/macros.mk tools/tools.mk cons
   flow/settings/rc_fit.mk flow/settings/rc_fit.tcl
 
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" \
+	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" --value "$(SYNTH_OUTLINE_EFFORT)" \
 	  $(DESIGN_JSON) flow/settings/synth.mk $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cfr_func.sdc flow/platform.mk flow/macros.mk \
-	  flow/settings/ports.mk flow/scripts/port_padding.tcl
+	  flow/settings/ports.mk flow/scripts/port_padding.tcl flow/floorplan.py flow/settings/floorplan.mk
 
 $(STAMPS)/floorplan: FORCE
 	@$(STAMP) $@ --value "$(PNR_VERSION)" --value "$(FLOORPLAN_DEF)" $(FLOW_INPUTS) flow/settings/floorplan.mk \
@@ -49,7 +49,7 @@ $(STAMPS)/cts: FORCE
 	@$(STAMP) $@ flow/settings/cts.mk flow/settings/ports.mk flow/scripts/port_padding.tcl flow/scripts/post_cts.tcl
 
 $(STAMPS)/grt: FORCE
-	@$(STAMP) $@ flow/settings/grt.mk flow/scripts/grt_margin.tcl
+	@$(STAMP) $@ flow/settings/grt.mk flow/scripts/grt_margin.tcl $(GRT_REPAIR_TCL)
 
 $(STAMPS)/eco: FORCE
 	@$(STAMP) $@ flow/settings/eco.mk $(ECO_SCRIPT)
@@ -58,15 +58,27 @@ $(STAMPS)/final: FORCE
 	@$(STAMP) $@ flow/settings/final.mk flow/scripts/floorplan_grid_rc.tcl
 
 # SYNTHESIS
-# The netlist is replaced only when it changes, so an unchanged one starts no layout.
-$(BUILD_DIR)/synth.done: $(STAMPS)/synth
+# Synthesis runs twice. A quick first netlist gives the floorplan its macros and ports, and the
+# netlist proper is built in that floorplan, so that its wire estimate sees the die, the macros
+# and the pins. The netlist is replaced only when it changes, so an unchanged one starts no layout.
+SYNTH_ENV = DESIGN_NAME=cfr RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/cfr_func.sdc \
+  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+  LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  SYNTH_DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" \
+  TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN)
+SYNTH_FLOORPLAN_DEF = $(BUILD_DIR)/synth_floorplan.def
+
+$(SYNTH_FLOORPLAN_DEF): $(STAMPS)/synth
 	@mkdir -p $(BUILD_DIR)/logs
+	@echo "synthesis floorplan: $(BUILD_DIR)/logs/synth_outline.log"
+	@$(SYNTH_ENV) SYNTH_EFFORT=$(SYNTH_OUTLINE_EFFORT) SYNTH_FLOORPLAN_DEF= \
+	  SYNTH_NETLIST=$(BUILD_DIR)/synth_outline.v SYNTH_REPORTS=$(BUILD_DIR)/reports/synth_outline \
+	  $(SYNTHESIZE) > $(BUILD_DIR)/logs/synth_outline.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/synth_outline.log; exit 1)
+	python3 flow/floorplan.py --netlist $(BUILD_DIR)/synth_outline.v --out $@ --outline $(FLOORPLAN_OUTLINE) > $(BUILD_DIR)/logs/synth_floorplan.log
+
+$(BUILD_DIR)/synth.done: $(SYNTH_FLOORPLAN_DEF)
 	@echo "synthesis: $(BUILD_DIR)/logs/synth.log"
-	@DESIGN_NAME=cfr RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/cfr_func.sdc \
-	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
-	  LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  SYNTH_DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" \
-	  TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) \
+	@$(SYNTH_ENV) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FLOORPLAN_DEF=$(SYNTH_FLOORPLAN_DEF) \
 	  SYNTH_NETLIST=$(BUILD_DIR)/synth.new.v SYNTH_REPORTS=$(BUILD_DIR)/reports/synth \
 	  $(SYNTHESIZE) > $(BUILD_DIR)/logs/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/synth.log; exit 1)
 	@cmp -s $(BUILD_DIR)/synth.new.v $(BUILD_DIR)/synth.v || mv $(BUILD_DIR)/synth.new.v $(BUILD_DIR)/synth.v
@@ -310,9 +322,10 @@ stage-margins:
 	@mkdir -p $(STAGE_MARGINS_DIR) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@rm -f $(STAGE_MARGINS_DIR)/*.tsv $(BUILD_DIR)/reports/stage_margins.rpt
 	@test -f $(BUILD_DIR)/synth.v || { echo "stage margins: no $(BUILD_DIR)/synth.v"; exit 2; }
+	@test -f $(SYNTH_FLOORPLAN_DEF) || { echo "stage margins: no $(SYNTH_FLOORPLAN_DEF)"; exit 2; }
 	@DESIGN_NAME=cfr SYNTH_NETLIST=$(BUILD_DIR)/synth.v SDC_FILE=constraints/cfr_func.sdc \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLACKS_FILE=$(STAGE_MARGINS_DIR)/synthesis.tsv \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLACKS_FILE=$(STAGE_MARGINS_DIR)/synthesis.tsv SYNTH_FLOORPLAN_DEF=$(SYNTH_FLOORPLAN_DEF) \
 	  $(SYNTH_ENDPOINTS) > $(BUILD_DIR)/logs/stage_margins_synthesis.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/stage_margins_synthesis.log; exit 2; }
 	@for stage in $(STAGE_MARGINS_LAYOUT); do \
