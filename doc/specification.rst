@@ -738,7 +738,7 @@ uncertainty on ``clk``, placement, the clock tree and global routing as the
 setup margin of their timing repair. A stage's excess on an endpoint is its
 slack less its margin less sign-off's slack, and on the 500 worst sign-off
 endpoints of ``clk`` it must stay within 15 ps. The figures below come from
-the trial runs route-4 to route-9.
+the trial runs route-4 to route-13.
 
 ============  ======  ====================================================
 stage         margin  what the stage can't see yet
@@ -761,6 +761,15 @@ global route  30 ps   detailed routes and their extraction, up to 40 ps on
 Hold is repaired once, after global routing, with a 10 ps hold margin. The
 repair after the tree fixes setup only, since two stages' estimates would
 each pad the same path.
+
+Two settings keep the stages' estimates honest. Synthesis builds the netlist
+in the floorplan (die, macros and pins), which a quick first synthesis run
+provides. Its wire estimate otherwise placed the separators' ``tree``
+registers closer to ``total`` than layout does, and timed those paths up to
+126 ps better than sign-off. The repair after global routing changes only
+the cells of failing paths. Left to resize every cell for slack and area, it
+spent up to 80 ps on paths that met and that the clock tree's stage had
+counted on.
 
 Hold padding is the one cost that the stages before it can't see at all, so
 they take it from a figure. The stream and core scan inputs enter a register

@@ -141,6 +141,36 @@ Runs
      - 137,256 cells
      - SIGNOFF PASS at f1ac02b, recorded in signoff.csv; see route-10.rst
 
+   * - route-11
+     - routed, sign-off slack only
+     - +43.9 (sign-off SS)
+     - 0
+     - +7.9 ps (sign-off)
+     - -
+     - 134 router at the notch
+     - 137,256 cells
+     - chain ends before the partition, RC refitted on route-10; see stage-margins.rst
+
+   * - route-12
+     - routed, sign-off slack only
+     - +53.5 (sign-off SS)
+     - 0
+     - +8.3 ps (sign-off)
+     - -
+     - 134 router at the notch
+     - 137,745 cells
+     - synthesis in the floorplan; see stage-margins.rst
+
+   * - route-13
+     - routed, sign-off slack only
+     - +48.2 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch
+     - 137,745 cells
+     - repair after global routing on failing paths alone; see stage-margins.rst
+
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
 the synthesis tool's own estimate before any repair. Placement TNS of place-1 includes one scan output path of -4.5 ns

@@ -1,5 +1,5 @@
-route-4 to route-9: closing the stage margins at their causes
-=============================================================
+route-4 to route-13: closing the stage margins at their causes
+==============================================================
 
 On route-3 the stage margin check missed at synthesis by 149.1 ps, and the placement and
 clock-tree margins (180 and 100 ps) were written numbers that the flow never applied. We
@@ -78,6 +78,38 @@ slack-only runs, whose setup and hold items all passed.
      - -1.2
      - 25.6
      - +46.5 / +7.9
+   * - route-10
+     - global-route margin 30 ps (sign-off from a clean checkout)
+     - 100 / 90 / 50 / 30
+     - 25.9
+     - -13.9
+     - 2.3
+     - 11.3
+     - +60.4 / +8.5
+   * - route-11
+     - chain ends chosen before the partition, RC refitted on route-10
+     - 100 / 90 / 50 / 30
+     - 7.4
+     - 11.4
+     - 21.9
+     - -12.8
+     - +43.9 / +7.9
+   * - route-12
+     - synthesis in the floorplan
+     - 100 / 90 / 50 / 30
+     - 11.4
+     - -8.3
+     - 15.5
+     - -19.1
+     - +53.5 / +8.3
+   * - route-13
+     - repair after global routing changes failing paths alone
+     - 100 / 90 / 50 / 30
+     - -6.5
+     - -38.9
+     - -26.2
+     - -16.8
+     - +48.2 / +8.5
 
 What each class showed
 ----------------------
@@ -118,6 +150,29 @@ against 76.8 ps. We raised the global-route margin to 30 ps, which that loss of 
 widest reduction nets justifies, for the final run (route-10).
 
 On route-10, the sign-off run from a clean checkout, placement, the clock tree and global
-routing stay within the bar (-13.9, +2.3 and +11.3 ps). Synthesis misses by 25.9 ps on
-`u_separator_b.total[34]`, which stands in signoff/pending with the attempts above: larger
-synthesis margins, and the port, scan and SRAM classes removed from its tail.
+routing stay within the bar (-13.9, +2.3 and +11.3 ps). Synthesis missed by 25.9 ps on
+`u_separator_b.total[34]`.
+
+route-10 to route-13
+--------------------
+
+- The sign-off path to `total[34]` on route-10 runs from `tree[69]` through three full adders,
+  with a weak buffer driving 10.2 fF of wire between the first two. The `tree` registers sit
+  with their groups of taps across the separator, and synthesis's rough placement, made
+  without the die, the macros and the pins, puts them closer. Synthesis now runs twice: a
+  quick first netlist gives the floorplan script the macros and pins, and the netlist proper
+  is built in that floorplan. On the same RTL this times `total[34]` at 178.4 ps instead of
+  197.2 ps and `total[72]` at 195.6 ps instead of 215.2 ps (route-12).
+- route-11, with only the balanced chains and the refitted RC, passed synthesis by chance of
+  the layout (7.4 ps) but missed the clock tree by 21.9 ps on `u_separator_b.tap_rows[801]`.
+  That path had 160.5 ps at the tree and 78.9 ps after global routing, where the router's
+  repair had swapped its launch and capture flops and most of its gates to RVT. That repair
+  resizes every cell for slack and area before detailed routing (19,471 instances on
+  route-11), which spends the slack of paths that met; no earlier stage can foresee it.
+  route-12 showed the same on `u_separator_a.tap_rows[1024]` (15.5 ps). The repair after
+  global routing now changes the cells of failing paths alone (route-13: 10 cells resized
+  for setup, 7,302 hold buffers against 5,642 on route-11). SLVT fell from 14.3% to 10.0% of
+  the cells.
+- On route-13 every stage is within the bar, and the worst excess is synthesis's -6.5 ps on
+  `u_separator_a.tree[127]`. route-11 to route-13 ran the flow to GDS and the slack-only
+  sign-off in our build folder; route-14 is the full sign-off from a clean checkout.
