@@ -117,7 +117,7 @@ test or run that covers each row.
        input instead of keeping a line. Above 105,000 cells the band datapath
        is hardened as a level used twice, and LANES stays 2.
      - synthesis count and the whole sign-off run. The count passed
-       105,000, but the flat level's sign-off fits the machine (route-10,
+       105,000, but the flat level's sign-off fits the machine (route-10 and route-14,
        Specification, Sizes), so the band level is not built and the
        specification states the measured count as the planned size
    * - R11
@@ -375,11 +375,13 @@ The specification had the macros' clock pins balanced as a group and allowed
 to arrive early for the 50 ps of hold that their inputs need, and called the
 hardened band level the next step. Neither was built, and the specification
 now says what is. One tree clocks the registers and the 40 macros, and hold
-repair after global routing meets hold into the 2,940 SRAM inputs: on route-10
-596 inputs lie behind 655 delay cells, with 581 buffers on the same paths
-(``make macro-hold``), and the SRAM clock pins arrive 281.4 to 299.1 ps at SS,
-within the registers' 275.2 to 303.0 ps (``make clock-tree``). Every hold check
+repair after global routing meets hold into the 2,940 SRAM inputs: on route-14
+657 inputs lie behind 734 delay cells, with 646 buffers on the same paths
+(``make macro-hold``), and the SRAM clock pins arrive 275.8 to 294.6 ps at SS,
+within the registers' 269.9 to 297.0 ps (``make clock-tree``). Every hold check
 passes at sign-off (+8.5 ps worst). The level stays flat: the whole sign-off of
 route-10, at 137,256 synthesized cells, ran in 58 minutes at six jobs with at
-most about 27 GB of the machine's 48 GB in use. ``LANES`` = 2 remains the only
-setting that meets the rate. These are covered by route-10 (runs/route-10.rst).
+most about 27 GB of the machine's 48 GB in use, and that of route-14, at
+137,705 cells, in 45 minutes. ``LANES`` = 2 remains the only setting that
+meets the rate. These are covered by route-10 and route-14 (runs/route-10.rst,
+runs/route-14.rst).

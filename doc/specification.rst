@@ -723,8 +723,8 @@ port budgets are listed in Interface.
 The macros' clock pins hang on the same tree as the registers and are not made
 to arrive early. Hold into their 2,940 data, address and control inputs is met
 by hold repair after global routing, which puts delay cells on the paths that
-need them. In route-10, 596 of the inputs lie behind delay cells, 655 cells in
-all with 581 buffers on the same paths and 85.7 um2 (``make macro-hold``). The
+need them. In route-14, 657 of the inputs lie behind delay cells, 734 cells in
+all with 646 buffers on the same paths and 96.5 um2 (``make macro-hold``). The
 port registers are held near the mean clock arrival, from which the port
 budgets count, and in a strip along their pins' edge (Floorplan, Pins).
 
@@ -837,10 +837,11 @@ macros) as a level ``cfr_band`` used twice once the count passed 105,000,
 because sign-off was expected to outgrow the machine at one level. The count
 passed it, but sign-off did not outgrow the machine, so the block stays one
 flat level. The planned size is now the measured count at ``LANES`` = 2:
-137,256 synthesized cells and 155,738 standard cells in the routed layout
-without fill, taps and decaps (route-10). The whole sign-off of that layout
-ran in 58 minutes at six parallel jobs, with at most about 27 GB of the
-machine's 48 GB in use (sampled every 10 s).
+137,705 synthesized cells and 154,442 standard cells in the routed layout
+without fill, taps and decaps (route-14). The whole sign-off of route-10, at
+137,256 synthesized cells, ran in 58 minutes at six parallel jobs, with at
+most about 27 GB of the machine's 48 GB in use (sampled every 10 s). That of
+route-14 took 45 minutes at six jobs. Its memory was not sampled.
 
 Macros
 ~~~~~~

@@ -171,10 +171,20 @@ Runs
      - 137,745 cells
      - repair after global routing on failing paths alone; see stage-margins.rst
 
+   * - route-14
+     - routed, whole sign-off from a clean checkout
+     - +48.2 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 137,745 cells
+     - SIGNOFF PASS at bd15199, recorded in signoff.csv; every own check passes; see route-14.rst
+
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
 the synthesis tool's own estimate before any repair. Placement TNS of place-1 includes one scan output path of -4.5 ns
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-route-10; later whole runs are held to them within 2%.
+route-14; later whole runs are held to them within 2%.
