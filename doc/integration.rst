@@ -11,10 +11,8 @@ The chip's front end holds four instances, each serving two transmit paths.
 The block is one flat level. The unit names survive only as prefixes of its
 instance names, and nothing below ``cfr`` is hardened or timed on its own.
 ``make views`` builds the hand-off views from the routed database (see Views).
-Figures below name the layout they were taken from. route-10 is the signed-off
-layout (runs/route-10.rst). Its floorplan, pins, straps, chains and clock gates
-are those of the trial layout route-9, from which some figures below were
-taken.
+Figures below name the layout they were taken from. route-14 is the signed-off
+layout (runs/route-14.rst).
 
 Outline
 -------
@@ -40,7 +38,7 @@ its layer. Pins on the vertical edges are on M4 and pins on the horizontal
 edges on M5, whose preferred direction crosses the edge. The floorplan
 generator places them by group, in the order below.
 
-.. list-table:: Signal pins (route-9), centres in um
+.. list-table:: Signal pins (route-14), centres in um
    :header-rows: 1
    :widths: 20 8 8 12 12 40
 
@@ -108,7 +106,7 @@ Supplies and IR drop
 1.6 um wide, that run north and south across the core at a pitch of 21.6 um.
 A ``VSS`` strap lies 3.6 um west of each ``VDD`` strap, centre to centre.
 
-.. table:: Supply straps on M9 (route-9), um
+.. table:: Supply straps on M9 (route-14), um
 
    =====  =================================  ========================================
    rail   strap centres x                    extent in y
@@ -128,19 +126,20 @@ rail at SS. The block takes the whole 3% between its M9 pins and its cells.
 The chip must therefore hold the pins at the nominal supply and keep its own
 drop, from the bumps to our pins, out of that budget.
 
-.. table:: Static IR drop (route-10 sign-off, estimate)
+.. table:: Static IR drop (route-14 sign-off, estimate)
 
-   =====  ======  =======
-   rail   drop    mV
-   =====  ======  =======
-   VDD    2.43%   15.3 mV
-   VSS    2.50%   15.7 mV
-   =====  ======  =======
+   =====  ======  =======  ==============================================
+   rail   drop    mV       worst at
+   =====  ======  =======  ==============================================
+   VDD    2.42%   15.2 mV  ``u_separator_b.g_context[3].u_history.u_macro``
+   VSS    2.48%   15.7 mV  ``u_buffers_a.g_path[0].g_set[1].u_x.u_macro``
+   =====  ======  =======  ==============================================
 
 The drop was computed with the supply fed at the 16 strap shapes of each
-rail, without a bump map. The same run gave 311.7 mW for the
-block, about 0.49 A on each rail, so four instances draw about 1.25 W. Both
-figures rest on the SRAMs' typical-only views and are estimates.
+rail, without a bump map. The same run gave 308.9 mW for the block at SS on
+the sustained workload, about 0.49 A on each rail, so four instances draw
+about 1.24 W. Both figures rest on the SRAMs' typical-only views and are
+estimates.
 
 Clocks
 ------
@@ -159,29 +158,36 @@ setup and 8 ps of hold uncertainty on both clocks and 5% OCV. Nothing else in
 the block's timing allows for jitter, so the chip's jitter at the clock pins
 must fit in that uncertainty.
 
-.. table:: Clock arrival from the pin, ps (route-10)
+.. table:: Clock arrival from the pin, ps (route-14)
 
    =====  ======  ===================  ======  =====  =====  =====
    clock  corner  sinks                count   min    mean   max
    =====  ======  ===================  ======  =====  =====  =====
-   clk    SS      registers            29,556  275.2  285.3  303.0
-   clk    SS      port registers       231     279.0  287.2  294.9
-   clk    SS      SRAM clock pins      40      281.4  291.8  299.1
-   clk    FF      registers            29,556  159.9  169.3  185.6
-   clk    FF      port registers       231     164.7  170.3  178.1
-   clk    FF      SRAM clock pins      40      168.4  174.6  180.3
-   pclk   SS      registers            85      93.1   97.1   98.2
-   pclk   FF      registers            85      54.7   56.2   57.3
+   clk    SS      registers            29,556  269.9  283.1  297.0
+   clk    SS      port registers       231     277.3  284.8  294.6
+   clk    SS      SRAM clock pins      40      275.8  287.8  294.6
+   clk    FF      registers            29,556  157.1  167.9  183.6
+   clk    FF      port registers       231     163.0  169.8  176.2
+   clk    FF      SRAM clock pins      40      160.2  171.1  179.2
+   pclk   SS      registers            85      104.5  107.1  108.9
+   pclk   FF      registers            85      63.6   66.0   68.3
    =====  ======  ===================  ======  =====  =====  =====
 
 These are late arrivals at the active edge, with the 5% late derate and
-route-10's extracted parasitics, from ``make clock-tree``, in one session a
-corner. The ``clk`` registers spread over 27.8 ps at SS and 25.7 ps at FF. The
+route-14's extracted parasitics, from ``make clock-tree``, in one session a
+corner. The ``clk`` registers spread over 27.1 ps at SS and 26.5 ps at FF. The
 port registers, those that a port reaches or that reach a port without another
-register between, stay within 9.6 ps (SS) and 8.8 ps (FF) of the mean, inside the 33.9 ps (5% of the period) that the script
-allows. The ``pclk`` port registers (79 of the 85) stay within 4.0 and 1.5 ps.
+register between, stay within 11.5 ps (SS) and 8.3 ps (FF) of the mean, inside
+the 33.9 ps (5% of the period) that the script allows. The ``pclk`` port
+registers (79 of the 85) stay within 2.6 and 2.4 ps.
 
-The port budgets count from the mean arrival, 285.3 ps at SS and 169.3 ps at
+Sign-off's own clock check on route-14 puts the ``clk`` port registers within
+11.5 ps of its mean at SS and 8.6 ps at FF, against the same 33.9 ps, and the
+worst clock slew at 32.3 ps (TT, at most 60 ps). It counts the arrivals its own
+way and reads lower means (265.4 ps at SS, 158.6 ps at FF). The budgets and the
+constraints' reference registers follow our script's figures.
+
+The port budgets count from the mean arrival, 283.1 ps at SS and 167.9 ps at
 FF on ``clk``. The top's registers on the stream ports must therefore see
 their clock about that much later than the block's ``clk`` pin, at both
 corners. A chip tree that matches the block at SS but scales differently at
@@ -303,46 +309,49 @@ Scan
 ----
 
 Every flop is a scan flop of the SDFH family, which has an inverted output
-(QN) only. The route-9 layout holds 29,641 of them in 16 chains. Chains 0 to
+(QN) only. The route-14 layout holds 29,641 of them in 16 chains. Chains 0 to
 14 hold the ``clk`` registers and chain 15 the 85 ``pclk`` registers, so no
 chain mixes the two clocks. ``scan_en`` selects the scan inputs and opens
 every clock gate. It must be held at 0 in the functional mode and at 1 during
 shift.
 
-.. table:: Chains (route-9)
+.. table:: Chains (route-14)
 
    =====  =====  =====  ===================
    chain  clock  flops  leaves inverted
    =====  =====  =====  ===================
-   0      clk    1,972  no
-   1      clk    1,973  yes
-   2      clk    1,973  yes
-   3      clk    1,973  yes
-   4      clk    1,972  no
-   5      clk    1,972  no
-   6      clk    1,972  no
-   7      clk    1,973  yes
-   8      clk    1,972  no
-   9      clk    1,943  yes
-   10     clk    1,972  no
-   11     clk    1,972  no
-   12     clk    1,973  yes
-   13     clk    1,972  no
-   14     clk    1,972  no
+   0      clk    1,970  no
+   1      clk    1,971  yes
+   2      clk    1,971  yes
+   3      clk    1,971  yes
+   4      clk    1,970  no
+   5      clk    1,970  no
+   6      clk    1,970  no
+   7      clk    1,971  yes
+   8      clk    1,970  no
+   9      clk    1,971  yes
+   10     clk    1,970  no
+   11     clk    1,970  no
+   12     clk    1,971  yes
+   13     clk    1,970  no
+   14     clk    1,970  no
    15     pclk   85     yes
    =====  =====  =====  ===================
 
 Every flop passes the bit on from its QN, so each flop inverts it once. The
-links of route-9 hold inverters only in pairs, and a bit that passes through
-a chain of odd length leaves it inverted. We traced every link in the routed
-DEF for this. A full load takes 1,973 shift cycles, 19.7 us at 10 ns.
+links of route-14 hold inverters only in pairs, and a bit that passes through
+a chain of odd length leaves it inverted. We traced every link in route-14's
+routed netlist for this, and the scan shift simulation of that netlist, which
+expects the same inversion, passed on all 16 chains. A full load takes 1,971
+shift cycles, 19.7 us at 10 ns.
 
 The chains are numbered west to east in the order of their pins on the south
 edge. Each core chain starts at the flop nearest its ``scan_in`` pin and ends
 at the one nearest its ``scan_out`` pin, because the core scan ports keep only
-half the period in the functional mode. On route-9 those flops stand 3.0 to
-4.7 um from their ``scan_in`` pins and 2.7 to 7.4 um from their ``scan_out``
-pins. Chain 15's ports keep 5 ns, and its ends are not drawn to its pins.
+half the period in the functional mode. On route-14 those flops stand 2.1 to
+5.4 um from their ``scan_in`` pins and 1.8 to 4.4 um from their ``scan_out``
+pins, counted from the cell's centre to the pin's centre along x plus y.
+Chain 15's ports keep 5 ns, and its ends are not drawn to its pins.
 
 Only shift is timed, with the port budgets above. ``scan_en`` is a constant
 in both modes, so its path to the flops and gates is not timed, and capture
@@ -353,14 +362,14 @@ Clock gating
 
 Register groups that load only at a configuration or context change are
 clocked through ``cfr_clock_gate``, an ICG cell whose SE pin takes
-``scan_en``. The route-9 layout holds 50 gates, all on ``clk``, each fed from
+``scan_en``. The route-14 layout holds 50 gates, all on ``clk``, each fed from
 the ``clk`` tree and driving its registers through a branch of its own. They
 clock 5,620 of the block's 29,641 registers (19.0%). The SRAM clock pins and
-the ``pclk`` registers are not gated. We counted in the routed DEF, tracing
-the clock pin of every flop back through buffers and inverters to a gate or
-to the ``clk`` pin.
+the ``pclk`` registers are not gated. We counted in route-14's routed netlist,
+tracing the clock pin of every flop back through buffers and inverters to a
+gate or to the ``clk`` pin.
 
-.. table:: Gated registers (route-9)
+.. table:: Gated registers (route-14)
 
    ============================================  =====  =========
    group                                         gates  registers
@@ -387,19 +396,19 @@ Not checked
   corners and the connection of the chip's M9 stripes to the straps are
   untried.
 - The static IR drop was computed without a bump map, fed at the M9 straps
-  (route-10: VDD 2.43%, VSS 2.50%).
+  (route-14: VDD 2.42%, VSS 2.48%).
 - The SRAMs have typical-only timing and power views, so slack, power and IR
   drop through them are estimates.
 - The block has been built and checked in one orientation. A mirrored or
   rotated instance moves the notch and the pin edges with it, and none has
   been tried.
-- The scan shift simulation passed through all 16 chains of route-10's routed
+- The scan shift simulation passed through all 16 chains of route-14's routed
   netlist. The settling time of ``scan_en`` between
   shift and capture has no figure.
 - The views' own gaps are listed at the end of Views. ``cfr_pg.v`` has not
   been through LVS, the model was compared on port slack only, the
   constraints were not read back at FF. ``make signoff`` built the views of
-  route-10.
+  route-14.
 
 Views
 -----
@@ -508,9 +517,10 @@ The top must know three things about the model:
   model's cell as they reach any other cell. ``set_timing_derate`` on cell and
   net delays then derates those delays and leaves the checks alone, in the
   router's timer and in OpenSTA. In one run of the comparison below without
-  the derates, the model's output slack at SS rose by 14 to 25 ps on the
-  sampled ports (``m_axis_tdata[63]`` setup from 169.0 to 192.3 ps), while its
-  inputs moved by 2 ps at most.
+  the derates, on the layout that the views were first written from, the
+  model's output slack at SS rose by 14 to 25 ps on the sampled ports
+  (``m_axis_tdata[63]`` setup from 169.0 to 192.3 ps), while its inputs moved
+  by 2 ps at most.
 - The specification counts the port budgets from the mean clock arrival at the
   registers, and the model counts from its ``clk`` and ``pclk`` pins. The
   block's constraints take the register nearest that mean as their reference,
@@ -518,18 +528,18 @@ The top must know three things about the model:
   arrival from the next table.
 - ``rst_n`` and ``presetn`` are bounded in the block by a maximum delay that
   ignores clock latency and has no hold check. The model writes a setup check
-  against the reset's clock instead, and its reset slack reads 75 to 227 ps
-  above the block's at SS, so the top must bound each reset itself.
+  against the reset's clock instead, and on route-14 its reset slack reads 87
+  to 236 ps above the block's at SS, so the top must bound each reset itself.
 
-.. table:: Clock arrival at the reference register, ps
+.. table:: Clock arrival at the reference register, ps (route-14)
 
    =====  ======  ===========================================  =====  =====
    clock  corner  register                                     late   early
    =====  ======  ===========================================  =====  =====
-   clk    SS      ``u_clipper.g_lane[0].composite_q[5][18]``   280.5  239.2
-   clk    FF      ``u_separator_b.tap_input[314]``             168.5  145.1
-   pclk   SS      ``u_registers.prdata[24]``                   102.9  88.0
-   pclk   FF      ``u_registers.hold_data[7]``                 61.3   52.6
+   clk    SS      ``u_separator_b.tap_rows[130]``              283.8  242.0
+   clk    FF      ``u_separator_a.history_read[213]``          168.0  145.3
+   pclk   SS      ``u_registers.hold_data[28]``                107.1  91.2
+   pclk   FF      ``u_registers.hold_address[8]``              66.0   57.0
    =====  ======  ===========================================  =====  =====
 
 ``scan_en`` is held at 0 in the functional mode, so it has no arc. The shift
@@ -539,10 +549,11 @@ Netlists, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``cfr.v`` is written from the final database without supplies and without
-  the cells that have supply pins only. It holds 154,026 instances, and apart
-  from the stamp line it is the flow's ``6_final.v``.
+  the cells that have supply pins only. On route-14 it holds 154,482
+  instances (154,442 cells and the 40 SRAMs), and apart from the stamp line it
+  is the flow's ``6_final.v``.
 - ``cfr_pg.v`` adds ``VDD`` and ``VSS`` and keeps every cell, taps, fill and
-  decap included, 338,726 instances, for LVS and power analysis.
+  decap included, 342,169 instances on route-14, for LVS and power analysis.
 - The flow's extraction rules for ASAP7 hold one set of rules, so the SS and
   FF parasitics are the same extraction. The two files differ only in the numbering of some
   nodes and in the last digit of two nets' totals, because the extraction runs
@@ -570,7 +581,7 @@ The script fails if a model is missing, a sampled port is not in it, or either
 timing leaves out a sampled port. It also ranges the difference over every
 port.
 
-The figures come from route-10, as ``make signoff`` wrote them
+The figures come from route-14, as ``make signoff`` wrote them
 (``build/views/model_compare.txt``). No sampled path starts or ends at
 an SRAM, so none of them rests on the SRAMs' typical-only views.
 
@@ -579,68 +590,73 @@ an SRAM, so none of them rests on the SRAMs' typical-only views.
    ====================  ======  =========  =========  =========  =========
    port                  check   SS block   SS model   FF block   FF model
    ====================  ======  =========  =========  =========  =========
-   ``s_axis_tdata[0]``   setup       101.8      102.6      213.8      214.6
-   ``s_axis_tdata[0]``   hold         79.1       78.1       27.3       26.2
-   ``s_axis_tdata[63]``  setup        92.2       93.0      207.4      208.2
-   ``s_axis_tdata[63]``  hold         86.3       85.4       33.0       31.9
-   ``s_axis_tuser``      setup        85.9       86.6      203.3      204.2
-   ``s_axis_tuser``      hold         83.8       82.9       36.7       35.6
-   ``s_axis_tvalid``     setup        88.6       89.2      201.9      202.6
-   ``s_axis_tvalid``     hold         76.6       75.9       34.0       33.0
-   ``s_axis_tready``     setup       109.6       92.8      219.8      210.0
-   ``s_axis_tready``     hold        111.7       97.2       51.2       43.6
-   ``m_axis_tdata[0]``   setup       194.6      183.0      311.7      304.8
-   ``m_axis_tdata[0]``   hold        112.5      103.3       52.1       47.2
-   ``m_axis_tdata[63]``  setup       208.4      196.9      311.0      304.1
-   ``m_axis_tdata[63]``  hold        102.3       93.0       53.0       48.2
-   ``m_axis_tvalid``     setup       159.7      147.9      290.9      283.9
-   ``m_axis_tvalid``     hold        154.9      145.4       70.6       65.7
-   ``m_axis_tready``     setup        73.5       74.2      232.8      233.6
-   ``m_axis_tready``     hold         61.7       60.7       32.8       31.7
-   ``paddr[2]``          setup      4786.5     4785.9     4887.6     4887.4
-   ``paddr[2]``          hold         85.1       85.2       37.8       37.9
-   ``pwdata[31]``        setup      4839.6     4841.2     4911.0     4912.8
-   ``pwdata[31]``        hold         34.0       31.9       11.6        9.4
-   ``psel``              setup      4119.8     4121.7     4575.4     4577.4
-   ``psel``              hold        164.8      162.5       75.0       72.6
-   ``penable``           setup      4121.2     4123.1     4576.3     4578.2
-   ``penable``           hold        161.3      159.0       72.6       70.3
-   ``prdata[0]``         setup      4772.6     4756.8     4882.4     4876.0
-   ``prdata[0]``         hold        162.6      151.2       69.6       67.5
-   ``pready``            setup      4727.1     4717.1     4867.7     4861.3
-   ``pready``            hold        180.2      174.5       81.3       79.2
-   ``pslverr``           setup      4751.1     4735.3     4875.1     4868.8
-   ``pslverr``           hold        176.0      164.7       75.1       73.1
-   ``scan_in[0]``        setup        66.5       67.3      198.2      199.1
-   ``scan_in[0]``        hold         95.3       94.3       37.0       35.8
-   ``scan_in[15]``       setup      4766.9     4767.5     4879.6     4880.4
-   ``scan_in[15]``       hold        124.1      122.9       47.3       46.0
-   ``scan_out[0]``       setup       121.2      109.5      226.8      219.8
-   ``scan_out[0]``       hold        100.3       90.9       39.4       34.6
-   ``scan_out[15]``      setup      4774.3     4758.6     4880.5     4874.0
-   ``scan_out[15]``      hold        162.1      150.8       70.3       68.3
+   ``s_axis_tdata[0]``   setup        50.9       51.6      192.8      193.5
+   ``s_axis_tdata[0]``   hold        113.0      112.2       41.1       40.1
+   ``s_axis_tdata[63]``  setup        67.3       68.0      202.1      202.9
+   ``s_axis_tdata[63]``  hold        107.1      106.3       35.1       34.1
+   ``s_axis_tuser``      setup        62.7       63.4      198.8      199.5
+   ``s_axis_tuser``      hold         98.1       97.2       38.6       37.6
+   ``s_axis_tvalid``     setup        58.8       59.5      194.4      195.1
+   ``s_axis_tvalid``     hold        101.4      100.5       41.1       40.1
+   ``s_axis_tready``     setup       144.7      127.3      229.6      216.4
+   ``s_axis_tready``     hold         86.4       71.0       47.8       36.5
+   ``m_axis_tdata[0]``   setup       174.0      163.1      304.2      297.7
+   ``m_axis_tdata[0]``   hold        128.9      120.1       58.3       53.8
+   ``m_axis_tdata[63]``  setup       211.7      200.7      316.3      309.8
+   ``m_axis_tdata[63]``  hold        101.5       92.6       48.3       43.8
+   ``m_axis_tvalid``     setup       137.5      126.5      284.8      278.3
+   ``m_axis_tvalid``     hold        145.3      136.5       68.2       63.7
+   ``m_axis_tready``     setup       105.3      106.0      250.1      250.8
+   ``m_axis_tready``     hold         58.4       57.5       28.5       27.5
+   ``paddr[2]``          setup      4799.3     4797.1     4890.1     4888.3
+   ``paddr[2]``          hold         60.0       61.8       25.5       27.3
+   ``pwdata[31]``        setup      4812.5     4809.3     4896.6     4894.1
+   ``pwdata[31]``        hold         53.0       55.8       21.6       24.2
+   ``psel``              setup      4269.9     4268.6     4634.1     4633.1
+   ``psel``              hold         92.6       93.7       38.6       39.5
+   ``penable``           setup      4252.2     4249.9     4626.3     4623.9
+   ``penable``           hold        104.6      106.7       44.9       47.0
+   ``prdata[0]``         setup      4698.4     4688.4     4857.7     4852.1
+   ``prdata[0]``         hold        199.3      189.7       88.6       83.3
+   ``pready``            setup      4718.9     4708.9     4865.4     4856.6
+   ``pready``            hold        194.5      184.9       88.9       80.3
+   ``pslverr``           setup      4784.1     4773.9     4892.9     4887.4
+   ``pslverr``           hold        133.5      123.8       58.5       53.2
+   ``scan_in[0]``        setup        86.4       87.1      204.5      205.3
+   ``scan_in[0]``        hold         89.3       88.5       32.9       31.9
+   ``scan_in[15]``       setup      4855.8     4852.6     4915.3     4912.4
+   ``scan_in[15]``       hold         43.2       45.8       19.3       21.9
+   ``scan_out[0]``       setup       137.5      107.8      226.9      216.9
+   ``scan_out[0]``       hold        124.0       96.4       47.2       39.1
+   ``scan_out[15]``      setup      4677.6     4667.6     4840.4     4834.8
+   ``scan_out[15]``      hold        239.2      229.6      109.5      104.2
    ====================  ======  =========  =========  =========  =========
 
 The differences have two causes:
 
-- At the outputs the model is more pessimistic than the block, by 5.6 to
-  16.8 ps at SS and 2.0 to 9.8 ps at FF over every output port of route-10.
+- At the outputs the model is more pessimistic than the block, by 8.8 to
+  29.9 ps at SS and 4.5 to 13.2 ps at FF over every output port of route-14.
   The block's timing credits the clock path that the port register shares
   with the reference register. The model's arc starts at the clock pin, so it
   can take no such credit. On the layout that the views were first written
   from, a rebuild of route-3's flow, the credit read from the block's path
   reports was 7.9 to 25.2 ps at SS and 3.9 to 9.1 ps at FF on these ports, and
   each output's difference equalled its credit to within 3 ps. That was not
-  repeated on route-10.
+  repeated on route-10 or route-14.
 - At the inputs neither timing takes that credit, since the launch is the
-  port delay, and over every input port the two agree within 2.3 ps at SS and
-  2.4 ps at FF. What remains, there and at the outputs, comes from the model's
+  port delay, and over every input port the two agree within 5.2 ps at SS and
+  3.4 ps at FF. What remains, there and at the outputs, comes from the model's
   tables. The model reduces the port's wire to a pin capacitance and reads its
   checks and delays from tables of the transitions and the load, where the
   block times the driver into the wire's resistance and capacitance.
 
-Only the two resets lie more than 30 ps apart (``rst_n`` by 230.7 ps and
-``presetn`` by 66.5 ps at SS), and no port is timed in one of the two alone.
+The core scan outputs ``scan_out[0]`` to ``[13]`` differ most. At SS the
+model's slack on them lies 27.5 to 29.9 ps below the block's, against 16.8 ps
+at most over every output of route-10, so the model is pessimistic on these
+ports. At FF they differ by 10.1 ps at most. We have not analysed the cause.
+
+Only the two resets lie more than 30 ps apart (``rst_n`` by 236.2 ps and
+``presetn`` by 87.3 ps at SS), and no port is timed in one of the two alone.
 
 What was not checked:
 
@@ -652,10 +668,12 @@ What was not checked:
   LVS.
 - The model was compared on port slack only, in the router's timer. Its clock
   tree, period and pulse width entries and its transition and capacitance
-  limits were not compared with the block. Read in OpenSTA in a session of its
-  own, the SS model gave the same slack as in the router's timer on five ports.
-- The constraints read back on the routed layout at SS with the worst setup
+  limits were not compared with the block. On the layout that the views were
+  first written from, the SS model read in OpenSTA in a session of its own
+  gave the same slack as in the router's timer on five ports.
+- On that same layout the constraints read back at SS with the worst setup
   and hold slack of the mode constraints themselves (functional +12.9 and
   +19.8 ps, shift +441.8 and +19.8 ps). They were not read at FF.
-- ``make views`` ran on a copy of the final database while the flow was being
-  rebuilt. ``make signoff`` with the views has not been run.
+- ``make signoff`` wrote route-14's views from its final database. The
+  derate run, the OpenSTA reading and the read-back of the constraints were
+  not repeated on route-14.

@@ -8,16 +8,13 @@ clipping, and a programmable 31-tap channel filter that takes the clipping noise
 each band. One time-shared engine runs all six passes of a block at two composite samples a
 cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 40 SRAM macros.
 
-![Floorplan of route-10 by unit](doc/images/cfr_floorplan.png)
+![Floorplan of route-14 by unit](doc/images/cfr_floorplan.png)
 
-The design is **signed off** at commit f1ac02b by run route-10: `make signoff` from a clean
+The design is **signed off** at commit bd15199 by run route-14: `make signoff` from a clean
 checkout with an empty build folder gave SIGNOFF PASS (28 checks passed, the rest not
-applicable), recorded in `runs/signoff.csv` and `runs/route-10.rst`. Our own scripts passed on
-that layout except for four items that stand in `signoff/pending` with their figures and
-causes: the synthesis stage margin (25.9 ps over the 15 ps bar on the separators' widest
-reduction registers), the router's 134 markers at the notch-edge ports, the M6 capacitance of
-the fitted wire values (5.49% against a 5% limit), and chain 9, 29 flops shorter than the other
-core chains. The last two came with this flow's changes and need a new run to clear.
+applicable), recorded in `runs/signoff.csv` and `runs/route-14.rst`. Every one of our own
+scripts passed on that layout. One item stays in `signoff/pending`: the router's 134 markers
+between the notch-edge ports and the notch, which sign-off's routing and DRC checks do not find.
 
 ## Targets and results
 
@@ -26,29 +23,40 @@ drop through the SRAMs rest on their typical-only timing and power views, so the
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +60.4 / +149.4 / +193.2 ps | route-10 sign-off |
-| hold, func, SS / TT / FF | no negative slack | +18.8 / +14.4 / +8.5 ps | route-10 sign-off |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +424.4 / +514.9 / +561.6 ps, hold as in func | route-10 sign-off |
-| stream in, 340 ps (func) | no negative slack | setup +75.2 ps at SS, hold +20.4 ps at FF | route-10 sign-off |
-| stream out, 240 ps (func) | no negative slack | setup +138.6 ps at SS, hold +62.2 ps at FF | route-10 sign-off |
-| APB, 5 ns each way | no negative slack | in: setup +4,143.7 ps, hold +16.9 ps; out: setup +4,734.4 ps, hold +64.6 ps | route-10 sign-off |
-| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +61.7 ps (func SS), scan_out setup +149.6 ps; hold at least +27.4 ps | route-10 sign-off |
-| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,943 to 1,973 flops (chain 9 short, pending), 1 on pclk of 85 | route-10, `make check-floorplan` |
-| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | route-10 DEF |
-| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | route-10 sign-off bench |
-| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | route-10 sign-off bench |
-| cells | about 85,000 planned, 170,000 ceiling | 137,256 synthesized; 155,738 in the layout without fill, taps and decaps | route-10 |
-| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | route-10 sign-off |
-| SLVT share | at most 25% of cells | 14.25% of 155,738 cells | route-10, `make check-vt` |
-| starting and placed utilization | 62% at the start | 60.6% at the start (39,778 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 65.0% after placement and repair | route-10 synthesis and `make check-floorplan` |
-| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | route-10 sign-off routing |
-| static IR drop | 3% per rail | VDD 2.43%, VSS 2.50% (estimate) | route-10 sign-off |
-| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 10.7 ps at SS | route-10 sign-off clocks |
-| clk insertion delay and skew | reported | 275.2 to 303.0 ps at SS (skew 27.8 ps), 159.9 to 185.6 ps at FF (25.7 ps) | route-10, `make clock-tree` |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.54%; C within 2.75% except M6 at -5.49% (pending) | fitted on route-1, checked on route-10 (`runs/route-10-rc-check.tsv`) |
-| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | placement -13.9, clock tree +2.3, global route +11.3 ps; synthesis +25.9 ps (pending) | route-10 (`runs/route-10-stage-margins.tsv`) |
-| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | route-10 sign-off |
-| power | reported | 311.7 mW at SS on the sustained workload (estimate) | route-10 sign-off |
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | route-14 sign-off |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | route-14 sign-off |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | route-14 sign-off |
+| stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | route-14 sign-off |
+| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | route-14 sign-off |
+| APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | route-14 sign-off |
+| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | route-14 sign-off |
+| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | route-14, `make check-floorplan` |
+| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | route-10 DEF (the RTL and its gates are unchanged since) |
+| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | route-14 sign-off bench |
+| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | route-14 sign-off bench |
+| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | route-14 |
+| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | route-14 sign-off |
+| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | route-14, `make check-vt` |
+| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | route-14 synthesis and `make check-floorplan` |
+| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | route-14 sign-off routing |
+| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | route-14 sign-off |
+| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | route-14 sign-off clocks |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | route-14, `make clock-tree` |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | fitted on route-10, checked on route-14 (`runs/route-14-rc-check.tsv`) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | route-14 (`runs/route-14-stage-margins.tsv`) |
+| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | route-14 sign-off |
+| power | reported | 308.9 mW at SS on the sustained workload (estimate) | route-14 sign-off |
+
+Stage margins on route-14, in ps. Excess is a stage's slack less its margin less sign-off's
+slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification, Timing budget,
+Stage margins; trials in `runs/stage-margins.rst`):
+
+| stage | margin | worst excess | median excess | worst endpoint |
+|---|---|---|---|---|
+| synthesis | 100 | -6.5 | -122.1 | `u_separator_a.tree[127]` |
+| placement | 90 | -38.9 | -77.8 | `u_interpolator_a.g_odd[3].product_q[30]` |
+| clock tree | 50 | -26.2 | -57.1 | `u_interpolator_a.g_odd[3].product_q[30]` |
+| global route | 30 | -16.8 | -39.7 | `u_nco_b.table_address[1][3]` |
 
 ## RTL and outline freeze
 
@@ -105,23 +113,19 @@ took 23 minutes on this machine.
 
 ## Open items
 
-- Stage margins: synthesis times the separators' widest reduction registers
-  (`u_separator_b.total[*]`) 25.9 ps past sign-off less its margin; larger synthesis margins
-  made synthesis slower or made it relax the clock (runs/stage-margins.rst).
 - The router counts the die's notch as an obstruction and leaves 134 markers between the
   notch-edge ports and the notch. Sign-off's routing and DRC find none. A spacing of zero on the
   obstruction cleared them but let wires come within spacing of the notch's edge, which sign-off
-  failed.
-- Chain 9 holds 1,943 flops against 1,972 or 1,973 in the other core chains, because the chain
-  ends are chosen after the partition. Choosing them first balances the chains; it needs a new run.
-- The wire values fitted on route-1 read M6's capacitance 5.49% low on route-10; a refit needs a
-  new run of every stage.
+  failed (route-10).
 - The second path may run only 254 samples ahead of the lead path (S5); the register fields in
   the two cycles of a window-0 stop are not read (doc/design_review.rst).
-- `LANES` values other than 2 are refused at elaboration. The level stays flat at 137,256
+- `LANES` values other than 2 are refused at elaboration. The level stays flat at 137,745
   synthesized cells, over the plan's 105,000 threshold for hardening the band datapath, since the
   whole sign-off fits the machine (Specification, Sizes).
 - Slack through the SRAMs, power and IR drop rest on the macros' typical-only views; the IR drop
-  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,888 of the RTL
+  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,920 of the RTL
   check's 92,004 compare points rest on random simulation.
+- The timing model reads `scan_out` up to 29.9 ps worse than the block at SS (route-14), which
+  is pessimistic for the top; the cause was not analysed.
 - The abstract and timing models have not been used in a top-level run (doc/integration.rst).
+- Memory of route-14's sign-off was not sampled; route-10's peaked at about 27 GB.
