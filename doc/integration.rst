@@ -653,7 +653,13 @@ The differences have two causes:
 The core scan outputs ``scan_out[0]`` to ``[13]`` differ most. At SS the
 model's slack on them lies 27.5 to 29.9 ps below the block's, against 16.8 ps
 at most over every output of route-10, so the model is pessimistic on these
-ports. At FF they differ by 10.1 ps at most. We have not analysed the cause.
+ports. At FF they differ by 10.1 ps at most. This is the same credit. Since
+route-14 the core chains end at the flops nearest their ``scan_out`` pins,
+and those sit in ``u_separator_b`` on the branch of the tree that also clocks
+the reference register ``u_separator_b.tap_rows[130]``. The block's path report
+at SS gives ``scan_out[0]`` 28.3 ps of reconvergence credit, against 9.5 ps for
+``scan_out[14]`` and ``m_axis_tdata[0]``, whose differences are 10.9 and
+10.9 ps. We read these three paths alone, not every port.
 
 Only the two resets lie more than 30 ps apart (``rst_n`` by 236.2 ps and
 ``presetn`` by 87.3 ps at SS), and no port is timed in one of the two alone.

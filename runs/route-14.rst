@@ -133,5 +133,7 @@ What stands
 - The router's 134 markers at the notch-edge ports stay in signoff/pending with the failed
   attempt of route-10 (a spacing of zero on the notch's obstruction).
 - The views' timing model reads scan_out up to 29.9 ps worse than the block at SS, against
-  16.8 ps on route-10. The model is pessimistic there, and the cause was not analysed.
+  16.8 ps on route-10. The model is pessimistic there: the block's path report gives
+  `scan_out[0]` 28.3 ps of reconvergence credit against the reference register, and
+  `scan_out[14]` and `m_axis_tdata[0]` 9.5 ps, which the model's arcs can't take.
 - Memory of the sign-off run was not sampled.

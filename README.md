@@ -125,7 +125,9 @@ empty HOME it took 19 minutes on this machine.
 - Slack through the SRAMs, power and IR drop rest on the macros' typical-only views; the IR drop
   is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,920 of the RTL
   check's 92,004 compare points rest on random simulation.
-- The timing model reads `scan_out` up to 29.9 ps worse than the block at SS (route-14), which
-  is pessimistic for the top; the cause was not analysed.
+- The timing model reads `scan_out[0]` to `[13]` up to 29.9 ps worse than the block at SS
+  (route-14). The block credits 28.3 ps of clock path that their flops share with the reference
+  register, which the model can't take, so it is pessimistic for the top
+  (doc/integration.rst, Views).
 - The abstract and timing models have not been used in a top-level run (doc/integration.rst).
 - Memory of route-14's sign-off was not sampled; route-10's peaked at about 27 GB.
