@@ -31,7 +31,7 @@ drop through the SRAMs rest on their typical-only timing and power views, so the
 | APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | route-14 sign-off |
 | scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | route-14 sign-off |
 | full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | route-14, `make check-floorplan` |
-| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | route-10 DEF (the RTL and its gates are unchanged since) |
+| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | route-14 routed netlist |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | route-14 sign-off bench |
 | latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | route-14 sign-off bench |
 | cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | route-14 |
