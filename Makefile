@@ -387,6 +387,7 @@ views:
 	  || { tail -20 $(VIEWS_WORK)/constraints_$$mode.log; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory views-compare
+	@$(MAKE) --no-print-directory views-readback
 
 # Port slack of each timing model, alone, against the routed block's own at the same corner
 views-compare:
@@ -413,6 +414,43 @@ views-compare:
 	python3 flow/views/compare_model.py table --source $(VIEWS_SOURCE)/6_final.odb \
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner),$(VIEWS_DIR)/cfr_$(corner).lib,$(VIEWS_WORK)/block_$(corner).tsv,$(VIEWS_WORK)/model_$(corner).tsv) \
 	  --out $(VIEWS_DIR)/model_compare.txt
+
+# The written mode constraints read back on the layout at SS, where they were written, and each
+# timing model timed again in OpenSTA. Each pair must give every port the same slack.
+VIEWS_STA = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+
+.PHONY: views-readback
+views-readback:
+	@test -f $(VIEWS_SOURCE)/6_final.odb || { echo "views: FAIL no $(VIEWS_SOURCE)/6_final.odb"; exit 1; }
+	@rm -f $(VIEWS_DIR)/readback.txt
+	@for mode in func shift; do \
+	  test -f $(VIEWS_DIR)/cfr_$$mode.sdc || { echo "views: FAIL no $(VIEWS_DIR)/cfr_$$mode.sdc"; exit 1; }; \
+	  echo "views: $$mode constraints read back at SS"; \
+	  for version in source written; do \
+	    sdc=constraints/cfr_$$mode.sdc; [ $$version = written ] && sdc=$(VIEWS_DIR)/cfr_$$mode.sdc; \
+	    ODB_FILE=$(VIEWS_SOURCE)/6_final.odb SPEF_FILE=$(VIEWS_DIR)/cfr_ss.spef LIB_FILES="$(VIEWS_SLOW_LIBS)" \
+	    SDC_FILE=$$sdc SLACKS_FILE=$(VIEWS_WORK)/readback_$${mode}_$$version.tsv \
+	    $(VIEWS_RUN) flow/views/port_slack.tcl > $(VIEWS_WORK)/readback_$${mode}_$$version.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/readback_$${mode}_$$version.log; exit 1; }; \
+	  done; \
+	  python3 flow/views/compare_model.py agree --label "$$mode constraints at SS, written against source" \
+	    --expected $(VIEWS_WORK)/readback_$${mode}_source.tsv --actual $(VIEWS_WORK)/readback_$${mode}_written.tsv \
+	    --out $(VIEWS_DIR)/readback.txt || exit 1; \
+	done
+	@for corner in $(VIEWS_CORNERS); do \
+	  cells="$(SLOW_LIB_FILES)"; [ $$corner = ff ] && cells="$(FAST_LIB_FILES)"; \
+	  for file in model_$$corner.v model_$$corner.sdc model_$$corner.tsv; do \
+	    test -f $(VIEWS_WORK)/$$file || { echo "views: FAIL no $(VIEWS_WORK)/$$file"; exit 1; }; \
+	  done; \
+	  echo "views: $$corner model timed in OpenSTA"; \
+	  NETLIST_FILE=$(VIEWS_WORK)/model_$$corner.v TOP=cfr_model LIB_FILES="$$cells $(VIEWS_DIR)/cfr_$$corner.lib" \
+	  SDC_FILE=$(VIEWS_WORK)/model_$$corner.sdc SLACKS_FILE=$(VIEWS_WORK)/model_$${corner}_opensta.tsv \
+	  $(VIEWS_STA) flow/views/port_slack.tcl > $(VIEWS_WORK)/model_$${corner}_opensta.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/model_$${corner}_opensta.log; exit 1; }; \
+	  python3 flow/views/compare_model.py agree --label "$$corner model, OpenSTA against the router's timer" \
+	    --expected $(VIEWS_WORK)/model_$$corner.tsv --actual $(VIEWS_WORK)/model_$${corner}_opensta.tsv \
+	    --out $(VIEWS_DIR)/readback.txt || exit 1; \
+	done
 
 # FLOORPLAN PICTURE
 # The README's picture of the routed layout, with cells coloured by unit. The DEF is read as it

@@ -115,3 +115,29 @@ def test_port_missing_from_model_slacks_fails(tmp_path):
     assert result.returncode == 1
     assert "no hold slack of psel for the model" in result.stdout
     assert not (tmp_path / "compare.txt").exists()
+
+
+# AGREEMENT OF TWO TIMINGS
+
+def agree(tmp_path, actual):
+    return compare("agree", "--label", "func at SS", "--expected", str(MODEL / "readback_source.tsv"),
+                   "--actual", str(MODEL / actual), "--out", str(tmp_path / "readback.txt"))
+
+
+def test_equal_timings_agree(tmp_path):
+    result = agree(tmp_path, "readback_written.tsv")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "worst setup +42.62, hold +21.23 ps" in (tmp_path / "readback.txt").read_text()
+
+
+def test_moved_port_slack_fails(tmp_path):
+    result = agree(tmp_path, "readback_moved_port.tsv")
+    assert result.returncode == 1
+    assert "m_axis_tdata[63] max 106.0 against 106.1" in result.stdout
+    assert not (tmp_path / "readback.txt").exists()
+
+
+def test_missing_worst_slack_fails(tmp_path):
+    result = agree(tmp_path, "readback_no_worst.tsv")
+    assert result.returncode == 1
+    assert "no worst min slack" in result.stdout

@@ -79,13 +79,14 @@ def wrapper(cell, ports):
 
 # SLACKS
 
-def read_slacks(path):
-    """{(port, side): (slack or None, other end, its cell)} and {reference pin: (late, early)} of a
-    port slack file."""
+def read_slack_file(path):
+    """{(port, side): (slack or None, other end, its cell)}, {reference pin: (late, early)} and
+    {side: worst slack} of a port slack file."""
     if not os.path.isfile(path):
         raise Failure(f"no port slack file {path}")
     slacks = {}
     references = {}
+    worst = {}
     for number, line in enumerate(open(path).read().splitlines(), 1):
         fields = line.split("\t")
         try:
@@ -94,12 +95,19 @@ def read_slacks(path):
                 slacks[(fields[1], fields[3])] = (slack, fields[5], fields[6])
             elif fields[0] == "reference" and len(fields) == 4:
                 references[fields[1]] = (float(fields[2]), float(fields[3]))
+            elif fields[0] == "worst" and len(fields) == 3 and fields[1] in ("max", "min"):
+                worst[fields[1]] = float(fields[2])
             else:
                 raise ValueError
         except ValueError:
             raise Failure(f"{path}:{number}: can't read '{line}'")
     if not slacks:
         raise Failure(f"{path}: no port slack")
+    return slacks, references, worst
+
+
+def read_slacks(path):
+    slacks, references, _ = read_slack_file(path)
     return slacks, references
 
 
@@ -260,6 +268,41 @@ def table(args):
     print("\n".join(lines))
 
 
+# AGREEMENT
+# Two timings of the same thing, such as the constraints as written against their source, or one
+# model in two timers, must give every port and the worst paths the same slack.
+
+def agree(args):
+    expected, _, expected_worst = read_slack_file(args.expected)
+    actual, _, actual_worst = read_slack_file(args.actual)
+    misses = []
+    for key in sorted(set(expected) | set(actual)):
+        port, side = key
+        if key not in expected or key not in actual:
+            misses.append(f"{port} {side} is in {'the second' if key not in expected else 'the first'} file only")
+            continue
+        first, second = expected[key][0], actual[key][0]
+        if (first is None) != (second is None):
+            misses.append(f"{port} {side} is timed in one file only")
+        elif first is not None and abs(second - first) > args.tolerance:
+            misses.append(f"{port} {side} {figure(first)} against {figure(second)}")
+    for side in ("max", "min"):
+        if side not in expected_worst or side not in actual_worst:
+            misses.append(f"no worst {side} slack in {args.expected if side not in expected_worst else args.actual}")
+        elif abs(actual_worst[side] - expected_worst[side]) > args.tolerance:
+            misses.append(f"worst {side} {expected_worst[side]:.2f} against {actual_worst[side]:.2f}")
+    if misses:
+        shown = "; ".join(misses[:10]) + (f"; and {len(misses) - 10} more" if len(misses) > 10 else "")
+        raise Failure(f"{args.label}: {len(misses)} differences over {args.tolerance} ps: {shown}")
+    timed = sum(1 for slack, _, _ in expected.values() if slack is not None)
+    line = (f"{args.label}: {timed} timed port checks and the worst paths agree within {args.tolerance} ps "
+            f"(worst setup {expected_worst['max']:+.2f}, hold {expected_worst['min']:+.2f} ps)")
+    if args.out:
+        with open(args.out, "a") as handle:
+            handle.write(line + "\n")
+    print(line)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Port slack of the block's timing model against the routed block.")
     actions = parser.add_subparsers(dest="action", required=True)
@@ -273,9 +316,15 @@ def main():
     compare.add_argument("--source", required=True, help="the routed layout, as the table names it")
     compare.add_argument("--corner", action="append", required=True, help="NAME,MODEL,BLOCK_SLACKS,MODEL_SLACKS")
     compare.add_argument("--out", required=True)
+    same = actions.add_parser("agree", help="two port slack files of the same timing must agree")
+    same.add_argument("--label", required=True)
+    same.add_argument("--expected", required=True)
+    same.add_argument("--actual", required=True)
+    same.add_argument("--tolerance", type=float, default=0.05, help="ps")
+    same.add_argument("--out", help="a file that each agreement is added to")
     args = parser.parse_args()
     try:
-        prepare(args) if args.action == "prepare" else table(args)
+        {"prepare": prepare, "table": table, "agree": agree}[args.action](args)
     except Failure as failure:
         print(f"model comparison: FAIL {failure}")
         return 1

@@ -55,6 +55,11 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 
+# WORST SLACK
+foreach side {max min} {
+  lappend lines [format "worst\t%s\t%.2f" $side [worst_slack -$side]]
+}
+
 # REFERENCE ARRIVALS
 # The port delays of the block count from a register's clock pin. Its late and early arrival
 # let the model's top start the budgets at the same time.
