@@ -12,7 +12,8 @@ The block is one flat level. The unit names survive only as prefixes of its
 instance names, and nothing below ``cfr`` is hardened or timed on its own.
 ``make views`` builds the hand-off views from the routed database (see Views).
 Figures below name the layout they were taken from. route-14 is the signed-off
-layout (runs/route-14.rst).
+layout (runs/route-14.rst), and release 1.0 rebuilt the same layout from a
+clean checkout (runs/release-1.0.rst), so route-14's figures hold for it.
 
 Outline
 -------
@@ -406,9 +407,9 @@ Not checked
   netlist. The settling time of ``scan_en`` between
   shift and capture has no figure.
 - The views' own gaps are listed at the end of Views. ``cfr_pg.v`` has not
-  been through LVS, the model was compared on port slack only, the
-  constraints were not read back at FF. ``make signoff`` built the views of
-  route-14.
+  been through LVS, the model was compared on port slack only, and the
+  constraints were read back at SS alone. ``make signoff`` built the views of
+  route-14 and of release-1.0, which has the same layout.
 
 Views
 -----
@@ -419,7 +420,7 @@ Views
 by default ``build/cfr/results``), starts no stage of the layout, and stops
 when one of those files is missing. ``make signoff`` runs it after the sign-off
 run and our own scripts. The scripts are in ``flow/views``, and the whole
-target takes about a minute at four threads.
+target takes about 75 seconds at four threads.
 
 .. list-table:: Views in ``build/views``
    :header-rows: 1
@@ -454,6 +455,9 @@ target takes about a minute at four threads.
    * - ``model_compare.txt``
      - model against block
      - ``flow/views/compare_model.py``, see Comparison
+   * - ``readback.txt``
+     - read-back of the constraints and models
+     - ``compare_model.py agree``, see Read-back
 
 Abstract
 ~~~~~~~~
@@ -664,6 +668,38 @@ at SS gives ``scan_out[0]`` 28.3 ps of reconvergence credit, against 9.5 ps for
 Only the two resets lie more than 30 ps apart (``rst_n`` by 236.2 ps and
 ``presetn`` by 87.3 ps at SS), and no port is timed in one of the two alone.
 
+Read-back
+~~~~~~~~~
+
+``make views`` ends by reading its own output again, and fails on any
+difference over 0.05 ps:
+
+- Each mode's written constraints are read on the routed layout at SS in a
+  session of their own, and the mode's source constraints in another. Every
+  port's setup and hold slack and the worst setup and hold slack over the
+  whole block must agree.
+- Each corner's model is timed again in OpenSTA, under the same top and
+  constraints as in the comparison, and every port's slack must agree with
+  the router's timer.
+
+On release-1.0 every pair agreed on all 492 timed port checks
+(``build/views/readback.txt``). The worst slacks in the router's timer with
+its own extraction were:
+
+=============================  ============  ============
+reading                        worst setup   worst hold
+=============================  ============  ============
+functional constraints, SS     +42.62 ps     +21.23 ps
+shift constraints, SS          +413.31 ps    +21.23 ps
+SS model, port paths           +47.35 ps     +34.09 ps
+FF model, port paths           +193.51 ps    +9.92 ps
+=============================  ============  ============
+
+The block's functional setup reads 5.6 ps below sign-off's +48.2 ps there,
+since sign-off extracts the layout with its own tools. The constraints are not
+read back at FF, because they name the reference registers of SS, and sign-off
+picks other ones at FF (Netlists, parasitics and constraints).
+
 What was not checked:
 
 - The abstract has not been placed or routed in a top. Access to the edge
@@ -672,14 +708,10 @@ What was not checked:
 - ``cfr.gds`` is the flow's GDS unchanged. The views were not compared with it
   beyond coming from the same database, and ``cfr_pg.v`` has not been through
   LVS.
-- The model was compared on port slack only, in the router's timer. Its clock
-  tree, period and pulse width entries and its transition and capacitance
-  limits were not compared with the block. On the layout that the views were
-  first written from, the SS model read in OpenSTA in a session of its own
-  gave the same slack as in the router's timer on five ports.
-- On that same layout the constraints read back at SS with the worst setup
-  and hold slack of the mode constraints themselves (functional +12.9 and
-  +19.8 ps, shift +441.8 and +19.8 ps). They were not read at FF.
-- ``make signoff`` wrote route-14's views from its final database. The
-  derate run, the OpenSTA reading and the read-back of the constraints were
-  not repeated on route-14.
+- The model was compared on port slack only. Its clock tree, period and
+  pulse width entries and its transition and capacitance limits were not
+  compared with the block.
+- The constraints were read back at SS only (Read-back).
+- ``make signoff`` wrote route-14's and release-1.0's views from their final
+  databases. The run without derates was not repeated after the layout that
+  the views were first written from.

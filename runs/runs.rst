@@ -180,6 +180,24 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 137,745 cells
      - SIGNOFF PASS at bd15199, recorded in signoff.csv; every own check passes; see route-14.rst
+   * - route-15
+     - routed, whole sign-off from a clean checkout
+     - +48.2 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 137,745 cells
+     - SIGNOFF PASS at e1e6450 with --record, signoff.csv unchanged; route-14's layout; see release-1.0.rst
+   * - release-1.0
+     - routed, whole sign-off under the release bars from a clean checkout
+     - +48.2 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 137,745 cells
+     - SIGNOFF PASS at 0075ad7 with --release, record check held to signoff.csv; route-14's layout; see release-1.0.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are

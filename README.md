@@ -10,15 +10,18 @@ cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 4
 
 ![Floorplan of route-14 by unit](doc/images/cfr_floorplan.png)
 
-The design is **signed off** at commit bd15199 by run route-14: `make signoff` from a clean
-checkout with an empty build folder gave SIGNOFF PASS (28 checks passed, the rest not
-applicable), recorded in `runs/signoff.csv` and `runs/route-14.rst`. Every one of our own
-scripts passed on that layout. One item stays in `signoff/pending`: the router's 134 markers
-between the notch-edge ports and the notch, which sign-off's routing and DRC checks do not find.
+The design is **signed off** and released as 1.0 at commit 0075ad7 by run release-1.0:
+`make signoff` from a clean checkout with an empty build folder, under sign-off's release bars,
+gave SIGNOFF PASS (29 checks passed, the rest not applicable) and every one of our own scripts
+passed (see Release 1.0 below). The layout is that of route-14, which first signed it off at
+bd15199 and wrote `runs/signoff.csv`. One item stays in `signoff/pending`: the router's 134
+markers between the notch-edge ports and the notch, which sign-off's routing and DRC checks do
+not find.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Slack, power and IR
+Figures come from the runs named in the last column (records in `runs/`). release-1.0 rebuilt
+route-14's layout (the same SPEF digest) and matched every recorded figure. Slack, power and IR
 drop through the SRAMs rest on their typical-only timing and power views, so they are estimates.
 
 | target (specification) | limit | measured | run |
@@ -57,6 +60,31 @@ Stage margins; trials in `runs/stage-margins.rst`):
 | placement | 90 | -38.9 | -77.8 | `u_interpolator_a.g_odd[3].product_q[30]` |
 | clock tree | 50 | -26.2 | -57.1 | `u_interpolator_a.g_odd[3].product_q[30]` |
 | global route | 30 | -16.8 | -39.7 | `u_nco_b.table_address[1][3]` |
+
+## Release 1.0
+
+| item | release 1.0 |
+|---|---|
+| commit | 0075ad7 (RTL frozen at 22ead36, outline with it) |
+| run | release-1.0: `make signoff NUM_CORES=8 SIGNOFF_CORES=6 RUN_NAME=release-1.0 SIGNOFF_ARGS=--release` on a clean clone with an empty build folder |
+| result | SIGNOFF PASS, 29 passed, under the release bars; not applicable: frozen, antenna, rebuilt, levels, faults |
+| record | every figure equal to `runs/signoff.csv` (route-14); setup +48.2 ps, hold +8.5 ps, power 308.9 mW (estimate) |
+| our own scripts | all pass; the only miss is the listed notch row |
+| views | built from the final database, the abstract check passes, the model comparison and the read-back of constraints and models pass |
+| time and memory | sign-off 48 minutes at six jobs, 58 minutes in all; 30.2 GB peak used memory |
+| record file | `runs/release-1.0.rst` |
+
+Closed in this release: every target of the specification in the table above, the hand-off
+views with their comparison and read-back (doc/integration.rst), and the RC fit and stage margin
+tables with their data (`runs/route-14-rc-check.tsv`, `runs/route-14-stage-margins.tsv`).
+
+Open in this release:
+
+| pending row | figure | reason |
+|---|---|---|
+| `check_route/notch` | 134 router markers (67 end-of-line spacing, 67 shorts) on M4 and M5 at the notch-edge ports; 0 in sign-off's routing and DRC | the router counts the notch's obstruction against the ports on its edges; a spacing of zero on it let wires come within spacing of the notch's edge, which sign-off failed 13 times (route-10) |
+
+The open items below stay as they are. None of them is a sign-off check.
 
 ## RTL and outline freeze
 
@@ -98,9 +126,9 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 | `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
 | `make clock-tree`, `rc-check`, `stage-margins`, `macro-hold` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off; the delay cells at the SRAM inputs |
 | `make eqcheck NETLIST=...`, `make reset-sim-netlist`, `make scan-sim-netlist` | equivalence of a netlist with the RTL, and the four-state reset and scan shift simulations on a netlist |
-| `make views` | the hand-off views into `build/views/` (doc/integration.rst, Views) |
+| `make views` | the hand-off views into `build/views/`, with the model comparison and the read-back of constraints and models (doc/integration.rst, Views) |
 | `make rc-fit`, `make floorplan-picture` | fits the per-layer R and C on a routed layout; draws the floorplan picture |
-| `make signoff` | rebuilds the level to GDS, runs the whole sign-off, our own scripts and the views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `RUN_NAME` names the run in the tables |
+| `make signoff` | rebuilds the level to GDS, runs the whole sign-off, our own scripts and the views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
 
 Misses of our own checks pass only where `signoff/pending` lists them under a key without a
 colon (for example `check_route/notch`).
@@ -130,4 +158,5 @@ empty HOME it took 19 minutes on this machine.
   register, which the model can't take, so it is pessimistic for the top
   (doc/integration.rst, Views).
 - The abstract and timing models have not been used in a top-level run (doc/integration.rst).
-- Memory of route-14's sign-off was not sampled; route-10's peaked at about 27 GB.
+- The constraints are read back at SS only, since they name the reference registers of SS.
+- Sign-off counts 230 clk port registers and our clock-tree script 231; the cause is not known.
