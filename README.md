@@ -136,8 +136,8 @@ colon (for example `check_route/notch`).
 CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutants and coverage
 under sign-off, the flow at full size through detailed routing, the ECO stage and GDS, the early
 sign-off check on the placed DEF, our floorplan, route, layout and slack checks, the hand-off
-views and the equivalence proof of the routed netlist. On a clean clone of commit 94ab2d3 with an
-empty HOME it took 19 minutes on this machine.
+views with their read-back and the equivalence proof of the routed netlist. On a clean clone of
+commit 3db8900 with an empty HOME it took 23 minutes on this machine.
 
 ## Open items
 
