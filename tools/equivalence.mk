@@ -6,9 +6,9 @@ EQCHECK_SYNTHESIZED ?= $(BUILD_DIR)/synth.v
 EQCHECK = python3 tools/eqcheck/run_eqcheck.py --threads $(NETLIST_THREADS) --budget $(EQCHECK_BUDGET) \
   --synthesized $(EQCHECK_SYNTHESIZED) $(foreach library,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES),--lib $(library))
 
-.PHONY: eqcheck eqcheck-fault
-eqcheck:
+.PHONY: equivalence equivalence-fault
+equivalence:
 	@$(EQCHECK) --netlist $(or $(NETLIST),$(BUILD_DIR)/synth.v)
 
-eqcheck-fault:
-	@$(EQCHECK) --netlist $(or $(NETLIST),$(BUILD_DIR)/synth.v) --case tests/cases/eqcheck_swapped_gate
+equivalence-fault:
+	@$(EQCHECK) --netlist $(or $(NETLIST),$(BUILD_DIR)/synth.v) --case tests/cases/equivalence_swapped_gate
