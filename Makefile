@@ -148,7 +148,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
 
 own-checks: check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree rc-check stage-margins
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-sim-netlist NETLIST=$(RESULTS)/6_final.v
 

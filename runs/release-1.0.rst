@@ -61,7 +61,7 @@ script                         result on release-1.0
 `make stage-margins`           pass: synthesis -6.5, placement -38.9, clock tree -26.2, global
                                route -16.8 ps
 `make macro-hold`              657 SRAM inputs behind 734 delay cells
-`make eqcheck`                 EQUIVALENT in 3.2 minutes, in two steps through the synthesized
+`make equivalence`             EQUIVALENT in 3.2 minutes, in two steps through the synthesized
                                netlist, scan_en at 0
 `make reset-sim-netlist`       PASS on the routed netlist
 `make scan-sim-netlist`        PASS, all 16 chains of the routed netlist

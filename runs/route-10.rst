@@ -58,7 +58,7 @@ script                         result on route-10
 `make stage-margins`           synthesis +25.9 ps over, listed; placement -13.9, clock tree +2.3,
                                global route +11.3 ps (runs/route-10-stage-margins.tsv)
 `make macro-hold`              596 of the 2,940 SRAM inputs behind delay cells, 655 of them
-`make eqcheck`                 EQUIVALENT in 3.0 minutes, in two steps through the synthesized
+`make equivalence`             EQUIVALENT in 3.0 minutes, in two steps through the synthesized
                                netlist, scan_en at 0
 `make reset-sim-netlist`       PASS on the routed netlist
 `make scan-sim-netlist`        PASS, all 16 chains of the routed netlist

@@ -80,7 +80,7 @@ script                         result on route-14
 `make stage-margins`           pass: synthesis -6.5, placement -38.9, clock tree -26.2, global
                                route -16.8 ps (runs/route-14-stage-margins.tsv)
 `make macro-hold`              657 of the 2,940 SRAM inputs behind delay cells, 734 of them
-`make eqcheck`                 EQUIVALENT in 2.4 minutes, in two steps through the synthesized
+`make equivalence`             EQUIVALENT in 2.4 minutes, in two steps through the synthesized
                                netlist, scan_en at 0
 `make reset-sim-netlist`       PASS on the routed netlist
 `make scan-sim-netlist`        PASS, all 16 chains of the routed netlist

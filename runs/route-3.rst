@@ -103,7 +103,7 @@ script                         result
 `make clock-tree`              clk 268.5 to 292.3 ps at SS (skew 23.8 ps), port registers
                                within 9.5 ps of the mean; at FF 160.1 to 181.1 ps
 `make rc-check`                used values within 0.53% (R, M2) and -3.03% (C, M6)
-`make eqcheck` (6_final.v)     equivalent, 2.8 min
+`make equivalence` (6_final.v) equivalent, 2.8 min
 `make reset-sim-netlist`       no control output unknown after reset (6_final.v)
 `make scan-sim-netlist`        160 bits through each of the 16 chains (6_final.v)
 `make stage-margins`           see below; misses at synthesis
