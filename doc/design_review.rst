@@ -385,3 +385,104 @@ most about 27 GB of the machine's 48 GB in use, and that of route-14, at
 137,705 cells, in 45 minutes. ``LANES`` = 2 remains the only setting that
 meets the rate. These are covered by route-10 and route-14 (runs/route-10.rst,
 runs/route-14.rst).
+
+Review of the clip statistics change (release 1.1)
+--------------------------------------------------
+
+The clip statistics of release 1.1 (Specification, Clip statistics) were
+reviewed before any of their RTL was written, by one reviewer who had no part
+in the change and received only the requirements, the specification and the
+interface. The reviewer worked reads meeting a publication, core and APB
+resets in each phase of a window, the underrun stop and restart with each path
+late, the counting boundaries, the long path across the die at SS, the room for
+the new cells and the ECO's targets through the documents, and reported D1 to
+D8. The reviewer found sound, among others, the register map, the flop count
+and the chain balance, the publication times of both paths, the counting of
+p = T\ :sup:`2` (not counted) and of T = 1023 with c = (1023, 1) (counted),
+the stop cases, the reset cases and the Elmore estimate of the long wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - D1
+     - high
+     - The publication cycle P = S\ :sub:`k` + 512c + 511 + D named the depth D
+       but gave no number, so a bench written from the documents could not
+       tell whether a read sampled a few cycles after P must return the new
+       set. Nor were D's bounds stated, which the lead-late stop (D ≥ 2) and
+       the second path's latched INDEX (D ≤ 512) rely on.
+     - The specification gives ``CLIP_PUBLISH_DEPTH`` as a number and states
+       the bounds, and the clipper refuses other values at elaboration.
+     - the bench's reads around P for both paths, with either path leading
+   * - D2
+     - medium
+     - Two equal report reads do not prove a consistent set when a core reset
+       falls between them: after the reset NUMBER counts again from 1, so
+       (NUMBER 1, INDEX 0) of the old frame and of the new one read alike.
+       The same holds after exactly 65,535 publications.
+     - No change to the hardware. The interface states the procedure's
+       conditions: no core reset and fewer than 65,535 publications between
+       the two report reads.
+     - the interface text; the bench's reads after a core reset
+   * - D3
+     - medium
+     - The size estimate mixed cell sizes (103 um\ :sup:`2` for the register
+       unit's cells, where the document's own sizes give 118 to 123), and the
+       ECO targets built on it had 2 to 3% headroom, so 20 cells more than
+       estimated would have broken them.
+     - The targets are derived from the real ECO's cell count after synthesis
+       of the patched RTL, with a stated margin (Specification, ECO targets).
+     - the ECO's sign-off, frozen check and goals
+   * - D4
+     - medium
+     - "A few new sinks on each leaf" and "about 25 clock leaves" disagreed by
+       a factor of three, and nothing kept a new register off a leaf behind a
+       clock gate, where it would miss clock edges.
+     - At most four new loads on a leaf, only leaves of the root ``clk`` tree
+       with no clock gate behind them.
+     - the ECO's clock step (it fails when no leaf is free); sign-off's hold
+       and setup at every corner; the equivalence check
+   * - D5
+     - medium
+     - The count of start cells that repair might resize left out the scan
+       links and scan enable drivers whose nets gain loads, and the split of
+       the new flops into 15 chains could not keep each chain within one
+       cluster.
+     - Start cells are held by the ECO's repair, so it resizes none, and each
+       chain takes its share of the new flops from the cluster nearest to it.
+     - the frozen check's cells_resized; the scan shift simulation of every
+       chain
+   * - D6
+     - medium
+     - A gate that clears the response error for the new addresses could
+       hide the error of an access while the core is in reset, and a read
+       word that held its value could OR into the next read of another
+       register.
+     - The gate clears only the out-of-map error of the new addresses; the
+       reset error comes from the APB side and never reaches the core. The
+       read word is 0 except in the cycle in which the response registers
+       load for a new address.
+     - the bench's accesses during a core reset and its reads of release 1.0
+       registers after a read of the new ones
+   * - D7
+     - low
+     - The change is visible to software: at 0x050 to 0x06C release 1.0 ended
+       every access with ``pslverr``, and release 1.1 does not, while ID is
+       unchanged.
+     - The interface states the change and how software tells the releases
+       apart (a read of 0x050). ID stays, since every other register must
+       behave as in release 1.0.
+     - the bench's accesses at 0x050 to 0x07C
+   * - D8
+     - low
+     - Repeaters that repair puts halfway along the long wire lie outside the
+       room measured beside the two units.
+     - The ECO places whatever repair adds where repair puts it, and the
+       frozen check, the placement check and the layout checks cover it.
+     - the ECO's sign-off placement and frozen checks

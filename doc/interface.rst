@@ -3,7 +3,8 @@ maggiore-cfr interface
 
 The block takes the samples of two transmit paths on one AXI4-Stream input and
 returns them, clipped, on one AXI4-Stream output. An APB port sets the
-thresholds, band offsets and channel filter coefficients and reads the status.
+thresholds, band offsets and channel filter coefficients and reads the status,
+and from release 1.1 the clip statistics.
 This document specifies what is seen at these ports and registers. The
 schedule figures that it uses (the frame, the engine depth L = 42 and the
 drain pipeline D = 3) are derived in Specification, Engine and schedule and
@@ -332,6 +333,18 @@ Register map
      - RW shadow
      - 0
      - frequency word of path p, band b (A = 0, B = 1)
+   * - 0x050 + 0x10 p
+     - CLIP_REPORT_P\ *p*
+     - RO
+     - 0
+     - window index and report number of path p's published counts (release
+       1.1)
+   * - 0x054 + 0x10 p + 4 (q − 1)
+     - CLIP_COUNT_P\ *p*\ _\ *q*
+     - RO
+     - 0
+     - clipped composite samples of path p, pass q, in the published window
+       (release 1.1)
    * - 0x080 + 4 t
      - COEF_A\_\ *t*
      - RW shadow
@@ -343,8 +356,10 @@ Register map
      - 0
      - channel filter coefficient t of band B, t = 0 to 15
 
-So the thresholds take 0x010 to 0x024, the frequency words 0x040 to 0x04C and
-the coefficients 0x080 to 0x0FC. Every other address is outside the map.
+So the thresholds take 0x010 to 0x024, the frequency words 0x040 to 0x04C,
+the clip statistics 0x050 to 0x06C and the coefficients 0x080 to 0x0FC. Every
+other address is outside the map, 0x070 to 0x07C among them. In release 1.0
+the clip statistics' addresses are outside the map too.
 
 .. table:: CONTROL
 
@@ -429,6 +444,69 @@ every sample of block k in every pass, and the other is free to be loaded.
   once, as before any window 0.
 - A core reset sets both banks to the reset values and APPLIED to 0, and
   window 0 uses bank 0.
+
+Clip statistics
+~~~~~~~~~~~~~~~
+
+From release 1.1 each path p, as ``s_axis_tuser`` names it, publishes the
+counts of its three passes in one window, with that window's index and a
+report number (Specification, Clip statistics). The set of path p for window
+k is published in one core cycle P, which that section gives from
+:math:`S_k` and ``CLIP_PUBLISH_DEPTH``, and every word of the set takes its
+new value in that cycle.
+
+.. table:: CLIP_REPORT
+
+   ======  ======  ============================================================
+   bits    field   meaning
+   ======  ======  ============================================================
+   15:0    INDEX   index (mod 2\ :sup:`16`) of the window whose counts are
+                   published, the value that WINDOW.INDEX had during it
+   31:16   NUMBER  the path's publications since the core reset, 0 until the
+                   first. After 65,535 it wraps to 1
+   ======  ======  ============================================================
+
+.. table:: CLIP_COUNT
+
+   ======  ======  ============================================================
+   bits    field   meaning
+   ======  ======  ============================================================
+   10:0    COUNT   composite samples of path p, pass q, in the published window
+                   whose envelope power exceeded T\ :sup:`2`, with T the
+                   threshold of that path and pass, 0 to 1,024
+   31:11           0
+   ======  ======  ============================================================
+
+Each read samples its word in one core cycle of the access, the same cycle in
+which any other register is sampled. It returns the word of the new set if
+that cycle is P or later, and of the previous set if it is earlier, so a word
+never mixes two publications. Separate reads of one set can fall on both
+sides of P, so software reads a path's set as follows.
+
+1. Read CLIP_REPORT_P\ *p*.
+2. Read CLIP_COUNT_P\ *p*\ _1, _2 and _3.
+3. Read CLIP_REPORT_P\ *p* again. If it differs from the previous report
+   read, go back to step 2.
+
+The counts belong to the report once two report reads in a row agree,
+provided that no core reset and fewer than 65,535 publications of the path
+fall between the two report reads. A core reset clears NUMBER, and the
+numbers that follow it repeat those before it, so software that may meet a
+core reset between its reads must learn of it from the system. A path
+publishes every 3,072 cycles (2.08 us), far longer than five accesses take, so
+a repeat is rare. INDEX starts from 0 again in every frame, and two sets with
+the same INDEX belong to different windows when their NUMBER differs. NUMBER
+wraps after 65,535 publications, about 137 ms, so a reader that waits longer
+between reads cannot tell how many reports it missed.
+
+Release 1.0 has no register at 0x050 to 0x06C, and an access there ends with
+``pslverr``. In release 1.1 a read there returns the word without an error and
+a write is ignored without an error, which is the only change that software
+can see at the APB port. ID keeps its value, so software tells the two
+releases apart by reading 0x050. Addresses 0x070 to 0x07C stay outside the map
+in both, and an access to any of these addresses while the APB side sees the
+core in reset still ends with ``pslverr``, because the APB side decides it
+without the core.
 
 Registers during an underrun stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,6 +621,23 @@ Where requests meet
    * - a commit pending at an underrun, or written while the frame stops
      - stays pending until the restart and is copied in the cycle in which
        STOPPED clears (APPLIED = 0)
+   * - a read of a path's CLIP_REPORT or CLIP_COUNT meeting that path's
+       publication
+     - the word comes whole from the set that stands in the core cycle in
+       which it is sampled (Clip statistics). Reads of one set on both sides
+       of the publication return words of two sets, which the report reads
+       before and after show
+   * - a read of a path's set while the frame stops after an underrun
+     - the latest published set. If the lead path was late, with the check in
+       cycle c, the second path's set of the window before, if there is
+       one, is still published, in cycle c − 1 + ``CLIP_PUBLISH_DEPTH``. No
+       other set is published until window 0 of the new frame, and the window
+       of the late block never is
+   * - a write to CLIP_REPORT or CLIP_COUNT
+     - ignored without an error. Counting and publication go on
+   * - a core reset meeting a publication
+     - the reset clears the set, and every CLIP_REPORT and CLIP_COUNT reads 0
+       afterwards
 
 Resets
 ------
@@ -555,6 +650,14 @@ interface and its half of the clock crossing. The core and both streams go on,
 and the configuration and status keep their values. A handshake whose request
 already reached the core is completed there, entirely or not at all, and its
 response is dropped.
+
+The clip statistics of release 1.1 are core registers too. ``rst_n`` clears
+every CLIP_REPORT and CLIP_COUNT field, NUMBER among them, with the counts and
+indices not yet published. ``presetn`` alone leaves them as they are, and
+counting and publication go on. An underrun stop and the restart that ends it
+keep the published sets and NUMBER of both paths. The restart drops the
+counts of the windows that were never finished, and window 0 of the new frame
+publishes with INDEX 0 and NUMBER counting on from its value before the stop.
 
 Each reset reaches its domain through a synchronizer without asynchronous set
 or reset, so a domain enters and leaves reset some of its own clock edges
@@ -639,3 +742,7 @@ First cycle after a reset
 - After both resets rise together, such an access waits until the APB side
   leaves reset, and then ends either with ``pslverr`` or normally, entirely or
   not at all.
+- After ``rst_n`` rises, every CLIP_REPORT and CLIP_COUNT reads 0 in the first
+  access that is done normally, and goes on reading 0 until its path's first
+  publication, at the earliest in cycle P of window 0 (Specification, Clip
+  statistics).

@@ -986,6 +986,287 @@ at SS. We take 1.5 mW for each 256x32 and 128x64 and 3 mW for each 64x256,
 activity. The block is one level and takes the whole budget from its M9 pins,
 so the chip above it must keep its own drop out of that budget.
 
+Clip statistics (release 1.1)
+-----------------------------
+
+Release 1.1 counts, for each path and pass, the composite samples that the
+clipper clips in one window, and publishes the three counts of a path's window
+together in read-only registers. It is made as a functional ECO on release
+1.0's routed database. No port changes, and the stream output, the latency of
+5,932 cycles, the throughput of one block of both paths per 3,072 cycles and
+every register of release 1.0 behave as before. The new registers take
+addresses 0x050 to 0x06C, which lie outside release 1.0's map, so an access
+there no longer ends with ``pslverr``. Interface,
+Clip statistics gives them and what a read returns.
+
+Counting
+~~~~~~~~
+
+A sample is counted when its power exceeds the square of the threshold,
+:math:`p > T^2`, which is the compare that already decides a clip (Composite
+and clip). The compare decides rather than the gain, so a sample with
+:math:`p > T^2` whose gain rounds to unity is counted too. A context computes
+1,024 composite samples, M = 1024k to 1024k + 1023 of its pass's stream, so
+its count runs from 0 to 1,024. Each pass delays its stream by 7 band samples,
+and the three counts of a window therefore cover the same block of three
+successive streams rather than the same input samples.
+
+Counts are kept by path p as ``s_axis_tuser`` names it (0 or 1), not by lead
+and second path. One accumulator at the clipper adds both lanes' clip
+decisions of the context in flight, 0 to 2 a cycle. It starts from 0 with
+each context's first composite pair, so consecutive contexts need no bubble.
+After a context's last composite pair
+
+- in pass 1 or 2, the count is staged for that path and pass
+- in pass 3, the staged counts of passes 1 and 2 and the new count of pass 3
+  are published together for that path.
+
+Each published set also carries INDEX and NUMBER. INDEX is k mod
+2\ :sup:`16` for window k, whose contexts were counted. It is latched for the
+path at its pass 1 and so equals WINDOW.INDEX during that window. NUMBER
+counts the path's publications since the last core reset. It runs from 1 to
+65,535 and then from 1 again, and 0 means that the path has published nothing
+since the reset.
+
+Publication
+~~~~~~~~~~~
+
+Path p's set for window k is published in cycle
+
+.. math::
+
+   P = S_k + 512\,c + 511 + D_{\mathrm{clip}}
+
+where c is the context of that path's pass 3 in the table Contexts of one
+window, 4 for the lead path and 5 for the second path. Window cycle
+512c + 511 is that context's last cycle, to which its last composite pair
+(m = 1022 and 1023) belongs. :math:`D_{\mathrm{clip}}` is
+``CLIP_PUBLISH_DEPTH`` in ``cfr_pkg``. It is fixed, and it covers the front
+end up to the clip decision, the accumulator and both register stages of the
+counts (Placement and timing).
+
+.. |CLIP_PUBLISH_DEPTH| replace:: value given by the RTL package
+
+=========================================================  =====================
+depth                                                      cycles
+=========================================================  =====================
+last cycle of a pass-3 context to the publication          |CLIP_PUBLISH_DEPTH|
+(``CLIP_PUBLISH_DEPTH``)
+=========================================================  =====================
+
+:math:`D_{\mathrm{clip}}` lies between 2 and 512, and the clipper refuses
+other values at elaboration. At 2 or more, the lead path's late check at
+:math:`S_k` comes before the second path's publication of window k − 1, and at
+512 or less the second path's latched INDEX of a window is used before its
+pass 1 of the next window latches a new one.
+
+Every word of a path's set takes its new value in cycle P, and a set changes
+only at a publication or a core reset. The lead path publishes 512 cycles
+before the second path, and each path once a window, every 3,072 cycles
+(2.08 us). The second path's set for window k is published in window k + 1,
+after WINDOW.INDEX has moved on, which is why INDEX is latched at pass 1.
+
+Underrun stop, restart and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When block k is late (Late input and underrun stop), windows 0 to k − 1 are
+published for both paths, and window k is published for neither.
+
+- If the lead path is late, the check at :math:`S_k` comes before the second
+  path's publication of window k − 1 at :math:`S_k - 1 + D_{\mathrm{clip}}`,
+  because :math:`D_{\mathrm{clip}}` includes the front end. That set is
+  published during the stop, since the engine finishes the contexts in
+  flight.
+- If the second path is late, the lead path's pass 1 of window k has run. Its
+  count is never published, and the restart discards it.
+
+The restart discards the accumulator, the staged counts and the latched
+indices. The published sets and NUMBER of both paths keep their values
+through the stop and the restart, and window 0 of the new frame publishes
+with INDEX 0 and NUMBER counting on. The core reset clears all of it, the
+published sets and NUMBER included. The APB reset alone changes none of it.
+The overrun rule drops output beats only, so it does not affect counting or
+publication, which follow the engine and not the drain.
+
+Placement and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The counting logic belongs at the clipper and the published words at the
+register unit, and in release 1.0's layout the two are far apart. The
+clipper's cells lie along the north arm's notch edge, north of the inner
+corner, and the register unit's in the southwest quarter, above the APB pins.
+
+.. table:: Unit positions, measured on the release 1.0 layout (cell centres, um)
+
+   ==========================================  ============  ============
+   cells                                       x             y
+   ==========================================  ============  ============
+   clipper, 5% to 95% of its 16,725 cells      118 to 168    129 to 253
+   clip decision registers of both lanes       136.2         217.3
+   register unit, 5% to 95% of its 4,471       35 to 177     9 to 88
+   response registers (32)                     97.9          35.4
+   ==========================================  ============  ============
+
+The clip decisions and the response registers are 38 um apart in x and 182
+um in y, 220 um in all. From the outline (Floorplan, Outline), the middle of
+the notch's west edge, at (170.3, 196.4) um, lies 85 um east of and 196 um
+above the middle of the south edge's western half, 281 um in all. We plan the
+hop for 300 um, above both figures.
+
+The published counts are registered at the clipper and again beside the
+register unit, and the latched index and NUMBER are kept at the register
+unit. The wire between the two register stages is the only long one, and it
+keeps to one core period with no timing exception. We take it on M4 to M7
+with the per-layer R and C that the flow uses before extraction, at most 19.0
+ohm and 0.169 fF a um (M5), within 0.56% and 3.19% of route-14's extraction.
+At SS its worst case is
+
+=================================================================  =========
+term                                                               ps
+=================================================================  =========
+300 um of wire, R = 5.70 kohm and C = 50.7 fF, Elmore 0.5 R C      145
+BUFx4 at SS driving the wire as a lumped 50.7 fF                   about 130
+setup of the capturing flop at about 300 ps of slew, beyond the    up to 60
+budget's 25 ps
+sum                                                                about 335
+left for logic and wire (Timing budget)                            488
+=================================================================  =========
+
+That leaves about 150 ps for the enable at the capturing end, and the lumped
+load overstates the driver's delay. If the slew at the far end exceeds its
+limit, repair puts a buffer halfway, which also shortens the stage.
+
+Size and room
+~~~~~~~~~~~~~
+
+.. table:: New flip-flops
+
+   ===============================================  =====  =============
+   registers                                        flops  placed at
+   ===============================================  =====  =============
+   accumulator                                      11     clipper
+   staged counts of passes 1 and 2, both paths      44     clipper
+   published counts, both paths                     66     clipper
+   context control (last pair, path, pass)          4      clipper
+   latched window index, both paths                 32     register unit
+   published counts, second copy                    66     register unit
+   published INDEX and NUMBER, both paths           64     register unit
+   read word                                        32     register unit
+   read selects and strobe                          6      register unit
+   total                                            325
+   ===============================================  =====  =============
+
+The change also needs about 530 other cells: an enable and a synchronous
+reset gate for most flops (ASAP7's scan flops have neither), the adders of the
+accumulator and of NUMBER, the read multiplexer and the 33 gates in front of
+the response registers. With 0.365 um2 for a scan flop (SDFHx1) and 0.09 to
+0.10 um2 for other cells, the two units' own means, that makes about 860 cells
+and 170 um2, 0.26% of the core. Buffers and hold cells add 30% to the count
+(ECO targets), which gives about 1,120 cells and 180 um2.
+
+The room is the fill (decap and filler cells) that the layout placed beside
+each unit. We measured it on the release 1.0 layout, from its final DEF with
+cell sizes from the kit's LEFs. The core was cut into bins of 10 by 10 um, and
+a bin is a unit's own when the unit holds at least half of its standard cell
+area, fill and taps excluded. A trial placement then put the change's cells,
+allowance included, into the fill runs nearest the clip decisions and the
+response registers. Each cell took the left end of a run, the fill under it
+was removed, and the rest of the last piece was filled again.
+
+.. table:: Room for the change, measured on the release 1.0 layout
+
+   ==========================================  =================  =================
+   item                                        beside the         beside the
+                                               clipper            register unit
+   ==========================================  =================  =================
+   own bins                                    62                 19
+   row area of the own bins                    4,491 um2          1,717 um2
+   fill in the own bins                        2,065 um2 (46%)    750 um2 (44%)
+   fill with one ring of neighbouring bins     3,186 um2          2,024 um2
+   change's cells, allowance included          125 flops, 300     200 flops, 495
+                                               others, 75 um2     others, 103 um2
+   share of the own bins' fill                 3.6%               13.7%
+   farthest trial cell from its anchor         16 um              16 um
+   fill pieces removed and added (trial)       754 and 501        1,206 and 905
+   ==========================================  =================  =================
+
+The change takes a small part of the fill beside each unit, so no start cell
+needs to move.
+
+ECO
+~~~
+
+Release 1.0's RTL, model, testbench, flow and sign-off configuration stay as
+they are, so make still rebuilds release 1.0's database and signs it off
+unchanged. The change is held in ``eco/`` as patches (``patch -p1``) to
+``rtl/``, ``model/`` and ``tb/``, which make applies to copies in the build
+folder. The ECO then runs these steps, all but the first on release 1.0's
+routed database.
+
+1. The patched RTL is synthesized with the project's synthesis script.
+2. The fan-in cones of the new registers are copied from that netlist into
+   the database, new cells only.
+3. The new read multiplexer is ORed with the existing one in front of the
+   response registers. The existing one reads 0 at the new addresses, and the
+   new read word is 0 except in the one cycle in which the response registers
+   load for an access to a new address. A gate in front of the response error
+   register clears the out-of-map error for the new addresses only. The
+   error that the APB side gives while the core is in reset never reaches the
+   core and is unchanged. No cell of release 1.0 is removed.
+4. The new cells are placed in free sites beside their logic with every start
+   cell locked, and only the fill under them is removed.
+5. The new registers are stitched into the core chains, 21 or 22 into each of
+   the 15 ``clk`` chains at its link nearest them, so that the chains stay
+   within two flops of each other. They grow from 1,970 or 1,971 flops to
+   about 1,992, which changes which chains leave the bit inverted.
+6. Their clock pins join the nearest leaf buffers of the ``clk`` tree that no
+   clock gate lies behind, at most four new loads on a leaf, so at least 82
+   leaves for 325 registers. No tree cell is added or resized, and the
+   registers already on those leaves see the small change of arrival that
+   the extra load gives, which sign-off's hold and setup checks at every
+   corner cover.
+7. Routing is incremental, repair changes only failing paths, and fill, the
+   GDS and the views follow.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO signs off with its own configuration, ``cfr_eco``. It includes the
+locked limits of ``cfr`` unchanged. Its [frozen] table, against release 1.0's
+routed database, keeps the ports, pins, pin order, outline, placement and
+clock tree, and its exceptions name only the new cells, their clock
+connections, the removed fill and the start cells that repair resizes, with
+one reason for each group. Its own targets bound the frozen check's figures.
+
+.. table:: ECO targets
+
+   ==============  =======  ====================================================
+   figure          maximum  derivation
+   ==============  =======  ====================================================
+   cells_added     2,600    860 cells with 30% for buffers and hold cells make
+                            1,120, and refilling the ends of the fill runs they
+                            take adds 1,406 fill pieces (trial above)
+   cells_removed   2,000    fill only, 1,960 pieces under the 1,120 new cells
+                            (trial above), and no start logic cell
+   cells_resized   90       the 88 or so start cells whose nets gain loads (2
+                            clip decisions, 10 valid, start and tag bits, 16
+                            window index bits, 10 access address and stage
+                            bits, 33 read path drivers, the core reset and
+                            restart drivers, the 15 flops ahead of the scan
+                            insertions), each resized at most once
+   nets_rerouted   2,600    1,120 new nets and about 150 start nets whose pins
+                            change (the 88 above, about 25 clock leaves, 15
+                            scan links and about 20 scan enable leaves),
+                            doubled for the neighbouring nets that the
+                            incremental router moves
+   ==============  =======  ====================================================
+
+The allowance of 30% covers about 95 hold cells, at release 1.0's 0.29 hold
+cells a register, a repeater on each of the 70 or so long wires and buffers
+for the new loads of the resets. The first two bounds include fill pieces,
+because the ECO removes and adds fill instances. cells_moved stays 0, which
+the placement keep holds.
+
 Not implemented
 ---------------
 
