@@ -22,13 +22,13 @@ OPEN_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 REFUSED_FINDINGS = ("z", "stop")
 
 
-def read_design():
+def read_design(path):
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / path).read_text())
         return design["top"], [ROOT / name for name in design["files"]], \
             [clock["port"] for clock in design["clocks"]], design["macros"]
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise SetupError(f"cannot read design.json: {error}")
+        raise SetupError(f"cannot read {path}: {error}")
 
 
 # REFERENCE
@@ -206,7 +206,7 @@ def run(arguments):
     libraries = [pathlib.Path(library).resolve() for library in arguments.lib]
     if not libraries:
         raise SetupError("give the cell and macro libraries with --lib")
-    top, files, clocks, macros = read_design()
+    top, files, clocks, macros = read_design(arguments.design)
     require([netlist, synthesized] + libraries + files)
 
     name = arguments.name or netlist.stem
@@ -246,6 +246,7 @@ def run(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Equivalence of a netlist of cfr with the RTL of design.json")
     parser.add_argument("--netlist", help="a synthesized or laid-out netlist")
+    parser.add_argument("--design", default="design.json", help="the design description whose RTL is the reference")
     parser.add_argument("--lib", action="append", default=[], help="a cell or macro library, once per file")
     parser.add_argument("--synthesized", help="the synthesized netlist that a laid-out netlist came from")
     parser.add_argument("--swap-gate", help="an output port: a gate before its register becomes its dual in a copy")
