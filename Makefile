@@ -462,3 +462,130 @@ floorplan-picture:
 	@test -f $(RESULTS)/6_final.def || { echo "floorplan picture: FAIL no $(RESULTS)/6_final.def"; exit 1; }
 	python3 flow/floorplan_picture.py --def $(RESULTS)/6_final.def \
 	  $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
+
+# ECO: RELEASE 1.1
+# Release 1.0's RTL, bench, model and flow stay as they are, so that the targets above still
+# rebuild its layout. The change is a set of patches in eco/, applied to a copy of those sources,
+# and a scripted ECO on release 1.0's routed database.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_DESIGN_JSON = $(ECO_SOURCE)/design.json
+ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN_JSON) && python3 flow/design_files.py $(ECO_DESIGN_JSON))
+ECO_SOURCE_FILES = design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
+
+$(ECO_DIR)/stamps/source: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/eco/source_json.py
+
+$(ECO_DESIGN_JSON): $(ECO_DIR)/stamps/source
+	@test -n "$(ECO_PATCHES)" || { echo "eco source: FAIL no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb model design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco source: $$patch"; patch -p1 -s --batch --forward -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 flow/eco/source_json.py --copy $(ECO_SOURCE)
+
+eco-source: $(ECO_DESIGN_JSON)
+
+# The changed RTL is synthesized by the same script and settings, in release 1.0's synthesis floorplan
+$(ECO_DIR)/stamps/synth: FORCE
+	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" $(ECO_PATCHES) $(ECO_SOURCE_FILES) \
+	  flow/settings/synth.mk tools/synth.tcl tools/tools.mk constraints/cfr_func.sdc flow/platform.mk flow/macros.mk \
+	  flow/settings/ports.mk flow/scripts/port_padding.tcl
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth $(ECO_DESIGN_JSON) $(SYNTH_FLOORPLAN_DEF)
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "eco synthesis: $(ECO_DIR)/logs/synth.log"
+	@$(SYNTH_ENV) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FLOORPLAN_DEF=$(SYNTH_FLOORPLAN_DEF) \
+	  SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(ECO_DIR)/reports/synth \
+	  $(SYNTHESIZE) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/synth.log; exit 1)
+	@mv $@.new $@
+	@tail -4 $(ECO_DIR)/reports/synth/synth_units.txt
+
+eco-synth: $(ECO_DIR)/synth.v
+
+.PHONY: eco-source eco-synth
+
+# ECO LAYOUT
+# Each step saves its database, and runs again when the digest of its inputs changes.
+include flow/settings/eco_change.mk
+ECO_BUILD = build/cfr_eco
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  BUILD_DIR=$(ECO_BUILD) WORK_HOME=$(ECO_BUILD) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_LOGS) \
+  REPORTS_DIR=$(ECO_REPORTS) OBJECTS_DIR=$(ECO_BUILD)/objects NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ECO_RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit
+ECO_FILL_CELLS = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')
+
+$(ECO_STAMPS)/cells: FORCE
+	@$(STAMP) $@ --value "$(ECO_CHANGED)" flow/eco/eco_cells.py
+
+$(ECO_STAMPS)/netlist: FORCE
+	@$(STAMP) $@ --value "$(ECO_READ_OR)" --value "$(ECO_ERROR_AND)" flow/eco/eco_netlist.tcl
+
+$(ECO_STAMPS)/place: FORCE
+	@$(STAMP) $@ --value "$(CLOCK_LEAF_NEW_LOADS)" flow/eco/eco_place.tcl flow/eco/fill.tcl
+
+$(ECO_STAMPS)/route: FORCE
+	@$(STAMP) $@ flow/eco/eco_route.tcl
+
+$(ECO_STAMPS)/repair: FORCE
+	@$(STAMP) $@ tools/eco_repair.tcl flow/eco/fill.tcl
+
+# The new registers and their cones, as edits of release 1.0's routed database
+$(ECO_DIR)/edits.tcl: $(ECO_DIR)/synth.v $(RESULTS)/6_final.gds $(ECO_STAMPS)/cells
+	@mkdir -p $(ECO_LOGS)
+	python3 flow/eco/eco_cells.py --netlist $(ECO_DIR)/synth.v --start-def $(RESULTS)/6_final.def \
+	  $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef)) $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') \
+	  --edits $@ --registers $(ECO_DIR)/new_registers.txt --cells $(ECO_DIR)/new_cells.txt
+
+$(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_DIR)/edits.tcl $(ECO_STAMPS)/netlist
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "eco netlist: $(ECO_LOGS)/eco_1_netlist.log"
+	@START_ODB=$(RESULTS)/6_final.odb EDITS_FILE=$(ECO_DIR)/edits.tcl OUTPUT_ODB=$@ \
+	  $(ECO_RUN) flow/eco/eco_netlist.tcl > $(ECO_LOGS)/eco_1_netlist.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_1_netlist.log; exit 1; }
+	@grep "^eco netlist:" $(ECO_LOGS)/eco_1_netlist.log
+
+$(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_1_netlist.odb $(ECO_STAMPS)/place
+	@echo "eco place: $(ECO_LOGS)/eco_2_place.log"
+	@INPUT_ODB=$< OUTPUT_ODB=$@ REGISTERS_FILE=$(ECO_DIR)/new_registers.txt FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  SCAN_CHAINS_IN=$(RESULTS)/scan_chains.txt SCAN_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	  REMOVED_FILL_FILE=$(ECO_REPORTS)/removed_fill.txt TOUCHED_NETS_FILE=$(ECO_REPORTS)/touched_nets.txt \
+	  $(ECO_RUN) flow/eco/eco_place.tcl > $(ECO_LOGS)/eco_2_place.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_2_place.log; exit 1; }
+	@grep "^eco place:" $(ECO_LOGS)/eco_2_place.log
+
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_place.odb $(ECO_STAMPS)/route
+	@echo "eco route: $(ECO_LOGS)/eco_3_route.log"
+	@INPUT_ODB=$< OUTPUT_ODB=$@ DRC_FILE=$(ECO_REPORTS)/eco_3_route_drc.rpt FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
+	  $(ECO_RUN) flow/eco/eco_route.tcl > $(ECO_LOGS)/eco_3_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_3_route.log; exit 1; }
+	@grep "^eco route:" $(ECO_LOGS)/eco_3_route.log
+
+$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_3_route.odb $(ECO_STAMPS)/repair
+	@echo "eco repair: $(ECO_LOGS)/eco_4_repair.log, $(ECO_REPORTS)/eco_4_repair.rpt"
+	@cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	@REGISTERS_FILE=$(ECO_DIR)/new_registers.txt REMOVED_FILL_FILE=$(ECO_REPORTS)/removed_fill.txt \
+	  $(ECO_FLOW) run RUN_SCRIPT=tools/eco_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair > /dev/null || { tail -20 $(ECO_LOGS)/eco_4_repair.log; exit 1; }
+	@test -f $@ || { echo "eco repair: no $@"; exit 1; }
+	@head -6 $(ECO_REPORTS)/eco_4_repair.rpt
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb
+	@cp $< $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final
+	@echo "eco final: $(ECO_LOGS)"
+	@$(ECO_FLOW) do-finish do-gds
+
+eco-edits: $(ECO_DIR)/edits.tcl
+eco-netlist: $(ECO_RESULTS)/eco_1_netlist.odb
+eco-place: $(ECO_RESULTS)/eco_2_place.odb
+eco-route: $(ECO_RESULTS)/eco_3_route.odb
+eco-repair: $(ECO_RESULTS)/eco_4_repair.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+.PHONY: eco-edits eco-netlist eco-place eco-route eco-repair eco-final
