@@ -25,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route eco final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route eco final signoff signoff-1.0 early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -143,7 +143,13 @@ RUN_NAME ?= unnamed
 # SIGNOFF_ARGS=--record writes runs/signoff.csv, which later whole runs are held to.
 SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
-signoff: final
+# make signoff signs off release 1.1, the ECO on release 1.0's layout, and make signoff-1.0 signs off
+# release 1.0 as it was released.
+signoff: eco-final
+	signoff run signoff/cfr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; $(MAKE) --no-print-directory eco-views || status=1; exit $$status
+
+signoff-1.0: final
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
 
@@ -168,9 +174,14 @@ early-placed: $(BUILD_DIR)/placed.def
 check-floorplan: $(BUILD_DIR)/placed.def
 	python3 flow/pending_gate.py --check check_floorplan -- python3 flow/check_floorplan.py --def $< --outline $(FLOORPLAN_OUTLINE) $(foreach file,flow/config.mk $(wildcard flow/settings/*.mk),--config $(file))
 
+# The same targets on the final layout, for a layout that has no placement stage of its own (the ECO)
+check-floorplan-final: $(RESULTS)/6_final.gds
+	python3 flow/pending_gate.py --check check_floorplan -- python3 flow/check_floorplan.py --def $(RESULTS)/6_final.def --outline $(FLOORPLAN_OUTLINE) $(foreach file,flow/config.mk $(wildcard flow/settings/*.mk),--config $(file))
+
 # Violations that the router left in the routed layout
+ROUTE_DRC_REPORT ?= $(BUILD_DIR)/reports/5_4_eco_drc.rpt
 check-route: $(RESULTS)/6_final.gds
-	python3 flow/pending_gate.py --check check_route -- python3 flow/check_route.py --report $(BUILD_DIR)/reports/5_4_eco_drc.rpt --def $(RESULTS)/6_final.def
+	python3 flow/pending_gate.py --check check_route -- python3 flow/check_route.py --report $(ROUTE_DRC_REPORT) --def $(RESULTS)/6_final.def
 
 # Every net routed, every supply pin connected and every instance placed
 check-layout: $(RESULTS)/6_final.gds
@@ -468,6 +479,7 @@ floorplan-picture:
 # rebuild its layout. The change is a set of patches in eco/, applied to a copy of those sources,
 # and a scripted ECO on release 1.0's routed database.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
 ECO_DIR = build/eco
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN_JSON = $(ECO_SOURCE)/design.json
@@ -489,20 +501,26 @@ $(ECO_DESIGN_JSON): $(ECO_DIR)/stamps/source
 
 eco-source: $(ECO_DESIGN_JSON)
 
-# The changed RTL is synthesized by the same script and settings, in release 1.0's synthesis floorplan
+# The changed RTL is synthesized by the same script and settings, in release 1.0's synthesis floorplan.
+# Only the patches named *_rtl.patch touch the RTL, so a change of the bench or model starts no synthesis.
 $(ECO_DIR)/stamps/synth: FORCE
-	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" $(ECO_PATCHES) $(ECO_SOURCE_FILES) \
+	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" $(ECO_RTL_PATCHES) design.json $(wildcard rtl/*.sv) \
 	  flow/settings/synth.mk tools/synth.tcl tools/tools.mk constraints/cfr_func.sdc flow/platform.mk flow/macros.mk \
 	  flow/settings/ports.mk flow/scripts/port_padding.tcl
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth $(ECO_DESIGN_JSON) $(SYNTH_FLOORPLAN_DEF)
+$(ECO_DIR)/synth.done: $(ECO_DIR)/stamps/synth $(SYNTH_FLOORPLAN_DEF) | $(ECO_DESIGN_JSON)
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco synthesis: $(ECO_DIR)/logs/synth.log"
 	@$(SYNTH_ENV) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FLOORPLAN_DEF=$(SYNTH_FLOORPLAN_DEF) \
-	  SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(ECO_DIR)/reports/synth \
+	  SYNTH_NETLIST=$(ECO_DIR)/synth.new.v SYNTH_REPORTS=$(ECO_DIR)/reports/synth \
 	  $(SYNTHESIZE) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/synth.log; exit 1)
-	@mv $@.new $@
+	@cmp -s $(ECO_DIR)/synth.new.v $(ECO_DIR)/synth.v || mv $(ECO_DIR)/synth.new.v $(ECO_DIR)/synth.v
+	@rm -f $(ECO_DIR)/synth.new.v
 	@tail -4 $(ECO_DIR)/reports/synth/synth_units.txt
+	@touch $@
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.done
+	@:
 
 eco-synth: $(ECO_DIR)/synth.v
 
@@ -589,3 +607,28 @@ eco-repair: $(ECO_RESULTS)/eco_4_repair.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 
 .PHONY: eco-edits eco-netlist eco-place eco-route eco-repair eco-final
+
+# OUR OWN CHECKS ON THE ECO
+# The checks of release 1.0 on the ECO's final layout, read as it stands. The stage margin check does
+# not apply, since the ECO has no synthesis, placement, tree or global route stage of its own.
+ECO_CHECK = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) -o $(ECO_RESULTS)/6_final.gds -o $(ECO_RESULTS)/5_route.odb
+
+.PHONY: eco-own-checks eco-equivalence eco-views
+eco-own-checks: $(ECO_RESULTS)/6_final.gds
+	@status=0; \
+	for check in check-floorplan-final check-route check-layout check-slack check-vt macro-hold clock-tree rc-check; do \
+	  echo "eco own checks: $$check"; \
+	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_4_repair_drc.rpt || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(ECO_CHECK) reset-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(ECO_CHECK) scan-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || status=1; \
+	exit $$status
+
+# The ECO's netlist against the patched RTL, through the patched RTL's synthesized netlist
+eco-equivalence: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_RESULTS)/6_final.v EQCHECK_SYNTHESIZED=$(ECO_DIR)/synth.v \
+	  EQCHECK_DESIGN=$(ECO_DESIGN_JSON)
+
+eco-views: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS_DIR=build/views_eco

@@ -1,0 +1,32 @@
+VERSION 5.8 ;
+MACRO DFFHQNx1_ASAP7_75t_R
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END DFFHQNx1_ASAP7_75t_R
+MACRO NAND2xp5_ASAP7_75t_R
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END NAND2xp5_ASAP7_75t_R
+MACRO INVx1_ASAP7_75t_R
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END INVx1_ASAP7_75t_R
+END LIBRARY
