@@ -188,6 +188,20 @@ worst clock slew at 32.3 ps (TT, at most 60 ps). It counts the arrivals its own
 way and reads lower means (265.4 ps at SS, 158.6 ps at FF). The budgets and the
 constraints' reference registers follow our script's figures.
 
+Sign-off counts 230 ``clk`` and 78 ``pclk`` port registers, one fewer on each
+clock than our script. The difference is the first stage of each reset
+synchronizer (``u_registers.u_core_reset_sync.stage_first`` and
+``u_registers.u_apb_reset_sync.stage_first``), which ``rst_n`` and ``presetn``
+reach through one input buffer. Our script follows the netlist from every data
+input, while sign-off keeps only the registers that a port reaches on a path
+timed against a clock, and the constraints time these two paths by the resets'
+maximum delay alone (Netlists, parasitics and constraints). We compared the two
+lists on release-1.0's database and sign-off's report at SS, and ran our script
+with the two resets left out: it then counts 230 and 78, keeps the ``clk`` port
+registers within 11.5 ps (SS) and 8.3 ps (FF) of the mean, and the ``pclk``
+figure at SS falls from 2.6 to 2.0 ps. ``make clock-tree`` keeps the reset
+synchronizers in its count.
+
 The port budgets count from the mean arrival, 283.1 ps at SS and 167.9 ps at
 FF on ``clk``. The top's registers on the stream ports must therefore see
 their clock about that much later than the block's ``clk`` pin, at both

@@ -159,4 +159,4 @@ commit 3db8900 with an empty HOME it took 23 minutes on this machine.
   (doc/integration.rst, Views).
 - The abstract and timing models have not been used in a top-level run (doc/integration.rst).
 - The constraints are read back at SS only, since they name the reference registers of SS.
-- Sign-off counts 230 clk port registers and our clock-tree script 231; the cause is not known.
+- Sign-off counts 230 clk port registers and our clock-tree script 231: sign-off leaves out the core reset synchronizer's first stage, which only the reset's maximum delay times (Integration, Clocks).
