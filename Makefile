@@ -25,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route eco final signoff signoff-1.0 early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
+.PHONY: test ci-bench ci-bench-1.0 all synth floorplan place cts grt route eco final signoff signoff-1.0 early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -248,8 +248,12 @@ bench-random:
 	python3 tools/bench_random/run_bench_random.py --seeds $(BENCH_RANDOM_SEEDS) --jobs 4 --threads 1
 	python3 tools/bench_random/run_bench_random.py --case tests/cases/bench_random_unreset_coef --jobs 1 --threads 1
 
-# The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending.
-ci-bench:
+# The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending:
+# release 1.0's by ci-bench-1.0, and release 1.1's patched RTL and bench by ci-bench.
+ci-bench: $(ECO_DESIGN_JSON)
+	signoff run signoff/cfr_eco.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_eco_bench
+
+ci-bench-1.0:
 	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # WIRE PARASITICS FIT
@@ -540,6 +544,9 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 ECO_RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit
 ECO_FILL_CELLS = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')
 
+# Our own checks read the ECO's layout through the release targets with BUILD_DIR set to the ECO's
+# folder, where these rules would stand in their way.
+ifneq ($(BUILD_DIR),$(ECO_BUILD))
 $(ECO_STAMPS)/cells: FORCE
 	@$(STAMP) $@ --value "$(ECO_CHANGED)" flow/eco/eco_cells.py
 
@@ -553,7 +560,7 @@ $(ECO_STAMPS)/route: FORCE
 	@$(STAMP) $@ flow/eco/eco_route.tcl
 
 $(ECO_STAMPS)/repair: FORCE
-	@$(STAMP) $@ tools/eco_repair.tcl flow/eco/fill.tcl
+	@$(STAMP) $@ --value "$(ECO_REPAIR_SETUP_MARGIN)" tools/eco_repair.tcl flow/eco/fill.tcl
 
 # The new registers and their cones, as edits of release 1.0's routed database
 $(ECO_DIR)/edits.tcl: $(ECO_DIR)/synth.v $(RESULTS)/6_final.gds $(ECO_STAMPS)/cells
@@ -605,6 +612,7 @@ eco-place: $(ECO_RESULTS)/eco_2_place.odb
 eco-route: $(ECO_RESULTS)/eco_3_route.odb
 eco-repair: $(ECO_RESULTS)/eco_4_repair.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
+endif
 
 .PHONY: eco-edits eco-netlist eco-place eco-route eco-repair eco-final
 
@@ -613,7 +621,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 # not apply, since the ECO has no synthesis, placement, tree or global route stage of its own.
 ECO_CHECK = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) -o $(ECO_RESULTS)/6_final.gds -o $(ECO_RESULTS)/5_route.odb
 
-.PHONY: eco-own-checks eco-equivalence eco-views
+.PHONY: eco-own-checks eco-checks eco-equivalence eco-views
 eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	@status=0; \
 	for check in check-floorplan-final check-route check-layout check-slack check-vt macro-hold clock-tree rc-check; do \
@@ -623,6 +631,15 @@ eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(ECO_CHECK) reset-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(ECO_CHECK) scan-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || status=1; \
+	exit $$status
+
+# The checks that CI runs on the ECO's layout
+eco-checks: $(ECO_RESULTS)/6_final.gds
+	@status=0; \
+	for check in check-floorplan-final check-route check-layout check-slack; do \
+	  echo "eco checks: $$check"; \
+	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_4_repair_drc.rpt || status=1; \
+	done; \
 	exit $$status
 
 # The ECO's netlist against the patched RTL, through the patched RTL's synthesized netlist

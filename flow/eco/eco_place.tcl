@@ -139,28 +139,30 @@ foreach name [dict keys $start_status] {
 detailed_placement -max_displacement {60 20}
 check_placement
 
-set removed [eco_return_fill $fills eco_fill_ $::env(FILL_CELLS) $new_cells]
-foreach {name status} $start_status {
-  [$block findInst $name] setPlacementStatus $status
-}
-puts "eco place: [llength $removed] of [llength $fills] fill cells removed"
-set file [open $::env(REMOVED_FILL_FILE) w]
-puts $file [join $removed "\n"]
-close $file
 
 # CLOCKS
 # Each new register takes the nearest leaf of the core clock's tree that is not behind a
-# clock gate, and no leaf takes more than a few new loads.
+# clock gate, and no leaf takes more than a few new loads. A leaf that also feeds clock gates
+# arrives early, by the gates' delay, so only leaves that clock registers and macros alone serve.
 set leaves {}
 foreach net [$block getNets] {
-  if { [regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]] } {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend leaves [list $net {*}[center [$iterm getInst]]]
-      }
+  if { ![regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]] } {
+    continue
+  }
+  set driver ""
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { ![regexp {^(SDF|fakeram)} [[[$iterm getInst] getMaster] getName]] } {
+      set registers_only 0
     }
   }
+  if { $driver != "" && $registers_only } {
+    lappend leaves [list $net {*}[center $driver]]
+  }
 }
+puts "eco place: [llength $leaves] leaves of the clk tree clock registers and macros alone"
 if { ![llength $leaves] } {
   error "eco place: no leaf of the clk tree found"
 }
@@ -309,6 +311,33 @@ foreach inst $new_registers {
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
 }
 
+# A link leaves the start flop through a buffer of its own, so that the start flop's functional
+# net takes one small load, and so does any link longer than the span below, whose wire would
+# otherwise slow the flop that drives it.
+set link_span [expr {20 * $micron}]
+set link_count 0
+set link_buffers {}
+proc scan_link { from to always } {
+  set net [[$from findITerm QN] getNet]
+  dict set ::touched [$net getName] 1
+  lassign [center $from] fx fy
+  lassign [center [$to getInst]] tx ty
+  if { !$always && abs($fx - $tx) + abs($fy - $ty) <= $::link_span } {
+    $to connect $net
+    return
+  }
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] eco_scan_link_$::link_count]
+  set link [odb::dbNet_create $::block eco_scan_link_net_$::link_count]
+  incr ::link_count
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $link
+  $to connect $link
+  $buffer setLocation [lindex [$from getLocation] 0] [lindex [$from getLocation] 1]
+  $buffer setPlacementStatus PLACED
+  lappend ::link_buffers $buffer
+  dict set ::touched [$link getName] 1
+}
+
 dict for {index members} $groups {
   set sx 0
   set sy 0
@@ -365,19 +394,30 @@ dict for {index members} $groups {
 
   set previous $best
   foreach inst $ordered {
-    [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
-    dict set touched [[[$previous findITerm QN] getNet] getName] 1
+    scan_link $previous [$inst findITerm SI] [expr {$previous == $best}]
     set previous $inst
   }
   set successor_input [$successor findITerm SI]
   dict set touched [[$successor_input getNet] getName] 1
   $successor_input disconnect
-  $successor_input connect [[$previous findITerm QN] getNet]
-  dict set touched [[[$previous findITerm QN] getNet] getName] 1
+  scan_link $previous $successor_input 0
   set names [lmap inst $ordered { string map {\\ {}} [$inst getName] }]
   dict set chains $index [concat [lrange $flops 0 $position] $names [lrange $flops [expr {$position + 1}] end]]
   puts "eco place: chain $index takes [llength $ordered] new flops after [$best getName]"
 }
+
+puts "eco place: $link_count scan links through buffers of their own"
+detailed_placement -max_displacement {60 20}
+check_placement
+
+set removed [eco_return_fill $fills eco_fill_ $::env(FILL_CELLS) [concat $new_cells $link_buffers]]
+foreach {name status} $start_status {
+  [$block findInst $name] setPlacementStatus $status
+}
+puts "eco place: [llength $removed] of [llength $fills] fill cells removed"
+set file [open $::env(REMOVED_FILL_FILE) w]
+puts $file [join $removed "\n"]
+close $file
 
 set file [open $::env(SCAN_CHAINS_OUT) w]
 dict for {index flops} $chains {
