@@ -5,6 +5,7 @@ source flow/eco/fill.tcl
 set block [ord::get_db_block]
 set report_file $::env(REPORTS_DIR)/eco_4_repair.rpt
 set spef_file $::env(RESULTS_DIR)/eco_4_repair.spef
+set setup_margin $::env(ECO_REPAIR_SETUP_MARGIN)
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
@@ -33,7 +34,8 @@ proc failing {figures} {
   set found {}
   dict for {name value} $figures {
     switch -glob $name {
-      "setup *" - "hold *" { if {$value < 0} { lappend found $name } }
+      "setup *" { if {$value < $::setup_margin} { lappend found $name } }
+      "hold *" { if {$value < 0} { lappend found $name } }
       default { if {$value > 0} { lappend found $name } }
     }
   }
@@ -85,7 +87,7 @@ foreach net [$block getNets] {
 set before [measure]
 set failed [failing $before]
 set report [open $report_file w]
-puts $report "start cells held: [dict size $held]"
+puts $report "setup margin $setup_margin ps, start cells held: [dict size $held]"
 puts $report "before: $before"
 
 # REPAIR
@@ -95,7 +97,7 @@ if {![llength $failed]} {
   puts $report "failing: $failed"
   set fills [eco_take_fill]
   repair_routed_timing \
-    -setup_margin 0 \
+    -setup_margin $setup_margin \
     -hold_margin 0 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
