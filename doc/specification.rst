@@ -1041,18 +1041,23 @@ where c is the context of that path's pass 3 in the table Contexts of one
 window, 4 for the lead path and 5 for the second path. Window cycle
 512c + 511 is that context's last cycle, to which its last composite pair
 (m = 1022 and 1023) belongs. :math:`D_{\mathrm{clip}}` is
-``CLIP_PUBLISH_DEPTH`` in ``cfr_pkg``. It is fixed, and it covers the front
-end up to the clip decision, the accumulator and both register stages of the
-counts (Placement and timing).
+``CLIP_PUBLISH_DEPTH`` in ``cfr_pkg``, 23 cycles, which the clipper checks
+against its pipeline at elaboration.
 
-.. |CLIP_PUBLISH_DEPTH| replace:: value given by the RTL package
+.. table:: Publication depth
 
-=========================================================  =====================
-depth                                                      cycles
-=========================================================  =====================
-last cycle of a pass-3 context to the publication          |CLIP_PUBLISH_DEPTH|
-(``CLIP_PUBLISH_DEPTH``)
-=========================================================  =====================
+   ==========================================================  ======
+   step                                                        cycles
+   ==========================================================  ======
+   read request to the clipper's input (buffer read 2,         12
+   interpolator 6, mixer 4)
+   clipper stages 1 to 7, to the clip decision                 7
+   accumulator holds the context's total                       1
+   counts copied at the clipper, with the publish strobe       1
+   strobe registered again beside the register unit            1
+   published words load (counts, INDEX, NUMBER)                1
+   ``CLIP_PUBLISH_DEPTH``                                      23
+   ==========================================================  ======
 
 :math:`D_{\mathrm{clip}}` lies between 2 and 512, and the clipper refuses
 other values at elaboration. At 2 or more, the lead path's late check at
@@ -1080,8 +1085,9 @@ published for both paths, and window k is published for neither.
 - If the second path is late, the lead path's pass 1 of window k has run. Its
   count is never published, and the restart discards it.
 
-The restart discards the accumulator, the staged counts and the latched
-indices. The published sets and NUMBER of both paths keep their values
+The restart discards the accumulator and the staged counts. A latched index
+is kept, but every publication of the new frame is preceded by its own pass 1,
+which latches the index anew. The published sets and NUMBER of both paths keep their values
 through the stop and the restart, and window 0 of the new frame publishes
 with INDEX 0 and NUMBER counting on. The core reset clears all of it, the
 published sets and NUMBER included. The APB reset alone changes none of it.
@@ -1139,30 +1145,32 @@ limit, repair puts a buffer halfway, which also shortens the stage.
 Size and room
 ~~~~~~~~~~~~~
 
-.. table:: New flip-flops
+.. table:: New flip-flops, as built
 
-   ===============================================  =====  =============
-   registers                                        flops  placed at
-   ===============================================  =====  =============
-   accumulator                                      11     clipper
-   staged counts of passes 1 and 2, both paths      44     clipper
-   published counts, both paths                     66     clipper
-   context control (last pair, path, pass)          4      clipper
-   latched window index, both paths                 32     register unit
-   published counts, second copy                    66     register unit
-   published INDEX and NUMBER, both paths           64     register unit
-   read word                                        32     register unit
-   read selects and strobe                          6      register unit
-   total                                            325
-   ===============================================  =====  =============
+   =======================================================  =====  =============
+   registers                                                flops  placed at
+   =======================================================  =====  =============
+   accumulator                                              11     clipper
+   staged counts of passes 1 and 2, both paths              44     clipper
+   counts copied at pass 3's end, one set for both paths    33     clipper
+   context control (last pair, path, pass) and strobes      8      clipper
+   latched window index, both paths                         32     register unit
+   published counts, both paths                             66     register unit
+   published INDEX and NUMBER, both paths                   64     register unit
+   strobes                                                  4      register unit
+   read word, select and hit flag                           34     register unit
+   total                                                    296
+   =======================================================  =====  =============
 
-The change also needs about 530 other cells: an enable and a synchronous
-reset gate for most flops (ASAP7's scan flops have neither), the adders of the
-accumulator and of NUMBER, the read multiplexer and the 33 gates in front of
-the response registers. With 0.365 um2 for a scan flop (SDFHx1) and 0.09 to
-0.10 um2 for other cells, the two units' own means, that makes about 860 cells
-and 170 um2, 0.26% of the core. Buffers and hold cells add 30% to the count
-(ECO targets), which gives about 1,120 cells and 180 um2.
+The plan before the RTL counted 325 flops. The clipper keeps one copy of the
+counts for both paths, loaded at each pass 3's end, since the two paths'
+publications are 512 cycles apart. Synthesis of the patched RTL gives 138,909
+cells, 1,164 more than release 1.0's netlist, and the ECO copies 296 registers
+and 793 cells of their cones into the layout. Most of the 793 are the
+inverters behind the QN-only flops and the enable and clear gates in front of
+them (ASAP7's scan flops have neither). With 65 gates of the read path, 28
+scan link buffers and the cells of the repair, the layout gains about 1,200
+cells (runs, ECO-1).
 
 The room is the fill (decap and filler cells) that the layout placed beside
 each unit. We measured it on the release 1.0 layout, from its final DEF with
@@ -1215,18 +1223,29 @@ routed database.
    core and is unchanged. No cell of release 1.0 is removed.
 4. The new cells are placed in free sites beside their logic with every start
    cell locked, and only the fill under them is removed.
-5. The new registers are stitched into the core chains, 21 or 22 into each of
-   the 15 ``clk`` chains at its link nearest them, so that the chains stay
-   within two flops of each other. They grow from 1,970 or 1,971 flops to
-   about 1,992, which changes which chains leave the bit inverted.
-6. Their clock pins join the nearest leaf buffers of the ``clk`` tree that no
-   clock gate lies behind, at most four new loads on a leaf, so at least 82
-   leaves for 325 registers. No tree cell is added or resized, and the
-   registers already on those leaves see the small change of arrival that
-   the extra load gives, which sign-off's hold and setup checks at every
-   corner cover.
-7. Routing is incremental, repair changes only failing paths, and fill, the
-   GDS and the views follow.
+5. The new registers are stitched into the core chains, 19 to 21 into each
+   of the 15 ``clk`` chains, each register into the nearest chain that still
+   has room, so that the chains stay within two flops of each other. Each
+   chain takes its share as one run after its flop nearest to them. The link
+   out of that start flop, and every link longer than 20 um, goes through a
+   buffer of its own, so that the start flop's functional net takes one small
+   load. On the first ECO run a link without one slowed a separator path by
+   84 ps.
+6. Their clock pins join the nearest leaf buffers of the ``clk`` tree whose
+   loads are registers and macros alone, at most four new loads on a leaf. A
+   leaf that also feeds clock gates arrives early by the gates' delay, and on
+   the first ECO run new registers there lost 80 ps of setup. No tree cell is
+   added or resized, and the registers already on those leaves see the small
+   change of arrival that the extra load gives, which sign-off's hold and
+   setup checks at every corner cover.
+7. Routing is incremental: the nets with a new or lost pin lose their wires,
+   and the detailed router keeps every other wire. Repair runs on extracted
+   parasitics with every start cell held, so that it sizes and buffers only
+   the change's own cells, and aims at 25 ps of setup slack on the new paths.
+   The flow's extraction read release 1.0 5.6 ps below sign-off, and the new
+   cells were placed by the ECO alone, so the margin is that of the global
+   route stage (Stage margins) less that difference. Fill, the GDS and the
+   views follow.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1234,38 +1253,34 @@ ECO targets
 The ECO signs off with its own configuration, ``cfr_eco``. It includes the
 locked limits of ``cfr`` unchanged. Its [frozen] table, against release 1.0's
 routed database, keeps the ports, pins, pin order, outline, placement and
-clock tree, and its exceptions name only the new cells, their clock
-connections, the removed fill and the start cells that repair resizes, with
-one reason for each group. Its own targets bound the frozen check's figures.
+clock tree. Its one exception names the new registers, whose clock pins join
+existing leaves of the tree, and its reason covers that group. The new cells
+of the cones, of the read path, of the scan links and of the repair fall under
+no kept figure, fill counts in none, and the repair resizes no start cell, so
+no other group needs naming. Its own targets bound the frozen check's figures.
 
 .. table:: ECO targets
 
    ==============  =======  ====================================================
    figure          maximum  derivation
    ==============  =======  ====================================================
-   cells_added     2,600    860 cells with 30% for buffers and hold cells make
-                            1,120, and refilling the ends of the fill runs they
-                            take adds 1,406 fill pieces (trial above)
-   cells_removed   2,000    fill only, 1,960 pieces under the 1,120 new cells
-                            (trial above), and no start logic cell
-   cells_resized   90       the 88 or so start cells whose nets gain loads (2
-                            clip decisions, 10 valid, start and tag bits, 16
-                            window index bits, 10 access address and stage
-                            bits, 33 read path drivers, the core reset and
-                            restart drivers, the 15 flops ahead of the scan
-                            insertions), each resized at most once
-   nets_rerouted   2,600    1,120 new nets and about 150 start nets whose pins
-                            change (the 88 above, about 25 clock leaves, 15
-                            scan links and about 20 scan enable leaves),
-                            doubled for the neighbouring nets that the
-                            incremental router moves
+   cells_added     1,350    the 1,154 cells that the patched netlist gives (296
+                            registers, 793 cells of their cones and 65 of the
+                            read path), a buffer for each of the 15 chains'
+                            first links and up to 30 long links, and 10% of
+                            1,154 for repair
+   cells_removed   0        no start cell is removed, since the read path is
+                            ORed in front of the response register
+   cells_resized   0        repair holds every start cell
+   nets_rerouted   2,000    about 1,250 nets of the new cells and 300 start nets
+                            that gain or lose a pin (39 leaves of the cones, 34
+                            of the read path, 80 clock leaves, the scan links
+                            and scan enables), with 25% for the wires that the
+                            router moves to make way
    ==============  =======  ====================================================
 
-The allowance of 30% covers about 95 hold cells, at release 1.0's 0.29 hold
-cells a register, a repeater on each of the 70 or so long wires and buffers
-for the new loads of the resets. The first two bounds include fill pieces,
-because the ECO removes and adds fill instances. cells_moved stays 0, which
-the placement keep holds.
+The ECO's first run gave 1,196, 0, 0 and 1,604, with no start cell moved
+(runs, ECO-1).
 
 Not implemented
 ---------------

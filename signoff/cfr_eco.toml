@@ -78,18 +78,19 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_clipper.stats_*", "u_registers.stats_*"]
 reason = "the new registers of the change (stats_*) join the clk tree as new sinks of existing leaf buffers; the cells copied from their cones and those that repair adds for their paths are new, so no kept figure names them"
 
+# Bounds derived from the change's size (Specification, ECO targets)
 [[goal]]
 figure = "cells_added"
-max = 2600
+max = 1350
 
 [[goal]]
 figure = "cells_removed"
-max = 2000
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 90
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2600
+max = 2000
