@@ -230,10 +230,11 @@ triage: $(RESULTS)/$(TRIAGE_STAGE).odb
 	@python3 flow/triage/summarize.py $(BUILD_DIR)/reports/$(TRIAGE_STAGE)_endpoints.txt
 
 # TESTS
-# The model, our own checks on their bad inputs, the four-state reset simulation of the RTL, and the
-# bench's reset runs from random start states.
-test:
+# The model (release 1.1's from the patched copy too), our own checks on their bad inputs, the four-state
+# reset simulation of the RTL, and the bench's reset runs from random start states.
+test: $(ECO_DESIGN_JSON)
 	python3 -m pytest -q -p no:cacheprovider tests
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model/test_clip_statistics.py
 	python3 tools/reset_sim/run_reset_sim.py
 	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_unreset_valid
 	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done

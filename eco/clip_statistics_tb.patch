@@ -691,17 +691,16 @@ diff -ruN a/tb/cfr_tb.sv b/tb/cfr_tb.sv
        "registers":    test_registers();
 diff -ruN a/tb/cfr_tb_pkg.sv b/tb/cfr_tb_pkg.sv
 --- a/tb/cfr_tb_pkg.sv	2026-12-24 17:20:38.300673493 +0000
-+++ b/tb/cfr_tb_pkg.sv	2026-12-24 17:41:58.246497487 +0000
-@@ -6,6 +6,8 @@
++++ b/tb/cfr_tb_pkg.sv	2026-12-24 19:16:04.975048182 +0000
+@@ -5,6 +5,7 @@
+   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
    localparam logic [11:0] STATUS_ADDRESS  = 12'h008;
    localparam logic [11:0] WINDOW_ADDRESS  = 12'h00C;
- 
 +  localparam logic [11:0] CLIP_ADDRESS    = 12'h050;
-+
+ 
    localparam logic [31:0] ID_VALUE        = 32'h4346_5201;
    localparam logic [31:0] THRESHOLD_RESET = 32'h0003_FFFF;
-   localparam logic [31:0] THRESHOLD_MASK  = 32'h0003_FFFF;
-@@ -32,6 +34,12 @@
+@@ -32,6 +33,12 @@
    // Output beat b leaves at t0 + DUE_OFFSET + 6b when nothing holds it back
    localparam int DUE_OFFSET     = LATENCY - BEAT_CYCLES * DELAY_BEATS;
  
@@ -714,7 +713,7 @@ diff -ruN a/tb/cfr_tb_pkg.sv b/tb/cfr_tb_pkg.sv
    // RESET TIMING
    localparam int CORE_RESET_CYCLES = 8;         // clk cycles for the core to enter or leave reset
    localparam int READY_CYCLES      = 9;         // clk cycles from rst_n rising to s_axis_tready
-@@ -54,6 +62,12 @@
+@@ -54,6 +61,12 @@
  
    typedef register_t register_queue_t[$];
  
@@ -727,7 +726,7 @@ diff -ruN a/tb/cfr_tb_pkg.sv b/tb/cfr_tb_pkg.sv
    function automatic logic [11:0] threshold_address(int path, int pass);
      return 12'h010 + 12'(4 * (3 * path + pass - 1));
    endfunction
-@@ -66,6 +80,11 @@
+@@ -66,6 +79,11 @@
      return 12'h080 + 12'(64 * band + 4 * tap);
    endfunction
  
@@ -739,7 +738,7 @@ diff -ruN a/tb/cfr_tb_pkg.sv b/tb/cfr_tb_pkg.sv
    function automatic register_queue_t shadow_registers();
      register_queue_t list;
      for (int path = 0; path < 2; path++) begin
-@@ -88,11 +107,11 @@
+@@ -88,11 +106,11 @@
  
    // Addresses outside the register map
    function automatic logic [11:0] unmapped_address(int index);
@@ -753,7 +752,7 @@ diff -ruN a/tb/cfr_tb_pkg.sv b/tb/cfr_tb_pkg.sv
  
    // TEST CASE
    // One case of tests/cases as the reference model wrote it
-@@ -107,6 +126,8 @@
+@@ -107,6 +125,8 @@
      logic [11:0] config_address[$];
      logic [31:0] config_data[$];
      int          groups[$];                     // block indices that have writes, in order
@@ -762,7 +761,7 @@ diff -ruN a/tb/cfr_tb_pkg.sv b/tb/cfr_tb_pkg.sv
  
      function new(string name);
        string folder;
-@@ -160,6 +181,45 @@
+@@ -160,6 +180,45 @@
        return beats;
      endfunction
  
