@@ -19,6 +19,15 @@ DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 STAMP = python3 flow/stamp.py
 
+# Release 1.1's patched copy of the sources (see ECO: RELEASE 1.1 below)
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_DESIGN_JSON = $(ECO_SOURCE)/design.json
+ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN_JSON) && python3 flow/design_files.py $(ECO_DESIGN_JSON))
+ECO_SOURCE_FILES = design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
+
 # Each stage runs the flow's own step in a make of its own, from the project's root.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   BUILD_DIR=$(BUILD_DIR) WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
@@ -483,13 +492,6 @@ floorplan-picture:
 # Release 1.0's RTL, bench, model and flow stay as they are, so that the targets above still
 # rebuild its layout. The change is a set of patches in eco/, applied to a copy of those sources,
 # and a scripted ECO on release 1.0's routed database.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
-ECO_DIR = build/eco
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_DESIGN_JSON = $(ECO_SOURCE)/design.json
-ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN_JSON) && python3 flow/design_files.py $(ECO_DESIGN_JSON))
-ECO_SOURCE_FILES = design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
 
 $(ECO_DIR)/stamps/source: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/eco/source_json.py

@@ -419,7 +419,10 @@ the stop cases, the reset cases and the Elmore estimate of the long wire.
        the second path's latched INDEX (D ≤ 512) rely on.
      - The specification gives ``CLIP_PUBLISH_DEPTH`` as a number and states
        the bounds, and the clipper refuses other values at elaboration.
-     - the bench's reads around P for both paths, with either path leading
+     - ``+test=workload`` reads both paths back to back around P, and
+       ``+test=reset_core`` with path 1 leading. Each read is judged against
+       the sets that stood while it could sample, so P is held to within
+       about 45 cycles, not to the cycle
    * - D2
      - medium
      - Two equal report reads do not prove a consistent set when a core reset
@@ -429,7 +432,8 @@ the stop cases, the reset cases and the Elmore estimate of the long wire.
      - No change to the hardware. The interface states the procedure's
        conditions: no core reset and fewer than 65,535 publications between
        the two report reads.
-     - the interface text; the bench's reads after a core reset
+     - the interface text. ``+test=workload`` runs the procedure through a
+       publication; a core reset between the two report reads is not run
    * - D3
      - medium
      - The size estimate mixed cell sizes (103 um\ :sup:`2` for the register
@@ -468,8 +472,9 @@ the stop cases, the reset cases and the Elmore estimate of the long wire.
        reset error comes from the APB side and never reaches the core. The
        read word is 0 except in the cycle in which the response registers
        load for a new address.
-     - the bench's accesses during a core reset and its reads of release 1.0
-       registers after a read of the new ones
+     - ``+test=skew`` (an access in the first ``pclk`` cycle after
+       ``rst_n``), ``+test=registers`` and the release 1.0 register checks of
+       every run, which follow reads of the new registers
    * - D7
      - low
      - The change is visible to software: at 0x050 to 0x06C release 1.0 ended
@@ -478,7 +483,8 @@ the stop cases, the reset cases and the Elmore estimate of the long wire.
      - The interface states the change and how software tells the releases
        apart (a read of 0x050). ID stays, since every other register must
        behave as in release 1.0.
-     - the bench's accesses at 0x050 to 0x07C
+     - ``+test=registers``: writes to the eight new registers, and
+       ``pslverr`` at 0x070 to 0x07C
    * - D8
      - low
      - Repeaters that repair puts halfway along the long wire lie outside the
@@ -486,3 +492,17 @@ the stop cases, the reset cases and the Elmore estimate of the long wire.
      - The ECO places whatever repair adds where repair puts it, and the
        frozen check, the placement check and the layout checks cover it.
      - the ECO's sign-off placement and frozen checks
+
+The bench still has its twelve runs, the most that sign-off takes, so the
+checks of the new registers ride in them. ``+test=workload`` checks every word
+against the model and runs the consistent-read procedure, ``+test=cadence``
+gives counts of 1,024 and 0, ``+test=peak`` a path that never clips, and
+``+test=skew`` a core reset in mid-window and the case ``clip_boundary``
+(T = 1023 with c = (1023, 0), not counted, and c = (1023, 1), counted, and a
+path that clips heavily in every pass). ``+test=registers`` has the second
+path late, so that the lead path's pass 1 is never published, and
+``+test=gaps`` and ``+test=flush`` the lead path late, so that the second
+path's last set is published during the stop, with INDEX 0 and NUMBER counting
+on after the restart. ``+test=stop_window0`` checks that a stop in window 0
+publishes nothing and holds ``presetn`` low across a publication. The wraps of
+NUMBER and INDEX are checked in the model's tests only.
