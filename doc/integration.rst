@@ -14,6 +14,8 @@ instance names, and nothing below ``cfr`` is hardened or timed on its own.
 Figures below name the layout they were taken from. route-14 is the signed-off
 layout (runs/route-14.rst), and release 1.0 rebuilt the same layout from a
 clean checkout (runs/release-1.0.rst), so route-14's figures hold for it.
+Release 1.1 adds clip statistics by an ECO on that layout, which leaves the
+ports, pins, outline and every release 1.0 cell in place (Release 1.1).
 
 Outline
 -------
@@ -729,3 +731,58 @@ What was not checked:
 - ``make signoff`` wrote route-14's and release-1.0's views from their final
   databases. The run without derates was not repeated after the layout that
   the views were first written from.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the clip statistics: for each path, the number of composite
+samples that each pass clipped in one window, published together with the
+window's index and a report number (Specification, Clip statistics). It is an
+ECO on release 1.0's routed database, so the die, the pins, their order and
+shapes, the placement of every release 1.0 cell and the clock tree are those of
+release 1.0. Sign-off's frozen check holds all of them to release 1.0's final
+layout, with the 296 new registers as the tree's only new sinks.
+
+For the top nothing changes at the ports. Software sees eight new read-only
+registers.
+
+.. list-table:: New registers
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - address
+     - name
+     - contents
+   * - 0x050 + 0x10 p
+     - CLIP_REPORT_P\ *p*
+     - INDEX (15:0) and NUMBER (31:16) of path p's latest published set
+   * - 0x054 + 0x10 p + 4 (q − 1)
+     - CLIP_COUNT_P\ *p*\ _\ *q*
+     - COUNT (10:0), the clipped samples of path p, pass q
+
+Interface, Clip statistics gives the fields, the publication cycle, what a
+read returns when it meets a publication and how software reads one set
+consistently. In release 1.0 an access at 0x050 to 0x06C ended with
+``pslverr``, and in release 1.1 it does not, which is how software tells the
+two releases apart. A core reset clears the statistics, and the APB reset and
+an underrun stop leave the published sets as they are.
+
+The new logic stands in two groups: the counting beside the clipper, along the
+notch's west edge, and the published words beside the register unit in the
+southwest quarter. The counts cross the die once a window through two register
+stages, with buffers that the ECO's repair put on the long wires. The new
+registers sit on the core scan chains, 19 to 21 on each of the 15 ``clk``
+chains, so the chains now hold 1,990 or 1,991 flops.
+``build/cfr_eco/results/scan_chains.txt`` lists their order for the tester.
+
+``make eco-views`` writes release 1.1's views into ``build/views_eco`` in the
+same way as ``make views`` does release 1.0's (Views), from the ECO's final
+database in ``build/cfr_eco/results``, and ``make signoff`` runs it. The
+abstract has the same 254 pins as release 1.0's. On the ECO's layout the
+timing model's port slack lies within 5.2 ps of the block's on every input at
+SS and 8.8 to 22.3 ps under it on the outputs, and the read-back of both
+modes' constraints and of both models agrees within 0.05 ps on all 492 port
+checks (func at SS: worst setup +27.95 ps, hold +20.36 ps). The change moved
+no port path: the worst setup of the written func constraints falls from
++42.62 to +27.95 ps on the change's own paths, which the ECO's repair held at
+its 25 ps margin in the flow's extraction.
