@@ -198,6 +198,33 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 137,745 cells
      - SIGNOFF PASS at 0075ad7 with --release, record check held to signoff.csv; route-14's layout; see release-1.0.rst
+   * - release-1.0-rerun
+     - routed, `make signoff-1.0` from a clean checkout of 01ddfd3
+     - +48.2 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 137,745 cells
+     - SIGNOFF PASS, 28 passed (lock not applicable outside the project's folder), record held; release 1.0 still signs off by its own command, 82 minutes in all
+   * - eco-trials
+     - the ECO on release 1.0's database, first with a stand-in patch
+     - +3.8, +3.9, +4.3, +28.0 (flow's extraction)
+     - 0
+     - -45.3 ps before repair, then met
+     - -
+     - 134 router at the notch (pending)
+     - 1,196 cells added
+     - chain insertion, clock leaves behind clock gates, an unbuffered scan link and the change's own paths; see eco-1.rst
+   * - eco-1
+     - routed ECO, whole `make signoff` of cfr_eco from a clean checkout with --record
+     - +39.6 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 138,869 synthesized cells, 1,196 cells added
+     - SIGNOFF PASS at a616ee0, frozen and goals included; wrote the cfr_eco rows of signoff.csv; see eco-1.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -205,4 +232,5 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-route-14; later whole runs are held to them within 2%.
+route-14 (rows `cfr`) and those that eco-1 wrote for `signoff/cfr_eco.toml` (rows `cfr_eco`);
+later whole runs are held to them within 2%.
