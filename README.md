@@ -20,35 +20,36 @@ not find.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). release-1.0 rebuilt
+Figures come from the runs named in the last column (records in `runs/`); release 1.1's come from
+eco-1, release 1.1's first whole sign-off (`runs/eco-1.rst`). release-1.0 rebuilt
 route-14's layout (the same SPEF digest) and matched every recorded figure. Slack, power and IR
 drop through the SRAMs rest on their typical-only timing and power views, so they are estimates.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | route-14 sign-off |
-| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | route-14 sign-off |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | route-14 sign-off |
-| stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | route-14 sign-off |
-| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | route-14 sign-off |
-| APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | route-14 sign-off |
-| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | route-14 sign-off |
-| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | route-14, `make check-floorplan` |
-| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | route-14 routed netlist |
-| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | route-14 sign-off bench |
-| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | route-14 sign-off bench |
-| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | route-14 |
-| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | route-14 sign-off |
-| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | route-14, `make check-vt` |
-| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | route-14 synthesis and `make check-floorplan` |
-| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | route-14 sign-off routing |
-| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | route-14 sign-off |
-| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | route-14 sign-off clocks |
-| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | route-14, `make clock-tree` |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | fitted on route-10, checked on route-14 (`runs/route-14-rc-check.tsv`) |
-| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | route-14 (`runs/route-14-stage-margins.tsv`) |
-| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | route-14 sign-off |
-| power | reported | 308.9 mW at SS on the sustained workload (estimate) | route-14 sign-off |
+| target (specification) | limit | release 1.0 | release 1.1 | run |
+|---|---|---|---|---|
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | route-14 sign-off |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | route-14 sign-off |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | route-14 sign-off |
+| stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | route-14 sign-off |
+| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | route-14 sign-off |
+| APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | route-14 sign-off |
+| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | route-14 sign-off |
+| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | route-14, `make check-floorplan` |
+| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | route-14 routed netlist |
+| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | route-14 sign-off bench |
+| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | route-14 sign-off bench |
+| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | route-14 |
+| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | route-14 sign-off |
+| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | route-14, `make check-vt` |
+| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | route-14 synthesis and `make check-floorplan` |
+| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | route-14 sign-off routing |
+| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | route-14 sign-off |
+| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | route-14 sign-off clocks |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | route-14, `make clock-tree` |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | fitted on route-10, checked on route-14 (`runs/route-14-rc-check.tsv`) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | route-14 (`runs/route-14-stage-margins.tsv`) |
+| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | route-14 sign-off |
+| power | reported | 308.9 mW at SS on the sustained workload (estimate) | 309.6 mW (estimate) | route-14 sign-off |
 
 Stage margins on route-14, in ps. Excess is a stage's slack less its margin less sign-off's
 slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification, Timing budget,
@@ -86,6 +87,60 @@ Open in this release:
 
 The open items below stay as they are. None of them is a sign-off check.
 
+## Release 1.1
+
+Release 1.1 adds clip statistics: for each path and pass, the number of composite samples that
+the clipper clipped in a window, published per path with the window's index and a report number
+in eight read-only registers at 0x050 to 0x06C (Specification, Clip statistics; Interface, Clip
+statistics). It was reviewed before its RTL was written (findings D1 to D8 in the design
+review) and is made as an ECO on release 1.0's routed database. The frozen RTL, bench, model,
+flow and sign-off configuration of release 1.0 are unchanged. The change is three patches in
+`eco/`, which make applies to a copy in `build/eco/source`, and `make eco-final` synthesizes the
+patched RTL, copies the new registers' cones into release 1.0's database, ORs the read word in
+front of the response register, places the new cells in freed fill with every start cell
+locked, clocks them from leaves of the existing tree, stitches them into the core chains,
+routes incrementally, repairs only the change's own cells, and writes the GDS. It signs off
+with `signoff/cfr_eco.toml`, which includes the locked limits, holds the layout to release
+1.0's with a [frozen] table, and bounds the frozen check's figures.
+
+| item | release 1.1 |
+|---|---|
+| commit | RELEASE_COMMIT |
+| run | RELEASE_RUN |
+| result | RELEASE_RESULT |
+| frozen check | ports, pins, pin order, outline, placement and clock tree kept; the 296 new registers are the tree's only new sinks (the one exception) |
+| frozen figures (targets) | cells added 1,196 (at most 1,350), removed 0 (0), resized 0 (0), moved 0, nets rerouted 1,604 (at most 2,000) |
+| first whole run | eco-1 at a616ee0 with `--record`: SIGNOFF PASS, 28 passed; wrote the `cfr_eco` rows of `runs/signoff.csv` |
+| our own scripts | all pass on the ECO's layout: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, equivalence with the patched RTL, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back; the stage margin check does not apply |
+| records | `runs/eco-1.rst`, `runs/release-1.1.rst` |
+
+Before and after, from release-1.0 and the ECO's sign-off (estimates where the SRAMs' typical
+views enter):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| synthesized cells / cells in the layout | 137,705 / 154,442 | 138,869 / 155,638 |
+| setup SS / TT / FF (func) | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps |
+| hold SS / TT / FF | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps |
+| power at SS | 308.9 mW | 309.6 mW |
+| IR drop, worst rail | 2.48% | 2.48% |
+| SLVT | 10.04% | 10.00% |
+| scan chains | 15 of 1,970 or 1,971 flops, 1 of 85 | 15 of 1,990 or 1,991 flops, 1 of 85 |
+
+The worst setup path of release 1.1 is the change's own increment of the report number
+(`u_registers.stats_number`, +39.6 ps at SS), whose cells the ECO placed and repaired. Release 1.0 still signs off by its own command: `make
+signoff-1.0` on a clean clone of 01ddfd3 gave SIGNOFF PASS with every figure held to its record
+(release-1.0-rerun in `runs/runs.rst`).
+
+Open in release 1.1, besides the notch row that both releases share:
+
+- The bench judges each read against every set that stood while the read could sample, so the
+  publication cycle is held to within about 45 cycles, not to the cycle. The wraps of the report
+  number and the window index are checked by the model's tests only, and a core reset between
+  the two report reads of the consistent-read procedure (D2) is not run.
+- The ECO's layout was not put through the stage margin check, which has no stages of the ECO to
+  judge, and its constraints are read back at SS only, as release 1.0's.
+
 ## RTL and outline freeze
 
 The RTL is frozen at commit 22ead36 (the NCO's phase arrays counted from bit 0, after
@@ -121,23 +176,30 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 | command | what it does |
 |---|---|
 | `make test` | the test command: model and check tests, four-state reset simulation of the RTL, scan simulation cases, and the bench's reset runs from random start states under three seeds |
-| `make ci-bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
+| `make ci-bench`, `make ci-bench-1.0` | `signoff run --only lock,design,bench,mutants,coverage` on release 1.1's patched RTL and bench, or on release 1.0's |
+| `make eco-source`, `eco-synth`, `eco-final` | release 1.1: the patched copy of the sources, its synthesis, and the ECO on release 1.0's routed database to GDS under `build/cfr_eco/`, each step saving its database |
+| `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views` | our checks on the ECO's layout (CI's four, or all of them), the ECO's netlist against the patched RTL, and release 1.1's views in `build/views_eco/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, each stage saving its database under `build/cfr/`; a stage reruns when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
 | `make clock-tree`, `rc-check`, `stage-margins`, `macro-hold` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off; the delay cells at the SRAM inputs |
 | `make equivalence NETLIST=...`, `make reset-sim-netlist`, `make scan-sim-netlist` | equivalence of a netlist with the RTL, and the four-state reset and scan shift simulations on a netlist |
 | `make views` | the hand-off views into `build/views/`, with the model comparison and the read-back of constraints and models (doc/integration.rst, Views) |
 | `make rc-fit`, `make floorplan-picture` | fits the per-layer R and C on a routed layout; draws the floorplan picture |
-| `make signoff` | rebuilds the level to GDS, runs the whole sign-off, our own scripts and the views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
+| `make signoff` | rebuilds release 1.0's layout, applies the ECO, and runs release 1.1's whole sign-off (`signoff/cfr_eco.toml`), our own scripts and the views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
+| `make signoff-1.0` | release 1.0's sign-off as released: its layout, `signoff/cfr.toml`, our own scripts and its views |
 
 Misses of our own checks pass only where `signoff/pending` lists them under a key without a
 colon (for example `check_route/notch`).
 
-CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutants and coverage
-under sign-off, the flow at full size through detailed routing, the ECO stage and GDS, the early
-sign-off check on the placed DEF, our floorplan, route, layout and slack checks, the hand-off
-views with their read-back and the equivalence proof of the routed netlist. On a clean clone of
-commit 3db8900 with an empty HOME it took 23 minutes on this machine.
+CI (`.ci/run`) installs its packages, runs `make test`, release 1.1's bench with its mutants and
+coverage under sign-off (which holds release 1.0's tests too), release 1.0's flow at full size
+through detailed routing with the early sign-off check on the placed DEF and our floorplan,
+route, layout and slack checks, then the ECO on that layout with the same four checks, release
+1.1's views with their read-back and the equivalence proof of the ECO's netlist against the
+patched RTL. It leaves out release 1.0's views, the equivalence proof of its netlist and its
+bench's mutants, since its sources are frozen and release-1.0 recorded them. On a clean clone of
+commit be4ad50 with an empty HOME it took 31.5 minutes (1,890 s) on this machine, while a whole
+sign-off ran beside it, against 23 minutes for release 1.0's CI alone.
 
 ## Open items
 
