@@ -225,6 +225,15 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 138,869 synthesized cells, 1,196 cells added
      - SIGNOFF PASS at a616ee0, frozen and goals included; wrote the cfr_eco rows of signoff.csv; see eco-1.rst
+   * - release-1.1
+     - routed ECO, whole `make signoff` of cfr_eco under the release bars from a clean checkout
+     - +39.6 (sign-off SS)
+     - 0
+     - +8.5 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 138,869 synthesized cells, 1,196 cells added
+     - SIGNOFF PASS at d736ebe with --release, 30 passed, record check held to signoff.csv; eco-1's layout; see release-1.1.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are

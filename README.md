@@ -10,13 +10,14 @@ cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 4
 
 ![Floorplan of route-14 by unit](doc/images/cfr_floorplan.png)
 
-The design is **signed off** and released as 1.0 at commit 0075ad7 by run release-1.0:
-`make signoff` from a clean checkout with an empty build folder, under sign-off's release bars,
-gave SIGNOFF PASS (29 checks passed, the rest not applicable) and every one of our own scripts
-passed (see Release 1.0 below). The layout is that of route-14, which first signed it off at
-bd15199 and wrote `runs/signoff.csv`. One item stays in `signoff/pending`: the router's 134
-markers between the notch-edge ports and the notch, which sign-off's routing and DRC checks do
-not find.
+The design is **signed off** and released as 1.1 at commit d736ebe by run release-1.1: `make
+signoff` from a clean checkout with an empty build folder rebuilt release 1.0's layout, applied
+the clip statistics ECO, and gave SIGNOFF PASS under sign-off's release bars (30 checks passed,
+the frozen check against release 1.0's layout and the ECO's own targets among them), and every
+one of our own scripts passed on the ECO's layout (see Release 1.1 below). Release 1.0, commit
+0075ad7, signed off by run release-1.0, still signs off by `make signoff-1.0`. One item stays in
+`signoff/pending` for both: the router's 134 markers between the notch-edge ports and the notch,
+which sign-off's routing and DRC checks do not find.
 
 ## Targets and results
 
@@ -105,9 +106,10 @@ with `signoff/cfr_eco.toml`, which includes the locked limits, holds the layout 
 
 | item | release 1.1 |
 |---|---|
-| commit | RELEASE_COMMIT |
-| run | RELEASE_RUN |
-| result | RELEASE_RESULT |
+| commit | d736ebe (release 1.0's RTL and outline frozen as before; the change in `eco/`) |
+| run | release-1.1: `make signoff NUM_CORES=8 SIGNOFF_CORES=6 RUN_NAME=release-1.1 SIGNOFF_ARGS=--release` on a clean clone with an empty build folder |
+| result | SIGNOFF PASS, 30 passed under the release bars, frozen, goals and record included; not applicable: antenna, rebuilt, levels, faults; the layout is eco-1's (same SPEF digest) |
+| time and memory | sign-off 58 minutes at six jobs, 74 minutes in all; 35.0 GB peak used memory |
 | frozen check | ports, pins, pin order, outline, placement and clock tree kept; the 296 new registers are the tree's only new sinks (the one exception) |
 | frozen figures (targets) | cells added 1,196 (at most 1,350), removed 0 (0), resized 0 (0), moved 0, nets rerouted 1,604 (at most 2,000) |
 | first whole run | eco-1 at a616ee0 with `--record`: SIGNOFF PASS, 28 passed; wrote the `cfr_eco` rows of `runs/signoff.csv` |
