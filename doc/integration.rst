@@ -778,7 +778,8 @@ chains, so the chains now hold 1,990 or 1,991 flops.
 ``make eco-views`` writes release 1.1's views into ``build/views_eco`` in the
 same way as ``make views`` does release 1.0's (Views), from the ECO's final
 database in ``build/cfr_eco/results``, and ``make signoff`` runs it. The
-abstract has the same 254 pins as release 1.0's. On the ECO's layout the
+abstract has the same 254 pins as release 1.0's. On the ECO's layout (eco-1,
+rebuilt the same by release-1.1) the
 timing model's port slack lies within 5.2 ps of the block's on every input at
 SS and 8.8 to 22.3 ps under it on the outputs, and the read-back of both
 modes' constraints and of both models agrees within 0.05 ps on all 492 port
