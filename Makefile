@@ -645,10 +645,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 	done; \
 	exit $$status
 
-# The ECO's netlist against the patched RTL, through the patched RTL's synthesized netlist
-eco-equivalence: $(ECO_RESULTS)/6_final.gds
-	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_RESULTS)/6_final.v EQCHECK_SYNTHESIZED=$(ECO_DIR)/synth.v \
-	  EQCHECK_DESIGN=$(ECO_DESIGN_JSON)
-
 eco-views: $(ECO_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS_DIR=build/views_eco
+
+include tools/eco_equivalence.mk
