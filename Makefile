@@ -19,7 +19,7 @@ DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 STAMP = python3 flow/stamp.py
 
-# Release 1.1's patched copy of the sources (see ECO: RELEASE 1.1 below)
+# A functional ECO's patched copy of the sources (see FUNCTIONAL ECO below)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
 ECO_DIR = build/eco
@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench ci-bench-1.0 all synth floorplan place cts grt route eco final signoff signoff-1.0 early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route eco final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -152,13 +152,7 @@ RUN_NAME ?= unnamed
 # SIGNOFF_ARGS=--record writes runs/signoff.csv, which later whole runs are held to.
 SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
-# make signoff signs off release 1.1, the ECO on release 1.0's layout, and make signoff-1.0 signs off
-# release 1.0 as it was released.
-signoff: eco-final
-	signoff run signoff/cfr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; $(MAKE) --no-print-directory eco-views || status=1; exit $$status
-
-signoff-1.0: final
+signoff: final
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
 
@@ -239,11 +233,10 @@ triage: $(RESULTS)/$(TRIAGE_STAGE).odb
 	@python3 flow/triage/summarize.py $(BUILD_DIR)/reports/$(TRIAGE_STAGE)_endpoints.txt
 
 # TESTS
-# The model (release 1.1's from the patched copy too), our own checks on their bad inputs, the four-state
+# The model, our own checks on their bad inputs, the four-state
 # reset simulation of the RTL, and the bench's reset runs from random start states.
-test: $(ECO_DESIGN_JSON)
+test:
 	python3 -m pytest -q -p no:cacheprovider tests
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model/test_clip_statistics.py
 	python3 tools/reset_sim/run_reset_sim.py
 	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_unreset_valid
 	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done
@@ -258,12 +251,8 @@ bench-random:
 	python3 tools/bench_random/run_bench_random.py --seeds $(BENCH_RANDOM_SEEDS) --jobs 4 --threads 1
 	python3 tools/bench_random/run_bench_random.py --case tests/cases/bench_random_unreset_coef --jobs 1 --threads 1
 
-# The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending:
-# release 1.0's by ci-bench-1.0, and release 1.1's patched RTL and bench by ci-bench.
-ci-bench: $(ECO_DESIGN_JSON)
-	signoff run signoff/cfr_eco.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_eco_bench
-
-ci-bench-1.0:
+# The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending
+ci-bench:
 	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # WIRE PARASITICS FIT
@@ -488,10 +477,11 @@ floorplan-picture:
 	python3 flow/floorplan_picture.py --def $(RESULTS)/6_final.def \
 	  $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
-# ECO: RELEASE 1.1
-# Release 1.0's RTL, bench, model and flow stay as they are, so that the targets above still
-# rebuild its layout. The change is a set of patches in eco/, applied to a copy of those sources,
-# and a scripted ECO on release 1.0's routed database.
+# FUNCTIONAL ECO
+# The released RTL, bench, model and flow stay as they are, so that the targets above still
+# rebuild its layout. A change is a set of patches in eco/, applied to a copy of those sources,
+# and a scripted ECO on the release's routed database. The settings of the change stand in
+# flow/settings/eco_change.mk, and its sign-off configuration in signoff/ with a [frozen] table.
 
 $(ECO_DIR)/stamps/source: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/eco/source_json.py
@@ -508,7 +498,7 @@ $(ECO_DESIGN_JSON): $(ECO_DIR)/stamps/source
 
 eco-source: $(ECO_DESIGN_JSON)
 
-# The changed RTL is synthesized by the same script and settings, in release 1.0's synthesis floorplan.
+# The changed RTL is synthesized by the same script and settings, in the release's synthesis floorplan.
 # Only the patches named *_rtl.patch touch the RTL, so a change of the bench or model starts no synthesis.
 $(ECO_DIR)/stamps/synth: FORCE
 	@$(STAMP) $@ --value "$(SYNTH_VERSION)" --value "$(SYNTH_EFFORT)" $(ECO_RTL_PATCHES) design.json $(wildcard rtl/*.sv) \
@@ -565,7 +555,7 @@ $(ECO_STAMPS)/route: FORCE
 $(ECO_STAMPS)/repair: FORCE
 	@$(STAMP) $@ --value "$(ECO_REPAIR_SETUP_MARGIN)" tools/eco_repair.tcl flow/eco/fill.tcl
 
-# The new registers and their cones, as edits of release 1.0's routed database
+# The new registers and their cones, as edits of the release's routed database
 $(ECO_DIR)/edits.tcl: $(ECO_DIR)/synth.v $(RESULTS)/6_final.gds $(ECO_STAMPS)/cells
 	@mkdir -p $(ECO_LOGS)
 	python3 flow/eco/eco_cells.py --netlist $(ECO_DIR)/synth.v --start-def $(RESULTS)/6_final.def \
@@ -620,7 +610,7 @@ endif
 .PHONY: eco-edits eco-netlist eco-place eco-route eco-repair eco-final
 
 # OUR OWN CHECKS ON THE ECO
-# The checks of release 1.0 on the ECO's final layout, read as it stands. The stage margin check does
+# The release's checks on the ECO's final layout, read as it stands. The stage margin check does
 # not apply, since the ECO has no synthesis, placement, tree or global route stage of its own.
 ECO_CHECK = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) -o $(ECO_RESULTS)/6_final.gds -o $(ECO_RESULTS)/5_route.odb
 

@@ -999,6 +999,10 @@ addresses 0x050 to 0x06C, which lie outside release 1.0's map, so an access
 there no longer ends with ``pslverr``. Interface,
 Clip statistics gives them and what a read returns.
 
+The ECO's steps and targets below describe release 1.1 as it was made. From
+release 1.2 on, the three patches are folded into ``rtl/``, ``tb/`` and
+``model/``, and every layout is built from those sources.
+
 Counting
 ~~~~~~~~
 

@@ -42,6 +42,7 @@ class Result:
     output: numpy.ndarray
     statistics: Statistics
     composite: dict
+    window_clipped: numpy.ndarray = None        # [block, path, pass], samples with p > T² in that window's context
 
 
 # ARITHMETIC
@@ -206,6 +207,7 @@ class CfrModel:
         output = numpy.zeros_like(stream)
         statistics = Statistics()
         composite = {}
+        window_clipped = numpy.zeros((blocks, PATHS, PASSES), dtype=numpy.int64)
         for path in range(PATHS):
             states = [PassState() for _ in range(PASSES)]
             phase = [0] * BANDS
@@ -221,6 +223,7 @@ class CfrModel:
                         configuration.threshold[path][pass_index], frequency, phase,
                         configuration.coefficient, counters, traces[pass_index])
                     statistics.clipped[path, pass_index] += clipped
+                    window_clipped[block, path, pass_index] = clipped
                     statistics.limited[path, pass_index] += limited
                     for point in SATURATION_POINTS:
                         statistics.saturated[point][path, pass_index] += counters[point]
@@ -229,4 +232,80 @@ class CfrModel:
             if trace:
                 for pass_index in range(PASSES):
                     composite[(path, pass_index + 1)] = numpy.concatenate(traces[pass_index], axis=1)
-        return Result(output=output, statistics=statistics, composite=composite)
+        return Result(output=output, statistics=statistics, composite=composite, window_clipped=window_clipped)
+
+
+# CLIP STATISTICS
+
+CONTEXT_CYCLES = 512
+WINDOW_CYCLES = 6 * CONTEXT_CYCLES
+PASS3_CONTEXT = (4, 5)                          # lead path, second path
+INDEX_MASK = 0xFFFF
+NUMBER_LAST = 65535
+
+
+@dataclasses.dataclass(frozen=True)
+class ClipSet:
+    index: int = 0
+    number: int = 0
+    counts: tuple = (0, 0, 0)
+
+    def words(self):
+        """CLIP_REPORT and CLIP_COUNT of passes 1 to 3, as a read returns them."""
+        return (self.number << 16 | self.index, *self.counts)
+
+
+class ClipStatistics:
+    """The sets that each path publishes, frame by frame, with underrun stops and core resets.
+
+    Cycles are those of the frame: window k of a frame whose first beat was accepted in cycle t0 starts
+    in t0 + 3072 (k + 1). depth is CLIP_PUBLISH_DEPTH.
+    """
+
+    def __init__(self, depth):
+        assert 2 <= depth <= CONTEXT_CYCLES
+        self.depth = depth
+        self.number = [0] * PATHS
+        self.changes = [[(-1, ClipSet())] for _ in range(PATHS)]
+
+    def publication_cycle(self, first_accept, window, second):
+        context = PASS3_CONTEXT[1 if second else 0]
+        return first_accept + WINDOW_CYCLES * (window + 1) + CONTEXT_CYCLES * context + CONTEXT_CYCLES - 1 + self.depth
+
+    def frame(self, window_clipped, lead, first_accept, late_window=None, reset_cycle=None):
+        """Publishes the windows of one frame and returns them as (cycle, path, ClipSet), in order.
+
+        window_clipped[k][path][pass] are the model's counts of the frame's block k. A late block k, of
+        either path, stops the frame, and no window from k on is published. A core reset in reset_cycle
+        cuts the frame, and nothing is published from that cycle on.
+        """
+        windows = len(window_clipped) if late_window is None else min(late_window, len(window_clipped))
+        due = []
+        for window in range(windows):
+            for second, path in ((False, lead), (True, 1 - lead)):
+                cycle = self.publication_cycle(first_accept, window, second)
+                if reset_cycle is None or cycle < reset_cycle:
+                    due.append((cycle, path, window))
+
+        published = []
+        for cycle, path, window in sorted(due):
+            self.number[path] = self.number[path] % NUMBER_LAST + 1
+            counts = tuple(int(count) for count in window_clipped[window][path])
+            assert all(0 <= count <= COMPOSITE_BLOCK for count in counts)
+            change = ClipSet(window & INDEX_MASK, self.number[path], counts)
+            self.changes[path].append((cycle, change))
+            published.append((cycle, path, change))
+        return published
+
+    def core_reset(self, cycle):
+        self.number = [0] * PATHS
+        for path in range(PATHS):
+            self.changes[path].append((cycle, ClipSet()))
+
+    def standing(self, path, cycle):
+        """The set that a read sampled in this cycle returns."""
+        current = ClipSet()
+        for changed, value in self.changes[path]:
+            if changed <= cycle:
+                current = value
+        return current

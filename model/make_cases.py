@@ -217,17 +217,17 @@ def read_case_parameters(path):
     return parameters
 
 
-def write_case(name, description, stream, groups, lead):
+def write_case(name, description, stream, groups, lead, header=HEADER):
     blocks = stream.shape[3] // cfr_model.BLOCK
     result = cfr_model.CfrModel().run(stream, configurations_per_block(groups, blocks))
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
 
-    (folder / "input.hex").write_text("\n".join([HEADER, *beat_words(stream, lead)]) + "\n")
-    (folder / "expect.hex").write_text("\n".join([HEADER, *beat_words(result.output, lead)]) + "\n")
+    (folder / "input.hex").write_text("\n".join([header, *beat_words(stream, lead)]) + "\n")
+    (folder / "expect.hex").write_text("\n".join([header, *beat_words(result.output, lead)]) + "\n")
 
     # A later group writes only the registers that it changes
-    config_lines = [HEADER]
+    config_lines = [header]
     previous = None
     for block, configuration in groups:
         for write in register_writes(configuration):
@@ -251,7 +251,7 @@ def write_case(name, description, stream, groups, lead):
             for pass_index in range(cfr_model.PASSES):
                 parameters.append((f"saturated_{point}_path{path}_pass{pass_index + 1}",
                                    statistics.saturated[point][path, pass_index]))
-    (folder / "case.txt").write_text("\n".join([HEADER, *(f"{key}={value}" for key, value in parameters)]) + "\n")
+    (folder / "case.txt").write_text("\n".join([header, *(f"{key}={value}" for key, value in parameters)]) + "\n")
 
     composite_samples = blocks * cfr_model.COMPOSITE_BLOCK
     print(f"{name}: {blocks} blocks, lead path {lead}, configuration from blocks "
@@ -329,14 +329,127 @@ def make_lead1():
                stream, [(0, configuration)], lead=1)
 
 
+def boundary_stimulus():
+    """Path 0 holds band A at (1023, 0) for a block and then at (1023, 1), against a threshold of 1023.
+
+    With T = 1023, c = (1023, 1) gives p = T² + 1, which is counted although its gain rounds to unity,
+    and c = (1023, 0) gives p = T², which is not. Path 1 carries traffic clipped heavily in every pass.
+    """
+    blocks = 2
+    stream = numpy.zeros((cfr_model.PATHS, cfr_model.BANDS, 2, blocks * cfr_model.BLOCK), dtype=numpy.int64)
+    stream[0, 0, 0] = BOUNDARY_THRESHOLD
+    stream[0, 0, 1, cfr_model.BLOCK:] = 1
+    stream[1] = traffic(numpy.random.default_rng(31), blocks, amplitude=0.9)[1]
+
+    configuration = cfr_model.Configuration()
+    configuration.frequency = [[0, 0], [frequency_word(-47.1e6), frequency_word(66.6e6)]]
+    configuration.coefficient = [channel_coefficients(), channel_coefficients(0.1)]
+    traced = cfr_model.CfrModel().run(stream, [configuration] * blocks, trace=True)
+    composite = traced.composite[(1, 1)]
+    power = sorted(int(real) ** 2 + int(imaginary) ** 2 for real, imaginary in composite.T)
+    heavy = math.isqrt(power[int(0.1 * len(power))])
+
+    # Each pass takes the largest peaks off, so the later passes need lower thresholds to clip as often
+    configuration.threshold = [[BOUNDARY_THRESHOLD] * cfr_model.PASSES, [heavy, heavy * 7 // 10, heavy // 2]]
+    return stream, [(0, configuration)]
+
+
+def symmetric_stimulus():
+    """The basic case as the testbench turns it into equal bands: band B takes band A's samples, offsets
+    and coefficients, and every coefficient takes the Booth digits +2 and -2 in its low positions."""
+    folder = CASES / "basic"
+    lead = int(read_case_parameters(folder / "case.txt")["lead"])
+    stream = read_beats(folder / "input.hex", lead)
+    stream[:, 1] = stream[:, 0]
+
+    writes = [tuple(int(field, 16) for field in line.split()) for line in data_lines(folder / "config.hex")]
+    values = {(block, address): data for block, address, data in writes}
+    changed = []
+    for block, address, data in writes:
+        if FREQUENCY_ADDRESS <= address < FREQUENCY_ADDRESS + 16:
+            data = values[(block, address & ~0x004)]
+        if address >= COEFFICIENT_ADDRESS[1]:
+            data = values[(block, address - 0x040)]
+        if address >= COEFFICIENT_ADDRESS[0]:
+            data = (data & ~0x3E) | 0x18
+        changed.append((block, address, data))
+
+    configuration = cfr_model.Configuration()
+    starts = []
+    for block in sorted({block for block, _, _ in changed}):
+        configuration = copy.deepcopy(configuration)
+        for _, address, data in (write for write in changed if write[0] == block):
+            apply_write(configuration, address, data)
+        starts.append((block, configuration))
+    return stream, starts, lead
+
+
+# CLIP STATISTICS
+
+BOUNDARY_THRESHOLD = 1023
+STATISTICS_CASES = ("basic", "commit", "peak", "fullscale", "lead1", "flush", "clip_boundary")
+PASSTHROUGH_CASES = ("basic", "lead1")
+
+
+def write_clip_statistics(name, window_clipped):
+    """Counts of each window, path and pass, which a frame of the case publishes once per window and path."""
+    folder = CASES / "clip_statistics"
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = [HEADER, "// window, path, samples with p > T² in passes 1, 2 and 3"]
+    for window, paths in enumerate(window_clipped):
+        for path, counts in enumerate(paths):
+            lines.append(f"{window} {path} " + " ".join(str(int(count)) for count in counts))
+    (folder / f"{name}.txt").write_text("\n".join(lines) + "\n")
+
+
+def case_window_clipped(name, passthrough=False):
+    """Counts of a case's stream with its own configurations, or with the reset configuration throughout."""
+    folder = CASES / name
+    parameters = read_case_parameters(folder / "case.txt")
+    blocks = int(parameters["blocks"])
+    stream = read_beats(folder / "input.hex", int(parameters["lead"]))
+    if passthrough:
+        configurations = [cfr_model.Configuration()] * blocks
+    else:
+        configurations = read_configurations(folder / "config.hex", blocks)
+    return cfr_model.CfrModel().run(stream, configurations).window_clipped
+
+
+def make_clip_boundary():
+    stream, groups = boundary_stimulus()
+    result = write_case("clip_boundary", "path 0 at T = 1023 with c = (1023, 0), then (1023, 1), "
+                        "path 1 clipped heavily in every pass", stream, groups, lead=0)
+    assert (result.window_clipped[0, 0] < 32).all()
+    assert (result.window_clipped[1, 0] > 900).all()
+    assert (result.window_clipped[:, 1] > cfr_model.COMPOSITE_BLOCK // 3).all()
+
+
+def make_clip_statistics():
+    for name in STATISTICS_CASES:
+        write_clip_statistics(name, case_window_clipped(name))
+    for name in PASSTHROUGH_CASES:
+        write_clip_statistics(f"{name}_passthrough", case_window_clipped(name, passthrough=True))
+    stream, groups, lead = symmetric_stimulus()
+    blocks = stream.shape[3] // cfr_model.BLOCK
+    result = cfr_model.CfrModel().run(stream, configurations_per_block(groups, blocks))
+    assert numpy.array_equal(result.output[:, 0], result.output[:, 1])
+    write_clip_statistics("symmetric", result.window_clipped)
+    names = [*STATISTICS_CASES, *(f"{name}_passthrough" for name in PASSTHROUGH_CASES), "symmetric"]
+    print(f"clip statistics: {', '.join(names)} in {CASES / 'clip_statistics'}")
+
+
 MAKERS = {"basic": make_basic, "commit": make_commit, "peak": make_peak,
-          "fullscale": make_fullscale, "lead1": make_lead1}
+          "fullscale": make_fullscale, "lead1": make_lead1,
+          "clip_boundary": make_clip_boundary, "clip_statistics": make_clip_statistics}
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser(description="Write the testbench vectors into tests/cases.")
     parser.add_argument("names", nargs="*", metavar="NAME", help=f"cases to write, from {', '.join(MAKERS)}")
+    parser.add_argument("--cases", type=pathlib.Path, default=CASES, help="the tests/cases folder to write into")
     arguments = parser.parse_args()
+    CASES = arguments.cases
     unknown = sorted(set(arguments.names) - set(MAKERS))
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")

@@ -84,6 +84,11 @@ module cfr #(
   logic [1:0][1:0][1:0][31:0]  cfg_freq;
   logic [1:0][1:0][15:0][15:0] cfg_coef;
 
+  // CLIP STATISTICS
+  logic [1:0]                  clip_latch;
+  logic [1:0]                  clip_publish;
+  logic [2:0][10:0]            clip_counts;
+
   // DRAIN
   logic                        dr_req;
   logic                        dr_path;
@@ -191,6 +196,9 @@ module cfr #(
     .underrun      (underrun),
     .overrun       (overrun),
     .next_bank     (next_bank),
+    .clip_latch    (clip_latch),
+    .clip_publish  (clip_publish),
+    .clip_counts   (clip_counts),
     .cfg_threshold (cfg_threshold),
     .cfg_freq      (cfg_freq),
     .cfg_coef      (cfg_coef)
@@ -531,26 +539,29 @@ module cfr #(
 
   // CLIPPER
   cfr_clipper u_clipper (
-    .clk           (clk),
-    .restart       (restart),
-    .a_valid       (v_valid_a),
-    .a_first       (v_first_a),
-    .a_tag         (v_tag_a),
-    .a_i           (v_i_a),
-    .a_q           (v_q_a),
-    .a_index       (v_index_a),
-    .b_i           (v_i_b),
-    .b_q           (v_q_b),
-    .b_index       (v_index_b),
-    .cfg_threshold (cfg_threshold),
-    .nz_valid      (nz_valid),
-    .nz_first      (nz_first),
-    .nz_tag        (nz_tag),
-    .nz_m          (nz_m),
-    .nz_ei         (nz_ei),
-    .nz_eq         (nz_eq),
-    .nz_theta_a    (nz_theta_a),
-    .nz_theta_b    (nz_theta_b)
+    .clk             (clk),
+    .restart         (restart),
+    .a_valid         (v_valid_a),
+    .a_first         (v_first_a),
+    .a_tag           (v_tag_a),
+    .a_i             (v_i_a),
+    .a_q             (v_q_a),
+    .a_index         (v_index_a),
+    .b_i             (v_i_b),
+    .b_q             (v_q_b),
+    .b_index         (v_index_b),
+    .cfg_threshold   (cfg_threshold),
+    .nz_valid        (nz_valid),
+    .nz_first        (nz_first),
+    .nz_tag          (nz_tag),
+    .nz_m            (nz_m),
+    .nz_ei           (nz_ei),
+    .nz_eq           (nz_eq),
+    .nz_theta_a      (nz_theta_a),
+    .nz_theta_b      (nz_theta_b),
+    .stats_latch     (clip_latch),
+    .stats_publish   (clip_publish),
+    .stats_published (clip_counts)
   );
 
 endmodule

@@ -30,7 +30,12 @@ module cfr_clipper
   output logic [1:0][18:0]            nz_ei,
   output logic [1:0][18:0]            nz_eq,
   output logic [1:0][9:0]             nz_theta_a,
-  output logic [1:0][9:0]             nz_theta_b
+  output logic [1:0][9:0]             nz_theta_b,
+
+  // CLIP STATISTICS
+  output logic [1:0]                  stats_latch,
+  output logic [1:0]                  stats_publish,
+  output logic [2:0][10:0]            stats_published
 );
 
   // Register stages from the input (1) to the noise (13)
@@ -39,6 +44,15 @@ module cfr_clipper
   // Read request to the noise bus: buffer read 2, interpolator 6, mixer 4
   if (2 + 6 + 4 + STAGES != FRONT_DEPTH) begin : g_depth_check
     $error("FRONT_DEPTH in cfr_pkg must equal the front end's latency");
+  end
+
+  // Last cycle of a context to the publication of its counts: read request to
+  // the clipper 12, clip decision 7, accumulator 1, published copy 1, and in the
+  // register unit the strobe 1 and the published words 1
+  localparam int PUBLISH_DEPTH = 2 + 6 + 4 + 7 + 1 + 1 + 2;
+
+  if (CLIP_PUBLISH_DEPTH < 2 || CLIP_PUBLISH_DEPTH > 512 || CLIP_PUBLISH_DEPTH != PUBLISH_DEPTH) begin : g_publish_check
+    $error("CLIP_PUBLISH_DEPTH in cfr_pkg must lie in 2 to 512 and equal the clip statistics' latency");
   end
 
   // The gain stage takes bit 14 of every inverse root to be set
@@ -154,6 +168,8 @@ module cfr_clipper
   assign nz_theta_b = index_b[STAGES - 1];
 
   // LANES
+  logic [1:0]          stats_clip;
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
     // The shifted samples of band B come from the far side of the block, so
@@ -295,6 +311,8 @@ module cfr_clipper
       end
     end
 
+    assign stats_clip[lane] = clip[7];
+
     // Gain: G = min(rnd(T R, s), 65536), carried on as H = 65536 - G. The root
     // R = {1, root} splits into three 5-bit chunks.
     logic [22:0]         gain_high;
@@ -361,6 +379,72 @@ module cfr_clipper
     always_ff @(posedge clk) begin
       nz_ei[lane] <= 19'(((37'(noise_high_i) <<< 11) + (37'(noise_middle_i) <<< 6) + 37'(noise_low_i) + 37'sd32767) >>> 16);
       nz_eq[lane] <= 19'(((37'(noise_high_q) <<< 11) + (37'(noise_middle_q) <<< 6) + 37'(noise_low_q) + 37'sd32767) >>> 16);
+    end
+  end
+
+  // CLIP STATISTICS
+  logic                stats_last;
+  logic                stats_path;
+  logic [1:0]          stats_pass;
+  logic [10:0]         stats_count;
+  logic [1:0][1:0][10:0] stats_stage;   // path, pass - 1
+
+  // Both lanes' clip decisions of a context are added at stage 7
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      stats_count <= 11'd0;
+    end
+    else if (stage_valid[7]) begin
+      stats_count <= (stage_start[7] ? 11'd0 : stats_count) + 11'(stats_clip[0]) + 11'(stats_clip[1]);
+    end
+  end
+
+  // Last pair of a context, followed by a new context or by none
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      stats_last <= 1'b0;
+    end
+    else begin
+      stats_last <= stage_valid[7] & (stage_start[6] | ~stage_valid[6]);
+    end
+  end
+
+  // The path and pass are taken a stage later than the decisions, so that they
+  // still hold in the cycle after the context's last pair.
+  always_ff @(posedge clk) begin
+    if (stage_start[7]) begin
+      stats_path <= next_tag.path;
+      stats_pass <= next_tag.pass;
+    end
+  end
+
+  // Staged counts of passes 1 and 2 by path
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      stats_stage <= '0;
+    end
+    else if (stats_last && stats_pass != 2'd3) begin
+      stats_stage[stats_path][stats_pass[1]] <= stats_count;
+    end
+  end
+
+  // Published copy and strobes to the register unit
+  always_ff @(posedge clk) begin
+    if (stats_last && stats_pass == 2'd3) begin
+      stats_published <= {stats_count, stats_stage[stats_path]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      stats_latch <= 2'd0;
+      stats_publish <= 2'd0;
+    end
+    else begin
+      for (int path = 0; path < 2; path++) begin
+        stats_latch[path] <= stats_last & (stats_pass == 2'd1) & (stats_path == 1'(path));
+        stats_publish[path] <= stats_last & (stats_pass == 2'd3) & (stats_path == 1'(path));
+      end
     end
   end
 

@@ -13,6 +13,10 @@ package cfr_pkg;
   // Cycles from an interpolator read request to the pass output write (L, even)
   localparam int ENGINE_DEPTH = FRONT_DEPTH + BACK_DEPTH + (FRONT_DEPTH + BACK_DEPTH) % 2;
 
+  // Cycles from the last cycle of a pass-3 context to the publication of its
+  // path's clip statistics
+  localparam int CLIP_PUBLISH_DEPTH = 23;
+
   // Context tag: bank, path, pass 1..3, buffer set 0..2
   typedef struct packed {
     logic       bank;

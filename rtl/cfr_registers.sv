@@ -25,6 +25,11 @@ module cfr_registers (
   input  logic                        overrun,
   output logic                        next_bank,
 
+  // CLIP STATISTICS
+  input  logic [1:0]                  clip_latch,
+  input  logic [1:0]                  clip_publish,
+  input  logic [2:0][10:0]            clip_counts,
+
   // CONFIGURATION BANKS
   output logic [1:0][1:0][2:0][17:0]  cfg_threshold,
   output logic [1:0][1:0][1:0][31:0]  cfg_freq,
@@ -95,6 +100,16 @@ module cfr_registers (
   logic [7:0][17:0]  threshold_table;
   logic [3:0][31:0]  shadow_freq_packed;
   logic [31:0][15:0] shadow_coef_packed;
+  logic [1:0]        stats_latch;
+  logic [1:0]        stats_publish;
+  logic [1:0][15:0]  stats_index;
+  logic [1:0][2:0][10:0] stats_published;
+  logic [1:0][15:0]  stats_published_index;
+  logic [1:0][15:0]  stats_number;
+  logic [1:0][3:0][31:0] stats_words;
+  logic              stats_select;
+  logic [31:0]       stats_read;
+  logic              stats_hit;
 
   // RESET SYNCHRONISERS
   cfr_sync u_core_reset_sync (
@@ -282,11 +297,37 @@ module cfr_registers (
     end
   end
 
+  // Clip statistics, words 20 to 27: report and counts of path 0, then of path 1
   always_ff @(posedge clk) begin
-    if (access_stage[2]) begin
-      response_data <= read_misc | {14'd0, read_threshold & {18{read_threshold_valid}}} | (read_freq & {32{read_freq_valid}}) | {16'd0, read_coef & {16{read_coef_valid}}};
-      response_error <= read_error;
+    stats_select <= (access_address[9:2] == 8'd5) | (access_address[9:2] == 8'd6);
+  end
+
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      stats_words[path][0] = {stats_number[path], stats_published_index[path]};
+      for (int pass = 1; pass <= 3; pass++) begin
+        stats_words[path][pass] = {21'd0, stats_published[path][pass - 1]};
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stats_read <= 32'd0;
+    stats_hit <= 1'b0;
+    if (access_stage[1] && stats_select && !core_reset) begin
+      stats_hit <= 1'b1;
+      if (!access_write) begin
+        stats_read <= stats_words[access_address[3]][access_address[1:0]];
+      end
+    end
+  end
+
+  // The clip statistics enter behind the first multiplexer, so that the change
+  // adds gates in front of the response registers and removes none. Their word
+  // and hit are 0 outside the response cycle.
+  always_ff @(posedge clk) begin
+    response_data <= (access_stage[2] ? read_misc | {14'd0, read_threshold & {18{read_threshold_valid}}} | (read_freq & {32{read_freq_valid}}) | {16'd0, read_coef & {16{read_coef_valid}}} : response_data) | stats_read;
+    response_error <= (access_stage[2] ? read_error : response_error) & ~stats_hit;
   end
 
   // STATUS
@@ -347,6 +388,47 @@ module cfr_registers (
     end
     else if (underrun) begin
       stopped_flag <= 1'b1;
+    end
+  end
+
+  // CLIP STATISTICS
+  // The clipper's strobes are registered here first, so that its long wires
+  // end at one flop each rather than at the enables of the published words.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stats_latch <= 2'd0;
+      stats_publish <= 2'd0;
+    end
+    else begin
+      stats_latch <= clip_latch;
+      stats_publish <= clip_publish;
+    end
+  end
+
+  // Window index of each path's pass 1, and the published sets
+  always_ff @(posedge clk) begin
+    for (int path = 0; path < 2; path++) begin
+      if (core_reset) begin
+        stats_index[path] <= 16'd0;
+      end
+      else if (stats_latch[path]) begin
+        stats_index[path] <= window_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int path = 0; path < 2; path++) begin
+      if (core_reset) begin
+        stats_published[path] <= '0;
+        stats_published_index[path] <= 16'd0;
+        stats_number[path] <= 16'd0;
+      end
+      else if (stats_publish[path]) begin
+        stats_published[path] <= clip_counts;
+        stats_published_index[path] <= stats_index[path];
+        stats_number[path] <= (stats_number[path] == 16'hFFFF) ? 16'd1 : stats_number[path] + 16'd1;
+      end
     end
   end
 

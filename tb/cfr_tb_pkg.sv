@@ -5,6 +5,7 @@ package cfr_tb_pkg;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
   localparam logic [11:0] STATUS_ADDRESS  = 12'h008;
   localparam logic [11:0] WINDOW_ADDRESS  = 12'h00C;
+  localparam logic [11:0] CLIP_ADDRESS    = 12'h050;
 
   localparam logic [31:0] ID_VALUE        = 32'h4346_5201;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0003_FFFF;
@@ -32,6 +33,12 @@ package cfr_tb_pkg;
   // Output beat b leaves at t0 + DUE_OFFSET + 6b when nothing holds it back
   localparam int DUE_OFFSET     = LATENCY - BEAT_CYCLES * DELAY_BEATS;
 
+  // CLIP STATISTICS
+  localparam int CLIP_PUBLISH_DEPTH = cfr_pkg::CLIP_PUBLISH_DEPTH;
+  localparam int CLIP_WORDS     = 4;            // CLIP_REPORT, then CLIP_COUNT of passes 1 to 3
+  localparam int NUMBER_LAST    = 65535;
+  localparam int CORE_RESET_ACTS = 6;           // clk cycles from rst_n falling to the cleared sets
+
   // RESET TIMING
   localparam int CORE_RESET_CYCLES = 8;         // clk cycles for the core to enter or leave reset
   localparam int READY_CYCLES      = 9;         // clk cycles from rst_n rising to s_axis_tready
@@ -54,6 +61,12 @@ package cfr_tb_pkg;
 
   typedef register_t register_queue_t[$];
 
+  typedef struct {
+    int window;
+    int path;
+    int count [3];                              // passes 1 to 3
+  } clip_line_t;
+
   function automatic logic [11:0] threshold_address(int path, int pass);
     return 12'h010 + 12'(4 * (3 * path + pass - 1));
   endfunction
@@ -64,6 +77,11 @@ package cfr_tb_pkg;
 
   function automatic logic [11:0] coefficient_address(int band, int tap);
     return 12'h080 + 12'(64 * band + 4 * tap);
+  endfunction
+
+  // Word 0 is CLIP_REPORT, words 1 to 3 are CLIP_COUNT of passes 1 to 3
+  function automatic logic [11:0] clip_address(int path, int word);
+    return CLIP_ADDRESS + 12'(16 * path + 4 * word);
   endfunction
 
   function automatic register_queue_t shadow_registers();
@@ -88,11 +106,11 @@ package cfr_tb_pkg;
 
   // Addresses outside the register map
   function automatic logic [11:0] unmapped_address(int index);
-    logic [11:0] list [8] = '{12'h028, 12'h03C, 12'h050, 12'h07C, 12'h100, 12'h1F0, 12'h800, 12'hFFC};
+    logic [11:0] list [10] = '{12'h028, 12'h03C, 12'h070, 12'h074, 12'h078, 12'h07C, 12'h100, 12'h1F0, 12'h800, 12'hFFC};
     return list[index];
   endfunction
 
-  localparam int UNMAPPED_COUNT = 8;
+  localparam int UNMAPPED_COUNT = 10;
 
   // TEST CASE
   // One case of tests/cases as the reference model wrote it
@@ -107,6 +125,8 @@ package cfr_tb_pkg;
     logic [11:0] config_address[$];
     logic [31:0] config_data[$];
     int          groups[$];                     // block indices that have writes, in order
+    clip_line_t  clip_lines[$];                 // the model's clip counts of each window and path
+    int          clip_windows = 0;
 
     function new(string name);
       string folder;
@@ -158,6 +178,45 @@ package cfr_tb_pkg;
       end
       $fclose(handle);
       return beats;
+    endfunction
+
+    // Counts of the case's stream, or of the same stream under another configuration
+    function void read_clip_statistics(string statistics);
+      string      file = {"tests/cases/clip_statistics/", statistics, ".txt"};
+      int         handle;
+      string      line;
+      clip_line_t entry;
+      clip_lines.delete();
+      clip_windows = 0;
+      handle = $fopen(file, "r");
+      if (handle == 0) begin
+        problem = {"cannot read ", file};
+        return;
+      end
+      while ($fgets(line, handle) > 0) begin
+        if ($sscanf(line, "%d %d %d %d %d", entry.window, entry.path, entry.count[0], entry.count[1], entry.count[2]) == 5) begin
+          clip_lines.push_back(entry);
+          if (entry.window >= clip_windows) clip_windows = entry.window + 1;
+        end
+      end
+      $fclose(handle);
+      if (clip_windows != blocks) problem = $sformatf("%s holds %0d windows for %0d blocks", file, clip_windows, blocks);
+      for (int window = 0; window < clip_windows; window++) begin
+        for (int path = 0; path < 2; path++) begin
+          for (int pass = 1; pass <= 3; pass++) begin
+            if (clip_count(window, path, pass) < 0 || clip_count(window, path, pass) > 1024) begin
+              problem = $sformatf("%s has no count from 0 to 1024 for window %0d, path %0d, pass %0d", file, window, path, pass);
+            end
+          end
+        end
+      end
+    endfunction
+
+    function int clip_count(int window, int path, int pass);
+      foreach (clip_lines[i]) begin
+        if (clip_lines[i].window == window && clip_lines[i].path == path) return clip_lines[i].count[pass - 1];
+      end
+      return -1;
     endfunction
 
     function void read_config(string file);

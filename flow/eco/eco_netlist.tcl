@@ -37,9 +37,13 @@ proc eco_net { name } {
 }
 
 # READ PATH
-# The new read word is ORed in front of the response register, whose own multiplexer reads 0
+# A new read word is ORed in front of the response register, whose own multiplexer reads 0
 # at the new addresses. The flops give only QN, so each bit takes an inverter ahead of its OR.
-lassign $::env(ECO_READ_OR) response read width
+# A change without new registers on the read path leaves ECO_READ_OR empty.
+lassign [expr { [info exists ::env(ECO_READ_OR)] ? $::env(ECO_READ_OR) : "" }] response read width
+if { $width == "" } {
+  set width 0
+}
 for { set bit 0 } { $bit < $width } { incr bit } {
   set target [[eco_register "$response\[$bit\]"] findITerm D]
   set source [[eco_register "$read\[$bit\]"] findITerm QN]
@@ -61,16 +65,18 @@ for { set bit 0 } { $bit < $width } { incr bit } {
 }
 
 # The response error clears where the new registers answer: QN of the hit flag is its complement
-lassign $::env(ECO_ERROR_AND) error_register hit
-set target [[eco_register $error_register] findITerm D]
-set old [$target getNet]
-set gate [eco_cell AND2x2_ASAP7_75t_R eco_error_and]
-set combined [eco_net eco_error_and_net]
-[$gate findITerm A] connect $old
-[$gate findITerm B] connect [[[eco_register $hit] findITerm QN] getNet]
-[$gate findITerm Y] connect $combined
-$target disconnect
-$target connect $combined
+lassign [expr { [info exists ::env(ECO_ERROR_AND)] ? $::env(ECO_ERROR_AND) : "" }] error_register hit
+if { $error_register != "" } {
+  set target [[eco_register $error_register] findITerm D]
+  set old [$target getNet]
+  set gate [eco_cell AND2x2_ASAP7_75t_R eco_error_and]
+  set combined [eco_net eco_error_and_net]
+  [$gate findITerm A] connect $old
+  [$gate findITerm B] connect [[[eco_register $hit] findITerm QN] getNet]
+  [$gate findITerm Y] connect $combined
+  $target disconnect
+  $target connect $combined
+}
 
 set created 0
 foreach inst [$block getInsts] {

@@ -1,9 +1,11 @@
-# RELEASE 1.1 CHANGE
-# Start registers that the change rewires by hand, and how: the read word is ORed in front of
-# the response register, and the hit flag clears the response error.
-ECO_CHANGED = u_registers.response_data* u_registers.response_error*
-export ECO_READ_OR = u_registers.response_data u_registers.stats_read 32
-export ECO_ERROR_AND = u_registers.response_error u_registers.stats_hit
+# CHANGE
+# Start registers that the change rewires by hand, and how. Release 1.1's change ORed its read
+# word in front of the response register (u_registers.response_data u_registers.stats_read 32)
+# and cleared the response error with its hit flag (u_registers.response_error u_registers.stats_hit).
+# Each change sets these anew, and leaves them empty where it needs no such edit.
+ECO_CHANGED =
+export ECO_READ_OR =
+export ECO_ERROR_AND =
 
 # PLACEMENT
 # New loads that one leaf buffer of the clk tree may take

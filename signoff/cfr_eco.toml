@@ -1,96 +1,0 @@
-include = "signoff/cfr.limits.toml"
-design = "build/eco/source/design.json"
-
-[files]
-synth = "build/eco/synth.v"
-def = "build/cfr_eco/results/6_final.def"
-gds = "build/cfr_eco/results/6_final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cfr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cfr_shift.sdc"]
-
-# The specification budgets the scan ports in shift mode only. In functional mode they
-# keep the same half period of their own clock.
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-# MACROS
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-reason = "asynchronous reset pins, each synchronised in its own clock before any register reads it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.request$*", "u_registers.acknowledge$*", "u_registers.core_reset$*"]
-reason = "four-phase handshake of the APB access, and the core reset as the APB side sees it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.hold_address*", "u_registers.hold_data*", "u_registers.hold_write$*"]
-reason = "held by the APB side while the request is high, and captured once the synchronised request starts the access"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.response_data*", "u_registers.response_error$*"]
-reason = "held by the core while the acknowledge is high, and captured once the synchronised acknowledge ends the access"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "every access is a whole word, so the byte address bits are ignored"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the registers after the floorplan, and the chains are stitched after global placement"
-
-# ECO
-# The change is made on release 1.0's routed layout, which make rebuilds from the frozen sources.
-[frozen]
-start = "build/cfr/results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clipper.stats_*", "u_registers.stats_*"]
-reason = "the new registers of the change (stats_*) join the clk tree as new sinks of existing leaf buffers; the cells copied from their cones and those that repair adds for their paths are new, so no kept figure names them"
-
-# Bounds derived from the change's size (Specification, ECO targets)
-[[goal]]
-figure = "cells_added"
-max = 1350
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2000

@@ -14,10 +14,15 @@ The design is **signed off** and released as 1.1 at commit d736ebe by run releas
 signoff` from a clean checkout with an empty build folder rebuilt release 1.0's layout, applied
 the clip statistics ECO, and gave SIGNOFF PASS under sign-off's release bars (30 checks passed,
 the frozen check against release 1.0's layout and the ECO's own targets among them), and every
-one of our own scripts passed on the ECO's layout (see Release 1.1 below). Release 1.0, commit
-0075ad7, signed off by run release-1.0, still signs off by `make signoff-1.0`. One item stays in
-`signoff/pending` for both: the router's 134 markers between the notch-edge ports and the notch,
-which sign-off's routing and DRC checks do not find.
+one of our own scripts passed on the ECO's layout (see Release 1.1 below). Release 1.0 is commit
+0075ad7, signed off by run release-1.0. One item stays in `signoff/pending` for both: the
+router's 134 markers between the notch-edge ports and the notch, which sign-off's routing and DRC
+checks do not find.
+
+Release 1.2, a new layout of release 1.1's function at lower power, is in progress and not
+signed off. Release 1.1's patches are folded into `rtl/`, `tb/` and `model/`, so `make signoff`
+on this commit builds and signs off a new layout from them. Each earlier release rebuilds from
+its own commit (see Rebuilding a release).
 
 ## Targets and results
 
@@ -130,9 +135,10 @@ views enter):
 | scan chains | 15 of 1,970 or 1,971 flops, 1 of 85 | 15 of 1,990 or 1,991 flops, 1 of 85 |
 
 The worst setup path of release 1.1 is the change's own increment of the report number
-(`u_registers.stats_number`, +39.6 ps at SS), whose cells the ECO placed and repaired. Release 1.0 still signs off by its own command: `make
-signoff-1.0` on a clean clone of 01ddfd3 gave SIGNOFF PASS with every figure held to its record
-(release-1.0-rerun in `runs/runs.rst`).
+(`u_registers.stats_number`, +39.6 ps at SS), whose cells the ECO placed and repaired. Release 1.0
+still signed off by its own command after release 1.1 landed: `make signoff-1.0` on a clean clone
+of 01ddfd3 gave SIGNOFF PASS with every figure held to its record (release-1.0-rerun in
+`runs/runs.rst`).
 
 Open in release 1.1, besides the notch row that both releases share:
 
@@ -142,6 +148,21 @@ Open in release 1.1, besides the notch row that both releases share:
   the two report reads of the consistent-read procedure (D2) is not run.
 - The ECO's layout was not put through the stage margin check, which has no stages of the ECO to
   judge, and its constraints are read back at SS only, as release 1.0's.
+
+## Rebuilding a release
+
+Each release rebuilds from a clean clone of its own commit with an empty build folder. Release
+1.1's patches in `eco/` were folded into the sources after it, and `signoff/cfr_eco.toml` went
+with them, so neither is on later commits. The lock check compares the project with the locked
+files only where the clone stands in the project's usual place, and is N/A elsewhere (as in
+release-1.0-rerun and eco-1).
+
+| release | commit | commands, from the clone's root |
+|---|---|---|
+| 1.0 | 0075ad7 | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` |
+| 1.1 | d736ebe | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.0's layout, then the ECO) |
+
+On commits from 01ddfd3 to d736ebe, `make signoff-1.0` signs off release 1.0's layout alone.
 
 ## RTL and outline freeze
 
@@ -178,30 +199,27 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 | command | what it does |
 |---|---|
 | `make test` | the test command: model and check tests, four-state reset simulation of the RTL, scan simulation cases, and the bench's reset runs from random start states under three seeds |
-| `make ci-bench`, `make ci-bench-1.0` | `signoff run --only lock,design,bench,mutants,coverage` on release 1.1's patched RTL and bench, or on release 1.0's |
-| `make eco-source`, `eco-synth`, `eco-final` | release 1.1: the patched copy of the sources, its synthesis, and the ECO on release 1.0's routed database to GDS under `build/cfr_eco/`, each step saving its database |
-| `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views` | our checks on the ECO's layout (CI's four, or all of them), the ECO's netlist against the patched RTL, and release 1.1's views in `build/views_eco/` |
+| `make ci-bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench |
+| `make eco-source`, `eco-synth`, `eco-final` | a functional ECO: the copy of the sources with the patches in `eco/` (none on this commit), its synthesis, and the ECO on the release's routed database to GDS under `build/cfr_eco/`, each step saving its database; the change's own settings go in `flow/settings/eco_change.mk` |
+| `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views` | our checks on an ECO's layout (CI's four, or all of them), its netlist against the patched RTL, and its views in `build/views_eco/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, each stage saving its database under `build/cfr/`; a stage reruns when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
 | `make clock-tree`, `rc-check`, `stage-margins`, `macro-hold` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off; the delay cells at the SRAM inputs |
 | `make equivalence NETLIST=...`, `make reset-sim-netlist`, `make scan-sim-netlist` | equivalence of a netlist with the RTL, and the four-state reset and scan shift simulations on a netlist |
 | `make views` | the hand-off views into `build/views/`, with the model comparison and the read-back of constraints and models (doc/integration.rst, Views) |
 | `make rc-fit`, `make floorplan-picture` | fits the per-layer R and C on a routed layout; draws the floorplan picture |
-| `make signoff` | rebuilds release 1.0's layout, applies the ECO, and runs release 1.1's whole sign-off (`signoff/cfr_eco.toml`), our own scripts and the views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
-| `make signoff-1.0` | release 1.0's sign-off as released: its layout, `signoff/cfr.toml`, our own scripts and its views |
+| `make signoff` | builds the layout and runs the whole sign-off (`signoff/cfr.toml`), our own scripts and the views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
+| `make power-table` | standard-cell power of a sign-off run by unit and by kind of cell (flops, clock gates, clock tree, hold, repair and port buffers, inverters behind QN-only flops, other logic) |
 
 Misses of our own checks pass only where `signoff/pending` lists them under a key without a
 colon (for example `check_route/notch`).
 
-CI (`.ci/run`) installs its packages, runs `make test`, release 1.1's bench with its mutants and
-coverage under sign-off (which holds release 1.0's tests too), release 1.0's flow at full size
-through detailed routing with the early sign-off check on the placed DEF and our floorplan,
-route, layout and slack checks, then the ECO on that layout with the same four checks, release
-1.1's views with their read-back and the equivalence proof of the ECO's netlist against the
-patched RTL. It leaves out release 1.0's views, the equivalence proof of its netlist and its
-bench's mutants, since its sources are frozen and release-1.0 recorded them. On a clean clone of
-commit be4ad50 with an empty HOME it took 31.5 minutes (1,890 s) on this machine, while a whole
-sign-off ran beside it, against 23 minutes for release 1.0's CI alone.
+CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutants and coverage
+under sign-off, the flow at full size through detailed routing with the early sign-off check on
+the placed DEF and our floorplan, route, layout and slack checks, the hand-off views with their
+read-back, and the equivalence proof of the routed netlist against the RTL. For release 1.1 it
+ran the ECO instead: on a clean clone of be4ad50 with an empty HOME that took 31.5 minutes
+(1,890 s) while a whole sign-off ran beside it, against 23 minutes for release 1.0's CI alone.
 
 ## Open items
 
