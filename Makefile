@@ -255,6 +255,18 @@ bench-random:
 ci-bench:
 	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
+# POWER TABLE
+# Sign-off's per-instance power of one run, summed by kind of cell and by unit, with the final DEF for connectivity
+POWER_SIGNOFF ?= build/signoff/cfr
+POWER_DEF ?= $(RESULTS)/6_final.def
+POWER_TABLE ?= $(BUILD_DIR)/reports/power_table.rst
+
+.PHONY: power-table
+power-table:
+	python3 flow/power/power_table.py --signoff $(POWER_SIGNOFF) --def $(POWER_DEF) \
+	  $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef)) \
+	  --run $(RUN_NAME) --out $(POWER_TABLE) --table $(POWER_TABLE:.rst=.tsv)
+
 # WIRE PARASITICS FIT
 # The estimates' per-layer wire values, fitted on the routed block against its extraction.
 RC_FIT_ODB ?= $(RESULTS)/6_final.odb
