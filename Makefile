@@ -241,6 +241,7 @@ test:
 	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_unreset_valid
 	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done
 	$(MAKE) --no-print-directory bench-random
+	$(MAKE) --no-print-directory busy-window busy-window-fault
 
 # The bench's reset runs in the simulator from random two-state start states of the design, a
 # seed each, four runs side by side on one thread each. The planted case leaves the coefficient
@@ -254,6 +255,20 @@ bench-random:
 # The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending
 ci-bench:
 	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
+
+# BUSY WINDOW
+# The sustained workload's busy span, simulated with the unchanged bench, against sign-off's power
+# window. The planted case ends the window 63 ps late and must fail.
+.PHONY: busy-window busy-window-fault
+busy-window:
+	python3 tools/busy_window/run_busy_window.py
+
+busy-window-fault:
+	@mkdir -p build/checks
+	@python3 tools/busy_window/run_busy_window.py --config tests/cases/busy_window_late/cfr.toml --out build/checks/busy_window_late \
+	  > build/checks/busy_window_late.txt; status=$$?; cat build/checks/busy_window_late.txt; \
+	  test $$status = 1 && grep -q "FAIL tests/cases/busy_window_late/cfr.toml counts power from" build/checks/busy_window_late.txt \
+	  && echo "busy window: PASS the late window fails"
 
 # POWER TABLE
 # Sign-off's per-instance power of one run, summed by kind of cell and by unit, with the final DEF for connectivity

@@ -1286,6 +1286,166 @@ no other group needs naming. Its own targets bound the frozen check's figures.
 The ECO's first run gave 1,196, 0, 0 and 1,604, with no start cell moved
 (runs, ECO-1).
 
+Power (release 1.2)
+-------------------
+
+Release 1.2 is a new layout of release 1.1's function with less standard-cell
+power. Function, registers, latency (5,932 cycles), throughput (3,072 cycles a
+block), clocks, outline, pins and pin order stay as in release 1.1, so the
+chip's top needs only new timing and power views. The target is the
+standard-cell power at SS over the busy span of the sustained workload,
+``power_mw`` less ``macro_power_mw``, at least 15% below release 1.1's on the
+same span. The macros' power rests on the SRAMs' typical-only views and is
+reported as an estimate beside it.
+
+Busy span
+~~~~~~~~~
+
+In service the engine never idles, while the bench's sustained workload runs
+three blocks and then drains. Power is therefore counted from the first input
+beat of window 0 to the last output beat of window 2. With t0 the cycle of the
+first input beat, output beat b leaves at t0 + 5,680 + 6b (the latency of
+5,932 cycles less the 42 beats that three passes delay the stream). The last
+of the 1,536 beats of three blocks leaves at t0 + 5,680 + 9,210, so the span
+is 14,890 cycles, 10,097.9 ns at 678.168 ps.
+
+The bench starts the stream after the resets and block 0's configuration
+writes, whose APB timing fixes t0 at cycle 3,251. The span then runs from
+2,204.517 ns to 12,299.937 ns of the 12,300 ns run, and these are the power
+window's ``from_ns`` and ``to_ns`` in ``signoff/cfr.toml``.
+``make busy-window`` prints both times from a simulation of the unchanged
+bench and fails when the configuration differs.
+
+The span still holds the 3,072 cycles of window 0's input, in which no
+context is in flight, about 21% of it. A gate that stopped the engine while
+it has nothing in flight would save power there that the radio never sees, so
+no such gate is used.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layout, measured over the span (run power-baseline), draws
+85.42 mW in standard cells and 230.06 mW in macros (estimate), 315.47 mW in
+all. ``make power-table`` sums sign-off's per-instance power by kind of cell.
+
+===================  ======  =====  ======
+kind                  cells     mW   share
+===================  ======  =====  ======
+flops                29,937  46.06   53.9%
+clock tree buffers    1,335  15.82   18.5%
+other logic          95,922  15.83   18.5%
+repair buffers       10,434   3.72    4.4%
+inverters behind QN  10,353   3.46    4.1%
+hold buffers          7,391   0.42    0.5%
+clock gates              50   0.08    0.1%
+port buffers            216   0.02    0.0%
+===================  ======  =====  ======
+
+By unit the separators take 32.6 mW, the interpolators 17.2, the mixers 13.6,
+the clipper 11.1 and the rest 10.9. Nearly all of a flop's power is its clock
+pin: an ungated SDFHx1 draws about 1.4 uW in RVT, 1.5 in LVT and 2.0 in SLVT,
+and a gated one that rarely loads about 0.15 uW, with about 0.5 uW more in its
+leaf of the clock tree. Leakage is 1.6 mW of the cells' power.
+
+The target is therefore at most 0.85 times 85.42 mW, 72.61 mW, and
+``signoff/cfr.toml`` bounds the figure ``power_mw - macro_power_mw`` at 72.6 mW.
+
+Levers
+~~~~~~
+
+About 20,000 flops (the clipper's lanes, the separators' filters and delay
+lines, the mixers and the interpolators' partial sums) take a new sample,
+rotation or partial product in every cycle in which a context is in flight,
+and have no load condition to gate on. Their low toggle rate in the separators
+comes from the sparse clipping noise, and gating on the data is not used.
+The levers below are chosen. The savings are estimates from the table above.
+
+=====================================  =======  ==========  ========================
+lever                                  flops    saving mW   cost
+=====================================  =======  ==========  ========================
+clock gates on load conditions         5,900    8.2 to 8.8  about 90 gates, enable
+                                                            flops; no slack on data
+                                                            paths
+Vt recovery after routing              (cells)  1.5 to 3.5  slack above a floor;
+                                                            no area
+=====================================  =======  ==========  ========================
+
+Together they give 9.7 to 12.3 mW, 11 to 14% of 85.42 mW, short of the 12.81
+mW that the target asks. The clock gates also quiet the logic behind the
+registers that no longer load for nothing, which the estimate leaves out, and
+the clock tree gets one leaf for each gated group at its gate. The final
+figure is taken from sign-off.
+
+Levers not taken:
+
+- Storing the complement of a register where its reader can take it would
+  remove some of the inverters behind the QN-only flops. Most of their 3.46 mW
+  is the switching of the nets they drive, which stays, so we expect 0.3 to
+  0.6 mW for changes across many modules.
+- The 7,391 hold buffers draw 0.42 mW. Their cause is worth fixing for area,
+  not for power.
+- Larger leaf clusters in the clock tree would cut the leaves' internal power
+  (4.0 mW of the tree's 15.8) by a third at the cost of skew and slew. We keep
+  the tree settings and judge them again on the gated layout.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gated group is a register group that holds its value through a hold
+multiplexer today, or loads every cycle although only some loads are read.
+The gate's enable is exactly the load condition, or the cycles in which a load
+is read, and the hold multiplexer stays where the enable is a superset.
+
+===========================================================  =============================  =====  =====================================  ============
+group                                                        module                         flops  loads                                  saving mW
+===========================================================  =============================  =====  =====================================  ============
+interpolator shadow                                          cfr_interpolator                 896  once per context switch of its path    1.50
+interpolator history, pair, centre, common and odd products  cfr_interpolator               1,840  every other cycle                      1.75 to 2.13
+pass buffer read registers                                   cfr_buffers                      768  the cycle after a read of their macro  1.22 to 1.37
+NCO context registers                                        cfr_nco                          576  once per context or block              0.79 to 1.03
+separator history read and write registers                   cfr_separator                    514  30 cycles of 3,072 per context         0.87
+band-rate noise and pass write registers                     cfr_subtractor, cfr_separator    494  every other cycle                      0.45 to 0.56
+statistics words and access path                             cfr_registers                    413  publications and accesses              0.69
+threshold and statistics registers                           cfr_clipper                      289  13 cycles per context                  0.50
+output skid queue                                            cfr_output                       128  one beat in six                        0.19
+===========================================================  =============================  =====  =====================================  ============
+
+Every gate follows these rules.
+
+- The gate is ``cfr_clock_gate``, and its SE pin takes ``scan_en``, so every
+  gate is open in shift mode. In the capture cycle it follows its enable, which
+  comes from scan flops, so capture stays deterministic.
+- A register with a synchronous reset (``restart`` or the core reset) has that
+  reset ORed into its gate's enable, so the reset acts in the cycle it is
+  asserted, as before.
+- The enables come from flags that the restart of an underrun stop clears, so
+  gated registers hold through the stop and load again with the first word
+  after the restart, as their hold multiplexers do.
+- The buffer set and the X and Y choice at pass boundaries stay in the
+  address decode. No enable depends on the pass's parity except through
+  existing flags.
+- A group of fewer than about 16 flops takes no gate of its own.
+
+The gate's clock pin sees the clock some 90 to 110 ps before its flops do, by
+the gate's own delay and the leaf buffers below it. The stages before the
+clock tree time the gate's clock as ideal and don't see this. Every enable is
+therefore the output of a flop placed next to the gate, or that flop ORed
+with a reset flop. Where the load condition is not already a register, a new
+flop computes it one cycle early from the signals that give it today. Such an
+enable path has about 400 ps of slack at SS after the tree, so it stays out of
+the 500 worst endpoints that the stage margins judge.
+
+Vt recovery
+~~~~~~~~~~~
+
+After the repair of the routed layout, a cell in SLVT or LVT whose worst setup
+slack at SS, on extracted parasitics, is above a floor is swapped for the RVT
+cell of the same function and size. The footprint is the same, so no wire
+moves. Clock tree buffers, clock gates, macros and the port registers are left
+as they are. The floor keeps the slack of the 500 worst endpoints of ``clk``
+that the stage margins judge, so that no earlier stage's slack runs ahead of
+sign-off's. Slower cells only help hold.
+
 Not implemented
 ---------------
 

@@ -69,3 +69,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after the floorplan, and the chains are stitched after global placement"
+
+# POWER
+# Standard-cell power over the sustained workload's busy span, from its first input beat to the
+# last output beat of window 2, at most 85% of release 1.1's 85.42 mW over the same span
+# (Specification, Power).
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 72.6
+
+[power]
+from_ns = 2204.517
+to_ns = 12299.937
