@@ -234,6 +234,15 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 138,869 synthesized cells, 1,196 cells added
      - SIGNOFF PASS at d736ebe with --release, 30 passed, record check held to signoff.csv; eco-1's layout; see release-1.1.rst
+   * - power-baseline
+     - sign-off power check alone on release-1.1's layout, over the busy span
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 155,638 cells
+     - 85.42 mW of standard cells, 230.06 mW of macros (estimate); release 1.2's baseline; see power-baseline.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
