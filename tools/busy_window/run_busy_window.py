@@ -15,6 +15,10 @@ TOP = "busy_window"
 TIMESCALE = "1ns/1ps"
 TOLERANCE_NS = 0.001
 BUSY = re.compile(r"^BUSY (first_input_ns|last_output_ns) (\S+) cycle (\d+)$")
+END = re.compile(r"^BUSY output_beats (\d+) end_ns (\S+)$")
+
+# The last output beat of window 2 leaves 5,932 - 6 x 42 + 6 x 1,535 cycles after the first input beat
+SPAN_CYCLES = 5932 - 6 * 42 + 6 * (3 * 512 - 1)
 
 
 # SOURCES
@@ -61,16 +65,26 @@ def main():
 
     # SPAN
     times = {}
+    end_ns = None
     for line in log.read_text(errors="replace").splitlines():
         match = BUSY.match(line)
         if match:
             times[match.group(1)] = (float(match.group(2)), int(match.group(3)))
+        match = END.match(line)
+        if match:
+            end_ns = float(match.group(2))
     if set(times) != {"first_input_ns", "last_output_ns"}:
         print(f"{LABEL}: FAIL the run printed {sorted(times)} of the first input and last output times ({log})")
         return 1
     (first_ns, first_cycle), (last_ns, last_cycle) = times["first_input_ns"], times["last_output_ns"]
     print(f"{LABEL}: first input beat at {first_ns:.3f} ns (cycle {first_cycle}), last output beat of window 2 "
           f"at {last_ns:.3f} ns (cycle {last_cycle}), {last_cycle - first_cycle} cycles")
+    if last_cycle - first_cycle != SPAN_CYCLES:
+        print(f"{LABEL}: FAIL the span is {last_cycle - first_cycle} cycles, the schedule gives {SPAN_CYCLES}")
+        return 1
+    if end_ns is None or end_ns < last_ns:
+        print(f"{LABEL}: FAIL the run ends at {end_ns} ns, before the last output beat or without saying when")
+        return 1
     if abs(first_ns - window[0]) > TOLERANCE_NS or abs(last_ns - window[1]) > TOLERANCE_NS:
         print(f"{LABEL}: FAIL {arguments.config} counts power from {window[0]} to {window[1]} ns, "
               f"the span runs from {first_ns:.3f} to {last_ns:.3f} ns")
