@@ -152,7 +152,7 @@ RUN_NAME ?= unnamed
 # SIGNOFF_ARGS=--record writes runs/signoff.csv, which later whole runs are held to.
 SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: final release-1.1-layout
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
 
@@ -160,6 +160,25 @@ own-checks: check-floorplan check-route check-layout check-slack check-vt macro-
 	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-sim-netlist NETLIST=$(RESULTS)/6_final.v
+
+# RELEASE 1.1 LAYOUT
+# Sign-off's frozen check holds the outline, ports and pins to release 1.1's layout, which is
+# rebuilt from its own commit, unpacked from the repository's history into the build folder. Its
+# make starts from a clean environment, so that no setting or variable of this one reaches it.
+RELEASE_1_1_COMMIT = d736ebe
+RELEASE_1_1_DIR = build/release-1.1
+RELEASE_1_1_DEF = $(RELEASE_1_1_DIR)/build/cfr_eco/results/6_final.def
+.PHONY: release-1.1-layout
+release-1.1-layout: $(RELEASE_1_1_DEF)
+
+$(RELEASE_1_1_DEF):
+	@rm -rf $(RELEASE_1_1_DIR)
+	@mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)
+	@echo "release 1.1 layout: $(RELEASE_1_1_DIR)/build.log"
+	@cd $(RELEASE_1_1_DIR) && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp make --no-print-directory eco-final NUM_CORES=$(NUM_CORES) \
+	  > build.log 2>&1 \
+	  || { tail -20 build.log; exit 1; }
 
 # SLVT share of the routed layout's cells
 check-vt: $(RESULTS)/6_final.gds

@@ -506,3 +506,155 @@ path's last set is published during the stop, with INDEX 0 and NUMBER counting
 on after the restart. ``+test=stop_window0`` checks that a stop in window 0
 publishes nothing and holds ``presetn`` low across a publication. The wraps of
 NUMBER and INDEX are checked in the model's tests only.
+
+Review of the power recovery (release 1.2)
+------------------------------------------
+
+The plan's intent for release 1.2 came with findings E1 to E5 of its own review,
+which the plan carries. The specification's section Power was then reviewed
+before any RTL changed, by one reviewer who had no part in it and received
+only the requirements, the plan and that section. The reviewer worked the mode
+change between functional and scan shift, each reset, the underrun stop and
+restart, the ping-pong at pass boundaries, the enables' timing across the die
+at SS and the saving's sum through the documents, and reported P1 to P9. The
+reviewer found sound the scan shift, the capture cycle and the first
+functional cycle after shift, a reset ORed into an exact enable, the X and Y
+ping-pong with the three buffer sets, the context swap, and hold on the enable
+at the gate. The documents do not define the underrun stop, so that case went
+no further than P7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - E1
+     - high
+     - The first plan put 244 mW in the standard cells, but the SRAM views
+       charge about 4 mW a macro on every clock edge before the fixed 1.5 or
+       3 mW, so the cells draw about 80 mW and a 10% cut of the total would
+       have asked 40% of them.
+     - The target is on ``power_mw - macro_power_mw``, 15% below release
+       1.1's. Macro power is reported as an estimate and counts for nothing.
+     - run power-baseline (85.42 mW of cells), and the goal in
+       ``signoff/cfr.toml`` on each layout's sign-off
+   * - E2
+     - high
+     - The sustained workload runs three blocks and drains, so a gate that
+       stops the datapath while nothing is in flight earns credit for idle
+       time that the radio never has.
+     - Power is counted over the busy span derived from the bench's schedule,
+       and release 1.1's layout was measured again over it.
+     - ``make busy-window``, run power-baseline, and each layout's power runs
+       over the span and over one steady block (P3)
+   * - E3
+     - medium
+     - Release 1.1's generated cases named its patch in their first line, so
+       folding the generator would change them, and the locked bench has all
+       twelve runs.
+     - Only release 1.0's cases and the bench are held. Release 1.1's cases are
+       regenerated with the header line alone changed. Findings on the power
+       change are covered by the held bench, the scan shift and reset
+       simulations and the model's tests, or listed as misses.
+     - the lock check on the folded sources (``make ci-bench``)
+   * - E4
+     - medium
+     - Holding every target of release 1.1 would take in the ECO's frozen
+       placement, clock tree and zero resized cells, which no new layout can
+       keep.
+     - The locked limits, their goals and the specification's own targets
+       hold as in release 1.0. Sign-off's frozen check keeps only ports, pins,
+       pin order and outline against release 1.1's layout.
+     - sign-off's frozen check against release 1.1's layout, rebuilt from its
+       commit (``make release-1.1-layout``)
+   * - E5
+     - medium
+     - A gate's clock pin is 90 to 110 ps early, which the stages before the
+       tree time as ideal, so an enable among the 500 worst endpoints would
+       break the 15 ps bar at placement by about 35 ps.
+     - Every enable is a local flop, or a function of a few flops of its
+       unit, ORed with the registers' own reset, so it keeps hundreds of ps
+       of slack.
+     - the stage margin table of each layout
+   * - P1
+     - high
+     - The gates add up to 7.96 to 8.84 mW, less about 0.3 mW for the new
+       cells, and with Vt recovery to 9.2 to 12.0 mW against the 12.81 mW
+       needed. The extra saving in the logic behind gated registers was not
+       shown, and a register that a hold multiplexer keeps does not toggle.
+     - The section gives the levers' sum with its range, adds size recovery
+       and larger leaf clusters, and says that the target is reached only at
+       the upper end. If it is missed, three different attempts are made and
+       the best figure stands in ``signoff/pending``.
+     - sign-off's power figure on each layout
+   * - P2
+     - medium
+     - If some planned groups sat behind the 50 existing gates, their saving
+       would be counted twice.
+     - Not accepted. Release 1.1's activity shows the clock pins of every
+       flop in the planned groups switching every cycle, so none of them is
+       behind an existing gate. The "about 20,000" flops with no load
+       condition is a rounded count.
+     - release 1.1's activity file (run power-baseline)
+   * - P3
+     - medium
+     - The busy span is idle for about a third of its length: window 0's
+       input and the drain after window 2's last context, where load
+       condition gates close more often than in service.
+     - The span stays as the plan defines it. Each layout is measured again
+       over one steady block, t0 + 6,144 to t0 + 9,216, and that figure
+       stands beside the goal.
+     - the second power run on each layout
+   * - P4
+     - low
+     - The window's times did not reproduce from the cycle numbers at
+       678.168 ps, and the span seemed to end after the run.
+     - The bench's clock runs at 678 ps, since its half period rounds to
+       339 ps at the bench's 1 ps precision. The times come from the
+       simulation, and ``make busy-window`` fails unless the span is 14,890
+       cycles and the last beat lies inside the run.
+     - ``make busy-window`` and its planted late window
+   * - P5
+     - medium
+     - Vt recovery that judged each cell against the floor without timing
+       again could swap twelve cells of a 40 ps path and take it below zero,
+       or pull an endpoint into the 500 worst with its earlier stages' slack
+       far above.
+     - Cells are swapped one at a time with the timing updated after each. A
+       swap that takes any endpoint below the slack of the 500th worst
+       endpoint before recovery is undone.
+     - sign-off's setup check at SS and the stage margin table
+   * - P6
+     - medium
+     - An RVT repair buffer on a long net drives less current, and its slew
+       can break the limit while its setup slack is large.
+     - A swap that breaks a slew or capacitance limit on the nets of the cell
+       is undone.
+     - sign-off's slew, capacitance and fanout checks
+   * - P7
+     - medium
+     - The reset term of an enable comes from far across the die, so "about
+       400 ps" holds only for the local part, and a reset registered again
+       near the gate would open the gate a cycle after the reset ended.
+     - The enable takes the same reset signal that the registers' D side
+       uses, in the same cycle. Its path keeps about 250 ps at SS.
+     - the stage margin table and sign-off's setup check; the bench's underrun
+       runs for the restart
+   * - P8
+     - medium
+     - An enable taken from the first stage of an APB synchronizer to save a
+       cycle could be metastable and cut a short clock pulse.
+     - Enables from the APB side are taken from the second synchronizer stage
+       or later.
+     - sign-off's crossings check
+   * - P9
+     - low
+     - The plan asked for sign-off's breakdown of the baseline, and the
+       section gave only leakage.
+     - The section gives the clock, sequential, combinational, macro,
+       internal, switching and leakage figures of run power-baseline.
+     - run power-baseline

@@ -1307,26 +1307,35 @@ beat of window 0 to the last output beat of window 2. With t0 the cycle of the
 first input beat, output beat b leaves at t0 + 5,680 + 6b (the latency of
 5,932 cycles less the 42 beats that three passes delay the stream). The last
 of the 1,536 beats of three blocks leaves at t0 + 5,680 + 9,210, so the span
-is 14,890 cycles, 10,097.9 ns at 678.168 ps.
+is 14,890 cycles.
 
 The bench starts the stream after the resets and block 0's configuration
-writes, whose APB timing fixes t0 at cycle 3,251. The span then runs from
-2,204.517 ns to 12,299.937 ns of the 12,300 ns run, and these are the power
-window's ``from_ns`` and ``to_ns`` in ``signoff/cfr.toml``.
-``make busy-window`` prints both times from a simulation of the unchanged
-bench and fails when the configuration differs.
+writes, whose APB timing fixes t0 at cycle 3,251. The bench's half period of
+339.084 ps rounds to 339 ps at its 1 ps precision, so its clock runs at 678 ps
+and the span is 10,095.42 ns, from 2,204.517 ns to 12,299.937 ns of the
+12,300 ns run. These are the power window's ``from_ns`` and ``to_ns`` in
+``signoff/cfr.toml``. ``make busy-window`` takes both times from a simulation
+of the unchanged bench, and fails when the span is not 14,890 cycles, when the
+last beat is not inside the run, or when the configuration differs.
 
-The span still holds the 3,072 cycles of window 0's input, in which no
-context is in flight, about 21% of it. A gate that stopped the engine while
-it has nothing in flight would save power there that the radio never sees, so
-no such gate is used.
+No context is in flight during the 3,072 cycles of window 0's input, and the
+last of window 2's contexts leaves the engine at about t0 + 12,333, after which
+only the output drains. Both together are about a third of the span. A gate
+that stopped the engine while it has nothing in flight would save power there
+that the radio never sees, so no such gate is used. The gates on load
+conditions also close more often in these cycles, so each layout is measured a
+second time over one steady block, t0 + 6,144 to t0 + 9,216 (6,370.149 ns to
+8,452.965 ns), and that figure stands beside the goal.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's layout, measured over the span (run power-baseline), draws
 85.42 mW in standard cells and 230.06 mW in macros (estimate), 315.47 mW in
-all. ``make power-table`` sums sign-off's per-instance power by kind of cell.
+all. Sign-off splits it into 15.90 mW of clock network, 46.06 mW sequential,
+23.46 mW combinational and 230.06 mW of macros, or into 214.37 mW internal,
+28.33 mW switching and 6.77 mW leakage, the macros' share included.
+``make power-table`` sums sign-off's per-instance power by kind of cell.
 
 ===================  ======  =====  ======
 kind                  cells     mW   share
@@ -1360,21 +1369,23 @@ and have no load condition to gate on. Their low toggle rate in the separators
 comes from the sparse clipping noise, and gating on the data is not used.
 The levers below are chosen. The savings are estimates from the table above.
 
-=====================================  =======  ==========  ========================
-lever                                  flops    saving mW   cost
-=====================================  =======  ==========  ========================
-clock gates on load conditions         5,900    8.2 to 8.8  about 90 gates, enable
-                                                            flops; no slack on data
-                                                            paths
-Vt recovery after routing              (cells)  1.5 to 3.5  slack above a floor;
-                                                            no area
-=====================================  =======  ==========  ========================
+======================================  =====  ==========  =====================================
+lever                                   flops  saving mW   cost
+======================================  =====  ==========  =====================================
+clock gates on load conditions          5,918  7.7 to 8.5  about 90 gates and their enable flops
+Vt and size recovery after routing          -  1.5 to 3.0  slack above a floor, no area
+larger leaf clusters in the clock tree      -  0.5 to 1.3  skew and slew
+======================================  =====  ==========  =====================================
 
-Together they give 9.7 to 12.3 mW, 11 to 14% of 85.42 mW, short of the 12.81
-mW that the target asks. The clock gates also quiet the logic behind the
-registers that no longer load for nothing, which the estimate leaves out, and
-the clock tree gets one leaf for each gated group at its gate. The final
-figure is taken from sign-off.
+The gates' column is the table below less about 0.3 mW for the new gates and
+enable flops. Together the levers give 9.7 to 12.8 mW, 11 to 15% of 85.42 mW,
+so on these estimates the target is reached only at their upper end. A
+register that a hold multiplexer keeps does not toggle today, so gating it
+quiets no logic, and only the groups that load unread values every cycle
+(the pass buffer read registers, the separator's history registers, the odd
+products) also quiet the logic behind them. The figure that counts is
+sign-off's on each layout. If the target is missed, the best layout of three
+different attempts stands, with its figure in ``signoff/pending``.
 
 Levers not taken:
 
@@ -1384,9 +1395,7 @@ Levers not taken:
   0.6 mW for changes across many modules.
 - The 7,391 hold buffers draw 0.42 mW. Their cause is worth fixing for area,
   not for power.
-- Larger leaf clusters in the clock tree would cut the leaves' internal power
-  (4.0 mW of the tree's 15.8) by a third at the cost of skew and slew. We keep
-  the tree settings and judge them again on the gated layout.
+- Gating on the data, such as the separators' noise being zero, is not used.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1415,9 +1424,9 @@ Every gate follows these rules.
 - The gate is ``cfr_clock_gate``, and its SE pin takes ``scan_en``, so every
   gate is open in shift mode. In the capture cycle it follows its enable, which
   comes from scan flops, so capture stays deterministic.
-- A register with a synchronous reset (``restart`` or the core reset) has that
-  reset ORed into its gate's enable, so the reset acts in the cycle it is
-  asserted, as before.
+- A register with a synchronous reset (``restart`` or the core reset) has the
+  same reset signal that its D side uses ORed into its gate's enable, in the
+  same cycle, so the reset acts in the cycle it is asserted, as before.
 - The enables come from flags that the restart of an underrun stop clears, so
   gated registers hold through the stop and load again with the first word
   after the restart, as their hold multiplexers do.
@@ -1426,25 +1435,36 @@ Every gate follows these rules.
   existing flags.
 - A group of fewer than about 16 flops takes no gate of its own.
 
+- An enable that starts in the APB's clock domain is taken from the second
+  stage of its synchronizer or later, never from the first.
+
 The gate's clock pin sees the clock some 90 to 110 ps before its flops do, by
 the gate's own delay and the leaf buffers below it. The stages before the
 clock tree time the gate's clock as ideal and don't see this. Every enable is
-therefore the output of a flop placed next to the gate, or that flop ORed
-with a reset flop. Where the load condition is not already a register, a new
-flop computes it one cycle early from the signals that give it today. Such an
-enable path has about 400 ps of slack at SS after the tree, so it stays out of
-the 500 worst endpoints that the stage margins judge.
+therefore the output of a flop placed next to the gate, or a function of two
+or three flops of the same unit, ORed with the reset that the registers' D
+side uses. Where the load condition is not already a register, a new flop
+computes it one cycle early from the signals that give it today. A local
+enable has about 400 ps of slack at SS after the tree. The reset comes from
+the sequencer or the core reset's synchronizer, up to 250 um away, and keeps
+about 250 ps. Both stay well out of the 500 worst endpoints that the stage
+margins judge, which the stage margin check on each layout confirms.
 
 Vt recovery
 ~~~~~~~~~~~
 
 After the repair of the routed layout, a cell in SLVT or LVT whose worst setup
 slack at SS, on extracted parasitics, is above a floor is swapped for the RVT
-cell of the same function and size. The footprint is the same, so no wire
-moves. Clock tree buffers, clock gates, macros and the port registers are left
-as they are. The floor keeps the slack of the 500 worst endpoints of ``clk``
-that the stage margins judge, so that no earlier stage's slack runs ahead of
-sign-off's. Slower cells only help hold.
+cell of the same function, and a cell with slack to spare for a smaller one.
+The RVT footprint is the same, so no wire moves. Clock tree buffers, clock
+gates, macros and the port registers are left as they are. Cells are swapped
+one at a time with the timing updated after each, so the slack of a path
+with several swapped cells counts all of them. A swap is undone when it takes
+any endpoint below the floor or breaks a slew or capacitance limit on the nets
+that the cell drives or loads. The floor is the slack of the 500th worst
+endpoint of ``clk`` before recovery, so the endpoints that the stage margins
+judge keep their slack and no earlier stage's slack runs ahead of sign-off's.
+Slower cells only help hold, which the fast corner's check confirms.
 
 Not implemented
 ---------------

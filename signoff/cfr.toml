@@ -70,6 +70,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after the floorplan, and the chains are stitched after global placement"
 
+# FROZEN
+# A drop-in replacement for release 1.1: ports, pins, their order and the outline as in its layout,
+# which make rebuilds from release 1.1's commit
+[frozen]
+start = "build/release-1.1/build/cfr_eco/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # POWER
 # Standard-cell power over the sustained workload's busy span, from its first input beat to the
 # last output beat of window 2, at most 85% of release 1.1's 85.42 mW over the same span
