@@ -339,6 +339,20 @@ def clock_network(layout, library, is_gate):
     return tree, stops
 
 
+def gated_flops(layout, library, tree, is_gate, is_flop):
+    # A flop is gated when its clock pin's net leads up through tree buffers to a clock gate
+    gated = set()
+    for owner, net in clock_sinks(layout, library):
+        if not is_flop(owner):
+            continue
+        driver, _ = layout.drivers.get(net, (None, None))
+        while driver in tree:
+            driver, _ = layout.drivers.get(layout.inputs[driver][0][1], (None, None))
+        if driver is not None and is_gate(driver):
+            gated.add(owner)
+    return gated
+
+
 def classify(instances, layout, library):
     def master_is(name, prefixes):
         return layout.masters[name].startswith(prefixes)
@@ -373,7 +387,7 @@ def classify(instances, layout, library):
         kinds[name] = kind
     named = {name for name in instances if name.startswith(TREE_NAMES)}
     disagreements = sorted((named - tree) | (tree - named))
-    return kinds, disagreements, stops
+    return kinds, disagreements, stops, gated_flops(layout, library, tree, is_gate, is_flop)
 
 
 def behind_qn(name, layout, is_flop):
@@ -550,6 +564,10 @@ def write_outputs(arguments, summary):
         shown = ", ".join(f"{master} {count}" for master, count in summary["stops"].most_common(5))
         text += [f"Clock nets driven by cells that are neither buffers nor gates, so counted as logic: {shown}.", ""]
 
+    gated_count, gated_mw = summary["gated"]
+    text += [f"Flops behind clock gates: {gated_count} of {counts['flops']}, drawing {gated_mw:.3f} mW, "
+             f"under {counts['clock_gates']} gates.", ""]
+
     # SIGN-OFF FIGURES
     rows = [[name, f"{figures[name]:.3f}"] for name in FIGURES]
     text += ["Sign-off figures", "----------------", ""] + simple_table(["figure", "mW"], rows) + [""]
@@ -576,6 +594,7 @@ def write_outputs(arguments, summary):
                  "table\tname\tkind\tcells\tmw"]
         table += [f"figure\t{name}\t-\t-\t{figures[name]:.6f}" for name in FIGURES]
         table += [f"kind\tall\t{kind}\t{counts[kind]}\t{totals[kind]:.6f}" for kind, _ in KINDS]
+        table += [f"gated\tall\tflops\t{gated_count}\t{gated_mw:.6f}"]
         table += [f"unit\t{unit}\t{kind}\t{summary['unit_counts'][unit][kind]}\t{by_unit[unit][kind]:.6f}"
                   for unit in units for kind, _ in KINDS if summary["unit_counts"][unit][kind]]
         table += [f"band\t{band}\t{kind}\t{summary['band_counts'][band][kind]}\t{by_band[band][kind]:.6f}"
@@ -600,7 +619,7 @@ def summarize(arguments):
     if powered_physical != 0.0:
         raise CheckError(f"physical cells carry {1e3 * powered_physical:.6f} mW")
     counted = {name: row for name, row in instances.items() if name not in physical}
-    kinds, disagreements, stops = classify(counted, layout, library)
+    kinds, disagreements, stops, gated = classify(counted, layout, library)
     units, how = attribute_units(counted, layout)
 
     totals = Counter()
@@ -621,7 +640,8 @@ def summarize(arguments):
         by_band[band][kind] += power
         band_counts[band][kind] += 1
     cells_mw, summed, difference = check_sums(figures, totals)
-    return {"figures": figures, "configuration": configuration, "conditions": conditions, "totals": totals,
+    gated_mw = sum(1e3 * counted[name][4] for name in gated if name in counted)
+    return {"gated": (len(gated & set(counted)), gated_mw),"figures": figures, "configuration": configuration, "conditions": conditions, "totals": totals,
             "counts": counts, "by_unit": by_unit, "unit_counts": unit_counts, "by_band": by_band,
             "band_counts": band_counts, "cells_mw": cells_mw, "summed": summed, "difference": difference,
             "physical": len(physical), "how": how, "disagreements": disagreements, "stops": stops}
