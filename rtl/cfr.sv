@@ -102,6 +102,7 @@ module cfr #(
   logic [31:0]                 buffer_data_a;
   cfr_pkg::cfr_tag_t           buffer_tag_a;
   logic                        buffer_first_a;
+  logic                        buffer_start_a;
   logic                        u_valid_a;
   logic                        u_first_a;
   cfr_pkg::cfr_tag_t           u_tag_a;
@@ -137,6 +138,7 @@ module cfr #(
   logic [31:0]                 buffer_data_b;
   cfr_pkg::cfr_tag_t           buffer_tag_b;
   logic                        buffer_first_b;
+  logic                        buffer_start_b;
   logic                        u_valid_b;
   logic                        u_first_b;
   cfr_pkg::cfr_tag_t           u_tag_b;
@@ -258,6 +260,7 @@ module cfr #(
     .clk           (clk),
     .reset         (core_reset),
     .restart       (restart),
+    .scan_en       (scan_en),
     .drain_start   (drain_start),
     .lead_path     (lead_path),
     .window_start  (window_start),
@@ -281,6 +284,7 @@ module cfr #(
   cfr_buffers u_buffers_a (
     .clk            (clk),
     .restart        (restart),
+    .scan_en        (scan_en),
     .ird_req        (ird_req),
     .ird_word       (ird_word),
     .ird_tag        (ird_tag),
@@ -291,6 +295,7 @@ module cfr #(
     .ird_data_tag   (buffer_tag_a),
     .ird_data_first (buffer_first_a),
     .ird_data_last  (),
+    .ird_start_next (buffer_start_a),
     .rrd_req        (rrd_req_a),
     .rrd_word       (rrd_word_a),
     .rrd_tag        (rrd_tag_a),
@@ -314,6 +319,7 @@ module cfr #(
   cfr_interpolator u_interpolator_a (
     .clk        (clk),
     .restart    (restart),
+    .scan_en    (scan_en),
     .ird_valid  (buffer_valid_a),
     .ird_data   (buffer_data_a),
     .ird_tag    (buffer_tag_a),
@@ -331,15 +337,17 @@ module cfr #(
   cfr_nco #(
     .BAND (0)
   ) u_nco_a (
-    .clk       (clk),
-    .restart   (restart),
-    .ird_valid (buffer_valid_a),
-    .ird_tag   (buffer_tag_a),
-    .ird_first (buffer_first_a),
-    .cfg_freq  (cfg_freq),
-    .sine      (sine_a),
-    .cosine    (cosine_a),
-    .index     (index_a)
+    .clk            (clk),
+    .restart        (restart),
+    .scan_en        (scan_en),
+    .ird_valid      (buffer_valid_a),
+    .ird_tag        (buffer_tag_a),
+    .ird_first      (buffer_first_a),
+    .ird_start_next (buffer_start_a),
+    .cfg_freq       (cfg_freq),
+    .sine           (sine_a),
+    .cosine         (cosine_a),
+    .index          (index_a)
   );
 
   cfr_mixer u_mixer_a (
@@ -411,6 +419,7 @@ module cfr #(
   cfr_buffers u_buffers_b (
     .clk            (clk),
     .restart        (restart),
+    .scan_en        (scan_en),
     .ird_req        (ird_req),
     .ird_word       (ird_word),
     .ird_tag        (ird_tag),
@@ -421,6 +430,7 @@ module cfr #(
     .ird_data_tag   (buffer_tag_b),
     .ird_data_first (buffer_first_b),
     .ird_data_last  (),
+    .ird_start_next (buffer_start_b),
     .rrd_req        (rrd_req_b),
     .rrd_word       (rrd_word_b),
     .rrd_tag        (rrd_tag_b),
@@ -444,6 +454,7 @@ module cfr #(
   cfr_interpolator u_interpolator_b (
     .clk        (clk),
     .restart    (restart),
+    .scan_en    (scan_en),
     .ird_valid  (buffer_valid_b),
     .ird_data   (buffer_data_b),
     .ird_tag    (buffer_tag_b),
@@ -461,15 +472,17 @@ module cfr #(
   cfr_nco #(
     .BAND (1)
   ) u_nco_b (
-    .clk       (clk),
-    .restart   (restart),
-    .ird_valid (buffer_valid_b),
-    .ird_tag   (buffer_tag_b),
-    .ird_first (buffer_first_b),
-    .cfg_freq  (cfg_freq),
-    .sine      (sine_b),
-    .cosine    (cosine_b),
-    .index     (index_b)
+    .clk            (clk),
+    .restart        (restart),
+    .scan_en        (scan_en),
+    .ird_valid      (buffer_valid_b),
+    .ird_tag        (buffer_tag_b),
+    .ird_first      (buffer_first_b),
+    .ird_start_next (buffer_start_b),
+    .cfg_freq       (cfg_freq),
+    .sine           (sine_b),
+    .cosine         (cosine_b),
+    .index          (index_b)
   );
 
   // Band B's tag and valid are those of band A, which the clipper takes
@@ -541,6 +554,7 @@ module cfr #(
   cfr_clipper u_clipper (
     .clk             (clk),
     .restart         (restart),
+    .scan_en         (scan_en),
     .a_valid         (v_valid_a),
     .a_first         (v_first_a),
     .a_tag           (v_tag_a),

@@ -4,6 +4,7 @@ module cfr_buffers
 (
   input  logic            clk,
   input  logic            restart,
+  input  logic            scan_en,
 
   // INTERPOLATOR READ
   input  logic            ird_req,
@@ -16,6 +17,7 @@ module cfr_buffers
   output cfr_tag_t        ird_data_tag,
   output logic            ird_data_first,
   output logic            ird_data_last,
+  output logic            ird_start_next,
 
   // SUBTRACTOR RE-READ AND WRITE
   input  logic            rrd_req,
@@ -126,11 +128,33 @@ module cfr_buffers
   logic [31:0]           engine_data;
 
   always_ff @(posedge clk) begin
-    read_register <= read_data;
     engine_select <= ird_hit | rrd_hit;
     engine_return <= engine_select;
     drain_select <= dr_hit;
     drain_return <= drain_select;
+  end
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_read_path
+    for (genvar s = 0; s < SETS; s++) begin : g_read_set
+      for (genvar b = 0; b < 2; b++) begin : g_read_buffer
+        logic        read_clock;
+        logic [31:0] value;
+
+        // Loads in the cycle after a read of its macro
+        cfr_clock_gate u_read_gate (
+          .clock       (clk),
+          .enable      (engine_select[p][s][b] | drain_select[p][s][b]),
+          .scan_enable (scan_en),
+          .gated_clock (read_clock)
+        );
+
+        always_ff @(posedge read_clock) begin
+          value <= read_data[p][s][b];
+        end
+
+        assign read_register[p][s][b] = value;
+      end
+    end
   end
 
   always_comb begin
@@ -174,6 +198,9 @@ module cfr_buffers
     ird_data_first <= ird_pending_first;
     ird_data_last <= ird_pending_last;
   end
+
+  // A context's first word is returned in the next cycle
+  assign ird_start_next = ird_pending & ird_pending_first;
 
   // SINGLE ACCESS
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module cfr_clipper
 (
   input  logic                        clk,
   input  logic                        restart,
+  input  logic                        scan_en,
 
   // SHIFTED SAMPLES OF BAND A
   input  logic                        a_valid,
@@ -80,9 +81,31 @@ module cfr_clipper
     end
   end
 
+  // Context span, high while the first sample is in stages 1 to 12
+  logic                span;
+  logic                span_clock;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      span <= 1'b0;
+    end
+    else begin
+      span <= start | (stage_start[STAGES - 2:1] != '0);
+    end
+  end
+
+  // Loads in the span, which holds every stage_start load of the threshold and its square.
+  // The threshold products follow next_threshold, which changes only at start.
+  cfr_clock_gate u_span_gate (
+    .clock       (clk),
+    .enable      (span),
+    .scan_enable (scan_en),
+    .gated_clock (span_clock)
+  );
+
   // THRESHOLD
   // Each stage that uses the threshold takes the new context's value as its
-  // first sample arrives there.
+  // first sample arrives there. The start registers load before the span opens.
   cfr_tag_t            next_tag;
   logic [17:0]         next_threshold;
   logic [17:0]         threshold [2];
@@ -106,7 +129,7 @@ module cfr_clipper
   end
 
   // T T from three 6-bit chunks, as the composite squares below
-  always_ff @(posedge clk) begin
+  always_ff @(posedge span_clock) begin
     threshold_high_square <= next_threshold[17:12] * next_threshold[17:12];
     threshold_high_middle <= next_threshold[17:12] * next_threshold[11:6];
     threshold_high_low <= next_threshold[17:12] * next_threshold[5:0];
@@ -117,14 +140,14 @@ module cfr_clipper
                  + (36'(threshold_middle_square) << 12) + (36'(threshold_middle_low) << 7) + 36'(threshold_low_square);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge span_clock) begin
     if (stage_start[4]) begin
       square <= next_square;
     end
   end
 
   // One copy for each lane's gain products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge span_clock) begin
     if (stage_start[6]) begin
       threshold[0] <= next_threshold;
       threshold[1] <= next_threshold;
@@ -134,7 +157,7 @@ module cfr_clipper
   // NOISE BUS CONTROL
   logic [9:1]          pair_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge span_clock) begin
     if (stage_start[STAGES - 1]) begin
       nz_tag <= next_tag;
     end
@@ -388,6 +411,7 @@ module cfr_clipper
   logic [1:0]          stats_pass;
   logic [10:0]         stats_count;
   logic [1:0][1:0][10:0] stats_stage;   // path, pass - 1
+  logic                stats_clock;
 
   // Both lanes' clip decisions of a context are added at stage 7
   always_ff @(posedge clk) begin
@@ -411,15 +435,23 @@ module cfr_clipper
 
   // The path and pass are taken a stage later than the decisions, so that they
   // still hold in the cycle after the context's last pair.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge span_clock) begin
     if (stage_start[7]) begin
       stats_path <= next_tag.path;
       stats_pass <= next_tag.pass;
     end
   end
 
+  // Loads with stats_last or restart. A context followed by none ends outside the span.
+  cfr_clock_gate u_stats_gate (
+    .clock       (clk),
+    .enable      (stats_last | restart),
+    .scan_enable (scan_en),
+    .gated_clock (stats_clock)
+  );
+
   // Staged counts of passes 1 and 2 by path
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stats_clock) begin
     if (restart) begin
       stats_stage <= '0;
     end
@@ -429,7 +461,7 @@ module cfr_clipper
   end
 
   // Published copy and strobes to the register unit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stats_clock) begin
     if (stats_last && stats_pass == 2'd3) begin
       stats_published <= {stats_count, stats_stage[stats_path]};
     end

@@ -5,6 +5,7 @@ module cfr_interpolator
 (
   input  logic                clk,
   input  logic                restart,
+  input  logic                scan_en,
 
   // PASS INPUT
   input  logic                ird_valid,
@@ -244,10 +245,9 @@ module cfr_interpolator
   // restored one cycle later from the same macro.
   logic                save;
   logic                swapped;
-  logic                restore_capture;
   logic                restore_path;
   logic [1:0]          restore_address;
-  logic [31:0]         shadow [2][HISTORY - 1];
+  logic [1:0][HISTORY - 2:0][31:0] shadow;
   logic [1:0]          shadow_zero;
   logic                new_zero;
   logic [31:0]         new_history [HISTORY - 1];
@@ -261,11 +261,9 @@ module cfr_interpolator
   always_ff @(posedge clk) begin
     if (restart) begin
       swapped <= 1'b0;
-      restore_capture <= 1'b0;
     end
     else begin
       swapped <= swap;
-      restore_capture <= swapped;
     end
   end
 
@@ -284,6 +282,9 @@ module cfr_interpolator
     logic [5:0]    address;
     logic [255:0]  read_data;
     logic [3:0]    flags;
+    logic          shadow_load;
+    logic          shadow_clock;
+    logic [32 * (HISTORY - 1) - 1:0] shadow_word;
 
     assign write_here = save & (context_tag.path == 1'(p));
     assign read_here = swapped & (restore_path == 1'(p));
@@ -308,13 +309,31 @@ module cfr_interpolator
       end
     end
 
+    // Restore read of this path, a cycle late
     always_ff @(posedge clk) begin
-      if (restore_capture && restore_path == 1'(p)) begin
-        for (int k = 0; k < HISTORY - 1; k++) begin
-          shadow[p][k] <= read_data[32 * k +: 32];
-        end
+      if (restart) begin
+        shadow_load <= 1'b0;
+      end
+      else begin
+        shadow_load <= read_here;
       end
     end
+
+    // Loads in the cycle after its path's restore read
+    cfr_clock_gate u_shadow_gate (
+      .clock       (clk),
+      .enable      (shadow_load),
+      .scan_enable (scan_en),
+      .gated_clock (shadow_clock)
+    );
+
+    // One register per path, since an array written on two gated clocks is
+    // not mapped to flops
+    always_ff @(posedge shadow_clock) begin
+      shadow_word <= read_data[32 * (HISTORY - 1) - 1:0];
+    end
+
+    assign shadow[p] = shadow_word;
   end
 
   // HISTORY
@@ -328,12 +347,20 @@ module cfr_interpolator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      history[0] <= input_data;
-      for (int k = 1; k < HISTORY; k++) begin
-        history[k] <= input_first ? new_history[k - 1] : history[k - 1];
-      end
+  logic                history_clock;
+
+  // Loads with each input word
+  cfr_clock_gate u_history_gate (
+    .clock       (clk),
+    .enable      (input_valid),
+    .scan_enable (scan_en),
+    .gated_clock (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    history[0] <= input_data;
+    for (int k = 1; k < HISTORY; k++) begin
+      history[k] <= input_first ? new_history[k - 1] : history[k - 1];
     end
   end
 
@@ -394,17 +421,30 @@ module cfr_interpolator
 
   // One copy of the phase select per pair keeps its fanout to 32 multiplexers
   logic [HALF - 1:0]   phase_two;
+  logic                pair_clock;
 
   always_ff @(posedge clk) begin
     phase_two <= {HALF{loaded}};
   end
 
+  // Loads in the first cycle of a word. The history changes only as such a
+  // cycle starts, so the pairs hold what loading every cycle would give.
+  cfr_clock_gate u_pair_gate (
+    .clock       (clk),
+    .enable      (loaded),
+    .scan_enable (scan_en),
+    .gated_clock (pair_clock)
+  );
+
   for (genvar k = 0; k < HALF; k++) begin : g_pair
     localparam bit NEAR_COMMON = near_common(k);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clock) begin
       pair_i[k] <= 17'(signed'(history[k][15:0])) + 17'(signed'(history[HISTORY - 1 - k][15:0]));
       pair_q[k] <= 17'(signed'(history[k][31:16])) + 17'(signed'(history[HISTORY - 1 - k][31:16]));
+    end
+
+    always_ff @(posedge clk) begin
       if (phase_two[k] == NEAR_COMMON) begin
         single_i[k] <= history[k][15:0];
         single_q[k] <= history[k][31:16];
@@ -416,7 +456,7 @@ module cfr_interpolator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clock) begin
     centre_i <= history[CENTRE / 4][15:0];
     centre_q <= history[CENTRE / 4][31:16];
   end
@@ -425,6 +465,15 @@ module cfr_interpolator
   // Terms 2k and 2k + 1 are the common and the difference product of pair k
   logic signed [35:0]  even_term_i [HISTORY];
   logic signed [35:0]  even_term_q [HISTORY];
+  logic                common_clock;
+
+  // Loads in the second cycle of a word, the first with new pairs
+  cfr_clock_gate u_common_gate (
+    .clock       (clk),
+    .enable      (second_half),
+    .scan_enable (scan_en),
+    .gated_clock (common_clock)
+  );
 
   for (genvar t = 0; t < HISTORY; t++) begin : g_even
     localparam longint COEFFICIENT = term_tap(t);
@@ -435,7 +484,7 @@ module cfr_interpolator
     logic signed [WIDTH - 1:0] product_q;
 
     if (t % 2 == 0) begin : g_common
-      always_ff @(posedge clk) begin
+      always_ff @(posedge common_clock) begin
         product_i <= WIDTH'(pair_i[t / 2] * FACTOR);
         product_q <= WIDTH'(pair_q[t / 2] * FACTOR);
       end
@@ -504,6 +553,15 @@ module cfr_interpolator
   // LANE 1: PHASES 1 AND 3
   logic signed [35:0]  odd_term_i [HALF];
   logic signed [35:0]  odd_term_q [HALF];
+  logic                odd_clock;
+
+  // Loads in the second cycle of a word, the first with new pairs and centre
+  cfr_clock_gate u_odd_gate (
+    .clock       (clk),
+    .enable      (second_half),
+    .scan_enable (scan_en),
+    .gated_clock (odd_clock)
+  );
 
   for (genvar k = 0; k < HALF; k++) begin : g_odd
     localparam longint COEFFICIENT = longint'(INTERPOLATOR_TAP[4 * k + 1]);
@@ -514,7 +572,7 @@ module cfr_interpolator
     logic signed [WIDTH - 1:0] product_i;
     logic signed [WIDTH - 1:0] product_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge odd_clock) begin
       product_i <= WIDTH'(pair_i[k] * FACTOR);
       product_q <= WIDTH'(pair_q[k] * FACTOR);
     end
@@ -532,7 +590,7 @@ module cfr_interpolator
   logic signed [CENTRE_WIDTH - 1:0] centre_product_i;
   logic signed [CENTRE_WIDTH - 1:0] centre_product_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge odd_clock) begin
     centre_product_i <= CENTRE_WIDTH'(centre_i * CENTRE_FACTOR);
     centre_product_q <= CENTRE_WIDTH'(centre_q * CENTRE_FACTOR);
   end

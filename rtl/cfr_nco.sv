@@ -8,11 +8,13 @@ module cfr_nco
 (
   input  logic                        clk,
   input  logic                        restart,
+  input  logic                        scan_en,
 
   // PASS INPUT
   input  logic                        ird_valid,
   input  cfr_tag_t                    ird_tag,
   input  logic                        ird_first,
+  input  logic                        ird_start_next,
 
   // CONFIGURATION
   input  logic [1:0][1:0][1:0][31:0]  cfg_freq,
@@ -29,6 +31,7 @@ module cfr_nco
   // context's base phases are ready three cycles after its first word and wait
   // one more for the accumulators.
   logic                start;
+  logic                start_load;
   logic [4:1]          started;
   logic                next_path;
   logic [1:0]          next_pass;
@@ -51,7 +54,67 @@ module cfr_nco
     end
   end
 
+  // START GATES
+  // start_load equals start, taken a cycle early from the buffers' pending read
+  logic                start_clock;
+  logic                rewind_clock;
+  logic                base_clock;
+  logic                block_clock;
+  logic                step_clock;
+
   always_ff @(posedge clk) begin
+    if (restart) begin
+      start_load <= 1'b0;
+    end
+    else begin
+      start_load <= ird_start_next;
+    end
+  end
+
+  // Loads at the first word of a context
+  cfr_clock_gate u_start_gate (
+    .clock       (clk),
+    .enable      (start_load),
+    .scan_enable (scan_en),
+    .gated_clock (start_clock)
+  );
+
+  // Loads one cycle after the first word
+  cfr_clock_gate u_rewind_gate (
+    .clock       (clk),
+    .enable      (started[1]),
+    .scan_enable (scan_en),
+    .gated_clock (rewind_clock)
+  );
+
+  // Loads two cycles after the first word
+  cfr_clock_gate u_base_gate (
+    .clock       (clk),
+    .enable      (started[2]),
+    .scan_enable (scan_en),
+    .gated_clock (base_clock)
+  );
+
+  // Opens at restart and one cycle after each first word. The hold
+  // multiplexer keeps the phase outside pass 3.
+  cfr_clock_gate u_block_gate (
+    .clock       (clk),
+    .enable      (started[1] | restart),
+    .scan_enable (scan_en),
+    .gated_clock (block_clock)
+  );
+
+  // Loads four cycles after the first word
+  cfr_clock_gate u_step_gate (
+    .clock       (clk),
+    .enable      (started[4]),
+    .scan_enable (scan_en),
+    .gated_clock (step_clock)
+  );
+
+  // CONTEXT REGISTERS
+  // The hold multiplexer stays because start_load comes from another unit
+  always_ff @(posedge start_clock) begin
     if (start) begin
       next_path <= ird_tag.path;
       next_pass <= ird_tag.pass;
@@ -63,27 +126,23 @@ module cfr_nco
   // Pass q starts 28 (q - 1) samples early: 28 F = 32 F - 4 F
   assign rewind_unit = (next_frequency << 5) - (next_frequency << 2);
 
-  always_ff @(posedge clk) begin
-    if (started[1]) begin
-      case (next_pass)
-        2'd2: rewind <= rewind_unit;
-        2'd3: rewind <= rewind_unit << 1;
-        default: rewind <= '0;
-      endcase
-      next_phase_odd <= next_phase + next_frequency;
-    end
+  always_ff @(posedge rewind_clock) begin
+    case (next_pass)
+      2'd2: rewind <= rewind_unit;
+      2'd3: rewind <= rewind_unit << 1;
+      default: rewind <= '0;
+    endcase
+    next_phase_odd <= next_phase + next_frequency;
   end
 
-  always_ff @(posedge clk) begin
-    if (started[2]) begin
-      next_base[0] <= 31'((next_phase - rewind) >> 1);
-      next_base[1] <= 31'((next_phase_odd - rewind) >> 1);
-    end
+  always_ff @(posedge base_clock) begin
+    next_base[0] <= 31'((next_phase - rewind) >> 1);
+    next_base[1] <= 31'((next_phase_odd - rewind) >> 1);
   end
 
   // BLOCK-START PHASES
   // A path's phase moves on by 1024 F once its pass 3 has taken its base
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clock) begin
     if (restart) begin
       block_phase[0] <= '0;
       block_phase[1] <= '0;
@@ -99,10 +158,8 @@ module cfr_nco
   logic [31:1]         step;
   logic [30:0]         theta [2];                 // phase bits 31:1
 
-  always_ff @(posedge clk) begin
-    if (started[4]) begin
-      step <= next_frequency[30:0];
-    end
+  always_ff @(posedge step_clock) begin
+    step <= next_frequency[30:0];
   end
 
   // The table reads its own copy of the upper phase bits

@@ -3,6 +3,7 @@ module cfr_output (
   input  logic        clk,
   input  logic        reset,
   input  logic        restart,
+  input  logic        scan_en,
 
   // SEQUENCER
   input  logic        drain_start,
@@ -53,6 +54,8 @@ module cfr_output (
   logic        third_valid;
   logic [63:0] third_data;
   logic        third_path;
+  logic        second_clock;
+  logic        third_clock;
 
   // DUE CADENCE
   // due_count holds the beats due up to the next cycle, one every six cycles.
@@ -186,7 +189,16 @@ module cfr_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loads with second_valid, third_valid or request_arrived, which holds every load that a valid
+  // second place keeps. The hold multiplexer stays, and m_axis_tready is kept off the enable.
+  cfr_clock_gate u_second_gate (
+    .clock       (clk),
+    .enable      (second_valid | third_valid | request_arrived),
+    .scan_enable (scan_en),
+    .gated_clock (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
     if (shift ? (third_valid | second_valid) : ~second_valid) begin
       second_data <= third_valid ? third_data : dr_data;
       second_path <= third_valid ? third_path : path_arrived;
@@ -205,11 +217,17 @@ module cfr_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_arrived) begin
-      third_data <= dr_data;
-      third_path <= path_arrived;
-    end
+  // Loads with request_arrived, the cycle in which a read's beat arrives
+  cfr_clock_gate u_third_gate (
+    .clock       (clk),
+    .enable      (request_arrived),
+    .scan_enable (scan_en),
+    .gated_clock (third_clock)
+  );
+
+  always_ff @(posedge third_clock) begin
+    third_data <= dr_data;
+    third_path <= path_arrived;
   end
 
 endmodule

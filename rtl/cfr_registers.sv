@@ -110,6 +110,12 @@ module cfr_registers (
   logic              stats_select;
   logic [31:0]       stats_read;
   logic              stats_hit;
+  logic              access_clock;
+  logic              decode_clock;
+  logic              read_clock;
+  logic              stats_read_clock;
+  logic              response_clock;
+  logic [1:0]        stats_clock;
 
   // RESET SYNCHRONISERS
   cfr_sync u_core_reset_sync (
@@ -230,16 +236,31 @@ module cfr_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      access_address <= hold_address;
-      access_data <= hold_data;
-      access_write <= hold_write;
-    end
+  // Loads with access_start, from the second synchroniser stage and core flops only. The core
+  // reset stays off this enable, since the held words are qualified by the request alone.
+  cfr_clock_gate u_access_gate (
+    .clock       (clk),
+    .enable      (access_start),
+    .scan_enable (scan_en),
+    .gated_clock (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_address <= hold_address;
+    access_data <= hold_data;
+    access_write <= hold_write;
   end
 
   // DECODE
-  always_ff @(posedge clk) begin
+  // Loads with access_stage[0], the cycle after the address is captured
+  cfr_clock_gate u_decode_gate (
+    .clock       (clk),
+    .enable      (access_stage[0]),
+    .scan_enable (scan_en),
+    .gated_clock (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
     select_id <= (access_address == 10'd0);
     select_control <= (access_address == 10'd1);
     select_status <= (access_address == 10'd2);
@@ -259,7 +280,7 @@ module cfr_registers (
   end
 
   // One-hot register selects keep the address compare off the clock gate enables
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clock) begin
     for (int i = 0; i < 6; i++) begin
       write_threshold[i] <= (access_address == 10'(i + 4));
     end
@@ -277,7 +298,15 @@ module cfr_registers (
   // READ MULTIPLEXERS
   assign threshold_table = {36'd0, shadow_threshold_packed};
 
-  always_ff @(posedge clk) begin
+  // Loads with access_stage[1], the cycle before the response takes the read words
+  cfr_clock_gate u_read_gate (
+    .clock       (clk),
+    .enable      (access_stage[1]),
+    .scan_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_threshold <= threshold_table[select_index[2:0]];
     read_freq <= shadow_freq_packed[select_index[1:0]];
     read_coef <= shadow_coef_packed[select_index];
@@ -298,7 +327,7 @@ module cfr_registers (
   end
 
   // Clip statistics, words 20 to 27: report and counts of path 0, then of path 1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clock) begin
     stats_select <= (access_address[9:2] == 8'd5) | (access_address[9:2] == 8'd6);
   end
 
@@ -311,7 +340,15 @@ module cfr_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loads with access_stage[1] to take the word, access_stage[2] to clear it, or the core reset
+  cfr_clock_gate u_stats_read_gate (
+    .clock       (clk),
+    .enable      (access_stage[1] | access_stage[2] | core_reset),
+    .scan_enable (scan_en),
+    .gated_clock (stats_read_clock)
+  );
+
+  always_ff @(posedge stats_read_clock) begin
     stats_read <= 32'd0;
     stats_hit <= 1'b0;
     if (access_stage[1] && stats_select && !core_reset) begin
@@ -325,7 +362,15 @@ module cfr_registers (
   // The clip statistics enter behind the first multiplexer, so that the change
   // adds gates in front of the response registers and removes none. Their word
   // and hit are 0 outside the response cycle.
-  always_ff @(posedge clk) begin
+  // Loads with access_stage[2], the response cycle. Outside it both hold, as the crossing needs.
+  cfr_clock_gate u_response_gate (
+    .clock       (clk),
+    .enable      (access_stage[2]),
+    .scan_enable (scan_en),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
     response_data <= (access_stage[2] ? read_misc | {14'd0, read_threshold & {18{read_threshold_valid}}} | (read_freq & {32{read_freq_valid}}) | {16'd0, read_coef & {16{read_coef_valid}}} : response_data) | stats_read;
     response_error <= (access_stage[2] ? read_error : response_error) & ~stats_hit;
   end
@@ -406,30 +451,46 @@ module cfr_registers (
   end
 
   // Window index of each path's pass 1, and the published sets
-  always_ff @(posedge clk) begin
-    for (int path = 0; path < 2; path++) begin
+  for (genvar path = 0; path < 2; path++) begin : g_stats
+    // Loads with the path's stats_latch or stats_publish, or the core reset
+    cfr_clock_gate u_clock_gate (
+      .clock       (clk),
+      .enable      (stats_latch[path] | stats_publish[path] | core_reset),
+      .scan_enable (scan_en),
+      .gated_clock (stats_clock[path])
+    );
+
+    logic [15:0]       index;
+    logic [2:0][10:0]  published;
+    logic [15:0]       published_index;
+    logic [15:0]       number;
+
+    always_ff @(posedge stats_clock[path]) begin
       if (core_reset) begin
-        stats_index[path] <= 16'd0;
+        index <= 16'd0;
       end
       else if (stats_latch[path]) begin
-        stats_index[path] <= window_index;
+        index <= window_index;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int path = 0; path < 2; path++) begin
+    always_ff @(posedge stats_clock[path]) begin
       if (core_reset) begin
-        stats_published[path] <= '0;
-        stats_published_index[path] <= 16'd0;
-        stats_number[path] <= 16'd0;
+        published <= '0;
+        published_index <= 16'd0;
+        number <= 16'd0;
       end
       else if (stats_publish[path]) begin
-        stats_published[path] <= clip_counts;
-        stats_published_index[path] <= stats_index[path];
-        stats_number[path] <= (stats_number[path] == 16'hFFFF) ? 16'd1 : stats_number[path] + 16'd1;
+        published <= clip_counts;
+        published_index <= index;
+        number <= (number == 16'hFFFF) ? 16'd1 : number + 16'd1;
       end
     end
+
+    assign stats_index[path] = index;
+    assign stats_published[path] = published;
+    assign stats_published_index[path] = published_index;
+    assign stats_number[path] = number;
   end
 
   // SHADOW REGISTERS

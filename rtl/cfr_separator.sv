@@ -897,7 +897,17 @@ module cfr_separator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loads with filter_stage[5], the cycle of the quadrature result
+  logic                   result_clock;
+
+  cfr_clock_gate u_result_gate (
+    .clock       (clk),
+    .enable      (filter_stage[5]),
+    .scan_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     result_q <= filtered;
     result_word <= filter_word[5];
     result_tag <= filter_tag[5];
@@ -913,7 +923,17 @@ module cfr_separator
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Loads with result_valid, the cycle before n_valid
+    logic noise_clock;
+
+    cfr_clock_gate u_noise_gate (
+      .clock       (clk),
+      .enable      (result_valid),
+      .scan_enable (scan_en),
+      .gated_clock (noise_clock)
+    );
+
+    always_ff @(posedge noise_clock) begin
       n_i <= result_i;
       n_q <= result_q;
       n_word <= result_word;
@@ -946,6 +966,10 @@ module cfr_separator
   logic [35:0]            restore_data;
   logic                   save_step;
   logic                   restore_step;
+  logic                   history_active;
+  logic                   history_clock;
+  logic [CONTEXTS-1:0]    read_return;
+  logic [CONTEXTS-1:0]    read_clock;
 
   assign save_step = (history_step >= 6'd1) & (history_step <= 6'd30);
   assign restore_step = (history_step >= 6'd31) & (history_step <= 6'd60);
@@ -989,6 +1013,22 @@ module cfr_separator
 
   always_ff @(posedge clk) begin
     history_write <= save_step;
+  end
+
+  // Set from history_step's next value, so that it is high exactly in steps 1 to 60
+  always_ff @(posedge clk) begin
+    history_active <= restart | swap | ((history_step >= 6'd1) & (history_step <= 6'd59));
+  end
+
+  // Loads in save_step | restore_step, the steps whose address and data reach the memories
+  cfr_clock_gate u_history_gate (
+    .clock       (clk),
+    .enable      (history_active),
+    .scan_enable (scan_en),
+    .gated_clock (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
     history_address <= save_step ? 5'(history_step - 6'd1) : 5'(history_step - 6'd31);
     history_write_data <= {shadow_q[0], shadow_i[0]};
   end
@@ -1004,10 +1044,28 @@ module cfr_separator
     );
   end
 
+  // READ RETURN
+  // A read's data leaves the memory in the cycle after its enable
   always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      history_read[c] <= history_read_data[c][35:0];
+    read_return <= history_enable & {CONTEXTS{~history_write}};
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_read
+    // Loads with read_return, the cycle in which a read's data is valid
+    cfr_clock_gate u_read_gate (
+      .clock       (clk),
+      .enable      (read_return[c]),
+      .scan_enable (scan_en),
+      .gated_clock (read_clock[c])
+    );
+
+    logic [35:0] word;
+
+    always_ff @(posedge read_clock[c]) begin
+      word <= history_read_data[c][35:0];
     end
+
+    assign history_read[c] = word;
   end
 
   always_comb begin

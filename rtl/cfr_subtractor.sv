@@ -61,6 +61,19 @@ module cfr_subtractor
   // Word j of the output needs input word j - 7. Its read is issued in the cycle after the noise of
   // word j - 2, so that the data is registered here when the noise of word j arrives.
   logic [31:0]       reread_sample;
+  logic              reread_pending;
+  logic              reread_return;
+  logic              noise_clock;
+  logic              reread_clock;
+  logic              write_clock;
+
+  // Loads with n_valid, the only cycles in which the noise, word and tag are read
+  cfr_clock_gate u_noise_gate (
+    .clock       (clk),
+    .enable      (n_valid),
+    .scan_enable (scan_en),
+    .gated_clock (noise_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -74,13 +87,26 @@ module cfr_subtractor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge noise_clock) begin
     rrd_word <= n_word - 8'(PASS_DELAY - 2);
     rrd_tag <= n_tag;
   end
 
   // The read data is valid two cycles after the request, and the sample register takes it then
   always_ff @(posedge clk) begin
+    reread_pending <= rrd_req;
+    reread_return <= reread_pending;
+  end
+
+  // Loads with reread_return, the cycle in which the re-read data is valid
+  cfr_clock_gate u_reread_gate (
+    .clock       (clk),
+    .enable      (reread_return),
+    .scan_enable (scan_en),
+    .gated_clock (reread_clock)
+  );
+
+  always_ff @(posedge reread_clock) begin
     reread_sample <= rrd_data;
   end
 
@@ -102,7 +128,7 @@ module cfr_subtractor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge noise_clock) begin
     noise_i <= n_i;
     noise_q <= n_q;
     noise_word <= n_word;
@@ -126,7 +152,15 @@ module cfr_subtractor
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loads with noise_valid, the cycle before wr_req
+  cfr_clock_gate u_write_gate (
+    .clock       (clk),
+    .enable      (noise_valid),
+    .scan_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     wr_word <= noise_word;
     wr_data <= {output_q, output_i};
     wr_tag <= noise_tag;
