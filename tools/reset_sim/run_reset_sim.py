@@ -12,6 +12,7 @@ from simulation import (ROOT, MACRO_MODELS, KIT_SEQUENTIAL_FILE, SetupError, jud
 from netlist import INVERTER, NetlistError, drivers, register_behind, with_connection  # noqa: E402
 
 BENCH = ROOT / "tools" / "reset_sim" / "cfr_reset_tb.sv"
+GATE_CHECK = ROOT / "tools" / "reset_sim" / "cfr_gate_enable_check.sv"
 BENCH_TOP = "cfr_reset_tb"
 PASS_LINE = "RESET SIM PASS"
 LABEL = "reset sim"
@@ -96,8 +97,9 @@ def run(arguments):
     else:
         sources = design_files()
     if not arguments.netlist:
-        # The clock gate wrapper instantiates the kit's cell, read from the kit's own model
-        sources = sources + MACRO_MODELS + [KIT_SEQUENTIAL_FILE]
+        # The clock gate wrapper instantiates the kit's cell, read from the kit's own model. Every
+        # wrapper's enable must be known after the resets, which a netlist's flattened gates don't show.
+        sources = sources + MACRO_MODELS + [KIT_SEQUENTIAL_FILE, GATE_CHECK]
 
     returncode, log = simulate(sources + [BENCH], BENCH_TOP, folder, arguments.threads, arguments.timeout,
                                netlist=bool(arguments.netlist))
