@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route eco final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route eco power final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -62,6 +62,9 @@ $(STAMPS)/grt: FORCE
 
 $(STAMPS)/eco: FORCE
 	@$(STAMP) $@ flow/settings/eco.mk $(ECO_SCRIPT)
+
+$(STAMPS)/power: FORCE
+	@$(STAMP) $@ flow/settings/power.mk flow/scripts/power_recovery.tcl
 
 $(STAMPS)/final: FORCE
 	@$(STAMP) $@ flow/settings/final.mk flow/scripts/floorplan_grid_rc.tcl
@@ -129,7 +132,16 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	@test -f $@ || { echo "eco: no $@"; exit 1; }
 	@cat $(BUILD_DIR)/reports/5_4_eco.rpt | head -8
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+# Cells of the low thresholds take the regular threshold's cell where setup slack allows. The
+# stage writes its database only when no endpoint breaks its floors.
+$(RESULTS)/5_5_power.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/power
+	@echo "power: $(BUILD_DIR)/logs/5_5_power.log, $(BUILD_DIR)/reports/5_5_power.rpt"
+	@rm -f $@
+	@$(FLOW) run RUN_SCRIPT=flow/scripts/power_recovery.tcl RUN_LOG_NAME_STEM=5_5_power > /dev/null || (tail -20 $(BUILD_DIR)/logs/5_5_power.log; exit 1)
+	@test -f $@ || { echo "power: no $@"; exit 1; }
+	@head -6 $(BUILD_DIR)/reports/5_5_power.rpt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_power.odb
 	@cp $< $@
 	@$(FLOW) do-5_route.sdc
 
@@ -143,6 +155,7 @@ cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_4_eco.odb
+power: $(RESULTS)/5_5_power.odb
 final: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
@@ -258,6 +271,7 @@ test:
 	python3 -m pytest -q -p no:cacheprovider tests
 	python3 tools/reset_sim/run_reset_sim.py
 	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_unreset_valid
+	python3 tools/reset_sim/run_reset_sim.py --case tests/cases/reset_gate_enable_unknown
 	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done
 	$(MAKE) --no-print-directory bench-random
 	$(MAKE) --no-print-directory busy-window busy-window-fault
