@@ -27,4 +27,5 @@ include flow/settings/place.mk
 include flow/settings/cts.mk
 include flow/settings/grt.mk
 include flow/settings/eco.mk
+include flow/settings/power.mk
 include flow/settings/final.mk
