@@ -169,7 +169,7 @@ signoff: final release-1.1-layout
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
 
-own-checks: check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree rc-check stage-margins
+own-checks: check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree rc-check stage-margins power-table
 	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-sim-netlist NETLIST=$(RESULTS)/6_final.v
