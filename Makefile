@@ -167,7 +167,8 @@ SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
 signoff: final release-1.1-layout
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory power-steady || status=1; exit $$status
 
 own-checks: check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree rc-check stage-margins power-table
 	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS)/6_final.v
@@ -314,6 +315,20 @@ power-table:
 	python3 flow/power/power_table.py --signoff $(POWER_SIGNOFF) --def $(POWER_DEF) \
 	  $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef)) \
 	  --run $(RUN_NAME) --out $(POWER_TABLE) --table $(POWER_TABLE:.rst=.tsv)
+
+# POWER OVER ONE STEADY BLOCK
+# The same power check over the busy span's third block, t0 + 6,144 to t0 + 9,216 cycles of the
+# bench's 678 ps clock, in which the engine is never idle (Specification, Power, Busy span).
+POWER_STEADY_FROM_NS = 6370.149
+POWER_STEADY_TO_NS = 8452.965
+
+.PHONY: power-steady
+power-steady:
+	python3 flow/power/steady_config.py --config signoff/cfr.toml --from-ns $(POWER_STEADY_FROM_NS) \
+	  --to-ns $(POWER_STEADY_TO_NS) --out build/power_steady.toml
+	signoff run build/power_steady.toml --only power -j $(SIGNOFF_CORES) --out build/signoff_power_steady
+	$(MAKE) --no-print-directory power-table POWER_SIGNOFF=build/signoff_power_steady \
+	  POWER_TABLE=$(BUILD_DIR)/reports/power_table_steady.rst RUN_NAME=$(RUN_NAME)-steady
 
 # WIRE PARASITICS FIT
 # The estimates' per-layer wire values, fitted on the routed block against its extraction.
