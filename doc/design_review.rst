@@ -590,7 +590,8 @@ no further than P7.
        and larger leaf clusters, and says that the target is reached only at
        the upper end. If it is missed, three different attempts are made and
        the best figure stands in ``signoff/pending``.
-     - sign-off's power figure on each layout
+     - runs power-1 to power-3: the best layout draws 73.99 mW against the
+       goal of 72.6 mW, so the goal stays in ``signoff/pending``
    * - P2
      - medium
      - If some planned groups sat behind the 50 existing gates, their saving
@@ -608,7 +609,7 @@ no further than P7.
      - The span stays as the plan defines it. Each layout is measured again
        over one steady block, t0 + 6,144 to t0 + 9,216, and that figure
        stands beside the goal.
-     - the second power run on each layout
+     - ``make power-steady``, which ``make signoff`` runs
    * - P4
      - low
      - The window's times did not reproduce from the cycle numbers at

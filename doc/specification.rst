@@ -1400,24 +1400,33 @@ Levers not taken:
 Clock gates
 ~~~~~~~~~~~
 
-Each gated group is a register group that holds its value through a hold
-multiplexer today, or loads every cycle although only some loads are read.
-The gate's enable is exactly the load condition, or the cycles in which a load
-is read, and the hold multiplexer stays where the enable is a superset.
+Each gated group is a register group that held its value through a hold
+multiplexer, or loaded every cycle although only some loads were read. The
+gate's enable is exactly the load condition, or the cycles in which a load is
+read, and the hold multiplexer stays where the enable is a superset. As built
+there are 81 new gates over 5,930 flops, so 11,532 of the 29,960 flops sit
+behind 131 gates.
 
-===========================================================  =============================  =====  =====================================  ============
-group                                                        module                         flops  loads                                  saving mW
-===========================================================  =============================  =====  =====================================  ============
-interpolator shadow                                          cfr_interpolator                 896  once per context switch of its path    1.50
-interpolator history, pair, centre, common and odd products  cfr_interpolator               1,840  every other cycle                      1.75 to 2.13
-pass buffer read registers                                   cfr_buffers                      768  the cycle after a read of their macro  1.22 to 1.37
-NCO context registers                                        cfr_nco                          576  once per context or block              0.79 to 1.03
-separator history read and write registers                   cfr_separator                    514  30 cycles of 3,072 per context         0.87
-band-rate noise and pass write registers                     cfr_subtractor, cfr_separator    494  every other cycle                      0.45 to 0.56
-statistics words and access path                             cfr_registers                    413  publications and accesses              0.69
-threshold and statistics registers                           cfr_clipper                      289  13 cycles per context                  0.50
-output skid queue                                            cfr_output                       128  one beat in six                        0.19
-===========================================================  =============================  =====  =====================================  ============
+============================================  =============================  =====  =====  =======================================================================
+group                                         module                         flops  gates  enable
+============================================  =============================  =====  =====  =======================================================================
+interpolator shadows                          cfr_interpolator                 896      4  a new flop, the path's restore read a cycle late
+interpolator history                          cfr_interpolator                 512      2  input_valid
+interpolator pairs and centre                 cfr_interpolator                 336      2  loaded
+interpolator common, odd and centre products  cfr_interpolator                 992      4  second_half
+pass buffer read registers                    cfr_buffers                      768     24  the macro's engine or drain select
+NCO context registers                         cfr_nco                          576     10  started stages, a new start flop, restart
+separator history read and write              cfr_separator                    514     14  new read-return flops, history_active
+separator and subtractor band-rate registers  cfr_separator, cfr_subtractor    512     10  filter_stage, result_valid, n_valid, noise_valid, a re-read return flop
+clipper threshold and statistics stages       cfr_clipper                      266      2  a new span flop; stats_last or restart
+statistics words                              cfr_registers                    162      2  stats_latch, stats_publish or the core reset
+access path                                   cfr_registers                    266      5  access_start and the access stages
+output skid queue                             cfr_output                       130      2  request_arrived; any place valid
+============================================  =============================  =====  =====  =======================================================================
+
+The groups left out are those of fewer than about 16 flops, and the clipper's
+next threshold and tag (24 flops), which load in the start cycle itself before
+any local flag could open a gate.
 
 Every gate follows these rules.
 
