@@ -16,6 +16,10 @@ layout (runs/route-14.rst), and release 1.0 rebuilt the same layout from a
 clean checkout (runs/release-1.0.rst), so route-14's figures hold for it.
 Release 1.1 adds clip statistics by an ECO on that layout, which leaves the
 ports, pins, outline and every release 1.0 cell in place (Release 1.1).
+Release 1.2 is a new layout of release 1.1's function with less power, built
+from the sources with the clip statistics folded in. Its pins, their order and
+the outline are release 1.1's, and the top needs only its new views
+(Release 1.2).
 
 Outline
 -------
@@ -377,29 +381,37 @@ has no constraints of its own.
 Clock gating
 ------------
 
-Register groups that load only at a configuration or context change are
-clocked through ``cfr_clock_gate``, an ICG cell whose SE pin takes
-``scan_en``. The route-14 layout holds 50 gates, all on ``clk``, each fed from
-the ``clk`` tree and driving its registers through a branch of its own. They
-clock 5,620 of the block's 29,641 registers (19.0%). The SRAM clock pins and
-the ``pclk`` registers are not gated. We counted in route-14's routed netlist,
-tracing the clock pin of every flop back through buffers and inverters to a
-gate or to the ``clk`` pin.
+Register groups that load only on a condition are clocked through
+``cfr_clock_gate``, an ICG cell whose SE pin takes ``scan_en``. Release 1.0
+had 50 gates over 5,620 registers. Release 1.2 adds 81 for power
+(Specification, Power, Clock gates), so 131 gates, all on ``clk``, each fed
+from the ``clk`` tree and driving its registers through a branch of its own,
+clock 11,532 of the block's 29,960 registers (38.5%). The SRAM clock pins and
+the ``pclk`` registers are not gated. ``make power-table`` counts them on the
+routed layout, tracing the clock pin of every flop back through the tree's
+buffers to a gate or to the ``clk`` pin.
 
-.. table:: Gated registers (route-14)
+.. table:: Gated registers (release 1.2, RTL widths)
 
-   ============================================  =====  =========
-   group                                         gates  registers
-   ============================================  =====  =========
-   shadow thresholds (``u_registers``)           6      108
-   shadow frequency words (``u_registers``)      4      128
-   shadow coefficients (``u_registers``)         32     512
-   configuration banks (``u_registers``)         2      1,496
-   channel filter coefficients (separators)      2      768
-   channel filter history shadow (separators)    2      2,160
-   tail (subtractors)                            2      448
-   total                                         50     5,620
-   ============================================  =====  =========
+   ====================================================  =====  =========
+   group                                                 gates  registers
+   ====================================================  =====  =========
+   shadow thresholds (``u_registers``)                       6        108
+   shadow frequency words (``u_registers``)                  4        128
+   shadow coefficients (``u_registers``)                    32        512
+   configuration banks (``u_registers``)                     2      1,496
+   channel filter coefficients (separators)                  2        768
+   channel filter history shadow (separators)                2      2,160
+   tail (subtractors)                                        2        448
+   interpolator shadows, history, operands and products     12      2,736
+   pass buffer read registers (``u_buffers``)               24        768
+   NCO context registers                                    10        576
+   separator history read and write registers               14        514
+   separator and subtractor band-rate registers             10        512
+   clipper threshold and statistics stages                   2        266
+   statistics words and access path (``u_registers``)        7        428
+   output skid queue                                         2        130
+   ====================================================  =====  =========
 
 In shift mode ``scan_en`` holds every gate open, so shift clocks all
 registers.
