@@ -799,3 +799,35 @@ checks (func at SS: worst setup +27.95 ps, hold +20.36 ps). The change moved
 no port path: the worst setup of the written func constraints falls from
 +42.62 to +27.95 ps on the change's own paths, which the ECO's repair held at
 its 25 ps margin in the flow's extraction.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function that draws less
+standard-cell power (Specification, Power). It replaces release 1.1 with no
+change at the chip's top beyond its views. Sign-off's frozen check holds its
+ports, pins, pin order and outline to release 1.1's final layout with no change
+in any of them (run release-1.2), and the registers seen by software, the
+latency, the throughput and the clocks are release 1.1's.
+
+What changes for the top:
+
+- New timing models, abstract, netlists, parasitics and constraints, which
+  ``make views`` writes into ``build/views`` from release 1.2's database as
+  described in Views. The abstract has the same 254 pins. On release-1.2's
+  layout the model's port slack lies within 4.8 ps of the block's on every
+  input at SS and 3.2 ps at FF, and 9.3 to 19.8 ps under it on the outputs at
+  SS (5.1 to 12.1 ps at FF). The read-back of both modes' constraints and of
+  both models agrees within 0.05 ps on all 492 port checks (func at SS: worst
+  setup +34.78 ps, hold +21.68 ps).
+- New power figures. Over the sustained workload's busy span the block draws
+  304.04 mW at SS, 73.99 mW of it in standard cells and 230.05 mW in the
+  macros (an estimate from their typical-only views). Release 1.1 drew 315.47
+  and 85.42 mW over the same span. The static drop is 2.39% on VDD and 2.47%
+  on VSS, fed at the M9 pins.
+- The clock tree carries 131 gates (Clock gating). The insertion delay of
+  ``clk`` is 281.4 to 302.4 ps at SS (skew 21.1 ps) and 165.5 to 188.4 ps at
+  FF (22.9 ps), and the port registers lie within 6.5 ps of the mean arrival.
+- The chains hold 1,991 or 1,992 flops on each of the 15 ``clk`` chains and
+  85 on the ``pclk`` chain. ``build/cfr/results/scan_chains.txt`` lists their
+  order for the tester.

@@ -1475,6 +1475,17 @@ endpoint of ``clk`` before recovery, so the endpoints that the stage margins
 judge keep their slack and no earlier stage's slack runs ahead of sign-off's.
 Slower cells only help hold, which the fast corner's check confirms.
 
+Result
+~~~~~~
+
+The first layout of release 1.2 (runs power-1 and release-1.2) draws 73.99 mW
+in standard cells over the busy span, 13.4% below release 1.1, so the target
+is missed by 1.39 mW. Of the 11.43 mW saved, 1.81 mW came with a fresh layout
+of the folded sources alone (power-fold) and 9.62 mW with the clock gates and
+the Vt recovery. The flops lost 8.24 mW and the tree 2.42 mW. Two further attempts, synthesis steered to RVT and a changed clock
+tree, each drew more. The goal stays at 72.6 mW in ``signoff/cfr.toml`` and
+the figure stands in ``signoff/pending``.
+
 Not implemented
 ---------------
 

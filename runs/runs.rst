@@ -243,6 +243,78 @@ Runs
      - -
      - 155,638 cells
      - 85.42 mW of standard cells, 230.06 mW of macros (estimate); release 1.2's baseline; see power-baseline.rst
+   * - power-fold
+     - routed, power check alone over the busy span
+     - +37.4 (flow, SS)
+     - 0
+     - +8.2 ps (flow, FF)
+     - 0
+     - 134 router at the notch
+     - 154,043 cells
+     - folded sources, no power change: 83.61 mW of cells; see power-1.rst
+   * - power-gates-1
+     - routed, power check alone
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 153,693 cells
+     - clock gates in interpolators, buffers and NCOs: 79.57 mW; see power-1.rst
+   * - power-1
+     - routed with Vt recovery, power check alone
+     - +34.8 (flow, SS)
+     - 0
+     - +8.3 ps (flow, FF)
+     - 0
+     - 134 router at the notch
+     - 156,223 cells
+     - attempt 1, all clock gates and Vt recovery: 73.99 mW; see power-1.rst
+   * - power-2a
+     - routed, power check alone
+     - +45.3 (flow, SS)
+     - 0
+     - +7.2 ps (flow, FF)
+     - 0
+     - -
+     - 156,699 cells
+     - attempt 2, synthesis leak price 0.5: 74.36 mW
+   * - power-2b
+     - routed, power check alone
+     - +36.6 (flow, SS)
+     - 0
+     - +5.4 ps (flow, FF)
+     - 0
+     - -
+     - 164,356 cells
+     - attempt 2, synthesis leak price 2.0: 75.83 mW
+   * - power-3a
+     - routed, power check alone
+     - +38.6 (flow, SS)
+     - 0
+     - +8.2 ps (flow, FF)
+     - 0
+     - -
+     - 157,701 cells
+     - attempt 3, RVT clock tree buffers: 75.07 mW
+   * - power-3b
+     - routed, power check alone
+     - +38.2 (flow, SS)
+     - 0
+     - +4.2 ps (flow, FF)
+     - 0
+     - -
+     - 156,431 cells
+     - attempt 3, leaf clusters of 40 within 80 um: 74.54 mW
+   * - release-1.2
+     - routed, whole make signoff with --record from a clean checkout
+     - +36.1 (sign-off SS)
+     - 0
+     - +8.3 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 137,078 synthesized cells, 156,223 in the layout
+     - SIGNOFF OPEN at 0a64213, 28 passed, power goal open at 73.99 mW; power-1's layout; see release-1.2.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -250,5 +322,6 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-route-14 (rows `cfr`) and those that eco-1 wrote for `signoff/cfr_eco.toml` (rows `cfr_eco`);
-later whole runs are held to them within 2%.
+release-1.2 (rows `cfr`; route-14 wrote them before) and those that eco-1 wrote for release 1.1's
+`signoff/cfr_eco.toml` (rows `cfr_eco`); later whole runs are held to them within 2%. Slack in the
+power rows is the flow's own extraction before the Vt recovery.

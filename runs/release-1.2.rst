@@ -1,0 +1,105 @@
+release-1.2: release 1.2's layout, signed off with the power goal open
+======================================================================
+
+A clean clone of commit 0a64213 under the project's usual place, with an empty build folder,
+ran ``make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2 SIGNOFF_ARGS=--record``.
+make built the layout from the sources (attempt 1 of ``runs/power-1.rst``), rebuilt release
+1.1's layout from d736ebe for the frozen check (its final DEF is byte for byte release-1.1's),
+ran the whole sign-off, and then our own scripts and the views. The flow reproduced power-1's
+layout exactly at six threads: the same ECO and Vt recovery reports and 73.993 mW of cells.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 392 s
+    PASS  power        4 of 4 items passed, 1732 s
+            note: activity is counted from 2204.52 to 12299.9 ns of the run's 12300
+    OPEN  goals        4 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=304.04 ... setup_slack_ns=0.036141 hold_slack_ns=0.008259 ... cell_power_mw=73.993
+    SIGNOFF OPEN cfr (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The open goal is ``cell_power_mw`` at 73.993 mW against at most 72.6, listed in
+``signoff/pending``. Every other check passed, the frozen check (ports, pins, pin order and
+outline, 0 changes each against release 1.1's layout) among them. The worst setup path is a
+scan input in functional mode (``scan_in[14]``, +36.1 ps at SS), and the worst hold +8.3 ps at
+FF.
+
+Before and after
+----------------
+
+Release 1.1's column comes from power-baseline (power) and eco-1 and release-1.1 (the rest);
+the power of both is over the busy span.
+
+======================  ===============  ===============
+kind                    release 1.1, mW  release 1.2, mW
+======================  ===============  ===============
+flops                             46.06            37.82
+clock tree buffers                15.82            13.40
+other logic                       15.83            15.14
+repair buffers                     3.72             4.54
+inverters behind QN                3.46             2.29
+hold buffers                       0.42             0.38
+clock gates                        0.08             0.41
+port buffers                       0.02             0.02
+standard cells                    85.42            73.99
+SRAM macros (estimate)           230.06           230.05
+all                              315.47           304.04
+======================  ===============  ===============
+
+=======================  ===============  ===============
+unit, standard cells     release 1.1, mW  release 1.2, mW
+=======================  ===============  ===============
+separators                         32.65            30.58
+interpolators                      17.19            13.10
+mixers                             13.62            13.35
+clipper                            11.09            10.41
+pass buffers' registers             4.12             2.25
+NCOs                                3.12             2.02
+subtractors                         1.23             0.77
+register unit                       1.08             0.50
+output                              0.70             0.45
+input                               0.44             0.40
+sequencer                           0.19             0.19
+=======================  ===============  ===============
+
+The interpolators gave the most (4.09 mW), then the separators (2.07 mW), the pass buffers' read
+registers (1.87 mW), the NCOs (1.10 mW) and the register unit (0.58 mW). The repair buffers
+grew by 0.82 mW: the flow's repair put 2,061 more on this layout, which varies from layout to
+layout by up to 1.6 mW (``runs/power-1.rst``).
+
+==================================================  ===============================  ================================
+figure                                              release 1.1                      release 1.2
+==================================================  ===============================  ================================
+cells in the layout, without fill, taps and decaps  155,638                          156,223
+flops behind clock gates                            5,620 of 29,937 under 50 gates   11,532 of 29,960 under 131 gates
+clock tree buffers                                  1,335                            1,338
+clk insertion delay at SS                           270.1 to 300.1 ps, skew 30.0 ps  281.4 to 302.4 ps, skew 21.1 ps
+clk insertion delay at FF                           158.0 to 183.8 ps, skew 25.8 ps  165.5 to 188.4 ps, skew 22.9 ps
+hold buffers                                        7,391                            7,424
+setup, func, SS / TT / FF                           +39.6 / +145.1 / +194.5 ps       +36.1 / +137.3 / +186.9 ps
+hold, func, SS / TT / FF                            +20.7 / +14.5 / +8.5 ps          +22.1 / +14.4 / +8.3 ps
+setup, shift, SS / TT / FF                          +419.3 / +509.3 / +559.4 ps      +411.3 / +507.1 / +559.6 ps
+static IR drop, VDD / VSS                           2.48% on the worst rail          2.39% / 2.47%
+SLVT share                                          10.00%                           8.54%
+scan chains on clk                                  15 of 1,990 or 1,991 flops       15 of 1,991 or 1,992 flops
+stage margins, worst excess                         not applicable (ECO)             -3.3 / +1.4 / -16.5 / -24.1 ps
+port registers' arrival at SS                       within 11.0 ps of the mean       within 6.1 ps of the mean
+==================================================  ===============================  ================================
+
+Our own scripts
+---------------
+
+All passed on release-1.2's layout: the floorplan and scan chain check, the route check (the 134
+notch markers of the pending row only), the layout, slack and SLVT checks, macro hold (642 pins
+behind 782 delay cells), the clock tree at SS and FF, the RC check (``runs/release-1.2-rc-check.tsv``,
+R within 0.55% and C within 4.31% on M2 to M7), the stage margins
+(``runs/release-1.2-stage-margins.tsv``), the power table, the equivalence proof of the routed
+netlist against the RTL, and the four-state reset and scan shift simulations of the routed
+netlist.
+
+Not run here
+------------
+
+The steady block's power (``make power-steady``) came after this commit and ran on the same
+layout afterwards, recorded below. The constraints are read back at SS only, as in the earlier
+releases.

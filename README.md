@@ -8,90 +8,122 @@ clipping, and a programmable 31-tap channel filter that takes the clipping noise
 each band. One time-shared engine runs all six passes of a block at two composite samples a
 cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 40 SRAM macros.
 
-![Floorplan of route-14 by unit](doc/images/cfr_floorplan.png)
+![Floorplan of release-1.2 by unit](doc/images/cfr_floorplan.png)
 
-The design is **signed off** and released as 1.1 at commit d736ebe by run release-1.1: `make
-signoff` from a clean checkout with an empty build folder rebuilt release 1.0's layout, applied
-the clip statistics ECO, and gave SIGNOFF PASS under sign-off's release bars (30 checks passed,
-the frozen check against release 1.0's layout and the ECO's own targets among them), and every
-one of our own scripts passed on the ECO's layout (see Release 1.1 below). Release 1.0 is commit
-0075ad7, signed off by run release-1.0. One item stays in `signoff/pending` for both: the
-router's 134 markers between the notch-edge ports and the notch, which sign-off's routing and DRC
-checks do not find.
+Release 1.2 is a new layout of release 1.1's function that draws less standard-cell power,
+with the same pins, outline and registers. It is **not signed off**: run release-1.2 (`make
+signoff` from a clean clone of commit 0a64213, with `--record`) gave SIGNOFF OPEN, with 28
+checks passed and the power goal open. Its cells draw 73.99 mW over the sustained workload's
+busy span, 13.4% below release 1.1's 85.42 mW, against the goal of 15% (72.6 mW), which stands
+in `signoff/pending` with the reason (see Release 1.2). Every other check of sign-off and every
+one of our own scripts passed, the frozen check against release 1.1's layout among them.
 
-Release 1.2, a new layout of release 1.1's function at lower power, is in progress and not
-signed off. Release 1.1's patches are folded into `rtl/`, `tb/` and `model/`, so `make signoff`
-on this commit builds and signs off a new layout from them. Each earlier release rebuilds from
-its own commit (see Rebuilding a release).
+Releases 1.1 (commit d736ebe, run release-1.1) and 1.0 (commit 0075ad7, run release-1.0) are
+signed off, and each rebuilds from its own commit (see Rebuilding a release). One of our own
+items stays in `signoff/pending` for all three: the router's 134 markers between the notch-edge
+ports and the notch, which sign-off's routing and DRC checks do not find.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`); release 1.1's come from
-eco-1, release 1.1's first whole sign-off (`runs/eco-1.rst`). release-1.0 rebuilt
-route-14's layout (the same SPEF digest) and matched every recorded figure. Slack, power and IR
-drop through the SRAMs rest on their typical-only timing and power views, so they are estimates.
+Each column's figures come from the run that its heading names (records in `runs/`):
+release 1.0's from route-14, whose layout release-1.0 rebuilt with the same SPEF digest,
+release 1.1's from eco-1, whose layout release-1.1 rebuilt the same way, and release 1.2's from
+release-1.2. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
+power views, so they are estimates.
 
-| target (specification) | limit | release 1.0 | release 1.1 | run |
+| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | route-14 sign-off |
-| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | route-14 sign-off |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | route-14 sign-off |
-| stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | route-14 sign-off |
-| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | route-14 sign-off |
-| APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | route-14 sign-off |
-| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | route-14 sign-off |
-| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | route-14, `make check-floorplan` |
-| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | route-14 routed netlist |
-| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | route-14 sign-off bench |
-| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | route-14 sign-off bench |
-| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | route-14 |
-| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | route-14 sign-off |
-| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | route-14, `make check-vt` |
-| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | route-14 synthesis and `make check-floorplan` |
-| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | route-14 sign-off routing |
-| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | route-14 sign-off |
-| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | route-14 sign-off clocks |
-| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | route-14, `make clock-tree` |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | fitted on route-10, checked on route-14 (`runs/route-14-rc-check.tsv`) |
-| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | route-14 (`runs/route-14-stage-margins.tsv`) |
-| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | route-14 sign-off |
-| power | reported | 308.9 mW at SS on the sustained workload (estimate) | 309.6 mW (estimate) | route-14 sign-off |
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +36.1 / +137.3 / +186.9 ps |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +22.1 / +14.4 / +8.3 ps |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +411.3 / +507.1 / +559.6 ps, hold as in func |
+| stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | met (sign-off slack check) |
+| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met; output hold +54.9 ps at FF over all outputs |
+| APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | met (sign-off slack check) |
+| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | scan_in setup +36.1 ps (func SS, the worst setup path), scan_out setup +141.0 ps |
+| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,960 of 29,960 registers on 16 chains: 15 on clk of 1,991 or 1,992 flops, 1 on pclk of 85 |
+| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 131 gates on clk, 11,532 of 29,960 registers (38.5%) behind them |
+| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles |
+| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample |
+| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 137,078 synthesized; 156,223 in the layout without fill, taps and decaps |
+| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | 89,183 um2 (frozen: outline, ports, pins and pin order as release 1.1) |
+| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 8.54% of 156,223 cells |
+| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 60.6% at the start (39,776 um2); 65.0% after placement and repair |
+| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | met |
+| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.39%, VSS 2.47% (estimate) |
+| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 6.1 ps at SS (sign-off), 6.5 ps (`make clock-tree`) |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 281.4 to 302.4 ps at SS (skew 21.1 ps), 165.5 to 188.4 ps at FF (22.9 ps) |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 4.31% (M3) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -3.3, placement +1.4, clock tree -16.5, global route -24.1 ps |
+| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100%, branches 98.6% |
+| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 73.99 mW, open (estimate) |
+| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 304.04 mW (estimate) |
 
-Stage margins on route-14, in ps. Excess is a stage's slack less its margin less sign-off's
+Stage margins on release-1.2, in ps. Excess is a stage's slack less its margin less sign-off's
 slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification, Timing budget,
-Stage margins; trials in `runs/stage-margins.rst`):
+Stage margins; `runs/release-1.2-stage-margins.tsv`):
 
 | stage | margin | worst excess | median excess | worst endpoint |
 |---|---|---|---|---|
-| synthesis | 100 | -6.5 | -122.1 | `u_separator_a.tree[127]` |
-| placement | 90 | -38.9 | -77.8 | `u_interpolator_a.g_odd[3].product_q[30]` |
-| clock tree | 50 | -26.2 | -57.1 | `u_interpolator_a.g_odd[3].product_q[30]` |
-| global route | 30 | -16.8 | -39.7 | `u_nco_b.table_address[1][3]` |
+| synthesis | 100 | -3.3 | -115.5 | `u_clipper.g_lane[0].high_middle_i[12]` |
+| placement | 90 | +1.4 | -63.2 | `u_interpolator_a.pair_i[0][15]` |
+| clock tree | 50 | -16.5 | -65.0 | `u_separator_b.shadow_q[269]` (scan input) |
+| global route | 30 | -24.1 | -39.8 | `u_interpolator_a.pair_i[0][15]` |
 
-## Release 1.0
+## Release 1.2
 
-| item | release 1.0 |
+Release 1.2 cuts the standard cells' power with the function, registers, latency, throughput,
+clocks, outline and pins of release 1.1 (Specification, Power). Release 1.1's patches are folded
+into `rtl/`, `tb/` and `model/`, and the bench and release 1.0's cases are held to the locked
+copies. Power is judged over the sustained workload's busy span, from the first input beat to
+the last output beat of window 2 (2,204.517 to 12,299.937 ns, `make busy-window`). The plan was
+reviewed before any RTL changed (P1 to P9 in the design review). Two levers were taken:
+
+- 81 clock gates on load conditions, each enabled by flops of its own unit and open in scan
+  shift, over 5,930 flops: the interpolators' shadows, history, operands and products, the pass
+  buffers' read registers, the NCOs' context registers, the separators' history and band-rate
+  registers, the subtractors' noise, re-read and write registers, the clipper's threshold and
+  statistics stages, the register unit's statistics words and access path, and the output skid
+  queue.
+- A Vt recovery stage after the routed repair (`flow/scripts/power_recovery.tcl`), which swaps
+  10,642 LVT and SLVT cells for their RVT twins where setup slack stays above the 500th worst
+  endpoint plus 25 ps.
+
+| item | release 1.2 |
 |---|---|
-| commit | 0075ad7 (RTL frozen at 22ead36, outline with it) |
-| run | release-1.0: `make signoff NUM_CORES=8 SIGNOFF_CORES=6 RUN_NAME=release-1.0 SIGNOFF_ARGS=--release` on a clean clone with an empty build folder |
-| result | SIGNOFF PASS, 29 passed, under the release bars; not applicable: frozen, antenna, rebuilt, levels, faults |
-| record | every figure equal to `runs/signoff.csv` (route-14); setup +48.2 ps, hold +8.5 ps, power 308.9 mW (estimate) |
-| our own scripts | all pass; the only miss is the listed notch row |
-| views | built from the final database, the abstract check passes, the model comparison and the read-back of constraints and models pass |
-| time and memory | sign-off 48 minutes at six jobs, 58 minutes in all; 30.2 GB peak used memory |
-| record file | `runs/release-1.0.rst` |
+| commit | this landing; the layout was built at 0a64213, and later commits change documents, records and `make power-steady` only |
+| run | release-1.2: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2 SIGNOFF_ARGS=--record` on a clean clone with an empty build folder |
+| result | SIGNOFF OPEN, 28 passed, goals open (the power goal), not applicable: antenna, rebuilt, levels, faults, record; not signed off |
+| frozen check | ports, pins, pin order and outline kept against release 1.1's final layout, which `make release-1.1-layout` rebuilds from d736ebe (the same DEF as release-1.1's) |
+| our own scripts | all pass: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, stage margins, power table, equivalence with the RTL, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back |
+| time and memory | sign-off 59 minutes at six jobs, 85 minutes in all with the rebuild of release 1.1's layout, our own scripts and the views; 32.8 GB peak used memory, with a power check of release 1.1's layout beside it |
+| records | `runs/power-baseline.rst`, `runs/power-1.rst` (three attempts), `runs/release-1.2.rst` (before and after against release 1.1) |
 
-Closed in this release: every target of the specification in the table above, the hand-off
-views with their comparison and read-back (doc/integration.rst), and the RC fit and stage margin
-tables with their data (`runs/route-14-rc-check.tsv`, `runs/route-14-stage-margins.tsv`).
+Standard-cell power over the busy span, from sign-off's per-instance power (`make power-table`;
+macros from their typical-only views, estimates):
 
-Open in this release:
-
-| pending row | figure | reason |
+| kind | release 1.1 (power-baseline) | release 1.2 (release-1.2) |
 |---|---|---|
-| `check_route/notch` | 134 router markers (67 end-of-line spacing, 67 shorts) on M4 and M5 at the notch-edge ports; 0 in sign-off's routing and DRC | the router counts the notch's obstruction against the ports on its edges; a spacing of zero on it let wires come within spacing of the notch's edge, which sign-off failed 13 times (route-10) |
+| flops | 46.06 mW | 37.82 mW |
+| clock tree buffers | 15.82 mW (1,335 cells) | 13.40 mW (1,338 cells) |
+| other logic | 15.83 mW | 15.14 mW |
+| repair buffers | 3.72 mW | 4.54 mW |
+| inverters behind QN | 3.46 mW | 2.29 mW |
+| hold buffers | 0.42 mW | 0.38 mW |
+| clock gates | 0.08 mW (50) | 0.41 mW (131) |
+| port buffers | 0.02 mW | 0.02 mW |
+| standard cells | 85.42 mW | 73.99 mW (-13.4%) |
+| SRAM macros, estimate | 230.06 mW | 230.05 mW |
 
-The open items below stay as they are. None of them is a sign-off check.
+What stays open in release 1.2:
+
+- The power goal: 73.99 mW against 72.6 mW. Three attempts were made (`runs/power-1.rst`).
+  Steering synthesis to RVT (leak price 0.5 and 2.0), an RVT clock tree and larger leaf
+  clusters each gave more power than attempt 1. The rest of the cells' power sits in about
+  18,000 flops that load new data in every cycle while a context is in flight, their leaves of
+  the clock tree, and logic whose slack lies under the recovery's floor. A gate on the clipping
+  noise being zero was not tried, since the plan gates on load conditions only; it would need
+  the plan changed and reviewed again.
+- The notch row, as in the earlier releases.
 
 ## Release 1.1
 
@@ -149,6 +181,31 @@ Open in release 1.1, besides the notch row that both releases share:
 - The ECO's layout was not put through the stage margin check, which has no stages of the ECO to
   judge, and its constraints are read back at SS only, as release 1.0's.
 
+## Release 1.0
+
+| item | release 1.0 |
+|---|---|
+| commit | 0075ad7 (RTL frozen at 22ead36, outline with it) |
+| run | release-1.0: `make signoff NUM_CORES=8 SIGNOFF_CORES=6 RUN_NAME=release-1.0 SIGNOFF_ARGS=--release` on a clean clone with an empty build folder |
+| result | SIGNOFF PASS, 29 passed, under the release bars; not applicable: frozen, antenna, rebuilt, levels, faults |
+| record | every figure equal to `runs/signoff.csv` (route-14); setup +48.2 ps, hold +8.5 ps, power 308.9 mW (estimate) |
+| our own scripts | all pass; the only miss is the listed notch row |
+| views | built from the final database, the abstract check passes, the model comparison and the read-back of constraints and models pass |
+| time and memory | sign-off 48 minutes at six jobs, 58 minutes in all; 30.2 GB peak used memory |
+| record file | `runs/release-1.0.rst` |
+
+Closed in this release: every target of the specification in the table above, the hand-off
+views with their comparison and read-back (doc/integration.rst), and the RC fit and stage margin
+tables with their data (`runs/route-14-rc-check.tsv`, `runs/route-14-stage-margins.tsv`).
+
+Open in this release:
+
+| pending row | figure | reason |
+|---|---|---|
+| `check_route/notch` | 134 router markers (67 end-of-line spacing, 67 shorts) on M4 and M5 at the notch-edge ports; 0 in sign-off's routing and DRC | the router counts the notch's obstruction against the ports on its edges; a spacing of zero on it let wires come within spacing of the notch's edge, which sign-off failed 13 times (route-10) |
+
+The open items below stay as they are. None of them is a sign-off check.
+
 ## Rebuilding a release
 
 Each release rebuilds from a clean clone of its own commit with an empty build folder. Release
@@ -198,7 +255,7 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model and check tests, four-state reset simulation of the RTL, scan simulation cases, and the bench's reset runs from random start states under three seeds |
+| `make test` | the test command: model and check tests, four-state reset simulation of the RTL (with every clock gate's enable known after reset), scan simulation cases, the bench's reset runs from random start states under three seeds, and the busy window with its planted late case |
 | `make ci-bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench |
 | `make eco-source`, `eco-synth`, `eco-final` | a functional ECO: the copy of the sources with the patches in `eco/` (none on this commit), its synthesis, and the ECO on the release's routed database to GDS under `build/cfr_eco/`, each step saving its database; the change's own settings go in `flow/settings/eco_change.mk` |
 | `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views` | our checks on an ECO's layout (CI's four, or all of them), its netlist against the patched RTL, and its views in `build/views_eco/` |
@@ -208,8 +265,11 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 | `make equivalence NETLIST=...`, `make reset-sim-netlist`, `make scan-sim-netlist` | equivalence of a netlist with the RTL, and the four-state reset and scan shift simulations on a netlist |
 | `make views` | the hand-off views into `build/views/`, with the model comparison and the read-back of constraints and models (doc/integration.rst, Views) |
 | `make rc-fit`, `make floorplan-picture` | fits the per-layer R and C on a routed layout; draws the floorplan picture |
-| `make signoff` | builds the layout and runs the whole sign-off (`signoff/cfr.toml`), our own scripts and the views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
-| `make power-table` | standard-cell power of a sign-off run by unit and by kind of cell (flops, clock gates, clock tree, hold, repair and port buffers, inverters behind QN-only flops, other logic) |
+| `make signoff` | builds the layout and release 1.1's layout for the frozen check, and runs the whole sign-off (`signoff/cfr.toml`), our own scripts, the views and the steady block's power (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
+| `make power-table` | standard-cell power of a sign-off run by unit and by kind of cell (flops, clock gates, clock tree, hold, repair and port buffers, inverters behind QN-only flops, other logic), and the flops behind clock gates |
+| `make busy-window`, `make power-steady` | the busy span's times from a simulation of the unchanged bench against the power window of `signoff/cfr.toml`; sign-off's power check over one steady block of that span |
+| `make release-1.1-layout` | release 1.1's final layout, rebuilt from its commit into `build/release-1.1`, as the frozen check's start |
+| `make power` | the flow's Vt recovery stage after the routed repair |
 
 Misses of our own checks pass only where `signoff/pending` lists them under a key without a
 colon (for example `check_route/notch`).
@@ -229,16 +289,16 @@ ran the ECO instead: on a clean clone of be4ad50 with an empty HOME that took 31
   failed (route-10).
 - The second path may run only 254 samples ahead of the lead path (S5); the register fields in
   the two cycles of a window-0 stop are not read (doc/design_review.rst).
-- `LANES` values other than 2 are refused at elaboration. The level stays flat at 137,745
+- `LANES` values other than 2 are refused at elaboration. The level stays flat at 137,078
   synthesized cells, over the plan's 105,000 threshold for hardening the band datapath, since the
   whole sign-off fits the machine (Specification, Sizes).
 - Slack through the SRAMs, power and IR drop rest on the macros' typical-only views; the IR drop
-  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,920 of the RTL
-  check's 92,004 compare points rest on random simulation.
-- The timing model reads `scan_out[0]` to `[13]` up to 29.9 ps worse than the block at SS
-  (route-14). The block credits 28.3 ps of clock path that their flops share with the reference
-  register, which the model can't take, so it is pessimistic for the top
-  (doc/integration.rst, Views).
+  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,872 of the RTL
+  check's 92,961 compare points rest on random simulation (release-1.2).
+- The timing model reads the outputs 9.3 to 19.8 ps worse than the block at SS (release-1.2;
+  `scan_out[13]` the most), and up to 29.9 ps on route-14. The block credits clock path that the
+  output flops share with the reference register, which the model can't take, so it is
+  pessimistic for the top (doc/integration.rst, Views).
 - The abstract and timing models have not been used in a top-level run (doc/integration.rst).
 - The constraints are read back at SS only, since they name the reference registers of SS.
 - Sign-off counts 230 clk port registers and our clock-tree script 231: sign-off leaves out the core reset synchronizer's first stage, which only the reset's maximum delay times (Integration, Clocks).
