@@ -218,6 +218,7 @@ release-1.0-rerun and eco-1).
 |---|---|---|
 | 1.0 | 0075ad7 | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` |
 | 1.1 | d736ebe | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.0's layout, then the ECO) |
+| 1.2 (power goal open) | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` (release 1.2's layout and release 1.1's for the frozen check); the flow repeats exactly at a fixed thread count, and six threads give release-1.2's layout |
 
 On commits from 01ddfd3 to d736ebe, `make signoff-1.0` signs off release 1.0's layout alone.
 
