@@ -609,7 +609,9 @@ no further than P7.
      - The span stays as the plan defines it. Each layout is measured again
        over one steady block, t0 + 6,144 to t0 + 9,216, and that figure
        stands beside the goal.
-     - ``make power-steady``, which ``make signoff`` runs
+     - ``make power-steady``, which ``make signoff`` runs: 82.69 mW against
+       release 1.1's 93.98 mW over the steady block (12.0% less), beside
+       13.4% over the busy span
    * - P4
      - low
      - The window's times did not reproduce from the cycle numbers at

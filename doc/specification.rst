@@ -1484,7 +1484,8 @@ is missed by 1.39 mW. Of the 11.43 mW saved, 1.81 mW came with a fresh layout
 of the folded sources alone (power-fold) and 9.62 mW with the clock gates and
 the Vt recovery. The flops lost 8.24 mW and the tree 2.42 mW. Two further attempts, synthesis steered to RVT and a changed clock
 tree, each drew more. The goal stays at 72.6 mW in ``signoff/cfr.toml`` and
-the figure stands in ``signoff/pending``.
+the figure stands in ``signoff/pending``. Over one steady block the cells
+draw 82.69 mW against release 1.1's 93.98 mW, 12.0% less.
 
 Not implemented
 ---------------

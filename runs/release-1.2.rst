@@ -7,6 +7,8 @@ make built the layout from the sources (attempt 1 of ``runs/power-1.rst``), rebu
 1.1's layout from d736ebe for the frozen check (its final DEF is byte for byte release-1.1's),
 ran the whole sign-off, and then our own scripts and the views. The flow reproduced power-1's
 layout exactly at six threads: the same ECO and Vt recovery reports and 73.993 mW of cells.
+Sign-off took 59 minutes at six jobs and the whole make 85 minutes. Peak used memory was
+32.8 GB, with the steady-block power check of release 1.1's layout running beside it.
 
 ::
 
@@ -100,6 +102,16 @@ netlist.
 Not run here
 ------------
 
-The steady block's power (``make power-steady``) came after this commit and ran on the same
-layout afterwards, recorded below. The constraints are read back at SS only, as in the earlier
-releases.
+The steady block's power (``make power-steady``) came after this commit, so it ran on the same
+layout afterwards from the clone brought up to the next commit. The constraints are read back
+at SS only, as in the earlier releases.
+
+Steady block
+------------
+
+Over the busy span's third block (6,370.149 to 8,452.965 ns), in which the engine never idles,
+release 1.2's cells draw 82.69 mW (``make power-steady``, 312.73 mW in all). Release 1.1's layout,
+rebuilt by ``make release-1.1-layout`` in the same run and measured by the same power check
+with only that window added to its configuration, draws 93.98 mW (324.03 mW in all). The
+saving over the steady block is therefore 12.0%, against 13.4% over the busy span: the gates
+close more often in the span's idle cycles, as finding P3 expected.

@@ -56,6 +56,7 @@ power views, so they are estimates.
 | stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -3.3, placement +1.4, clock tree -16.5, global route -24.1 ps |
 | coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100%, branches 98.6% |
 | standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 73.99 mW, open (estimate) |
+| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 82.69 mW, 12.0% less (`make power-steady`) |
 | power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 304.04 mW (estimate) |
 
 Stage margins on release-1.2, in ps. Excess is a stage's slack less its margin less sign-off's
@@ -112,6 +113,7 @@ macros from their typical-only views, estimates):
 | clock gates | 0.08 mW (50) | 0.41 mW (131) |
 | port buffers | 0.02 mW | 0.02 mW |
 | standard cells | 85.42 mW | 73.99 mW (-13.4%) |
+| standard cells over one steady block | 93.98 mW | 82.69 mW (-12.0%) |
 | SRAM macros, estimate | 230.06 mW | 230.05 mW |
 
 What stays open in release 1.2:
