@@ -280,9 +280,12 @@ colon (for example `check_route/notch`).
 CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutants and coverage
 under sign-off, the flow at full size through detailed routing with the early sign-off check on
 the placed DEF and our floorplan, route, layout and slack checks, the hand-off views with their
-read-back, and the equivalence proof of the routed netlist against the RTL. For release 1.1 it
-ran the ECO instead: on a clean clone of be4ad50 with an empty HOME that took 31.5 minutes
-(1,890 s) while a whole sign-off ran beside it, against 23 minutes for release 1.0's CI alone.
+read-back, and the equivalence proof of the routed netlist against the RTL. On a clean clone
+of 5e950df with an empty HOME it passed in 36.3 minutes, while release-1.2's own checks and two
+power checks ran beside it, over the 30-minute aim. The longest parts are the bench's reset
+runs from random start states in `make test` (up to 10 minutes for one run of `reset_both`),
+the mutants (6 minutes) and the equivalence proof (5.5 minutes); none was left out. For release
+1.1 CI ran the ECO instead, in 31.5 minutes.
 
 ## Open items
 
