@@ -51,7 +51,7 @@ endpoint, 54.1 ps, plus 25 ps) and setup, hold and the 500th endpoint unchanged:
 Its first version stopped on one endpoint 0.1 ps under its floor after the last pass, since
 giving back the path's own cells and their drivers did not restore it. The stage now gives
 back the pass's cells in the failing endpoints' fan-in cones, then the whole pass, and gives
-back every swap if anything still breaks. On power-fold's layout the helper's trial of the
+back every swap if anything still breaks. On power-fold's layout a first trial of the
 stage gave an estimate of 0.6 to 1.2 mW for 11,816 swaps. The router's own power recovery
 (``repair_timing -recover_power``) changed no cell on the routed layout and removed the
 detailed wires of 33 nets, and at global route it spent 30 ps of setup with no floor, so it is
