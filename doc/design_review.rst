@@ -661,3 +661,97 @@ no further than P7.
      - The section gives the clock, sequential, combinational, macro,
        internal, switching and leakage figures of run power-baseline.
      - run power-baseline
+
+Review of the data gates (release 1.2, attempt 4)
+-------------------------------------------------
+
+The specification's subsection Data gates in the separators was reviewed
+before the RTL changed, by one more reviewer who had no part in it and received
+the requirements, the plan and the section Power. The reviewer worked scan
+shift with its capture cycle, the core reset and the restart with the cycles
+after them, the underrun stop, a swap after a quiet tail with the coefficients'
+reload, the enables' timing at SS, the count's limit, each invariant and the
+saving, and reported Q1 to Q9. The reviewer found sound the count's limit of
+16, the need for ``window_zero_last``, the terms of ``line_enable``, the
+stages' induction and the saving's sum, which the busy cycles carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - Q1
+     - medium
+     - A swap after a quiet tail: if the window read the shadow or an old
+       spill in the swap cycle, the operands' gate would be closed on a
+       nonzero load.
+     - No term added. The window reads the line before the swap loads it, and
+       the swap clears the count, so the operands' gate is open from the next
+       cycle. The section now says what the window holds in the swap cycle.
+     - the line's assertion, which takes the shadow as the line's next value
+       in a swap cycle; the bench fails with the swap left out of
+       ``line_enable`` (run power-4)
+   * - Q2
+     - medium
+     - The planned assertions checked that closed registers held zeros, not
+       that a load would leave them unchanged, and the four flag stages had
+       none.
+     - Every closed gate's registers are checked against the value a load
+       would give, in all six groups.
+     - four planted faults make the bench fail (run power-4)
+   * - Q3
+     - medium
+     - After the reset ``shifted`` is unknown until the first context, so the
+       enables were unknown for about 3,100 cycles in the four-state
+       simulation, and while idle the gates followed whatever value the noise
+       bus kept.
+     - The count stays at zero without valid noise, so the enables are known
+       from the restart and the gates stay open while idle.
+     - the four-state reset simulation, which failed on the first RTL, and
+       ``make gate-duty``, which fails on an unknown enable
+   * - Q4
+     - medium
+     - The enable's slack was given with 50 ps of clock to output and no
+       uncertainty, and the larger groups make the gates' clocks earlier.
+     - The section gives 190 to 230 ps with the timing budget's figures and
+       states the exception to the rule of two or three flops.
+     - the stage margin table and sign-off's setup check
+   * - Q5
+     - medium
+     - The induction holds only if each stage reads nothing but the stage
+       before it, and the coefficient digits are a second input to the
+       products.
+     - The section states each stage's inputs. The swap clears the count, so
+       the operands' gate is open when the digits load, and the products'
+       flag needs no term of its own.
+     - the products' assertion on the bench's swaps
+   * - Q6
+     - low
+     - Scan shift can leave the count at any value over a nonzero line.
+     - The core reset must follow scan test, as for every register, and the
+       integration notes say so.
+     - reading
+   * - Q7
+     - low
+     - The text said the gates stay closed after the restart, gave 15 cycles
+       for dense noise and 12 new flops.
+     - Corrected to open, 17 and 18 cycles, and 20 flops.
+     - reading
+   * - Q8
+     - low
+     - A mutant that only keeps a gate open more often changes no value and
+       survives the bench.
+     - An assertion bounds the count at 16. A gate that is open more often
+       than it needs to be is listed as a miss.
+     - the mutant run
+   * - Q9
+     - low
+     - Chip integration needs the noise density behind the figure and the
+       current step when the gates open again.
+     - The integration notes give the density, the cost with dense noise and
+       the step of about 13 mW.
+     - reading

@@ -1366,8 +1366,10 @@ About 20,000 flops (the clipper's lanes, the separators' filters and delay
 lines, the mixers and the interpolators' partial sums) take a new sample,
 rotation or partial product in every cycle in which a context is in flight,
 and have no load condition to gate on. Their low toggle rate in the separators
-comes from the sparse clipping noise, and gating on the data is not used.
-The levers below are chosen. The savings are estimates from the table above.
+comes from the sparse clipping noise. The first three attempts left gating
+on the data out; the fourth gates the separators' filters on zero noise
+(Data gates in the separators). The levers below were chosen first. The
+savings are estimates from the table above.
 
 ======================================  =====  ==========  =====================================
 lever                                   flops  saving mW   cost
@@ -1395,7 +1397,8 @@ Levers not taken:
   0.6 mW for changes across many modules.
 - The 7,391 hold buffers draw 0.42 mW. Their cause is worth fixing for area,
   not for power.
-- Gating on the data, such as the separators' noise being zero, is not used.
+- Gating on the data was not used in the first three attempts. The fourth
+  takes it up for the separators' filters (Data gates in the separators).
 
 Clock gates
 ~~~~~~~~~~~
@@ -1474,6 +1477,110 @@ that the cell drives or loads. The floor is the slack of the 500th worst
 endpoint of ``clk`` before recovery, so the endpoints that the stage margins
 judge keep their slack and no earlier stage's slack runs ahead of sign-off's.
 Slower cells only help hold, which the fast corner's check confirms.
+
+Data gates in the separators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After three attempts the target was missed by 1.39 mW (Result). In each
+separator the delay line and the filter's registers after it, 3,711 flops,
+load in every cycle, and in release-1.2's layout the 7,422 of both
+separators draw 11.04 mW. While the clipping noise is zero they load the value
+that they already hold. A gate on the data closes their clocks then. It keeps
+the rule of the gates on load conditions: each enable is true in every cycle
+in which a load could change its registers, so each register holds, in every
+cycle, what loading in every cycle would give.
+
+=====================================  ==========  =====  ======================
+group, each separator                  flops       gates  enable
+=====================================  ==========  =====  ======================
+delay line (both lines and the spill)       1,116      2  ``line_enable``
+filter operands (both copies)                 608      2  ``operand_enable``
+tap products                                1,344      4  ``products_enable``
+group sums                                    420      1  ``sums_enable``
+filter total                                  149      1  ``total_enable``
+carry-save pair                                74      1  ``pair_enable``
+=====================================  ==========  =====  ======================
+
+The pre-adder's window is the rounding stage's output (``shifted``), the line
+and the spill. In the cycle of a swap it still reads the line as it was, since
+the swap loads the line from the shadow at the end of that cycle. Each later
+stage reads only the stage before it, and the tap products also read the
+coefficient digits, which load a cycle after the swap. None reads its own
+output, the tag or the pass parity. The enables are:
+
+- ``quiet_count``, five bits, is cleared by the restart, by the swap, by a
+  cycle without valid noise at the rounding stage, and by any bit of
+  ``shifted`` (both lanes, I and Q) that is 1. Otherwise it counts up to 16 and
+  stays there. The line's 15 pairs each came from ``shifted`` in one of the
+  last 15 cycles with no swap between, and the spill from the line a cycle
+  later, so at 16 the line and the spill hold zeros.
+- ``window_zero`` is ``quiet_count`` at exactly 16 with ``shifted`` all zero.
+  The window is then zero, so the pre-adder's sums are zero.
+- ``line_enable`` = restart | swap | !``window_zero``. Closed, the line would
+  shift zeros into zeros, and no swap loads it from the shadow.
+- ``operand_enable`` = restart | !(``window_zero`` & ``window_zero_last``),
+  where ``window_zero_last`` is ``window_zero`` a cycle earlier, cleared by
+  the restart. Closed, the operands would load zero, and they hold zero,
+  loaded from a zero window a cycle earlier or held since. The spill still
+  holds a sample from 17 cycles back in the cycle before ``window_zero``
+  first holds, which is why both cycles are needed.
+- ``products_active``, ``sums_active``, ``total_active`` and
+  ``pair_active`` are flops that the restart sets. Each loads the enable of
+  the stage before it, and each stage's enable is the restart ORed with its
+  flag. The coefficient digits need no term of their own: the swap clears the
+  count, so the operands' gate is open in the cycle after the swap and the
+  products' gate in the cycle in which the new digits are first read.
+
+A register behind one of the last four gates holds f(S), where S is what the
+stage before it held a cycle earlier: if its enable is low, the stage before
+did not load a cycle earlier, so S has not changed and the held value is still
+f(S). The restart opens every gate in its own cycle and keeps the first two
+open for at least 16 and 17 cycles after it, so the registers, which have no
+reset, hold such values from then on. Without valid noise the count stays at
+zero, so the enables are known from the restart on, before the first context
+brings known noise, and the gates stay open while the engine is idle.
+
+Simulation assertions in the separator check, in every cycle in which a gate
+is closed, that its registers already hold what a load would give, and that
+the count never passes 16. With the count's limit at 15, with the swap left
+out of ``line_enable``, with ``window_zero_last`` left out, or with the pair's
+flag taken a stage early, they fire and the bench fails (run power-4). An
+enable that is only more often open than it needs to be changes no value, so
+no simulation of the function shows it. It shows as power only.
+
+The cases of the gates on load conditions apply unchanged. Each gate's SE pin
+takes ``scan_en``, and in the capture cycle the enables come from scan flops.
+Scan shift leaves the count at any value, so the core reset must follow scan
+test before functional use, as for every other register. The underrun stop
+ends with the restart, which acts as above. The pass parity and the buffer sets
+don't reach these registers.
+
+``line_enable`` and ``operand_enable`` are functions of the 72 flops of
+``shifted`` and of up to eight local flops, which the rule of two or three
+flops (finding E5) does not allow. Their path is a clock to output of 80 to
+100 ps (Timing budget), an OR of 72 inputs in four levels of about 90 ps, two
+more gates and local wires, about 270 ps. Against it stand the period less
+20 ps of uncertainty, a gate clock that arrives 110 to 150 ps early (these
+gates drive 74 to 558 flops, against 88 for the average gate of release 1.2)
+and about 30 ps of setup with the derate, which leaves about 190 to 230 ps of
+slack at SS, well out of the 500 worst endpoints. The other four enables are
+flops. The stage margin check confirms it on each layout.
+
+``make gate-duty`` simulates the held bench and counts, for every clock gate,
+the cycles in which it is closed over the busy span and over the steady block.
+The separators' new gates are closed in 35.5% of the span's cycles (the
+line's 36.9%) and in 55.8% of the steady block's, in both separators alike
+(run power-4). The clipping noise is nonzero in 4.1% of the span's cycles at
+the separators' input. Nearly all of the closed cycles fall while contexts are
+in flight, since the gates stay open while the engine is idle. With a gated
+flop drawing about a tenth of its clock pin's power, the flops save about
+3.5 mW over the span, and their leaves of the clock tree up to 1.3 mW, less
+about 0.1 mW for the 22 gates and 20 flops: about 4 to 5 mW. The saving rests
+on the sparse clipping noise of the bench's stimulus at its threshold. Noise
+in at least one cycle of every 17 keeps the line's gates open (18 for the
+operands' and the later stages'), and the cells then draw about 0.1 mW more
+than without them. When noise returns after a quiet run, about 7,400 flops'
+clocks start again within four cycles, a step of roughly 13 mW.
 
 Result
 ~~~~~~
