@@ -699,19 +699,80 @@ module cfr_separator
   logic [HISTORY-1:0][17:0] shadow_i;
   logic [HISTORY-1:0][17:0] shadow_q;
 
+  // ZERO NOISE
+  // The line's 15 pairs and the spill hold zeros once 16 valid cycles have passed with no swap,
+  // no restart and no noise. The filter's registers then load what they already hold, so their
+  // gates close. Without valid noise the count stays at zero, which keeps the enables known
+  // before the first context and the gates open while the engine is idle.
+  logic [4:0]               quiet_count;
+  logic                     shifted_nonzero;
+  logic                     window_zero;
+  logic                     window_zero_last;
+  logic                     line_enable;
+  logic                     operand_enable;
+
+  assign shifted_nonzero = (shifted_i != '0) | (shifted_q != '0);
+  assign window_zero = (quiet_count == 5'd16) & ~shifted_nonzero;
+  assign line_enable = restart | swap | ~window_zero;
+  assign operand_enable = restart | ~(window_zero & window_zero_last);
+
   always_ff @(posedge clk) begin
+    if (restart | swap | ~shifted_valid | shifted_nonzero) begin
+      quiet_count <= 5'd0;
+    end
+    else if (quiet_count != 5'd16) begin
+      quiet_count <= quiet_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      window_zero_last <= 1'b0;
+    end
+    else begin
+      window_zero_last <= window_zero;
+    end
+  end
+
+  logic                     line_i_clock;
+  logic                     line_q_clock;
+
+  cfr_clock_gate u_line_i_gate (
+    .clock       (clk),
+    .enable      (line_enable),
+    .scan_enable (scan_en),
+    .gated_clock (line_i_clock)
+  );
+
+  cfr_clock_gate u_line_q_gate (
+    .clock       (clk),
+    .enable      (line_enable),
+    .scan_enable (scan_en),
+    .gated_clock (line_q_clock)
+  );
+
+  always_ff @(posedge line_i_clock) begin
     for (int k = 0; k < HISTORY - 2; k++) begin
       if (swap) begin
         line_i[k] <= shadow_i[k + 2];
-        line_q[k] <= shadow_q[k + 2];
       end
       else begin
         line_i[k] <= line_i[k + 2];
-        line_q[k] <= line_q[k + 2];
       end
     end
     line_i[HISTORY - 2] <= shifted_i[0];
     line_i[HISTORY - 1] <= shifted_i[1];
+  end
+
+  always_ff @(posedge line_q_clock) begin
+    for (int k = 0; k < HISTORY - 2; k++) begin
+      if (swap) begin
+        line_q[k] <= shadow_q[k + 2];
+      end
+      else begin
+        line_q[k] <= line_q[k + 2];
+      end
+    end
     line_q[HISTORY - 2] <= shifted_q[0];
     line_q[HISTORY - 1] <= shifted_q[1];
     spill_q <= line_q[1:0];
@@ -728,6 +789,10 @@ module cfr_separator
   logic [HISTORY:0][17:0]   window_q;
   logic [TAPS-1:0][18:0]    folded;
   logic [1:0][TAPS-1:0][18:0] tap_input;
+  logic [TAPS-1:0][18:0]    tap_input_low;
+  logic [TAPS-1:0][18:0]    tap_input_high;
+  logic                     operand_low_clock;
+  logic                     operand_high_clock;
 
   assign window_i = {shifted_i[0], line_i};
   assign window_q = {line_q[HISTORY-2:0], spill_q};
@@ -744,10 +809,34 @@ module cfr_separator
   end
 
   // Each operand is registered twice, once for the low four Booth rows and once for the high four
+  cfr_clock_gate u_operand_low_gate (
+    .clock       (clk),
+    .enable      (operand_enable),
+    .scan_enable (scan_en),
+    .gated_clock (operand_low_clock)
+  );
+
+  cfr_clock_gate u_operand_high_gate (
+    .clock       (clk),
+    .enable      (operand_enable),
+    .scan_enable (scan_en),
+    .gated_clock (operand_high_clock)
+  );
+
+  always_ff @(posedge operand_low_clock) begin
+    tap_input_low <= folded;
+  end
+
+  always_ff @(posedge operand_high_clock) begin
+    tap_input_high <= folded;
+  end
+
+  assign tap_input = {tap_input_high, tap_input_low};
+
   always_ff @(posedge clk) begin
-    tap_input <= {folded, folded};
     window_select <= {TAPS{shifted_valid & shifted_kept}};
   end
+
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -791,6 +880,38 @@ module cfr_separator
     coefficient_digit <= bank_digit;
   end
 
+  // FILTER STAGE GATES
+  // A stage loads only after the stage before it loaded. The swap clears the quiet count, so the
+  // operands' gate is open when the coefficients load a cycle after it.
+  logic                        products_active;
+  logic                        sums_active;
+  logic                        total_active;
+  logic                        pair_active;
+  logic                        products_enable;
+  logic                        sums_enable;
+  logic                        total_enable;
+  logic                        pair_enable;
+
+  assign products_enable = restart | products_active;
+  assign sums_enable = restart | sums_active;
+  assign total_enable = restart | total_active;
+  assign pair_enable = restart | pair_active;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      products_active <= 1'b1;
+      sums_active <= 1'b1;
+      total_active <= 1'b1;
+      pair_active <= 1'b1;
+    end
+    else begin
+      products_active <= operand_enable;
+      sums_active <= products_enable;
+      total_active <= sums_enable;
+      pair_active <= total_enable;
+    end
+  end
+
   // FILTER PRODUCTS
   // Each tap's nine rows are reduced to three here, so that the operands' fanout and the tree's
   // wires fall in different stages.
@@ -809,8 +930,23 @@ module cfr_separator
     end
   end
 
-  always_ff @(posedge clk) begin
-    tap_rows <= tap_products;
+  // One gate for each group of taps
+  for (genvar group = 0; group < GROUPS; group++) begin : g_products
+    logic                                products_clock;
+    logic [GROUP_TAPS-1:0][TAP_BITS-1:0] products;
+
+    cfr_clock_gate u_products_gate (
+      .clock       (clk),
+      .enable      (products_enable),
+      .scan_enable (scan_en),
+      .gated_clock (products_clock)
+    );
+
+    always_ff @(posedge products_clock) begin
+      products <= tap_products[GROUP_TAPS * group +: GROUP_TAPS];
+    end
+
+    assign tap_rows[GROUP_TAPS * group +: GROUP_TAPS] = products;
   end
 
   // ADDER TREE
@@ -833,7 +969,16 @@ module cfr_separator
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic                              sums_clock;
+
+  cfr_clock_gate u_sums_gate (
+    .clock       (clk),
+    .enable      (sums_enable),
+    .scan_enable (scan_en),
+    .gated_clock (sums_clock)
+  );
+
+  always_ff @(posedge sums_clock) begin
     tree <= group_rows;
   end
 
@@ -855,15 +1000,70 @@ module cfr_separator
     total_rows = TOTAL_BITS'(pack(reduce(rows, TOTAL_ROWS, TOTAL_LEVELS, 1'b0), TOTAL_MASK));
   end
 
-  always_ff @(posedge clk) begin
+  logic                  total_clock;
+
+  cfr_clock_gate u_total_gate (
+    .clock       (clk),
+    .enable      (total_enable),
+    .scan_enable (scan_en),
+    .gated_clock (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
     total <= total_rows;
   end
 
   // FILTER CARRY-SAVE PAIR
   logic [FINAL_BITS-1:0] final_pair;
+  logic [FINAL_BITS-1:0] pair_rows;
+  logic                  pair_clock;
 
+  assign pair_rows = FINAL_BITS'(pack(reduce(unpack(PACK_WIDTH'(total), TOTAL_MASK), TOTAL_KEPT, FINAL_LEVELS, 1'b0), FINAL_MASK));
+
+  cfr_clock_gate u_pair_gate (
+    .clock       (clk),
+    .enable      (pair_enable),
+    .scan_enable (scan_en),
+    .gated_clock (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    final_pair <= pair_rows;
+  end
+
+  // CLOSED GATES
+  // A closed gate must find its registers already holding what a load would give. The checks
+  // start with the first context after a restart, since these registers have no reset.
   always_ff @(posedge clk) begin
-    final_pair <= FINAL_BITS'(pack(reduce(unpack(PACK_WIDTH'(total), TOTAL_MASK), TOTAL_KEPT, FINAL_LEVELS, 1'b0), FINAL_MASK));
+    if (context_active) begin
+      assert (quiet_count <= 5'd16)
+      else $error("noise quiet count passed 16");
+    end
+    if (context_active && !line_enable) begin
+      assert ((line_i == {shifted_i, swap ? shadow_i[HISTORY-1:2] : line_i[HISTORY-1:2]})
+              && (line_q == {shifted_q, swap ? shadow_q[HISTORY-1:2] : line_q[HISTORY-1:2]}) && (spill_q == line_q[1:0]))
+      else $error("line gate closed while the line would change");
+    end
+    if (context_active && !operand_enable) begin
+      assert (tap_input == {folded, folded})
+      else $error("operand gate closed while the operands would change");
+    end
+    if (context_active && !products_enable) begin
+      assert (tap_rows == tap_products)
+      else $error("products gate closed while the products would change");
+    end
+    if (context_active && !sums_enable) begin
+      assert (tree == group_rows)
+      else $error("sums gate closed while the sums would change");
+    end
+    if (context_active && !total_enable) begin
+      assert (total == total_rows)
+      else $error("total gate closed while the total would change");
+    end
+    if (context_active && !pair_enable) begin
+      assert (final_pair == pair_rows)
+      else $error("pair gate closed while the pair would change");
+    end
   end
 
   // ROUNDING AND SATURATION
