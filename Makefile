@@ -276,6 +276,7 @@ test:
 	for case in scan_tiny scan_swapped_links scan_short_report; do python3 tools/scan_sim/run_scan_sim.py --case tests/cases/$$case || exit 1; done
 	$(MAKE) --no-print-directory bench-random
 	$(MAKE) --no-print-directory busy-window busy-window-fault
+	$(MAKE) --no-print-directory gate-duty gate-duty-fault
 
 # The bench's reset runs in the simulator from random two-state start states of the design, a
 # seed each, four runs side by side on one thread each. The planted case leaves the coefficient
@@ -303,6 +304,20 @@ busy-window-fault:
 	  > build/checks/busy_window_late.txt; status=$$?; cat build/checks/busy_window_late.txt; \
 	  test $$status = 1 && grep -q "FAIL tests/cases/busy_window_late/cfr.toml counts power from" build/checks/busy_window_late.txt \
 	  && echo "busy window: PASS the late window fails"
+
+# GATE DUTY
+# The share of the busy span's and the steady block's cycles in which each clock gate is closed,
+# from a simulation of the unchanged bench. The planted steady block lies after the run and must fail.
+.PHONY: gate-duty gate-duty-fault
+gate-duty:
+	python3 tools/gate_duty/run_gate_duty.py --steady-from-ns $(POWER_STEADY_FROM_NS) --steady-to-ns $(POWER_STEADY_TO_NS)
+
+gate-duty-fault:
+	@mkdir -p build/checks
+	@python3 tools/gate_duty/run_gate_duty.py --steady-from-ns 20000 --steady-to-ns 22000 --out build/checks/gate_duty_late \
+	  > build/checks/gate_duty_late.txt; status=$$?; tail -3 build/checks/gate_duty_late.txt; \
+	  test $$status = 1 && grep -q "saw no clock edge in a window" build/checks/gate_duty_late.txt \
+	  && echo "gate duty: PASS the late steady block fails"
 
 # POWER TABLE
 # Sign-off's per-instance power of one run, summed by kind of cell and by unit, with the final DEF for connectivity
