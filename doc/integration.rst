@@ -383,10 +383,12 @@ Clock gating
 
 Register groups that load only on a condition are clocked through
 ``cfr_clock_gate``, an ICG cell whose SE pin takes ``scan_en``. Release 1.0
-had 50 gates over 5,620 registers. Release 1.2 adds 81 for power
-(Specification, Power, Clock gates), so 131 gates, all on ``clk``, each fed
-from the ``clk`` tree and driving its registers through a branch of its own,
-clock 11,532 of the block's 29,960 registers (38.5%). The SRAM clock pins and
+had 50 gates over 5,620 registers. Release 1.2 adds 81 on load conditions
+(Specification, Power, Clock gates) and 22 that close the separators' delay
+lines and filters while the clipping noise is zero (Specification, Power,
+Data gates in the separators). The 153 gates, all on ``clk``, each fed from
+the ``clk`` tree and driving its registers through a branch of its own, clock
+18,954 of the block's 29,980 registers (63.2%). The SRAM clock pins and
 the ``pclk`` registers are not gated. ``make power-table`` counts them on the
 routed layout, tracing the clock pin of every flop back through the tree's
 buffers to a gate or to the ``clk`` pin.
@@ -411,10 +413,21 @@ buffers to a gate or to the ``clk`` pin.
    clipper threshold and statistics stages                   2        266
    statistics words and access path (``u_registers``)        7        428
    output skid queue                                         2        130
+   separator delay lines and filter stages (data gates)     22      7,422
    ====================================================  =====  =========
 
 In shift mode ``scan_en`` holds every gate open, so shift clocks all
-registers.
+registers. Scan shift leaves the data gates' quiet counts at any value, so the
+core reset must follow scan test before the block carries data.
+
+The data gates make the block's power depend on the clipping noise. On the
+bench's sustained workload the noise is nonzero in 4.1% of the busy span's
+cycles, and the data gates are closed in 35.5% of the span's cycles and 55.8%
+of a steady block's (``make gate-duty``). Noise in at least one cycle of
+every 17 keeps them open, and the cells then draw about 0.1 mW more than with
+no data gates. When noise returns after a quiet run, about 7,400 flops'
+clocks start again within four cycles, a step of roughly 13 mW (about 20 mA
+at 0.63 V) that the chip's dynamic drop analysis should include.
 
 Not checked
 -----------
@@ -807,27 +820,30 @@ Release 1.2 is a new layout of release 1.1's function that draws less
 standard-cell power (Specification, Power). It replaces release 1.1 with no
 change at the chip's top beyond its views. Sign-off's frozen check holds its
 ports, pins, pin order and outline to release 1.1's final layout with no change
-in any of them (run release-1.2), and the registers seen by software, the
+in any of them (run release-1.2c), and the registers seen by software, the
 latency, the throughput and the clocks are release 1.1's.
 
 What changes for the top:
 
 - New timing models, abstract, netlists, parasitics and constraints, which
   ``make views`` writes into ``build/views`` from release 1.2's database as
-  described in Views. The abstract has the same 254 pins. On release-1.2's
-  layout the model's port slack lies within 4.8 ps of the block's on every
-  input at SS and 3.2 ps at FF, and 9.3 to 19.8 ps under it on the outputs at
-  SS (5.1 to 12.1 ps at FF). The read-back of both modes' constraints and of
+  described in Views. The abstract has the same 254 pins. On release-1.2c's
+  layout the model's port slack lies within 3.3 ps of the block's on every
+  input at SS and 2.0 ps at FF, and 5.3 to 20.4 ps under it on the outputs at
+  SS (1.8 to 15.5 ps at FF). The read-back of both modes' constraints and of
   both models agrees within 0.05 ps on all 492 port checks (func at SS: worst
-  setup +34.78 ps, hold +21.68 ps).
+  setup +49.74 ps, hold +23.51 ps).
 - New power figures. Over the sustained workload's busy span the block draws
-  304.04 mW at SS, 73.99 mW of it in standard cells and 230.05 mW in the
+  301.24 mW at SS, 71.19 mW of it in standard cells and 230.05 mW in the
   macros (an estimate from their typical-only views). Release 1.1 drew 315.47
-  and 85.42 mW over the same span. The static drop is 2.39% on VDD and 2.47%
-  on VSS, fed at the M9 pins.
-- The clock tree carries 131 gates (Clock gating). The insertion delay of
-  ``clk`` is 281.4 to 302.4 ps at SS (skew 21.1 ps) and 165.5 to 188.4 ps at
-  FF (22.9 ps), and the port registers lie within 6.5 ps of the mean arrival.
-- The chains hold 1,991 or 1,992 flops on each of the 15 ``clk`` chains and
-  85 on the ``pclk`` chain. ``build/cfr/results/scan_chains.txt`` lists their
-  order for the tester.
+  and 85.42 mW over the same span. The cells' power now depends on the
+  clipping noise (Clock gating). The static drop is 2.40% on VDD and 2.47% on
+  VSS, fed at the M9 pins.
+- The clock tree carries 153 gates (Clock gating). The insertion delay of
+  ``clk`` is 289.0 to 323.2 ps at SS (skew 34.1 ps) and 171.7 to 195.0 ps at
+  FF (23.3 ps), and the port registers lie within 10.6 ps of the mean arrival
+  at SS.
+- The chains hold 1,993 flops on each of the 15 ``clk`` chains and 85 on the
+  ``pclk`` chain. ``build/cfr/results/scan_chains.txt`` lists their order for
+  the tester. The core reset must follow scan test before the block carries
+  data.

@@ -1377,10 +1377,11 @@ lever                                   flops  saving mW   cost
 clock gates on load conditions          5,918  7.7 to 8.5  about 90 gates and their enable flops
 Vt and size recovery after routing          -  1.5 to 3.0  slack above a floor, no area
 larger leaf clusters in the clock tree      -  0.5 to 1.3  skew and slew
+data gates in the separators (fourth)   7,422  4 to 5      22 gates, 20 flops, two 72-input ORs
 ======================================  =====  ==========  =====================================
 
 The gates' column is the table below less about 0.3 mW for the new gates and
-enable flops. Together the levers give 9.7 to 12.8 mW, 11 to 15% of 85.42 mW,
+enable flops. Together the first three levers give 9.7 to 12.8 mW, 11 to 15% of 85.42 mW,
 so on these estimates the target is reached only at their upper end. A
 register that a hold multiplexer keeps does not toggle today, so gating it
 quiets no logic, and only the groups that load unread values every cycle
@@ -1408,7 +1409,8 @@ multiplexer, or loaded every cycle although only some loads were read. The
 gate's enable is exactly the load condition, or the cycles in which a load is
 read, and the hold multiplexer stays where the enable is a superset. As built
 there are 81 new gates over 5,930 flops, so 11,532 of the 29,960 flops sit
-behind 131 gates.
+behind 131 gates. With the data gates of the fourth attempt, 18,954 of the
+29,980 flops sit behind 153 gates.
 
 ============================================  =============================  =====  =====  =======================================================================
 group                                         module                         flops  gates  enable
@@ -1585,14 +1587,21 @@ clocks start again within four cycles, a step of roughly 13 mW.
 Result
 ~~~~~~
 
-The first layout of release 1.2 (runs power-1 and release-1.2) draws 73.99 mW
+The first layout of release 1.2 (runs power-1 and release-1.2) drew 73.99 mW
 in standard cells over the busy span, 13.4% below release 1.1, so the target
-is missed by 1.39 mW. Of the 11.43 mW saved, 1.81 mW came with a fresh layout
+was missed by 1.39 mW. Of the 11.43 mW saved, 1.81 mW came with a fresh layout
 of the folded sources alone (power-fold) and 9.62 mW with the clock gates and
-the Vt recovery. The flops lost 8.24 mW and the tree 2.42 mW. Two further attempts, synthesis steered to RVT and a changed clock
-tree, each drew more. The goal stays at 72.6 mW in ``signoff/cfr.toml`` and
-the figure stands in ``signoff/pending``. Over one steady block the cells
-draw 82.69 mW against release 1.1's 93.98 mW, 12.0% less.
+the Vt recovery. Two further attempts, synthesis steered to RVT and a changed
+clock tree, each drew more.
+
+The fourth attempt added the data gates. Its first layout drew 72.64 mW
+(release-1.2b), since the tree builder gave the ungated registers leaves of 13
+sinks, about half the size of the earlier layouts' leaves. With the leaf
+clusters bounded at 30 sinks within 20 um, the same placement gave 71.19 mW
+(power-5), 16.7% below release 1.1 and 1.41 mW under the target. The data gates
+took the separators from 30.58 to 26.58 mW. Release 1.2's sign-off runs on
+that layout (release-1.2c). The saving rests on the sparse clipping noise of
+the sustained workload (Data gates in the separators).
 
 Not implemented
 ---------------

@@ -115,19 +115,19 @@ A separate ``signoff run signoff/cfr.toml -j 6 --record`` on the same build then
 
 so the cells draw 72.64 mW, 0.04 mW over the goal, with every other check passing.
 
-===================  ============  ================  =================
-kind                 power-1, mW   power-4, mW       release-1.2b, mW
-===================  ============  ================  =================
-flops                       37.82             32.00              34.76
-clock tree buffers   13.40 (1,338)     11.95 (1,561)      14.14 (2,297)
-other logic                 15.14             15.56              15.64
-repair buffers               4.54              3.31               3.78
-inverters behind QN          2.29              3.11               3.14
-clock gates                  0.41              0.64               0.70
-hold buffers                 0.38              0.39               0.47
-port buffers                 0.02              0.02               0.02
-standard cells              73.99             66.98              72.64
-===================  ============  ================  =================
+===================  ================  ================  =================
+kind                      power-1, mW       power-4, mW   release-1.2b, mW
+===================  ================  ================  =================
+flops                           37.82             32.00              34.76
+clock tree buffers      13.40 (1,338)     11.95 (1,561)      14.14 (2,297)
+other logic                     15.14             15.56              15.64
+repair buffers                   4.54              3.31               3.78
+inverters behind QN              2.29              3.11               3.14
+clock gates                      0.41              0.64               0.70
+hold buffers                     0.38              0.39               0.47
+port buffers                     0.02              0.02               0.02
+standard cells                  73.99             66.98              72.64
+===================  ================  ================  =================
 
 The tree grew to 2,297 buffers, 736 more than power-4's, although both trees have 29,935 sinks
 and the same gates. The leaves of the ungated root, 1,003 of them against power-4's 527, serve a
