@@ -1,5 +1,135 @@
-release-1.2: release 1.2's layout, signed off with the power goal open
-======================================================================
+release-1.2c: release 1.2's layout, signed off
+==============================================
+
+A clean clone of commit 3919b6a under the project's usual place, with an empty build folder,
+ran ``make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2c SIGNOFF_ARGS=--record``.
+make built the layout of attempt 4 with the leaf clusters bounded (its final DEF is byte for
+byte power-5's, ``runs/power-4.rst``), rebuilt release 1.1's layout from d736ebe for the frozen
+check, ran the whole sign-off, our own scripts, the views and the steady block's power. The
+whole make took 76 minutes and sign-off itself 49. The stage margin check missed on one
+endpoint, and make stopped the rest of our own scripts there, so the power table, the
+equivalence proof and the reset and scan simulations of the routed netlist ran afterwards on
+the same build, with the stage margin check again once its miss was listed.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 403 s
+    PASS  power        4 of 4 items passed, 1497 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=301.24 ... setup_slack_ns=0.058049 hold_slack_ns=0.00832 ... cell_power_mw=71.191
+    SIGNOFF PASS cfr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The clone was then brought up to 507fa4d, which adds release-1.2c's ``runs/signoff.csv`` and
+the stage margin row of ``signoff/pending`` and changes nothing that the layout reads, and
+``signoff run signoff/cfr.toml -j 6 --release`` ran on the same build in 47 minutes (run
+release-1.2c-release)::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cfr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goal ``cell_power_mw`` reads 71.191 mW against at most 72.6. The worst setup path is inside
+an interpolator (``u_interpolator_b.g_odd[3].product_q[26]``, +58.0 ps at SS) and the worst
+hold +8.3 ps at FF.
+
+Before and after
+----------------
+
+Release 1.1's column comes from power-baseline (power) and eco-1 and release-1.1 (the rest);
+the power of both is over the busy span.
+
+======================  ===============  ===============
+kind                    release 1.1, mW  release 1.2, mW
+======================  ===============  ===============
+flops                             46.06            34.69
+clock tree buffers                15.82            12.85
+other logic                       15.83            15.66
+repair buffers                     3.72             3.73
+inverters behind QN                3.46             3.14
+hold buffers                       0.42             0.37
+clock gates                        0.08             0.73
+port buffers                       0.02             0.02
+standard cells                    85.42            71.19
+SRAM macros (estimate)           230.06           230.05
+all                              315.47           301.24
+======================  ===============  ===============
+
+=======================  ===============  ===============
+unit, standard cells     release 1.1, mW  release 1.2, mW
+=======================  ===============  ===============
+separators                         32.65            26.58
+interpolators                      17.19            13.16
+mixers                             13.62            13.79
+clipper                            11.09            10.87
+pass buffers' registers             4.12             2.39
+NCOs                                3.12             1.99
+subtractors                         1.23             0.80
+register unit                       1.08             0.48
+output                              0.70             0.43
+input                               0.44             0.48
+sequencer                           0.19             0.22
+=======================  ===============  ===============
+
+The separators gave the most (6.07 mW, 4.00 of it since attempt 1, with the data gates), then
+the interpolators (4.03 mW), the pass buffers' read registers (1.73 mW), the NCOs (1.13 mW) and
+the register unit (0.60 mW). The mixers drew 0.17 mW more. The tree has 699 more buffers than
+release 1.1's, with the branches of the 103 new gates, and draws 2.97 mW less.
+
+==================================================  ===============================  ================================
+figure                                              release 1.1                      release 1.2
+==================================================  ===============================  ================================
+cells in the layout, without fill, taps and decaps  155,638                          158,200
+flops behind clock gates                            5,620 of 29,937 under 50 gates   18,954 of 29,980 under 153 gates
+clock tree buffers                                  1,335                            2,034
+clk insertion delay at SS                           270.1 to 300.1 ps, skew 30.0 ps  289.0 to 323.2 ps, skew 34.1 ps
+clk insertion delay at FF                           158.0 to 183.8 ps, skew 25.8 ps  171.7 to 195.0 ps, skew 23.3 ps
+hold buffers                                        7,391                            8,330
+setup, func, SS / TT / FF                           +39.6 / +145.1 / +194.5 ps       +58.0 / +141.4 / +187.1 ps
+hold, func, SS / TT / FF                            +20.7 / +14.5 / +8.5 ps          +23.1 / +14.2 / +8.3 ps
+setup, shift, SS / TT / FF                          +419.3 / +509.3 / +559.4 ps      +429.2 / +518.1 / +565.6 ps
+static IR drop, VDD / VSS                           2.48% on the worst rail          2.40% / 2.47%
+SLVT share                                          10.00%                           9.70%
+scan chains on clk                                  15 of 1,990 or 1,991 flops       15 of 1,993 flops
+stage margins, worst excess                         not applicable (ECO)             -12.5 / +40.7 / +3.7 / -27.3 ps
+port registers' arrival at SS                       within 11.0 ps of the mean       within 10.6 ps of the mean
+==================================================  ===============================  ================================
+
+Our own scripts
+---------------
+
+On release-1.2c's layout the floorplan and scan chain check, the route check (the 134 notch
+markers of the pending row only), the layout, slack and SLVT checks, macro hold, the clock tree
+at SS and FF, the RC check (``runs/release-1.2c-rc-check.tsv``, R within 0.55% and C within
+4.05% on M2 to M7), the power table, the equivalence proof of the routed netlist against the
+RTL, the four-state reset and scan shift simulations of the routed netlist and the views with
+their read-back passed. The stage margin check (``runs/release-1.2c-stage-margins.tsv``) missed
+on one endpoint: ``u_separator_a.product_in_phase[14]`` has 206.3 ps at placement, 65.9 ps after
+the tree, 63.8 ps at global route and 75.6 ps at sign-off, so the placement stage runs 40.7 ps
+ahead of sign-off with its margin of 90 ps, over the bar of 15 ps. Its launching register is
+``operand_minus_difference[1]``, and neither end is behind a gate. Its other stages and every
+other endpoint are within the bar. The miss stands in ``signoff/pending``, and its cause was
+not looked for in this run.
+
+Steady block
+------------
+
+Over the busy span's third block (6,370.149 to 8,452.965 ns) release-1.2c's cells draw
+76.84 mW (``make power-steady``, 306.89 mW in all), against release 1.1's 93.98 mW, 18.2% less.
+The data gates close more often in the steady block (55.8% of its cycles) than over the span
+(35.5%), since they stay open while the engine idles.
+
+Earlier sign-offs of release 1.2
+--------------------------------
+
+release-1.2b, the first layout of the data gates at c03b24e, ran ``make signoff`` with both
+``--release`` and ``--record``, which sign-off refuses in one run, so only the layout, our
+scripts, the views and the steady block ran (the stage margin check failed for want of
+sign-off's report). Its own ``--record`` run then gave SIGNOFF FAIL on the goal alone, at
+72.64 mW (``runs/power-4.rst``).
+
+release-1.2 (attempt 1)
+~~~~~~~~~~~~~~~~~~~~~~~
 
 A clean clone of commit 0a64213 under the project's usual place, with an empty build folder,
 ran ``make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2 SIGNOFF_ARGS=--record``.
@@ -26,8 +156,8 @@ outline, 0 changes each against release 1.1's layout) among them. The worst setu
 scan input in functional mode (``scan_in[14]``, +36.1 ps at SS), and the worst hold +8.3 ps at
 FF.
 
-Before and after
-----------------
+Before and after, release-1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's column comes from power-baseline (power) and eco-1 and release-1.1 (the rest);
 the power of both is over the busy span.
@@ -88,8 +218,8 @@ stage margins, worst excess                         not applicable (ECO)        
 port registers' arrival at SS                       within 11.0 ps of the mean       within 6.1 ps of the mean
 ==================================================  ===============================  ================================
 
-Our own scripts
----------------
+Our own scripts, release-1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All passed on release-1.2's layout: the floorplan and scan chain check, the route check (the 134
 notch markers of the pending row only), the layout, slack and SLVT checks, macro hold (642 pins
@@ -99,15 +229,15 @@ R within 0.55% and C within 4.31% on M2 to M7), the stage margins
 netlist against the RTL, and the four-state reset and scan shift simulations of the routed
 netlist.
 
-Not run here
-------------
+Not run on release-1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
 The steady block's power (``make power-steady``) came after this commit, so it ran on the same
 layout afterwards from the clone brought up to the next commit. The constraints are read back
 at SS only, as in the earlier releases.
 
-Steady block
-------------
+Steady block, release-1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over the busy span's third block (6,370.149 to 8,452.965 ns), in which the engine never idles,
 release 1.2's cells draw 82.69 mW (``make power-steady``, 312.73 mW in all). Release 1.1's layout,

@@ -315,6 +315,51 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 137,078 synthesized cells, 156,223 in the layout
      - SIGNOFF OPEN at 0a64213, 28 passed, power goal open at 73.99 mW; power-1's layout; see release-1.2.rst
+   * - power-4
+     - routed, power check alone
+     - +35.0 (flow, SS)
+     - 0
+     - +8.6 ps (flow, FF)
+     - 0
+     - -
+     - 158,306 cells
+     - attempt 4, data gates, first RTL: 66.98 mW, flattered by gates closing while idle; see power-4.rst
+   * - release-1.2b
+     - routed, make signoff from a clean checkout, then sign-off with --record
+     - +48.9 (sign-off SS)
+     - 0
+     - +8.8 ps (sign-off)
+     - -
+     - sign-off drc and routing passed
+     - 139,900 synthesized cells, 158,938 in the layout
+     - SIGNOFF FAIL at c03b24e on the power goal alone, 72.64 mW; tree leaves of 13 sinks; see power-4.rst
+   * - power-5
+     - routed from the tree on, power check alone
+     - +49.7 (flow, SS)
+     - 0
+     - +8.9 ps (flow, FF)
+     - 0
+     - -
+     - 158,200 cells
+     - release-1.2b's placement with leaf clusters of 30 within 20 um: 71.19 mW; see power-4.rst
+   * - release-1.2c
+     - routed, whole make signoff with --record from a clean checkout
+     - +58.0 (sign-off SS)
+     - 0
+     - +8.3 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 139,900 synthesized cells, 158,200 in the layout
+     - SIGNOFF PASS at 3919b6a, 29 passed, 71.19 mW of cells; one stage margin miss (pending); see release-1.2.rst
+   * - release-1.2c-release
+     - routed, sign-off with --release on release-1.2c's build
+     - +58.0 (sign-off SS)
+     - 0
+     - +8.3 ps (sign-off)
+     - -
+     - sign-off drc and routing passed
+     - as release-1.2c
+     - SIGNOFF PASS at 507fa4d under the release bars, 30 passed, record held to signoff.csv; see release-1.2.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -322,6 +367,6 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-release-1.2 (rows `cfr`; route-14 wrote them before) and those that eco-1 wrote for release 1.1's
+release-1.2c (rows `cfr`; route-14 and release-1.2 wrote them before) and those that eco-1 wrote for release 1.1's
 `signoff/cfr_eco.toml` (rows `cfr_eco`); later whole runs are held to them within 2%. Slack in the
 power rows is the flow's own extraction before the Vt recovery.

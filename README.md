@@ -8,15 +8,16 @@ clipping, and a programmable 31-tap channel filter that takes the clipping noise
 each band. One time-shared engine runs all six passes of a block at two composite samples a
 cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 40 SRAM macros.
 
-![Floorplan of release-1.2 by unit](doc/images/cfr_floorplan.png)
+![Floorplan of release-1.2c by unit](doc/images/cfr_floorplan.png)
 
 Release 1.2 is a new layout of release 1.1's function that draws less standard-cell power,
-with the same pins, outline and registers. It is **not signed off**: run release-1.2 (`make
-signoff` from a clean clone of commit 0a64213, with `--record`) gave SIGNOFF OPEN, with 28
-checks passed and the power goal open. Its cells draw 73.99 mW over the sustained workload's
-busy span, 13.4% below release 1.1's 85.42 mW, against the goal of 15% (72.6 mW), which stands
-in `signoff/pending` with the reason (see Release 1.2). Every other check of sign-off and every
-one of our own scripts passed, the frozen check against release 1.1's layout among them.
+with the same pins, outline and registers. Run release-1.2c (`make signoff` from a clean clone
+of commit 3919b6a, with `--record`) gave SIGNOFF PASS with 29 checks passed, and its cells draw
+71.19 mW over the sustained workload's busy span, 16.7% below release 1.1's 85.42 mW and under
+the goal of 72.6 mW. The same build, brought up to the commit that holds release-1.2c's record,
+then gave SIGNOFF PASS under the release bars (`--release`, run release-1.2c-release, 30
+checks passed, the record check held to `runs/signoff.csv`). Our stage margin check misses on
+one endpoint at placement, which `signoff/pending` lists (see Release 1.2).
 
 Releases 1.1 (commit d736ebe, run release-1.1) and 1.0 (commit 0075ad7, run release-1.0) are
 signed off, and each rebuilds from its own commit (see Rebuilding a release). One of our own
@@ -28,47 +29,47 @@ ports and the notch, which sign-off's routing and DRC checks do not find.
 Each column's figures come from the run that its heading names (records in `runs/`):
 release 1.0's from route-14, whose layout release-1.0 rebuilt with the same SPEF digest,
 release 1.1's from eco-1, whose layout release-1.1 rebuilt the same way, and release 1.2's from
-release-1.2. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
+release-1.2c. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
 power views, so they are estimates.
 
-| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2) |
+| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2c) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +36.1 / +137.3 / +186.9 ps |
-| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +22.1 / +14.4 / +8.3 ps |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +411.3 / +507.1 / +559.6 ps, hold as in func |
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +58.0 / +141.4 / +187.1 ps |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +23.1 / +14.2 / +8.3 ps |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +429.2 / +518.1 / +565.6 ps, hold as in func |
 | stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | met (sign-off slack check) |
-| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met; output hold +54.9 ps at FF over all outputs |
+| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met (sign-off slack check) |
 | APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | met (sign-off slack check) |
-| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | scan_in setup +36.1 ps (func SS, the worst setup path), scan_out setup +141.0 ps |
-| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,960 of 29,960 registers on 16 chains: 15 on clk of 1,991 or 1,992 flops, 1 on pclk of 85 |
-| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 131 gates on clk, 11,532 of 29,960 registers (38.5%) behind them |
+| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | met; scan_out setup +136.3 ps (func SS) |
+| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,980 of 29,980 registers on 16 chains: 15 on clk of 1,993 flops, 1 on pclk of 85 |
+| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 153 gates on clk, 18,954 of 29,980 registers (63.2%) behind them |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles |
 | latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample |
-| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 137,078 synthesized; 156,223 in the layout without fill, taps and decaps |
+| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 139,900 synthesized; 158,200 in the layout without fill, taps and decaps |
 | die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | 89,183 um2 (frozen: outline, ports, pins and pin order as release 1.1) |
-| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 8.54% of 156,223 cells |
-| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 60.6% at the start (39,776 um2); 65.0% after placement and repair |
+| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 9.70% of 158,200 cells |
+| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 60.9% at the start (39,975 um2); 64.9% after placement and repair |
 | signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | met |
-| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.39%, VSS 2.47% (estimate) |
-| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 6.1 ps at SS (sign-off), 6.5 ps (`make clock-tree`) |
-| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 281.4 to 302.4 ps at SS (skew 21.1 ps), 165.5 to 188.4 ps at FF (22.9 ps) |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 4.31% (M3) |
-| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -3.3, placement +1.4, clock tree -16.5, global route -24.1 ps |
-| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100%, branches 98.6% |
-| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 73.99 mW, open (estimate) |
-| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 82.69 mW, 12.0% less (`make power-steady`) |
-| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 304.04 mW (estimate) |
+| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.40%, VSS 2.47% (estimate) |
+| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 10.6 ps at SS (sign-off), 12.8 ps (`make clock-tree`) |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 289.0 to 323.2 ps at SS (skew 34.1 ps), 171.7 to 195.0 ps at FF (23.3 ps) |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 4.05% (M3) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -12.5, placement +40.7 (one endpoint, pending), clock tree +3.7, global route -27.3 ps |
+| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100% (1,338), branches 98.6% (361 of 366) |
+| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 71.19 mW, 16.7% less (estimate) |
+| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 76.84 mW, 18.2% less (`make power-steady`) |
+| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 301.24 mW (estimate) |
 
-Stage margins on release-1.2, in ps. Excess is a stage's slack less its margin less sign-off's
-slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification, Timing budget,
-Stage margins; `runs/release-1.2-stage-margins.tsv`):
+Stage margins on release-1.2c, in ps. Excess is a stage's slack less its margin less
+sign-off's slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification,
+Timing budget, Stage margins; `runs/release-1.2c-stage-margins.tsv`):
 
 | stage | margin | worst excess | median excess | worst endpoint |
 |---|---|---|---|---|
-| synthesis | 100 | -3.3 | -115.5 | `u_clipper.g_lane[0].high_middle_i[12]` |
-| placement | 90 | +1.4 | -63.2 | `u_interpolator_a.pair_i[0][15]` |
-| clock tree | 50 | -16.5 | -65.0 | `u_separator_b.shadow_q[269]` (scan input) |
-| global route | 30 | -24.1 | -39.8 | `u_interpolator_a.pair_i[0][15]` |
+| synthesis | 100 | -12.5 | -156.3 | `u_separator_b.tree[334]` |
+| placement | 90 | +40.7 (over the bar, pending) | -56.4 | `u_separator_a.product_in_phase[14]` |
+| clock tree | 50 | +3.7 | -58.4 | `u_interpolator_a.pair_q[1][12]` |
+| global route | 30 | -27.3 | -40.3 | `u_separator_b.tap_input_high[94]` |
 
 ## Release 1.2
 
@@ -76,8 +77,9 @@ Release 1.2 cuts the standard cells' power with the function, registers, latency
 clocks, outline and pins of release 1.1 (Specification, Power). Release 1.1's patches are folded
 into `rtl/`, `tb/` and `model/`, and the bench and release 1.0's cases are held to the locked
 copies. Power is judged over the sustained workload's busy span, from the first input beat to
-the last output beat of window 2 (2,204.517 to 12,299.937 ns, `make busy-window`). The plan was
-reviewed before any RTL changed (P1 to P9 in the design review). Two levers were taken:
+the last output beat of window 2 (2,204.517 to 12,299.937 ns, `make busy-window`). Each RTL
+change was reviewed before it was written (P1 to P9 and Q1 to Q9 in the design review). Four
+levers were taken:
 
 - 81 clock gates on load conditions, each enabled by flops of its own unit and open in scan
   shift, over 5,930 flops: the interpolators' shadows, history, operands and products, the pass
@@ -85,46 +87,51 @@ reviewed before any RTL changed (P1 to P9 in the design review). Two levers were
   registers, the subtractors' noise, re-read and write registers, the clipper's threshold and
   statistics stages, the register unit's statistics words and access path, and the output skid
   queue.
+- 22 data gates over 7,422 flops, which close the separators' delay lines and filter stages
+  while the clipping noise is zero and the registers would load what they hold. Assertions
+  check every closed cycle, and `make gate-duty` counts the closed cycles (35.5% of the busy
+  span, 55.8% of a steady block on the bench's workload).
 - A Vt recovery stage after the routed repair (`flow/scripts/power_recovery.tcl`), which swaps
-  10,642 LVT and SLVT cells for their RVT twins where setup slack stays above the 500th worst
-  endpoint plus 25 ps.
+  LVT and SLVT cells for their RVT twins where setup slack stays above the 500th worst endpoint
+  plus 25 ps.
+- Leaf clusters of the clock tree bounded at 30 sinks within 20 um, since with the filters
+  gated the tree builder's own choice gave the ungated registers leaves of half the usual size.
 
 | item | release 1.2 |
 |---|---|
-| commit | this landing; the layout was built at 0a64213, and later commits change documents, records and `make power-steady` only |
-| run | release-1.2: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2 SIGNOFF_ARGS=--record` on a clean clone with an empty build folder |
-| result | SIGNOFF OPEN, 28 passed, goals open (the power goal), not applicable: antenna, rebuilt, levels, faults, record; not signed off |
+| commit | this landing; the layout was built at 3919b6a, and later commits change documents, records and the pending list only |
+| run | release-1.2c: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2c SIGNOFF_ARGS=--record` on a clean clone with an empty build folder; then release-1.2c-release: `signoff run signoff/cfr.toml -j 6 --release` on the same build, with the clone brought up to 507fa4d, whose `runs/signoff.csv` holds release-1.2c's figures |
+| result | SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record (written, not compared); under `--release` SIGNOFF PASS, 30 passed, record held within 2% |
 | frozen check | ports, pins, pin order and outline kept against release 1.1's final layout, which `make release-1.1-layout` rebuilds from d736ebe (the same DEF as release-1.1's) |
-| our own scripts | all pass: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, stage margins, power table, equivalence with the RTL, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back |
-| time and memory | sign-off 59 minutes at six jobs, 85 minutes in all with the rebuild of release 1.1's layout, our own scripts and the views; 32.8 GB peak used memory, with a power check of release 1.1's layout beside it |
-| records | `runs/power-baseline.rst`, `runs/power-1.rst` (three attempts), `runs/release-1.2.rst` (before and after against release 1.1) |
+| our own scripts | all pass but one: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, power table, equivalence with the RTL, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back; the stage margin check misses on one placement endpoint |
+| time | the whole make 76 minutes at six threads (sign-off 49 minutes), with the rebuild of release 1.1's layout, our own scripts, the views and the steady block; the release run 47 minutes |
+| records | `runs/power-baseline.rst`, `runs/power-1.rst` (attempts 1 to 3), `runs/power-4.rst` (attempt 4), `runs/release-1.2.rst` (before and after against release 1.1) |
 
 Standard-cell power over the busy span, from sign-off's per-instance power (`make power-table`;
 macros from their typical-only views, estimates):
 
-| kind | release 1.1 (power-baseline) | release 1.2 (release-1.2) |
+| kind | release 1.1 (power-baseline) | release 1.2 (release-1.2c) |
 |---|---|---|
-| flops | 46.06 mW | 37.82 mW |
-| clock tree buffers | 15.82 mW (1,335 cells) | 13.40 mW (1,338 cells) |
-| other logic | 15.83 mW | 15.14 mW |
-| repair buffers | 3.72 mW | 4.54 mW |
-| inverters behind QN | 3.46 mW | 2.29 mW |
-| hold buffers | 0.42 mW | 0.38 mW |
-| clock gates | 0.08 mW (50) | 0.41 mW (131) |
+| flops | 46.06 mW | 34.69 mW |
+| clock tree buffers | 15.82 mW (1,335 cells) | 12.85 mW (2,034 cells) |
+| other logic | 15.83 mW | 15.66 mW |
+| repair buffers | 3.72 mW | 3.73 mW |
+| inverters behind QN | 3.46 mW | 3.14 mW |
+| hold buffers | 0.42 mW | 0.37 mW |
+| clock gates | 0.08 mW (50) | 0.73 mW (153) |
 | port buffers | 0.02 mW | 0.02 mW |
-| standard cells | 85.42 mW | 73.99 mW (-13.4%) |
-| standard cells over one steady block | 93.98 mW | 82.69 mW (-12.0%) |
+| standard cells | 85.42 mW | 71.19 mW (-16.7%) |
+| standard cells over one steady block | 93.98 mW | 76.84 mW (-18.2%) |
 | SRAM macros, estimate | 230.06 mW | 230.05 mW |
 
 What stays open in release 1.2:
 
-- The power goal: 73.99 mW against 72.6 mW. Three attempts were made (`runs/power-1.rst`).
-  Steering synthesis to RVT (leak price 0.5 and 2.0), an RVT clock tree and larger leaf
-  clusters each gave more power than attempt 1. The rest of the cells' power sits in about
-  18,000 flops that load new data in every cycle while a context is in flight, their leaves of
-  the clock tree, and logic whose slack lies under the recovery's floor. A gate on the clipping
-  noise being zero was not tried, since the plan gates on load conditions only; it would need
-  the plan changed and reviewed again.
+- The stage margin check misses on one endpoint: `u_separator_a.product_in_phase[14]` has
+  206.3 ps at placement and 75.6 ps at sign-off, 40.7 ps over the placement margin of 90 ps
+  against the bar of 15 ps. Its slack fell by 140 ps between placement and the clock tree
+  stage. `signoff/pending` lists it; the cause is not yet found.
+- The data gates' saving rests on the sparse clipping noise of the bench's workload (noise in
+  4.1% of the busy span's cycles). Noise in at least one cycle of every 17 keeps them open.
 - The notch row, as in the earlier releases.
 
 ## Release 1.1
@@ -220,15 +227,17 @@ release-1.0-rerun and eco-1).
 |---|---|---|
 | 1.0 | 0075ad7 | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` |
 | 1.1 | d736ebe | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.0's layout, then the ECO) |
-| 1.2 (power goal open) | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` (release 1.2's layout and release 1.1's for the frozen check); the flow repeats exactly at a fixed thread count, and six threads give release-1.2's layout |
+| 1.2 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2c recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2c's layout |
 
 On commits from 01ddfd3 to d736ebe, `make signoff-1.0` signs off release 1.0's layout alone.
 
 ## RTL and outline freeze
 
-The RTL is frozen at commit 22ead36 (the NCO's phase arrays counted from bit 0, after
+The RTL was frozen at commit 22ead36 (the NCO's phase arrays counted from bit 0, after
 the sign-off RTL check of route-2). From then on an RTL change needs a reason from a report, a
-review or a failing test, and none has been made. The outline is frozen with it: an L-shaped
+review or a failing test. Release 1.1's clip statistics and release 1.2's clock gates and data
+gates are the only changes since, each reviewed before it was written (D1 to D8, P1 to P9 and
+Q1 to Q9 in the design review). The outline is frozen with it: an L-shaped
 die with a bounding box of 340.524 by 261.900 um (89,184 um2, the locked goal) and a notch of
 170.262 by 130.950 um at the northeast corner, 61.8% starting utilization over the L-shaped
 core (Specification, Floorplan, Outline). The flow passes it to the floorplan generator, and
@@ -258,7 +267,7 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model and check tests, four-state reset simulation of the RTL (with every clock gate's enable known after reset), scan simulation cases, the bench's reset runs from random start states under three seeds, and the busy window with its planted late case |
+| `make test` | the test command: model and check tests, four-state reset simulation of the RTL (with every clock gate's enable known after reset), scan simulation cases, the bench's reset runs from random start states under three seeds, the busy window with its planted late case, and the gate duty with its planted late steady block |
 | `make ci-bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench |
 | `make eco-source`, `eco-synth`, `eco-final` | a functional ECO: the copy of the sources with the patches in `eco/` (none on this commit), its synthesis, and the ECO on the release's routed database to GDS under `build/cfr_eco/`, each step saving its database; the change's own settings go in `flow/settings/eco_change.mk` |
 | `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views` | our checks on an ECO's layout (CI's four, or all of them), its netlist against the patched RTL, and its views in `build/views_eco/` |
@@ -271,6 +280,7 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 | `make signoff` | builds the layout and release 1.1's layout for the frozen check, and runs the whole sign-off (`signoff/cfr.toml`), our own scripts, the views and the steady block's power (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
 | `make power-table` | standard-cell power of a sign-off run by unit and by kind of cell (flops, clock gates, clock tree, hold, repair and port buffers, inverters behind QN-only flops, other logic), and the flops behind clock gates |
 | `make busy-window`, `make power-steady` | the busy span's times from a simulation of the unchanged bench against the power window of `signoff/cfr.toml`; sign-off's power check over one steady block of that span |
+| `make gate-duty` | the share of the busy span's and the steady block's cycles in which each clock gate is closed, from a simulation of the unchanged bench |
 | `make release-1.1-layout` | release 1.1's final layout, rebuilt from its commit into `build/release-1.1`, as the frozen check's start |
 | `make power` | the flow's Vt recovery stage after the routed repair |
 
@@ -281,14 +291,16 @@ CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutan
 under sign-off, the flow at full size through detailed routing with the early sign-off check on
 the placed DEF and our floorplan, route, layout and slack checks, the hand-off views with their
 read-back, and the equivalence proof of the routed netlist against the RTL. On a clean clone
-of 5e950df with an empty HOME it passed in 36.3 minutes, while release-1.2's own checks and two
-power checks ran beside it, over the 30-minute aim. The longest parts are the bench's reset
-runs from random start states in `make test` (up to 10 minutes for one run of `reset_both`),
-the mutants (6 minutes) and the equivalence proof (5.5 minutes); none was left out. For release
+of 3919b6a with an empty HOME it passed in 34.7 minutes, while release-1.2c's build and
+sign-off ran beside it, over the 30-minute aim. The longest parts are the bench's reset runs
+from random start states in `make test` (up to 10 minutes for one run of `reset_both`), the
+mutants (6 minutes) and the equivalence proof (about 5 minutes); none was left out. For release
 1.1 CI ran the ECO instead, in 31.5 minutes.
 
 ## Open items
 
+- Release 1.2's stage margin check misses on one placement endpoint by 25.7 ps
+  (`u_separator_a.product_in_phase[14]`, listed in `signoff/pending`); its cause is not found.
 - The router counts the die's notch as an obstruction and leaves 134 markers between the
   notch-edge ports and the notch. Sign-off's routing and DRC find none. A spacing of zero on the
   obstruction cleared them but let wires come within spacing of the notch's edge, which sign-off
