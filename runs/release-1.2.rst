@@ -108,8 +108,13 @@ on one endpoint: ``u_separator_a.product_in_phase[14]`` has 206.3 ps at placemen
 the tree, 63.8 ps at global route and 75.6 ps at sign-off, so the placement stage runs 40.7 ps
 ahead of sign-off with its margin of 90 ps, over the bar of 15 ps. Its launching register is
 ``operand_minus_difference[1]``, and neither end is behind a gate. Its other stages and every
-other endpoint are within the bar. The miss stands in ``signoff/pending``, and its cause was
-not looked for in this run.
+other endpoint are within the bar. A timing report of that endpoint on the placed and the
+clock tree databases shows the cause: its data path grew from 414.5 to 535.2 ps, with cells
+turned from SLVT and LVT to RVT and the launching flop's clock to output from 68.4 to 92.2 ps,
+while the clocks left 16 ps of skew against it after pessimism removal. The repair after the
+tree (``4_1_cts.log``) resized 20,566 cells for slack and area, 17,179 of them to another Vt,
+since before detailed routing the router sizes every cell and not only those of failing
+paths. The miss stands in ``signoff/pending``.
 
 Steady block
 ------------

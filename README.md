@@ -129,7 +129,8 @@ What stays open in release 1.2:
 - The stage margin check misses on one endpoint: `u_separator_a.product_in_phase[14]` has
   206.3 ps at placement and 75.6 ps at sign-off, 40.7 ps over the placement margin of 90 ps
   against the bar of 15 ps. Its slack fell by 140 ps between placement and the clock tree
-  stage. `signoff/pending` lists it; the cause is not yet found.
+  stage, where the repair after the tree resized 20,566 cells for slack and area, 17,179 of
+  them to another Vt, on paths that met. `signoff/pending` lists it.
 - The data gates' saving rests on the sparse clipping noise of the bench's workload (noise in
   4.1% of the busy span's cycles). Noise in at least one cycle of every 17 keeps them open.
 - The notch row, as in the earlier releases.
@@ -300,7 +301,8 @@ mutants (6 minutes) and the equivalence proof (about 5 minutes); none was left o
 ## Open items
 
 - Release 1.2's stage margin check misses on one placement endpoint by 25.7 ps
-  (`u_separator_a.product_in_phase[14]`, listed in `signoff/pending`); its cause is not found.
+  (`u_separator_a.product_in_phase[14]`, listed in `signoff/pending`). The repair after the
+  clock tree resized its path's cells for area while it met, and took 140 ps of its slack.
 - The router counts the die's notch as an obstruction and leaves 134 markers between the
   notch-edge ports and the notch. Sign-off's routing and DRC find none. A spacing of zero on the
   obstruction cleared them but let wires come within spacing of the notch's edge, which sign-off
