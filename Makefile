@@ -55,7 +55,7 @@ $(STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/settings/place.mk flow/settings/ports.mk flow/scripts/port_padding.tcl flow/scripts/scan_stitch.tcl flow/scripts/port_registers.tcl flow/scripts/place_repair.tcl
 
 $(STAMPS)/cts: FORCE
-	@$(STAMP) $@ flow/settings/cts.mk flow/settings/ports.mk flow/scripts/port_padding.tcl flow/scripts/post_cts.tcl
+	@$(STAMP) $@ flow/settings/cts.mk flow/settings/ports.mk flow/scripts/port_padding.tcl flow/scripts/post_cts.tcl $(CTS_REPAIR_TCL)
 
 $(STAMPS)/grt: FORCE
 	@$(STAMP) $@ flow/settings/grt.mk flow/scripts/grt_margin.tcl $(GRT_REPAIR_TCL)
@@ -86,6 +86,7 @@ $(SYNTH_FLOORPLAN_DEF): $(STAMPS)/synth
 	@$(SYNTH_ENV) SYNTH_EFFORT=$(SYNTH_OUTLINE_EFFORT) SYNTH_FLOORPLAN_DEF= \
 	  SYNTH_NETLIST=$(BUILD_DIR)/synth_outline.v SYNTH_REPORTS=$(BUILD_DIR)/reports/synth_outline \
 	  $(SYNTHESIZE) > $(BUILD_DIR)/logs/synth_outline.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/synth_outline.log; exit 1)
+	@! grep -n "$(SYNTH_UNMATCHED)" $(BUILD_DIR)/logs/synth_outline.log || { echo "synthesis: a constraint names nothing"; exit 1; }
 	python3 flow/floorplan.py --netlist $(BUILD_DIR)/synth_outline.v --out $@ --outline $(FLOORPLAN_OUTLINE) > $(BUILD_DIR)/logs/synth_floorplan.log
 
 $(BUILD_DIR)/synth.done: $(SYNTH_FLOORPLAN_DEF)
@@ -93,6 +94,7 @@ $(BUILD_DIR)/synth.done: $(SYNTH_FLOORPLAN_DEF)
 	@$(SYNTH_ENV) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FLOORPLAN_DEF=$(SYNTH_FLOORPLAN_DEF) \
 	  SYNTH_NETLIST=$(BUILD_DIR)/synth.new.v SYNTH_REPORTS=$(BUILD_DIR)/reports/synth \
 	  $(SYNTHESIZE) > $(BUILD_DIR)/logs/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/synth.log; exit 1)
+	@! grep -n "$(SYNTH_UNMATCHED)" $(BUILD_DIR)/logs/synth.log || { echo "synthesis: a constraint names nothing"; exit 1; }
 	@cmp -s $(BUILD_DIR)/synth.new.v $(BUILD_DIR)/synth.v || mv $(BUILD_DIR)/synth.new.v $(BUILD_DIR)/synth.v
 	@rm -f $(BUILD_DIR)/synth.new.v
 	@cat $(BUILD_DIR)/reports/synth/synth_units.txt
@@ -432,6 +434,7 @@ stage-margins:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLACKS_FILE=$(STAGE_MARGINS_DIR)/synthesis.tsv SYNTH_FLOORPLAN_DEF=$(SYNTH_FLOORPLAN_DEF) \
 	  $(SYNTH_ENDPOINTS) > $(BUILD_DIR)/logs/stage_margins_synthesis.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/stage_margins_synthesis.log; exit 2; }
+	@! grep -n "$(SYNTH_UNMATCHED)" $(BUILD_DIR)/logs/stage_margins_synthesis.log || { echo "stage margins: a constraint names nothing"; exit 2; }
 	@for stage in $(STAGE_MARGINS_LAYOUT); do \
 	  name=$${stage%%:*}; database=$(RESULTS)/$${stage#*:}.odb; \
 	  test -f $$database || { echo "stage margins: no $$database"; exit 2; }; \

@@ -766,10 +766,12 @@ Two settings keep the stages' estimates honest. Synthesis builds the netlist
 in the floorplan (die, macros and pins), which a quick first synthesis run
 provides. Its wire estimate otherwise placed the separators' ``tree``
 registers closer to ``total`` than layout does, and timed those paths up to
-126 ps better than sign-off. The repair after global routing changes only
-the cells of failing paths. Left to resize every cell for slack and area, it
-spent up to 80 ps on paths that met and that the clock tree's stage had
-counted on.
+126 ps better than sign-off. The repairs after the clock tree and after
+global routing change only the cells of failing paths. Left to resize every
+cell for slack and area, the repair after global routing spent up to 80 ps
+on paths that met and that the clock tree's stage had counted on, and the
+repair after the tree cost one path that placement had counted on 140 ps
+(release-1.2c).
 
 Hold padding is the one cost that the stages before it can't see at all, so
 they take it from a figure. The stream and core scan inputs enter a register
@@ -783,6 +785,21 @@ first and gets the same addition in the layout stages only, since synthesis
 would otherwise reshape that logic for padding that its own delay partly
 covers. The SRAM inputs get 60 ps more setup uncertainty in the same stages,
 because hold repair pads some of them, by up to 87 ps of setup in route-8.
+
+The clock gates' enables take a cost of the tree that the stages before it
+can't see. Until the tree is built, the placer keeps each gate beside the
+logic of its enable, and the enable is timed against an ideal clock at the
+gate. The tree builder then moves the gate towards its registers, by 80 to
+90 um for the separators' operand and sum gates, and sizes 146 of the 153
+gates up from ``ICGx1``, whose setup time is up to 27 ps longer. The gate's
+clock pin also sees the clock 30 to 145 ps before the registers that launch
+its enable do. On margin-1 placement timed the enables 25 to 277 ps better than
+sign-off (median 93 ps), and the worst of them, at 92.3 ps of sign-off slack,
+came among the 500 worst endpoints 96.7 ps past the bar. Synthesis and
+placement therefore time the enables to a maximum delay of the period less
+200 ps, which covers the worst case less the placement margin and the 15 ps
+bar with 28 ps left. An uncertainty on the gate's clock pin would not serve,
+since the timer applies it to the registers behind the gate as well.
 
 Sizes
 -----

@@ -20,4 +20,16 @@ if {[info exists ::env(PORT_PADDING_LAYOUT)]} {
 # An uncertainty on a clock pin replaces the clock's own, so it holds the constraints' 20 ps,
 # synthesis's margin where synthesis reads it, and the padding.
 set base [expr {20 + ([info exists ::env(SYNTH_SETUP_MARGIN)] ? $::env(SYNTH_SETUP_MARGIN) : 0)}]
-set_clock_uncertainty -setup [expr {$base + $::env(SRAM_HOLD_PADDING)}] [get_pins {*u_macro/clk}]
+# Synthesis keeps the units' modules, so the pins are found at any level of the hierarchy.
+set_clock_uncertainty -setup [expr {$base + $::env(SRAM_HOLD_PADDING)}] [get_pins -hierarchical {*u_macro/clk}]
+
+# CLOCK GATES
+# Until the tree is built, a gate's enable is timed against an ideal clock at the gate where the
+# placer left it. The tree builder then moves the gate towards its registers and sizes it up, so
+# its enable net grows by up to 90 um, and its clock pin sees the clock up to 145 ps before the
+# registers that launch the enable do. The stages before the tree time the enables to the period
+# less this cost. An uncertainty on the gate's clock pin would reach its registers too.
+if {![info exists ::clock_tree_built]} {
+  set period [get_property [get_clocks clk] period]
+  set_max_delay [expr {$period - $::env(GATE_ENABLE_PADDING)}] -to [get_pins -hierarchical {*u_cell/ENA}]
+}

@@ -9,6 +9,9 @@ source $::env(PORT_PADDING_TCL)
 # don't each pad the same path.
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+if {[info exists ::env(CTS_REPAIR_TCL)]} {
+  source $::env(CTS_REPAIR_TCL)
+}
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

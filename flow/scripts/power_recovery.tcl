@@ -299,7 +299,46 @@ proc give_back {kind} {
     dict unset ::swapped $instance
   }
 }
+
+# Swapped cells that drive a pin over its slew or capacitance limit go back first
+proc rule_drivers {} {
+  set report_path $::env(REPORTS_DIR)/5_5_power_rules.txt
+  report_check_types -max_slew -max_capacitance -violators > $report_path
+  set stream [open $report_path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set drivers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} { continue }
+    if {![string match {*\\\[*} $name]} {
+      set name [string map {[ \\[ ] \\]} $name]
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
 set rules_before [expr {[dict get $before slew] + [dict get $before capacitance]}]
+for {set round 1} {$round <= $::env(POWER_REVERT_ROUNDS) && [rule_violations] > $rules_before} {incr round} {
+  set count 0
+  foreach instance [rule_drivers] {
+    if {![dict exists $swapped $instance]} { continue }
+    replace_cell $instance [dict get $swapped $instance]
+    dict set reverted $instance [dict get $swapped $instance]
+    dict unset swapped $instance
+    incr count
+  }
+  puts "power recovery rules round $round: [rule_violations] pins over their limits, $count drivers back"
+  if {!$count} {
+    break
+  }
+}
 if {[rule_violations] > $rules_before} {
   give_back buffers
 }
