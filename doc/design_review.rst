@@ -578,8 +578,13 @@ no further than P7.
        break the 15 ps bar at placement by about 35 ps.
      - Every enable is a local flop, or a function of a few flops of its
        unit, ORed with the registers' own reset, so it keeps hundreds of ps
-       of slack.
-     - the stage margin table of each layout
+       of slack. The separators' line and operand enables, which the data
+       gates brought, kept 73 to 98 ps, and on margin-1 one of them broke the
+       bar at placement by 81.7 ps, since the tree builder also moves and
+       sizes the gates. Synthesis and placement now time every enable to the
+       period less 200 ps (``GATE_ENABLE_PADDING``).
+     - the stage margin table of each layout (margin-1, margin-2,
+       release-1.2d)
    * - P1
      - high
      - The gates add up to 7.96 to 8.84 mW, less about 0.3 mW for the new

@@ -1581,9 +1581,13 @@ flops (finding E5) does not allow. Their path is a clock to output of 80 to
 more gates and local wires, about 270 ps. Against it stand the period less
 20 ps of uncertainty, a gate clock that arrives 110 to 150 ps early (these
 gates drive 74 to 558 flops, against 88 for the average gate of release 1.2)
-and about 30 ps of setup with the derate, which leaves about 190 to 230 ps of
-slack at SS, well out of the 500 worst endpoints. The other four enables are
-flops. The stage margin check confirms it on each layout.
+and about 30 ps of setup with the derate, which was expected to leave about
+190 to 230 ps of slack at SS. The layouts gave 73 to 98 ps, because the tree
+builder moves these gates by 80 to 90 um towards their registers and sizes
+them up (Timing budget, Stage margins). On release-1.2c the worst of them
+stood 1.1 ps outside the 500 worst endpoints, and on margin-1 inside them.
+The stages before the tree now allow for the move (``GATE_ENABLE_PADDING``).
+The other four enables are flops.
 
 ``make gate-duty`` simulates the held bench and counts, for every clock gate,
 the cycles in which it is closed over the busy span and over the steady block.

@@ -360,6 +360,42 @@ Runs
      - sign-off drc and routing passed
      - as release-1.2c
      - SIGNOFF PASS at 507fa4d under the release bars, 30 passed, record held to signoff.csv; see release-1.2.rst
+   * - margin-1
+     - routed, sign-off slack and power only
+     - +61.2 (sign-off SS)
+     - 0
+     - +8.6 ps (sign-off)
+     - -
+     - not run
+     - 139,940 synthesized cells
+     - release-1.2c's netlist, the repair after the tree on failing paths alone: 72.40 mW of cells; the separators' operand gate 96.7 ps past the stage margin bar at placement; see margin-1.rst
+   * - margin-2, first try
+     - Vt recovery, stopped
+     - -74.4 (flow, before the ECO)
+     - -
+     - -
+     - -
+     - not run
+     - 139,940 synthesized cells
+     - padding as uncertainty on the gates' clock pins, which the timer applied to the registers behind them: 14,182 endpoints below the placement margin; see margin-1.rst
+   * - margin-2
+     - routed, sign-off slack and power only
+     - +15.8 (sign-off SS)
+     - 0
+     - +8.9 ps (sign-off)
+     - -
+     - not run
+     - 141,221 synthesized cells
+     - enables timed to the period less 200 ps before the tree: every stage within the bar, 72.12 mW of cells; see margin-1.rst
+   * - release-1.2d
+     - routed, whole make signoff with --record on margin-2's build
+     - +15.8 (sign-off SS)
+     - 0
+     - +8.9 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 141,181 synthesized cells, 161,144 in the layout
+     - SIGNOFF PASS at 585694f, 29 passed, 72.12 mW of cells, every stage margin within the bar; see release-1.2.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -367,6 +403,6 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-release-1.2c (rows `cfr`; route-14 and release-1.2 wrote them before) and those that eco-1 wrote for release 1.1's
+release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that eco-1 wrote for release 1.1's
 `signoff/cfr_eco.toml` (rows `cfr_eco`); later whole runs are held to them within 2%. Slack in the
 power rows is the flow's own extraction before the Vt recovery.

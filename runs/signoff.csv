@@ -1,21 +1,21 @@
 name,figure,value
 cfr,bench_block_cycles,3072
 cfr,bench_latency_cycles,5932
-cfr,cell_area_um2,24002.7
-cfr,cell_power_mw,71.1906
+cfr,cell_area_um2,24243.6
+cfr,cell_power_mw,72.1213
 cfr,core_area_um2,87886.7
 cfr,die_area_um2,89183.2
 cfr,excepted_endpoints,324
 cfr,exceptions,14
-cfr,hold_slack_ns,0.00832
+cfr,hold_slack_ns,0.008943
 cfr,latency_spread_cycles,0
 cfr,max_delays_ns,0.678
 cfr,period_ns,0.678168
-cfr,power_mw,301.245
-cfr,setup_slack_ns,0.058049
-cfr,synth_cells,139900
+cfr,power_mw,302.188
+cfr,setup_slack_ns,0.015764
+cfr,synth_cells,141181
 cfr,timed_endpoints,125426
-cfr,wire_length_um,1.05195e+06
+cfr,wire_length_um,1.04322e+06
 cfr_eco,bench_block_cycles,3072
 cfr_eco,bench_latency_cycles,5932
 cfr_eco,cell_area_um2,24053.9
