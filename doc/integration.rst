@@ -820,28 +820,31 @@ Release 1.2 is a new layout of release 1.1's function that draws less
 standard-cell power (Specification, Power). It replaces release 1.1 with no
 change at the chip's top beyond its views. Sign-off's frozen check holds its
 ports, pins, pin order and outline to release 1.1's final layout with no change
-in any of them (run release-1.2c), and the registers seen by software, the
+in any of them (run release-1.2d), and the registers seen by software, the
 latency, the throughput and the clocks are release 1.1's.
 
 What changes for the top:
 
 - New timing models, abstract, netlists, parasitics and constraints, which
   ``make views`` writes into ``build/views`` from release 1.2's database as
-  described in Views. The abstract has the same 254 pins. On release-1.2c's
-  layout the model's port slack lies within 3.3 ps of the block's on every
-  input at SS and 2.0 ps at FF, and 5.3 to 20.4 ps under it on the outputs at
-  SS (1.8 to 15.5 ps at FF). The read-back of both modes' constraints and of
-  both models agrees within 0.05 ps on all 492 port checks (func at SS: worst
-  setup +49.74 ps, hold +23.51 ps).
+  described in Views. The abstract has the same 254 pins. On release-1.2d's
+  layout the model's port slack lies within 4.4 ps of the block's on every
+  input at SS and 2.0 ps at FF. On the outputs it lies 5.3 to 9.9 ps under
+  the block's at SS (1.8 to 14.1 ps at FF), and 41.9 to 43.0 ps under it on
+  29 of the upper bits of ``m_axis_tdata`` at SS, on the pessimistic side.
+  The read-back of both modes' constraints and of both models agrees within
+  0.05 ps on all 492 port checks. Over the whole block, on the parasitics of
+  the views, func at SS reads a worst setup of +2.74 ps and hold of
+  +16.31 ps, against sign-off's +15.8 and +16.0 ps on its own extraction.
 - New power figures. Over the sustained workload's busy span the block draws
-  301.24 mW at SS, 71.19 mW of it in standard cells and 230.05 mW in the
+  302.19 mW at SS, 72.12 mW of it in standard cells and 230.07 mW in the
   macros (an estimate from their typical-only views). Release 1.1 drew 315.47
   and 85.42 mW over the same span. The cells' power now depends on the
-  clipping noise (Clock gating). The static drop is 2.40% on VDD and 2.47% on
+  clipping noise (Clock gating). The static drop is 2.40% on VDD and 2.48% on
   VSS, fed at the M9 pins.
 - The clock tree carries 153 gates (Clock gating). The insertion delay of
-  ``clk`` is 289.0 to 323.2 ps at SS (skew 34.1 ps) and 171.7 to 195.0 ps at
-  FF (23.3 ps), and the port registers lie within 10.6 ps of the mean arrival
+  ``clk`` is 291.8 to 316.4 ps at SS (skew 24.6 ps) and 174.4 to 195.9 ps at
+  FF (21.5 ps), and the port registers lie within 12.4 ps of the mean arrival
   at SS.
 - The chains hold 1,993 flops on each of the 15 ``clk`` chains and 85 on the
   ``pclk`` chain. ``build/cfr/results/scan_chains.txt`` lists their order for

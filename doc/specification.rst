@@ -790,8 +790,9 @@ The clock gates' enables take a cost of the tree that the stages before it
 can't see. Until the tree is built, the placer keeps each gate beside the
 logic of its enable, and the enable is timed against an ideal clock at the
 gate. The tree builder then moves the gate towards its registers, by 80 to
-90 um for the separators' operand and sum gates, and sizes 146 of the 153
-gates up from ``ICGx1``, whose setup time is up to 27 ps longer. The gate's
+90 um for the separators' operand and sum gates, and sizes every gate up
+from ``ICGx1`` to ``ICGx2`` to ``ICGx8DC``, whose setup time is up to 27 ps
+longer. The gate's
 clock pin also sees the clock 30 to 145 ps before the registers that launch
 its enable do. On margin-1 placement timed the enables 25 to 277 ps better than
 sign-off (median 93 ps), and the worst of them, at 92.3 ps of sign-off slack,
@@ -1620,8 +1621,12 @@ The fourth attempt added the data gates. Its first layout drew 72.64 mW
 sinks, about half the size of the earlier layouts' leaves. With the leaf
 clusters bounded at 30 sinks within 20 um, the same placement gave 71.19 mW
 (power-5), 16.7% below release 1.1 and 1.41 mW under the target. The data gates
-took the separators from 30.58 to 26.58 mW. Release 1.2's sign-off runs on
-that layout (release-1.2c). The saving rests on the sparse clipping noise of
+took the separators from 30.58 to 26.58 mW, and that layout signed off
+(release-1.2c). Its repair after the clock tree had moved cells of met paths
+to RVT and broke a stage margin. With that repair kept to failing paths and
+the gates' enables timed for the tree (Timing budget, Stage margins), release
+1.2's layout draws 72.12 mW (release-1.2d), 15.6% below release 1.1 and
+0.48 mW under the target. The saving rests on the sparse clipping noise of
 the sustained workload (Data gates in the separators).
 
 Not implemented

@@ -63,7 +63,7 @@ routed databases show why placement saw 187 ps more:
   flop's at 304.0 ps.
 
 Over all 153 gates, placement timed the enables 25 to 277 ps better than sign-off (median 93 ps).
-The tree builder sized 146 of the 153 gates up and moved the sum gate of separator A by 88 um,
+The tree builder sized all 153 gates up from ``ICGx1`` and moved the sum gate of separator A by 88 um,
 where placement saw its NAND2 driving 1.0 fF and sign-off 11.8 fF.
 
 margin-2: the enables timed for the tree

@@ -1,5 +1,135 @@
-release-1.2c: release 1.2's layout, signed off
+release-1.2d: release 1.2's layout, signed off
 ==============================================
+
+Release-1.2c's layout met the power goal but missed the stage margin bar on one placement
+endpoint. Two flow changes at 585694f removed that miss (``runs/margin-1.rst``): the repair
+after the clock tree changes only the cells of failing paths, and synthesis and placement time
+the clock gates' enables to the period less 200 ps. Run margin-2 built that layout in a clone
+whose files were those of 585694f, every stage from synthesis on having run on them. ``make signoff NUM_CORES=6 SIGNOFF_CORES=6
+RUN_NAME=release-1.2d SIGNOFF_ARGS=--record`` then ran on that build: it rebuilt release 1.1's
+layout from d736ebe for the frozen check, ran the whole sign-off (55 minutes at six jobs), our
+own scripts, the views and the steady block's power::
+
+    PASS  frozen       4 of 4 items passed, 498 s
+    PASS  power        4 of 4 items passed, 1503 s
+    PASS  drc          3 of 3 items passed, 3323 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=302.19 ... setup_slack_ns=0.015764 hold_slack_ns=0.008943 ... cell_power_mw=72.121
+    SIGNOFF PASS cfr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A clean clone of ce28afe, which adds release-1.2d's ``runs/signoff.csv``, then ran ``make signoff
+NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2d-release SIGNOFF_ARGS=--release`` with an empty
+build folder (run release-1.2d-release). Its stages reproduced margin-2's databases (the
+same digests from synthesis to fill, and the same final DEF and netlist byte for byte)::
+
+    PASS  frozen       4 of 4 items passed, 442 s
+    PASS  power        4 of 4 items passed, 1956 s
+    PASS  drc          3 of 3 items passed, 2978 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=302.19 ... setup_slack_ns=0.015764 hold_slack_ns=0.008943 ...
+    SIGNOFF PASS cfr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The same make then ran our own scripts, the views and the steady block, which all passed with
+the figures below. The whole make took 85 minutes at six threads, sign-off 50 of them.
+
+The goal ``cell_power_mw`` reads 72.121 mW against at most 72.6. The worst setup path is in a
+mixer's product (``u_mixer_b.real_cosine_low[1][22]``, +15.8 ps at SS), and the worst hold
++8.9 ps at FF.
+
+Before and after
+----------------
+
+Release 1.1's column comes from power-baseline (power) and eco-1 and release-1.1 (the rest);
+the power of both is over the busy span.
+
+======================  ===============  ===============
+kind                    release 1.1, mW  release 1.2, mW
+======================  ===============  ===============
+flops                             46.06            34.73
+clock tree buffers                15.82            14.07
+other logic                       15.83            15.40
+repair buffers                     3.72             3.70
+inverters behind QN                3.46             3.02
+hold buffers                       0.42             0.51
+clock gates                        0.08             0.69
+port buffers                       0.02             0.02
+standard cells                    85.42            72.12
+SRAM macros (estimate)           230.06           230.07
+all                              315.47           302.19
+======================  ===============  ===============
+
+=======================  ===============  ===============
+unit, standard cells     release 1.1, mW  release 1.2, mW
+=======================  ===============  ===============
+separators                         32.65            27.25
+interpolators                      17.19            13.48
+mixers                             13.62            13.45
+clipper                            11.09            11.04
+pass buffers' registers             4.12             2.46
+NCOs                                3.12             1.97
+subtractors                         1.23             0.79
+register unit                       1.08             0.53
+output                              0.70             0.46
+input                               0.44             0.47
+sequencer                           0.19             0.22
+=======================  ===============  ===============
+
+The macros draw 164.07 mW by their instances' own figures, 98.52 mW in the pass buffers, 49.16 mW
+in the separators and 16.39 mW in the interpolators, and sign-off adds the specification's fixed
+1.5 or 3 mW a macro to reach 230.07 mW, all estimates from their typical-only views.
+power-baseline recorded only release 1.1's total, 230.06 mW, not its split by unit.
+
+The separators gave the most (5.40 mW), then the interpolators (3.71 mW), the pass buffers'
+read registers (1.66 mW), the NCOs (1.15 mW) and the register unit (0.55 mW). Against
+release-1.2c the cells draw 0.93 mW more: the clock tree 1.22 mW more with 138 more buffers,
+and the separators 0.67 mW more, while Vt recovery kept 18,708 swaps and SLVT fell to 8.24%.
+
+==================================================  ===============================  ================================
+figure                                              release 1.1                      release 1.2
+==================================================  ===============================  ================================
+cells in the layout, without fill, taps and decaps  155,638                          161,144
+flops behind clock gates                            5,620 of 29,937 under 50 gates   18,954 of 29,980 under 153 gates
+clock tree buffers                                  1,335                            2,172
+clk insertion delay at SS                           270.1 to 300.1 ps, skew 30.0 ps  291.8 to 316.4 ps, skew 24.6 ps
+clk insertion delay at FF                           158.0 to 183.8 ps, skew 25.8 ps  174.4 to 195.9 ps, skew 21.5 ps
+hold buffers                                        7,391                            9,436
+setup, func, SS / TT / FF                           +39.6 / +145.1 / +194.5 ps       +15.8 / +138.9 / +187.1 ps
+hold, func, SS / TT / FF                            +20.7 / +14.5 / +8.5 ps          +16.0 / +12.9 / +8.9 ps
+setup, shift, SS / TT / FF                          +419.3 / +509.3 / +559.4 ps      +444.4 / +528.4 / +573.0 ps
+static IR drop, VDD / VSS                           2.48% on the worst rail          2.40% / 2.48%
+SLVT share                                          10.00%                           8.24%
+scan chains on clk                                  15 of 1,990 or 1,991 flops       15 of 1,993 flops
+stage margins, worst excess                         not applicable (ECO)             -77.8 / -31.7 / -5.2 / -34.7 ps
+port registers' arrival at SS                       within 11.0 ps of the mean       within 12.4 ps of the mean
+==================================================  ===============================  ================================
+
+Our own scripts
+---------------
+
+All passed on release-1.2d's layout: the floorplan and scan chain check, the route check (the
+134 notch markers of the pending row only), the layout, slack and SLVT checks, macro hold (767
+pins behind 893 delay cells), the clock tree at SS and FF, the RC check
+(``runs/release-1.2d-rc-check.tsv``, R within 0.55% and C within 3.64% on M2 to M7), the stage
+margins (``runs/release-1.2d-stage-margins.tsv``, every stage within the bar), the power table,
+the equivalence proof of the routed netlist against the RTL, the four-state reset and scan shift
+simulations of the routed netlist, and the views with their read-back. The timing model reads
+29 of the upper bits of ``m_axis_tdata`` 41.9 to 43.0 ps worse than the block at SS, on the
+pessimistic side, and the other outputs 5.3 to 9.9 ps worse.
+
+Steady block
+------------
+
+Over the busy span's third block (6,370.149 to 8,452.965 ns) release-1.2d's cells draw
+77.58 mW (``make power-steady``, 307.63 mW in all), against release 1.1's 93.98 mW, 17.5% less,
+and release-1.2c's 76.84 mW.
+
+Earlier sign-offs of release 1.2
+--------------------------------
+
+release-1.2c
+~~~~~~~~~~~~
 
 A clean clone of commit 3919b6a under the project's usual place, with an empty build folder,
 ran ``make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2c SIGNOFF_ARGS=--record``.
@@ -33,8 +163,8 @@ The goal ``cell_power_mw`` reads 71.191 mW against at most 72.6. The worst setup
 an interpolator (``u_interpolator_b.g_odd[3].product_q[26]``, +58.0 ps at SS) and the worst
 hold +8.3 ps at FF.
 
-Before and after
-----------------
+Before and after, release-1.2c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's column comes from power-baseline (power) and eco-1 and release-1.1 (the rest);
 the power of both is over the busy span.
@@ -95,8 +225,8 @@ stage margins, worst excess                         not applicable (ECO)        
 port registers' arrival at SS                       within 11.0 ps of the mean       within 10.6 ps of the mean
 ==================================================  ===============================  ================================
 
-Our own scripts
----------------
+Our own scripts, release-1.2c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On release-1.2c's layout the floorplan and scan chain check, the route check (the 134 notch
 markers of the pending row only), the layout, slack and SLVT checks, macro hold, the clock tree
@@ -116,16 +246,14 @@ tree (``4_1_cts.log``) resized 20,566 cells for slack and area, 17,179 of them t
 since before detailed routing the router sizes every cell and not only those of failing
 paths. The miss stands in ``signoff/pending``.
 
-Steady block
-------------
+Steady block, release-1.2c
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over the busy span's third block (6,370.149 to 8,452.965 ns) release-1.2c's cells draw
 76.84 mW (``make power-steady``, 306.89 mW in all), against release 1.1's 93.98 mW, 18.2% less.
 The data gates close more often in the steady block (55.8% of its cycles) than over the span
 (35.5%), since they stay open while the engine idles.
 
-Earlier sign-offs of release 1.2
---------------------------------
 
 release-1.2b, the first layout of the data gates at c03b24e, ran ``make signoff`` with both
 ``--release`` and ``--record``, which sign-off refuses in one run, so only the layout, our

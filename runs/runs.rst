@@ -396,6 +396,15 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 141,181 synthesized cells, 161,144 in the layout
      - SIGNOFF PASS at 585694f, 29 passed, 72.12 mW of cells, every stage margin within the bar; see release-1.2.rst
+   * - release-1.2d-release
+     - routed, whole make signoff with --release from a clean checkout
+     - +15.8 (sign-off SS)
+     - 0
+     - +8.9 ps (sign-off)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - as release-1.2d (the same DEF)
+     - SIGNOFF PASS at ce28afe under the release bars, 30 passed, record held to signoff.csv; see release-1.2.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are

@@ -8,16 +8,15 @@ clipping, and a programmable 31-tap channel filter that takes the clipping noise
 each band. One time-shared engine runs all six passes of a block at two composite samples a
 cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 40 SRAM macros.
 
-![Floorplan of release-1.2c by unit](doc/images/cfr_floorplan.png)
+![Floorplan of release-1.2d by unit](doc/images/cfr_floorplan.png)
 
 Release 1.2 is a new layout of release 1.1's function that draws less standard-cell power,
-with the same pins, outline and registers. Run release-1.2c (`make signoff` from a clean clone
-of commit 3919b6a, with `--record`) gave SIGNOFF PASS with 29 checks passed, and its cells draw
-71.19 mW over the sustained workload's busy span, 16.7% below release 1.1's 85.42 mW and under
-the goal of 72.6 mW. The same build, brought up to the commit that holds release-1.2c's record,
-then gave SIGNOFF PASS under the release bars (`--release`, run release-1.2c-release, 30
-checks passed, the record check held to `runs/signoff.csv`). Our stage margin check misses on
-one endpoint at placement, which `signoff/pending` lists (see Release 1.2).
+with the same pins, outline and registers. Run release-1.2d (`make signoff` with `--record` on
+the build of commit 585694f) gave SIGNOFF PASS with 29 checks passed, and its cells draw
+72.12 mW over the sustained workload's busy span, 15.6% below release 1.1's 85.42 mW and under
+the goal of 72.6 mW. Every stage margin is within its bar, and every one of our own scripts
+passes. A clean clone of the commit that holds release-1.2d's record then rebuilt the same
+layout and gave SIGNOFF PASS under the release bars (see Release 1.2).
 
 Releases 1.1 (commit d736ebe, run release-1.1) and 1.0 (commit 0075ad7, run release-1.0) are
 signed off, and each rebuilds from its own commit (see Rebuilding a release). One of our own
@@ -29,47 +28,47 @@ ports and the notch, which sign-off's routing and DRC checks do not find.
 Each column's figures come from the run that its heading names (records in `runs/`):
 release 1.0's from route-14, whose layout release-1.0 rebuilt with the same SPEF digest,
 release 1.1's from eco-1, whose layout release-1.1 rebuilt the same way, and release 1.2's from
-release-1.2c. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
+release-1.2d. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
 power views, so they are estimates.
 
-| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2c) |
+| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2d) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +58.0 / +141.4 / +187.1 ps |
-| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +23.1 / +14.2 / +8.3 ps |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +429.2 / +518.1 / +565.6 ps, hold as in func |
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +15.8 / +138.9 / +187.1 ps |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +16.0 / +12.9 / +8.9 ps |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +444.4 / +528.4 / +573.0 ps, hold as in func |
 | stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | met (sign-off slack check) |
 | stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met (sign-off slack check) |
 | APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | met (sign-off slack check) |
-| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | met; scan_out setup +136.3 ps (func SS) |
+| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | met (sign-off slack check) |
 | full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,980 of 29,980 registers on 16 chains: 15 on clk of 1,993 flops, 1 on pclk of 85 |
 | clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 153 gates on clk, 18,954 of 29,980 registers (63.2%) behind them |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles |
 | latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample |
-| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 139,900 synthesized; 158,200 in the layout without fill, taps and decaps |
+| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 141,181 synthesized; 161,144 in the layout without fill, taps and decaps |
 | die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | 89,183 um2 (frozen: outline, ports, pins and pin order as release 1.1) |
-| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 9.70% of 158,200 cells |
-| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 60.9% at the start (39,975 um2); 64.9% after placement and repair |
+| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 8.24% of 161,144 cells |
+| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 61.9% at the start (40,621 um2); 64.9% after placement and repair |
 | signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | met |
-| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.40%, VSS 2.47% (estimate) |
-| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 10.6 ps at SS (sign-off), 12.8 ps (`make clock-tree`) |
-| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 289.0 to 323.2 ps at SS (skew 34.1 ps), 171.7 to 195.0 ps at FF (23.3 ps) |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 4.05% (M3) |
-| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -12.5, placement +40.7 (one endpoint, pending), clock tree +3.7, global route -27.3 ps |
+| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.40%, VSS 2.48% (estimate) |
+| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 12.4 ps at SS (sign-off), 12.5 ps (`make clock-tree`) |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 291.8 to 316.4 ps at SS (skew 24.6 ps), 174.4 to 195.9 ps at FF (21.5 ps) |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 3.64% (M3) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -77.8, placement -31.7, clock tree -5.2, global route -34.7 ps |
 | coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100% (1,338), branches 98.6% (361 of 366) |
-| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 71.19 mW, 16.7% less (estimate) |
-| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 76.84 mW, 18.2% less (`make power-steady`) |
-| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 301.24 mW (estimate) |
+| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 72.12 mW, 15.6% less (estimate) |
+| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 77.58 mW, 17.5% less (`make power-steady`) |
+| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 302.19 mW (estimate) |
 
-Stage margins on release-1.2c, in ps. Excess is a stage's slack less its margin less
+Stage margins on release-1.2d, in ps. Excess is a stage's slack less its margin less
 sign-off's slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification,
-Timing budget, Stage margins; `runs/release-1.2c-stage-margins.tsv`):
+Timing budget, Stage margins; `runs/release-1.2d-stage-margins.tsv`):
 
 | stage | margin | worst excess | median excess | worst endpoint |
 |---|---|---|---|---|
-| synthesis | 100 | -12.5 | -156.3 | `u_separator_b.tree[334]` |
-| placement | 90 | +40.7 (over the bar, pending) | -56.4 | `u_separator_a.product_in_phase[14]` |
-| clock tree | 50 | +3.7 | -58.4 | `u_interpolator_a.pair_q[1][12]` |
-| global route | 30 | -27.3 | -40.3 | `u_separator_b.tap_input_high[94]` |
+| synthesis | 100 | -77.8 | -125.9 | `u_clipper.g_lane[1].middle_low_i[9]` |
+| placement | 90 | -31.7 | -115.5 | `u_mixer_a.real_high[0][23]` |
+| clock tree | 50 | -5.2 | -92.4 | `u_mixer_a.real_high[0][23]` |
+| global route | 30 | -34.7 | -42.4 | `u_interpolator_a.g_even[6].product_i[30]` |
 
 ## Release 1.2
 
@@ -97,40 +96,46 @@ levers were taken:
 - Leaf clusters of the clock tree bounded at 30 sinks within 20 um, since with the filters
   gated the tree builder's own choice gave the ungated registers leaves of half the usual size.
 
+Two flow changes then brought the stage margins within their bar (`runs/margin-1.rst`). The
+repair after the clock tree changes only the cells of failing paths, as the repair after global
+routing already did. Synthesis and placement time the clock gates' enables to the period less
+200 ps, for the gate's early clock and for the moves and sizes that the tree builder gives the
+gate (Specification, Timing budget, Stage margins).
+
 | item | release 1.2 |
 |---|---|
-| commit | this landing; the layout was built at 3919b6a, and later commits change documents, records and the pending list only |
-| run | release-1.2c: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2c SIGNOFF_ARGS=--record` on a clean clone with an empty build folder; then release-1.2c-release: `signoff run signoff/cfr.toml -j 6 --release` on the same build, with the clone brought up to 507fa4d, whose `runs/signoff.csv` holds release-1.2c's figures |
-| result | SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record (written, not compared); under `--release` SIGNOFF PASS, 30 passed, record held within 2% |
+| commit | this landing; the layout is built by 585694f, and later commits change documents, records and the pending list only |
+| run | release-1.2d: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2d SIGNOFF_ARGS=--record` on margin-2's build (a clone with 585694f's files, every stage from synthesis on having run on them); then release-1.2d-release: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2d-release SIGNOFF_ARGS=--release` on a clean clone of ce28afe, which holds release-1.2d's `runs/signoff.csv`, with an empty build folder |
+| result | release-1.2d: SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record (written, not compared). release-1.2d-release: SIGNOFF PASS under `--release`, 30 passed, the record held within 2% (every figure equal), the layout's DEF and netlist byte for byte release-1.2d's |
 | frozen check | ports, pins, pin order and outline kept against release 1.1's final layout, which `make release-1.1-layout` rebuilds from d736ebe (the same DEF as release-1.1's) |
-| our own scripts | all pass but one: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, power table, equivalence with the RTL, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back; the stage margin check misses on one placement endpoint |
-| time | the whole make 76 minutes at six threads (sign-off 49 minutes), with the rebuild of release 1.1's layout, our own scripts, the views and the steady block; the release run 47 minutes |
-| records | `runs/power-baseline.rst`, `runs/power-1.rst` (attempts 1 to 3), `runs/power-4.rst` (attempt 4), `runs/release-1.2.rst` (before and after against release 1.1) |
+| our own scripts | all pass: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, stage margins, power table, equivalence with the RTL, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back |
+| time | release-1.2d: sign-off 55 minutes at six jobs, 85 minutes in all with the rebuild of release 1.1's layout, our own scripts, the views and the steady block; release-1.2d-release 85 minutes from the clean clone with the whole flow, sign-off 50 minutes, and our own scripts, the views and the steady block passing again |
+| records | `runs/power-baseline.rst`, `runs/power-1.rst` (attempts 1 to 3), `runs/power-4.rst` (attempt 4), `runs/margin-1.rst` (stage margins), `runs/release-1.2.rst` (before and after against release 1.1) |
 
 Standard-cell power over the busy span, from sign-off's per-instance power (`make power-table`;
 macros from their typical-only views, estimates):
 
-| kind | release 1.1 (power-baseline) | release 1.2 (release-1.2c) |
+| kind | release 1.1 (power-baseline) | release 1.2 (release-1.2d) |
 |---|---|---|
-| flops | 46.06 mW | 34.69 mW |
-| clock tree buffers | 15.82 mW (1,335 cells) | 12.85 mW (2,034 cells) |
-| other logic | 15.83 mW | 15.66 mW |
-| repair buffers | 3.72 mW | 3.73 mW |
-| inverters behind QN | 3.46 mW | 3.14 mW |
-| hold buffers | 0.42 mW | 0.37 mW |
-| clock gates | 0.08 mW (50) | 0.73 mW (153) |
+| flops | 46.06 mW | 34.73 mW |
+| clock tree buffers | 15.82 mW (1,335 cells) | 14.07 mW (2,172 cells) |
+| other logic | 15.83 mW | 15.40 mW |
+| repair buffers | 3.72 mW | 3.70 mW |
+| inverters behind QN | 3.46 mW | 3.02 mW |
+| hold buffers | 0.42 mW | 0.51 mW |
+| clock gates | 0.08 mW (50) | 0.69 mW (153) |
 | port buffers | 0.02 mW | 0.02 mW |
-| standard cells | 85.42 mW | 71.19 mW (-16.7%) |
-| standard cells over one steady block | 93.98 mW | 76.84 mW (-18.2%) |
-| SRAM macros, estimate | 230.06 mW | 230.05 mW |
+| standard cells | 85.42 mW | 72.12 mW (-15.6%) |
+| standard cells over one steady block | 93.98 mW | 77.58 mW (-17.5%) |
+| SRAM macros, estimate | 230.06 mW | 230.07 mW |
 
 What stays open in release 1.2:
 
-- The stage margin check misses on one endpoint: `u_separator_a.product_in_phase[14]` has
-  206.3 ps at placement and 75.6 ps at sign-off, 40.7 ps over the placement margin of 90 ps
-  against the bar of 15 ps. Its slack fell by 140 ps between placement and the clock tree
-  stage, where the repair after the tree resized 20,566 cells for slack and area, 17,179 of
-  them to another Vt, on paths that met. `signoff/pending` lists it.
+- The cells draw 72.12 mW against the goal of 72.6 mW, 0.48 mW of room. Release-1.2c drew
+  71.19 mW, and its repair after the clock tree had moved cells of met paths to RVT at the cost
+  of the stage margins. Setup at SS is +15.8 ps, against +58.0 ps on release-1.2c.
+- The gate padding is one figure for every gate, although placement timed the enables 25 to
+  277 ps better than sign-off on margin-1, so placement times most enables pessimistically.
 - The data gates' saving rests on the sparse clipping noise of the bench's workload (noise in
   4.1% of the busy span's cycles). Noise in at least one cycle of every 17 keeps them open.
 - The notch row, as in the earlier releases.
@@ -228,7 +233,7 @@ release-1.0-rerun and eco-1).
 |---|---|---|
 | 1.0 | 0075ad7 | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` |
 | 1.1 | d736ebe | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.0's layout, then the ECO) |
-| 1.2 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2c recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2c's layout |
+| 1.2 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2d recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2d's layout |
 
 On commits from 01ddfd3 to d736ebe, `make signoff-1.0` signs off release 1.0's layout alone.
 
@@ -292,31 +297,30 @@ CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutan
 under sign-off, the flow at full size through detailed routing with the early sign-off check on
 the placed DEF and our floorplan, route, layout and slack checks, the hand-off views with their
 read-back, and the equivalence proof of the routed netlist against the RTL. On a clean clone
-of 3919b6a with an empty HOME it passed in 34.7 minutes, while release-1.2c's build and
-sign-off ran beside it, over the 30-minute aim. The longest parts are the bench's reset runs
-from random start states in `make test` (up to 10 minutes for one run of `reset_both`), the
-mutants (6 minutes) and the equivalence proof (about 5 minutes); none was left out. For release
+of 585694f with an empty HOME it passed in 38.6 minutes, while release-1.2d's sign-off ran beside
+it, over the 30-minute aim; on the CI machine, alone, the previous landing's took 27 minutes.
+The longest parts are the bench's reset runs from random start states in `make test` (up to 10
+minutes for one run of `reset_both`), the mutants (6 minutes) and the equivalence proof (about
+7 minutes); none was left out. For release
 1.1 CI ran the ECO instead, in 31.5 minutes.
 
 ## Open items
 
-- Release 1.2's stage margin check misses on one placement endpoint by 25.7 ps
-  (`u_separator_a.product_in_phase[14]`, listed in `signoff/pending`). The repair after the
-  clock tree resized its path's cells for area while it met, and took 140 ps of its slack.
 - The router counts the die's notch as an obstruction and leaves 134 markers between the
   notch-edge ports and the notch. Sign-off's routing and DRC find none. A spacing of zero on the
   obstruction cleared them but let wires come within spacing of the notch's edge, which sign-off
   failed (route-10).
 - The second path may run only 254 samples ahead of the lead path (S5); the register fields in
   the two cycles of a window-0 stop are not read (doc/design_review.rst).
-- `LANES` values other than 2 are refused at elaboration. The level stays flat at 137,078
+- `LANES` values other than 2 are refused at elaboration. The level stays flat at 141,181
   synthesized cells, over the plan's 105,000 threshold for hardening the band datapath, since the
   whole sign-off fits the machine (Specification, Sizes).
 - Slack through the SRAMs, power and IR drop rest on the macros' typical-only views; the IR drop
-  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,872 of the RTL
-  check's 92,961 compare points rest on random simulation (release-1.2).
-- The timing model reads the outputs 9.3 to 19.8 ps worse than the block at SS (release-1.2;
-  `scan_out[13]` the most), and up to 29.9 ps on route-14. The block credits clock path that the
+  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,999 of the RTL
+  check's 93,021 compare points rest on random simulation (release-1.2d).
+- The timing model reads the outputs 5.3 to 9.9 ps worse than the block at SS on release-1.2d,
+  and 41.9 to 43.0 ps worse on 29 of the upper bits of `m_axis_tdata` (up to 29.9 ps on
+  route-14). The block credits clock path that the
   output flops share with the reference register, which the model can't take, so it is
   pessimistic for the top (doc/integration.rst, Views).
 - The abstract and timing models have not been used in a top-level run (doc/integration.rst).
