@@ -13,11 +13,9 @@ margin-1: the repair after the tree on failing paths alone
 -----------------------------------------------------------
 
 ``flow/scripts/post_cts.tcl`` now sources the same repair settings as the step after global
-routing, which add ``-few_cells``. The repair after the tree then resized no cell of a met
-path::
-
-    repair_timing -setup_margin "50  " -hold_margin "10  " -repair_tns 100 -few_cells -setup -verbose
-    [INFO RSZ-0094] Found 194 endpoints with setup violations.
+routing (``CTS_REPAIR_TCL``, ``tools/README.rst``), which keep the repair to the cells of failing
+paths. The repair after the tree then found 194 endpoints below its margin of 50 ps and resized
+no cell of a met path.
 
 The Vt recovery stage then gave every swap back: a few swapped drivers broke slew limits, and
 the stage's rule was to return the swapped buffers and then all swaps. SLVT stood at 11.17% and
@@ -75,9 +73,9 @@ Synthesis and placement now time each gate's enable to the period less
 margin-1 (277 ps) less the placement margin and the bar, with 28 ps left.
 
 A first try put the padding on the gates' clock pins as setup uncertainty, as the SRAM inputs
-have theirs. It was stopped at the Vt recovery stage: laypnr applies an uncertainty on a pin of
-the clock network to every register behind it, so placement saw 14,182 endpoints below its
-margin, and the layout reached the ECO at -74.4 ps of setup. The same try showed that neither
+have theirs. It was stopped at the Vt recovery stage, which it reached at -74.4 ps of setup: the router's
+timer applies an uncertainty on a pin of the clock network to every register behind it, so
+placement saw 14,182 endpoints below its margin. The same try showed that neither
 pin pattern of the padding named a pin in synthesis, where the units' modules are kept. The
 patterns now take ``-hierarchical``, and synthesis fails on a constraint that names nothing.
 

@@ -371,7 +371,7 @@ Runs
      - release-1.2c's netlist, the repair after the tree on failing paths alone: 72.40 mW of cells; the separators' operand gate 96.7 ps past the stage margin bar at placement; see margin-1.rst
    * - margin-2, first try
      - Vt recovery, stopped
-     - -74.4 (flow, before the ECO)
+     - -74.4 (flow, after the ECO)
      - -
      - -
      - -
