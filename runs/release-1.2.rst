@@ -76,10 +76,17 @@ input                               0.44             0.47
 sequencer                           0.19             0.22
 =======================  ===============  ===============
 
-The macros draw 164.07 mW by their instances' own figures, 98.52 mW in the pass buffers, 49.16 mW
-in the separators and 16.39 mW in the interpolators, and sign-off adds the specification's fixed
-1.5 or 3 mW a macro to reach 230.07 mW, all estimates from their typical-only views.
-power-baseline recorded only release 1.1's total, 230.06 mW, not its split by unit.
+=======================  ===============  ===============
+unit, SRAM macros        release 1.1, mW  release 1.2, mW
+=======================  ===============  ===============
+pass buffers                       98.51            98.52
+separators                         49.16            49.16
+interpolators                      16.39            16.39
+=======================  ===============  ===============
+
+The macros' rows are their instances' own figures (164.06 and 164.07 mW, from sign-off's
+per-instance power of power-baseline and release-1.2d). Sign-off adds the specification's fixed
+1.5 or 3 mW a macro to reach 230.06 and 230.07 mW. All are estimates from the typical-only views.
 
 The separators gave the most (5.40 mW), then the interpolators (3.71 mW), the pass buffers'
 read registers (1.66 mW), the NCOs (1.15 mW) and the register unit (0.55 mW). Against
