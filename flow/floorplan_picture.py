@@ -24,6 +24,7 @@ MACRO = (84, 90, 98)
 MACRO_EDGE = (30, 32, 36)
 OTHER = (178, 178, 178)
 PIN = (20, 20, 20)
+SPARE = (0, 0, 0)
 
 # Legend rows in data path order, each with its units and their colours
 LEGEND = [
@@ -45,6 +46,15 @@ PORT_GROUPS = [("s_axis_", "s_axis"), ("m_axis_", "m_axis"), ("scan_", "scan")]
 APB_PORTS = {"pclk", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"}
 
 UNIT_NAME = re.compile(r"(u_\w+)\\?[./]")
+
+# Spare islands and revision ties, marked over the units with --spares
+# (the spare flops' scan link buffers, spare_link_<n>, are drawn as other cells)
+ISLAND_CELL = re.compile(r"^spare_(\d+)_")
+SPARE_GATE = re.compile(r"^spare_gate_\d+$")
+REVISION_PREFIX = "revision_"
+SPARE_LEGEND = ["spare island", "spare clock gate", "revision tie"]
+SPARE_PITCH = 16  # legend rows closer, so that the longer legend still fits the notch
+MARK = 6
 
 
 class PictureError(Exception):
@@ -433,14 +443,15 @@ def unit_table():
     return units, colours
 
 
-def legend_size(size):
-    labels = [label for label, _ in LEGEND] + ["other cells", "SRAM macro", "pins"]
+def legend_size(size, spares=False):
+    labels = [label for label, _ in LEGEND] + ["other cells", "SRAM macro", "pins"] + (SPARE_LEGEND if spares else [])
     width = 2 * SWATCH + 3 + 10 + max(text_width(label, size) for label in labels)
-    return math.ceil(width + 2 * PADDING), len(labels) * PITCH + 2 * PADDING - (PITCH - SWATCH)
+    pitch = SPARE_PITCH if spares else PITCH
+    return math.ceil(width + 2 * PADDING), len(labels) * pitch + 2 * PADDING - (pitch - SWATCH)
 
 
-def draw_legend(canvas, left, top, size, colours):
-    width, height = legend_size(size)
+def draw_legend(canvas, left, top, size, colours, spares=False):
+    width, height = legend_size(size, spares)
     canvas.rectangle(left, top, left + width, top + height, WHITE)
     edge = [(left + 0.5, top + 0.5), (left + width - 0.5, top + 0.5), (left + width - 0.5, top + height - 0.5),
             (left + 0.5, top + height - 0.5), (left + 0.5, top + 0.5)]
@@ -449,22 +460,63 @@ def draw_legend(canvas, left, top, size, colours):
     text_left = x + 2 * SWATCH + 3 + 10
     baseline = (SWATCH + 7 * size) / 2
     swatches = iter(colours)
+    pitch = SPARE_PITCH if spares else PITCH
     for label, members in LEGEND:
         for column in range(len(members)):
             canvas.rectangle(x + column * (SWATCH + 3), y, x + column * (SWATCH + 3) + SWATCH, y + SWATCH,
                              next(swatches))
         lettering(canvas, label, text_left, y + baseline, size, INK)
-        y += PITCH
+        y += pitch
     canvas.rectangle(x, y, x + SWATCH, y + SWATCH, OTHER)
     lettering(canvas, "other cells", text_left, y + baseline, size, INK)
-    y += PITCH
+    y += pitch
     canvas.rectangle(x, y, x + SWATCH, y + SWATCH, MACRO_EDGE)
     canvas.rectangle(x + 1, y + 1, x + SWATCH - 1, y + SWATCH - 1, MACRO)
     lettering(canvas, "SRAM macro", text_left, y + baseline, size, INK)
-    y += PITCH
+    y += pitch
     canvas.strokes([((x + step + 0.5, y + 1), (x + step + 0.5, y + SWATCH - 1)) for step in range(1, SWATCH, 3)],
                    1.1, PIN)
     lettering(canvas, "pins", text_left, y + baseline, size, INK)
+    if not spares:
+        return
+    y += pitch
+    marks = [island_mark, gate_mark, lambda canvas, box: revision_marks(canvas, [box])]
+    for label, mark in zip(SPARE_LEGEND, marks):
+        centre = SWATCH / 2
+        mark(canvas, (x + centre - MARK / 2, y + centre - MARK / 2, x + centre + MARK / 2, y + centre + MARK / 2))
+        lettering(canvas, label, text_left, y + baseline, size, INK)
+        y += pitch
+
+
+# SPARE MARKS
+# Each mark has a white rim, so that it stands out from every unit colour
+
+def grown(box, least):
+    left, top, right, bottom = box
+    grow_x, grow_y = max(0.0, least - (right - left)) / 2, max(0.0, least - (bottom - top)) / 2
+    return round(left - grow_x), round(top - grow_y), round(right + grow_x), round(bottom + grow_y)
+
+
+def island_mark(canvas, box):
+    left, top, right, bottom = grown(box, MARK)
+    canvas.rectangle(left - 1, top - 1, right + 1, bottom + 1, WHITE)
+    canvas.rectangle(left, top, right, bottom, SPARE)
+
+
+def gate_mark(canvas, box):
+    left, top, right, bottom = grown(box, MARK)
+    canvas.rectangle(left - 1, top - 1, right + 1, bottom + 1, WHITE)
+    canvas.rectangle(left, top, right, bottom, SPARE)
+    canvas.rectangle(left + 2, top + 2, right - 2, bottom - 2, WHITE)
+
+
+def revision_marks(canvas, boxes):
+    # Edges first, so that the marks of neighbouring ties merge into one
+    boxes = [grown(box, MARK) for box in boxes]
+    for left, top, right, bottom in boxes:
+        canvas.rectangle(left - 1, top - 1, right + 1, bottom + 1, SPARE)
+    for left, top, right, bottom in boxes:
+        canvas.rectangle(left, top, right, bottom, WHITE)
 
 
 def port_label(names):
@@ -480,11 +532,11 @@ def port_label(names):
     return ", ".join(groups)
 
 
-def draw(layout, masters, width):
+def draw(layout, masters, width, spares=False):
     units, colours = unit_table()
     size = LETTER_SIZE
     notch = notch_of(layout.die)
-    legend_width, legend_height = legend_size(size)
+    legend_width, legend_height = legend_size(size, spares)
     frame = Frame(layout, width, 0)
     if notch is None or ((notch[2] - notch[0]) * frame.scale < legend_width + 2 * GAP
                          or (notch[3] - notch[1]) * frame.scale < legend_height + 2 * GAP):
@@ -502,6 +554,9 @@ def draw(layout, masters, width):
     coverage = [array("f", bytes(4 * pixels)) for _ in range(count)]
     touched = bytearray(pixels)
     macros = []
+    islands = {}
+    gates = []
+    revision = []
     drawn = [0] * count
     for name, master, x, y, orient in layout.components:
         if master not in masters:
@@ -514,6 +569,16 @@ def draw(layout, masters, width):
             macros.append((x, y, x + master_width, y + master_height))
             continue
         if kind.startswith("CORE SPACER") or kind.startswith("CORE WELLTAP") or kind.startswith("ENDCAP"):
+            continue
+        island = ISLAND_CELL.match(name)
+        if spares and (island or SPARE_GATE.match(name) or name.startswith(REVISION_PREFIX)):
+            box = (x, y, x + master_width, y + master_height)
+            if island:
+                islands.setdefault(int(island.group(1)), []).append(box)
+            elif name.startswith(REVISION_PREFIX):
+                revision.append(box)
+            else:
+                gates.append(box)
             continue
         match = UNIT_NAME.match(name)
         if match and match.group(1) not in units:
@@ -550,12 +615,28 @@ def draw(layout, masters, width):
         canvas.rectangle(left + 1, top + 1, right - 1, bottom - 1, MACRO)
     canvas.strokes(list(zip(die, die[1:] + die[:1])), 1.6, OUTLINE)
 
+    # Spare islands by their cells' bounding box, spare clock gates and revision ties one by one
+    marks = {"islands": {}, "island_cells": 0, "gates": [], "revision": []}
+    for island, boxes in sorted(islands.items()):
+        box = (frame.x(min(box[0] for box in boxes)), frame.y(max(box[3] for box in boxes)),
+               frame.x(max(box[2] for box in boxes)), frame.y(min(box[1] for box in boxes)))
+        marks["islands"][island] = grown(box, MARK)
+        marks["island_cells"] += len(boxes)
+    for key, boxes in (("gates", gates), ("revision", revision)):
+        for x0, y0, x1, y1 in boxes:
+            marks[key].append(grown((frame.x(x0), frame.y(y1), frame.x(x1), frame.y(y0)), MARK))
+    for box in marks["islands"].values():
+        island_mark(canvas, box)
+    for box in marks["gates"]:
+        gate_mark(canvas, box)
+    revision_marks(canvas, marks["revision"])
+
     # Legend in the notch, or beside the die when the notch is too small
     if notch:
         left, top = round(frame.x(notch[2])) - legend_width, round(frame.y(notch[3]))
     else:
         left, top = frame.width - MARGIN_EAST - legend_width, MARGIN_NORTH
-    draw_legend(canvas, left, top, size, colours)
+    draw_legend(canvas, left, top, size, colours, spares)
     draw_pins(canvas, frame, layout, die, size, [(left, top, left + legend_width, top + legend_height)])
 
     # Scale bar under the south-east corner
@@ -566,7 +647,7 @@ def draw(layout, masters, width):
     canvas.rectangle(left, base - 3, right, base, INK)
     label = f"{bar} um"
     lettering(canvas, label, left - text_width(label, size) - 6, base + 1, size, INK)
-    return canvas, drawn, len(macros)
+    return canvas, drawn, len(macros), marks
 
 
 def draw_pins(canvas, frame, layout, die, size, taken):
@@ -656,6 +737,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF with the masters' sizes, repeated")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=WIDTH)
+    parser.add_argument("--spares", action="store_true", help="mark spare islands, spare clock gates and revision ties")
     args = parser.parse_args()
 
     try:
@@ -663,7 +745,7 @@ def main():
             raise PictureError("no LEF given")
         masters = read_lefs(args.lef)
         layout = read_def(args.layout)
-        canvas, drawn, macros = draw(layout, masters, args.width)
+        canvas, drawn, macros, marks = draw(layout, masters, args.width, args.spares)
         data = canvas.png()
         with open(args.out, "wb") as handle:
             handle.write(data)
@@ -673,6 +755,9 @@ def main():
     print(f"floorplan picture: {args.out}, {canvas.width} x {canvas.height} px")
     print(f"floorplan picture: {sum(drawn[:-1])} unit cells, {drawn[-1]} other cells, {macros} macros, "
           f"{len(layout.pins)} pins, {layout.unplaced} components unplaced")
+    if args.spares:
+        print(f"floorplan picture: {len(marks['islands'])} spare islands of {marks['island_cells']} cells, "
+              f"{len(marks['gates'])} spare clock gates and {len(marks['revision'])} revision ties marked")
     return 0
 
 

@@ -10,7 +10,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 SCRIPT = ROOT / "flow" / "floorplan_picture.py"
-PICTURES = ["floorplan_picture_tiny", "floorplan_picture_rectangle"]
+PICTURES = ["floorplan_picture_tiny", "floorplan_picture_rectangle", "floorplan_picture_spares"]
 BROKEN = ["floorplan_picture_no_diearea", "floorplan_picture_no_components", "floorplan_picture_unknown_master"]
 
 
@@ -22,17 +22,22 @@ def read_case(name):
     return fields
 
 
-def run_case(name, out):
+def run_case(name, out, *options):
     case = read_case(name)
     command = [sys.executable, str(SCRIPT), "--def", str(CASES / name / "layout.def"),
-               "--lef", str(CASES / case["lef"]), "--out", str(out)]
+               "--lef", str(CASES / case["lef"]), "--out", str(out), *options]
     return case, subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
 
 
-def legend_colours():
+def picture_module():
     spec = importlib.util.spec_from_file_location("floorplan_picture", SCRIPT)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
+    return module
+
+
+def legend_colours():
+    module = picture_module()
     return {name: module.colour(text) for _, members in module.LEGEND for name, text in members}, module.MACRO
 
 
@@ -111,3 +116,43 @@ def test_broken_layout_fails(name, tmp_path):
     assert case["expect"] in result.stdout
     assert not out.exists()
 
+
+
+# SPARES
+def pixels_in(rows, box, inset):
+    left, top, right, bottom = box
+    return {bytes(rows[y][3 * x:3 * x + 3]) for y in range(top + inset, bottom - inset)
+            for x in range(left + inset, right - inset)}
+
+
+def test_spares_are_marked(tmp_path):
+    out = tmp_path / "spares.png"
+    case, result = run_case("floorplan_picture_spares", out, "--spares")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert case["marks"] in result.stdout
+    width, height, rows = read_png(out)
+    assert f"{width}x{height}" == case["size"]
+
+    module = picture_module()
+    layout = module.read_def(str(CASES / "floorplan_picture_spares" / "layout.def"))
+    masters = module.read_lefs([str(CASES / case["lef"])])
+    _, _, _, marks = module.draw(layout, masters, module.WIDTH, spares=True)
+    spare, white = bytes(module.SPARE), bytes(module.WHITE)
+    assert sorted(marks["islands"]) == [1, 2]
+    for box in marks["islands"].values():
+        assert pixels_in(rows, box, 0) == {spare}
+    for box in marks["gates"]:
+        assert pixels_in(rows, box, 2) == {white} and spare in pixels_in(rows, box, 0)
+    for box in marks["revision"]:
+        assert pixels_in(rows, box, 0) == {white}
+        left, top, right, bottom = box
+        assert bytes(rows[top - 1][3 * left:3 * left + 3]) == spare
+
+
+def test_layout_without_spares_marks_none(tmp_path):
+    out = tmp_path / "spares.png"
+    case, result = run_case("floorplan_picture_tiny", out, "--spares")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 spare islands of 0 cells, 0 spare clock gates and 0 revision ties marked" in result.stdout
+    width, height, _ = read_png(out)
+    assert f"{width}x{height}" == case["size"]
