@@ -3,8 +3,30 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # NEW CELLS
-# The new registers and their copied cones, with their leaves on the start layout's nets
+# The new registers and their copied cones, with their leaves on the start layout's nets, and
+# the rebuilt registers' cones, whose old cells are swept
+set start_count [llength [$block getInsts]]
 source $::env(EDITS_FILE)
+
+# A start net that lost a pin still has its driver and a load, or the sweep missed a cell
+foreach name $eco_rewired {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    error "eco netlist: rewired net $name is not in the database"
+  }
+  set driven [expr { [llength [$net getBTerms]] > 0 }]
+  set loaded [expr { [llength [$net getBTerms]] > 0 }]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driven 1
+    } else {
+      set loaded 1
+    }
+  }
+  if { !$driven || !$loaded } {
+    error "eco netlist: rewired net $name is left without a driver or a load"
+  }
+}
 
 # Registers by their name without synthesis's kind suffix
 set by_base {}
@@ -84,5 +106,9 @@ foreach inst [$block getInsts] {
     incr created
   }
 }
-puts "eco netlist: $created unplaced new cells"
+set swept [expr { $start_count + $created - [llength [$block getInsts]] }]
+puts "eco netlist: $created unplaced new cells, $swept start cells swept, [llength $eco_rewired] start nets rewired"
+set file [open $::env(REWIRED_NETS_FILE) w]
+puts $file [join [lsort -unique $eco_rewired] "\n"]
+close $file
 write_db $::env(OUTPUT_ODB)

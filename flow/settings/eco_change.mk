@@ -7,6 +7,12 @@ ECO_CHANGED =
 export ECO_READ_OR =
 export ECO_ERROR_AND =
 
+# Start registers whose D-input cone is copied from the changed netlist, and what each cone must
+# hold. Release 1.3's revision field changes only the low byte of the ID word in the read word's
+# register, and each of its bits comes from a tie cell of its own.
+ECO_REBUILD = $(foreach bit,0 1 2 3 4 5 6 7,u_registers.read_misc[$(bit)])
+ECO_REBUILD_CHECKS = --one-tie-each
+
 # PLACEMENT
 # New loads that one leaf buffer of the clk tree may take
 export CLOCK_LEAF_NEW_LOADS = 4
