@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route eco power final signoff early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route eco power final signoff signoff-1.2 early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -167,7 +167,14 @@ RUN_NAME ?= unnamed
 # SIGNOFF_ARGS=--record writes runs/signoff.csv, which later whole runs are held to.
 SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
-signoff: final release-1.1-layout
+# Release 1.3: the ECO on release 1.2's layout, which must be release-1.2d's
+signoff: eco-final release-1.2-check
+	signoff run signoff/cfr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; $(MAKE) --no-print-directory eco-views || status=1; \
+	exit $$status
+
+# Release 1.2's layout alone, held to release 1.1's pins and outline
+signoff-1.2: final release-1.1-layout
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory power-steady || status=1; exit $$status
@@ -176,6 +183,20 @@ own-checks: check-floorplan check-route check-layout check-slack check-vt macro-
 	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-sim-netlist NETLIST=$(RESULTS)/6_final.v
+
+# RELEASE 1.2 LAYOUT
+# These sources build release 1.2's layout, the start of release 1.3's ECO. The flow repeats exactly
+# at a fixed thread count, and six threads give the DEF of run release-1.2d, whose digest is this.
+RELEASE_1_2_DEF ?= $(RESULTS)/6_final.def
+RELEASE_1_2_DEF_SHA256 = 99e6143caba3473b36f79cfaf84cf8fccbf6a78c849f598eb4be2bc5b71be79e
+.PHONY: release-1.2-check
+release-1.2-check: $(RESULTS)/6_final.gds
+	@test -f $(RELEASE_1_2_DEF) || { echo "release 1.2 layout: FAIL no $(RELEASE_1_2_DEF)"; exit 1; }
+	@if [ "$$(sha256sum < $(RELEASE_1_2_DEF) | cut -d' ' -f1)" = "$(RELEASE_1_2_DEF_SHA256)" ]; then \
+	  echo "release 1.2 layout: PASS $(RELEASE_1_2_DEF) is release-1.2d's"; \
+	else \
+	  echo "release 1.2 layout: FAIL $(RELEASE_1_2_DEF) differs from release-1.2d's (build it with NUM_CORES=6)"; exit 1; \
+	fi
 
 # RELEASE 1.1 LAYOUT
 # Sign-off's frozen check holds the outline, ports and pins to release 1.1's layout, which is
@@ -290,8 +311,8 @@ bench-random:
 	python3 tools/bench_random/run_bench_random.py --case tests/cases/bench_random_unreset_coef --jobs 1 --threads 1
 
 # The bench, its mutants and its coverage on the RTL under sign-off, with what is pending listed in signoff/pending
-ci-bench:
-	signoff run signoff/cfr.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
+ci-bench: eco-source
+	signoff run signoff/cfr_eco.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # BUSY WINDOW
 # The sustained workload's busy span, simulated with the unchanged bench, against sign-off's power
@@ -604,6 +625,7 @@ $(ECO_DIR)/synth.done: $(ECO_DIR)/stamps/synth $(SYNTH_FLOORPLAN_DEF) | $(ECO_DE
 	@$(SYNTH_ENV) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FLOORPLAN_DEF=$(SYNTH_FLOORPLAN_DEF) \
 	  SYNTH_NETLIST=$(ECO_DIR)/synth.new.v SYNTH_REPORTS=$(ECO_DIR)/reports/synth \
 	  $(SYNTHESIZE) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/synth.log; exit 1)
+	@! grep -n "$(SYNTH_UNMATCHED)" $(ECO_DIR)/logs/synth.log || { echo "eco synthesis: a constraint names nothing"; exit 1; }
 	@cmp -s $(ECO_DIR)/synth.new.v $(ECO_DIR)/synth.v || mv $(ECO_DIR)/synth.new.v $(ECO_DIR)/synth.v
 	@rm -f $(ECO_DIR)/synth.new.v
 	@tail -4 $(ECO_DIR)/reports/synth/synth_units.txt
@@ -617,8 +639,9 @@ eco-synth: $(ECO_DIR)/synth.v
 .PHONY: eco-source eco-synth
 
 # ECO LAYOUT
-# Each step saves its database, and runs again when the digest of its inputs changes.
+# Each stage saves its database, and runs again when the digest of its inputs changes.
 include flow/settings/eco_change.mk
+include flow/settings/eco_spares.mk
 ECO_BUILD = build/cfr_eco
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_LOGS = $(ECO_BUILD)/logs
@@ -629,12 +652,13 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   REPORTS_DIR=$(ECO_REPORTS) OBJECTS_DIR=$(ECO_BUILD)/objects NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ECO_RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit
 ECO_FILL_CELLS = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')
+ECO_LEFS = $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef))
 
 # Our own checks read the ECO's layout through the release targets with BUILD_DIR set to the ECO's
 # folder, where these rules would stand in their way.
 ifneq ($(BUILD_DIR),$(ECO_BUILD))
 $(ECO_STAMPS)/cells: FORCE
-	@$(STAMP) $@ --value "$(ECO_CHANGED)" flow/eco/eco_cells.py
+	@$(STAMP) $@ --value "$(ECO_CHANGED)" --value "$(ECO_REBUILD)" --value="$(ECO_REBUILD_CHECKS)" flow/eco/eco_cells.py
 
 $(ECO_STAMPS)/netlist: FORCE
 	@$(STAMP) $@ --value "$(ECO_READ_OR)" --value "$(ECO_ERROR_AND)" flow/eco/eco_netlist.tcl
@@ -642,50 +666,79 @@ $(ECO_STAMPS)/netlist: FORCE
 $(ECO_STAMPS)/place: FORCE
 	@$(STAMP) $@ --value "$(CLOCK_LEAF_NEW_LOADS)" flow/eco/eco_place.tcl flow/eco/fill.tcl
 
+# A missing planner, stage script or settings file stops the stage here
+$(ECO_STAMPS)/spares: FORCE
+	@$(STAMP) $@ flow/settings/eco_spares.mk flow/eco/spare_islands.py flow/eco/eco_spares.tcl flow/eco/fill.tcl
+
 $(ECO_STAMPS)/route: FORCE
 	@$(STAMP) $@ flow/eco/eco_route.tcl
 
 $(ECO_STAMPS)/repair: FORCE
 	@$(STAMP) $@ --value "$(ECO_REPAIR_SETUP_MARGIN)" tools/eco_repair.tcl flow/eco/fill.tcl
 
-# The new registers and their cones, as edits of the release's routed database
+# The new cells and the rebuilt cones, as edits of the release's routed database, with the
+# start cells that the rebuilt cones leave without loads
 $(ECO_DIR)/edits.tcl: $(ECO_DIR)/synth.v $(RESULTS)/6_final.gds $(ECO_STAMPS)/cells
 	@mkdir -p $(ECO_LOGS)
-	python3 flow/eco/eco_cells.py --netlist $(ECO_DIR)/synth.v --start-def $(RESULTS)/6_final.def \
-	  $(foreach lef,$(CELL_LEF_FILES) $(MACRO_LEF_FILES),--lef $(lef)) $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') \
-	  --edits $@ --registers $(ECO_DIR)/new_registers.txt --cells $(ECO_DIR)/new_cells.txt
+	python3 flow/eco/eco_cells.py --netlist $(ECO_DIR)/synth.v --start-def $(RESULTS)/6_final.def $(ECO_LEFS) \
+	  $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') $(foreach pattern,$(ECO_REBUILD),--rebuild '$(pattern)') \
+	  $(ECO_REBUILD_CHECKS) --edits $@ --registers $(ECO_DIR)/new_registers.txt --cells $(ECO_DIR)/new_cells.txt \
+	  --swept $(ECO_DIR)/swept_cells.txt
 
 $(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_DIR)/edits.tcl $(ECO_STAMPS)/netlist
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	@echo "eco netlist: $(ECO_LOGS)/eco_1_netlist.log"
-	@START_ODB=$(RESULTS)/6_final.odb EDITS_FILE=$(ECO_DIR)/edits.tcl OUTPUT_ODB=$@ \
+	@START_ODB=$(RESULTS)/6_final.odb EDITS_FILE=$(ECO_DIR)/edits.tcl OUTPUT_ODB=$@ REWIRED_NETS_FILE=$(ECO_REPORTS)/rewired_nets.txt \
 	  $(ECO_RUN) flow/eco/eco_netlist.tcl > $(ECO_LOGS)/eco_1_netlist.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_1_netlist.log; exit 1; }
 	@grep "^eco netlist:" $(ECO_LOGS)/eco_1_netlist.log
 
+# With no new register the scan chains pass through unchanged
 $(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_1_netlist.odb $(ECO_STAMPS)/place
 	@echo "eco place: $(ECO_LOGS)/eco_2_place.log"
 	@INPUT_ODB=$< OUTPUT_ODB=$@ REGISTERS_FILE=$(ECO_DIR)/new_registers.txt FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  SCAN_CHAINS_IN=$(RESULTS)/scan_chains.txt SCAN_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	  SCAN_CHAINS_IN=$(RESULTS)/scan_chains.txt SCAN_CHAINS_OUT=$(ECO_RESULTS)/eco_2_scan_chains.txt \
 	  REMOVED_FILL_FILE=$(ECO_REPORTS)/removed_fill.txt TOUCHED_NETS_FILE=$(ECO_REPORTS)/touched_nets.txt \
+	  REWIRED_NETS_FILE=$(ECO_REPORTS)/rewired_nets.txt \
 	  $(ECO_RUN) flow/eco/eco_place.tcl > $(ECO_LOGS)/eco_2_place.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_2_place.log; exit 1; }
 	@grep "^eco place:" $(ECO_LOGS)/eco_2_place.log
 
-$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_place.odb $(ECO_STAMPS)/route
-	@echo "eco route: $(ECO_LOGS)/eco_3_route.log"
-	@INPUT_ODB=$< OUTPUT_ODB=$@ DRC_FILE=$(ECO_REPORTS)/eco_3_route_drc.rpt FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
-	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
-	  $(ECO_RUN) flow/eco/eco_route.tcl > $(ECO_LOGS)/eco_3_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_3_route.log; exit 1; }
-	@grep "^eco route:" $(ECO_LOGS)/eco_3_route.log
+$(ECO_RESULTS)/eco_2_place.def: $(ECO_RESULTS)/eco_2_place.odb
+	@ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl > $(ECO_LOGS)/eco_2_place_def.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_2_place_def.log; exit 1; }
 
-$(ECO_RESULTS)/eco_4_repair.odb: $(ECO_RESULTS)/eco_3_route.odb $(ECO_STAMPS)/repair
-	@echo "eco repair: $(ECO_LOGS)/eco_4_repair.log, $(ECO_REPORTS)/eco_4_repair.rpt"
+$(ECO_DIR)/islands.tsv: $(ECO_RESULTS)/eco_2_place.def $(ECO_STAMPS)/spares
+	@echo "eco spare islands: $(ECO_LOGS)/spare_islands.log"
+	@python3 flow/eco/spare_islands.py --def $< $(ECO_LEFS) --out $@ > $(ECO_LOGS)/spare_islands.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/spare_islands.log; exit 1; }
+
+$(ECO_RESULTS)/eco_3_spares.odb: $(ECO_RESULTS)/eco_2_place.odb $(ECO_DIR)/islands.tsv $(ECO_STAMPS)/spares
+	@echo "eco spares: $(ECO_LOGS)/eco_3_spares.log"
+	@INPUT_ODB=$< OUTPUT_ODB=$@ ISLANDS_FILE=$(ECO_DIR)/islands.tsv \
+	  SCAN_CHAINS_IN=$(ECO_RESULTS)/eco_2_scan_chains.txt SCAN_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	  SPARES_FILE=$(ECO_REPORTS)/spares.tsv ENDPOINTS_FILE=$(ECO_REPORTS)/spare_endpoints.txt \
+	  REMOVED_FILL_FILE=$(ECO_REPORTS)/spares_removed_fill.txt FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(ECO_RUN) flow/eco/eco_spares.tcl > $(ECO_LOGS)/eco_3_spares.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_3_spares.log; exit 1; }
+	@test -f $@ || { echo "eco spares: no $@"; exit 1; }
+	@grep "^eco spares:" $(ECO_LOGS)/eco_3_spares.log
+
+$(ECO_RESULTS)/eco_4_route.odb: $(ECO_RESULTS)/eco_3_spares.odb $(ECO_STAMPS)/route
+	@echo "eco route: $(ECO_LOGS)/eco_4_route.log"
+	@INPUT_ODB=$< OUTPUT_ODB=$@ DRC_FILE=$(ECO_REPORTS)/eco_4_route_drc.rpt FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
+	  $(ECO_RUN) flow/eco/eco_route.tcl > $(ECO_LOGS)/eco_4_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_4_route.log; exit 1; }
+	@grep "^eco route:" $(ECO_LOGS)/eco_4_route.log
+
+# The repair times the paths through the ECO's own cells and into the spares' scan pins
+$(ECO_RESULTS)/eco_5_repair.odb: $(ECO_RESULTS)/eco_4_route.odb $(ECO_STAMPS)/repair
+	@echo "eco repair: $(ECO_LOGS)/eco_5_repair.log, $(ECO_REPORTS)/eco_5_repair.rpt"
 	@cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	@REGISTERS_FILE=$(ECO_DIR)/new_registers.txt REMOVED_FILL_FILE=$(ECO_REPORTS)/removed_fill.txt \
-	  $(ECO_FLOW) run RUN_SCRIPT=tools/eco_repair.tcl RUN_LOG_NAME_STEM=eco_4_repair > /dev/null || { tail -20 $(ECO_LOGS)/eco_4_repair.log; exit 1; }
+	  ENDPOINTS_FILE=$(ECO_REPORTS)/spare_endpoints.txt INPUT_STAGE=eco_4_route OUTPUT_STAGE=eco_5_repair \
+	  $(ECO_FLOW) run RUN_SCRIPT=tools/eco_repair.tcl RUN_LOG_NAME_STEM=eco_5_repair > /dev/null || { tail -20 $(ECO_LOGS)/eco_5_repair.log; exit 1; }
 	@test -f $@ || { echo "eco repair: no $@"; exit 1; }
-	@head -6 $(ECO_REPORTS)/eco_4_repair.rpt
+	@head -8 $(ECO_REPORTS)/eco_5_repair.rpt
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_4_repair.odb
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_5_repair.odb
 	@cp $< $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final
@@ -695,12 +748,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final
 eco-edits: $(ECO_DIR)/edits.tcl
 eco-netlist: $(ECO_RESULTS)/eco_1_netlist.odb
 eco-place: $(ECO_RESULTS)/eco_2_place.odb
-eco-route: $(ECO_RESULTS)/eco_3_route.odb
-eco-repair: $(ECO_RESULTS)/eco_4_repair.odb
+eco-spares: $(ECO_RESULTS)/eco_3_spares.odb
+eco-route: $(ECO_RESULTS)/eco_4_route.odb
+eco-repair: $(ECO_RESULTS)/eco_5_repair.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 endif
 
-.PHONY: eco-edits eco-netlist eco-place eco-route eco-repair eco-final
+.PHONY: eco-edits eco-netlist eco-place eco-spares eco-route eco-repair eco-final
 
 # OUR OWN CHECKS ON THE ECO
 # The release's checks on the ECO's final layout, read as it stands. The stage margin check does
@@ -712,9 +766,12 @@ eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	@status=0; \
 	for check in check-floorplan-final check-route check-layout check-slack check-vt macro-hold clock-tree rc-check; do \
 	  echo "eco own checks: $$check"; \
-	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_4_repair_drc.rpt || status=1; \
+	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_5_repair_drc.rpt || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory power-table POWER_SIGNOFF=build/signoff/cfr_eco POWER_DEF=$(ECO_RESULTS)/6_final.def \
+	  POWER_TABLE=$(ECO_REPORTS)/power_table.rst || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(ECO_CHECK) reset-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(ECO_CHECK) scan-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || status=1; \
 	exit $$status
@@ -724,7 +781,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 	@status=0; \
 	for check in check-floorplan-final check-route check-layout check-slack; do \
 	  echo "eco checks: $$check"; \
-	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_4_repair_drc.rpt || status=1; \
+	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_5_repair_drc.rpt || status=1; \
 	done; \
 	exit $$status
 
@@ -732,3 +789,33 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_RESULTS) VIEWS_DIR=build/views_eco
 
 include tools/eco_equivalence.mk
+
+# SPARE CELLS
+# Reach, mix and power of release 1.3's spare cells on the ECO's final layout, with sign-off's
+# per-instance power of the same layout, and the spare flops' clock arrival at SS against their
+# neighbours', taken as in shift mode.
+include flow/settings/eco_spares_report.mk
+SPARE_SIGNOFF ?= build/signoff/cfr_eco
+SPARE_ARRIVALS = $(ECO_REPORTS)/spare_arrivals.tsv
+SPARE_REPORT_FILE = $(ECO_REPORTS)/spare_report.rst
+SPARE_MAP ?= doc/images/cfr_spares.png
+
+.PHONY: spare-arrivals spare-report spare-map
+spare-arrivals:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "spare clock: FAIL no $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/6_final.spef SDC_FILE=constraints/cfr_func.sdc \
+	  LIB_FILES="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" CORNER=slow RADIUS_UM=$(SPARE_REPORT_RADIUS_UM) \
+	  ARRIVALS_FILE=$(SPARE_ARRIVALS) \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco/spare_clock.tcl > $(ECO_LOGS)/spare_clock.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/spare_clock.log; exit 1; }
+	@grep "^spare clock:" $(ECO_LOGS)/spare_clock.log
+
+spare-report: spare-arrivals
+	python3 flow/eco/spare_report.py --def $(ECO_RESULTS)/6_final.def $(ECO_LEFS) --signoff $(SPARE_SIGNOFF) \
+	  --arrivals $(SPARE_ARRIVALS) --settings flow/settings/eco_spares_report.mk \
+	  --out $(SPARE_REPORT_FILE) --table $(SPARE_REPORT_FILE:.rst=.tsv)
+
+spare-map:
+	@test -f $(ECO_RESULTS)/6_final.def || { echo "floorplan picture: FAIL no $(ECO_RESULTS)/6_final.def"; exit 1; }
+	python3 flow/floorplan_picture.py --def $(ECO_RESULTS)/6_final.def $(ECO_LEFS) --spares --out $(SPARE_MAP)
