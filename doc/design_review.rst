@@ -760,3 +760,77 @@ stages' induction and the saving's sum, which the busy cycles carry.
      - The integration notes give the density, the cost with dense noise and
        the step of about 13 mW.
      - reading
+
+Review of the spare cells and metal-only changes (release 1.3)
+--------------------------------------------------------------
+
+The plan for release 1.3 was reviewed in the same way before any work on it,
+against the requirements and the plan's own figures. The review worked the
+power room, a used spare flop's clock and hold at FF, the router's behaviour
+on an incremental route, the size of a typical fix against the islands' mix,
+and the reach of islands into the pass buffer channels, and reported F1 to F5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - row
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - F1
+     - high
+     - A new layout for the spares would spend more than release 1.2's
+       0.48 mW of room, since release 1.2's four layouts drew 71.19 to
+       73.99 mW and one of them missed a stage margin. About 75 spare clock
+       gates and 2,000 cells of leakage add roughly 0.2 mW on top.
+     - Release 1.3 is an ECO on release 1.2's routed database with every
+       start cell locked, so timing, stage margins and power carry over. The
+       spares are budgeted at 0.25 mW, and the power goal is judged on the
+       ECO's own layout.
+     - sign-off's power goal and frozen check on release 1.3 (run
+       release-1.3); the spares' power in ``make spare-report``
+   * - F2
+     - high
+     - A used spare flop clocked from a leaf that also feeds clock gates
+       arrives about 80 ps early (release 1.1's first ECO run: -169.0 ps of
+       setup and -45.3 ps of hold at SS before repair), and a metal-only change
+       can add no buffer, with hold at FF at +8.9 ps.
+     - Every spare flop is clocked through a spare clock gate, so a used one
+       arrives as it does in shift once the gate's enable is moved. The
+       islands carry delay cells for hold. The spare flops' arrival is
+       measured against their neighbours', and the change flow times the
+       changed paths at SS and FF before sign-off.
+     - the arrival table of ``make spare-report`` on release 1.3; the change
+       flow's timing step in the rehearsal (run metal-1)
+   * - F3
+     - medium
+     - An incremental route moves neighbouring wires and clock trunks
+       whatever FIXED or dont_touch says, so keeping M6 to M9 "where the
+       router allows it" fits the target to the result. A rehearsal that
+       only moves two short tie nets would expose nothing.
+     - The changed nets are routed alone in a scratch session in which every
+       other net is special, and their wiring is spliced in. Every metal-only
+       change keeps M6 to M9 and the vias above M5, with a bound on rerouted
+       nets set before routing. The rehearsal routes a long net through two
+       spare buffers.
+     - the rehearsal's frozen check with its layers list (run metal-1)
+   * - F4
+     - medium
+     - The mix was to follow release 1.1's change, which built 296 flops,
+       while 75 islands of two flops give 150 in all and the register unit
+       reaches about 26.
+     - The spares serve a fix of up to about 8 flops and 40 gates in one unit,
+       and every unit's region reaches at least 8 spare flops and 40 spare
+       gates within 25 um. A change the size of release 1.1's needs a new
+       base.
+     - the units' table of ``make spare-report``
+   * - F5
+     - medium
+     - The pass buffer channels are about 13 um wide and 85 um deep, walled
+       by macros and full of cells, so with no islands in channels a cell
+       deep in one lies 40 to 85 um from any island.
+     - Small islands stand in the cell rows of every channel deeper than
+       25 um. A cell still out of reach is listed with its distance.
+     - the distance table of ``make spare-report``

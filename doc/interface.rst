@@ -307,7 +307,7 @@ Register map
      - ID
      - RO
      - 0x4346_5201
-     - constant
+     - design code and revision
    * - 0x004
      - CONTROL
      - WO
@@ -360,6 +360,22 @@ So the thresholds take 0x010 to 0x024, the frequency words 0x040 to 0x04C,
 the clip statistics 0x050 to 0x06C and the coefficients 0x080 to 0x0FC. Every
 other address is outside the map, 0x070 to 0x07C among them. In release 1.0
 the clip statistics' addresses are outside the map too.
+
+.. table:: ID
+
+   ======  ========  ==========================================================
+   bits    field     meaning
+   ======  ========  ==========================================================
+   7:0     REVISION  0x01, the metal revision of the layout
+   31:8    CODE      0x43_4652, the design code
+   ======  ========  ==========================================================
+
+REVISION is set by eight tie cells in the layout, one a bit, and a metal-only
+change of the layout can give it another value without new base layers
+(Integration notes, Metal-only changes). Releases 1.0 to 1.2 hold
+bits 7:0 as the constant 0x01, and release 1.3 takes them from the ties with
+the same value, so ID reads 0x4346_5201 in every release so far. Software that
+must tell metal revisions apart reads REVISION.
 
 .. table:: CONTROL
 
