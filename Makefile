@@ -819,3 +819,4 @@ spare-report: spare-arrivals
 spare-map:
 	@test -f $(ECO_RESULTS)/6_final.def || { echo "floorplan picture: FAIL no $(ECO_RESULTS)/6_final.def"; exit 1; }
 	python3 flow/floorplan_picture.py --def $(ECO_RESULTS)/6_final.def $(ECO_LEFS) --spares --out $(SPARE_MAP)
+include flow/metal/metal.mk
