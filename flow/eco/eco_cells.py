@@ -372,8 +372,13 @@ lines = [
 ]
 for name in sorted(cell_names):
     lines.append(f"odb::dbInst_create $block [eco_master {new_cells[name]}] {tcl_word(cell_names[name])}")
+# A spare tie drives a net of its own with no load. A metal change that later loads it then
+# changes a net, not the netlist's cell list, where a cell without connections is not seen.
 for name, master in sorted(spare_ties.items()):
     lines.append(f"odb::dbInst_create $block [eco_master {master}] {tcl_word(name)}")
+    lines.append(f"odb::dbNet_create $block {tcl_word(name + '_net')}")
+    pin = "H" if master.startswith("TIEHI") else "L"
+    lines.append(f"[[$block findInst {tcl_word(name)}] findITerm {pin}] connect [$block findNet {tcl_word(name + '_net')}]")
 net_index = 0
 
 
