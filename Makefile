@@ -168,7 +168,7 @@ RUN_NAME ?= unnamed
 SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
 # Release 1.3: the ECO on release 1.2's layout, which must be release-1.2d's
-signoff: eco-final release-1.2-check
+signoff: eco-final eco-synth-netlist release-1.2-check
 	signoff run signoff/cfr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; $(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
@@ -745,6 +745,34 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final
 	@echo "eco final: $(ECO_LOGS)"
 	@$(ECO_FLOW) do-finish do-gds
 
+# SYNTHESIZED NETLIST OF THE ECO
+# A new synthesis of the changed RTL restructures units that the change does not touch, and
+# sign-off's proof of the routed netlist against it leaves arithmetic registers undecided. Sign-off
+# therefore proves the routed netlist against release 1.2's synthesized netlist with the ECO's
+# functional edits and its spares, and the changed RTL against the routed netlist (its rtl check,
+# and eco-equivalence through the new synthesis).
+$(ECO_DIR)/synth_start.def: $(BUILD_DIR)/synth.v
+	@mkdir -p $(ECO_LOGS)
+	@LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" NETLIST_FILE=$< DESIGN_NAME=cfr DEF_FILE=$@ \
+	  $(ECO_RUN) flow/eco/netlist_def.tcl > $(ECO_LOGS)/synth_start_def.log 2>&1 || { tail -20 $(ECO_LOGS)/synth_start_def.log; exit 1; }
+
+$(ECO_DIR)/synth_edits.tcl: $(ECO_DIR)/synth.v $(ECO_DIR)/synth_start.def $(ECO_STAMPS)/cells
+	python3 flow/eco/eco_cells.py --netlist $(ECO_DIR)/synth.v --start-def $(ECO_DIR)/synth_start.def $(ECO_LEFS) \
+	  $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') $(foreach pattern,$(ECO_REBUILD),--rebuild '$(pattern)') \
+	  $(ECO_REBUILD_CHECKS) --edits $@ --registers $(ECO_DIR)/synth_new_registers.txt --cells $(ECO_DIR)/synth_new_cells.txt \
+	  --swept $(ECO_DIR)/synth_swept_cells.txt
+	@cmp -s $(ECO_DIR)/synth_swept_cells.txt $(ECO_DIR)/swept_cells.txt || { echo "eco synth netlist: FAIL the netlist and the layout sweep different cells"; exit 1; }
+
+$(ECO_RESULTS)/spare_edits.tcl: $(ECO_RESULTS)/6_final.gds flow/eco/spare_netlist.py
+	python3 flow/eco/spare_netlist.py --def $(ECO_RESULTS)/6_final.def --edits $@
+
+$(ECO_RESULTS)/eco_synth.v: $(ECO_DIR)/synth_edits.tcl $(ECO_RESULTS)/spare_edits.tcl flow/eco/eco_synth_netlist.tcl
+	@LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" NETLIST_FILE=$(BUILD_DIR)/synth.v DESIGN_NAME=cfr \
+	  EDITS_FILE=$(ECO_DIR)/synth_edits.tcl SPARE_EDITS_FILE=$(ECO_RESULTS)/spare_edits.tcl OUTPUT_NETLIST=$@ \
+	  $(ECO_RUN) flow/eco/eco_synth_netlist.tcl > $(ECO_LOGS)/eco_synth_netlist.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_synth_netlist.log; exit 1; }
+	@grep "^eco synth netlist:" $(ECO_LOGS)/eco_synth_netlist.log
+
+eco-synth-netlist: $(ECO_RESULTS)/eco_synth.v
 eco-edits: $(ECO_DIR)/edits.tcl
 eco-netlist: $(ECO_RESULTS)/eco_1_netlist.odb
 eco-place: $(ECO_RESULTS)/eco_2_place.odb
@@ -754,7 +782,7 @@ eco-repair: $(ECO_RESULTS)/eco_5_repair.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 endif
 
-.PHONY: eco-edits eco-netlist eco-place eco-spares eco-route eco-repair eco-final
+.PHONY: eco-edits eco-netlist eco-place eco-spares eco-route eco-repair eco-final eco-synth-netlist
 
 # OUR OWN CHECKS ON THE ECO
 # The release's checks on the ECO's final layout, read as it stands. The stage margin check does

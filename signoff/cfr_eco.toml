@@ -2,7 +2,7 @@ include = "signoff/cfr.limits.toml"
 design = "build/eco/source/design.json"
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/cfr_eco/results/eco_synth.v"
 def = "build/cfr_eco/results/6_final.def"
 gds = "build/cfr_eco/results/6_final.gds"
 
