@@ -8,7 +8,7 @@ change = "build/rehearsal"
 base = "build/cfr_eco/results"
 
 [files]
-synth = "$change/synth.v"
+synth = "$change/results/metal_synth.v"
 def = "$change/results/6_final.def"
 gds = "$change/results/6_final.gds"
 

@@ -99,7 +99,18 @@ metal-upper-layers: $(METAL_RESULTS)/6_final.gds
 	python3 flow/metal/upper_layers.py --base $(METAL_BASE)/6_final.def --def $(METAL_RESULTS)/6_final.def \
 	  $(foreach lef,$(METAL_LEF_FILES),--lef $(lef)) --layers "$(METAL_FROZEN_LAYERS)" --report $(METAL_REPORTS)/metal_upper_layers.txt
 
-metal: metal-timing metal-upper-layers
+# NETLIST FOR THE EQUIVALENCE
+# Sign-off proves the layout against the base release's own netlist for the equivalence with the
+# same edits, as the base release's layout is proved, and holds the changed RTL to the layout
+# with its rtl check.
+$(METAL_RESULTS)/metal_synth.v: $(METAL_WORK)/edits.tsv $(METAL_BASE)/eco_synth.v flow/metal/metal_netlist.tcl
+	@mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
+	@LEF_FILES="$(METAL_LEF_FILES)" NETLIST_FILE=$(METAL_BASE)/eco_synth.v DESIGN_NAME=cfr EDITS_FILE=$(METAL_WORK)/edits.tsv \
+	  OUTPUT_NETLIST=$@ $(METAL_RUN) flow/metal/metal_netlist.tcl > $(METAL_LOGS)/metal_netlist.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/metal_netlist.log; exit 1; }
+	@grep "^metal netlist:" $(METAL_LOGS)/metal_netlist.log
+
+metal: metal-timing metal-upper-layers $(METAL_RESULTS)/metal_synth.v
 	@head -2 $(METAL_REPORTS)/metal_nets.txt
 
 # REHEARSAL
@@ -112,18 +123,19 @@ REHEARSAL_BASE = $(REHEARSAL_DIR)/base
 REHEARSAL_PATCH = eco/rehearsal/revision_02.patch
 REHEARSAL_RTL_FILES = $(shell test -f $(REHEARSAL_SOURCE)/design.json && python3 flow/design_files.py $(REHEARSAL_SOURCE)/design.json)
 
-.PHONY: rehearsal-base rehearsal-source rehearsal-synth rehearsal-changes rehearsal rehearsal-signoff
+.PHONY: rehearsal-base rehearsal-source rehearsal-synth rehearsal-changes rehearsal rehearsal-signoff rehearsal-equivalence
 
 # Release 1.3's layout is copied as it stands, and again whenever its DEF changes, so that no
 # stage of its ECO starts from here
 $(REHEARSAL_BASE)/6_final.def: FORCE
-	@for file in 6_final.odb 6_final.def 6_final.gds 6_final.sdc 6_final.v; do \
+	@for file in 6_final.odb 6_final.def 6_final.gds 6_final.sdc 6_final.v eco_synth.v; do \
 	  test -f $(REHEARSAL_START)/$$file || { echo "rehearsal base: FAIL no $(REHEARSAL_START)/$$file (make eco-final)"; exit 1; }; \
 	done
 	@if ! cmp -s $(REHEARSAL_START)/6_final.def $@; then \
 	  echo "rehearsal base: $(REHEARSAL_START) to $(REHEARSAL_BASE)"; \
 	  mkdir -p $(REHEARSAL_BASE) && rm -f $@ && \
 	  cp $(REHEARSAL_START)/6_final.odb $(REHEARSAL_START)/6_final.gds $(REHEARSAL_START)/6_final.sdc $(REHEARSAL_START)/6_final.v \
+	    $(REHEARSAL_START)/eco_synth.v \
 	    $(REHEARSAL_BASE)/ && \
 	  if [ -f $(REHEARSAL_START)/scan_chains.txt ]; then cp $(REHEARSAL_START)/scan_chains.txt $(REHEARSAL_BASE)/; fi && \
 	  cp $(REHEARSAL_START)/6_final.def $@; \
@@ -168,5 +180,12 @@ rehearsal: $(REHEARSAL_BASE)/6_final.def $(REHEARSAL_DIR)/synth.v
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) metal METAL_SETTINGS=eco/rehearsal/revision_02.mk
 
 # The whole sign-off of the rehearsal, with its own configuration
+# The whole sign-off of the rehearsal, with its own configuration, and the proof of the changed
+# RTL against the routed netlist through the new synthesis
 rehearsal-signoff: rehearsal
-	signoff run signoff/cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory rehearsal-equivalence || status=1; exit $$status
+
+rehearsal-equivalence: $(REHEARSAL_DIR)/synth.v
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(REHEARSAL_DIR)/results/6_final.v \
+	  EQCHECK_SYNTHESIZED=$(REHEARSAL_DIR)/synth.v EQCHECK_DESIGN=$(REHEARSAL_SOURCE)/design.json
