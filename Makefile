@@ -728,12 +728,25 @@ $(ECO_RESULTS)/eco_4_route.odb: $(ECO_RESULTS)/eco_3_spares.odb $(ECO_STAMPS)/ro
 	  $(ECO_RUN) flow/eco/eco_route.tcl > $(ECO_LOGS)/eco_4_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_4_route.log; exit 1; }
 	@grep "^eco route:" $(ECO_LOGS)/eco_4_route.log
 
+$(ECO_STAMPS)/spare_clocks: FORCE
+	@$(STAMP) $@ flow/settings/eco_spares.mk flow/eco/eco_spare_clocks.tcl
+
+# The spare flops' clocks are measured on the routed layout's extraction and put right there
+$(ECO_RESULTS)/eco_4_spare_clocks.odb: $(ECO_RESULTS)/eco_4_route.odb $(ECO_STAMPS)/spare_clocks
+	@echo "eco spare clocks: $(ECO_LOGS)/eco_4_spare_clocks.log, $(ECO_REPORTS)/eco_4_spare_clocks.tsv"
+	@INPUT_ODB=$< OUTPUT_ODB=$@ SPEF_FILE=$(ECO_RESULTS)/eco_4_spare_clocks.spef REPORT_FILE=$(ECO_REPORTS)/eco_4_spare_clocks.tsv \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DRC_FILE=$(ECO_REPORTS)/eco_4_spare_clocks_drc.rpt \
+	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
+	  $(ECO_RUN) flow/eco/eco_spare_clocks.tcl > $(ECO_LOGS)/eco_4_spare_clocks.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_4_spare_clocks.log; exit 1; }
+	@grep "^eco spare clocks:" $(ECO_LOGS)/eco_4_spare_clocks.log
+
 # The repair times the paths through the ECO's own cells and into the spares' scan pins
-$(ECO_RESULTS)/eco_5_repair.odb: $(ECO_RESULTS)/eco_4_route.odb $(ECO_STAMPS)/repair
+$(ECO_RESULTS)/eco_5_repair.odb: $(ECO_RESULTS)/eco_4_spare_clocks.odb $(ECO_STAMPS)/repair
 	@echo "eco repair: $(ECO_LOGS)/eco_5_repair.log, $(ECO_REPORTS)/eco_5_repair.rpt"
 	@cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	@REGISTERS_FILE=$(ECO_DIR)/new_registers.txt REMOVED_FILL_FILE=$(ECO_REPORTS)/removed_fill.txt \
-	  ENDPOINTS_FILE=$(ECO_REPORTS)/spare_endpoints.txt INPUT_STAGE=eco_4_route OUTPUT_STAGE=eco_5_repair \
+	  ENDPOINTS_FILE=$(ECO_REPORTS)/spare_endpoints.txt INPUT_STAGE=eco_4_spare_clocks OUTPUT_STAGE=eco_5_repair \
 	  $(ECO_FLOW) run RUN_SCRIPT=tools/eco_repair.tcl RUN_LOG_NAME_STEM=eco_5_repair > /dev/null || { tail -20 $(ECO_LOGS)/eco_5_repair.log; exit 1; }
 	@test -f $@ || { echo "eco repair: no $@"; exit 1; }
 	@head -8 $(ECO_REPORTS)/eco_5_repair.rpt
@@ -778,11 +791,12 @@ eco-netlist: $(ECO_RESULTS)/eco_1_netlist.odb
 eco-place: $(ECO_RESULTS)/eco_2_place.odb
 eco-spares: $(ECO_RESULTS)/eco_3_spares.odb
 eco-route: $(ECO_RESULTS)/eco_4_route.odb
+eco-spare-clocks: $(ECO_RESULTS)/eco_4_spare_clocks.odb
 eco-repair: $(ECO_RESULTS)/eco_5_repair.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 endif
 
-.PHONY: eco-edits eco-netlist eco-place eco-spares eco-route eco-repair eco-final eco-synth-netlist
+.PHONY: eco-edits eco-netlist eco-place eco-spares eco-route eco-spare-clocks eco-repair eco-final eco-synth-netlist
 
 # OUR OWN CHECKS ON THE ECO
 # The release's checks on the ECO's final layout, read as it stands. The stage margin check does

@@ -245,7 +245,9 @@ dict for {index island} $islands {
 }
 
 # TIES
-# Every input of an island's gates, and its flops' data pins, take the island's tie-low
+# Every input of an island's gates, and its flops' data pins, take the island's tie-low. The
+# tie-high drives a net with no load, so that a metal change that loads it changes a net and
+# not the cell list, where a cell without connections is not seen.
 set tied 0
 dict for {index cells} $island_cells {
   set low ""
@@ -254,6 +256,8 @@ dict for {index cells} $island_cells {
     if { $kind == "tielo" } {
       set low [odb::dbNet_create $block spare_${index}_low]
       [$inst findITerm L] connect $low
+    } elseif { $kind == "tiehi" } {
+      [$inst findITerm H] connect [odb::dbNet_create $block spare_${index}_high]
     }
   }
   foreach cell $cells {
@@ -273,7 +277,9 @@ dict for {index cells} $island_cells {
 }
 
 # TIMING
-# Clock arrivals at SS on estimated parasitics choose each spare gate's leaf
+# Clock arrivals at SS choose each spare gate's leaf. The tree is release 1.2's and only gains the
+# spare gates, so its arrivals are read on that release's extracted parasitics. The placement
+# estimate reads about 16 ps late there, more than the skew check leaves room for.
 if { ![info exists ::env(PLATFORM_DIR)] } {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 }
@@ -286,11 +292,9 @@ set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(SPARE_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(SPARE_RC_TCL)
-estimate_parasitics -placement
+read_spef $::env(SPARE_BASE_SPEF)
 
-proc arrival { iterm } {
-  set pin [sta::db_to_sta_pin $iterm]
+proc pin_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if { $path == "NULL" } {
@@ -299,74 +303,95 @@ proc arrival { iterm } {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# Leaves of the clk tree, each with its sinks' mean arrival and whether it feeds clock gates.
+proc arrival { iterm } {
+  return [pin_arrival [sta::db_to_sta_pin $iterm]]
+}
+
+# Leaves of the clk tree, each with its buffer's output arrival and whether it feeds clock gates.
 # A leaf of the ungated tree feeds either registers or the RTL's clock gates.
 set leaves {}
+set branches {}
 foreach net [$block getNets] {
   if { ![regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]] } {
     continue
   }
   set driver ""
   set feeds_gates 0
-  set sinks {}
+  set sinks 0
   foreach iterm [$net getITerms] {
     set master_name [[[$iterm getInst] getMaster] getName]
     if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
+      set driver $iterm
     } elseif { [regexp {^(SDF|DFF)} $master_name] } {
-      lappend sinks $iterm
+      incr sinks
     } elseif { [regexp {^ICG} $master_name] } {
-      lappend sinks $iterm
+      incr sinks
       set feeds_gates 1
     }
   }
-  if { $driver == "" || ![llength $sinks] } {
+  if { $driver == "" || !$sinks } {
     continue
   }
-  set times [lmap iterm $sinks { arrival $iterm }]
-  set times [lsearch -all -inline -not -exact $times ""]
-  if { [llength $times] } {
-    lappend leaves [list $net [center $driver] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $feeds_gates]
+  set time [arrival $driver]
+  if { $time != "" } {
+    lappend leaves [list $net [center [$driver getInst]] $time $feeds_gates]
+  }
+
+  # The net into the leaf's buffer, for an island that no leaf serves in time
+  set input [[$driver getInst] findITerm A]
+  if { $input != "NULL" && [$input getNet] != "NULL" && [regexp {^clknet_[0-9][0-9a-z_]*_clk$} [[$input getNet] getName]] } {
+    set time [arrival $input]
+    if { $time != "" } {
+      lappend branches [list [$input getNet] [center [$driver getInst]] $time 0]
+    }
   }
 }
 set gate_feeding [llength [lsearch -all -index 3 $leaves 1]]
-puts "eco spares: [llength $leaves] leaves of the clk tree, $gate_feeding of them feed clock gates"
+puts "eco spares: [llength $leaves] leaves of the clk tree, $gate_feeding of them feed clock gates, [llength $branches] leaf buffers' inputs"
 if { ![llength $leaves] } {
   error "eco spares: no leaf of the clk tree found"
 }
 
-# Start registers near a point and their mean arrival
+# NEIGHBOUR WINDOWS
+# A spare flop is held to the registers of clk whose centres lie within the reach of its own, and
+# must arrive within the skew bound of both the earliest and the latest of them. An island at the
+# core's edge with none in reach looks twice and then four times as far.
+set skew_bound $::env(SPARE_SKEW)
 set registers {}
-foreach inst [$block getInsts] {
-  if { [regexp {^SDF} [[$inst getMaster] getName]] && ![regexp {^spare_} [$inst getName]] } {
-    lappend registers [list $inst [center $inst]]
+foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if { $inst == "NULL" || [regexp {^spare_} [$inst getName]] } {
+    continue
+  }
+  set time [pin_arrival $pin]
+  if { $time != "" } {
+    lappend registers [list {*}[center $inst] $time]
   }
 }
-set neighbour_reach [expr {round($::env(SPARE_NEIGHBOUR_REACH) * $micron)}]
-# An island with no start register within the reach, at the core's edge, looks twice and then
-# four times as far
-proc neighbour_arrival { point } {
+puts "eco spares: [llength $registers] registers of clk with an arrival on the base parasitics"
+
+set neighbour_reach [expr {$::env(SPARE_NEIGHBOUR_REACH) * $micron}]
+proc flop_window { inst } {
+  lassign [center $inst] x y
   foreach scale {1 2 4} {
+    set limit [expr {($scale * $::neighbour_reach) ** 2}]
     set times {}
     foreach register $::registers {
-      lassign $register inst position
-      if { [distance $position $point] <= $scale * $::neighbour_reach } {
-        set time [arrival [$inst findITerm CLK]]
-        if { $time != "" } {
-          lappend times $time
-        }
+      lassign $register rx ry time
+      if { ($rx - $x) ** 2 + ($ry - $y) ** 2 <= $limit } {
+        lappend times $time
       }
     }
     if { [llength $times] } {
-      return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      return [list [expr {[tcl::mathfunc::max {*}$times] - $::skew_bound}] [expr {[tcl::mathfunc::min {*}$times] + $::skew_bound}]]
     }
   }
   return ""
 }
 
 # SPARE GATES
-# Islands are paired with their nearest free neighbour within the span, and each pair takes one
-# gate on a leaf of the clk tree as chosen below.
+# Islands are grouped with their nearest free neighbours within the span, and each group takes
+# one gate on a leaf of the clk tree as chosen below.
 set gate_span [expr {round($::env(SPARE_GATE_SPAN) * $micron)}]
 set groups {}
 set left [dict keys $islands]
@@ -399,43 +424,78 @@ while { [llength $left] } {
 }
 
 set leaf_reach [expr {round($::env(SPARE_LEAF_REACH) * $micron)}]
-set skew_bound $::env(SPARE_SKEW)
 set used_leaves {}
 proc leaf_full { net } {
   return [expr {[dict exists $::used_leaves [$net getName]] && [dict get $::used_leaves [$net getName]] >= $::env(SPARE_LEAF_GATES)}]
 }
 
-# The leaf on which a gate best meets the target arrival. The gate stands by the leaf's buffer,
-# so the spare flops see the leaf's arrival, the gate's own delay and that of the gated clock
-# wire out to the farthest island, which grows by about 1.35 ps a micron for the small gate. A
-# leaf of registers is taken where one lands within the skew bound. Those arrive too late for
-# the gate's delay, so most gates stand on leaves of the RTL's clock gates, which the tree
-# builder made early by those gates' delay. Past the reach only the nearest leaf serves.
-proc choose_leaf { points target delay per_micron weight reach } {
-  foreach allowed {0 1} {
-    set best ""
-    set best_cost 0
-    set best_skew 0
-    foreach leaf $::leaves {
-      lassign $leaf net position time feeds_gates
-      if { [leaf_full $net] || $feeds_gates > $allowed } {
+# Arrival at the spare flops of a gate on a leaf: the leaf buffer's output, the stub out to the
+# gate, the gate's delay with its flops' load, and the gated clock wire, taken as the half
+# perimeter of the gate and the flops. The wire's spread is the model's largest error, so shorter
+# wires weigh in the choice.
+proc predicted { leaf spot points } {
+  lassign $leaf net position time
+  set stub [expr {[distance $spot $position] / double($::micron)}]
+  set xs [lmap point [concat [list $spot] $points] { lindex $point 0 }]
+  set ys [lmap point [concat [list $spot] $points] { lindex $point 1 }]
+  set wire [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($::micron)}]
+  set time [expr {$time + $::env(SPARE_STUB_DELAY) * $stub + $::env(SPARE_GATE_DELAY) \
+    + $::env(SPARE_GATE_LOAD) * [llength $points] + $::env(SPARE_GATE_WIRE) * $wire}]
+  return [list $time $wire $stub]
+}
+
+# The gate stands by the leaf's buffer, so that the leaf takes only a short stub, unless its flops
+# would come within the guard of the window's edges. It then moves toward its flops, since a um of
+# gated clock wire from the small gate costs several times the delay of a um of the leaf's stub.
+# The stub switches in every cycle, so each um of it weighs in the choice, and a time within the
+# guard counts as a miss.
+proc gate_spot { leaf points low high } {
+  set position [lindex $leaf 1]
+  set middle [expr {($low + $high) / 2.0}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+  set best ""
+  set steps 20
+  lassign [predicted $leaf $position $points] time
+  if { $time >= $low + $::env(SPARE_GATE_GUARD) && $time <= $high - $::env(SPARE_GATE_GUARD) } {
+    set steps 0
+  }
+  for { set step 0 } { $step <= $steps } { incr step } {
+    set spot [list [expr {round([lindex $position 0] + $step / 20.0 * ($x - [lindex $position 0]))}] \
+      [expr {round([lindex $position 1] + $step / 20.0 * ($y - [lindex $position 1]))}]]
+    lassign [predicted $leaf $spot $points] time wire stub
+    set outside [expr {max($low + $::env(SPARE_GATE_GUARD) - $time, $time - $high + $::env(SPARE_GATE_GUARD), 0)}]
+    set cost [expr {abs($time - $middle) + $::env(SPARE_LEAF_WEIGHT) * $wire + $::env(SPARE_STUB_WEIGHT) * $stub + 10 * $outside}]
+    if { $best == "" || $cost < [lindex $best 1] } {
+      set best [list $spot $cost $time $wire]
+    }
+  }
+  return $best
+}
+
+# The leaf and spot whose predicted arrival lies nearest the middle of the window. Where no leaf
+# lands within the guard of its edges, the nets into the leaves' buffers, which arrive a buffer's
+# delay earlier, are taken too. Past the reach only the nearest leaf serves.
+proc choose_leaf { points low high reach } {
+  set best ""
+  foreach candidates [list $::leaves $::branches] {
+    if { $best != "" && [lindex $best 1 2] >= $low + $::env(SPARE_GATE_GUARD) && [lindex $best 1 2] <= $high - $::env(SPARE_GATE_GUARD) } {
+      break
+    }
+    foreach leaf $candidates {
+      lassign $leaf net position
+      if { [leaf_full $net] } {
         continue
       }
       set d [tcl::mathfunc::max {*}[lmap point $points { distance $point $position }]]
       if { $d > $reach } {
         continue
       }
-      set d [expr {$d / double($::micron)}]
-      set skew [expr {$target == "" ? 0 : $time + $delay + $per_micron * $d - $target}]
-      set cost [expr {abs($skew) + $weight * $d}]
-      if { $best == "" || $cost < $best_cost } {
-        set best $leaf
-        set best_cost $cost
-        set best_skew $skew
+      set spot [gate_spot $leaf $points $low $high]
+      if { $best == "" || [lindex $spot 1] < [lindex $best 1 1] } {
+        set best [list $leaf $spot]
       }
-    }
-    if { $best != "" && abs($best_skew) <= $::skew_bound } {
-      return $best
     }
   }
   if { $best != "" } {
@@ -455,18 +515,7 @@ proc choose_leaf { points target delay per_micron weight reach } {
   }
   puts [format "eco spares: no free leaf within %.1f um of %.1f %.1f, the nearest is %.1f um away" [expr {$reach / double($::micron)}] \
     [expr {[lindex $point 0] / double($::micron)}] [expr {[lindex $point 1] / double($::micron)}] [expr {$nearest_distance / double($::micron)}]]
-  return $nearest
-}
-
-proc group_target { group } {
-  set times {}
-  foreach index $group {
-    set time [neighbour_arrival [list [dict get $::islands $index x] [dict get $::islands $index y]]]
-    if { $time != "" } {
-      lappend times $time
-    }
-  }
-  return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}]
+  return [list $nearest [gate_spot $nearest $points $low $high]]
 }
 
 set gate_master [$db findMaster $::env(SPARE_GATE_MASTER)]
@@ -475,91 +524,55 @@ set gate_number 0
 foreach group $groups {
   set host [lindex $group 0]
   set island [dict get $islands $host]
-  set points [lmap index $group { list [dict get $islands $index x] [dict get $islands $index y] }]
-  set target [group_target $group]
-  set delay [expr {$::env(SPARE_GATE_DELAY) + $::env(SPARE_GATE_LOAD) * $flops_per_island * [llength $group]}]
-  set leaf [choose_leaf $points $target $delay $::env(SPARE_GATE_WIRE) $::env(SPARE_LEAF_WEIGHT) $leaf_reach]
-  set leaf_net [lindex $leaf 0]
-  dict incr used_leaves [$leaf_net getName]
-  set name spare_gate_$gate_number
-  # The long wire is the gated clock, which is still in functional mode, so the leaf takes only
-  # a short stub
-  set gate [place_spare $name $gate_master {*}[lindex $leaf 1] gate $host [dict get $island unit]]
-  [$gate findITerm CLK] connect $leaf_net
-  [$gate findITerm ENA] connect [dict get $island low]
-  set clock [odb::dbNet_create $block ${name}_clock]
-  [$gate findITerm GCLK] connect $clock
   set members {}
   foreach index $group {
     foreach cell [dict get $island_cells $index] {
       lassign $cell kind inst
       if { $kind == "flop" } {
-        [$inst findITerm CLK] connect $clock
         lappend members $inst
       }
     }
+  }
+  set points [lmap inst $members { center $inst }]
+
+  # The window of the group is the overlap of its flops' windows
+  set low ""
+  set high ""
+  foreach inst $members {
+    set window [flop_window $inst]
+    if { $window == "" } {
+      error "eco spares: no register of clk near [$inst getName]"
+    }
+    lassign $window flop_low flop_high
+    set low [expr {$low == "" ? $flop_low : max($low, $flop_low)}]
+    set high [expr {$high == "" ? $flop_high : min($high, $flop_high)}]
+  }
+
+  lassign [choose_leaf $points $low $high $leaf_reach] leaf spot
+  set leaf_net [lindex $leaf 0]
+  dict incr used_leaves [$leaf_net getName]
+  set name spare_gate_$gate_number
+  set gate [place_spare $name $gate_master {*}[lindex $spot 0] gate $host [dict get $island unit]]
+  [$gate findITerm CLK] connect $leaf_net
+  [$gate findITerm ENA] connect [dict get $island low]
+  set clock [odb::dbNet_create $block ${name}_clock]
+  [$gate findITerm GCLK] connect $clock
+  foreach inst $members {
+    [$inst findITerm CLK] connect $clock
+  }
+  foreach index $group {
     dict set islands $index gate $gate
   }
-  lappend gates [list $gate $leaf $group $target $members $points]
+  lassign [predicted $leaf [center $gate] $points] time wire stub
+  lappend gates [list $gate $leaf $group $low $high $time $wire $stub]
   incr gate_number
-}
-
-# A gate whose flops come late moves from its leaf's buffer to the middle of its islands, which
-# shortens the gated clock wire and lengthens the leaf's stub. A gate that still misses the skew
-# bound then takes another leaf on its delay as measured, each micron of stub weighing a
-# picosecond, since the stub switches in every cycle.
-proc gate_miss { gate members target } {
-  set times [lsearch -all -inline -not -exact [lmap inst $members { arrival [$inst findITerm CLK] }] ""]
-  set gate_time [arrival [$gate findITerm CLK]]
-  if { $target == "" || ![llength $times] || $gate_time == "" } {
-    return ""
-  }
-  set time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list [expr {$time - $target}] [expr {$time - $gate_time}]]
-}
-
-set moved 0
-set relinked 0
-estimate_parasitics -placement
-for { set number 0 } { $number < [llength $gates] } { incr number } {
-  lassign [lindex $gates $number] gate leaf group target members points
-  set miss [gate_miss $gate $members $target]
-  if { $miss == "" || [lindex $miss 0] <= $skew_bound } {
-    continue
-  }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-  set site [take_site $gate_master $x $y $spare_reach]
-  if { $site != "" } {
-    lassign $site x y orient
-    $gate setOrient $orient
-    $gate setLocation $x $y
-    incr moved
-  }
-}
-estimate_parasitics -placement
-for { set number 0 } { $number < [llength $gates] } { incr number } {
-  lassign [lindex $gates $number] gate leaf group target members points
-  set miss [gate_miss $gate $members $target]
-  if { $miss == "" || abs([lindex $miss 0]) <= $skew_bound } {
-    continue
-  }
-  dict incr used_leaves [[lindex $leaf 0] getName] -1
-  set better [choose_leaf [list [center $gate]] $target [lindex $miss 1] 0 1 $leaf_reach]
-  dict incr used_leaves [[lindex $better 0] getName]
-  if { [lindex $better 0] != [lindex $leaf 0] } {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect [lindex $better 0]
-    lset gates $number 1 $better
-    incr relinked
-  }
 }
 
 set on_gate_leaves 0
 foreach gate $gates {
   incr on_gate_leaves [lindex $gate 1 3]
 }
-puts "eco spares: [llength $gates] spare gates, $on_gate_leaves on leaves of the RTL's clock gates, $moved moved to their islands and $relinked to another leaf on their measured delay"
+puts "eco spares: [llength $gates] spare gates, $on_gate_leaves on leaves of the RTL's clock gates"
 
 # SCAN
 # The core chains of the input, in shift order
@@ -805,35 +818,20 @@ puts $file [join $removed "\n"]
 close $file
 
 # ARRIVALS
-# The spare flops' clock against the start registers near their island
-estimate_parasitics -placement
-set worst_early 0.0
-set worst_late 0.0
+# Each gate's predicted clock at its spare flops against their window
+set least_margin ""
 set beyond 0
-set arrival_lines {}
-dict for {index island} $islands {
-  set target [neighbour_arrival [list [dict get $island x] [dict get $island y]]]
-  foreach cell [dict get $island_cells $index] {
-    lassign $cell kind inst
-    if { $kind != "flop" } {
-      continue
-    }
-    set time [arrival [$inst findITerm CLK]]
-    if { $time == "" || $target == "" } {
-      lappend arrival_lines "[$inst getName] no arrival to compare"
-      continue
-    }
-    set skew [expr {$time - $target}]
-    set worst_early [expr {min($worst_early, $skew)}]
-    set worst_late [expr {max($worst_late, $skew)}]
-    if { abs($skew) > $skew_bound } {
-      incr beyond
-    }
-    lappend arrival_lines [format "%s %.1f ps, neighbours %.1f ps, %+.1f ps" [$inst getName] $time $target $skew]
+puts "eco spares: predicted spare flop clock at SS against the window of the registers within $::env(SPARE_NEIGHBOUR_REACH) um"
+foreach gate $gates {
+  lassign $gate inst leaf group low high time wire stub
+  set margin [expr {min($time - $low, $high - $time)}]
+  set least_margin [expr {$least_margin == "" ? $margin : min($least_margin, $margin)}]
+  if { $margin < 0 } {
+    incr beyond
   }
+  puts [format "%s islands %s on %s, %.1f um of stub, %.1f um of gated wire, %.1f ps in %.1f to %.1f ps, margin %.1f ps" [$inst getName] \
+    [join $group ,] [[lindex $leaf 0] getName] $stub $wire $time $low $high $margin]
 }
-puts "eco spares: spare flop clock arrival at SS against the start registers within $::env(SPARE_NEIGHBOUR_REACH) um"
-puts [join $arrival_lines "\n"]
 
 # OUTPUTS
 set file [open $::env(SPARES_FILE) w]
@@ -889,6 +887,5 @@ puts "eco spares: [dict size $islands] islands ([join [lmap {k n} $island_kinds 
   [dict get $kinds flop] flops on the core chains, chain lengths [join $chain_lengths {, }],\
   $tied inputs tied, $link_count scan links through buffers, [llength $removed] fill cells removed,\
   [dict size $touched] start nets touched ($rerouted had wires),\
-  spare flop clock [format {%+.1f to %+.1f ps} $worst_early $worst_late] from their neighbours,\
-  $beyond beyond $skew_bound ps"
+  spare flop clock predicted at least [format %.1f $least_margin] ps inside the window, $beyond gates outside"
 write_db $::env(OUTPUT_ODB)

@@ -33,25 +33,43 @@ export SPARE_MIX = flop:SDFHx1_ASAP7_75t_R:2 \
   tielo:TIELOx1_ASAP7_75t_R:1
 
 # CLOCKS
-# Each spare gate serves up to this many neighbouring islands within the span, and stands by the
-# buffer of its leaf of the clk tree. The spare flops land within the skew bound of the start
-# registers around their island, in ps at SS. The gate's delay, in ps at SS, and its parts for each
-# spare flop and each um of gated clock wire, choose the leaf, with a weight in ps per um of
-# distance. Each leaf takes a few gates.
+# Each island takes its own spare gate on a leaf of the clk tree. The spare flops land within the
+# skew bound, in ps at SS, of the earliest and latest register of clk within the reach around
+# them, in um, as read on release 1.2's extracted parasitics. The gate's delay and its parts for
+# each spare flop, for each um of gated clock wire and for each um of the leaf's stub, in ps at
+# SS, predict the flops' arrival from the leaf buffer's. The first three were fitted on the 54
+# gates of the first whole ECO run against its extraction (within 20 ps), and the delay was then
+# raised by the 4 ps that the flops of single-island gates still came late. The stub's part was
+# read on the gates that stood away from their buffers. A gate stands by its leaf's buffer unless
+# its flops would come within the guard, in ps, of the window's edges. Each um of gated wire and
+# of stub weighs in the choice as the weights give, in ps. Each leaf takes a few gates.
 export SPARE_GATE_MASTER = ICGx1_ASAP7_75t_R
-export SPARE_GATE_ISLANDS = 2
+export SPARE_GATE_ISLANDS = 1
 export SPARE_GATE_SPAN = 45
-export SPARE_GATE_DELAY = 14
-export SPARE_GATE_LOAD = 6.5
-export SPARE_GATE_WIRE = 1.4
+export SPARE_GATE_DELAY = 22
+export SPARE_GATE_LOAD = 5.3
+export SPARE_GATE_WIRE = 1.1
+export SPARE_STUB_DELAY = 0.15
+export SPARE_GATE_GUARD = 12
 export SPARE_SKEW = 30
 export SPARE_LEAF_REACH = 80
-export SPARE_LEAF_WEIGHT = 0.2
-export SPARE_LEAF_GATES = 4
-export SPARE_NEIGHBOUR_REACH = 10
+export SPARE_LEAF_WEIGHT = 0.5
+export SPARE_STUB_WEIGHT = 1
+export SPARE_LEAF_GATES = 2
+export SPARE_NEIGHBOUR_REACH = 25
 export SPARE_LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
 export SPARE_SDC_FILE = constraints/cfr_func.sdc
-export SPARE_RC_TCL = flow/settings/rc_fit.tcl
+export SPARE_BASE_SPEF = $(RESULTS)/6_final.spef
+
+# CLOCK CORRECTION
+# On the routed layout's extraction, a gate whose flops land outside their window, or within the
+# guard of its edges, in ps, takes another leaf, or the net into a leaf's buffer, within the stub
+# reach, in um. A leaf then takes up to the correction's own count of gates. A few rounds of
+# routing and extraction settle it.
+export SPARE_CLOCK_GUARD = 3
+export SPARE_CLOCK_ROUNDS = 3
+export SPARE_CLOCK_LEAF_GATES = 3
+export SPARE_STUB_REACH = 45
 
 # SCAN
 # A link longer than the span leaves its flop through a buffer of its own
