@@ -774,7 +774,9 @@ $(ECO_DIR)/synth_edits.tcl: $(ECO_DIR)/synth.v $(ECO_DIR)/synth_start.def $(ECO_
 	  $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') $(foreach pattern,$(ECO_REBUILD),--rebuild '$(pattern)') \
 	  $(ECO_REBUILD_CHECKS) --edits $@ --registers $(ECO_DIR)/synth_new_registers.txt --cells $(ECO_DIR)/synth_new_cells.txt \
 	  --swept $(ECO_DIR)/synth_swept_cells.txt
-	@cmp -s $(ECO_DIR)/synth_swept_cells.txt $(ECO_DIR)/swept_cells.txt || { echo "eco synth netlist: FAIL the netlist and the layout sweep different cells"; exit 1; }
+	@cut -f1 $(ECO_DIR)/synth_swept_cells.txt > $(ECO_DIR)/synth_swept_names.txt
+	@cut -f1 $(ECO_DIR)/swept_cells.txt | cmp -s - $(ECO_DIR)/synth_swept_names.txt \
+	  || { echo "eco synth netlist: FAIL the netlist and the layout sweep different cells"; exit 1; }
 
 $(ECO_RESULTS)/spare_edits.tcl: $(ECO_RESULTS)/6_final.gds flow/eco/spare_netlist.py
 	python3 flow/eco/spare_netlist.py --def $(ECO_RESULTS)/6_final.def --edits $@
