@@ -157,6 +157,34 @@ set stub_reach [expr {$::env(SPARE_STUB_REACH) * $micron}]
 set figures [measure]
 puts "eco spare clocks: before, [summary $figures]"
 set moved 0
+
+# Each gate's best measured leaf so far. A move that measures worse is taken back in the next
+# round, and that gate then stays, so that the rounds cannot swing between two leaves.
+set best_leaf {}
+set settled {}
+proc remember { figures } {
+  foreach gate $::gates {
+    set margin [lindex [dict get $figures [$gate getName]] 5]
+    set net [[$gate findITerm CLK] getNet]
+    if { ![dict exists $::best_leaf [$gate getName]] || $margin > [lindex [dict get $::best_leaf [$gate getName]] 1] } {
+      dict set ::best_leaf [$gate getName] [list $net $margin]
+    }
+  }
+}
+remember $figures
+
+proc move_gate { gate new_net } {
+  set old_net [[$gate findITerm CLK] getNet]
+  # A dont_touch cell refuses a new connection, so the spare gate's mark is lifted for it
+  $gate setDoNotTouch 0
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $new_net
+  $gate setDoNotTouch 1
+  dict incr ::used_leaves [$old_net getName] -1
+  dict incr ::used_leaves [$new_net getName]
+  dict set ::changed [$old_net getName] $old_net
+  dict set ::changed [$new_net getName] $new_net
+}
 for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
   set changed {}
   set driver_times {}
@@ -165,7 +193,16 @@ for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
   }
   foreach gate $gates {
     lassign [dict get $figures [$gate getName]] early late low high clock margin
-    if { $margin >= $guard } {
+    if { $margin >= $guard || [dict exists $settled [$gate getName]] } {
+      continue
+    }
+    lassign [dict get $best_leaf [$gate getName]] best_net best_margin
+    if { $best_margin > $margin } {
+      set old_name [[[$gate findITerm CLK] getNet] getName]
+      move_gate $gate $best_net
+      dict set settled [$gate getName] 1
+      puts [format "eco spare clocks: round %d, %s back from %s to %s, %.1f ps of margin there against %.1f" \
+        $round [$gate getName] $old_name [$best_net getName] $best_margin $margin]
       continue
     }
     set middle [expr {($low + $high) / 2.0}]
@@ -202,15 +239,7 @@ for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
       continue
     }
     set new_net [lindex $best 0]
-    # A dont_touch cell refuses a new connection, so the spare gate's mark is lifted for it
-    $gate setDoNotTouch 0
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $new_net
-    $gate setDoNotTouch 1
-    dict incr used_leaves [$old_net getName] -1
-    dict incr used_leaves [$new_net getName]
-    dict set changed [$old_net getName] $old_net
-    dict set changed [$new_net getName] $new_net
+    move_gate $gate $new_net
     incr moved
     puts [format "eco spare clocks: round %d, %s from %s to %s, %.1f to %.1f ps, %.1f ps expected, window %.1f to %.1f ps" \
       $round [$gate getName] [$old_net getName] [$new_net getName] $early $late $best_time $low $high]
@@ -236,6 +265,7 @@ for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
     }
   }
   set figures [measure]
+  remember $figures
   puts "eco spare clocks: round $round, [dict size $changed] leaves routed again, [summary $figures]"
 }
 

@@ -670,7 +670,6 @@ dict for {island_index island} $islands {
   }
 }
 
-set link_span [expr {round($::env(SPARE_LINK_SPAN) * $micron)}]
 set link_master [$db findMaster $::env(SPARE_LINK_MASTER)]
 set link_count 0
 set touched {}
@@ -729,14 +728,16 @@ dict for {island_index island} $islands {
     set previous $inst
     incr number
   }
-  if { [distance [center $previous] [center $successor]] > $link_span } {
-    set buffer [place_spare spare_link_$link_count $link_master {*}[center $previous] link $island_index [dict get $island unit]]
-    set link [odb::dbNet_create $block spare_link_${link_count}_net]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $link
-    set previous_net $link
-    incr link_count
-  }
+  # The run leaves through an AND with the scan enable. In the functional mode the spare flops
+  # take no clock, and the successor's scan input would then be an endpoint that no clocked path
+  # reaches; the AND holds it at 0 there. It also drives the link, however long.
+  set link_gate [place_spare spare_link_$link_count $link_master {*}[center $previous] link $island_index [dict get $island unit]]
+  set link [odb::dbNet_create $block spare_link_${link_count}_net]
+  [$link_gate findITerm A] connect $previous_net
+  [$link_gate findITerm B] connect $scan_enable
+  [$link_gate findITerm Y] connect $link
+  set previous_net $link
+  incr link_count
   $successor_input connect $previous_net
   lappend endpoints "[$successor getName]/SI"
   set names [lmap inst $members { $inst getName }]
@@ -885,7 +886,7 @@ puts "eco spares: [dict size $islands] islands ([join [lmap {k n} $island_kinds 
   island cells within [format %.1f [expr {$spread / double($micron)}]] um of their centres,\
   [format %.1f [expr {$area / double($micron * $micron)}]] um2, [llength $gates] gates,\
   [dict get $kinds flop] flops on the core chains, chain lengths [join $chain_lengths {, }],\
-  $tied inputs tied, $link_count scan links through buffers, [llength $removed] fill cells removed,\
+  $tied inputs tied, $link_count scan links through scan-enable gates, [llength $removed] fill cells removed,\
   [dict size $touched] start nets touched ($rerouted had wires),\
   spare flop clock predicted at least [format %.1f $least_margin] ps inside the window, $beyond gates outside"
 write_db $::env(OUTPUT_ODB)

@@ -67,11 +67,10 @@ export SPARE_BASE_SPEF = $(RESULTS)/6_final.spef
 # reach, in um. A leaf then takes up to the correction's own count of gates. A few rounds of
 # routing and extraction settle it.
 export SPARE_CLOCK_GUARD = 3
-export SPARE_CLOCK_ROUNDS = 3
+export SPARE_CLOCK_ROUNDS = 5
 export SPARE_CLOCK_LEAF_GATES = 3
 export SPARE_STUB_REACH = 45
 
 # SCAN
-# A link longer than the span leaves its flop through a buffer of its own
-export SPARE_LINK_MASTER = BUFx2_ASAP7_75t_R
-export SPARE_LINK_SPAN = 20
+# Each island's run of spare flops leaves through a gate with the scan enable
+export SPARE_LINK_MASTER = AND2x2_ASAP7_75t_R
