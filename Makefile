@@ -816,6 +816,7 @@ eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory power-table POWER_SIGNOFF=build/signoff/cfr_eco POWER_DEF=$(ECO_RESULTS)/6_final.def \
 	  POWER_TABLE=$(ECO_REPORTS)/power_table.rst || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory spare-shift || status=1; \
 	$(ECO_CHECK) reset-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(ECO_CHECK) scan-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || status=1; \
 	exit $$status
@@ -864,3 +865,33 @@ spare-map:
 	@test -f $(ECO_RESULTS)/6_final.def || { echo "floorplan picture: FAIL no $(ECO_RESULTS)/6_final.def"; exit 1; }
 	python3 flow/floorplan_picture.py --def $(ECO_RESULTS)/6_final.def $(ECO_LEFS) --spares --out $(SPARE_MAP)
 include flow/metal/metal.mk
+
+# SPARE SCAN INPUTS IN SHIFT
+# Sign-off's timer takes the spare clock gates as closed in shift (signoff/pending), so this times
+# every spare flop's scan input, and that of each start flop after a run of spare flops, at SS and
+# FF in the shift mode, a corner a session. The planted case reads the functional mode's
+# constraints, in which the spare flops take no clock, and must fail.
+SPARE_SHIFT_SOURCE ?= $(ECO_RESULTS)
+SPARE_SHIFT_SDC ?= constraints/cfr_shift.sdc
+SPARE_SHIFT_DIR ?= $(ECO_REPORTS)
+
+.PHONY: spare-shift spare-shift-fault
+spare-shift:
+	@test -f $(SPARE_SHIFT_SOURCE)/6_final.odb || { echo "spare shift: FAIL no $(SPARE_SHIFT_SOURCE)/6_final.odb"; exit 1; }
+	@mkdir -p $(SPARE_SHIFT_DIR)
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)"; \
+	  ODB_FILE=$(SPARE_SHIFT_SOURCE)/6_final.odb SPEF_FILE=$(SPARE_SHIFT_SOURCE)/6_final.spef SDC_FILE=$(SPARE_SHIFT_SDC) \
+	  LIB_FILES="$$libs" CORNER=$$corner CHAINS_FILE=$(SPARE_SHIFT_SOURCE)/scan_chains.txt TABLE_FILE=$(SPARE_SHIFT_DIR)/spare_shift_$$corner.tsv \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco/spare_shift.tcl > $(SPARE_SHIFT_DIR)/spare_shift_$$corner.log 2>&1; \
+	  status=$$?; grep "^spare shift:" $(SPARE_SHIFT_DIR)/spare_shift_$$corner.log \
+	    || { tail -5 $(SPARE_SHIFT_DIR)/spare_shift_$$corner.log; exit 1; }; \
+	  test $$status = 0 || exit 1; \
+	done
+
+spare-shift-fault:
+	@mkdir -p build/checks/spare_shift_func
+	@$(MAKE) --no-print-directory spare-shift SPARE_SHIFT_SDC=constraints/cfr_func.sdc SPARE_SHIFT_DIR=build/checks/spare_shift_func \
+	  > build/checks/spare_shift_func.txt 2>&1; status=$$?; tail -3 build/checks/spare_shift_func.txt; \
+	  test $$status != 0 && grep -q "lack a timed path" build/checks/spare_shift_func.txt \
+	  && echo "spare shift: PASS the functional constraints fail"

@@ -184,7 +184,9 @@ rehearsal: $(REHEARSAL_BASE)/6_final.def $(REHEARSAL_DIR)/synth.v
 # RTL against the routed netlist through the new synthesis
 rehearsal-signoff: rehearsal
 	signoff run signoff/cfr_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory rehearsal-equivalence || status=1; exit $$status
+	$(MAKE) --no-print-directory rehearsal-equivalence || status=1; \
+	$(MAKE) --no-print-directory spare-shift SPARE_SHIFT_SOURCE=$(REHEARSAL_DIR)/results SPARE_SHIFT_DIR=$(REHEARSAL_DIR)/reports || status=1; \
+	exit $$status
 
 rehearsal-equivalence: $(REHEARSAL_DIR)/synth.v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(REHEARSAL_DIR)/results/6_final.v \
