@@ -4,8 +4,10 @@
 EQCHECK_BUDGET ?= 900
 EQCHECK_SYNTHESIZED ?= $(BUILD_DIR)/synth.v
 EQCHECK_DESIGN ?= design.json
+EQCHECK_SPARES ?=
 EQCHECK = python3 tools/eqcheck/run_eqcheck.py --threads $(NETLIST_THREADS) --budget $(EQCHECK_BUDGET) \
-  --design $(EQCHECK_DESIGN) --synthesized $(EQCHECK_SYNTHESIZED) $(foreach library,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES),--lib $(library))
+  --design $(EQCHECK_DESIGN) --synthesized $(EQCHECK_SYNTHESIZED) $(if $(EQCHECK_SPARES),--spares $(EQCHECK_SPARES)) \
+  $(foreach library,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES),--lib $(library))
 
 .PHONY: equivalence equivalence-fault
 equivalence:

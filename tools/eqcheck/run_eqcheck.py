@@ -232,6 +232,12 @@ def run(arguments):
             synthesized_text = netlist_copy(synthesized, top, [])
             failure = prove_synthesized(new_folder(folder / "rtl"), synthesized_text, top, files, clocks, macros,
                                         libraries, arguments, log)
+            if failure is None and arguments.spares:
+                # The spare cells drive nothing in that netlist, so its function is the synthesized one's,
+                # and the layout's spare flops find their partners in it
+                print(f"{LABEL}: step 2 takes {arguments.spares}, the synthesized netlist with the layout's spare cells, which drive nothing")
+                require([pathlib.Path(arguments.spares)])
+                synthesized_text = netlist_copy(pathlib.Path(arguments.spares).resolve(), top, [])
             if failure is None:
                 print(f"{LABEL}: step 2, the synthesized netlist against {netlist.name}, scan_en at 0, scan_out left out")
                 failure = prove_layout(new_folder(folder / "layout"), synthesized_text, candidate, top, clocks,
@@ -249,6 +255,7 @@ def main():
     parser.add_argument("--design", default="design.json", help="the design description whose RTL is the reference")
     parser.add_argument("--lib", action="append", default=[], help="a cell or macro library, once per file")
     parser.add_argument("--synthesized", help="the synthesized netlist that a laid-out netlist came from")
+    parser.add_argument("--spares", help="the synthesized netlist with the layout's spare cells added, for step 2")
     parser.add_argument("--swap-gate", help="an output port: a gate before its register becomes its dual in a copy")
     parser.add_argument("--case", help="a folder whose case.txt gives the arguments and the outcome to expect")
     parser.add_argument("--name", help="run folder name")
