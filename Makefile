@@ -787,6 +787,14 @@ $(ECO_RESULTS)/eco_synth.v: $(ECO_DIR)/synth_edits.tcl $(ECO_RESULTS)/spare_edit
 	  $(ECO_RUN) flow/eco/eco_synth_netlist.tcl > $(ECO_LOGS)/eco_synth_netlist.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_synth_netlist.log; exit 1; }
 	@grep "^eco synth netlist:" $(ECO_LOGS)/eco_synth_netlist.log
 
+# The changed RTL's own synthesis with the layout's spares, which drive nothing there, for the
+# second step of eco-equivalence
+$(ECO_RESULTS)/synth_spares.v: $(ECO_DIR)/synth.v $(ECO_RESULTS)/spare_edits.tcl flow/eco/eco_synth_netlist.tcl
+	@LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" NETLIST_FILE=$(ECO_DIR)/synth.v DESIGN_NAME=cfr EDITS_FILE= \
+	  SPARE_EDITS_FILE=$(ECO_RESULTS)/spare_edits.tcl OUTPUT_NETLIST=$@ \
+	  $(ECO_RUN) flow/eco/eco_synth_netlist.tcl > $(ECO_LOGS)/synth_spares.log 2>&1 || { tail -20 $(ECO_LOGS)/synth_spares.log; exit 1; }
+	@grep "^eco synth netlist:" $(ECO_LOGS)/synth_spares.log
+
 eco-synth-netlist: $(ECO_RESULTS)/eco_synth.v
 eco-edits: $(ECO_DIR)/edits.tcl
 eco-netlist: $(ECO_RESULTS)/eco_1_netlist.odb

@@ -8,9 +8,20 @@ read_verilog $::env(NETLIST_FILE)
 link_design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
+proc eco_master { name } {
+  set master [[ord::get_db] findMaster $name]
+  if { $master == "NULL" } {
+    error "eco synth netlist: no master $name"
+  }
+  return $master
+}
+
 # FUNCTIONAL EDITS
-# The rebuilt read word, its ties and the swept cells, written against this netlist's names
-source $::env(EDITS_FILE)
+# The rebuilt read word, its ties and the swept cells, written against this netlist's names. A
+# netlist of the changed RTL takes none.
+if { $::env(EDITS_FILE) != "" } {
+  source $::env(EDITS_FILE)
+}
 
 # SPARE CELLS
 # The final layout's spares, with their scan inputs on the island's tie-low and their scan

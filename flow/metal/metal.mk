@@ -188,6 +188,18 @@ rehearsal-signoff: rehearsal
 	$(MAKE) --no-print-directory spare-shift SPARE_SHIFT_SOURCE=$(REHEARSAL_DIR)/results SPARE_SHIFT_DIR=$(REHEARSAL_DIR)/reports || status=1; \
 	exit $$status
 
-rehearsal-equivalence: $(REHEARSAL_DIR)/synth.v
+# The changed RTL's synthesis takes the layout's spares, which drive nothing there, for the
+# second step of the proof
+$(REHEARSAL_DIR)/spare_edits.tcl: $(METAL_RESULTS)/6_final.gds flow/eco/spare_netlist.py
+	python3 flow/eco/spare_netlist.py --def $(METAL_RESULTS)/6_final.def --edits $@
+
+$(REHEARSAL_DIR)/synth_spares.v: $(REHEARSAL_DIR)/synth.v $(REHEARSAL_DIR)/spare_edits.tcl flow/eco/eco_synth_netlist.tcl
+	@LEF_FILES="$(METAL_LEF_FILES)" NETLIST_FILE=$(REHEARSAL_DIR)/synth.v DESIGN_NAME=cfr EDITS_FILE= \
+	  SPARE_EDITS_FILE=$(REHEARSAL_DIR)/spare_edits.tcl OUTPUT_NETLIST=$@ \
+	  $(METAL_RUN) flow/eco/eco_synth_netlist.tcl > $(METAL_LOGS)/synth_spares.log 2>&1 || { tail -20 $(METAL_LOGS)/synth_spares.log; exit 1; }
+	@grep "^eco synth netlist:" $(METAL_LOGS)/synth_spares.log
+
+rehearsal-equivalence: $(REHEARSAL_DIR)/synth.v $(REHEARSAL_DIR)/synth_spares.v
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(REHEARSAL_DIR)/results/6_final.v \
-	  EQCHECK_SYNTHESIZED=$(REHEARSAL_DIR)/synth.v EQCHECK_DESIGN=$(REHEARSAL_SOURCE)/design.json
+	  EQCHECK_SYNTHESIZED=$(REHEARSAL_DIR)/synth.v EQCHECK_SPARES=$(REHEARSAL_DIR)/synth_spares.v \
+	  EQCHECK_DESIGN=$(REHEARSAL_SOURCE)/design.json
