@@ -632,6 +632,13 @@ def check_scan(design, masters, report):
         if enable != "scan_en":
             report.miss("scan", f"SE of {flop.name} is not driven from scan_en")
 
+    # A run of spare flops leaves through an AND2 with the scan enable, which passes the bit in shift
+    def is_scan_gate(component, pin):
+        if pin not in ("A", "B") or not re.match(r"^AND2x", comps[component].master):
+            return False
+        other = pin_nets.get((component, "B" if pin == "A" else "A"))
+        return other is not None and root(other, False) == "scan_en"
+
     def next_hops(net):
         hops, ends = [], []
         frontier = [net]
@@ -649,6 +656,8 @@ def check_scan(design, masters, report):
                     if pin == "SI" and re.match(r"^SDF", comps[component].master):
                         hops.append(component)
                     elif pin == "A" and is_repeater(component):
+                        following.append(pin_nets.get((component, "Y")))
+                    elif is_scan_gate(component, pin):
                         following.append(pin_nets.get((component, "Y")))
             frontier = [n for n in following if n]
         return hops, ends
