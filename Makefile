@@ -257,13 +257,15 @@ macro-hold: $(RESULTS)/6_final.gds
 	  || { tail -20 $(BUILD_DIR)/logs/macro_hold.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/macro_hold.txt
 
-# Skew and insertion delay of the routed clock trees, with extracted parasitics, a corner a session
+# Skew and insertion delay of the routed clock trees, with extracted parasitics, a corner a session.
+# Registers that STOPPED_CLOCK_PATTERN names may have a clock that a closed gate holds.
 CLOCK_TREE_CORNERS = slow fast
+STOPPED_CLOCK_PATTERN ?=
 clock-tree: $(RESULTS)/6_final.gds
 	@for corner in $(CLOCK_TREE_CORNERS); do \
 	  libs="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)"; \
 	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/cfr_func.sdc \
-	  LIB_FILES="$$libs" CORNER=$$corner PORT_SPREAD_PCT=5 PORT_SPREAD_PS=30 \
+	  LIB_FILES="$$libs" CORNER=$$corner PORT_SPREAD_PCT=5 PORT_SPREAD_PS=30 STOPPED_CLOCK_PATTERN="$(STOPPED_CLOCK_PATTERN)" \
 	  REPORT_FILE=$(BUILD_DIR)/reports/clock_tree_$$corner.txt \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/report_clock_tree.tcl > $(BUILD_DIR)/logs/clock_tree_$$corner.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/clock_tree_$$corner.log; exit 1; }; \
@@ -818,7 +820,7 @@ eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	@status=0; \
 	for check in check-floorplan-final check-route check-layout check-slack check-vt macro-hold clock-tree rc-check; do \
 	  echo "eco own checks: $$check"; \
-	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_5_repair_drc.rpt || status=1; \
+	  $(ECO_CHECK) $$check ROUTE_DRC_REPORT=$(ECO_REPORTS)/eco_5_repair_drc.rpt STOPPED_CLOCK_PATTERN='spare_*_flop_*' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory power-table POWER_SIGNOFF=build/signoff/cfr_eco POWER_DEF=$(ECO_RESULTS)/6_final.def \

@@ -118,6 +118,8 @@ lappend lines ""
 lappend lines [format "%-6s %-15s %7s %8s %8s %8s %8s" clock sinks count min mean max skew]
 
 set clock_names [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "clk pclk"}]
+set stopped_pattern [expr {[info exists ::env(STOPPED_CLOCK_PATTERN)] ? $::env(STOPPED_CLOCK_PATTERN) : ""}]
+set stopped 0
 foreach clock_name $clock_names {
   set clock [get_clocks -quiet $clock_name]
   if { $clock == "" } {
@@ -137,6 +139,12 @@ foreach clock_name $clock_names {
       set vertex [lindex [$pin vertices] 0]
       set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
       if { $path == "NULL" } {
+        # Registers named by STOPPED_CLOCK_PATTERN may have their clock held by a closed gate
+        if { $stopped_pattern != "" && [string match $stopped_pattern [get_full_name [$pin instance]]] \
+               && [sta::pin_sim_logic_value $pin] in {0 1} } {
+          incr stopped
+          continue
+        }
         lappend failures "clock $clock_name has no arrival at [get_full_name $pin]"
         continue
       }
@@ -197,6 +205,9 @@ foreach clock_name $clock_names {
 
 # REPORT
 lappend lines ""
+if { $stopped } {
+  lappend lines "$stopped registers of $stopped_pattern with the clock held by a closed gate, left out"
+}
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }
