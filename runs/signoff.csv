@@ -18,17 +18,18 @@ cfr,timed_endpoints,125426
 cfr,wire_length_um,1.04322e+06
 cfr_eco,bench_block_cycles,3072
 cfr_eco,bench_latency_cycles,5932
-cfr_eco,cell_area_um2,24053.9
+cfr_eco,cell_area_um2,24561.7
+cfr_eco,cell_power_mw,72.3449
 cfr_eco,core_area_um2,87886.7
 cfr_eco,die_area_um2,89183.2
 cfr_eco,excepted_endpoints,324
 cfr_eco,exceptions,14
-cfr_eco,hold_slack_ns,0.008507
+cfr_eco,hold_slack_ns,0.00666
 cfr_eco,latency_spread_cycles,0
 cfr_eco,max_delays_ns,0.678
 cfr_eco,period_ns,0.678168
-cfr_eco,power_mw,309.599
-cfr_eco,setup_slack_ns,0.039599
-cfr_eco,synth_cells,138869
-cfr_eco,timed_endpoints,125056
-cfr_eco,wire_length_um,1.03598e+06
+cfr_eco,power_mw,302.412
+cfr_eco,setup_slack_ns,0.013654
+cfr_eco,synth_cells,143846
+cfr_eco,timed_endpoints,125256
+cfr_eco,wire_length_um,1.05693e+06
