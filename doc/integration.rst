@@ -19,7 +19,9 @@ ports, pins, outline and every release 1.0 cell in place (Release 1.1).
 Release 1.2 is a new layout of release 1.1's function with less power, built
 from the sources with the clip statistics folded in. Its pins, their order and
 the outline are release 1.1's, and the top needs only its new views
-(Release 1.2).
+(Release 1.2). Release 1.3 adds spare cells and a metal-programmable revision
+field to release 1.2's layout by an ECO, and a metal-only change of it keeps
+the base layers and every layer from M6 up (Release 1.3).
 
 Outline
 -------
@@ -447,6 +449,9 @@ Not checked
 - The scan shift simulation passed through all 16 chains of route-14's routed
   netlist. The settling time of ``scan_en`` between
   shift and capture has no figure.
+- Sign-off's timer takes the spare clock gates as closed in shift, so it does
+  not time the spare flops' scan paths there. ``make spare-shift`` times them
+  at SS and FF with the layout tool's timer instead (release 1.3).
 - The views' own gaps are listed at the end of Views. ``cfr_pg.v`` has not
   been through LVS, the model was compared on port slack only, and the
   constraints were read back at SS alone. ``make signoff`` built the views of
@@ -850,3 +855,105 @@ What changes for the top:
   ``pclk`` chain. ``build/cfr/results/scan_chains.txt`` lists their order for
   the tester. The core reset must follow scan test before the block carries
   data.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with spare cells and a revision field
+that the metal layers can change (Specification, Spare cells and metal-only
+changes). It is an ECO on release 1.2's routed database, so the die, the
+pins, their order and shapes, the placement of every release 1.2 cell and the
+clock tree are release 1.2's. Sign-off's frozen check holds them to release
+1.2's final layout, with the spare clock gates as the tree's only new sinks
+and the twelve cells of the rebuilt read word as the only removed ones (run
+release-1.3). The function, the registers, the latency, the throughput and the
+clocks are release 1.2's, and ID still reads 0x4346_5201.
+
+What changes for the top:
+
+- New views from ``make eco-views``, which writes them into
+  ``build/views_eco`` from the ECO's final database in
+  ``build/cfr_eco/results``, as ``make views`` does for release 1.2. The
+  abstract has the same 254 pins. On release-1.3's layout the model's port
+  slack lies within 4.4 ps of the block's on every input at SS, and 5.3 to
+  23.8 ps under it on the outputs, on the pessimistic side. The read-back of
+  both modes' constraints and of both models agrees within 0.05 ps on all 492
+  port checks.
+- Power over the sustained workload's busy span rises by 0.22 mW to
+  72.34 mW in standard cells and 302.41 mW in all (estimate, release-1.3). The spares draw
+  leakage, and the spare clock gates' clock pins toggle every cycle.
+- The 15 core chains hold 2,003 or 2,005 flops each, with two spare flops from
+  each island, and ``build/cfr_eco/results/scan_chains.txt`` lists their order
+  for the tester. Chain 15 is unchanged.
+- The clock tree carries 85 spare clock gates beside the RTL's 153, one for
+  each island. Their flops are clocked only in shift.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits 7:0 are REVISION, 0x01 in this release (Interface, Register map).
+Each bit is driven by its own tie cell, ``revision_tie_0`` to
+``revision_tie_7``, and a tie of the other value, ``revision_spare_tie_<bit>``,
+abuts it on the right. A metal revision moves a bit's load pin from one tie to
+the other. The eight ties stand beside the register unit's read word.
+
+Spare cells
+~~~~~~~~~~~
+
+.. figure:: images/cfr_spares.png
+
+   Spare islands (black), spare clock gates (rings) and the revision ties
+   (white) over the units of release 1.3's layout.
+
+85 islands of 30 cells stand in free sites across the core and in the pass
+buffer channels, so that every function cell lies within 25 um of one. Each
+holds four NAND2x1, four NOR2x1, six INVx1, two each of XOR2x1, XNOR2x1,
+AOI22x1, AO22x1 (the multiplexer), BUFx2 and SDFHx1, the delay cells HB1xp67
+and HB4xp67, and a tie-high and a tie-low, all of the regular threshold. Cells
+are named ``spare_<island>_<kind>_<n>``. Every input is tied to the island's
+tie-low, outputs are open, and every spare is dont_touch. The two flops of
+each island sit on a core chain and are clocked by a spare clock gate
+``spare_gate_<n>``, whose enable is tied low, so they hold still in the
+functional mode. Each island's run of two leaves through an AND2 with
+``scan_en`` (``spare_link_<n>``), so the next flop's scan input is 0 in the
+functional mode. ``make spare-report`` lists the islands, the spares within
+25 um of each unit and each spare flop's clock arrival against its
+neighbours'. ``build/cfr_eco/reports/spares.tsv`` lists every spare with its
+island and unit.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix found after the base layers are made is a metal-only change of the
+released layout, for up to about 8 flops and 40 gates in one unit. It changes
+the metal and via layers up to M5 and V4, and keeps every cell, the layers from
+M6 up and the vias from V5 up.
+
+1. Write the fix as an RTL patch on top of the release's patched sources, in
+   a folder of its own with a settings file and a change list (see
+   ``eco/rehearsal/``), and synthesize it for the equivalence check.
+2. Pick the spares within 25 um of the logic to change, from
+   ``spares.tsv`` and the spare map.
+3. Write the change list by hand from the changed RTL, one edit a line:
+   ``disconnect INSTANCE/PIN``, ``connect INSTANCE/PIN net NET`` or
+   ``connect INSTANCE/PIN driver INSTANCE/PIN``. A pin is disconnected from
+   its tie before it is connected. A used spare flop keeps its scan pins; its
+   D and QN take the change's nets, and its spare gate's ENA moves from the
+   tie-low to the island's tie-high or to the change's enable net, so that the
+   flop is clocked as it is in shift.
+4. Set the bound on rerouted nets in the settings file and in the copy of
+   ``signoff/cfr_metal.toml`` that the change signs off with, before routing.
+5. Run ``make metal METAL_SETTINGS=<settings>``. It routes the changed nets
+   alone on M2 to M5 with every other net held, times the changed paths at SS
+   and FF on extracted parasitics and compares the layers from M6 up with the
+   base. A hold miss is mended by taking an island's delay cell into the path
+   in the change list, and the stage is run again.
+6. Run the whole sign-off with the change's configuration
+   (``signoff run signoff/cfr_metal.toml -D change=<folder>``), whose frozen
+   table keeps the base layers, pins, outline and M6 to M9 with the vias from
+   V5 up, and adds no cell.
+
+A change that needs a net which already has wires on M6 or above is refused
+before routing, so a change must use spares and ties whose nets stay below M6.
+The rehearsal of this flow, REVISION 0x01 to 0x02, is recorded in
+``runs/release-1.3.rst``.

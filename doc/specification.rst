@@ -1629,6 +1629,224 @@ the gates' enables timed for the tree (Timing budget, Stage margins), release
 0.48 mW under the target. The saving rests on the sparse clipping noise of
 the sustained workload (Data gates in the separators).
 
+Spare cells and metal-only changes (release 1.3)
+------------------------------------------------
+
+Release 1.3 is release 1.2's layout with spare cells and a revision field that
+the metal layers can change, so that a fix found after the base layers are
+made needs new metal and via masks only. It is an ECO on release 1.2's routed
+database, as release 1.1 was on release 1.0's, because release 1.2 has
+0.48 mW of room under its power goal and +15.8 ps of setup at SS, while its
+four layouts drew 71.19 to 73.99 mW. A new layout could spend all of that
+room. Function, registers, latency, throughput, clocks, outline, pins and pin
+order are release 1.2's, and so are its targets.
+
+Class of change
+~~~~~~~~~~~~~~~
+
+A metal-only fix mends what the logic does in a small place. We size the
+spares for these cases, each in one unit:
+
+==================================  =====  =====  ============================================
+fix                                 flops  gates  what the gates do
+==================================  =====  =====  ============================================
+a state machine's missed transition 2-3    15-25  next-state terms and their decode
+a new status bit (set, clear, read) 1      4-6    set and clear terms, a read multiplexer leg
+a register field of 8 bits          8      30-40  write enable decode, 8 load and 8 read legs
+a changed reset value               0      1-8    an inverter on each flop's input and output
+==================================  =====  =====  ============================================
+
+A fix therefore takes up to about 8 flops and 40 gates within one unit, and
+every unit's region must reach that many spares within 25 um. A feature the
+size of release 1.1's statistics (296 flops) needs a new base.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits 7:0 are REVISION (Interface, Register map). Each bit is the output of
+its own tie cell behind the wrapper ``cfr_tie``, and an unconnected tie of
+the other value stands in the site beside it, so a revision change moves one
+short connection per bit. Synthesis keeps the eight ties apart because they
+are kit cells, and the ECO copies them from the changed netlist into the
+layout with the rest of the read word's fan-in. Every later step holds them
+dont_touch. The read word's register ``read_misc`` takes the eight nets like
+any other field, within one core period and with no exception.
+
+Islands
+~~~~~~~
+
+The spares stand in islands. One island holds the cells below, all of the
+regular threshold for the lowest leakage, from the cells that the flow allows.
+The kit has no multiplexer cell, so an AO22 with an inverter on its select
+stands in for one.
+
+=========================  ==================  =====  =================================
+kind                       cell                count  use
+=========================  ==================  =====  =================================
+NAND2, NOR2                NAND2x1, NOR2x1     4, 4   decode and next-state terms
+inverter                   INVx1               6      polarity, two for the muxes' selects
+XOR2, XNOR2                XOR2x1, XNOR2x1     2, 2   compares, parity, toggles
+AOI22                      AOI22x1             2      set and clear terms
+multiplexer                AO22x1              2      load and read legs
+buffer                     BUFx2               2      long wires, fan-out
+delay cell                 HB1xp67, HB4xp67    1, 1   hold on a changed path
+scan flop                  SDFHx1              2      state bits, on the core chains
+tie-high, tie-low          TIEHIx1, TIELOx1    1, 1   the island's inputs
+=========================  ==================  =====  =================================
+
+Every input of a spare is tied to its island's tie-low, outputs are left
+open, and every spare is dont_touch. An island is 30 cells and about 3.4 um2.
+
+The islands stand in the placement's free sites, which the fill cells hold,
+with every start cell locked. A planner tiles the core with island centres so
+that every point lies within 24 um of a centre, which with the islands' own
+spread of up to 5 um keeps every function cell within 25 um (Manhattan, cell
+to the island's nearest cell). It adds centres where cells are left out of
+reach, and one more island for every 1,900 function cells in the densest
+areas. The pass buffer channels between macro columns run about 85 um deep,
+so each channel deeper than 25 um gets small islands in its own cell rows,
+with the full mix. No island stands in a macro's halo (1.08 um) or in a port
+register region. The result is 85 islands, 53 in the core and 32 in channels,
+of 2,550 cells, and 2,720 cells and 314 um2 with the spare clock gates and
+the scan-enable gates, about 1.7% of the layout's cells.
+
+Spare flops and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are scan flops on the core chains, so every register is still
+on a chain. Each island's two flops go into the nearest core chain ahead of
+that chain's nearest flop, never at a chain's start or end, and the chains
+grow from 1,993 flops to 2,003 or 2,005. Their SE pins take ``scan_en`` and
+their D pins the island's tie-low. Each island's run leaves through an AND2
+with ``scan_en``, which also drives the link. In the functional mode the spare
+flops take no clock, and the scan input of the start flop after the run would
+otherwise be an endpoint that no clocked path reaches. The AND holds it at 0
+there.
+
+In functional mode the spare flops' clocks stop at spare clock gates (ICGx1)
+whose functional enable is tied low and whose SE takes ``scan_en``. Each
+island has its own gate, 85 in all, which keeps the gated clock wire short,
+and the spare gates are reported apart from the RTL's 153. A used spare flop
+is clocked through its own gate once the change moves the gate's enable to a
+tie-high or to the change's enable net, so it arrives as it does in shift.
+That avoids the case of release 1.1's first ECO run, where a flop on a leaf
+that also fed clock gates arrived 80 ps early.
+
+Each spare flop's clock arrival at SS must lie within the timing budget's
+30 ps of local skew of every flop of ``clk`` within 25 um of it, so within the
+window from the latest neighbour's arrival less 30 ps to the earliest one's
+plus 30 ps. A gate adds 37 to 130 ps at SS with its load, so on a leaf of
+registers its flops would land 35 to 90 ps after their neighbours. The gates
+therefore hang mostly on the leaves that feed the RTL's clock gates, where the
+tree builder put the RTL's gates. The spares stage reads the tree's arrivals
+from release 1.2's extracted parasitics and chooses for each gate the leaf
+that puts its flops nearest the middle of their window, by a delay model
+fitted on a trial layout (22 ps, 5.3 ps a flop and 1.1 ps a um of gated wire).
+Where no leaf within reach is early enough, the gate takes the net that feeds
+a leaf buffer, one level above the leaves. After routing, a correction stage
+extracts the layout, times the spare flops as the check does and moves the
+clock pin of any gate whose flops lie outside their window, or within 3 ps of
+its edges, to a better leaf within 45 um, and those nets are routed again. A
+move that measures worse is taken back in the next round, and that gate then
+stays, so that the rounds cannot swing between two leaves.
+
+Sign-off's timer evaluates a spare gate whose enable is tied low as closed
+even when SE is 1, which the cell's state table contradicts, so in its shift
+mode the spare flops take no clock and the 85 start flops' scan inputs after
+them read as unconstrained. The layout tool's timer passes the clock. That
+item stands in the pending list with the reason, and our own ``make
+spare-shift`` times the 255 scan inputs that it leaves out at SS and FF.
+
+Power of the spares
+~~~~~~~~~~~~~~~~~~~
+
+The spares draw leakage, and the spare gates' clock pins toggle every cycle.
+On a trial layout with 54 gates, the layout tool's power analysis gave about
+57 uW for the gates, 3 uW of leakage for the other spares and 87 uW more in the
+leaves that drive the gates, about 0.15 mW in all at SS (an estimate). We budget 0.25 mW for the
+spares, so the cells stay under the power goal of 72.6 mW with release 1.2's
+72.12 mW, and sign-off measures the goal on the ECO's own layout. The spare
+flops themselves do not toggle, since their gates are closed. On the final
+layout sign-off's per-instance power gives the spare cells 0.038 mW, and the
+cells' power rose by 0.22 mW to 72.34 mW, most of the rest in the tree's
+buffers that drive the spare gates (run release-1.3, an estimate).
+
+ECO steps
+~~~~~~~~~
+
+Release 1.2's RTL, model, testbench, flow and configuration stay as they are,
+so make rebuilds release 1.2's routed database, and the DEF must equal that of
+run release-1.2d. The RTL change is the patch ``eco/revision_rtl.patch``, which
+make applies to a copy. The ECO then runs these stages on the routed database,
+each saving its own.
+
+1. The patched RTL is synthesized with the project's script, and the D cones
+   of ``read_misc[7:0]`` are copied from it with the eight ties. The twelve
+   start cells that fed those bits and now have no load are removed.
+2. The new cells are placed in free sites with every start cell locked, and
+   each revision tie gets its opposite tie beside it.
+3. The spare islands, gates and flops are placed and connected.
+4. Routing is incremental: nets with a new or lost pin are routed again, and
+   the detailed router keeps every other wire. The spare gates' clocks are
+   then measured and put right as above.
+5. Repair times the paths through the ECO's own cells and into the spare
+   flops' scan inputs at SS and FF on extracted parasitics, with every start
+   and spare cell locked, and adds delay cells and buffers only. Fill, the
+   GDS and the views follow.
+
+The stage margins are release 1.2's, since the ECO has no synthesis,
+placement, tree or global route stage of its own.
+
+ECO targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO signs off with its own configuration, ``cfr_eco``, which includes the
+locked limits unchanged, the power goal and release 1.2's other settings. Its
+[frozen] table, against release 1.2's final layout, keeps the ports, pins, pin
+order, outline, placement and clock tree. Its exceptions are the spare cells,
+whose gates are the tree's only new sinks, and the twelve removed start cells
+with their reason. Its goals bound the frozen check's figures.
+
+==============  =======  ======================================================
+figure          maximum  derivation
+==============  =======  ======================================================
+cells_added     3,000    2,550 island cells, 85 spare clock gates, 85
+                         scan-enable gates, 16 ties and about 30 cells of the
+                         rebuilt read word, and about 10% of the island cells
+                         for repair
+cells_removed   12       the start cells that fed ``read_misc[7:0]``
+cells_resized   0        repair holds every start cell
+cells_moved     0        every start cell is locked
+nets_rerouted   1,200    about 550 new nets (six an island for the ties, the
+                         gated clock and the scan links, and the read word's
+                         34), about 300 start nets that gain or lose a pin
+                         (clock leaves, scan links, scan enables and the read
+                         word's leaves) and up to 200 of the repair, with
+                         about 15% for wires that the router moves
+==============  =======  ======================================================
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later fix is a metal-only change of a released layout: a committed list of
+spare and tie pins to connect or disconnect, by instance and pin, written by
+hand from the changed RTL and proved by sign-off's equivalence against that
+RTL's synthesized netlist. A scripted stage applies it to the released routed
+database and routes the changed nets alone. The router otherwise moves
+neighbouring wires and clock trunks, so in a scratch session from the DEF
+every untouched net is made special with its shapes as special wires, the
+changed nets are routed, and their wiring is spliced into the patched DEF. No
+cell is added, removed or moved, fill, taps and decaps included. A hold miss
+on a changed path is fixed with the islands' delay cells, and before sign-off
+the stage times the changed paths at SS and FF on extracted parasitics.
+
+Its sign-off configuration includes the locked limits, and its [frozen] table
+against the base release keeps the base layers, ports, pins, pin order and
+outline, and the wires and vias of M6 to M9 with the vias between M5 and M6.
+Its goals add no cell, remove, resize or move none, and bound the rerouted
+nets by a figure set before routing. The procedure for the chip team is in the
+Integration notes.
+
 Not implemented
 ---------------
 

@@ -55,3 +55,171 @@ Fixes:
   in 62 s on spares-1's layout. The changed RTL stays held to the routed netlist by sign-off's
   rtl check and by ``make eco-equivalence``, which proves the RTL against its new synthesis and
   that against the routed netlist.
+
+release-1.3
+-----------
+
+A clean clone of 922e7ef, with an empty build folder, ran ``make signoff NUM_CORES=6
+SIGNOFF_CORES=5 RUN_NAME=release-1.3 SIGNOFF_ARGS=--record``. It rebuilt release 1.2's layout
+(the DEF equal to release-1.2d's), ran the ECO (its final DEF equal to the development build's)
+and the whole sign-off, about 50 of the make's 65 minutes at five jobs (32.8 GB peak used
+memory on the machine, with a CI run beside it)::
+
+    PASS  frozen       7 of 7 items passed, 284 s
+    PASS  equiv        6 of 6 items passed, 510 s
+    PASS  slack        36 of 36 items passed, 722 s
+    OPEN  constrained  18 of 19 items passed, 1448 s
+    PASS  drc          3 of 3 items passed, 2878 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=302.41 ... setup_slack_ns=0.013654 hold_slack_ns=0.00666 ... cell_power_mw=72.345
+    SIGNOFF OPEN cfr_eco (not signed off): 28 passed; open: constrained; not applicable: antenna, rebuilt, levels, faults, record
+
+The one open item is the pending row ``cfr_eco:constrained:endpoints/shift`` (the spare gates in
+sign-off's shift mode). The frozen figures were 2,809 cells added (at most 3,000), 12 removed
+(12), 0 resized, 0 moved and 1,019 nets rerouted (at most 1,200).
+
+The same make then ran our own scripts and the views. The floorplan check and the clock tree
+report failed on the new spares: the first ended every core chain at the first island's
+scan-enable gate, and the second failed the 170 spare flops, whose clocks are held in the
+functional mode. Both were mended in the scripts alone (``flow/check_floorplan.py`` traces
+through an AND2 whose other input comes from ``scan_en``; ``report_clock_tree.tcl`` counts the
+registers that ``STOPPED_CLOCK_PATTERN`` names apart when their clock pin is constant), and
+``make eco-own-checks`` ran again on the same build at 3a889f7. Every one of them then passed:
+
+- floorplan and scan chains (16 complete chains, the 170 spare flops on the 15 core chains),
+  route (the 134 notch markers, pending), layout, slack, SLVT (8.10%), macro hold
+- clock tree: at SS ``clk`` registers 293.2 to 323.7 ps (skew 30.5 ps), port registers within
+  10.4 ps of the mean; at FF 174.6 to 201.0 ps (26.4 ps); the 170 spare flops left out as held
+- RC check: R within 0.55%, C within 3.43% (M3) on M2 to M7 (``runs/release-1.3-rc-check.tsv``)
+- equivalence of the changed RTL with the routed netlist through the new synthesis (5.6 minutes)
+- power table: 72.345 mW of cells, summing to sign-off's figure
+- spare report: worst function cell 22.36 um from an island, every unit at least 14 spare
+  flops and 183 spare gates within 25 um, the mix in all 85 islands, 0.038 mW for the spares,
+  the worst spare flop 27.5 ps from a neighbour (bound 30 ps)
+- spare shift: 255 scan inputs, worst hold +15.6 ps at SS and +10.4 ps at FF
+- four-state reset and scan shift simulations of the routed netlist
+- the views, whose model reads every input within 4.4 ps of the block at SS and the outputs
+  5.3 to 23.8 ps under it, and whose read-back agrees within 0.05 ps on all 492 port checks
+
+The clock tree figures come from our own script, and sign-off's own skew figure is 26.7 ps.
+
+Before and after
+----------------
+
+Release 1.2's column comes from release-1.2d, release 1.3's from release-1.3. Power is at SS
+over the busy span; the macros' share rests on their typical-only views.
+
+====================================  ==========================  ==========================
+figure                                release 1.2                 release 1.3
+====================================  ==========================  ==========================
+cells in the layout                   161,144                     163,941 (+2,720 spares, 26
+                                                                  read word cells, 16 ties,
+                                                                  47 repair cells, -12 swept)
+setup SS / TT / FF                    +15.8 / +138.9 / +187.1 ps  +13.7 / +137.3 / +184.0 ps
+hold SS / TT / FF                     +16.0 / +12.9 / +8.9 ps     +20.3 / +14.8 / +6.7 ps
+flops                                 34.73 mW                    34.74 mW
+clock tree buffers                    14.07 mW                    14.22 mW
+other logic                           15.40 mW                    15.41 mW
+repair buffers                        3.70 mW                     3.70 mW
+inverters behind QN                   3.02 mW                     3.02 mW
+hold buffers                          0.51 mW                     0.51 mW
+clock gates                           0.69 mW (153)               0.73 mW (153 and 85 spare)
+standard cells                        72.12 mW                    72.34 mW (goal 72.6 mW)
+of which the spare cells              -                           0.038 mW
+whole block                           302.19 mW                   302.41 mW
+IR drop, worst rail                   2.48%                       2.48%
+SLVT                                  8.24% of 161,144            8.10% of 163,941
+core chains                           15 of 1,993 flops           15 of 2,003 or 2,005 flops
+clk skew at SS (sign-off)             24.6 ps                     26.7 ps (30.5 ps by our script)
+port registers at SS                  12.4 ps                     10.6 ps
+====================================  ==========================  ==========================
+
+The cells draw 0.22 mW more: 0.04 mW in the spare cells themselves, 0.15 mW in the clock tree
+buffers that now also drive the spare gates' clock pins and stubs, and the rest in the ECO's
+repair and read word cells. The worst setup path is a mixer's product at SS
+(``u_mixer_b.sine_for_imaginary[1][17]`` to ``imaginary_sine_high[1][18]``, +13.7 ps), and the
+worst hold at FF is ``u_interpolator_b.input_data[0]`` to ``history[0][21]`` (+6.7 ps against
+release 1.2's +8.9 ps); why these two start paths lost 2.1 and 2.2 ps was not traced.
+
+Spares by unit (``make spare-report``; spare gates are every combinational spare, buffers and
+delay cells included):
+
+================  =====  ===========  ===========
+unit              cells  spare flops  spare gates
+================  =====  ===========  ===========
+u_buffers_a         907           50          654
+u_buffers_b         893           43          534
+u_clipper         16456           82         1057
+u_input             371           55          684
+u_interpolator_a  10231           50          643
+u_interpolator_b  10283           35          442
+u_mixer_a          9116           37          474
+u_mixer_b          9126           28          375
+u_nco_a            3365           20          261
+u_nco_b            3323           24          312
+u_output           1189           62          771
+u_registers        5190           59          747
+u_separator_a     31980           65          810
+u_separator_b     31863           68          863
+u_sequencer         310           14          183
+u_subtractor_a      831           34          447
+u_subtractor_b      869           35          442
+================  =====  ===========  ===========
+
+metal-1: the metal-only change rehearsal
+-----------------------------------------
+
+The flow was rehearsed once on a scratch copy of release-1.3's layout (``build/rehearsal``, the
+same final DEF as release-1.3's): REVISION 0x01 to 0x02, so that ID reads 0x4346_5202. The RTL
+and the bench's expected ID were patched in the scratch copy of the sources only
+(``eco/rehearsal/revision_02.patch`` on top of release 1.3's patch), and the change list
+``eco/rehearsal/revision_02.changes``, written by ``flow/metal/rehearsal_changes.py`` from the
+layout, moves bit 0's load to the tie-low beside its tie and takes bit 1 from island 75's
+tie-high, 31.3 um from the bit's load, through that island's two buffers. The bound of 8
+rerouted nets stood in ``eco/rehearsal/revision_02.mk`` and in ``signoff/cfr_metal.toml`` before
+the change was routed. ``make rehearsal-signoff NUM_CORES=6 SIGNOFF_CORES=5`` ran the stage,
+the whole sign-off with ``signoff/cfr_metal.toml``, the proof of the changed RTL through its own
+synthesis and the spare shift timing::
+
+    metal route: 7 changed nets, 5 to route, 2 new
+    metal route: 175739 nets held as special wires
+    metal splice: 7 changed nets, 7 rerouted (bound 8); 134 route violations lie on held nets alone; 354899 of 354899 cells as in the base
+    metal timing: every changed path meets setup and hold at slow
+    metal timing: every changed path meets setup and hold at fast
+    upper layers: PASS 0 differences in 100291 statements on M6 M7 M8 M9 V5 V6 V7 V8 V9 of 11045 nets
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       14 of 14 items passed, 324 s
+    PASS  goals        10 of 10 items passed, 0 s
+    OPEN  constrained  18 of 19 items passed, 2059 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cfr_metal: run once with --record, and commit it
+    SIGNOFF FAIL cfr_metal (not signed off): 28 passed; failed: record; open: constrained; not applicable: antenna, rebuilt, levels, faults
+
+The stage took about 1.5 minutes, 14 s of it in the routing session; the new wire runs about
+63 um on M2 to M5. Every changed net carries a constant (the ties and the two buffers) or
+is left without a load (the old ties' nets), so the timing step found no path through them to
+time; a change of logic would have its paths timed there.
+
+Sign-off kept the base layers (every cell in its place, fill, taps and decaps included), the
+ports, pins, pin order and outline, and the wires and vias of M6 to M9 with V5 to V9, against
+release-1.3's final DEF: cells added, removed, resized and moved 0, nets rerouted 7 (at most 8).
+Its equivalence proved the layout against release 1.3's netlist for the equivalence with the
+change list applied, and its rtl check held the layout to the patched RTL. Slack and power are
+release-1.3's (setup +13.7 ps at SS, hold +6.7 ps at FF, 72.34 mW of cells), since only
+constant nets changed. Two items did not pass. The constrained item is the pending tool row,
+as for release 1.3. The record check failed because ``runs/signoff.csv`` has no ``cfr_metal``
+row: the rehearsal ran without ``--record``, and a first run of a configuration must write its
+record. It was not run again, so the rehearsal gave SIGNOFF FAIL with every other check passed.
+The same make then proved the patched RTL (ID 0x4346_5202) equal to the change's routed netlist
+through the patched RTL's own synthesis (5.2 minutes), and ``make spare-shift`` passed on the
+change's layout (worst hold +15.6 ps at SS, +10.4 ps at FF). The make took 56 minutes.
+
+Left out of the rehearsal: a used spare flop and its gate's enable, and a hold repair with an
+island's delay cell, since a revision change needs neither. The tests of the stage
+(``tests/test_metal_*.py``) cover its refusals and its timing step on small cases, and the
+stage was first brought up on release 1.2's layout with three trial changes (a tied SRAM pin
+moved 34 um, a flop's input taken past its buffer, a port's hold delay cell bypassed), each
+rerouting two nets with M6 to M9 unchanged, timed at +140.7 ps setup and +21.0 ps and
++55.4 ps hold where a path existed. A change that needs a net with wires on M6 or above is
+refused before routing.

@@ -405,6 +405,33 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - as release-1.2d (the same DEF)
      - SIGNOFF PASS at ce28afe under the release bars, 30 passed, record held to signoff.csv; see release-1.2.rst
+   * - spares-1
+     - routed, release 1.3's first ECO layout, whole sign-off without --record (stopped in drc and mutants)
+     - +15.8 (sign-off SS)
+     - 0
+     - +6.8 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending), sign-off routing passed
+     - 2,659 cells added by the ECO, 12 removed
+     - equiv undecided on 240 registers and constrained failed on 85 scan inputs; 50 spare flops outside the skew bound; see release-1.3.rst
+   * - release-1.3
+     - routed, whole make signoff with --record on a clean clone of 922e7ef (own checks at 3a889f7)
+     - +13.7 (sign-off SS)
+     - 0
+     - +6.7 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 2,809 cells added by the ECO, 12 removed; 163,941 in the layout
+     - SIGNOFF OPEN, 28 passed, open only the pending tool row of constrained (shift); 72.34 mW of cells; see release-1.3.rst
+   * - metal-1
+     - routed, the metal-only change rehearsal on a scratch copy of release-1.3's layout, whole sign-off
+     - +13.7 (sign-off SS)
+     - 0
+     - +6.7 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending)
+     - no cell added, removed, resized or moved; 7 nets rerouted (bound 8)
+     - SIGNOFF FAIL, 28 passed; failed record (no cfr_metal row, run without --record), open the pending tool row; frozen with M6 to M9 kept; see release-1.3.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -412,6 +439,6 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that eco-1 wrote for release 1.1's
-`signoff/cfr_eco.toml` (rows `cfr_eco`); later whole runs are held to them within 2%. Slack in the
+release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.3 wrote for
+`signoff/cfr_eco.toml` (rows `cfr_eco`, which eco-1 wrote for release 1.1's configuration of the same name before); later whole runs are held to them within 2%. Slack in the
 power rows is the flow's own extraction before the Vt recovery.

@@ -8,56 +8,60 @@ clipping, and a programmable 31-tap channel filter that takes the clipping noise
 each band. One time-shared engine runs all six passes of a block at two composite samples a
 cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 40 SRAM macros.
 
-![Floorplan of release-1.2d by unit](doc/images/cfr_floorplan.png)
+![Release 1.3's layout by unit, with its spare islands](doc/images/cfr_spares.png)
 
-Release 1.2 is a new layout of release 1.1's function that draws less standard-cell power,
-with the same pins, outline and registers. Run release-1.2d (`make signoff` with `--record` on
-the build of commit 585694f) gave SIGNOFF PASS with 29 checks passed, and its cells draw
-72.12 mW over the sustained workload's busy span, 15.6% below release 1.1's 85.42 mW and under
-the goal of 72.6 mW. Every stage margin is within its bar, and every one of our own scripts
-passes. A clean clone of the commit that holds release-1.2d's record then rebuilt the same
-layout and gave SIGNOFF PASS under the release bars (see Release 1.2).
+Release 1.3 is release 1.2's routed layout with 85 islands of spare cells and a revision field
+that the metal layers can change, made by an ECO so that release 1.2's timing, stage margins and
+power carry over (Specification, Spare cells and metal-only changes). `make signoff` rebuilds
+release 1.2's layout, checks that its DEF is release-1.2d's, and runs the ECO and its sign-off.
+Run release-1.3 (`make signoff` with `--record` on a clean clone) gave SIGNOFF OPEN with 28 checks passed: every check
+passed but one item, which signoff/pending lists as a fault of sign-off's timer (the spare flops
+in shift, see Release 1.3), and our own scripts, among them `make spare-shift` in its stead,
+all passed. Release 1.3 is therefore not signed off under the release bars. A scripted
+metal-only change flow was rehearsed once on it (REVISION 0x01 to 0x02, run metal-1) and is not
+released.
 
-Releases 1.1 (commit d736ebe, run release-1.1) and 1.0 (commit 0075ad7, run release-1.0) are
-signed off, and each rebuilds from its own commit (see Rebuilding a release). One of our own
-items stays in `signoff/pending` for all three: the router's 134 markers between the notch-edge
-ports and the notch, which sign-off's routing and DRC checks do not find.
+Release 1.2 (commit 89347da, runs release-1.2d and release-1.2d-release), 1.1 (commit d736ebe,
+run release-1.1) and 1.0 (commit 0075ad7, run release-1.0) are signed off, and each rebuilds from
+its own commit (see Rebuilding a release). One of our own items stays in `signoff/pending` for
+all four: the router's 134 markers between the notch-edge ports and the notch, which sign-off's
+routing and DRC checks do not find.
 
 ## Targets and results
 
 Each column's figures come from the run that its heading names (records in `runs/`):
 release 1.0's from route-14, whose layout release-1.0 rebuilt with the same SPEF digest,
-release 1.1's from eco-1, whose layout release-1.1 rebuilt the same way, and release 1.2's from
-release-1.2d. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
+release 1.1's from eco-1, whose layout release-1.1 rebuilt the same way, release 1.2's from
+release-1.2d, and release 1.3's from release-1.3, on a clean clone. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
 power views, so they are estimates.
 
-| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2d) |
-|---|---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +15.8 / +138.9 / +187.1 ps |
-| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +16.0 / +12.9 / +8.9 ps |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +444.4 / +528.4 / +573.0 ps, hold as in func |
-| stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | met (sign-off slack check) |
-| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met (sign-off slack check) |
-| APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | met (sign-off slack check) |
-| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | met (sign-off slack check) |
-| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,980 of 29,980 registers on 16 chains: 15 on clk of 1,993 flops, 1 on pclk of 85 |
-| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 153 gates on clk, 18,954 of 29,980 registers (63.2%) behind them |
-| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles |
-| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample |
-| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 141,181 synthesized; 161,144 in the layout without fill, taps and decaps |
-| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | 89,183 um2 (frozen: outline, ports, pins and pin order as release 1.1) |
-| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 8.24% of 161,144 cells |
-| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 61.9% at the start (40,621 um2); 64.9% after placement and repair |
-| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | met |
-| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.40%, VSS 2.48% (estimate) |
-| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 12.4 ps at SS (sign-off), 12.5 ps (`make clock-tree`) |
-| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 291.8 to 316.4 ps at SS (skew 24.6 ps), 174.4 to 195.9 ps at FF (21.5 ps) |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 3.64% (M3) |
-| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -77.8, placement -31.7, clock tree -5.2, global route -34.7 ps |
-| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100% (1,338), branches 98.6% (361 of 366) |
-| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 72.12 mW, 15.6% less (estimate) |
-| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 77.58 mW, 17.5% less (`make power-steady`) |
-| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 302.19 mW (estimate) |
+| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2d) | release 1.3 (release-1.3) |
+|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +15.8 / +138.9 / +187.1 ps | +13.7 / +137.3 / +184.0 ps |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +16.0 / +12.9 / +8.9 ps | +20.3 / +14.8 / +6.7 ps |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +444.4 / +528.4 / +573.0 ps, hold as in func | setup +443.6 / +527.9 / +572.7 ps, hold as in func; the spare flops' 255 scan inputs by `make spare-shift`: worst hold +15.6 ps at SS and +10.4 ps at FF (sign-off takes their gates as closed, pending row) |
+| stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
+| stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
+| APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
+| scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | met (sign-off slack check) | met (sign-off slack check) |
+| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,980 of 29,980 registers on 16 chains: 15 on clk of 1,993 flops, 1 on pclk of 85 | 30,150 of 30,150 registers on 16 chains: 15 on clk of 2,003 or 2,005 flops with the 170 spare flops, 1 on pclk of 85 |
+| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 153 gates on clk, 18,954 of 29,980 registers (63.2%) behind them | the 153 gates of release 1.2, and 85 spare gates with their enable tied low |
+| throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles |
+| latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample |
+| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 141,181 synthesized; 161,144 in the layout without fill, taps and decaps | 2,809 cells added to release 1.2's layout by the ECO and 12 removed; 163,941 in the layout without fill, taps and decaps |
+| die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | 89,183 um2 (frozen: outline, ports, pins and pin order as release 1.1) | 89,183 um2 (frozen, with placement and clock tree, against release 1.2) |
+| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 8.24% of 161,144 cells | 8.10% of 163,941 cells |
+| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 61.9% at the start (40,621 um2); 64.9% after placement and repair | placement of release 1.2 kept; the ECO's cells took the sites of 3,113 fill cells |
+| signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | met | met |
+| static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.40%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) |
+| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 12.4 ps at SS (sign-off), 12.5 ps (`make clock-tree`) | 10.6 ps at SS (sign-off) |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 291.8 to 316.4 ps at SS (skew 24.6 ps), 174.4 to 195.9 ps at FF (21.5 ps) | 293.2 to 323.7 ps at SS (skew 30.5 ps; sign-off 26.7 ps), 174.6 to 201.0 ps at FF (26.4 ps); the spare flops' clocks are held in func |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 3.64% (M3) | R within 0.55%, C within 3.43% (M3) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -77.8, placement -31.7, clock tree -5.2, global route -34.7 ps | release 1.2's; the ECO has no stages of its own |
+| coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100% (1,338), branches 98.6% (361 of 366) | lines 100%, branches 98.6% |
+| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 72.12 mW, 15.6% less (estimate) | 72.34 mW, 15.3% less than release 1.1 (estimate) |
+| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 77.58 mW, 17.5% less (`make power-steady`) | not measured |
+| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 302.19 mW (estimate) | 302.41 mW (estimate) |
 
 Stage margins on release-1.2d, in ps. Excess is a stage's slack less its margin less
 sign-off's slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification,
@@ -69,6 +73,74 @@ Timing budget, Stage margins; `runs/release-1.2d-stage-margins.tsv`):
 | placement | 90 | -31.7 | -115.5 | `u_mixer_a.real_high[0][23]` |
 | clock tree | 50 | -5.2 | -92.4 | `u_mixer_a.real_high[0][23]` |
 | global route | 30 | -34.7 | -42.4 | `u_interpolator_a.g_even[6].product_i[30]` |
+
+## Release 1.3
+
+Release 1.3 adds spare cells and a metal-programmable REVISION field (ID bits 7:0, 0x01, so ID
+still reads 0x4346_5201) to release 1.2's routed database by an ECO, and a scripted flow for a
+later metal-only change (Specification, Spare cells and metal-only changes; Integration notes,
+Release 1.3). It was reviewed before the work (F1 to F5 in the design review). Release 1.2's
+RTL, bench, model, flow and sign-off configuration are unchanged, so make rebuilds release 1.2's
+layout; the RTL change is `eco/revision_rtl.patch`, applied to a copy.
+
+- The ECO rebuilds the read word's bits 7:0 from the changed RTL's synthesis (26 cells and eight
+  revision ties, each with a tie of the other value beside it) and removes the twelve start cells
+  that fed them.
+- 85 islands of 30 cells (four NAND2, four NOR2, six INV, two each of XOR2, XNOR2, AOI22, AO22 as
+  the multiplexer, BUF, SDFH scan flops, an HB1 and an HB4 delay cell, a tie-high and a
+  tie-low) stand in free sites with every start cell locked, 53 in the core and 32 in the pass
+  buffer channels. Every function cell lies within 22.4 um of one, and every unit reaches at
+  least 14 spare flops and 183 spare gates within 25 um (`make spare-report`).
+- The 170 spare flops sit on the 15 core chains (2,003 or 2,005 flops each) behind 85 spare clock
+  gates, one an island, whose enable is tied low and whose SE takes `scan_en`. Each gate hangs on
+  a leaf of the tree chosen from release 1.2's extracted arrivals, and a stage after routing moves
+  the gates whose flops fall outside 30 ps of their neighbours; every spare flop lies within
+  27.5 ps. Each island's run leaves through an AND2 with `scan_en`.
+- Sign-off's [frozen] table (`signoff/cfr_eco.toml`) keeps release 1.2's ports, pins, pin order,
+  outline, placement and clock tree, with the spare cells and the twelve removed cells as its
+  exceptions, and goals bound the cells added, removed, resized and moved and the nets rerouted.
+  The stage margins are release 1.2's, since the ECO has no stages of its own.
+- Sign-off's equivalence takes release 1.2's synthesized netlist with the ECO's edits and spares
+  (`make eco-synth-netlist`), since a new synthesis of the changed RTL restructures the clipper
+  and left 155 arithmetic registers undecided (run spares-1). The changed RTL is held to the
+  routed netlist by sign-off's rtl check and by `make eco-equivalence`.
+
+| item | release 1.3 |
+|---|---|
+| commit | this landing; the layout is built by 922e7ef, and later commits change our own scripts' tracing and reporting, documents and records only |
+| run | release-1.3: `make signoff NUM_CORES=6 SIGNOFF_CORES=5 RUN_NAME=release-1.3 SIGNOFF_ARGS=--record` on a clean clone of 922e7ef with an empty build folder; our own scripts again with `make eco-own-checks` on the same build at 3a889f7 |
+| result | SIGNOFF OPEN, 28 passed; open: constrained (the pending `tool:` row only); not applicable: antenna, rebuilt, levels, faults, record (written, not compared) |
+| frozen check | ports, pins, pin order, outline, placement and clock tree kept against release 1.2's final layout, rebuilt from these sources with the DEF of release-1.2d; cells added 2,809 (at most 3,000), removed 12 (12), resized 0 (0), moved 0 (0), nets rerouted 1,019 (at most 1,200) |
+| power | 72.34 mW of standard cells over the busy span (goal 72.6 mW), 0.22 mW over release 1.2; the spares 0.038 mW (bound 0.25 mW); 302.41 mW in all (estimate) |
+| our own scripts | all pass at 3a889f7: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, equivalence with the patched RTL, power table, spare report, spare shift, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back; the stage margins are release 1.2's |
+| time | 65 minutes in all from the clean clone, about 50 of them in sign-off at five jobs; our own scripts again 7 minutes |
+| records | `runs/release-1.3.rst` (spares-1, release-1.3, the rehearsal metal-1, before and after against release 1.2), `runs/release-1.3-rc-check.tsv` |
+
+The metal-only change flow (`flow/metal/`, `make metal METAL_SETTINGS=...`) applies a committed
+change list of spare and tie connections to a released layout, routes the changed nets alone in
+a scratch session in which every other net is special wiring, splices them into the patched DEF,
+bounds the rerouted nets, times the changed paths at SS and FF and compares the layers from M6
+up; `signoff/cfr_metal.toml` keeps the base layers, pins, outline and M6 to M9 with the vias
+from V5 up. Its rehearsal, REVISION 0x01 to 0x02 (`eco/rehearsal/`), ran on a scratch copy of
+release 1.3 (run metal-1): 7 nets rerouted (bound 8), no cell added, removed, resized or moved,
+M6 to M9 and the vias from V5 up unchanged, and 28 sign-off checks passed with
+`signoff/cfr_metal.toml`. It gave SIGNOFF FAIL on the record check, since the rehearsal ran
+without `--record` and the configuration has no row in `runs/signoff.csv`, and it shares
+release 1.3's open tool row.
+
+What stays open in release 1.3:
+
+- `cfr_eco:constrained:endpoints/shift` in `signoff/pending`: sign-off's timer takes a spare clock
+  gate with its enable tied low as closed even when SE is 1, against the cell's state table, so
+  the spare flops take no clock in its shift mode and the 85 start flops' scan inputs after them
+  read as unconstrained. The layout tool's timer passes the clock, and `make spare-shift` times
+  all 255 spare scan inputs at SS and FF in its stead. With that row open, `--release` fails.
+- Eight of the 85 spare gates hang on the nets that feed leaf buffers, one level above the leaves,
+  since no leaf within reach put their flops inside the skew window.
+- The spare flops' clock margin is thin (27.5 ps against the bound of 30 ps), and the
+  correction stage's choice rests on a delay model fitted on one trial layout.
+- A run under the release bars from a clean clone was not made, since the open row fails it.
+- The notch row, as in the earlier releases.
 
 ## Release 1.2
 
@@ -104,7 +176,7 @@ gate (Specification, Timing budget, Stage margins).
 
 | item | release 1.2 |
 |---|---|
-| commit | this landing; the layout is built by 585694f, and later commits change documents, records and the pending list only |
+| commit | 89347da; the layout is built by 585694f, and later commits up to 89347da change documents, records and the pending list only |
 | run | release-1.2d: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2d SIGNOFF_ARGS=--record` on margin-2's build (a clone with 585694f's files, every stage from synthesis on having run on them); then release-1.2d-release: `make signoff NUM_CORES=6 SIGNOFF_CORES=6 RUN_NAME=release-1.2d-release SIGNOFF_ARGS=--release` on a clean clone of ce28afe, which holds release-1.2d's `runs/signoff.csv`, with an empty build folder |
 | result | release-1.2d: SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record (written, not compared). release-1.2d-release: SIGNOFF PASS under `--release`, 30 passed, the record held within 2% (every figure equal), the layout's DEF and netlist byte for byte release-1.2d's |
 | frozen check | ports, pins, pin order and outline kept against release 1.1's final layout, which `make release-1.1-layout` rebuilds from d736ebe (the same DEF as release-1.1's) |
@@ -224,8 +296,8 @@ The open items below stay as they are. None of them is a sign-off check.
 ## Rebuilding a release
 
 Each release rebuilds from a clean clone of its own commit with an empty build folder. Release
-1.1's patches in `eco/` were folded into the sources after it, and `signoff/cfr_eco.toml` went
-with them, so neither is on later commits. The lock check compares the project with the locked
+1.1's patches in `eco/` were folded into the sources after it, and its `signoff/cfr_eco.toml` went
+with them; release 1.3's ECO uses the same folder and configuration name for its own change. The lock check compares the project with the locked
 files only where the clone stands in the project's usual place, and is N/A elsewhere (as in
 release-1.0-rerun and eco-1).
 
@@ -233,7 +305,8 @@ release-1.0-rerun and eco-1).
 |---|---|---|
 | 1.0 | 0075ad7 | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` |
 | 1.1 | d736ebe | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.0's layout, then the ECO) |
-| 1.2 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2d recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2d's layout |
+| 1.2 | 89347da | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2d recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2d's layout. On later commits `make signoff-1.2` does the same |
+| 1.3 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=5 SIGNOFF_ARGS=--record` (release 1.2's layout, checked against release-1.2d's DEF digest, the ECO and its sign-off, our own scripts and the views); `--release` fails while the `tool:` row stays open |
 
 On commits from 01ddfd3 to d736ebe, `make signoff-1.0` signs off release 1.0's layout alone.
 
@@ -261,7 +334,8 @@ the floorplan check holds every layout to it.
 | `constraints/` | SDC for the modes `func` and `shift`, and the views' variant of `func` |
 | `flow/` | technology set-up, floorplan generator, flow settings by stage, hooks, RC fit, stage margins, views, checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `eco/` | release 1.3's RTL patch, applied by make to a copy of the sources, and the metal-only change rehearsal's patch, change list and settings (`eco/rehearsal/`) |
+| `signoff/` | the sign-off configurations (`cfr` for release 1.2, `cfr_eco` for release 1.3, `cfr_metal` for a metal-only change), the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the RC fit and stage margin tables |
 
@@ -275,15 +349,18 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 |---|---|
 | `make test` | the test command: model and check tests, four-state reset simulation of the RTL (with every clock gate's enable known after reset), scan simulation cases, the bench's reset runs from random start states under three seeds, the busy window with its planted late case, and the gate duty with its planted late steady block |
 | `make ci-bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench |
-| `make eco-source`, `eco-synth`, `eco-final` | a functional ECO: the copy of the sources with the patches in `eco/` (none on this commit), its synthesis, and the ECO on the release's routed database to GDS under `build/cfr_eco/`, each step saving its database; the change's own settings go in `flow/settings/eco_change.mk` |
-| `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views` | our checks on an ECO's layout (CI's four, or all of them), its netlist against the patched RTL, and its views in `build/views_eco/` |
+| `make eco-source`, `eco-synth`, `eco-final` | release 1.3's ECO: the copy of the sources with `eco/revision_rtl.patch`, its synthesis, and the ECO on release 1.2's routed database to GDS under `build/cfr_eco/` (netlist, placement, spares, route, spare clock correction, repair), each stage saving its database; settings in `flow/settings/eco_change.mk` and `eco_spares.mk` |
+| `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views`, `eco-synth-netlist` | our checks on the ECO's layout (CI's four, or all of them), its netlist against the patched RTL, its views in `build/views_eco/`, and the netlist that sign-off's equivalence takes |
+| `make spare-report`, `spare-shift`, `spare-map` | the spares' reach, units, island mix, power and clock arrival; the spare flops' scan inputs timed in shift at SS and FF; the spare map picture |
+| `make metal METAL_SETTINGS=...`, `make rehearsal`, `rehearsal-signoff` | a metal-only change of a released layout from its change list; the rehearsal on a scratch copy of release 1.3 and its whole sign-off (`signoff/cfr_metal.toml`) |
+| `make release-1.2-check` | holds the rebuilt release 1.2 DEF to release-1.2d's digest |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, each stage saving its database under `build/cfr/`; a stage reruns when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
 | `make clock-tree`, `rc-check`, `stage-margins`, `macro-hold` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off; the delay cells at the SRAM inputs |
 | `make equivalence NETLIST=...`, `make reset-sim-netlist`, `make scan-sim-netlist` | equivalence of a netlist with the RTL, and the four-state reset and scan shift simulations on a netlist |
 | `make views` | the hand-off views into `build/views/`, with the model comparison and the read-back of constraints and models (doc/integration.rst, Views) |
 | `make rc-fit`, `make floorplan-picture` | fits the per-layer R and C on a routed layout; draws the floorplan picture |
-| `make signoff` | builds the layout and release 1.1's layout for the frozen check, and runs the whole sign-off (`signoff/cfr.toml`), our own scripts, the views and the steady block's power (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables |
+| `make signoff` | builds release 1.2's layout and release 1.3's ECO, and runs the whole sign-off of release 1.3 (`signoff/cfr_eco.toml`), our own scripts on its layout and its views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables. `make signoff-1.2` signs off release 1.2's layout alone with `signoff/cfr.toml` |
 | `make power-table` | standard-cell power of a sign-off run by unit and by kind of cell (flops, clock gates, clock tree, hold, repair and port buffers, inverters behind QN-only flops, other logic), and the flops behind clock gates |
 | `make busy-window`, `make power-steady` | the busy span's times from a simulation of the unchanged bench against the power window of `signoff/cfr.toml`; sign-off's power check over one steady block of that span |
 | `make gate-duty` | the share of the busy span's and the steady block's cycles in which each clock gate is closed, from a simulation of the unchanged bench |
@@ -294,15 +371,15 @@ Misses of our own checks pass only where `signoff/pending` lists them under a ke
 colon (for example `check_route/notch`).
 
 CI (`.ci/run`) installs its packages, runs `make test`, the bench with its mutants and coverage
-under sign-off, the flow at full size through detailed routing with the early sign-off check on
-the placed DEF and our floorplan, route, layout and slack checks, the hand-off views with their
-read-back, and the equivalence proof of the routed netlist against the RTL. On a clean clone
-of 585694f with an empty HOME it passed in 38.6 minutes, while release-1.2d's sign-off ran beside
-it, over the 30-minute aim; on the CI machine, alone, the previous landing's took 27 minutes.
-The longest parts are the bench's reset runs from random start states in `make test` (up to 10
-minutes for one run of `reset_both`), the mutants (6 minutes) and the equivalence proof (about
-7 minutes); none was left out. For release
-1.1 CI ran the ECO instead, in 31.5 minutes.
+under sign-off on release 1.3's sources, release 1.2's layout at full size through detailed
+routing with its digest check, the early sign-off check on the placed DEF and our floorplan,
+route, layout and slack checks, then release 1.3's ECO with our floorplan, route, layout and
+slack checks on its layout, the spare shift timing with its planted case, the equivalence proof
+of the ECO's routed netlist against the patched RTL, and the ECO's hand-off views with their
+read-back. On a clean clone of 3a889f7 with an empty HOME it passed in 33 minutes, with the
+rehearsal's sign-off running beside it. The longest parts are the bench's reset runs from random
+start states in `make test`, the mutants and the equivalence proof (about 5 minutes); none was
+left out. The previous landing's CI took 31 minutes on the CI machine.
 
 ## Open items
 
@@ -318,6 +395,9 @@ minutes for one run of `reset_both`), the mutants (6 minutes) and the equivalenc
 - Slack through the SRAMs, power and IR drop rest on the macros' typical-only views; the IR drop
   is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,999 of the RTL
   check's 93,021 compare points rest on random simulation (release-1.2d).
+- Release 1.3's open items are listed at the end of Release 1.3: sign-off's timer takes the
+  spare clock gates as closed in shift (pending `tool:` row, `make spare-shift` in its stead),
+  eight spare gates hang one level above the leaves, and the spare flops' clock margin is thin.
 - The timing model reads the outputs 5.3 to 9.9 ps worse than the block at SS on release-1.2d,
   and 41.9 to 43.0 ps worse on 29 of the upper bits of `m_axis_tdata` (up to 29.9 ps on
   route-14). The block credits clock path that the
