@@ -199,7 +199,4 @@ $(REHEARSAL_DIR)/synth_spares.v: $(REHEARSAL_DIR)/synth.v $(REHEARSAL_DIR)/spare
 	  $(METAL_RUN) flow/eco/eco_synth_netlist.tcl > $(METAL_LOGS)/synth_spares.log 2>&1 || { tail -20 $(METAL_LOGS)/synth_spares.log; exit 1; }
 	@grep "^eco synth netlist:" $(METAL_LOGS)/synth_spares.log
 
-rehearsal-equivalence: $(REHEARSAL_DIR)/synth.v $(REHEARSAL_DIR)/synth_spares.v
-	@$(MAKE) --no-print-directory equivalence NETLIST=$(REHEARSAL_DIR)/results/6_final.v \
-	  EQCHECK_SYNTHESIZED=$(REHEARSAL_DIR)/synth.v EQCHECK_SPARES=$(REHEARSAL_DIR)/synth_spares.v \
-	  EQCHECK_DESIGN=$(REHEARSAL_SOURCE)/design.json
+include tools/metal_equivalence.mk
