@@ -201,6 +201,15 @@ The stage took about 1.5 minutes, 14 s of it in the routing session; the new wir
 is left without a load (the old ties' nets), so the timing step found no path through them to
 time; a change of logic would have its paths timed there.
 
+A second whole run, metal-2, ran the same make with ``SIGNOFF_ARGS=--record`` on the same
+layout and wrote the ``cfr_metal`` rows of ``runs/signoff.csv``::
+
+    PASS  frozen       14 of 14 items passed
+    PASS  goals        10 of 10 items passed, 0 s
+    OPEN  constrained  18 of 19 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN cfr_metal (not signed off): 28 passed; open: constrained; not applicable: antenna, rebuilt, levels, faults, record
+
 Sign-off kept the base layers (every cell in its place, fill, taps and decaps included), the
 ports, pins, pin order and outline, and the wires and vias of M6 to M9 with V5 to V9, against
 release-1.3's final DEF: cells added, removed, resized and moved 0, nets rerouted 7 (at most 8).
@@ -210,7 +219,7 @@ release-1.3's (setup +13.7 ps at SS, hold +6.7 ps at FF, 72.34 mW of cells), sin
 constant nets changed. Two items did not pass. The constrained item is the pending tool row,
 as for release 1.3. The record check failed because ``runs/signoff.csv`` has no ``cfr_metal``
 row: the rehearsal ran without ``--record``, and a first run of a configuration must write its
-record. It was not run again, so the rehearsal gave SIGNOFF FAIL with every other check passed.
+record. metal-2 then wrote that row and gave SIGNOFF OPEN, with only the tool row open.
 The same make then proved the patched RTL (ID 0x4346_5202) equal to the change's routed netlist
 through the patched RTL's own synthesis (5.2 minutes), and ``make spare-shift`` passed on the
 change's layout (worst hold +15.6 ps at SS, +10.4 ps at FF). The make took 56 minutes.

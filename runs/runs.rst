@@ -432,6 +432,15 @@ Runs
      - 134 router at the notch (pending)
      - no cell added, removed, resized or moved; 7 nets rerouted (bound 8)
      - SIGNOFF FAIL, 28 passed; failed record (no cfr_metal row, run without --record), open the pending tool row; frozen with M6 to M9 kept; see release-1.3.rst
+   * - metal-2
+     - as metal-1, with --record
+     - +13.7 (sign-off SS)
+     - 0
+     - +6.7 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending)
+     - as metal-1
+     - SIGNOFF OPEN, 28 passed, open only the pending tool row; wrote the cfr_metal rows of signoff.csv; see release-1.3.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -440,5 +449,5 @@ that comes from the chain numbering (see place-1); place-3's TNS leaves scan out
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
 release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.3 wrote for
-`signoff/cfr_eco.toml` (rows `cfr_eco`, which eco-1 wrote for release 1.1's configuration of the same name before); later whole runs are held to them within 2%. Slack in the
+`signoff/cfr_eco.toml` (rows `cfr_eco`, which eco-1 wrote for release 1.1's configuration of the same name before), and those that the rehearsal metal-2 wrote for `signoff/cfr_metal.toml` (rows `cfr_metal`); later whole runs are held to them within 2%. Slack in the
 power rows is the flow's own extraction before the Vt recovery.

@@ -124,9 +124,9 @@ up; `signoff/cfr_metal.toml` keeps the base layers, pins, outline and M6 to M9 w
 from V5 up. Its rehearsal, REVISION 0x01 to 0x02 (`eco/rehearsal/`), ran on a scratch copy of
 release 1.3 (run metal-1): 7 nets rerouted (bound 8), no cell added, removed, resized or moved,
 M6 to M9 and the vias from V5 up unchanged, and 28 sign-off checks passed with
-`signoff/cfr_metal.toml`. It gave SIGNOFF FAIL on the record check, since the rehearsal ran
-without `--record` and the configuration has no row in `runs/signoff.csv`, and it shares
-release 1.3's open tool row.
+`signoff/cfr_metal.toml`. Its first run failed the record check alone, for want of a
+`cfr_metal` row in `runs/signoff.csv`; the second, metal-2 with `--record`, wrote that row and
+gave SIGNOFF OPEN with 28 passed, with only the tool row that it shares with release 1.3 open.
 
 What stays open in release 1.3:
 
