@@ -753,7 +753,39 @@ $(ECO_RESULTS)/eco_5_repair.odb: $(ECO_RESULTS)/eco_4_spare_clocks.odb $(ECO_STA
 	@test -f $@ || { echo "eco repair: no $@"; exit 1; }
 	@head -8 $(ECO_REPORTS)/eco_5_repair.rpt
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_5_repair.odb
+# The islands' tie nets that the router laid above M5 are routed again below it, in a scratch
+# session from the DEF that holds every other net, so that a metal-only change can cut them
+$(ECO_STAMPS)/ties: FORCE
+	@$(STAMP) $@ --value "$(SPARE_TIE_NET_PATTERN)" --value "$(SPARE_TIE_TOP_LAYER)" --value "$(METAL_FROZEN_LAYERS)" \
+	  flow/eco/eco_tie_route.tcl flow/metal/held_route.tcl flow/metal/splice.py flow/metal/metal_database.tcl
+
+$(ECO_RESULTS)/eco_5_repair.def: $(ECO_RESULTS)/eco_5_repair.odb
+	@ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl > $(ECO_LOGS)/eco_5_repair_def.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_5_repair_def.log; exit 1; }
+
+$(ECO_RESULTS)/eco_6_ties.odb: $(ECO_RESULTS)/eco_5_repair.def $(ECO_STAMPS)/ties
+	@echo "eco tie route: $(ECO_LOGS)/eco_6_ties.log"
+	@mkdir -p $(ECO_BUILD)/ties
+	@rm -f $@ $(ECO_BUILD)/ties/routed.def $(ECO_BUILD)/ties/spliced.def
+	@LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" BASE_DEF=$< PATCHED_DEF=$(ECO_BUILD)/ties/patched.def \
+	  ROUTED_DEF=$(ECO_BUILD)/ties/routed.def CHANGED_NETS_FILE=$(ECO_BUILD)/ties/changed_nets.txt \
+	  DRC_FILE=$(ECO_REPORTS)/eco_6_ties_drc.rpt MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) TIE_TOP_LAYER=$(SPARE_TIE_TOP_LAYER) \
+	  HELD_LAYERS="$(METAL_FROZEN_LAYERS)" TIE_NET_PATTERN='$(SPARE_TIE_NET_PATTERN)' \
+	  $(ECO_RUN) flow/eco/eco_tie_route.tcl > $(ECO_LOGS)/eco_6_ties.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_6_ties.log; exit 1; }
+	@grep "^eco tie route:" $(ECO_LOGS)/eco_6_ties.log
+	@if [ -s $(ECO_BUILD)/ties/changed_nets.txt ]; then \
+	  python3 flow/metal/splice.py --base $< --patched $(ECO_BUILD)/ties/patched.def --routed $(ECO_BUILD)/ties/routed.def \
+	    --changed $(ECO_BUILD)/ties/changed_nets.txt --drc $(ECO_REPORTS)/eco_6_ties_drc.rpt \
+	    --max-rerouted $$(grep -c . $(ECO_BUILD)/ties/changed_nets.txt) --out $(ECO_BUILD)/ties/spliced.def \
+	    --report $(ECO_REPORTS)/eco_6_ties_nets.txt || exit 1; \
+	else \
+	  cp $< $(ECO_BUILD)/ties/spliced.def; \
+	fi
+	@LEF_FILES="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" DEF_FILE=$(ECO_BUILD)/ties/spliced.def OUTPUT_ODB=$@ \
+	  $(ECO_RUN) flow/metal/metal_database.tcl > $(ECO_LOGS)/eco_6_ties_database.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_6_ties_database.log; exit 1; }
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_6_ties.odb
 	@cp $< $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final
@@ -805,10 +837,11 @@ eco-spares: $(ECO_RESULTS)/eco_3_spares.odb
 eco-route: $(ECO_RESULTS)/eco_4_route.odb
 eco-spare-clocks: $(ECO_RESULTS)/eco_4_spare_clocks.odb
 eco-repair: $(ECO_RESULTS)/eco_5_repair.odb
+eco-ties: $(ECO_RESULTS)/eco_6_ties.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 endif
 
-.PHONY: eco-edits eco-netlist eco-place eco-spares eco-route eco-spare-clocks eco-repair eco-final eco-synth-netlist
+.PHONY: eco-edits eco-netlist eco-place eco-spares eco-route eco-spare-clocks eco-repair eco-ties eco-final eco-synth-netlist
 
 # OUR OWN CHECKS ON THE ECO
 # The release's checks on the ECO's final layout, read as it stands. The stage margin check does

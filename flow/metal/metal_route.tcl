@@ -4,6 +4,8 @@ foreach name {LEF_FILES BASE_DEF EDITS_FILE PATCHED_DEF ROUTED_DEF CHANGED_NETS_
   }
 }
 
+source flow/metal/held_route.tcl
+
 # LAYOUT
 # The session starts from the DEF, since holding nets as special wires crashed on a database read
 # from the .odb. It is a scratch copy and is never saved.
@@ -12,7 +14,6 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(BASE_DEF)
 set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
 
 # EDITS
 proc find_pin { line instance pin } {
@@ -86,37 +87,9 @@ close $edits
 # FROZEN LAYERS
 # A changed net is routed anew below the frozen layers, so one that has wire or vias on them
 # would change them. Such a change stops here, before routing.
-proc frozen_shapes { net } {
-  set found {}
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return $found
-  }
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
-    set layers {}
-    if { $op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
-      $::odb::dbWireDecoder_VWIRE] } {
-      set layers [list [[$decoder getLayer] getName]]
-    } elseif { $op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA } {
-      set via [expr { $op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia] }]
-      foreach box [$via getBoxes] {
-        lappend layers [[$box getTechLayer] getName]
-      }
-    }
-    foreach layer $layers {
-      if { $layer in $::env(FROZEN_LAYERS) && $layer ni $found } {
-        lappend found $layer
-      }
-    }
-  }
-  return $found
-}
-
 set frozen_nets 0
 dict for {name net} $changed {
-  set layers [frozen_shapes $net]
+  set layers [frozen_shapes $net $::env(FROZEN_LAYERS)]
   if { [llength $layers] } {
     puts "metal route: MISS $name has wires or vias on [join [lsort $layers] {, }] in the base layout"
     incr frozen_nets
@@ -169,64 +142,8 @@ foreach name [dict keys $changed] {
 }
 close $names
 
-# HELD NETS
-# The router moves neighbouring wires whatever their wire type or dont_touch says. Every
-# untouched net is made special here, with its shapes as special wires, so that the router
-# sees fixed metal and routes the changed nets alone.
-proc hold_net { net } {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while { [$shapes next $shape] } {
-      set box [$shape getBox]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        set origin [$via getBBox]
-        odb::dbSBox_create $swire $via [expr { [$box xMin] - [$origin xMin] }] [expr { [$box yMin] - [$origin yMin] }] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net setSpecial
-}
-
-set held 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
-    continue
-  }
-  hold_net $net
-  incr held
-}
-puts "metal route: $held nets held as special wires"
-
 # ROUTE
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER)
-global_route -congestion_iterations 30
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(METAL_TOP_LAYER) \
-  -bridge_antennas -output_drc $::env(DRC_FILE) -verbose 1
-
-# CHECKS
-set unrouted {}
-foreach name $routed_nets {
-  if { [[$block findNet $name] getWire] == "NULL" } {
-    lappend unrouted $name
-  }
-}
-if { [llength $unrouted] } {
-  error "metal route: [llength $unrouted] changed nets left without wires: [lrange $unrouted 0 9]"
-}
-set cells_after [llength [$block getInsts]]
-if { $cells_after != $cells_before } {
-  error "metal route: the router took the cell count from $cells_before to $cells_after"
-}
+# Every untouched net is held as special wiring, and the changed nets are routed alone
+route_changed_nets "metal route" $changed $routed_nets $::env(MIN_ROUTING_LAYER) $::env(METAL_TOP_LAYER) $::env(DRC_FILE)
 write_def $::env(ROUTED_DEF)
 puts "metal route: [llength $routed_nets] nets routed"

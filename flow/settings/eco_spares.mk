@@ -74,3 +74,10 @@ export SPARE_STUB_REACH = 45
 # SCAN
 # Each island's run of spare flops leaves through a gate with the scan enable
 export SPARE_LINK_MASTER = AND2x2_ASAP7_75t_R
+
+# TIE NETS
+# A metal-only change keeps the layers above M5 (flow/metal/metal.mk) and routes each net that it
+# cuts again below them, so every island's tie net that the ECO's router laid on those layers is
+# routed again on M2 to M5 after the repair.
+export SPARE_TIE_NET_PATTERN = ^spare_[0-9]+_(low|high)$$
+export SPARE_TIE_TOP_LAYER = M5
