@@ -20,6 +20,7 @@ SETTINGS = {
     "SPARE_REPORT_POWER_MW": float,
     "SPARE_REPORT_RADIUS_UM": float,
     "SPARE_REPORT_SKEW_PS": float,
+    "SPARE_REPORT_TIE_TOP_LAYER": str,
 }
 ARRIVAL_COLUMNS = ["instance", "pin", "clock", "arrival_ps"]
 
@@ -54,6 +55,13 @@ SPARE_PREFIX = "spare_"
 REVISION_PREFIX = "revision_"
 UNIT_NAME = re.compile(r"^(u_\w+?)\\?[./]")
 ESCAPE = re.compile(r"\\(.)")
+
+# ROUTING IN THE DEF
+# A wire's layer follows ROUTED, FIXED, COVER or NEW; a via's name gives the two metals it joins
+# (VIA56 joins M5 and M6)
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+WIRE_LAYER = re.compile(r"(?:^|\s)(?:\+ ROUTED|\+ FIXED|\+ COVER|NEW) M(\d+)\b")
+VIA_NAME = re.compile(r"\bVIA(\d)(\d)\w*")
 NUMBER = re.compile(r"^(-|[-+]?\d+(\.\d+)?)$")
 
 
@@ -120,6 +128,9 @@ def read_settings(path):
     if not mix:
         raise InputError(f"{path}: SPARE_REPORT_MIX is empty")
     settings["SPARE_REPORT_MIX"] = mix
+    if not re.fullmatch(r"M\d+", settings["SPARE_REPORT_TIE_TOP_LAYER"]):
+        raise InputError(f"{path}: SPARE_REPORT_TIE_TOP_LAYER is no metal layer "
+                         f"({settings['SPARE_REPORT_TIE_TOP_LAYER']})")
     return settings
 
 
@@ -554,6 +565,56 @@ def check_power(report, spares, instances, power_path, bound):
     return total, by_role, counts, revision
 
 
+def read_tie_nets(path, tie_cells):
+    """For each net of the DEF that a spare tie cell drives, the highest metal of its wires and vias."""
+    nets = {}
+    inside = False
+    name = None
+    statement = []
+    for number, line in enumerate(open_lines(path), start=1):
+        text = line.strip()
+        if not inside:
+            if text.startswith("NETS ") and text.endswith(";"):
+                inside = True
+            continue
+        if text.startswith("END NETS"):
+            return nets
+        if not text:
+            continue
+        if name is None:
+            if not text.startswith("- "):
+                raise InputError(f"{path}:{number}: unparsed line in NETS: {text!r}")
+            name = text.split()[1]
+            statement = []
+        statement.append(text)
+        if text.endswith(";"):
+            whole = " ".join(statement)
+            driven = [unescape(instance) for instance, _ in CONNECTION.findall(whole)
+                      if unescape(instance) in tie_cells]
+            if driven:
+                layers = [int(layer) for layer in WIRE_LAYER.findall(whole)]
+                layers += [int(upper) for _, upper in VIA_NAME.findall(whole)]
+                nets[unescape(name)] = max(layers) if layers else 0
+            name = None
+    raise InputError(f"{path}: no NETS section" if not inside else f"{path}: NETS has no END")
+
+
+def check_tie_nets(report, def_path, spares, settings):
+    # A metal-only change frees a spare input by cutting it from its tie net, and routes that net
+    # again below the layers that it keeps; a tie net with wires above them can not be cut so.
+    tie_cells = {cell.name for cell in spares.island_cells + spares.revision if family(cell.master) in TIE_FAMILIES}
+    top = int(settings["SPARE_REPORT_TIE_TOP_LAYER"][1:])
+    nets = read_tie_nets(def_path, tie_cells) if tie_cells else {}
+    high = sorted((layer, name) for name, layer in nets.items() if layer > top)
+    passed = not high and bool(nets)
+    worst = f", the highest on M{high[-1][0]} ({high[-1][1]})" if high else ""
+    report.check("tie nets", passed, f"{len(high)} of {len(nets)} spare and revision tie nets have wires or vias above "
+                 f"{settings['SPARE_REPORT_TIE_TOP_LAYER']}{worst}")
+    report.figure("tie nets", "above top layer", "nets", len(high), 0, status(passed))
+    report.figure("tie nets", "all", "nets", len(nets), "-", "-")
+    return len(nets), high
+
+
 def check_skew(report, spares, function, arrivals, arrival_path, units, settings):
     spare_flops = [cell for cell in spares.island_cells if is_flop(cell.master)]
     flops = [cell for cell in function if is_flop(cell.master)]
@@ -674,6 +735,13 @@ def write_report(arguments, summary, report):
     rows.append(["revision ties", len(spares.revision), f"{revision:.4f}"])
     text += simple_table(["cells", "count", "mW"], rows) + [""]
 
+    tie_count, high = summary["ties"]
+    text += ["Tie nets", "--------", "",
+             f"{len(high)} of the {tie_count} nets that the islands' tie cells and the revision ties drive have wires or vias above "
+             f"{settings['SPARE_REPORT_TIE_TOP_LAYER']}, which a metal-only change keeps.", ""]
+    if high:
+        text += simple_table(["net", "highest metal"], [[name, f"M{layer}"] for layer, name in high]) + [""]
+
     text += ["Clock arrival", "-------------", "",
              f"Each spare flop against the flops of its clock within {settings['SPARE_REPORT_RADIUS_UM']:g} um, "
              f"bound {settings['SPARE_REPORT_SKEW_PS']:g} ps. The table {arguments.arrivals} reads: "
@@ -715,6 +783,7 @@ def summarize(arguments, report):
         "islands": check_mix(report, spares, rtl_gates, settings),
         "power": check_power(report, spares, instances, power_path, settings["SPARE_REPORT_POWER_MW"]),
         "skew": check_skew(report, spares, function, arrivals, arguments.arrivals, units, settings),
+        "ties": check_tie_nets(report, arguments.def_file, spares, settings),
     }
 
 

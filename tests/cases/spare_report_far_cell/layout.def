@@ -89,4 +89,16 @@ COMPONENTS 80 ;
 END COMPONENTS
 PINS 0 ;
 END PINS
+NETS 5 ;
+    - spare_1_low ( spare_1_tielo L ) ( spare_1_nand2_0 A ) ( spare_1_nand2_0 B ) ( spare_1_inv_0 A )
+      + ROUTED M2 ( 15600 11880 ) ( 15600 10900 ) VIA23_1_3_36_36
+      NEW M3 ( 15600 10900 ) ( 15100 * ) VIA45_1_2_58_58
+      NEW M5 ( 15100 10900 ) ( * 11100 ) ;
+    - spare_1_high ( spare_1_tiehi H ) ( spare_1_nor2_0 A ) + USE SIGNAL
+      + ROUTED M2 ( 15200 11880 ) ( 16700 * ) ;
+    - spare_2_low ( spare_2_tielo L ) ( spare_2_nand2_0 A ) + USE SIGNAL
+      + ROUTED M4 ( 35600 11880 ) ( 35100 * ) VIA34_1_2_58_52 ;
+    - spare_2_high ( spare_2_tiehi H ) ( spare_2_nor2_0 A ) + USE SIGNAL ;
+    - revision_net_0 ( revision_tie_0 H ) + USE SIGNAL ;
+END NETS
 END DESIGN

@@ -25,3 +25,7 @@ SPARE_REPORT_RADIUS_UM = 25
 
 # The block's local skew in the timing budget, in ps at SS
 SPARE_REPORT_SKEW_PS = 30
+
+# TIE NETS
+# Highest metal of the islands' tie nets, below the layers that a metal-only change keeps
+SPARE_REPORT_TIE_TOP_LAYER = M5
