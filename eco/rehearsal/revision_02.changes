@@ -1,5 +1,5 @@
 # REVISION 0x01 to 0x02 (ID 0x4346_5202), rehearsed on release 1.3
-# Written by flow/metal/rehearsal_changes.py from build/rehearsal/base/6_final.def (SHA-256 a67345a88a60406b)
+# Written by flow/metal/rehearsal_changes.py from build/rehearsal/base/6_final.def (SHA-256 2a07162594847259)
 
 # Bit 0 from revision_tie_0 (tie-high) to the tie-low beside it
 disconnect eco_25/C1
