@@ -789,8 +789,9 @@ and the reach of islands into the pass buffer channels, and reported F1 to F5.
        start cell locked, so timing, stage margins and power carry over. The
        spares are budgeted at 0.25 mW, and the power goal is judged on the
        ECO's own layout.
-     - sign-off's power goal and frozen check on release 1.3 (run
-       release-1.3); the spares' power in ``make spare-report``
+     - sign-off's power goal and frozen check on release 1.3 (runs
+       release-1.3 and release-1.3b); the spares' power in ``make
+       spare-report``
    * - F2
      - high
      - A used spare flop clocked from a leaf that also feeds clock gates
@@ -814,8 +815,12 @@ and the reach of islands into the pass buffer channels, and reported F1 to F5.
        other net is special, and their wiring is spliced in. Every metal-only
        change keeps M6 to M9 and the vias above M5, with a bound on rerouted
        nets set before routing. The rehearsal routes a long net through two
-       spare buffers.
-     - the rehearsal's frozen check with its layers list (run metal-1)
+       spare buffers. The islands' tie nets, which a change cuts, are routed
+       on M2 to M5 by the ECO (its tie net stage), since the incremental route
+       had laid 64 of them partly on M7.
+     - the rehearsal's frozen check with its layers list (runs metal-1 and
+       metal-3); the tie net check of ``make spare-report`` on release 1.3
+       (run release-1.3b)
    * - F4
      - medium
      - The mix was to follow release 1.1's change, which built 296 flops,

@@ -866,7 +866,7 @@ pins, their order and shapes, the placement of every release 1.2 cell and the
 clock tree are release 1.2's. Sign-off's frozen check holds them to release
 1.2's final layout, with the spare clock gates as the tree's only new sinks
 and the twelve cells of the rebuilt read word as the only removed ones (run
-release-1.3). The function, the registers, the latency, the throughput and the
+release-1.3b). The function, the registers, the latency, the throughput and the
 clocks are release 1.2's, and ID still reads 0x4346_5201.
 
 What changes for the top:
@@ -874,13 +874,13 @@ What changes for the top:
 - New views from ``make eco-views``, which writes them into
   ``build/views_eco`` from the ECO's final database in
   ``build/cfr_eco/results``, as ``make views`` does for release 1.2. The
-  abstract has the same 254 pins. On release-1.3's layout the model's port
+  abstract has the same 254 pins. On release-1.3b's layout the model's port
   slack lies within 4.4 ps of the block's on every input at SS, and 5.3 to
-  23.8 ps under it on the outputs, on the pessimistic side. The read-back of
+  19.0 ps under it on the outputs, on the pessimistic side. The read-back of
   both modes' constraints and of both models agrees within 0.05 ps on all 492
   port checks.
-- Power over the sustained workload's busy span rises by 0.22 mW to
-  72.34 mW in standard cells and 302.41 mW in all (estimate, release-1.3). The spares draw
+- Power over the sustained workload's busy span rises by 0.23 mW to
+  72.35 mW in standard cells and 302.42 mW in all (estimate, release-1.3b). The spares draw
   leakage, and the spare clock gates' clock pins toggle every cycle.
 - The 15 core chains hold 2,003 or 2,005 flops each, with two spare flops from
   each island, and ``build/cfr_eco/results/scan_chains.txt`` lists their order
@@ -931,7 +931,8 @@ M6 up and the vias from V5 up.
 
 1. Write the fix as an RTL patch on top of the release's patched sources, in
    a folder of its own with a settings file and a change list (see
-   ``eco/rehearsal/``), and synthesize it for the equivalence check.
+   ``eco/rehearsal/``, and ``eco/trial/`` for a spare flop in use), and
+   synthesize it for the equivalence check.
 2. Pick the spares within 25 um of the logic to change, from
    ``spares.tsv`` and the spare map.
 3. Write the change list by hand from the changed RTL, one edit a line:
@@ -954,6 +955,11 @@ M6 up and the vias from V5 up.
    V5 up, and adds no cell.
 
 A change that needs a net which already has wires on M6 or above is refused
-before routing, so a change must use spares and ties whose nets stay below M6.
+before routing. Every island's tie-high and tie-low net and every revision
+tie's net lie on M2 to M5, since the ECO routes them there after its repair
+and ``make spare-report`` fails on any that climbs higher, so any spare input
+can be cut from its tie. A function net that the change taps may run on M6 or
+M7: take it from a net that stays below M6, such as a register's output or an
+input pin's net near the spares, or the change needs a new layer set.
 The rehearsal of this flow, REVISION 0x01 to 0x02, is recorded in
 ``runs/release-1.3.rst``.

@@ -1647,14 +1647,14 @@ Class of change
 A metal-only fix mends what the logic does in a small place. We size the
 spares for these cases, each in one unit:
 
-==================================  =====  =====  ============================================
-fix                                 flops  gates  what the gates do
-==================================  =====  =====  ============================================
-a state machine's missed transition 2-3    15-25  next-state terms and their decode
-a new status bit (set, clear, read) 1      4-6    set and clear terms, a read multiplexer leg
-a register field of 8 bits          8      30-40  write enable decode, 8 load and 8 read legs
-a changed reset value               0      1-8    an inverter on each flop's input and output
-==================================  =====  =====  ============================================
+=====================================  =====  =====  ============================================
+fix                                    flops  gates  what the gates do
+=====================================  =====  =====  ============================================
+a state machine's missed transition    2-3    15-25  next-state terms and their decode
+a new status bit (set, clear, read)    1      4-6    set and clear terms, a read multiplexer leg
+a register field of 8 bits             8      30-40  write enable decode, 8 load and 8 read legs
+a changed reset value                  0      1-8    an inverter on each flop's input and output
+=====================================  =====  =====  ============================================
 
 A fix therefore takes up to about 8 flops and 40 gates within one unit, and
 every unit's region must reach that many spares within 25 um. A feature the
@@ -1768,8 +1768,8 @@ spares, so the cells stay under the power goal of 72.6 mW with release 1.2's
 72.12 mW, and sign-off measures the goal on the ECO's own layout. The spare
 flops themselves do not toggle, since their gates are closed. On the final
 layout sign-off's per-instance power gives the spare cells 0.038 mW, and the
-cells' power rose by 0.22 mW to 72.34 mW, most of the rest in the tree's
-buffers that drive the spare gates (run release-1.3, an estimate).
+cells' power rose by 0.23 mW to 72.35 mW, most of the rest in the tree's
+buffers that drive the spare gates (run release-1.3b, an estimate).
 
 ECO steps
 ~~~~~~~~~
@@ -1791,8 +1791,15 @@ each saving its own.
    then measured and put right as above.
 5. Repair times the paths through the ECO's own cells and into the spare
    flops' scan inputs at SS and FF on extracted parasitics, with every start
-   and spare cell locked, and adds delay cells and buffers only. Fill, the
-   GDS and the views follow.
+   and spare cell locked, and adds delay cells and buffers only.
+6. Every island tie net that the router laid above M5 is routed again on M2
+   to M5, in a scratch session from the DEF that holds every other net as
+   special wiring, as a metal-only change routes its nets, and spliced in. A
+   metal-only change keeps M6 and above, and frees a spare input by cutting
+   it from its tie net and routing that net again below them, so a tie net
+   with wires above M5 could not be cut. The incremental route of stage 4 had
+   laid 64 of the 85 tie-low nets partly on M7. Fill, the GDS and the views
+   follow.
 
 The stage margins are release 1.2's, since the ECO has no synthesis,
 placement, tree or global route stage of its own.
@@ -1844,8 +1851,11 @@ Its sign-off configuration includes the locked limits, and its [frozen] table
 against the base release keeps the base layers, ports, pins, pin order and
 outline, and the wires and vias of M6 to M9 with the vias between M5 and M6.
 Its goals add no cell, remove, resize or move none, and bound the rerouted
-nets by a figure set before routing. The procedure for the chip team is in the
-Integration notes.
+nets by a figure set before routing. A change may cut any tie net of an island
+or of the revision field, since all of them lie on M2 to M5 (ECO step 6, and
+the spare report's check); a function net that it taps may have wires on M6
+or above, and such a change is refused before routing. The procedure for the
+chip team is in the Integration notes.
 
 Not implemented
 ---------------
