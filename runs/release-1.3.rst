@@ -104,10 +104,82 @@ registers that ``STOPPED_CLOCK_PATTERN`` names apart when their clock pin is con
 
 The clock tree figures come from our own script, and sign-off's own skew figure is 26.7 ps.
 
+Tie nets above M5
+-----------------
+
+A trial of a spare flop in use, after release-1.3, found that its island's tie-low net ran
+partly on M7. The ECO's incremental route had laid 64 of the 85 islands' tie-low nets, each of
+which ties about 55 spare inputs, partly on M7 (the tie-high nets and the revision ties' nets
+stayed on M2 to M5). A metal-only change keeps M6 and above and frees a spare input by cutting
+it from its tie net and routing that net again below M6, so the metal-only flow refused any
+change that cut one of those 64 nets: in 64 islands no spare could be used, the spare gate's
+enable included.
+
+A stage after the repair (``eco_6_ties``, Specification, ECO steps) now writes the repaired
+database as DEF, routes every tie net with wires above M5 again on M2 to M5 in a scratch session
+that holds all other nets as special wiring (the metal-only change's own method, its procedures
+now shared in ``flow/metal/held_route.tcl``), splices them in and reads the DEF back for the
+finishing steps. It routed the 64 nets in about ten seconds with no new router violation, and
+the final DEF differs from release-1.3's in those 64 nets alone, every other net, cell and
+special wire being the same. ``make spare-report`` gained a check that no island or revision tie
+net has wires or vias above M5; on release-1.3's layout it fails (64 of 186 nets, up to M7).
+
+The new tie wires run beside the spare flops' D and clock pins, and the spare flops' clock
+arrival moved by -1.9 to +4.8 ps (the flow's extraction of both layouts), the worst spare flop
+from 27.5 to 29.0 ps from a neighbour against the bound of 30 ps. Two other orders were tried on
+the development build and dropped: the tie stage ahead of the spare clock correction, so that the
+correction would see the new wires, ended with one gate 1.2 ps outside its window, and the later
+stages' routing took one tie net above M5 again (the database read back from the DEF at that
+stage also read the clock about 6 ps later than the routed database by the flow's extraction,
+which the final layouts do not show: ``clk`` registers from 293.2 and 293.0 ps at SS); and the
+tie nets routed at twice the spacing gained 0.3 ps.
+
+release-1.3b
+------------
+
+A clean clone of 7e6de5b, with an empty build folder, ran ``make signoff NUM_CORES=6
+SIGNOFF_CORES=5 RUN_NAME=release-1.3b SIGNOFF_ARGS=--record``. It rebuilt release 1.2's layout
+(the DEF equal to release-1.2d's), ran the ECO with the tie stage (64 tie nets routed again, the
+final DEF equal to the development build's), the whole sign-off with signoff 1.6d, our own
+scripts and the views, in 65 minutes::
+
+    PASS  frozen       7 of 7 items passed, 323 s
+    PASS  equiv        6 of 6 items passed, 320 s
+    PASS  slack        36 of 36 items passed, 1003 s
+    OPEN  constrained  18 of 19 items passed, 1890 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=302.42 ... setup_slack_ns=0.013657 hold_slack_ns=0.006471 ... cell_power_mw=72.351
+    SIGNOFF OPEN cfr_eco (not signed off): 28 passed; open: constrained; not applicable: antenna, rebuilt, levels, faults, record
+
+The one open item is again the pending row ``cfr_eco:constrained:endpoints/shift``. The frozen
+figures are release-1.3's: 2,809 cells added, 12 removed, 0 resized, 0 moved, 1,019 nets
+rerouted. Our own scripts all passed in the same make:
+
+- floorplan and scan chains, route (the 134 notch markers, pending), layout, slack, SLVT
+  (8.10%), macro hold
+- clock tree: at SS ``clk`` registers 293.0 to 323.4 ps (skew 30.5 ps), port registers within
+  10.3 ps of the mean; at FF 174.5 to 200.9 ps (26.4 ps)
+- RC check: R within 0.55%, C within 3.42% (M3) on M2 to M7 (``runs/release-1.3-rc-check.tsv``)
+- equivalence of the changed RTL with the routed netlist through the new synthesis (4.9 minutes)
+- power table: 72.351 mW of cells, summing to sign-off's figure
+- spare report: worst function cell 22.36 um from an island, every unit at least 14 spare
+  flops and 183 spare gates within 25 um, the mix in all 85 islands, 0.038 mW for the spares,
+  the worst spare flop 29.0 ps from a neighbour (bound 30 ps), no tie net above M5
+- spare shift: 255 scan inputs, worst hold +16.7 ps at SS and +10.3 ps at FF
+- four-state reset and scan shift simulations of the routed netlist
+- the views, whose model reads every input within 4.4 ps of the block at SS and the outputs
+  5.3 to 19.0 ps under it, and whose read-back agrees within 0.05 ps on all 492 port checks
+
+Before this run, ``signoff run signoff/cfr_eco.toml --only constrained`` on release-1.3's layout
+with signoff 1.6d, whose notes now say that it times registers behind an ICG whose ENA or SE is
+held at 1, gave the same item: 85 endpoints unconstrained in shift. The row stays, with the
+layout tool's timer and ``make spare-shift`` as before.
+
 Before and after
 ----------------
 
-Release 1.2's column comes from release-1.2d, release 1.3's from release-1.3. Power is at SS
+Release 1.2's column comes from release-1.2d, release 1.3's from release-1.3b. Power is at SS
 over the busy span; the macros' share rests on their typical-only views.
 
 ====================================  ==========================  ==========================
@@ -116,8 +188,8 @@ figure                                release 1.2                 release 1.3
 cells in the layout                   161,144                     163,941 (+2,720 spares, 26
                                                                   read word cells, 16 ties,
                                                                   47 repair cells, -12 swept)
-setup SS / TT / FF                    +15.8 / +138.9 / +187.1 ps  +13.7 / +137.3 / +184.0 ps
-hold SS / TT / FF                     +16.0 / +12.9 / +8.9 ps     +20.3 / +14.8 / +6.7 ps
+setup SS / TT / FF                    +15.8 / +138.9 / +187.1 ps  +13.7 / +138.5 / +185.1 ps
+hold SS / TT / FF                     +16.0 / +12.9 / +8.9 ps     +20.3 / +14.8 / +6.5 ps
 flops                                 34.73 mW                    34.74 mW
 clock tree buffers                    14.07 mW                    14.22 mW
 other logic                           15.40 mW                    15.41 mW
@@ -125,9 +197,9 @@ repair buffers                        3.70 mW                     3.70 mW
 inverters behind QN                   3.02 mW                     3.02 mW
 hold buffers                          0.51 mW                     0.51 mW
 clock gates                           0.69 mW (153)               0.73 mW (153 and 85 spare)
-standard cells                        72.12 mW                    72.34 mW (goal 72.6 mW)
+standard cells                        72.12 mW                    72.35 mW (goal 72.6 mW)
 of which the spare cells              -                           0.038 mW
-whole block                           302.19 mW                   302.41 mW
+whole block                           302.19 mW                   302.42 mW
 IR drop, worst rail                   2.48%                       2.48%
 SLVT                                  8.24% of 161,144            8.10% of 163,941
 core chains                           15 of 1,993 flops           15 of 2,003 or 2,005 flops
@@ -135,12 +207,21 @@ clk skew at SS (sign-off)             24.6 ps                     26.7 ps (30.5 
 port registers at SS                  12.4 ps                     10.6 ps
 ====================================  ==========================  ==========================
 
-The cells draw 0.22 mW more: 0.04 mW in the spare cells themselves, 0.15 mW in the clock tree
+The cells draw 0.23 mW more: 0.04 mW in the spare cells themselves, 0.15 mW in the clock tree
 buffers that now also drive the spare gates' clock pins and stubs, and the rest in the ECO's
 repair and read word cells. The worst setup path is a mixer's product at SS
 (``u_mixer_b.sine_for_imaginary[1][17]`` to ``imaginary_sine_high[1][18]``, +13.7 ps), and the
-worst hold at FF is ``u_interpolator_b.input_data[0]`` to ``history[0][21]`` (+6.7 ps against
-release 1.2's +8.9 ps); why these two start paths lost 2.1 and 2.2 ps was not traced.
+worst hold at FF is ``u_interpolator_b.input_data[0]`` to ``history[0][21]`` (+6.5 ps against
+release 1.2's +8.9 ps). Both losses come from spare clock gates on the tree. They were traced
+with the layout tool's timer on the flow's extraction of release 1.2's and release-1.3's final
+layouts (its slacks differ from sign-off's by a few ps; the differences are what count). The hold
+path's capture clock passes ``clknet_leaf_62_clk``, which in release 1.2 drove only the
+interpolator's history clock gate (7.05 fF) and now also ``spare_gate_54`` and ``spare_gate_61``
+(12.60 fF): the leaf buffer took 20.5 ps in place of 16.6 and the capture clock came 5.1 ps later,
+the launch clock 0.3 ps, and hold fell from +11.75 to +7.34 ps there. The setup path's launch
+clock passes ``clknet_7_152__f_clk``, which gained ``spare_gate_82``, one of the eight gates
+above the leaves (5.69 to 7.82 fF): the launch clock came 4.2 ps later, the capture clock 0.4 ps,
+and setup fell from +11.60 to +7.76 ps there. Neither path misses.
 
 Spares by unit (``make spare-report``; spare gates are every combinational spare, buffers and
 delay cells included):
@@ -225,10 +306,60 @@ through the patched RTL's own synthesis (5.2 minutes), and ``make spare-shift`` 
 change's layout (worst hold +15.6 ps at SS, +10.4 ps at FF). The make took 56 minutes.
 
 Left out of the rehearsal: a used spare flop and its gate's enable, and a hold repair with an
-island's delay cell, since a revision change needs neither. The tests of the stage
+island's delay cell, since a revision change needs neither; trial flop-1 below uses both. The tests of the stage
 (``tests/test_metal_*.py``) cover its refusals and its timing step on small cases, and the
 stage was first brought up on release 1.2's layout with three trial changes (a tied SRAM pin
 moved 34 um, a flop's input taken past its buffer, a port's hold delay cell bypassed), each
 rerouting two nets with M6 to M9 unchanged, timed at +140.7 ps setup and +21.0 ps and
 +55.4 ps hold where a path existed. A change that needs a net with wires on M6 or above is
 refused before routing.
+
+metal-3: the rehearsal on release-1.3b
+--------------------------------------
+
+release-1.3b's layout changed in its 64 tie nets, so the rehearsal ran again on it, in the same
+clone once its make had ended, moved to b2625ef by ``git pull`` (the same change list, whose
+header now names the new DEF's digest): ``make rehearsal-signoff NUM_CORES=6 SIGNOFF_CORES=5
+SIGNOFF_ARGS=--record``, with signoff 1.6d, in 57 minutes::
+
+    metal route: 7 changed nets, 5 to route, 2 new
+    metal splice: 7 changed nets, 7 rerouted (bound 8); 134 route violations lie on held nets alone; 354899 of 354899 cells as in the base
+    metal timing: every changed path meets setup and hold at slow
+    metal timing: every changed path meets setup and hold at fast
+    upper layers: PASS 0 differences in 99697 statements on M6 M7 M8 M9 V5 V6 V7 V8 V9 of 10981 nets
+    PASS  equiv        6 of 6 items passed, 339 s
+    PASS  frozen       14 of 14 items passed, 357 s
+    OPEN  constrained  18 of 19 items passed, 1545 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN cfr_metal (not signed off): 28 passed; open: constrained; not applicable: antenna, rebuilt, levels, faults, record
+
+The cfr_metal rows of ``runs/signoff.csv`` are now metal-3's. The patched RTL was proved equal
+to the change's routed netlist through its own synthesis (5.0 minutes), and ``make
+spare-shift`` passed on the change's layout (worst hold +16.7 ps at SS, +10.3 ps at FF). Slack
+and power are release-1.3b's, since only constant nets changed.
+
+flop-1: a spare flop in use (trial)
+------------------------------------
+
+On release-1.3b's layout (the development build, whose final DEF equals release-1.3b's), ``make
+metal METAL_SETTINGS=eco/trial/spare_flop.mk`` took island 40's first spare flop into use: its
+D takes ``u_separator_b.coefficient_digit[44]``, a register 2.4 um away, through the island's
+HB4 delay cell, and its spare gate's enable moves from the island's tie-low to its tie-high, so
+that the flop is clocked in the functional mode. On release-1.3's layout the same change would
+have been refused before routing, since island 40's tie-low net ran on M7. The bound of 4
+rerouted nets was set in the settings file first. It is neither signed off nor released::
+
+    change list: 6 edits (3 disconnect, 3 connect) from eco/trial/spare_flop.changes
+    metal route: 4 changed nets, 4 to route, 1 new
+    metal splice: 4 changed nets, 4 rerouted (bound 4); 134 route violations lie on held nets alone; 354899 of 354899 cells as in the base
+    metal timing: every changed path meets setup and hold at slow
+    metal timing: every changed path meets setup and hold at fast
+    upper layers: PASS 0 differences in 99697 statements on M6 M7 M8 M9 V5 V6 V7 V8 V9 of 10981 nets
+
+The new wire runs 82 um on M2 to M5. The timing step timed the register's path into the spare
+flop, clocked through ``spare_gate_40``: setup +419.0 ps and hold +109.3 ps at SS, setup
++529.0 ps and hold +52.7 ps at FF; the register's other loads keep +73.5 ps of setup at SS and
++21.4 ps of hold at FF with the new load. The trial shows the delay cell in the path, not a hold
+miss mended by it. CI runs the same change on the ECO's layout (``.ci/run``).
+

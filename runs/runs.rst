@@ -441,6 +441,33 @@ Runs
      - 134 router at the notch (pending)
      - as metal-1
      - SIGNOFF OPEN, 28 passed, open only the pending tool row; wrote the cfr_metal rows of signoff.csv; see release-1.3.rst
+   * - release-1.3b
+     - routed, whole make signoff with --record on a clean clone of 7e6de5b: release-1.3 with the islands' tie nets routed again below M6
+     - +13.7 (sign-off SS)
+     - 0
+     - +6.5 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 2,809 cells added by the ECO, 12 removed; 163,941 in the layout; 64 tie nets routed again
+     - SIGNOFF OPEN, 28 passed, open only the pending tool row of constrained (shift); 72.35 mW of cells; rewrote the cfr_eco rows of signoff.csv; see release-1.3.rst
+   * - metal-3
+     - as metal-2, on release-1.3b's layout
+     - +13.7 (sign-off SS)
+     - 0
+     - +6.5 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending)
+     - no cell added, removed, resized or moved; 7 nets rerouted (bound 8)
+     - SIGNOFF OPEN, 28 passed, open only the pending tool row; rewrote the cfr_metal rows of signoff.csv; see release-1.3.rst
+   * - flop-1
+     - routed, trial of the metal-only change flow with a spare flop in use on release-1.3b's layout; no sign-off
+     - +419.0 on the new path (SS)
+     - -
+     - +52.7 ps on the new path (FF)
+     - -
+     - 134 router at the notch, on held nets
+     - no cell added, removed, resized or moved; 4 nets rerouted (bound 4)
+     - M6 and above unchanged; not signed off, not released; see release-1.3.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -448,6 +475,6 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.3 wrote for
-`signoff/cfr_eco.toml` (rows `cfr_eco`, which eco-1 wrote for release 1.1's configuration of the same name before), and those that the rehearsal metal-2 wrote for `signoff/cfr_metal.toml` (rows `cfr_metal`); later whole runs are held to them within 2%. Slack in the
+release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.3b wrote for
+`signoff/cfr_eco.toml` (rows `cfr_eco`, which release-1.3 and, for release 1.1's configuration of the same name, eco-1 wrote before), and those that the rehearsal metal-3 wrote for `signoff/cfr_metal.toml` (rows `cfr_metal`, which metal-2 wrote before); later whole runs are held to them within 2%. Slack in the
 power rows is the flow's own extraction before the Vt recovery.

@@ -14,11 +14,12 @@ Release 1.3 is release 1.2's routed layout with 85 islands of spare cells and a 
 that the metal layers can change, made by an ECO so that release 1.2's timing, stage margins and
 power carry over (Specification, Spare cells and metal-only changes). `make signoff` rebuilds
 release 1.2's layout, checks that its DEF is release-1.2d's, and runs the ECO and its sign-off.
-Run release-1.3 (`make signoff` with `--record` on a clean clone) gave SIGNOFF OPEN with 28 checks passed: every check
-passed but one item, which signoff/pending lists as a fault of sign-off's timer (the spare flops
-in shift, see Release 1.3), and our own scripts, among them `make spare-shift` in its stead,
-all passed. Release 1.3 is therefore not signed off under the release bars. A scripted
-metal-only change flow was rehearsed once on it (REVISION 0x01 to 0x02, run metal-1) and is not
+Run release-1.3b (`make signoff` with `--record` on a clean clone) gave SIGNOFF OPEN with 28
+checks passed: every check passed but one item, which signoff/pending lists as a fault of
+sign-off's timer (the spare flops in shift, see Release 1.3), and our own scripts, among them
+`make spare-shift` in its stead, all passed. Release 1.3 is therefore not signed off under the
+release bars. A scripted metal-only change flow was rehearsed on it (REVISION 0x01 to 0x02, runs
+metal-1 to metal-3) and tried once with a spare flop in use (trial flop-1); neither is
 released.
 
 Release 1.2 (commit 89347da, runs release-1.2d and release-1.2d-release), 1.1 (commit d736ebe,
@@ -32,14 +33,14 @@ routing and DRC checks do not find.
 Each column's figures come from the run that its heading names (records in `runs/`):
 release 1.0's from route-14, whose layout release-1.0 rebuilt with the same SPEF digest,
 release 1.1's from eco-1, whose layout release-1.1 rebuilt the same way, release 1.2's from
-release-1.2d, and release 1.3's from release-1.3, on a clean clone. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
+release-1.2d, and release 1.3's from release-1.3b, on a clean clone. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
 power views, so they are estimates.
 
-| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2d) | release 1.3 (release-1.3) |
+| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2d) | release 1.3 (release-1.3b) |
 |---|---|---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +15.8 / +138.9 / +187.1 ps | +13.7 / +137.3 / +184.0 ps |
-| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +16.0 / +12.9 / +8.9 ps | +20.3 / +14.8 / +6.7 ps |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +444.4 / +528.4 / +573.0 ps, hold as in func | setup +443.6 / +527.9 / +572.7 ps, hold as in func; the spare flops' 255 scan inputs by `make spare-shift`: worst hold +15.6 ps at SS and +10.4 ps at FF (sign-off takes their gates as closed, pending row) |
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +15.8 / +138.9 / +187.1 ps | +13.7 / +138.5 / +185.1 ps |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +16.0 / +12.9 / +8.9 ps | +20.3 / +14.8 / +6.5 ps |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +444.4 / +528.4 / +573.0 ps, hold as in func | setup +443.6 / +527.9 / +572.7 ps, hold as in func; the spare flops' 255 scan inputs by `make spare-shift`: worst hold +16.7 ps at SS and +10.3 ps at FF (sign-off takes their gates as closed, pending row) |
 | stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
 | stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
 | APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
@@ -55,13 +56,13 @@ power views, so they are estimates.
 | signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | met | met |
 | static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.40%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) |
 | port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 12.4 ps at SS (sign-off), 12.5 ps (`make clock-tree`) | 10.6 ps at SS (sign-off) |
-| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 291.8 to 316.4 ps at SS (skew 24.6 ps), 174.4 to 195.9 ps at FF (21.5 ps) | 293.2 to 323.7 ps at SS (skew 30.5 ps; sign-off 26.7 ps), 174.6 to 201.0 ps at FF (26.4 ps); the spare flops' clocks are held in func |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 3.64% (M3) | R within 0.55%, C within 3.43% (M3) |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 291.8 to 316.4 ps at SS (skew 24.6 ps), 174.4 to 195.9 ps at FF (21.5 ps) | 293.0 to 323.4 ps at SS (skew 30.5 ps; sign-off 26.7 ps), 174.5 to 200.9 ps at FF (26.4 ps); the spare flops' clocks are held in func |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 3.64% (M3) | R within 0.55%, C within 3.42% (M3) |
 | stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -77.8, placement -31.7, clock tree -5.2, global route -34.7 ps | release 1.2's; the ECO has no stages of its own |
 | coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100% (1,338), branches 98.6% (361 of 366) | lines 100%, branches 98.6% |
-| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 72.12 mW, 15.6% less (estimate) | 72.34 mW, 15.3% less than release 1.1 (estimate) |
+| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 72.12 mW, 15.6% less (estimate) | 72.35 mW, 15.3% less than release 1.1 (estimate) |
 | standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 77.58 mW, 17.5% less (`make power-steady`) | not measured |
-| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 302.19 mW (estimate) | 302.41 mW (estimate) |
+| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 302.19 mW (estimate) | 302.42 mW (estimate) |
 
 Stage margins on release-1.2d, in ps. Excess is a stage's slack less its margin less
 sign-off's slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification,
@@ -95,7 +96,11 @@ layout; the RTL change is `eco/revision_rtl.patch`, applied to a copy.
   gates, one an island, whose enable is tied low and whose SE takes `scan_en`. Each gate hangs on
   a leaf of the tree chosen from release 1.2's extracted arrivals, and a stage after routing moves
   the gates whose flops fall outside 30 ps of their neighbours; every spare flop lies within
-  27.5 ps. Each island's run leaves through an AND2 with `scan_en`.
+  29.0 ps. Each island's run leaves through an AND2 with `scan_en`.
+- Every island's tie-high and tie-low net, and every revision tie's net, lies on M2 to M5, so a
+  metal-only change can cut any spare input from its tie. The incremental route had laid 64 of
+  the tie-low nets partly on M7, and a stage after the repair routes such nets again below M6
+  while holding every other net (`make spare-report` checks it).
 - Sign-off's [frozen] table (`signoff/cfr_eco.toml`) keeps release 1.2's ports, pins, pin order,
   outline, placement and clock tree, with the spare cells and the twelve removed cells as its
   exceptions, and goals bound the cells added, removed, resized and moved and the nets rerouted.
@@ -107,14 +112,14 @@ layout; the RTL change is `eco/revision_rtl.patch`, applied to a copy.
 
 | item | release 1.3 |
 |---|---|
-| commit | this landing; the layout is built by 922e7ef, and later commits change our own scripts' tracing and reporting, documents and records only |
-| run | release-1.3: `make signoff NUM_CORES=6 SIGNOFF_CORES=5 RUN_NAME=release-1.3 SIGNOFF_ARGS=--record` on a clean clone of 922e7ef with an empty build folder; our own scripts again with `make eco-own-checks` on the same build at 3a889f7 |
+| commit | this landing; the layout is built by 7e6de5b, and later commits change the rehearsal's change list header, a trial, documents and records only |
+| run | release-1.3b: `make signoff NUM_CORES=6 SIGNOFF_CORES=5 RUN_NAME=release-1.3b SIGNOFF_ARGS=--record` on a clean clone of 7e6de5b with an empty build folder, sign-off 1.6d |
 | result | SIGNOFF OPEN, 28 passed; open: constrained (the pending `tool:` row only); not applicable: antenna, rebuilt, levels, faults, record (written, not compared) |
 | frozen check | ports, pins, pin order, outline, placement and clock tree kept against release 1.2's final layout, rebuilt from these sources with the DEF of release-1.2d; cells added 2,809 (at most 3,000), removed 12 (12), resized 0 (0), moved 0 (0), nets rerouted 1,019 (at most 1,200) |
-| power | 72.34 mW of standard cells over the busy span (goal 72.6 mW), 0.22 mW over release 1.2; the spares 0.038 mW (bound 0.25 mW); 302.41 mW in all (estimate) |
-| our own scripts | all pass at 3a889f7: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, equivalence with the patched RTL, power table, spare report, spare shift, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back; the stage margins are release 1.2's |
-| time | 65 minutes in all from the clean clone, about 50 of them in sign-off at five jobs; our own scripts again 7 minutes |
-| records | `runs/release-1.3.rst` (spares-1, release-1.3, the rehearsal metal-1, before and after against release 1.2), `runs/release-1.3-rc-check.tsv` |
+| power | 72.35 mW of standard cells over the busy span (goal 72.6 mW), 0.23 mW over release 1.2; the spares 0.038 mW (bound 0.25 mW); 302.42 mW in all (estimate) |
+| our own scripts | all pass in the same make: floorplan and scan chains, route (the notch row only), layout, slack, SLVT, macro hold, clock tree, RC, equivalence with the patched RTL, power table, spare report with its tie net check, spare shift, four-state reset and scan shift simulations of the routed netlist, and the views with their read-back; the stage margins are release 1.2's |
+| time | 65 minutes in all from the clean clone, about 50 of them in sign-off at five jobs |
+| records | `runs/release-1.3.rst` (spares-1, release-1.3, the tie nets, release-1.3b, before and after against release 1.2, the rehearsal metal-1 to metal-3, trial flop-1), `runs/release-1.3-rc-check.tsv` |
 
 The metal-only change flow (`flow/metal/`, `make metal METAL_SETTINGS=...`) applies a committed
 change list of spare and tie connections to a released layout, routes the changed nets alone in
@@ -127,6 +132,12 @@ M6 to M9 and the vias from V5 up unchanged, and 28 sign-off checks passed with
 `signoff/cfr_metal.toml`. Its first run failed the record check alone, for want of a
 `cfr_metal` row in `runs/signoff.csv`; the second, metal-2 with `--record`, wrote that row and
 gave SIGNOFF OPEN with 28 passed, with only the tool row that it shares with release 1.3 open.
+On release-1.3b's layout the rehearsal ran again (metal-3, `--record`) with the same result. A
+trial (`eco/trial/`, flop-1) took island 40's spare flop into use on that layout: its gate's
+enable moved to the tie-high and a register captured through the island's HB4, 4 nets rerouted,
+M6 and above unchanged, the new path timed at +419.0 ps of setup at SS and +52.7 ps of hold at
+FF. On release 1.3's first layout that change was refused, since 64 islands' tie-low nets ran on
+M7; CI now runs it.
 
 What stays open in release 1.3:
 
@@ -134,12 +145,21 @@ What stays open in release 1.3:
   gate with its enable tied low as closed even when SE is 1, against the cell's state table, so
   the spare flops take no clock in its shift mode and the 85 start flops' scan inputs after them
   read as unconstrained. The layout tool's timer passes the clock, and `make spare-shift` times
-  all 255 spare scan inputs at SS and FF in its stead. With that row open, `--release` fails.
+  all 255 spare scan inputs at SS and FF in its stead. Signoff 1.6d, tried again on release
+  1.3's layout, gave the same item. With that row open, `--release` fails, so release 1.3 can
+  not be signed off until the command changes.
 - Eight of the 85 spare gates hang on the nets that feed leaf buffers, one level above the leaves,
-  since no leaf within reach put their flops inside the skew window.
-- The spare flops' clock margin is thin (27.5 ps against the bound of 30 ps), and the
-  correction stage's choice rests on a delay model fitted on one trial layout.
+  since no leaf within reach put their flops inside the skew window. One of those eight,
+  `spare_gate_82`, loads the launch clock of the worst setup path at SS, and two gates on the
+  leaf of the interpolator's history clock gate load the capture clock of the worst hold path at
+  FF: against release 1.2, setup fell by 2.1 ps and hold by 2.4 ps (traced in
+  `runs/release-1.3.rst`), and both still meet.
+- The spare flops' clock margin is thin (29.0 ps against the bound of 30 ps, 27.5 ps before the
+  tie nets were routed below M6), and the correction stage's choice rests on a delay model
+  fitted on one trial layout.
 - A run under the release bars from a clean clone was not made, since the open row fails it.
+- No trial has mended a hold miss with an island's delay cell: trial flop-1 put the HB4 in its
+  path from the start, and its timing step found no miss.
 - The notch row, as in the earlier releases.
 
 ## Release 1.2
@@ -375,11 +395,14 @@ under sign-off on release 1.3's sources, release 1.2's layout at full size throu
 routing with its digest check, the early sign-off check on the placed DEF and our floorplan,
 route, layout and slack checks, then release 1.3's ECO with our floorplan, route, layout and
 slack checks on its layout, the spare shift timing with its planted case, the equivalence proof
-of the ECO's routed netlist against the patched RTL, and the ECO's hand-off views with their
-read-back. On a clean clone of 3a889f7 with an empty HOME it passed in 33 minutes, with the
-rehearsal's sign-off running beside it. The longest parts are the bench's reset runs from random
+of the ECO's routed netlist against the patched RTL, the spare flop trial of the metal-only change
+flow on the ECO's layout, and the ECO's hand-off views with their read-back. On a clean clone of
+9a5eee9 with an empty HOME it passed in 36 minutes, with the rehearsal's sign-off running beside
+it. The longest parts are the bench's reset runs from random
 start states in `make test`, the mutants and the equivalence proof (about 5 minutes); none was
-left out. The previous landing's CI took 31 minutes on the CI machine.
+left out. The previous landing's CI took 31 minutes on the CI machine; a later submission's CI
+stopped after 32 minutes, in the views, when the machine's disk ran full, and passed every step
+before them.
 
 ## Open items
 
