@@ -326,7 +326,7 @@ release-1.0-rerun and eco-1).
 | 1.0 | 0075ad7 | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` |
 | 1.1 | d736ebe | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.0's layout, then the ECO) |
 | 1.2 | 89347da | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2d recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2d's layout. On later commits `make signoff-1.2` does the same |
-| 1.3 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=5 SIGNOFF_ARGS=--record` (release 1.2's layout, checked against release-1.2d's DEF digest, the ECO and its sign-off, our own scripts and the views); `--release` fails while the `tool:` row stays open |
+| 1.3 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=5` (release 1.2's layout, checked against release-1.2d's DEF digest, the ECO and its sign-off held to the figures that release-1.3b recorded, our own scripts and the views); `--release` fails while the `tool:` row stays open |
 
 On commits from 01ddfd3 to d736ebe, `make signoff-1.0` signs off release 1.0's layout alone.
 
