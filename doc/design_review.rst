@@ -143,8 +143,9 @@ test or run that covers each row.
        late moved that window and every later one, so the latency rose by d
        for good and repeated lateness carried it past the limit. Throttling
        the input on output lag made the input late in turn.
-     - The frame is fixed from the first beat after a restart. Input up to 12
-       cycles late on the lead path and 518 on the second costs nothing.
+     - The frame is fixed from the first beat after a restart. Input up to 7
+       cycles late on the lead path and 513 on the second costs nothing
+       (Interface, Input).
        Beyond that UNDERRUN is set and the frame stops gracefully. The windows
        already run are drained on their cadence while ``s_axis_tready`` is
        held low, and only then does the datapath restart. The first form of
@@ -178,7 +179,7 @@ test or run that covers each row.
      - The input's ready is shared by both paths. A source that runs the second
        path three blocks ahead fills its three X buffers, holds ready low until
        the second path's block is released in the next window, and so starves
-       the lead path past its 12-cycle allowance. UNDERRUN then stops a frame
+       the lead path past its 7-cycle allowance. UNDERRUN then stops a frame
        that a free interleaving of the paths should have served.
      - The bound is a rule for the source, stated in Interface, Input: the
        second path runs at most 254 samples ahead of the lead path. A run with

@@ -167,6 +167,10 @@ setup and 8 ps of hold uncertainty on both clocks and 5% OCV. Nothing else in
 the block's timing allows for jitter, so the chip's jitter at the clock pins
 must fit in that uncertainty.
 
+``pclk`` may stop between APB accesses while neither reset is applied. The
+core and both streams go on, and the next access is done normally once
+``pclk`` runs again. A reset still needs both clocks running (Resets).
+
 .. table:: Clock arrival from the pin, ps (route-14)
 
    =====  ======  ===================  ======  =====  =====  =====
@@ -271,13 +275,11 @@ fixes the lead path, and a block is 256 beats of each path. With
 
 The source must keep to these rules (Interface, Input):
 
-- The second path may run at most 254 samples ahead of the lead path. Both
-  paths share ``s_axis_tready``, and a lead of 255 samples or more blocks the
-  stream and stops the frame.
-- A block may complete late by up to 12 cycles on the lead path and 518
-  cycles on the second path, less the input's register stage and buffer
-  write (Specification, Late input and underrun stop). Within that allowance
-  nothing changes at the output.
+- The second path may run at most 254 samples ahead of the lead path, and
+  the lead path at most 510 samples ahead of the second. Both paths share
+  ``s_axis_tready``, and a larger lead blocks the stream and stops the frame.
+- A block may complete late by up to 7 cycles on the lead path and 513 cycles
+  on the second path. Within that allowance nothing changes at the output.
 - A block later than that stops the frame. STATUS.UNDERRUN is set,
   ``s_axis_tready`` stays low, the blocks already complete drain on their
   cadence, and the datapath then restarts with zero history. The input of the

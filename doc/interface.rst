@@ -190,29 +190,40 @@ same cycle. It is low
 - while the frame stops after an underrun, from the cycle after the late
   check until two cycles after the restart that ends the stop (see Registers
   during an underrun stop)
-- while the buffer that the next beat of either path would use has not yet
-  been released by pass 3 of an earlier window.
+- while either path has fewer than three places left in the buffers released
+  to it (all three sets after a restart, later by pass 3), counting the beats
+  accepted up to three cycles before, so it falls up to two beats before those
+  buffers are full.
 
-The first accepted beat after a restart is cycle :math:`t_0`, and its path is
-the lead path until the next restart. The regular cadence has the lead path's
-word j of block k accepted at :math:`t_0 + 3072k + 12j` and the second path's
-at :math:`t_0 + 3072k + 12j + 6`, one beat every 6 cycles.
+Cycle n is the ``clk`` period that ends at edge n. A handshake in cycle n is
+taken at edge n, and a register that reads a value from cycle n takes it at
+edge n − 1. The first accepted beat after a restart is cycle :math:`t_0`, and
+its path is the lead path until the next restart. The regular cadence has the
+lead path's word j of block k accepted at :math:`t_0 + 3072k + 12j` and the
+second path's at :math:`t_0 + 3072k + 12j + 6`, one beat every 6 cycles.
 
-The interleaving of the two paths is otherwise free within one bound: the
-second path may run at most 254 samples ahead of the lead path. Both paths may
-run ahead of the cadence together until the buffers are full, and then
-``s_axis_tready`` falls until pass 3 releases the next buffer, with no beat
-lost. This happens only when the source is about three blocks ahead.
+The interleaving of the two paths is otherwise free within two bounds: the
+second path may run at most 254 samples ahead of the lead path, and the lead
+path at most 510 samples ahead of the second. Both paths may run ahead of the
+cadence together until ``s_axis_tready`` falls by the rule above, and it then
+stays low until pass 3 releases the next buffer, with no beat lost. This
+happens only when the source is about three blocks ahead.
 
-The bound comes from the shared ``s_axis_tready``. A second path that runs 255
-samples or more ahead reaches the end of its last free buffer while that
-buffer is still read by pass 3 (until about 40 cycles into the window), and
-its next beat blocks the stream. The lead path's last beats then wait past
-their 12-cycle allowance, and the frame stops as for late input. The lead path
-may run a whole block ahead of the second without a stall. A source may also fall behind the
-cadence by up to the late-input allowance of Specification, Late input and
-underrun stop (12 cycles for the lead path and 518 for the second, less the
-input's register stage and buffer write) without any effect at the output.
+The bounds come from the shared ``s_axis_tready``. A second path that runs 255
+samples or more ahead comes within two places of the end of its released
+buffers before pass 3 has released the next one (about 40 cycles into the
+window), so ``s_axis_tready`` falls. The lead path's last beats of the block
+then wait past their allowance, and the frame stops as for late input. A lead
+path that runs 511 samples or more ahead fills its three buffers before the
+second path has completed block k. ``s_axis_tready`` then stays low until
+pass 3 of window k releases the lead path's buffer, after the second path's
+late check at :math:`S_k + 512`, and the frame stops in the same way.
+
+A source may also fall behind the cadence by up to the late-input allowance, 7
+cycles for the lead path and 513 for the second, without any effect at the
+output. The last beat of block k must be accepted by :math:`S_k - 5` on the
+lead path and by :math:`S_k + 507` on the second (Specification, Late input
+and underrun stop).
 
 Output
 ~~~~~~
@@ -602,10 +613,10 @@ Where requests meet
        sees the reset, else with ``pslverr``, whether or not the core had done
        the access. The reset clears every core register either way
    * - ``presetn`` during an access
-     - the access can still end normally at the first or second ``pclk`` edge
-       after ``presetn`` falls. From the third edge ``pready`` stays low and
-       the response is lost. In the core the access is done entirely or not
-       at all
+     - ``pready`` can still rise and end the access normally at the first or
+       second ``pclk`` edge after ``presetn`` falls (edges as in Resets). From
+       the third edge ``pready`` stays low and the response is lost. In the
+       core the access is done entirely or not at all
    * - back-pressure within the drain slack of 3,545 cycles
      - the drain catches up, nothing is lost, the latency returns
    * - back-pressure past that lag
@@ -631,9 +642,9 @@ Where requests meet
    * - a core reset while the frame stops
      - the core reset acts at once, as at any other time, and clears STOPPED
        with the rest of STATUS
-   * - the input meeting a buffer not yet released
-     - ``s_axis_tready`` stays low until pass 3 releases it, and no beat is
-       lost
+   * - the input near the end of its released buffers
+     - ``s_axis_tready`` falls by the rule of Input and stays low until pass 3
+       releases the next buffer, and no beat is lost
    * - a commit pending at an underrun, or written while the frame stops
      - stays pending until the restart and is copied in the cycle in which
        STOPPED clears (APPLIED = 0)
@@ -708,15 +719,17 @@ edge. The counts of the core reset in ``pclk`` edges already allow for it.
      - no meaning
      - no meaning
 
-The edges count from the fall of the reset pin.
+The edges count from the fall of the reset pin. An edge given for ``pready``
+or ``pslverr`` is the edge at which the register changes, and the master takes
+it at the next edge.
 
 - ``s_axis_tready`` falls at the edge at which the core reset clears the
   input's register slice, one cycle before the datapath restart clears the
   logic behind it. A beat accepted at that edge is dropped with the rest of
   the stream. It rises one cycle after the restart has ended.
 - The APB registers take the synchronized ``presetn`` directly. Until the
-  third ``pclk`` edge the APB side works normally, and an access can still end
-  at the first or second edge.
+  third ``pclk`` edge the APB side works normally, and ``pready`` can still
+  rise at the first or second edge.
 - The APB side samples the core reset through a synchronizer of its own. The
   core reset follows ``rst_n`` by up to four ``clk`` cycles (2.7 ns), so the
   APB side acts on it at the third or fourth ``pclk`` edge after ``rst_n``

@@ -362,7 +362,8 @@ word comes after the write of that word.
 
 The drain reads a due beat at the first B-slot at which the output queue has
 room. The queue holds three beats, the one on the port and two behind it, and
-counts the reads in flight. Under back-pressure the drain falls behind and then
+counts the reads in flight. A place freed by a handshake in cycle h serves a
+read from cycle h + 2. Under back-pressure the drain falls behind and then
 catches up at up to one beat every two cycles, until it is back on the due
 cadence.
 
@@ -386,13 +387,14 @@ it meanwhile. After a restart all three sets of both paths belong to the input.
 X(s) of path p is released in window k after the last pass-3 re-read of path p
 (word 248), because pass 3 reads X(s) until then.
 
-The input takes a beat only when the set that the next beat of either path
-would use belongs to the input, since ``s_axis_tready`` comes from a register
-and cannot depend on ``s_axis_tuser``. At the regular cadence a block's set is
-released long before its first beat arrives, so ``s_axis_tready`` falls only
-when the source runs about three blocks ahead, or when the second path runs
-255 samples or more ahead of the lead path. The interface bounds the second
-path's lead to 254 samples for that reason (Interface, Input).
+``s_axis_tready`` comes from a register and cannot depend on
+``s_axis_tuser``, so the input holds it low while either path has fewer than
+three places left in the buffers released to it (Interface, Input). At the
+regular cadence a block's set is released long before its first beat arrives,
+so ``s_axis_tready`` falls only when the source runs about three blocks ahead,
+when the second path runs 255 samples or more ahead of the lead path, or when
+the lead path runs 511 samples or more ahead of the second. The interface
+bounds the two leads to 254 and 510 samples for that reason.
 
 Late input and underrun stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,10 +402,11 @@ Late input and underrun stop
 Block k of a path must be complete in X(s) when that path's pass 1 of window k
 starts, at :math:`S_k` for the lead path and :math:`S_k + 512` for the second
 path. At the regular cadence the lead path's last beat of a block is accepted
-12 cycles before its pass 1 and the second path's 518 cycles before. These are
-the allowances for late input, and the input's register stage and buffer write
-take their few cycles out of them. A late beat inside the allowance changes
-nothing at the output.
+12 cycles before its pass 1 and the second path's 518 cycles before. A block
+is on time when its last beat is accepted at least 5 cycles before its check,
+for the input's register stage and buffer write, so the allowances for late
+input are 7 and 513 cycles (Interface, Input). A late beat inside the
+allowance changes nothing at the output.
 
 If a block is not complete in time, STATUS.UNDERRUN is set and the frame stops
 gracefully. Windows 0 to k − 1 are finished and delivered, and only then does

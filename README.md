@@ -410,8 +410,9 @@ before them.
   notch-edge ports and the notch. Sign-off's routing and DRC find none. A spacing of zero on the
   obstruction cleared them but let wires come within spacing of the notch's edge, which sign-off
   failed (route-10).
-- The second path may run only 254 samples ahead of the lead path (S5); the register fields in
-  the two cycles of a window-0 stop are not read (doc/design_review.rst).
+- The second path may run only 254 samples ahead of the lead path (S5), and the lead path only
+  510 ahead of the second; the register fields in the two cycles of a window-0 stop are not read
+  (Design review, S5 and S6).
 - `LANES` values other than 2 are refused at elaboration. The level stays flat at 141,181
   synthesized cells, over the plan's 105,000 threshold for hardening the band datapath, since the
   whole sign-off fits the machine (Specification, Sizes).
