@@ -16,6 +16,8 @@ repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
-# The saved constraints keep the ports' own budgets for global routing, which pads hold itself
+# The saved constraints keep the ports' and the SRAMs' own budgets for global routing, which pads
+# hold itself, and for every later stage
 set ::env(PORT_HOLD_PADDING) 0
+set ::env(SRAM_HOLD_PADDING) 0
 source $::env(PORT_PADDING_TCL)

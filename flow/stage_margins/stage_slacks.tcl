@@ -54,6 +54,10 @@ if {$stage in {clock_tree global_route}} {
 # Output loads set by the constraints count only after a new estimate
 estimate $stage
 
+# CONSTRAINTS READ
+# One SRAM input's path shows the setup uncertainty at the macros' clock pins in the log
+report_checks -path_delay max -to [lindex [get_pins -hierarchical {*u_macro/ce_in}] 0] -format full -digits 1
+
 # ENDPOINTS
 # One line "slack_ps clock endpoint startpoint" for the worst path to each endpoint
 set out [open $::env(SLACKS_FILE) w]
