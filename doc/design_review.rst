@@ -89,7 +89,9 @@ test or run that covers each row.
        read slots. The plan's fix also throttled the input once the lag passed
        the slack. That part is replaced by S2 and the overrun rule, which drops
        the rest of the lagging block and sets OVERRUN.
-     - ``+test=stalls`` with stalls within the slack and one past it
+     - ``+test=stalls`` with stalls within the slack and one past it, and
+       releases at neighbouring cycles that put the read of a block's last
+       beats in the cycle in which window k + 3 starts
    * - R8
      - medium
      - After a core reset in mid-traffic the first accepted beat could belong

@@ -38,6 +38,9 @@ module cfr_output (
   logic [12:0] read_count;
   logic [1:0]  read_set;
   logic        late_block;
+  logic [12:0] read_position;
+  logic [1:0]  position_set;
+  logic        stop_reached;
   logic        pending;
   logic [2:0]  occupancy;
   logic        issue;
@@ -83,32 +86,35 @@ module cfr_output (
   end
 
   // READ DECISION
+  // Block k left unread when window k + 3 starts is dropped. A read decided in that cycle
+  // takes the first beat of block k + 1, so the drop and OVERRUN cover every beat not yet read.
+  assign late_block = draining & window_start & (read_count[10:9] == window_index + 2'd1);
+  assign read_position = late_block ? {read_count[12:9] + 4'd1, 9'd0} : read_count;
+  assign position_set = ~late_block ? read_set : (read_set == 2'd2) ? 2'd0 : read_set + 2'd1;
+
   // Reads in flight and queued beats are limited to the three queue places
-  assign pending = draining & (due_count != read_count);
+  assign pending = draining & (due_count != read_position);
   assign occupancy = 3'(m_axis_tvalid) + 3'(second_valid) + 3'(third_valid) + 3'(dr_req) + 3'(request_delayed) + 3'(request_arrived);
   assign issue = next_slot_b & pending & ~last_read & (occupancy <= 3'd2);
 
   // A stopped frame drains up to the block that was late, and is idle once
   // every beat before it has left the port
-  assign last_read = stopping & (read_count[12:9] == stop_block) & (read_count[8:0] == 9'd0);
-  assign drain_idle = (last_read | ~draining) & (occupancy == 3'd0);
-
-  // Block k left unread when window k + 3 starts is dropped
-  assign late_block = draining & window_start & (read_count[10:9] == window_index + 2'd1);
+  assign last_read = stopping & (read_position[12:9] == stop_block) & (read_position[8:0] == 9'd0);
+  assign stop_reached = stopping & (read_count[12:9] == stop_block) & (read_count[8:0] == 9'd0);
+  assign drain_idle = (stop_reached | ~draining) & (occupancy == 3'd0);
 
   always_ff @(posedge clk) begin
     if (restart) begin
       read_count <= 13'd0;
       read_set <= 2'd0;
     end
-    else if (late_block) begin
-      read_count <= {read_count[12:9] + 4'd1, 9'd0};
-      read_set <= (read_set == 2'd2) ? 2'd0 : read_set + 2'd1;
-    end
-    else if (issue) begin
-      read_count <= read_count + 13'd1;
-      if (&read_count[8:0]) begin
-        read_set <= (read_set == 2'd2) ? 2'd0 : read_set + 2'd1;
+    else if (late_block || issue) begin
+      read_count <= read_position + 13'(issue);
+      if (issue && (&read_position[8:0])) begin
+        read_set <= (position_set == 2'd2) ? 2'd0 : position_set + 2'd1;
+      end
+      else begin
+        read_set <= position_set;
       end
     end
   end
@@ -137,9 +143,9 @@ module cfr_output (
   end
 
   always_ff @(posedge clk) begin
-    dr_path <= lead_path ^ read_count[0];
-    dr_word <= read_count[8:1];
-    dr_set <= read_set;
+    dr_path <= lead_path ^ read_position[0];
+    dr_word <= read_position[8:1];
+    dr_set <= position_set;
     path_delayed <= dr_path;
     path_arrived <= path_delayed;
   end

@@ -887,6 +887,73 @@ module cfr_tb;
     check_clip_sets("after the stalls and the overrun");
   endtask
 
+  // OVERRUN AT THE WINDOW START
+  // After a core reset, on the reset configuration, block v is held at the port from
+  // its beat 3 until shortly before window v + 3 starts, for v = 0 to 5. The drain then
+  // catches up on the block while that window starts, and the blocks are released at
+  // neighbouring cycles, so the read of the last beats crosses the start. OVERRUN must
+  // be set exactly when part of the block was dropped, and the beats delivered must be
+  // a prefix of the block and then the next block from its word 0. Block v + 1 is due
+  // in full by then, so its stall from beat 3 meets the same queue and the same unread
+  // beats as block v, one window later.
+  task automatic test_overrun_boundary();
+    cfr_case     run;
+    int          ready_from[$] = '{-1012, -1014, -1013, -1011, -1010, -1009};
+    int          blocks = ready_from.size();
+    int          delivered[$];
+    int          whole = 0;
+    logic [31:0] expected;
+    run = load("basic");
+    watchdog_cycles = cycle + BLOCK_CYCLES * (blocks + 4);
+
+    @(posedge clk);
+    #(PIN_DELAY);
+    rst_n = 0;
+    clip_core_reset(cycle);
+    u_source.stop();
+    #(CORE_RESET_NS);
+    @(posedge clk);
+    #(PIN_DELAY);
+    rst_n = 1;
+    wait_cycle(cycle + 2 * CORE_RESET_CYCLES);
+
+    u_sink.restart(passthrough(run.input_beats, (blocks + 1) * BLOCK_BEATS));
+    u_source.start(run.input_beats, 0, 1, cycle + 1);
+    wait (u_source.first_accept >= 0);
+    u_sink.stall(due(3) - 1, window_start(3) + ready_from[0] - 1);
+    for (int block = 1; block < blocks; block++) begin
+      u_sink.stall_after(block * BLOCK_BEATS + 2, window_start(block + 3) + ready_from[block] - 1);
+    end
+
+    foreach (ready_from[block]) begin
+      string what = $sformatf("block %0d ready from S_%0d %0d", block, block + 3, ready_from[block]);
+      u_sink.drop_block = block;
+      u_sink.dropped_from = -1;
+      wait_cycle(window_start(block + 3) - 400);
+      check_status(32'h0, {what, ", before the window starts"});
+      wait_beats((block + 1) * BLOCK_BEATS + 1);
+      delivered.push_back(u_sink.dropped_from < 0 ? BLOCK_BEATS : u_sink.dropped_from - block * BLOCK_BEATS);
+      expected = delivered[block] < BLOCK_BEATS ? OVERRUN : 32'h0;
+      check_status(expected, $sformatf("%s, %0d beats of it delivered", what, delivered[block]));
+      $display("overrun at the window start: %s, %0d beats delivered, OVERRUN expected %0d", what, delivered[block], expected[2]);
+      apb_write(STATUS_ADDRESS, OVERRUN);
+      if (delivered[block] == BLOCK_BEATS) whole++;
+    end
+
+    // A later release never delivers more
+    foreach (ready_from[early]) begin
+      foreach (ready_from[late]) begin
+        if (ready_from[late] > ready_from[early] && delivered[late] > delivered[early]) begin
+          fail($sformatf("block %0d ready from S_%0d %0d delivered %0d beats, more than %0d of block %0d ready from S_%0d %0d",
+                         late, late + 3, ready_from[late], delivered[late], delivered[early], early, early + 3, ready_from[early]));
+        end
+      end
+    end
+    if (whole == 0 || whole == blocks) begin
+      fail($sformatf("%0d of %0d blocks were delivered whole, so the releases missed the start of the drop", whole, blocks));
+    end
+  endtask
+
   // Input gaps and bursts within the allowance with path 1 leading, then a late block
   // past it. The frame stops after draining the blocks before it, and a fresh frame
   // with path 0 leading follows, whose stream simply ends part way into a block.
@@ -1703,7 +1770,10 @@ module cfr_tb;
       "cadence":      test_case("fullscale", 2 * BLOCK_BEATS + 64);
       "commit":       test_case("commit", 3 * BLOCK_BEATS + 128, 0);
       "peak":         test_case("peak", 2 * BLOCK_BEATS + 128);
-      "stalls":       test_stalls();
+      "stalls": begin
+        test_stalls();
+        test_overrun_boundary();
+      end
       "gaps":         test_gaps();
       "skew": begin
         test_skew();

@@ -19,6 +19,8 @@ module cfr_tb_stream_sink (
   longint      sparse_last = -1;
   int          sparse_period = 1;
   int          drop_block = -1;                 // block whose rest an overrun may drop
+  int          stall_beat[$];                   // m_axis_tready low once this beat is taken
+  longint      stall_beat_last[$];              // to this cycle
 
   // RECORD
   longint      leave_cycle[$];                  // per expected beat, -1 where dropped
@@ -59,6 +61,8 @@ module cfr_tb_stream_sink (
     next = 0;
     dropped_from = -1;
     drop_block = -1;
+    stall_beat.delete();
+    stall_beat_last.delete();
   endtask
 
   // Expected beats of a following frame
@@ -69,6 +73,12 @@ module cfr_tb_stream_sink (
   task automatic stall(longint first, longint last);
     stall_first.push_back(first);
     stall_last.push_back(last);
+  endtask
+
+  // A stall that begins once a beat of the frame has been taken
+  task automatic stall_after(int beat, longint last);
+    stall_beat.push_back(beat);
+    stall_beat_last.push_back(last);
   endtask
 
   // SCOREBOARD
@@ -120,7 +130,15 @@ module cfr_tb_stream_sink (
       if (cycle == stall_last[i]) stall_held.push_back(m_axis_tvalid && rst_n);
     end
 
-    if (checking && rst_n && m_axis_tvalid && m_axis_tready) take(beat);
+    if (checking && rst_n && m_axis_tvalid && m_axis_tready) begin
+      take(beat);
+      foreach (stall_beat[i]) begin
+        if (next - 1 == stall_beat[i]) begin
+          stall_first.push_back(cycle + 1);
+          stall_last.push_back(stall_beat_last[i]);
+        end
+      end
+    end
     held = checking && rst_n && m_axis_tvalid && !m_axis_tready;
     held_beat = beat;
     m_axis_tready <= ready_in(cycle + 1);
