@@ -596,26 +596,23 @@ dict for {index flops} $chains {
   }
 }
 
-# Each core chain takes an equal share of the spare flops, so that the chains stay balanced, and
-# each island goes to the nearest chain that still has room. Distances to a chain are read on
-# every tenth of its flops.
+# Each island joins the nearest chain, and each core chain takes up to its equal share of the
+# spare flops and the spread beyond it, so that the chains stay within a few flops of each other.
+# Islands are placed in order of what a second choice would cost them, so that the islands far
+# from every other chain take their own first.
 set lengths {}
-set sampled {}
+set positions {}
 dict for {index flops} $chains {
   if { [lindex [dict get $chain_header $index] 0] != "clk" } {
     continue
   }
   dict set lengths $index [llength $flops]
-  set step 0
   foreach name $flops {
-    if { $step % 10 == 0 } {
-      set inst [$block findInst $name]
-      if { $inst == "NULL" } {
-        error "eco spares: chain $index names $name, which is not in the database"
-      }
-      dict lappend sampled $index [center $inst]
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      error "eco spares: chain $index names $name, which is not in the database"
     }
-    incr step
+    dict lappend positions $index [center $inst]
   }
 }
 set total [expr {[dict size $islands] * $flops_per_island}]
@@ -625,12 +622,12 @@ dict for {index length} $lengths {
 set target [expr {double($total) / [dict size $lengths]}]
 set quota {}
 dict for {index length} $lengths {
-  dict set quota $index [expr {max(0, int(floor(($target - $length) / $flops_per_island)))}]
+  dict set quota $index [expr {max(0, int(floor(($target + $::env(SPARE_CHAIN_SPREAD) - $length) / $flops_per_island)))}]
 }
-set pairs {}
+set chain_distance {}
 dict for {island_index island} $islands {
   set point [list [dict get $island x] [dict get $island y]]
-  dict for {index points} $sampled {
+  dict for {index points} $positions {
     set best -1
     foreach position $points {
       set d [distance $position $point]
@@ -638,32 +635,36 @@ dict for {island_index island} $islands {
         set best $d
       }
     }
-    lappend pairs [list $best $index $island_index]
+    dict set chain_distance $island_index $index $best
   }
 }
 set assigned {}
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair d index island_index
-  if { [dict exists $assigned $island_index] || [dict get $quota $index] <= 0 } {
-    continue
+set waiting [dict keys $islands]
+while { [llength $waiting] } {
+  set chosen ""
+  foreach island_index $waiting {
+    set options [lsort -integer -index 0 [lmap {index d} [dict get $chain_distance $island_index] {
+      expr {[dict get $quota $index] > 0 ? [list $d $index] : [continue]}
+    }]]
+    if { ![llength $options] } {
+      break
+    }
+    set regret [expr {[llength $options] > 1 ? [lindex $options 1 0] - [lindex $options 0 0] : 1e12}]
+    if { $chosen == "" || $regret > $chosen_regret } {
+      set chosen $island_index
+      set chosen_regret $regret
+      set chosen_chain [lindex $options 0 1]
+    }
   }
-  dict set assigned $island_index $index
-  dict incr quota $index -1
-  dict incr lengths $index $flops_per_island
+  if { $chosen == "" } {
+    break
+  }
+  dict set assigned $chosen $chosen_chain
+  dict incr quota $chosen_chain -1
+  dict incr lengths $chosen_chain $flops_per_island
+  set waiting [lsearch -all -inline -not -exact $waiting $chosen]
 }
 
-# Islands left over go to the shortest chain, the nearest of equals
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair d index island_index
-  if { [dict exists $assigned $island_index] } {
-    continue
-  }
-  set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
-  if { [dict get $lengths $index] == $shortest } {
-    dict set assigned $island_index $index
-    dict incr lengths $index $flops_per_island
-  }
-}
 dict for {island_index island} $islands {
   if { ![dict exists $assigned $island_index] } {
     error "eco spares: island $island_index found no chain"
@@ -680,9 +681,30 @@ proc touch { net } {
   }
 }
 
+# LINK SLACK
+# The first spare flop's scan input hangs on the predecessor's output net, which also drives that
+# register's functional loads, so the wire to the island slows the predecessor's own paths. Each
+# predecessor's setup slack at SS is read before any link is made.
+set link_slack {}
+dict for {index flops} $chains {
+  foreach name $flops {
+    set output [[$block findInst $name] findITerm QN]
+    if { $output == "NULL" } {
+      error "eco spares: $name has no QN pin"
+    }
+    set slack [get_property [sta::db_to_sta_pin $output] slack_max]
+    dict set link_slack $name [expr {$slack eq "INF" ? 1e9 : $slack}]
+  }
+}
+set link_margin $::env(SPARE_LINK_MARGIN)
+set link_delay $::env(SPARE_LINK_DELAY)
+set longest_link 0
+set longest_link_slack "no"
+
 # Each island's flops go in as one run ahead of the nearest flop of its chain that has a
-# predecessor, so that no spare flop begins or ends a chain. The first spare flop takes the
-# successor's old scan input net, and the last drives the successor.
+# predecessor, so that no spare flop begins or ends a chain. The predecessor must keep the link
+# margin after the link's wire delay. The first spare flop takes the successor's old scan input
+# net, and the last drives the successor.
 dict for {island_index island} $islands {
   set index [dict get $assigned $island_index]
   set point [list [dict get $island x] [dict get $island y]]
@@ -694,11 +716,25 @@ dict for {island_index island} $islands {
     if { [regexp {^spare_} $name] } {
       continue
     }
+    set predecessor [lindex $flops [expr {$position - 1}]]
+    set link_length [expr {double([distance [center [$block findInst $predecessor]] $point]) / $micron}]
+    if { ![regexp {^spare_} $predecessor] && [dict get $link_slack $predecessor] < $link_margin + $link_delay * $link_length } {
+      continue
+    }
     set d [distance [center [$block findInst $name]] $point]
     if { $best < 0 || $d < $best_distance } {
       set best $position
       set best_distance $d
+      set best_length $link_length
+      set best_slack [expr {[regexp {^spare_} $predecessor] ? "a spare flop's" : [format "%.1f ps" [dict get $link_slack $predecessor]]}]
     }
+  }
+  if { $best < 0 } {
+    error "eco spares: island $island_index finds no flop on chain $index whose predecessor keeps the link margin"
+  }
+  if { $best_length > $longest_link } {
+    set longest_link $best_length
+    set longest_link_slack $best_slack
   }
   set successor [$block findInst [lindex $flops $best]]
   set successor_input [$successor findITerm SI]
@@ -886,6 +922,7 @@ puts "eco spares: [dict size $islands] islands ([join [lmap {k n} $island_kinds 
   island cells within [format %.1f [expr {$spread / double($micron)}]] um of their centres,\
   [format %.1f [expr {$area / double($micron * $micron)}]] um2, [llength $gates] gates,\
   [dict get $kinds flop] flops on the core chains, chain lengths [join $chain_lengths {, }],\
+  longest link [format %.1f $longest_link] um from a predecessor of $longest_link_slack setup slack,\
   $tied inputs tied, $link_count scan links through scan-enable gates, [llength $removed] fill cells removed,\
   [dict size $touched] start nets touched ($rerouted had wires),\
   spare flop clock predicted at least [format %.1f $least_margin] ps inside the window, $beyond gates outside"

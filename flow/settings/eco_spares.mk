@@ -67,13 +67,23 @@ export SPARE_BASE_SPEF = $(RESULTS)/6_final.spef
 # reach, in um. A leaf then takes up to the correction's own count of gates. A few rounds of
 # routing and extraction settle it.
 export SPARE_CLOCK_GUARD = 3
-export SPARE_CLOCK_ROUNDS = 5
+export SPARE_CLOCK_ROUNDS = 8
 export SPARE_CLOCK_LEAF_GATES = 3
 export SPARE_STUB_REACH = 45
 
 # SCAN
+# Flops by which a core chain may exceed its equal share of the spare flops, so that an island far
+# from a chain with room can join a nearer one
+export SPARE_CHAIN_SPREAD = 4
+
 # Each island's run of spare flops leaves through a gate with the scan enable
 export SPARE_LINK_MASTER = AND2x2_ASAP7_75t_R
+
+# The run's first flop hangs on its predecessor's output, so the predecessor's setup slack at SS
+# must hold the margin, in ps, plus the delay of the wire to the island, in ps per um. A 120 um
+# link cost an SDFHx1 predecessor 156 ps on the first layout with the drain's overrun mend.
+export SPARE_LINK_MARGIN = 25
+export SPARE_LINK_DELAY = 1.5
 
 # TIE NETS
 # A metal-only change keeps the layers above M5 (flow/metal/metal.mk) and routes each net that it
