@@ -49,23 +49,40 @@ foreach inst [$block getInsts] {
 if { ![llength $gates] } {
   error "eco spare clocks: no spare gate in the layout"
 }
+# A leaf is reached at its buffer or at any of its sinks, whose arrival holds the leaf wire's own
+# delay and slew, and the net into a leaf's buffer is reached at that buffer. A gate on the net
+# into leaf buffers delays every leaf below it, so it is kept off nets above other spare gates.
 set leaves {}
 set used_leaves {}
-# A leaf's buffer drives it, and the net into a leaf's buffer is reached at that buffer
+set below {}
 foreach net [$block getNets] {
   if { ![regexp {^clknet_(leaf_[0-9]+|[0-9][0-9a-z_]*)_clk$} [$net getName]] } {
     continue
   }
+  set leaf [string match clknet_leaf_* [$net getName]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] && [string match clknet_leaf_* [$net getName]] } {
-      lappend leaves [list $net $iterm [center $inst]]
-    } elseif { [string match spare_gate_* [$inst getName]] } {
+    if { [string match spare_gate_* [$inst getName]] } {
       dict incr used_leaves [$net getName]
-    } elseif { [$iterm isInputSignal] && [string match clkbuf_leaf_* [$inst getName]] } {
+    } elseif { $leaf || ([$iterm isInputSignal] && [string match clkbuf_leaf_* [$inst getName]]) } {
       lappend leaves [list $net $iterm [center $inst]]
     }
+    if { !$leaf && [$iterm isInputSignal] && [string match clkbuf_leaf_* [$inst getName]] } {
+      dict lappend below [$net getName] [[[$inst findITerm Y] getNet] getName]
+    }
   }
+}
+proc above_spares { net own_leaf } {
+  if { ![dict exists $::below [$net getName]] } {
+    return 0
+  }
+  foreach leaf [dict get $::below [$net getName]] {
+    set count [expr {[dict exists $::used_leaves $leaf] ? [dict get $::used_leaves $leaf] : 0}]
+    if { $count > ($leaf eq [$own_leaf getName] ? 1 : 0) } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # MEASUREMENT
@@ -149,19 +166,23 @@ proc summary { figures } {
 
 # CORRECTION
 # A gate whose flops fall outside the window, or within the guard of its edges, keeps its place
-# and gated clock and takes the leaf whose buffer brings them nearest the window's middle, found
-# from the buffer's arrival, the stub out to the gate and the gate's delay as measured. A long stub
-# loads a start leaf and switches in every cycle, so each um of it weighs in the choice. Both
-# leaves lose their wires and are routed again, and the next round measures the result.
+# and gated clock and takes another leaf, its flops' arrival predicted from the buffer's, the stub
+# out to the gate and the gate's delay as measured. Among the leaves that bring them inside the
+# guard it takes the one nearest the window's middle, where each um of stub also weighs, since a
+# long stub loads a start leaf and switches in every cycle. Where no leaf brings them inside the
+# guard it takes the one that brings them nearest, however long its stub. Both leaves lose their
+# wires and are routed again, and the next round measures the result.
 set stub_reach [expr {$::env(SPARE_STUB_REACH) * $micron}]
 set figures [measure]
 puts "eco spare clocks: before, [summary $figures]"
 set moved 0
 
-# Each gate's best measured leaf so far. A move that measures worse is taken back in the next
-# round, and that gate then stays, so that the rounds cannot swing between two leaves.
+# Each gate's best measured leaf so far, and the leaves it has left. A move that measures worse
+# is taken back in the next round, and a gate never moves to a leaf that it has left, so that the
+# rounds cannot swing between two leaves. Moves onto a leaf also delay the gates already on it,
+# so a gate that has not moved can fall outside its window and is corrected in a later round.
 set best_leaf {}
-set settled {}
+set left_leaves {}
 proc remember { figures } {
   foreach gate $::gates {
     set margin [lindex [dict get $figures [$gate getName]] 5]
@@ -175,6 +196,7 @@ remember $figures
 
 proc move_gate { gate new_net } {
   set old_net [[$gate findITerm CLK] getNet]
+  dict lappend ::left_leaves [$gate getName] [$old_net getName]
   # A dont_touch cell refuses a new connection, so the spare gate's mark is lifted for it
   $gate setDoNotTouch 0
   [$gate findITerm CLK] disconnect
@@ -187,20 +209,19 @@ proc move_gate { gate new_net } {
 }
 for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
   set changed {}
-  set driver_times {}
+  set reach_times {}
   foreach leaf $leaves {
-    dict set driver_times [[lindex $leaf 0] getName] [arrival [lindex $leaf 1]]
+    lappend reach_times [arrival [lindex $leaf 1]]
   }
   foreach gate $gates {
     lassign [dict get $figures [$gate getName]] early late low high clock margin
-    if { $margin >= $guard || [dict exists $settled [$gate getName]] } {
+    if { $margin >= $guard } {
       continue
     }
     lassign [dict get $best_leaf [$gate getName]] best_net best_margin
-    if { $best_margin > $margin } {
+    if { $best_margin > $margin && $best_net != [[$gate findITerm CLK] getNet] } {
       set old_name [[[$gate findITerm CLK] getNet] getName]
       move_gate $gate $best_net
-      dict set settled [$gate getName] 1
       puts [format "eco spare clocks: round %d, %s back from %s to %s, %.1f ps of margin there against %.1f" \
         $round [$gate getName] $old_name [$best_net getName] $best_margin $margin]
       continue
@@ -211,9 +232,16 @@ for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
     set position [center $gate]
     set best ""
     set best_cost [expr {abs($early - $middle) + abs($late - $middle)}]
-    foreach leaf $leaves {
+    set best_margin $margin
+    foreach leaf $leaves time $reach_times {
       lassign $leaf net driver driver_position
       if { $net == $old_net || ([dict exists $used_leaves [$net getName]] && [dict get $used_leaves [$net getName]] >= $::env(SPARE_CLOCK_LEAF_GATES)) } {
+        continue
+      }
+      if { [dict exists $left_leaves [$gate getName]] && [$net getName] in [dict get $left_leaves [$gate getName]] } {
+        continue
+      }
+      if { [above_spares $net $old_net] } {
         continue
       }
       set stub [distance $driver_position $position]
@@ -221,15 +249,16 @@ for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
         continue
       }
       set stub [expr {$stub / double($micron)}]
-      set time [dict get $driver_times [$net getName]]
       if { $time == "" } {
         continue
       }
       set time [expr {$time + $::env(SPARE_STUB_DELAY) * $stub + $delay}]
       set cost [expr {2 * abs($time - $middle) + $::env(SPARE_STUB_WEIGHT) * $stub}]
-      if { $cost < $best_cost } {
+      set leaf_margin [expr {min($time - $low, $high - $time)}]
+      if { $leaf_margin >= $guard ? ($best_margin < $guard || $cost < $best_cost) : $leaf_margin > $best_margin } {
         set best $leaf
         set best_cost $cost
+        set best_margin [expr {min($leaf_margin, $guard)}]
         set best_time $time
       }
     }
