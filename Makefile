@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: test ci-bench all synth floorplan place cts grt route eco power final signoff signoff-1.2 early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
+.PHONY: test ci-bench all synth floorplan place cts grt route eco power final signoff signoff-base early early-placed check-floorplan check-route check-layout check-slack check-vt macro-hold clock-tree own-checks check-floorplan-final platform triage FORCE
 all: final
 
 # STAGE INPUTS
@@ -167,14 +167,17 @@ RUN_NAME ?= unnamed
 # SIGNOFF_ARGS=--record writes runs/signoff.csv, which later whole runs are held to.
 SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
-# Release 1.3: the ECO on release 1.2's layout, which must be release-1.2d's
-signoff: eco-final eco-synth-netlist release-1.2-check
+# Release 1.4: the spares ECO on the base layout, which must be release-1.4's. The stage margins
+# compare the base layout's stages with sign-off of the ECO's final layout.
+signoff: eco-final eco-synth-netlist base-check
 	signoff run signoff/cfr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; $(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory stage-margins STAGE_MARGINS_SIGNOFF=build/signoff/cfr_eco STAGE_MARGINS_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory power-steady POWER_STEADY_CONFIG=signoff/cfr_eco.toml POWER_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
-# Release 1.2's layout alone, held to release 1.1's pins and outline
-signoff-1.2: final release-1.1-layout
+# The base layout alone, held to release 1.1's pins and outline
+signoff-base: final release-1.1-layout
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; $(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory power-steady || status=1; exit $$status
@@ -184,18 +187,18 @@ own-checks: check-floorplan check-route check-layout check-slack check-vt macro-
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan-sim-netlist NETLIST=$(RESULTS)/6_final.v
 
-# RELEASE 1.2 LAYOUT
-# These sources build release 1.2's layout, the start of release 1.3's ECO. The flow repeats exactly
-# at a fixed thread count, and six threads give the DEF of run release-1.2d, whose digest is this.
-RELEASE_1_2_DEF ?= $(RESULTS)/6_final.def
-RELEASE_1_2_DEF_SHA256 = 99e6143caba3473b36f79cfaf84cf8fccbf6a78c849f598eb4be2bc5b71be79e
-.PHONY: release-1.2-check
-release-1.2-check: $(RESULTS)/6_final.gds
-	@test -f $(RELEASE_1_2_DEF) || { echo "release 1.2 layout: FAIL no $(RELEASE_1_2_DEF)"; exit 1; }
-	@if [ "$$(sha256sum < $(RELEASE_1_2_DEF) | cut -d' ' -f1)" = "$(RELEASE_1_2_DEF_SHA256)" ]; then \
-	  echo "release 1.2 layout: PASS $(RELEASE_1_2_DEF) is release-1.2d's"; \
+# BASE LAYOUT
+# These sources build the base layout, the start of the spares ECO. The flow repeats exactly at a
+# fixed thread count, and six threads give the DEF of run release-1.4, whose digest is this.
+BASE_DEF ?= $(RESULTS)/6_final.def
+BASE_DEF_SHA256 = c4ff5e158ac5fc2acd70222f4d325795d27168469f64fdc1e47dfb19ff1c158e
+.PHONY: base-check
+base-check: $(RESULTS)/6_final.gds
+	@test -f $(BASE_DEF) || { echo "base layout: FAIL no $(BASE_DEF)"; exit 1; }
+	@if [ "$$(sha256sum < $(BASE_DEF) | cut -d' ' -f1)" = "$(BASE_DEF_SHA256)" ]; then \
+	  echo "base layout: PASS $(BASE_DEF) is release-1.4's"; \
 	else \
-	  echo "release 1.2 layout: FAIL $(RELEASE_1_2_DEF) differs from release-1.2d's (build it with NUM_CORES=6)"; exit 1; \
+	  echo "base layout: FAIL $(BASE_DEF) differs from release-1.4's (build it with NUM_CORES=6)"; exit 1; \
 	fi
 
 # RELEASE 1.1 LAYOUT
@@ -361,13 +364,14 @@ power-table:
 # bench's 678 ps clock, in which the engine is never idle (Specification, Power, Busy span).
 POWER_STEADY_FROM_NS = 6370.149
 POWER_STEADY_TO_NS = 8452.965
+POWER_STEADY_CONFIG ?= signoff/cfr.toml
 
 .PHONY: power-steady
 power-steady:
-	python3 flow/power/steady_config.py --config signoff/cfr.toml --from-ns $(POWER_STEADY_FROM_NS) \
+	python3 flow/power/steady_config.py --config $(POWER_STEADY_CONFIG) --from-ns $(POWER_STEADY_FROM_NS) \
 	  --to-ns $(POWER_STEADY_TO_NS) --out build/power_steady.toml
 	signoff run build/power_steady.toml --only power -j $(SIGNOFF_CORES) --out build/signoff_power_steady
-	$(MAKE) --no-print-directory power-table POWER_SIGNOFF=build/signoff_power_steady \
+	$(MAKE) --no-print-directory power-table POWER_SIGNOFF=build/signoff_power_steady POWER_DEF=$(POWER_DEF) \
 	  POWER_TABLE=$(BUILD_DIR)/reports/power_table_steady.rst RUN_NAME=$(RUN_NAME)-steady
 
 # WIRE PARASITICS FIT
@@ -441,6 +445,7 @@ include tools/equivalence.mk
 # The netlist and databases are read as they stand, so that the check starts no stage of the layout.
 include tools/stage_margins.mk
 STAGE_MARGINS_SIGNOFF ?= build/signoff/cfr
+STAGE_MARGINS_DEF ?= $(RESULTS)/6_final.def
 STAGE_MARGINS_DIR = $(BUILD_DIR)/stage_margins
 STAGE_MARGINS_LAYOUT = placement:3_place clock_tree:4_cts global_route:5_1_grt
 STAGE_MARGINS_SETTINGS = flow/settings/synth.mk flow/settings/place.mk flow/settings/cts.mk flow/settings/grt.mk
@@ -468,7 +473,7 @@ stage-margins:
 	  || { tail -20 $(BUILD_DIR)/logs/stage_margins_$$name.log; exit 2; }; \
 	done
 	python3 flow/pending_gate.py --check stage_margins -- python3 flow/stage_margins/stage_margins.py \
-	  --signoff $(STAGE_MARGINS_SIGNOFF) --layout $(RESULTS)/6_final.def $(foreach file,$(STAGE_MARGINS_SETTINGS),--settings $(file)) \
+	  --signoff $(STAGE_MARGINS_SIGNOFF) --layout $(STAGE_MARGINS_DEF) $(foreach file,$(STAGE_MARGINS_SETTINGS),--settings $(file)) \
 	  $(foreach name,$(STAGE_MARGINS_NAMES),--stage $(name)=$(STAGE_MARGINS_DIR)/$(name).tsv) \
 	  --report $(BUILD_DIR)/reports/stage_margins.rpt --table $(BUILD_DIR)/reports/stage_margins.tsv --run $(RUN_NAME)
 
@@ -795,7 +800,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final
 # SYNTHESIZED NETLIST OF THE ECO
 # A new synthesis of the changed RTL restructures units that the change does not touch, and
 # sign-off's proof of the routed netlist against it leaves arithmetic registers undecided. Sign-off
-# therefore proves the routed netlist against release 1.2's synthesized netlist with the ECO's
+# therefore proves the routed netlist against the base layout's synthesized netlist with the ECO's
 # functional edits and its spares, and the changed RTL against the routed netlist (its rtl check,
 # and eco-equivalence through the new synthesis).
 $(ECO_DIR)/synth_start.def: $(BUILD_DIR)/synth.v
@@ -879,7 +884,7 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 include tools/eco_equivalence.mk
 
 # SPARE CELLS
-# Reach, mix and power of release 1.3's spare cells on the ECO's final layout, with sign-off's
+# Reach, mix and power of the spare cells on the ECO's final layout, with sign-off's
 # per-instance power of the same layout, and the spare flops' clock arrival at SS against their
 # neighbours', taken as in shift mode.
 include flow/settings/eco_spares_report.mk

@@ -71,17 +71,18 @@ stage = "layout"
 reason = "scan flops replace the registers after the floorplan, and the chains are stitched after global placement"
 
 # FROZEN
-# Release 1.3 is an ECO on release 1.2's routed layout, which make rebuilds from these sources.
+# The release is the spares ECO on the base layout's routed database, which make rebuilds from
+# these sources.
 [frozen]
 start = "build/cfr/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "spare_*",
-  "u_registers._04020_", "u_registers._04021_", "u_registers._04356_", "u_registers._04781_",
-  "u_registers._04782_", "u_registers._04804_", "u_registers._04805_", "u_registers._04806_",
-  "u_registers._04807_", "u_registers._05003_", "u_registers._05498_", "u_registers._05499_",
+  "u_registers._03648_", "u_registers._03655_", "u_registers._03656_", "u_registers._03657_",
+  "u_registers._03658_", "u_registers._03813_", "u_registers._04756_", "u_registers._04757_",
+  "u_registers._04890_", "u_registers._05447_", "u_registers._05466_",
 ]
-reason = "the spare clock gates (spare_gate_*) are the clk tree's only new sinks, and the spare flops behind them its only new registers; the twelve u_registers cells were the fan-in of the read word's bits 7:0 (read_misc[7:0]), which the ECO rebuilds from the changed RTL, and are removed once nothing reads them (Specification, Spare cells and metal-only changes)"
+reason = "the spare clock gates (spare_gate_*) are the clk tree's only new sinks, and the spare flops behind them its only new registers; the eleven u_registers cells were the fan-in of the read word's bits 7:0 (read_misc[7:0]), which the ECO rebuilds from the changed RTL, and are removed once nothing reads them (Specification, Spare cells and metal-only changes)"
 
 # Bounds derived from the change's size (Specification, ECO targets of release 1.3)
 [[goal]]

@@ -277,8 +277,8 @@ dict for {index cells} $island_cells {
 }
 
 # TIMING
-# Clock arrivals at SS choose each spare gate's leaf. The tree is release 1.2's and only gains the
-# spare gates, so its arrivals are read on that release's extracted parasitics. The placement
+# Clock arrivals at SS choose each spare gate's leaf. The tree is the base layout's and only gains
+# the spare gates, so its arrivals are read on that layout's extracted parasitics. The placement
 # estimate reads about 16 ps late there, more than the skew check leaves room for.
 if { ![info exists ::env(PLATFORM_DIR)] } {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7

@@ -1,4 +1,4 @@
-# Release 1.2's synthesized netlist with the ECO's functional edits and its spare cells. Sign-off
+# The base layout's synthesized netlist with the ECO's functional edits and its spare cells. Sign-off
 # proves the routed netlist against it, since a new synthesis of the changed RTL restructures
 # units that the change does not touch.
 foreach lef $::env(LEF_FILES) {

@@ -35,7 +35,7 @@ export SPARE_MIX = flop:SDFHx1_ASAP7_75t_R:2 \
 # CLOCKS
 # Each island takes its own spare gate on a leaf of the clk tree. The spare flops land within the
 # skew bound, in ps at SS, of the earliest and latest register of clk within the reach around
-# them, in um, as read on release 1.2's extracted parasitics. The gate's delay and its parts for
+# them, in um, as read on the base layout's extracted parasitics. The gate's delay and its parts for
 # each spare flop, for each um of gated clock wire and for each um of the leaf's stub, in ps at
 # SS, predict the flops' arrival from the leaf buffer's. The first three were fitted on the 54
 # gates of the first whole ECO run against its extraction (within 20 ps), and the delay was then
