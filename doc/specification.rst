@@ -372,7 +372,11 @@ Overrun
 
 When window k + 3 starts and the drain has not read all of block k, the unread
 rest of block k is dropped and STATUS.OVERRUN is set. The drain goes on with
-block k + 1. A beat that is already on ``m_axis`` stays until it is accepted.
+block k + 1. A read decided in the cycle in which window k + 3 starts already
+takes block k + 1's first beat, so OVERRUN is set exactly when part of block k
+is dropped, and a block whose last beat was read before that cycle is
+delivered whole with OVERRUN at 0. A beat that is already on ``m_axis`` stays
+until it is accepted.
 The rule keeps the drain off Y(s) before pass 1 of window k + 3 writes it, and
 the frame never waits for the output. The slack it allows is derived in
 Latency and throughput. The rule does not act while the frame stops after an
