@@ -926,4 +926,7 @@ puts "eco spares: [dict size $islands] islands ([join [lmap {k n} $island_kinds 
   $tied inputs tied, $link_count scan links through scan-enable gates, [llength $removed] fill cells removed,\
   [dict size $touched] start nets touched ($rerouted had wires),\
   spare flop clock predicted at least [format %.1f $least_margin] ps inside the window, $beyond gates outside"
+
+# SUPPLIES
+global_connect
 write_db $::env(OUTPUT_ODB)
