@@ -596,10 +596,11 @@ dict for {index flops} $chains {
   }
 }
 
-# Each island joins the nearest chain, and each core chain takes up to its equal share of the
-# spare flops and the spread beyond it, so that the chains stay within a few flops of each other.
-# Islands are placed in order of what a second choice would cost them, so that the islands far
-# from every other chain take their own first.
+# Each island joins the nearest core chain that has room. A chain has room up to its equal share
+# of the spare flops, and the islands left over take one more place each on chains of their
+# choice, so that the chains stay within two flops of each other. Islands are placed in order of
+# what a second choice would cost them, so that an island far from every chain but one takes
+# that one first.
 set lengths {}
 set positions {}
 dict for {index flops} $chains {
@@ -622,7 +623,15 @@ dict for {index length} $lengths {
 set target [expr {double($total) / [dict size $lengths]}]
 set quota {}
 dict for {index length} $lengths {
-  dict set quota $index [expr {max(0, int(floor(($target + $::env(SPARE_CHAIN_SPREAD) - $length) / $flops_per_island)))}]
+  dict set quota $index [expr {max(0, int(floor(($target - $length) / $flops_per_island)))}]
+}
+set pool [dict size $islands]
+dict for {index count} $quota {
+  incr pool -$count
+}
+set extra {}
+proc has_room { index } {
+  return [expr {[dict get $::quota $index] > 0 || ($::pool > 0 && ![dict exists $::extra $index])}]
 }
 set chain_distance {}
 dict for {island_index island} $islands {
@@ -644,7 +653,7 @@ while { [llength $waiting] } {
   set chosen ""
   foreach island_index $waiting {
     set options [lsort -integer -index 0 [lmap {index d} [dict get $chain_distance $island_index] {
-      expr {[dict get $quota $index] > 0 ? [list $d $index] : [continue]}
+      expr {[has_room $index] ? [list $d $index] : [continue]}
     }]]
     if { ![llength $options] } {
       break
@@ -660,7 +669,12 @@ while { [llength $waiting] } {
     break
   }
   dict set assigned $chosen $chosen_chain
-  dict incr quota $chosen_chain -1
+  if { [dict get $quota $chosen_chain] > 0 } {
+    dict incr quota $chosen_chain -1
+  } else {
+    dict set extra $chosen_chain 1
+    incr pool -1
+  }
   dict incr lengths $chosen_chain $flops_per_island
   set waiting [lsearch -all -inline -not -exact $waiting $chosen]
 }

@@ -72,10 +72,6 @@ export SPARE_CLOCK_LEAF_GATES = 3
 export SPARE_STUB_REACH = 45
 
 # SCAN
-# Flops by which a core chain may exceed its equal share of the spare flops, so that an island far
-# from a chain with room can join a nearer one
-export SPARE_CHAIN_SPREAD = 4
-
 # Each island's run of spare flops leaves through a gate with the scan enable
 export SPARE_LINK_MASTER = AND2x2_ASAP7_75t_R
 
