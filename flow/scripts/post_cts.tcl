@@ -12,7 +12,11 @@ set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 if {[info exists ::env(CTS_REPAIR_TCL)]} {
   source $::env(CTS_REPAIR_TCL)
 }
+# No SLVT cell is taken here either, for the reason given at placement
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 
