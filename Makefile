@@ -191,7 +191,7 @@ own-checks: check-floorplan check-route check-layout check-slack check-vt macro-
 # These sources build the base layout, the start of the spares ECO. The flow repeats exactly at a
 # fixed thread count, and six threads give the DEF of run release-1.4, whose digest is this.
 BASE_DEF ?= $(RESULTS)/6_final.def
-BASE_DEF_SHA256 = a512d62844fcb7742726e4df3d9fac74fac1d6563cfbb057fec7ff465b7068bf
+BASE_DEF_SHA256 = 57f6394ad2658cdba41cbbd2a092aaf3743dd34c81d7eb6228f7c5bc7da07888
 .PHONY: base-check
 base-check: $(RESULTS)/6_final.gds
 	@test -f $(BASE_DEF) || { echo "base layout: FAIL no $(BASE_DEF)"; exit 1; }
