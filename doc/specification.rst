@@ -792,6 +792,11 @@ first and gets the same addition in the layout stages only, since synthesis
 would otherwise reshape that logic for padding that its own delay partly
 covers. The SRAM inputs get 60 ps more setup uncertainty in the same stages,
 because hold repair pads some of them, by up to 87 ps of setup in route-8.
+Both additions end with the clock tree stage's own repair. The constraints
+that the stage saves for the rest of the flow hold the ports' budgets and the
+SRAM inputs' 20 ps, so hold repair and every later repair time those paths
+with their delay cells in and nothing counted twice, and each stage's margin
+is measured under the constraints that the stage's repair read.
 
 The clock gates' enables take a cost of the tree that the stages before it
 can't see. Until the tree is built, the placer keeps each gate beside the
@@ -1505,6 +1510,14 @@ endpoint of ``clk`` before recovery, so the endpoints that the stage margins
 judge keep their slack and no earlier stage's slack runs ahead of sign-off's.
 Slower cells only help hold, which the fast corner's check confirms.
 
+Because the recovery spares every path near the worst, a cell that an early
+repair makes SLVT mostly keeps that threshold. Placement and the clock tree
+time most paths pessimistically (median excess -90 and -71 ps on the first
+layout of release 1.4), so their repairs take no SLVT cell, and only the
+repairs after global routing and detailed routing take SLVT where paths still
+fail. On release 1.4's base layout this cut the cells' power from 73.05 to
+71.31 mW (runs overrun-1 and overrun-3 in the release record).
+
 Data gates in the separators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1639,14 +1652,16 @@ the sustained workload (Data gates in the separators).
 Spare cells and metal-only changes (release 1.3)
 ------------------------------------------------
 
-Release 1.3 is release 1.2's layout with spare cells and a revision field that
-the metal layers can change, so that a fix found after the base layers are
-made needs new metal and via masks only. It is an ECO on release 1.2's routed
-database, as release 1.1 was on release 1.0's, because release 1.2 has
-0.48 mW of room under its power goal and +15.8 ps of setup at SS, while its
-four layouts drew 71.19 to 73.99 mW. A new layout could spend all of that
-room. Function, registers, latency, throughput, clocks, outline, pins and pin
-order are release 1.2's, and so are its targets.
+Release 1.3 added spare cells and a revision field that the metal layers can
+change, so that a fix found after the base layers are made needs new metal
+and via masks only. It was an ECO on release 1.2's routed database, as release
+1.1 was on release 1.0's, because release 1.2 had 0.48 mW of room under its
+power goal and +15.8 ps of setup at SS, while its four layouts drew 71.19 to
+73.99 mW, and a new layout could have spent all of that room. Release 1.4
+runs the same ECO on a new base layout, which carries the drain's overrun
+mend (Overrun) and the flow's end of the SRAM padding at the clock tree
+(Timing budget, Stage margins). Function, registers, latency, throughput,
+clocks, outline, pins and pin order are release 1.3's, and so are its targets.
 
 Class of change
 ~~~~~~~~~~~~~~~
@@ -1721,9 +1736,17 @@ Spare flops and their clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare flops are scan flops on the core chains, so every register is still
-on a chain. Each island's two flops go into the nearest core chain ahead of
-that chain's nearest flop, never at a chain's start or end, and the chains
-grow from 1,993 flops to 2,003 or 2,005. Their SE pins take ``scan_en`` and
+on a chain. Each island's two flops join the nearest core chain that has room.
+A chain has room up to its equal share of the spare flops, and the islands left
+over take one more place each on chains of their choice, so the chains stay
+within two flops of each other. The islands choose in order of what their
+second choice would cost them, so that an island far from every chain but one
+takes that one first. The run goes in ahead of that chain's
+nearest flop, never at a chain's start or end. The run's first flop hangs on
+the predecessor's output, which also drives that register's own loads, so the
+predecessor's setup slack at SS on the base layout must hold 25 ps plus 1.5 ps
+for each um from it to the island (a 120 um link cost an SDFHx1 156 ps). Their
+SE pins take ``scan_en`` and
 their D pins the island's tie-low. Each island's run leaves through an AND2
 with ``scan_en``, which also drives the link. In the functional mode the spare
 flops take no clock, and the scan input of the start flop after the run would
@@ -1753,9 +1776,16 @@ Where no leaf within reach is early enough, the gate takes the net that feeds
 a leaf buffer, one level above the leaves. After routing, a correction stage
 extracts the layout, times the spare flops as the check does and moves the
 clock pin of any gate whose flops lie outside their window, or within 3 ps of
-its edges, to a better leaf within 45 um, and those nets are routed again. A
-move that measures worse is taken back in the next round, and that gate then
-stays, so that the rounds cannot swing between two leaves.
+its edges, to another leaf within 45 um, and those nets are routed again. A
+leaf is reached at its buffer or at any of its sinks, whose arrival holds the
+leaf wire's delay. Of the leaves that bring the flops inside the guard, the
+one nearest the window's middle is taken, each um of stub weighing 1 ps, and
+where none does, the one that brings them nearest. A gate takes the net into
+a leaf buffer only where no other spare gate hangs on a leaf below it, since
+its load delays every leaf below. A move that measures worse is taken back in
+the next round, and a gate never returns to a leaf that it left otherwise, so
+that the rounds cannot swing between two leaves. The stage runs up to eight
+rounds.
 
 Sign-off's timer evaluates a spare gate whose enable is tied low as closed
 even when SE is 1, which the cell's state table contradicts, so in its shift
@@ -1781,15 +1811,15 @@ buffers that drive the spare gates (run release-1.3b, an estimate).
 ECO steps
 ~~~~~~~~~
 
-Release 1.2's RTL, model, testbench, flow and configuration stay as they are,
-so make rebuilds release 1.2's routed database, and the DEF must equal that of
-run release-1.2d. The RTL change is the patch ``eco/revision_rtl.patch``, which
-make applies to a copy. The ECO then runs these stages on the routed database,
-each saving its own.
+The RTL, model, testbench, flow and configuration build the base layout, and
+its DEF must equal that of run release-1.4. The RTL change is the patch
+``eco/revision_rtl.patch``, which make applies to a copy. The ECO then runs
+these stages on the routed database, each saving its own.
 
 1. The patched RTL is synthesized with the project's script, and the D cones
-   of ``read_misc[7:0]`` are copied from it with the eight ties. The twelve
-   start cells that fed those bits and now have no load are removed.
+   of ``read_misc[7:0]`` are copied from it with the eight ties. The start
+   cells that fed those bits and now have no load are removed (eleven on
+   release 1.4's base layout, twelve on release 1.2's).
 2. The new cells are placed in free sites with every start cell locked, and
    each revision tie gets its opposite tie beside it.
 3. The spare islands, gates and flops are placed and connected.
@@ -1808,8 +1838,9 @@ each saving its own.
    laid 64 of the 85 tie-low nets partly on M7. Fill, the GDS and the views
    follow.
 
-The stage margins are release 1.2's, since the ECO has no synthesis,
-placement, tree or global route stage of its own.
+The ECO has no synthesis, placement, tree or global route stage of its own,
+so the stage margins are those of the base layout's stages, measured against
+sign-off of the ECO's final layout.
 
 ECO targets of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -354,8 +354,8 @@ the floorplan check holds every layout to it.
 | `constraints/` | SDC for the modes `func` and `shift`, and the views' variant of `func` |
 | `flow/` | technology set-up, floorplan generator, flow settings by stage, hooks, RC fit, stage margins, views, checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `eco/` | release 1.3's RTL patch, applied by make to a copy of the sources, and the metal-only change rehearsal's patch, change list and settings (`eco/rehearsal/`) |
-| `signoff/` | the sign-off configurations (`cfr` for release 1.2, `cfr_eco` for release 1.3, `cfr_metal` for a metal-only change), the specification's locked limits and the pending list |
+| `eco/` | the revision field's RTL patch, applied by make to a copy of the sources; the metal-only change rehearsal (`eco/rehearsal/`) and the spare flop trial (`eco/trial/`), written for release 1.3's layout, which run at its commit eeb48de |
+| `signoff/` | the sign-off configurations (`cfr` for the base layout alone, `cfr_eco` for the release with its spares, `cfr_metal` for a metal-only change), the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the RC fit and stage margin tables |
 
@@ -369,18 +369,18 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 |---|---|
 | `make test` | the test command: model and check tests, four-state reset simulation of the RTL (with every clock gate's enable known after reset), scan simulation cases, the bench's reset runs from random start states under three seeds, the busy window with its planted late case, and the gate duty with its planted late steady block |
 | `make ci-bench` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench |
-| `make eco-source`, `eco-synth`, `eco-final` | release 1.3's ECO: the copy of the sources with `eco/revision_rtl.patch`, its synthesis, and the ECO on release 1.2's routed database to GDS under `build/cfr_eco/` (netlist, placement, spares, route, spare clock correction, repair), each stage saving its database; settings in `flow/settings/eco_change.mk` and `eco_spares.mk` |
+| `make eco-source`, `eco-synth`, `eco-final` | the spares ECO: the copy of the sources with `eco/revision_rtl.patch`, its synthesis, and the ECO on the base layout's routed database to GDS under `build/cfr_eco/` (netlist, placement, spares, route, spare clock correction, repair, tie nets), each stage saving its database; settings in `flow/settings/eco_change.mk` and `eco_spares.mk` |
 | `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views`, `eco-synth-netlist` | our checks on the ECO's layout (CI's four, or all of them), its netlist against the patched RTL, its views in `build/views_eco/`, and the netlist that sign-off's equivalence takes |
 | `make spare-report`, `spare-shift`, `spare-map` | the spares' reach, units, island mix, power and clock arrival; the spare flops' scan inputs timed in shift at SS and FF; the spare map picture |
-| `make metal METAL_SETTINGS=...`, `make rehearsal`, `rehearsal-signoff` | a metal-only change of a released layout from its change list; the rehearsal on a scratch copy of release 1.3 and its whole sign-off (`signoff/cfr_metal.toml`) |
-| `make release-1.2-check` | holds the rebuilt release 1.2 DEF to release-1.2d's digest |
+| `make metal METAL_SETTINGS=...`, `make rehearsal`, `rehearsal-signoff` | a metal-only change of a released layout from its change list; the rehearsal and its whole sign-off (`signoff/cfr_metal.toml`), whose change list names release 1.3's cells and runs at eeb48de |
+| `make base-check` | holds the rebuilt base layout's DEF to release-1.4's digest |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, each stage saving its database under `build/cfr/`; a stage reruns when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
 | `make clock-tree`, `rc-check`, `stage-margins`, `macro-hold` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off; the delay cells at the SRAM inputs |
 | `make equivalence NETLIST=...`, `make reset-sim-netlist`, `make scan-sim-netlist` | equivalence of a netlist with the RTL, and the four-state reset and scan shift simulations on a netlist |
 | `make views` | the hand-off views into `build/views/`, with the model comparison and the read-back of constraints and models (doc/integration.rst, Views) |
 | `make rc-fit`, `make floorplan-picture` | fits the per-layer R and C on a routed layout; draws the floorplan picture |
-| `make signoff` | builds release 1.2's layout and release 1.3's ECO, and runs the whole sign-off of release 1.3 (`signoff/cfr_eco.toml`), our own scripts on its layout and its views (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables. `make signoff-1.2` signs off release 1.2's layout alone with `signoff/cfr.toml` |
+| `make signoff` | builds the base layout and the spares ECO, and runs the whole sign-off of the release (`signoff/cfr_eco.toml`), our own scripts on its layout, its views, the stage margins and the steady block (outside CI); `SIGNOFF_ARGS=--record` updates `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `RUN_NAME` names the run in the tables. `make signoff-base` signs off the base layout alone with `signoff/cfr.toml` |
 | `make power-table` | standard-cell power of a sign-off run by unit and by kind of cell (flops, clock gates, clock tree, hold, repair and port buffers, inverters behind QN-only flops, other logic), and the flops behind clock gates |
 | `make busy-window`, `make power-steady` | the busy span's times from a simulation of the unchanged bench against the power window of `signoff/cfr.toml`; sign-off's power check over one steady block of that span |
 | `make gate-duty` | the share of the busy span's and the steady block's cycles in which each clock gate is closed, from a simulation of the unchanged bench |
