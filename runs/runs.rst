@@ -468,6 +468,60 @@ Runs
      - 134 router at the notch, on held nets
      - no cell added, removed, resized or moved; 4 nets rerouted (bound 4)
      - M6 and above unchanged; not signed off, not released; see release-1.3.rst
+   * - overrun-1
+     - routed, whole make signoff with --record on a clean clone of cf73147: the drain's overrun mend and the SRAM padding mend on a new base layout, with the spares ECO
+     - +37.2 (sign-off SS)
+     - 0
+     - +5.2 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 2,763 cells added by the ECO, 11 removed; 163,607 in the layout
+     - SIGNOFF FAIL: grid and ir (spare cells' supply pins unconnected), goals (73.30 mW of cells against 72.6); chains 1,999 to 2,007 flops; see release-1.4.rst
+   * - overrun-2
+     - routed base layout, sign-off power only: placement's repair without SLVT cells
+     - +29.5 (flow SS)
+     - -
+     - -
+     - -
+     - -
+     - SLVT 3.0%
+     - 72.30 mW of cells on the base layout, against 73.05 mW for overrun-1's; see release-1.4.rst
+   * - overrun-3
+     - as overrun-2, and the clock tree's repair without SLVT cells
+     - +4.8 (sign-off SS, base layout)
+     - 0
+     - +8.2 ps (sign-off FF, base layout)
+     - -
+     - -
+     - SLVT 2.2%
+     - 71.31 mW of cells on the base layout; taken; see release-1.4.rst
+   * - overrun-4
+     - as overrun-3, and global routing's repair without SLVT cells
+     - +0.8 (flow SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 71.12 mW of cells on the base layout; not taken; see release-1.4.rst
+   * - overrun-5
+     - routed, make signoff with --record on a clean clone of 3ee5630 (overrun-3's flow with the spares ECO); stopped during sign-off
+     - -0.9 (sign-off SS)
+     - -0.001
+     - not recorded
+     - -
+     - -
+     - -
+     - one endpoint (u_mixer_a.real_cosine_low[0][24]) failed setup at SS after the spares ECO; the base's post-route repair now keeps 10 ps; see release-1.4.rst
+   * - release-1.4
+     - routed, whole make signoff with --record on a clean clone of 87da0e2: overrun-5's flow with 10 ps kept by the base's post-route repair
+     - +9.0 (sign-off SS)
+     - 0
+     - +2.7 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 2,786 cells added by the ECO, 11 removed; 163,720 in the layout
+     - SIGNOFF OPEN, 28 passed, open only the pending tool row of constrained (shift); 71.63 mW of cells; rewrote the cfr_eco rows of signoff.csv; our RC check (M3 C +5.30%) and spare skew (31.1 ps) missed; see release-1.4.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -475,6 +529,6 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.3b wrote for
-`signoff/cfr_eco.toml` (rows `cfr_eco`, which release-1.3 and, for release 1.1's configuration of the same name, eco-1 wrote before), and those that the rehearsal metal-3 wrote for `signoff/cfr_metal.toml` (rows `cfr_metal`, which metal-2 wrote before); later whole runs are held to them within 2%. Slack in the
+release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.4 wrote for
+`signoff/cfr_eco.toml` (rows `cfr_eco`, which release-1.3b, release-1.3 and, for release 1.1's configuration of the same name, eco-1 wrote before), and those that the rehearsal metal-3 wrote for `signoff/cfr_metal.toml` (rows `cfr_metal`, which metal-2 wrote before); later whole runs are held to them within 2%. Slack in the
 power rows is the flow's own extraction before the Vt recovery.
