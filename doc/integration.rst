@@ -21,7 +21,9 @@ from the sources with the clip statistics folded in. Its pins, their order and
 the outline are release 1.1's, and the top needs only its new views
 (Release 1.2). Release 1.3 adds spare cells and a metal-programmable revision
 field to release 1.2's layout by an ECO, and a metal-only change of it keeps
-the base layers and every layer from M6 up (Release 1.3).
+the base layers and every layer from M6 up (Release 1.3). Release 1.4 mends
+the output drain's overrun and is a new layout with the same spares, pins and
+outline (Release 1.4).
 
 Outline
 -------
@@ -905,7 +907,7 @@ Spare cells
 .. figure:: images/cfr_spares.png
 
    Spare islands (black), spare clock gates (rings) and the revision ties
-   (white) over the units of release 1.3's layout.
+   (white) over the units of release 1.4's layout.
 
 85 islands of 30 cells stand in free sites across the core and in the pass
 buffer channels, so that every function cell lies within 25 um of one. Each
@@ -963,5 +965,46 @@ and ``make spare-report`` fails on any that climbs higher, so any spare input
 can be cut from its tie. A function net that the change taps may run on M6 or
 M7: take it from a net that stays below M6, such as a register's output or an
 input pin's net near the spares, or the change needs a new layer set.
-The rehearsal of this flow, REVISION 0x01 to 0x02, is recorded in
-``runs/release-1.3.rst``.
+The rehearsal of this flow, REVISION 0x01 to 0x02, and the spare flop trial
+are recorded in ``runs/release-1.3.rst``. Their change lists name release
+1.3's cells and run at that release's commit, eeb48de; a change of release 1.4
+is written against its own ``spares.tsv``.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function with the output drain's overrun mended
+(Specification, Overrun), on a new base layout with release 1.3's spares and
+revision field added by the same ECO. It replaces release 1.3 with no change at
+the top beyond its views. The base layout's PINS section and die area are
+those of release-1.2d's layout, rebuilt from its commit, so the pins, their
+shapes and order and the outline are those of releases 1.2 and 1.3. The
+registers, the latency, the throughput and the clocks are release 1.3's, and ID
+still reads 0x4346_5201.
+
+What changes for the top:
+
+- At the ports only an overrun that meets the start of window k + 3 differs.
+  Where release 1.3 read a beat of block k in that cycle, delivered it and set
+  OVERRUN with nothing dropped, release 1.4 drops it, so OVERRUN is set exactly
+  when beats of block k were dropped (Interface, STATUS).
+- New views from ``make eco-views``, as for release 1.3. The abstract has the same
+  254 pins. On release-1.4's layout the model's port slack lies within
+  1.6 ps of the block's on every input at SS and FF, and 9.0 to 20.8 ps under
+  it on the outputs at SS (4.0 to 17.5 ps at FF), on the pessimistic side.
+  The read-back of both modes' constraints and of both models agrees within
+  0.05 ps on all 492 port checks.
+- Power over the sustained workload's busy span falls by 0.72 mW to
+  71.63 mW in standard cells and 301.69 mW in all (estimate, release-1.4),
+  since placement and the clock tree's repair take no SLVT cells (2.26% of
+  the cells are SLVT, against 8.10% in release 1.3). Over one steady block they draw 77.39 mW
+  (``make power-steady``).
+- The insertion delay of ``clk`` is 294.5 to 339.5 ps at SS (skew
+  45.0 ps) and 172.7 to 207.9 ps at FF (35.2 ps), and the port registers lie
+  within 21.0 ps of the mean arrival at SS (bound 33.9 ps). Setup at SS is
+  +9.0 ps and hold at FF +2.7 ps in sign-off.
+- The 15 core chains hold 2,003 or 2,005 flops each, and
+  ``build/cfr_eco/results/scan_chains.txt`` lists their order for the
+  tester. The islands stand where the new placement left room, so a spare's
+  name names a different place than in release 1.3, and ``spares.tsv`` and
+  the spare map give the new places.

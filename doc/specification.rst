@@ -1769,7 +1769,7 @@ plus 30 ps. A gate adds 37 to 130 ps at SS with its load, so on a leaf of
 registers its flops would land 35 to 90 ps after their neighbours. The gates
 therefore hang mostly on the leaves that feed the RTL's clock gates, where the
 tree builder put the RTL's gates. The spares stage reads the tree's arrivals
-from release 1.2's extracted parasitics and chooses for each gate the leaf
+from the base layout's extracted parasitics and chooses for each gate the leaf
 that puts its flops nearest the middle of their window, by a delay model
 fitted on a trial layout (22 ps, 5.3 ps a flop and 1.1 ps a um of gated wire).
 Where no leaf within reach is early enough, the gate takes the net that feeds
@@ -1806,7 +1806,9 @@ spares, so the cells stay under the power goal of 72.6 mW with release 1.2's
 flops themselves do not toggle, since their gates are closed. On the final
 layout sign-off's per-instance power gives the spare cells 0.038 mW, and the
 cells' power rose by 0.23 mW to 72.35 mW, most of the rest in the tree's
-buffers that drive the spare gates (run release-1.3b, an estimate).
+buffers that drive the spare gates (run release-1.3b, an estimate). On
+release 1.4's layout the spare cells draw 0.038 mW and the cells 71.63 mW
+(run release-1.4, an estimate).
 
 ECO steps
 ~~~~~~~~~
@@ -1847,10 +1849,10 @@ ECO targets of release 1.3
 
 The ECO signs off with its own configuration, ``cfr_eco``, which includes the
 locked limits unchanged, the power goal and release 1.2's other settings. Its
-[frozen] table, against release 1.2's final layout, keeps the ports, pins, pin
+[frozen] table, against the base layout's final DEF, keeps the ports, pins, pin
 order, outline, placement and clock tree. Its exceptions are the spare cells,
-whose gates are the tree's only new sinks, and the twelve removed start cells
-with their reason. Its goals bound the frozen check's figures.
+whose gates are the tree's only new sinks, and the removed start cells with
+their reason (eleven on release 1.4's base layout). Its goals bound the frozen check's figures.
 
 ==============  =======  ======================================================
 figure          maximum  derivation
