@@ -327,8 +327,13 @@ def fit(wires, extraction):
 
     resistance_matrix = np.hstack([layer_matrix, via_matrix])[routed]
 
-    capacitance_fit = nonnegative_least_squares(layer_matrix[routed], capacitance[routed])
-    resistance_fit = nonnegative_least_squares(resistance_matrix, resistance[routed])
+    # Each net weighted by one over its routed length: a net's extraction departs from any per-um value
+    # by the sum of its segments' departures, so its variance grows with its length, and this weighting
+    # is the least-squares fit of that model. Unweighted, long nets set every value, and the short nets
+    # that most M2 and M3 nets are, whose sums the check measures, were off by up to 5 %.
+    weight = 1.0 / np.sqrt(total[routed])[:, None]
+    capacitance_fit = nonnegative_least_squares(layer_matrix[routed] * weight, capacitance[routed] * weight[:, 0])
+    resistance_fit = nonnegative_least_squares(resistance_matrix * weight, resistance[routed] * weight[:, 0])
     capacitance_estimate = layer_matrix @ capacitance_fit
     resistance_estimate = np.hstack([layer_matrix, via_matrix]) @ resistance_fit
 

@@ -111,15 +111,40 @@ def main():
         "exit": "0", "expect": "result: PASS", "tolerance_pct": "1.5", **known},
         {"wires.tsv": wires_text(nets), "extracted.spef": spef_text(nets)})
 
-    # Short M5 nets carry far more capacitance than their length gives
+    # Short M5 nets carry far more capacitance than their length gives. Weighted by one over its
+    # length, each net counts by its length, so the fit meets the sums of the M5 nets all the same
+    # (an unweighted fit, set by the long nets, missed them).
     def crowded_m5(net):
         return 1.8 if net["name"].startswith("u_m5/") and net["lengths"]["M5"] < 20.0 else 1.0
 
-    write_case(root, "rc_fit_miss", {
+    write_case(root, "rc_fit_crowded", {
         "description": "short M5 nets with 1.8 times the capacitance of their length",
-        "args": "--wires tests/cases/rc_fit_recover/wires.tsv --spef tests/cases/rc_fit_miss/extracted.spef",
-        "exit": "1", "expect": "MISS M5: capacitance"},
+        "args": "--wires tests/cases/rc_fit_recover/wires.tsv --spef tests/cases/rc_fit_crowded/extracted.spef",
+        "exit": "0", "expect": "result: PASS"},
         {"extracted.spef": spef_text(nets, crowded_m5)})
+
+    # No one M7 value serves both groups: the nets that lie mostly on M7 carry 1.3 times the
+    # capacitance of their length, while ten times as many nets that run 45 % on M7 and 55 % on M6
+    # carry the plain values and hold M7 near them
+    generator = np.random.default_rng(17)
+    shared = []
+    for number in range(10 * NETS_PER_LAYER):
+        lengths = dict.fromkeys(LAYERS, 0.0)
+        run = float(generator.uniform(10.0, 60.0))
+        lengths["M6"], lengths["M7"] = round(0.55 * run, 3), round(0.45 * run, 3)
+        vias = {cut: (2 if int(cut[1:]) < 7 else 0) for cut in CUTS}
+        shared.append({"name": f"u_shared/data[{number}]", "kind": "signal", "lengths": lengths, "vias": vias,
+                       "noise": float(generator.uniform(-CAPACITANCE_NOISE, CAPACITANCE_NOISE))})
+
+    def crowded_m7(net):
+        return 1.3 if net["name"].startswith("u_m7/") else 1.0
+
+    write_case(root, "rc_fit_miss", {
+        "description": "M7 nets with 1.3 times the capacitance of their length, and ten times as many nets "
+                       "on M6 and M7 with the plain values",
+        "args": "--wires tests/cases/rc_fit_miss/wires.tsv --spef tests/cases/rc_fit_miss/extracted.spef",
+        "exit": "1", "expect": "MISS M7: capacitance"},
+        {"wires.tsv": wires_text(nets + shared), "extracted.spef": spef_text(nets + shared, crowded_m7)})
 
     few = make_nets(5, seed=11)
     write_case(root, "rc_fit_few_nets", {
