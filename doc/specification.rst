@@ -1784,7 +1784,12 @@ where none does, the one that brings them nearest. A gate takes the net into
 a leaf buffer only where no other spare gate hangs on a leaf below it, since
 its load delays every leaf below. A move that measures worse is taken back in
 the next round, and a gate never returns to a leaf that it left otherwise, so
-that the rounds cannot swing between two leaves. The stage runs up to eight
+that the rounds cannot swing between two leaves. A gate whose flops come late
+and that no leaf within reach brings nearer takes the LVT variant of ICGx1,
+the clock tree's Vt, which has the same outline and pins, so its wires stand;
+its flops are timed again at once and it keeps the variant only if they then
+lie nearer their window. On four gates of release 1.4's first layout the
+variant gave 13 to 20 ps less delay at SS. The stage runs up to eight
 rounds.
 
 Sign-off's timer evaluates a spare gate whose enable is tied low as closed

@@ -177,6 +177,50 @@ set figures [measure]
 puts "eco spare clocks: before, [summary $figures]"
 set moved 0
 
+# A late gate that no leaf brings nearer takes the faster variant of its cell, whose outline and
+# pins are the same, so that its wires and the extraction stand and its flops are timed again at
+# once; it keeps the variant only if they then lie nearer their window.
+set fast_master [[ord::get_db] findMaster $::env(SPARE_GATE_FAST_MASTER)]
+if { $fast_master == "NULL" } {
+  error "eco spare clocks: no master $::env(SPARE_GATE_FAST_MASTER)"
+}
+set fast_gates 0
+proc swap_gate { gate master } {
+  $gate setDoNotTouch 0
+  if { ![$gate swapMaster $master] } {
+    error "eco spare clocks: [$gate getName] cannot take [$master getName]"
+  }
+  $gate setDoNotTouch 1
+}
+proc flop_times { gate } {
+  set times {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend times [arrival $iterm]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+proc try_fast { round gate low high margin } {
+  set master [$gate getMaster]
+  if { [$master getName] eq [$::fast_master getName] } {
+    return 0
+  }
+  swap_gate $gate $::fast_master
+  lassign [flop_times $gate] early late
+  set fast_margin [expr {min($early - $low, $high - $late)}]
+  if { $fast_margin <= $margin } {
+    swap_gate $gate $master
+    puts [format "eco spare clocks: round %d, %s keeps %s, %s would give %.1f ps of margin against %.1f" \
+      $round [$gate getName] [$master getName] [$::fast_master getName] $fast_margin $margin]
+    return 0
+  }
+  incr ::fast_gates
+  puts [format "eco spare clocks: round %d, %s takes %s, %.1f to %.1f ps, margin %.1f ps against %.1f" \
+    $round [$gate getName] [$::fast_master getName] $early $late $fast_margin $margin]
+  return 1
+}
+
 # Each gate's best measured leaf so far, and the leaves it has left. A move that measures worse
 # is taken back in the next round, and a gate never moves to a leaf that it has left, so that the
 # rounds cannot swing between two leaves. Moves onto a leaf also delay the gates already on it,
@@ -209,6 +253,7 @@ proc move_gate { gate new_net } {
 }
 for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
   set changed {}
+  set swapped 0
   set reach_times {}
   foreach leaf $leaves {
     lappend reach_times [arrival [lindex $leaf 1]]
@@ -265,6 +310,9 @@ for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
     if { $best == "" } {
       puts [format "eco spare clocks: round %d, %s keeps %s, no leaf within %.0f um does better (%.1f to %.1f ps in %.1f to %.1f ps)" \
         $round [$gate getName] [$old_net getName] $::env(SPARE_STUB_REACH) $early $late $low $high]
+      if { $high - $late < $early - $low } {
+        incr swapped [try_fast $round $gate $low $high $margin]
+      }
       continue
     }
     set new_net [lindex $best 0]
@@ -273,38 +321,40 @@ for { set round 1 } { $round <= $::env(SPARE_CLOCK_ROUNDS) } { incr round } {
     puts [format "eco spare clocks: round %d, %s from %s to %s, %.1f to %.1f ps, %.1f ps expected, window %.1f to %.1f ps" \
       $round [$gate getName] [$old_net getName] [$new_net getName] $early $late $best_time $low $high]
   }
-  if { ![dict size $changed] } {
+  if { ![dict size $changed] && !$swapped } {
     break
   }
 
   # ROUTING
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
+  if { [dict size $changed] } {
+    dict for {name net} $changed {
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
     }
-  }
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1 -output_drc $::env(DRC_FILE)
-  dict for {name net} $changed {
-    if { [$net getWire] == "NULL" } {
-      error "eco spare clocks: $name is left without wires"
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_iterations 30
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter 64 -verbose 1 -output_drc $::env(DRC_FILE)
+    dict for {name net} $changed {
+      if { [$net getWire] == "NULL" } {
+        error "eco spare clocks: $name is left without wires"
+      }
     }
   }
   set figures [measure]
   remember $figures
-  puts "eco spare clocks: round $round, [dict size $changed] leaves routed again, [summary $figures]"
+  puts "eco spare clocks: round $round, [dict size $changed] leaves routed again, $swapped gates on the faster cell, [summary $figures]"
 }
 
 # REPORT
 set file [open $::env(REPORT_FILE) w]
-puts $file [join {gate leaf early_ps late_ps low_ps high_ps margin_ps} "\t"]
+puts $file [join {gate leaf cell early_ps late_ps low_ps high_ps margin_ps} "\t"]
 foreach gate $gates {
   lassign [dict get $figures [$gate getName]] early late low high clock margin
-  puts $file [join [list [$gate getName] [[[$gate findITerm CLK] getNet] getName] {*}[lmap value [list $early $late $low $high $margin] { format %.1f $value }]] "\t"]
+  puts $file [join [list [$gate getName] [[[$gate findITerm CLK] getNet] getName] [[$gate getMaster] getName] {*}[lmap value [list $early $late $low $high $margin] { format %.1f $value }]] "\t"]
 }
 close $file
-puts "eco spare clocks: $moved gates moved to another leaf, [summary $figures]"
+puts "eco spare clocks: $moved gates moved to another leaf, $fast_gates on [$fast_master getName], [summary $figures]"
 write_db $::env(OUTPUT_ODB)
