@@ -189,16 +189,16 @@ own-checks: check-floorplan check-route check-layout check-slack check-vt macro-
 
 # BASE LAYOUT
 # These sources build the base layout, the start of the spares ECO. The flow repeats exactly at a
-# fixed thread count, and six threads give the DEF of run release-1.4, whose digest is this.
+# fixed thread count, and six threads give the DEF of run release-1.4b, whose digest is this.
 BASE_DEF ?= $(RESULTS)/6_final.def
-BASE_DEF_SHA256 = 57f6394ad2658cdba41cbbd2a092aaf3743dd34c81d7eb6228f7c5bc7da07888
+BASE_DEF_SHA256 = b4658b412c6af163bd97f575c7640bf6997dc15ac76dc5c29168c7a74639f0f9
 .PHONY: base-check
 base-check: $(RESULTS)/6_final.gds
 	@test -f $(BASE_DEF) || { echo "base layout: FAIL no $(BASE_DEF)"; exit 1; }
 	@if [ "$$(sha256sum < $(BASE_DEF) | cut -d' ' -f1)" = "$(BASE_DEF_SHA256)" ]; then \
-	  echo "base layout: PASS $(BASE_DEF) is release-1.4's"; \
+	  echo "base layout: PASS $(BASE_DEF) is release-1.4b's"; \
 	else \
-	  echo "base layout: FAIL $(BASE_DEF) differs from release-1.4's (build it with NUM_CORES=6)"; exit 1; \
+	  echo "base layout: FAIL $(BASE_DEF) differs from release-1.4b's (build it with NUM_CORES=6)"; exit 1; \
 	fi
 
 # RELEASE 1.1 LAYOUT
