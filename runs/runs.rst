@@ -522,6 +522,24 @@ Runs
      - 134 router at the notch (pending), sign-off drc and routing passed
      - 2,786 cells added by the ECO, 11 removed; 163,720 in the layout
      - SIGNOFF OPEN, 28 passed, open only the pending tool row of constrained (shift); 71.63 mW of cells; rewrote the cfr_eco rows of signoff.csv; our RC check (M3 C +5.30%) and spare skew (31.1 ps) missed; see release-1.4.rst
+   * - s15
+     - routed base layout and spares ECO in a scratch clone of dfa61fa: the RC values refitted with each net weighted by one over its length, and the spare clock correction's LVT fallback
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 86 spare islands
+     - base DEF digest read for the Makefile; RC check passed (C within 2.30%, M7); spare skew 28.3 ps at worst by the report's own code; see release-1.4b.rst
+   * - release-1.4b
+     - routed, whole make signoff with --record on a clean clone of 01cdf14: s15's sources with the base DEF's digest
+     - +13.9 (sign-off SS)
+     - 0
+     - +7.3 ps (sign-off FF)
+     - -
+     - 134 router at the notch (pending), sign-off drc and routing passed
+     - 2,811 cells added by the ECO, 11 removed; 164,731 in the layout
+     - SIGNOFF OPEN, 28 passed, open only the pending tool row of constrained (shift); 72.19 mW of cells; every own script passed (RC C within 2.30%, spare skew 28.3 ps); rewrote the cfr_eco rows of signoff.csv; see release-1.4b.rst
 
 WNS and TNS are setup at the slow corner for clk, with ideal clocks up to placement and from
 sign-off's extraction for the routed runs. The synthesis figures are
@@ -529,6 +547,6 @@ the synthesis tool's own estimate before any repair. Placement TNS of place-1 in
 that comes from the chain numbering (see place-1); place-3's TNS leaves scan outputs out.
 
 runs/signoff.csv holds the figures that `signoff run signoff/cfr.toml --record` wrote on
-release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.4 wrote for
-`signoff/cfr_eco.toml` (rows `cfr_eco`, which release-1.3b, release-1.3 and, for release 1.1's configuration of the same name, eco-1 wrote before), and those that the rehearsal metal-3 wrote for `signoff/cfr_metal.toml` (rows `cfr_metal`, which metal-2 wrote before); later whole runs are held to them within 2%. Slack in the
+release-1.2d (rows `cfr`; route-14, release-1.2 and release-1.2c wrote them before) and those that release-1.4b wrote for
+`signoff/cfr_eco.toml` (rows `cfr_eco`, which release-1.4, release-1.3b, release-1.3 and, for release 1.1's configuration of the same name, eco-1 wrote before), and those that the rehearsal metal-3 wrote for `signoff/cfr_metal.toml` (rows `cfr_metal`, which metal-2 wrote before); later whole runs are held to them within 2%. Slack in the
 power rows is the flow's own extraction before the Vt recovery.

@@ -18,21 +18,21 @@ cfr,timed_endpoints,125426
 cfr,wire_length_um,1.04322e+06
 cfr_eco,bench_block_cycles,3072
 cfr_eco,bench_latency_cycles,5932
-cfr_eco,cell_area_um2,25435.8
-cfr_eco,cell_power_mw,71.6271
+cfr_eco,cell_area_um2,25498.9
+cfr_eco,cell_power_mw,72.1917
 cfr_eco,core_area_um2,87886.7
 cfr_eco,die_area_um2,89183.2
 cfr_eco,excepted_endpoints,324
 cfr_eco,exceptions,14
-cfr_eco,hold_slack_ns,0.002689
+cfr_eco,hold_slack_ns,0.007303
 cfr_eco,latency_spread_cycles,0
 cfr_eco,max_delays_ns,0.678
 cfr_eco,period_ns,0.678168
-cfr_eco,power_mw,301.689
-cfr_eco,setup_slack_ns,0.008954
-cfr_eco,synth_cells,142896
+cfr_eco,power_mw,302.251
+cfr_eco,setup_slack_ns,0.013936
+cfr_eco,synth_cells,142927
 cfr_eco,timed_endpoints,125260
-cfr_eco,wire_length_um,1.04296e+06
+cfr_eco,wire_length_um,1.04625e+06
 cfr_metal,bench_block_cycles,3072
 cfr_metal,bench_latency_cycles,5932
 cfr_metal,cell_area_um2,24561.7
