@@ -909,8 +909,9 @@ Spare cells
    Spare islands (black), spare clock gates (rings) and the revision ties
    (white) over the units of release 1.4's layout.
 
-85 islands of 30 cells stand in free sites across the core and in the pass
-buffer channels, so that every function cell lies within 25 um of one. Each
+Islands of 30 cells, 86 on release 1.4's layout (85 on release 1.3's), stand
+in free sites across the core and in the pass buffer channels, so that every
+function cell lies within 25 um of one. Each
 holds four NAND2x1, four NOR2x1, six INVx1, two each of XOR2x1, XNOR2x1,
 AOI22x1, AO22x1 (the multiplexer), BUFx2 and SDFHx1, the delay cells HB1xp67
 and HB4xp67, and a tie-high and a tie-low, all of the regular threshold. Cells
@@ -989,22 +990,23 @@ What changes for the top:
   OVERRUN with nothing dropped, release 1.4 drops it, so OVERRUN is set exactly
   when beats of block k were dropped (Interface, STATUS).
 - New views from ``make eco-views``, as for release 1.3. The abstract has the same
-  254 pins. On release-1.4's layout the model's port slack lies within
-  1.6 ps of the block's on every input at SS and FF, and 9.0 to 20.8 ps under
-  it on the outputs at SS (4.0 to 17.5 ps at FF), on the pessimistic side.
+  254 pins. On release 1.4's layout the model's port slack lies within
+  3.4 ps of the block's on every input at SS and FF, and 9.1 to 19.6 ps under
+  it on the outputs at SS (5.1 to 10.2 ps at FF), on the pessimistic side
+  (run release-1.4b).
   The read-back of both modes' constraints and of both models agrees within
   0.05 ps on all 492 port checks.
-- Power over the sustained workload's busy span falls by 0.72 mW to
-  71.63 mW in standard cells and 301.69 mW in all (estimate, release-1.4),
-  since placement and the clock tree's repair take no SLVT cells (2.26% of
-  the cells are SLVT, against 8.10% in release 1.3). Over one steady block they draw 77.39 mW
+- Power over the sustained workload's busy span falls by 0.16 mW to
+  72.19 mW in standard cells and 302.25 mW in all (estimate, release-1.4b),
+  since placement and the clock tree's repair take no SLVT cells (1.82% of
+  the cells are SLVT, against 8.10% in release 1.3). Over one steady block they draw 78.02 mW
   (``make power-steady``).
-- The insertion delay of ``clk`` is 294.5 to 339.5 ps at SS (skew
-  45.0 ps) and 172.7 to 207.9 ps at FF (35.2 ps), and the port registers lie
-  within 21.0 ps of the mean arrival at SS (bound 33.9 ps). Setup at SS is
-  +9.0 ps and hold at FF +2.7 ps in sign-off.
-- The 15 core chains hold 2,003 or 2,005 flops each, and
-  ``build/cfr_eco/results/scan_chains.txt`` lists their order for the
-  tester. The islands stand where the new placement left room, so a spare's
-  name names a different place than in release 1.3, and ``spares.tsv`` and
-  the spare map give the new places.
+- The insertion delay of ``clk`` is 292.5 to 329.7 ps at SS (skew
+  37.2 ps) and 171.4 to 204.7 ps at FF (33.3 ps), and the port registers lie
+  within 13.7 ps of the mean arrival at SS (bound 33.9 ps). Setup at SS is
+  +13.9 ps and hold at FF +7.3 ps in sign-off.
+- The 15 core chains hold 2,003 or 2,005 flops each, with the 172 spare
+  flops of 86 islands, and ``build/cfr_eco/results/scan_chains.txt`` lists
+  their order for the tester. The islands stand where the new placement left
+  room, so a spare's name names a different place than in release 1.3, and
+  ``spares.tsv`` and the spare map give the new places.

@@ -780,6 +780,17 @@ on paths that met and that the clock tree's stage had counted on, and the
 repair after the tree cost one path that placement had counted on 140 ps
 (release-1.2c).
 
+The stages before extraction time wires with per-layer R and C fitted on this
+block's routed nets against their extraction (``make rc-fit``), which must lie
+within 5% of extraction on M2 to M7 on the final layout (``make rc-check``,
+over the nets with at least half their length on the layer). The fit is a
+least-squares fit with each net weighted by one over its routed length, since
+a net's departure from any per-um value is the sum of its segments' and grows
+with its length. Unweighted, the long nets set every value, and the short
+nets that most M2 and M3 nets are came out 4.73% high on M3 even on the layout
+that the values were fitted on (run release-1.4). The values in use were
+fitted on release-1.4's final layout and built release-1.4b's.
+
 Hold padding is the one cost that the stages before it can't see at all, so
 they take it from a figure. The stream and core scan inputs enter a register
 directly, and their zero minimum delay counts from the mean clock arrival with
@@ -1515,8 +1526,8 @@ repair makes SLVT mostly keeps that threshold. Placement and the clock tree
 time most paths pessimistically (median excess -90 and -71 ps on the first
 layout of release 1.4), so their repairs take no SLVT cell, and only the
 repairs after global routing and detailed routing take SLVT where paths still
-fail. On release 1.4's base layout this cut the cells' power from 73.05 to
-71.31 mW (runs overrun-1 and overrun-3 in the release record).
+fail. On the first base layouts of release 1.4 this cut the cells' power from
+73.05 to 71.31 mW (runs overrun-1 and overrun-3 in the release record).
 
 Data gates in the separators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1728,9 +1739,9 @@ reach, and one more island for every 1,900 function cells in the densest
 areas. The pass buffer channels between macro columns run about 85 um deep,
 so each channel deeper than 25 um gets small islands in its own cell rows,
 with the full mix. No island stands in a macro's halo (1.08 um) or in a port
-register region. The result is 85 islands, 53 in the core and 32 in channels,
-of 2,550 cells, and 2,720 cells and 314 um2 with the spare clock gates and
-the scan-enable gates, about 1.7% of the layout's cells.
+register region. On release 1.4's layout the result is 86 islands, 54 in the
+core and 32 in channels, of 2,580 cells, and 2,752 cells and 317 um2 with the
+spare clock gates and the scan-enable gates, about 1.7% of the layout's cells.
 
 Spare flops and their clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1755,7 +1766,7 @@ there.
 
 In functional mode the spare flops' clocks stop at spare clock gates (ICGx1)
 whose functional enable is tied low and whose SE takes ``scan_en``. Each
-island has its own gate, 85 in all, which keeps the gated clock wire short,
+island has its own gate, 86 in all, which keeps the gated clock wire short,
 and the spare gates are reported apart from the RTL's 153. A used spare flop
 is clocked through its own gate once the change moves the gate's enable to a
 tie-high or to the change's enable net, so it arrives as it does in shift.
@@ -1788,16 +1799,21 @@ that the rounds cannot swing between two leaves. A gate whose flops come late
 and that no leaf within reach brings nearer takes the LVT variant of ICGx1,
 the clock tree's Vt, which has the same outline and pins, so its wires stand;
 its flops are timed again at once and it keeps the variant only if they then
-lie nearer their window. On four gates of release 1.4's first layout the
-variant gave 13 to 20 ps less delay at SS. The stage runs up to eight
+lie nearer their window. On four gates of run release-1.4's layout the
+variant gave 13 to 20 ps less delay at SS, and the stage, run again alone on
+that layout's routed ECO database, brought its one gate left outside (1.0 ps
+late) inside. On release 1.4's layout as built now
+(run release-1.4b) three leaf moves brought every gate inside, with 2.0 ps of
+margin at least, and no gate took the variant. The stage runs up to eight
 rounds.
 
 Sign-off's timer evaluates a spare gate whose enable is tied low as closed
 even when SE is 1, which the cell's state table contradicts, so in its shift
-mode the spare flops take no clock and the 85 start flops' scan inputs after
-them read as unconstrained. The layout tool's timer passes the clock. That
-item stands in the pending list with the reason, and our own ``make
-spare-shift`` times the 255 scan inputs that it leaves out at SS and FF.
+mode the spare flops take no clock and the scan inputs of the start flops
+after them (83 on release 1.4's layout) read as unconstrained. The layout
+tool's timer passes the clock. That item stands in the pending list with the
+reason, and our own ``make spare-shift`` times the scan inputs that it leaves
+out, 255 on release 1.4's layout, at SS and FF.
 
 Power of the spares
 ~~~~~~~~~~~~~~~~~~~
@@ -1812,14 +1828,14 @@ flops themselves do not toggle, since their gates are closed. On the final
 layout sign-off's per-instance power gives the spare cells 0.038 mW, and the
 cells' power rose by 0.23 mW to 72.35 mW, most of the rest in the tree's
 buffers that drive the spare gates (run release-1.3b, an estimate). On
-release 1.4's layout the spare cells draw 0.038 mW and the cells 71.63 mW
-(run release-1.4, an estimate).
+release 1.4's layout the spare cells draw 0.038 mW and the cells 72.19 mW
+(run release-1.4b, an estimate).
 
 ECO steps
 ~~~~~~~~~
 
 The RTL, model, testbench, flow and configuration build the base layout, and
-its DEF must equal that of run release-1.4. The RTL change is the patch
+its DEF must equal that of run release-1.4b. The RTL change is the patch
 ``eco/revision_rtl.patch``, which make applies to a copy. The ECO then runs
 these stages on the routed database, each saving its own.
 
@@ -1841,9 +1857,9 @@ these stages on the routed database, each saving its own.
    special wiring, as a metal-only change routes its nets, and spliced in. A
    metal-only change keeps M6 and above, and frees a spare input by cutting
    it from its tie net and routing that net again below them, so a tie net
-   with wires above M5 could not be cut. The incremental route of stage 4 had
-   laid 64 of the 85 tie-low nets partly on M7. Fill, the GDS and the views
-   follow.
+   with wires above M5 could not be cut. On release 1.4's layout the
+   incremental route of stage 4 laid 50 of the 172 island tie nets partly
+   above M5. Fill, the GDS and the views follow.
 
 The ECO has no synthesis, placement, tree or global route stage of its own,
 so the stage margins are those of the base layout's stages, measured against

@@ -67,7 +67,7 @@ export SPARE_BASE_SPEF = $(RESULTS)/6_final.spef
 # reach, in um. A leaf then takes up to the correction's own count of gates. A few rounds of
 # routing and extraction settle it. A gate whose flops come late and that no leaf within reach
 # brings nearer takes the cell's LVT variant, the clock tree's Vt, which has the same outline and
-# pins, so its wires stand (13 to 20 ps less delay at SS on four gates of release 1.4's layout).
+# pins, so its wires stand (13 to 20 ps less delay at SS on four gates of run release-1.4's layout).
 export SPARE_CLOCK_GUARD = 3
 export SPARE_GATE_FAST_MASTER = ICGx1_ASAP7_75t_L
 export SPARE_CLOCK_ROUNDS = 8

@@ -14,15 +14,13 @@ Release 1.4 is release 1.3's function with the output drain's overrun mended, on
 whose flow ends the SRAM inputs' hold padding with the clock tree stage, and with release 1.3's
 85 spare islands and metal-programmable revision field added by the same ECO (Specification,
 Overrun; Timing budget, Stage margins; Spare cells and metal-only changes). `make signoff` builds
-the base layout, checks that its DEF is release-1.4's, and runs the ECO, its sign-off, our own
-scripts, the views, the stage margins and the power over one steady block. Run release-1.4
+the base layout, checks that its DEF is release-1.4b's, and runs the ECO, its sign-off, our own
+scripts, the views, the stage margins and the power over one steady block. Run release-1.4b
 (`make signoff` with `--record` on a clean clone) gave SIGNOFF OPEN with 28 checks passed: every
 check passed but the item that signoff/pending lists as a fault of sign-off's timer (the spare
-flops in shift, see Release 1.3), with the cells at 71.63 mW against the goal of 72.6 mW. Two of
-our own scripts miss on its layout: one spare flop's clock lies 31.1 ps from a neighbour against
-the bound of 30 ps, and the fitted M3 capacitance reads 5.30% above extraction against the
-specification's 5% (see Release 1.4). Release 1.4 is therefore not signed off under the release
-bars.
+flops in shift, see Release 1.3), with the cells at 72.19 mW against the goal of 72.6 mW, and
+every one of our own scripts passed on its layout. Release 1.4 is not signed off under the
+release bars while that `tool:` row stays open.
 
 Release 1.3 (commit eeb48de, run release-1.3b) is not signed off either, for the same `tool:`
 row. Its layout, the metal-only change rehearsal (REVISION 0x01 to 0x02, runs metal-1 to
@@ -38,58 +36,58 @@ notch, which sign-off's routing and DRC checks do not find.
 Each column's figures come from the run that its heading names (records in `runs/`):
 release 1.0's from route-14, whose layout release-1.0 rebuilt with the same SPEF digest,
 release 1.1's from eco-1, whose layout release-1.1 rebuilt the same way, release 1.2's from
-release-1.2d, release 1.3's from release-1.3b and release 1.4's from release-1.4, both on a
+release-1.2d, release 1.3's from release-1.3b and release 1.4's from release-1.4b, both on a
 clean clone. Slack, power and IR drop through the SRAMs rest on their typical-only timing and
 power views, so they are estimates.
 
-| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2d) | release 1.3 (release-1.3b) | release 1.4 (release-1.4) |
+| target (specification) | limit | release 1.0 (route-14) | release 1.1 (eco-1) | release 1.2 (release-1.2d) | release 1.3 (release-1.3b) | release 1.4 (release-1.4b) |
 |---|---|---|---|---|---|---|
-| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +15.8 / +138.9 / +187.1 ps | +13.7 / +138.5 / +185.1 ps | +9.0 / +128.5 / +182.0 ps |
-| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +16.0 / +12.9 / +8.9 ps | +20.3 / +14.8 / +6.5 ps | +17.9 / +9.8 / +2.7 ps |
-| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +444.4 / +528.4 / +573.0 ps, hold as in func | setup +443.6 / +527.9 / +572.7 ps, hold as in func; the spare flops' 255 scan inputs by `make spare-shift`: worst hold +16.7 ps at SS and +10.3 ps at FF (sign-off takes their gates as closed, pending row) | setup +425.3 / +513.5 / +561.7 ps, hold as in func; the spare flops' scan inputs by `make spare-shift`: worst hold +21.1 ps at SS and +12.6 ps at FF (the same pending row) |
+| setup, func, SS / TT / FF | no negative slack | +48.2 / +145.5 / +194.2 ps | +39.6 / +145.1 / +194.5 ps | +15.8 / +138.9 / +187.1 ps | +13.7 / +138.5 / +185.1 ps | +13.9 / +136.0 / +185.4 ps |
+| hold, func, SS / TT / FF | no negative slack | +20.7 / +14.5 / +8.5 ps | +20.7 / +14.5 / +8.5 ps | +16.0 / +12.9 / +8.9 ps | +20.3 / +14.8 / +6.5 ps | +22.5 / +15.1 / +7.3 ps |
+| setup and hold, shift, SS / TT / FF | no negative slack | setup +420.6 / +509.8 / +560.3 ps, hold as in func | setup +419.3 / +509.3 / +559.4 ps, hold as in func | setup +444.4 / +528.4 / +573.0 ps, hold as in func | setup +443.6 / +527.9 / +572.7 ps, hold as in func; the spare flops' 255 scan inputs by `make spare-shift`: worst hold +16.7 ps at SS and +10.3 ps at FF (sign-off takes their gates as closed, pending row) | setup +408.7 / +502.7 / +555.0 ps, hold as in func; the spare flops' 255 scan inputs by `make spare-shift`: worst hold +16.8 ps at SS and +12.2 ps at FF (the same pending row) |
 | stream in, 340 ps (func) | no negative slack | setup +50.5 ps at SS, hold +28.0 ps at FF | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
 | stream out, 240 ps (func) | no negative slack | setup +169.9 ps at SS, hold +58.2 ps at FF | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
 | APB, 5 ns each way | no negative slack | in: setup +4,265.2 ps, hold +11.2 ps; out: setup +4,709.0 ps, hold +56.3 ps | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
 | scan ports, half the clock's period (func), 5 ns (shift) | no negative slack | scan_in setup +88.9 ps (func SS), scan_out setup +146.2 ps; hold at least +19.7 ps | met; scan_out setup +145.5 ps (func SS) | met (sign-off slack check) | met (sign-off slack check) | met (sign-off slack check) |
-| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,980 of 29,980 registers on 16 chains: 15 on clk of 1,993 flops, 1 on pclk of 85 | 30,150 of 30,150 registers on 16 chains: 15 on clk of 2,003 or 2,005 flops with the 170 spare flops, 1 on pclk of 85 | 30,150 of 30,150 registers on 16 chains: 15 on clk of 2,003 or 2,005 flops with the 170 spare flops, 1 on pclk of 85 |
-| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 153 gates on clk, 18,954 of 29,980 registers (63.2%) behind them | the 153 gates of release 1.2, and 85 spare gates with their enable tied low | the 153 gates of release 1.2 with 18,954 of the 29,980 function registers behind them, and 85 spare gates |
+| full scan | every register on a chain | 29,641 of 29,641 registers on 16 chains: 15 on clk of 1,970 or 1,971 flops, 1 on pclk of 85 | 29,937 of 29,937 registers on 16 chains: 15 on clk of 1,990 or 1,991 flops, 1 on pclk of 85 | 29,980 of 29,980 registers on 16 chains: 15 on clk of 1,993 flops, 1 on pclk of 85 | 30,150 of 30,150 registers on 16 chains: 15 on clk of 2,003 or 2,005 flops with the 170 spare flops, 1 on pclk of 85 | 30,152 of 30,152 registers on 16 chains: 15 on clk of 2,003 or 2,005 flops with the 172 spare flops, 1 on pclk of 85 |
+| clock gating | RTL clock gates kept | 50 gates on clk, 5,620 of 29,641 registers (19.0%) behind them | the same 50 gates; the 296 new registers take none | 153 gates on clk, 18,954 of 29,980 registers (63.2%) behind them | the 153 gates of release 1.2, and 85 spare gates with their enable tied low | the 153 gates of release 1.2 with 18,954 of the 29,980 function registers behind them, and 86 spare gates |
 | throughput | one block of both paths per 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles | 3,072 cycles |
 | latency, fixed | at most 6,144 cycles | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample | 5,932 cycles for every sample |
-| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 141,181 synthesized; 161,144 in the layout without fill, taps and decaps | 2,809 cells added to release 1.2's layout by the ECO and 12 removed; 163,941 in the layout without fill, taps and decaps | 140,269 synthesized; 2,786 added by the ECO and 11 removed; 163,720 in the layout without fill, taps and decaps |
+| cells | about 85,000 planned, 170,000 ceiling | 137,745 synthesized; 154,442 in the layout without fill, taps and decaps | 138,869 synthesized; 1,196 cells added by the ECO | 141,181 synthesized; 161,144 in the layout without fill, taps and decaps | 2,809 cells added to release 1.2's layout by the ECO and 12 removed; 163,941 in the layout without fill, taps and decaps | 140,269 synthesized; 2,811 added by the ECO and 11 removed; 164,731 in the layout without fill, taps and decaps |
 | die area | at most 89,184 um2 (the locked outline) | 89,183 um2 | 89,183 um2 (frozen) | 89,183 um2 (frozen: outline, ports, pins and pin order as release 1.1) | 89,183 um2 (frozen, with placement and clock tree, against release 1.2) | 89,183 um2 (pins and outline as release 1.2's, placement and clock tree frozen against the base layout) |
-| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 8.24% of 161,144 cells | 8.10% of 163,941 cells | 2.26% of 163,720 cells |
-| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 61.9% at the start (40,621 um2); 64.9% after placement and repair | placement of release 1.2 kept; the ECO's cells took the sites of 3,113 fill cells | 61.8% at the start (40,526 um2); 66.5% after placement and repair |
+| SLVT share | at most 25% of cells | 10.04% of 154,442 cells | 10.00% of the cells | 8.24% of 161,144 cells | 8.10% of 163,941 cells | 1.82% of 164,731 cells |
+| starting and placed utilization | 62% at the start | 60.8% at the start (39,852 um2 of synthesized cells and macros over the 65,591 um2 L-shaped core); 64.8% after placement and repair | placement of release 1.0 kept; the ECO's cells took 1,301 fill cells' sites | 61.9% at the start (40,621 um2); 64.9% after placement and repair | placement of release 1.2 kept; the ECO's cells took the sites of 3,113 fill cells | 61.8% at the start (40,526 um2); 66.6% after placement and repair |
 | signals on M2 to M7, M8 and M9 for power only | no signal above M7 | met | met | met | met | met |
 | static IR drop | 3% per rail | VDD 2.42%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | VDD 2.40%, VSS 2.48% (estimate) | worst rail 2.48% (estimate) | worst rail 2.47% (estimate) |
-| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 12.4 ps at SS (sign-off), 12.5 ps (`make clock-tree`) | 10.6 ps at SS (sign-off) | 20.9 ps at SS (sign-off), 21.0 ps (`make clock-tree`) |
-| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 291.8 to 316.4 ps at SS (skew 24.6 ps), 174.4 to 195.9 ps at FF (21.5 ps) | 293.0 to 323.4 ps at SS (skew 30.5 ps; sign-off 26.7 ps), 174.5 to 200.9 ps at FF (26.4 ps); the spare flops' clocks are held in func | 294.5 to 339.5 ps at SS (skew 45.0 ps; sign-off 43.5 ps), 172.7 to 207.9 ps at FF (35.2 ps); the spare flops' clocks are held in func |
-| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 3.64% (M3) | R within 0.55%, C within 3.42% (M3) | R within 0.56%, C within 5.30% (M3): **missed** on M3 |
-| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -77.8, placement -31.7, clock tree -5.2, global route -34.7 ps | release 1.2's; the ECO has no stages of its own | synthesis -11.7, placement -3.7, clock tree +3.9, global route -1.0 ps |
+| port registers' clock arrival | within 5% of the period (33.9 ps) of the mean | 11.5 ps at SS | 11.0 ps at SS | 12.4 ps at SS (sign-off), 12.5 ps (`make clock-tree`) | 10.6 ps at SS (sign-off) | 14.5 ps at SS (sign-off), 13.7 ps (`make clock-tree`) |
+| clk insertion delay and skew | reported | 269.9 to 297.0 ps at SS (skew 27.1 ps), 157.1 to 183.6 ps at FF (26.5 ps) | 270.1 to 300.1 ps at SS (skew 30.0 ps), 158.0 to 183.8 ps at FF (25.8 ps) | 291.8 to 316.4 ps at SS (skew 24.6 ps), 174.4 to 195.9 ps at FF (21.5 ps) | 293.0 to 323.4 ps at SS (skew 30.5 ps; sign-off 26.7 ps), 174.5 to 200.9 ps at FF (26.4 ps); the spare flops' clocks are held in func | 292.5 to 329.7 ps at SS (skew 37.2 ps; sign-off 32.0 ps), 171.4 to 204.7 ps at FF (33.3 ps); the spare flops' clocks are held in func |
+| per-layer R and C | within 5% of extraction on M2 to M7 | R within 0.56%, C within 3.19% | R within 0.56%, C within 2.53% | R within 0.55%, C within 3.64% (M3) | R within 0.55%, C within 3.42% (M3) | R within 0.40%, C within 2.30% (M7) |
+| stage setup margins | each stage within 15 ps of sign-off on the worst 500 endpoints | synthesis -6.5, placement -38.9, clock tree -26.2, global route -16.8 ps | not applicable: the ECO has no stages of its own | synthesis -77.8, placement -31.7, clock tree -5.2, global route -34.7 ps | release 1.2's; the ECO has no stages of its own | synthesis -5.6, placement +12.5, clock tree -38.5, global route -19.6 ps |
 | coverage | 90% of lines and branches | lines 100% (1,226), branches 99.1% (329 of 332) | lines 100%, branches 98.9% | lines 100% (1,338), branches 98.6% (361 of 366) | lines 100%, branches 98.6% | lines 100% (1,339), branches 98.9% (365 of 369) |
-| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 72.12 mW, 15.6% less (estimate) | 72.35 mW, 15.3% less than release 1.1 (estimate) | 71.63 mW, 16.1% less than release 1.1 (estimate) |
-| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 77.58 mW, 17.5% less (`make power-steady`) | not measured | 77.39 mW, 17.7% less (`make power-steady`) |
-| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 302.19 mW (estimate) | 302.42 mW (estimate) | 301.69 mW (estimate) |
+| standard-cell power over the busy span | at most 72.6 mW (15% below release 1.1) | not measured | 85.42 mW (run power-baseline) | 72.12 mW, 15.6% less (estimate) | 72.35 mW, 15.3% less than release 1.1 (estimate) | 72.19 mW, 15.5% less than release 1.1 (estimate) |
+| standard-cell power over one steady block | reported beside the goal | not measured | 93.98 mW | 77.58 mW, 17.5% less (`make power-steady`) | not measured | 78.02 mW, 17.0% less (`make power-steady`) |
+| power, whole busy span | reported | 308.9 mW at SS over the whole workload run (estimate) | 315.47 mW over the busy span (power-baseline; estimate) | 302.19 mW (estimate) | 302.42 mW (estimate) | 302.25 mW (estimate) |
 
-Stage margins on release-1.4, in ps. Excess is a stage's slack less its margin less sign-off's
+Stage margins on release-1.4b, in ps. Excess is a stage's slack less its margin less sign-off's
 slack, on the 500 worst sign-off setup endpoints of `clk` at SS (Specification, Timing budget,
-Stage margins; `runs/release-1.4-stage-margins.tsv`). Each stage is measured under the
+Stage margins; `runs/release-1.4b-stage-margins.tsv`). Each stage is measured under the
 constraints that its repair read: the SRAM inputs' padding in placement and the clock tree, none
 from global routing on. The base layout's stages are compared with sign-off of the ECO's final
 layout.
 
 | stage | margin | worst excess | median excess | worst endpoint |
 |---|---|---|---|---|
-| synthesis | 100 | -11.7 | -111.7 | `u_separator_a.result_i[16]` |
-| placement | 90 | -3.7 | -88.9 | `u_separator_b.tap_input_high[70]` (scan input) |
-| clock tree | 50 | +3.9 | -67.8 | `u_separator_b.tap_input_high[70]` (scan input) |
-| global route | 30 | -1.0 | -50.0 | `u_separator_b.shifted_i[10]` |
+| synthesis | 100 | -5.6 | -121.5 | `u_clipper.g_lane[0].high_square_i[10]` |
+| placement | 90 | +12.5 | -82.4 | `u_interpolator_a.pair_q[0][7]` |
+| clock tree | 50 | -38.5 | -65.5 | `u_interpolator_a.g_odd[3].product_q[24]` |
+| global route | 30 | -19.6 | -45.8 | `u_interpolator_a.g_odd[3].product_q[24]` |
 
 ## Release 1.4
 
 Release 1.4 mends two faults of release 1.3, one in the RTL and one in the flow, and both change
 the layout, so its base layout is built anew from the sources and release 1.3's spares ECO runs
-on it (record `runs/release-1.4.rst`). Function, registers, targets and limits are release
-1.3's, and ID still reads 0x4346_5201.
+on it (records `runs/release-1.4.rst` and `runs/release-1.4b.rst`). Function, registers, targets
+and limits are release 1.3's, and ID still reads 0x4346_5201.
 
 - The output drain: in the cycle in which window k + 3 starts, a read of block k could be decided
   together with the drop, so the beat was delivered and OVERRUN was set for a drop that had not
@@ -101,45 +99,37 @@ on it (record `runs/release-1.4.rst`). Function, registers, targets and limits a
   macros' inputs with 80 ps of setup uncertainty. The padding now ends with the clock tree's
   repair, and each stage's margin is measured under the constraints that its repair read.
 
-The new netlist then drew 73.30 mW of cells (overrun-1), over the goal: its placement repair
-met its pessimistic margin with SLVT buffers that the Vt recovery cannot take back. Placement and
-the clock tree now repair without SLVT cells (Specification, Vt recovery). The spares stage also
-connects the spare cells' supplies, islands choose chains with the chains kept within two flops,
-a scan link goes only behind a predecessor with the slack to carry it, the spare clock correction reaches leaves at
-their sinks, and the base's post-route repair keeps 10 ps of setup for the ECO.
+Placement and the clock tree repair without SLVT cells, which the Vt recovery cannot take back
+(Specification, Vt recovery). The spares stage connects the spare cells' supplies, islands choose
+chains with the chains kept within two flops, a scan link goes only behind a predecessor with the
+slack to carry it, and the base's post-route repair keeps 10 ps of setup for the ECO. The stages
+before extraction use per-layer wire R and C from a fit that weights each net by one over its
+length, refitted on the release's first layout (Specification, Timing budget, Stage margins), and
+the spare clock correction gives a late gate that no leaf brings nearer ICGx1's LVT variant
+(Specification, Spare flops and their clocks). On the layout that make builds, no gate needed it.
 
 | item | release 1.4 |
 |---|---|
-| commit | this landing; the layout is built by 87da0e2, and later commits change documents and records only |
-| run | release-1.4: `make signoff NUM_CORES=6 SIGNOFF_CORES=5 RUN_NAME=release-1.4 SIGNOFF_ARGS=--record` on a clean clone of 87da0e2 with an empty build folder, sign-off 1.6d |
-| result | SIGNOFF OPEN, 28 passed; open: constrained (the pending `tool:` row only); not applicable: antenna, rebuilt, levels, faults, record (written, not compared); setup +9.0 ps at SS (`u_mixer_a.real_for_cosine[0][0]` to `real_cosine_low[0][23]`), hold +2.7 ps at FF (`u_mixer_a.real_for_cosine[0][7]` to `v_q[34]`) |
-| frozen check | ports, pins, pin order, outline, placement and clock tree kept against the base layout, whose DEF is the digest in the Makefile; cells added 2,786 (at most 3,000), removed 11 (12), resized 0 (0), moved 0 (0), nets rerouted 973 (at most 1,200) |
+| commit | this landing; the layout is built by 01cdf14, and later commits change documents, records, comments and the pending row's text only |
+| run | release-1.4b: `make signoff NUM_CORES=6 SIGNOFF_CORES=5 RUN_NAME=release-1.4b SIGNOFF_ARGS=--record` on a clean clone of 01cdf14 with an empty build folder, sign-off 1.6d |
+| result | SIGNOFF OPEN, 28 passed; open: constrained (the pending `tool:` row only); not applicable: antenna, rebuilt, levels, faults, record (written, not compared); setup +13.9 ps at SS (`u_interpolator_b.pair_q[3][13]` to `g_even[6].product_q[31]`), hold +7.3 ps at FF (`u_clipper.nz_eq[19]` to the scan input of `u_output.second_data[0]`) |
+| frozen check | ports, pins, pin order, outline, placement and clock tree kept against the base layout, whose DEF is the digest in the Makefile; cells added 2,811 (at most 3,000), removed 11 (12), resized 0 (0), moved 0 (0), nets rerouted 1,014 (at most 1,200) |
 | pins and outline | the base DEF's PINS section and DIEAREA equal release-1.2d's, rebuilt from eeb48de |
-| power | 71.63 mW of standard cells over the busy span (goal 72.6 mW), 0.72 mW under release 1.3; the spares 0.038 mW; 301.69 mW in all (estimate); the base layout alone drew 71.31 mW (overrun-3) |
-| our own scripts | floorplan and scan chains, route (the notch row only), layout, slack, SLVT (2.26%), macro hold, clock tree, equivalence with the patched RTL (6.4 minutes), power table, spare shift, four-state reset and scan shift simulations of the routed netlist, the views with their read-back, and the stage margins pass; the spare report fails its skew check (`spare_61_flop_0` 31.1 ps from a neighbour, bound 30 ps) and the RC check fails on M3 (capacitance +5.30%, limit 5%) |
-| time | 99 minutes in all from the clean clone, about 60 of them in sign-off at five jobs; the make exits 1 on the two misses of our own scripts |
-| records | `runs/release-1.4.rst` (the faults, the constraints that each stage read with the figures before and after, overrun-1 to overrun-5, release-1.4), `runs/release-1.4-stage-margins.tsv`, `runs/release-1.4-rc-check.tsv` |
+| power | 72.19 mW of standard cells over the busy span (goal 72.6 mW), 0.16 mW under release 1.3; the spares 0.038 mW; 302.25 mW in all (estimate) |
+| our own scripts | all pass in the same make: floorplan and scan chains, route (the notch row only), layout, slack, SLVT (1.82%), macro hold, clock tree, RC (C within 2.30%), equivalence with the patched RTL (6.7 minutes), power table, spare report (worst spare flop 28.3 ps from a neighbour, bound 30 ps), spare shift, four-state reset and scan shift simulations of the routed netlist, the views with their read-back, and the stage margins |
+| time | 94 minutes in all from the clean clone, about 60 of them in sign-off at five jobs; the make exited 0 |
+| records | `runs/release-1.4b.rst` (the two misses of the release's first layout and their mends, s15, release-1.4b, before and after), `runs/release-1.4.rst` (the faults, the constraints that each stage read, overrun-1 to overrun-5, release-1.4), `runs/release-1.4b-stage-margins.tsv`, `runs/release-1.4b-rc-check.tsv` |
 
 What stays open in release 1.4:
 
 - `cfr_eco:constrained:endpoints/shift` in `signoff/pending`, as in release 1.3: sign-off's timer
   takes a spare clock gate with its enable tied low as closed in shift, so `--release` fails until
   the command changes. `make spare-shift` times the spare flops' scan inputs in its stead.
-- One spare flop misses our spare report's skew bound: `spare_61_flop_0` lies 31.1 ps from a
-  neighbour against 30 ps. The correction stage left `spare_gate_61` 1.0 ps outside its window
-  with no leaf within 45 um that brings it nearer, and a reach of 90 um, tried on the development
-  build, moved 76 gates and left 11 outside. Moving the gate along its gated clock towards its
-  flops, about 1 ps an um, is the mend not yet made.
-- The RC check misses on M3: the fitted capacitance reads 5.30% above extraction against the
-  specification's 5% (R within 0.56%, C on the other layers within 2.80%). A fit on this layout
-  itself gives +4.73% on M3, and a new fit changes every stage's estimates, so it needs a new
-  layout; it was not made.
-- Hold at FF is +2.7 ps and setup at SS +9.0 ps, both thinner than release 1.3's. The base
-  layout keeps 10 ps of setup after its post-route repair for the ECO, and no hold margin.
-- The `clk` tree's skew at SS is 45.0 ps by our script and 43.5 ps by sign-off, against 30.5 ps
-  on release 1.3; the port registers lie within 21.0 ps of the mean (bound 33.9 ps).
-- Six spare gates hang on the nets into leaf buffers, one level above the leaves. The longest
-  scan link to an island is 129.9 um, from a predecessor with 379.8 ps of setup slack.
+- Thin margins: `spare_9_flop_1` lies 1.7 ps inside the skew bound (its gate is early, and no
+  later leaf within 45 um brings it nearer); the cells' power is 0.41 mW under the goal; the
+  placement stage's worst excess is +12.5 ps against the bar of 15 ps.
+- Seven spare gates hang on the nets into leaf buffers, one level above the leaves. The longest
+  scan link to an island is 131.6 um, from a predecessor with 377.1 ps of setup slack.
 - The metal-only rehearsal and the spare flop trial were not run on release 1.4's layout; their
   change lists name release 1.3's cells.
 - Sign-off's equivalence takes the base layout's synthesized netlist with the ECO's edits, as in
@@ -395,9 +385,9 @@ release-1.0-rerun and eco-1).
 |---|---|---|
 | 1.0 | 0075ad7 | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` |
 | 1.1 | d736ebe | `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.0's layout, then the ECO) |
-| 1.2 | 89347da | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2d recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2d's layout. On later commits `make signoff-1.2` does the same |
+| 1.2 | 89347da | `make signoff NUM_CORES=6 SIGNOFF_CORES=6 SIGNOFF_ARGS=--release` (release 1.2's layout and release 1.1's for the frozen check, held to the figures that release-1.2d recorded); the flow repeats exactly at a fixed thread count, and six threads give release-1.2d's layout. `make signoff-1.2` does the same on the commits from 2d84d0c to 4748db5, release 1.3's eeb48de among them; from 67fedd1 on the sources build another base layout, and d7bce81 removed the target |
 | 1.3 | eeb48de | `make signoff NUM_CORES=6 SIGNOFF_CORES=5` (release 1.2's layout, checked against release-1.2d's DEF digest, the ECO and its sign-off held to the figures that release-1.3b recorded, our own scripts and the views); `--release` fails while the `tool:` row stays open; the rehearsal (`make rehearsal rehearsal-signoff`) and the trial (`make metal-timing metal-upper-layers METAL_SETTINGS=eco/trial/spare_flop.mk METAL_BASE=build/cfr_eco/results`) run on it |
-| 1.4 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=5` (the base layout, checked against release-1.4's DEF digest, the ECO and its sign-off held to the figures that release-1.4 recorded, our own scripts, the views, the stage margins and the steady block); `--release` fails while the `tool:` row stays open |
+| 1.4 | this commit | `make signoff NUM_CORES=6 SIGNOFF_CORES=5` (the base layout, checked against release-1.4b's DEF digest, the ECO and its sign-off held to the figures that release-1.4b recorded, our own scripts, the views, the stage margins and the steady block); `--release` fails while the `tool:` row stays open. The release's first layout (run release-1.4, with its two misses of our own scripts) rebuilds the same way at 87da0e2 |
 
 On commits from 01ddfd3 to d736ebe, `make signoff-1.0` signs off release 1.0's layout alone.
 
@@ -444,7 +434,7 @@ OpenROAD and KLayout, Verilator, Python 3 with NumPy and pytest, and the four to
 | `make eco-checks`, `eco-own-checks`, `eco-equivalence`, `eco-views`, `eco-synth-netlist` | our checks on the ECO's layout (CI's four, or all of them), its netlist against the patched RTL, its views in `build/views_eco/`, and the netlist that sign-off's equivalence takes |
 | `make spare-report`, `spare-shift`, `spare-map` | the spares' reach, units, island mix, power and clock arrival; the spare flops' scan inputs timed in shift at SS and FF; the spare map picture |
 | `make metal METAL_SETTINGS=...`, `make rehearsal`, `rehearsal-signoff` | a metal-only change of a released layout from its change list; the rehearsal and its whole sign-off (`signoff/cfr_metal.toml`), whose change list names release 1.3's cells and runs at eeb48de |
-| `make base-check` | holds the rebuilt base layout's DEF to release-1.4's digest |
+| `make base-check` | holds the rebuilt base layout's DEF to release-1.4b's digest |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, each stage saving its database under `build/cfr/`; a stage reruns when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-layout`, `check-slack` | our checks of the placed and routed layout: outline, macros, pins and scan chains; the router's violations; unrouted nets, unconnected supplies and unplaced cells; the flow's final slack |
 | `make clock-tree`, `rc-check`, `stage-margins`, `macro-hold` | skew and insertion delay; the used per-layer R and C against extraction; the stage margins against sign-off; the delay cells at the SRAM inputs |
@@ -484,14 +474,13 @@ proof (about 6 minutes); none was left out.
   synthesized cells, over the plan's 105,000 threshold for hardening the band datapath, since the
   whole sign-off fits the machine (Specification, Sizes).
 - Slack through the SRAMs, power and IR drop rest on the macros' typical-only views; the IR drop
-  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,950 of the RTL
-  check's 93,021 compare points rest on random simulation (release-1.4).
+  is fed at the M9 pins with no bump map; DRC was judged on 189 of 945 windows; 1,941 of the RTL
+  check's 93,021 compare points rest on random simulation (release-1.4b).
 - Release 1.4's open items are listed at the end of Release 1.4: sign-off's timer takes the
   spare clock gates as closed in shift (pending `tool:` row, `make spare-shift` in its stead),
-  one spare flop lies 1.1 ps past its skew bound, and the fitted M3 capacitance is 0.30 points
-  past its limit.
-- The timing model reads the outputs 9.0 to 20.8 ps worse than the block at SS on release-1.4
-  (4.0 to 17.5 ps at FF). The block credits clock path that the output flops share with the
+  and a few margins are thin.
+- The timing model reads the outputs 9.1 to 19.6 ps worse than the block at SS on release-1.4b
+  (5.1 to 10.2 ps at FF). The block credits clock path that the output flops share with the
   reference register, which the model can't take, so it is pessimistic for the top
   (Integration notes, Views).
 - The abstract and timing models have not been used in a top-level run (Integration notes).
