@@ -12,7 +12,7 @@ cycle. The block is one flat level, `cfr`, closed on ASAP7 at 1474.56 MHz with 4
 
 Release 1.4 is release 1.3's function with the output drain's overrun mended, on a new layout
 whose flow ends the SRAM inputs' hold padding with the clock tree stage, and with release 1.3's
-85 spare islands and metal-programmable revision field added by the same ECO (Specification,
+spare islands (86 on this layout) and metal-programmable revision field added by the same ECO (Specification,
 Overrun; Timing budget, Stage margins; Spare cells and metal-only changes). `make signoff` builds
 the base layout, checks that its DEF is release-1.4b's, and runs the ECO, its sign-off, our own
 scripts, the views, the stage margins and the power over one steady block. Run release-1.4b
