@@ -457,7 +457,7 @@ with its digest check, the early sign-off check on the placed DEF and our floorp
 layout and slack checks, then the spares ECO with our floorplan, route, layout and slack checks
 on its layout, the spare shift timing with its planted case, the equivalence proof of the ECO's
 routed netlist against the patched RTL, and the ECO's hand-off views with their read-back. The
-metal-only rehearsal and trial left CI with release 1.3's layout. On a clean clone of 2217573 with an empty HOME it passed in 41 minutes, with release-1.4's steady block and views running beside its first 30 minutes. The longest parts are
+metal-only rehearsal and trial left CI with release 1.3's layout. On a clean clone of 65e7967 with an empty HOME it passed in 38 minutes, with nothing else running. The longest parts are
 the bench's reset runs from random start states in `make test`, the mutants and the equivalence
 proof (about 6 minutes); none was left out.
 
